@@ -19,7 +19,7 @@ mkdir -p "$out"
 cd "$out"
 
 echo "synthesizing $unit"
-yosys -q -l yosys.log -p "read_slang -f files.f --top $unit; synth_ecp5 -top $unit -json $unit.json; tee -q -o stat.txt stat"
+yosys -q -l yosys.log -p "read_slang -f files.f --top $unit; synth_ecp5 -nowidelut -top $unit -json $unit.json; tee -q -o stat.txt stat"
 if grep -n "ABC: execution of command .* failed" yosys.log; then exit 1; fi
 
 # Give each clock its own target when FREQ names them

@@ -4,4 +4,4 @@
 # boundaries here, so the counts are upper bounds of the flat netlist.
 read_slang -f files.f --top prach_top --keep-hierarchy
 
-synth_ecp5 -noflatten -top prach_top -json units.json
+synth_ecp5 -nowidelut -noflatten -top prach_top -json units.json

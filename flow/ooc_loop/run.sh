@@ -23,7 +23,7 @@ fi
 echo "synthesizing $top"
 yosys -q -l "$out/synth.log" \
   -p "read_slang $(echo $sources) --top $top" \
-  -p "synth_ecp5 -top $top -json $out/$top.json" \
+  -p "synth_ecp5 -nowidelut -top $top -json $out/$top.json" \
   -p "tee -q -o $out/utilization.txt stat"
 grep -A20 "cells$" "$out/utilization.txt" | grep -v "^ *$"
 
