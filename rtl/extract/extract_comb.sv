@@ -20,8 +20,13 @@ module extract_comb (
   logic [3:0][W-1:0] hold_im, hold_re;
   logic hold_even;
 
+  // Clear the held sums on reset, because the flush pass writes them into the first ring
   always_ff @(posedge clk) begin
-    if (in_decimate) begin
+    if (rst) begin
+      hold_im   <= '0;
+      hold_re   <= '0;
+      hold_even <= 1'b0;
+    end else if (in_decimate) begin
       hold_im   <= in_im;
       hold_re   <= in_re;
       hold_even <= in_even;
@@ -39,16 +44,14 @@ module extract_comb (
     else     start_pipe <= START_DELAY'({start_pipe, in_decimate});
   end
 
-  // Feed the eight parts one per cycle, imaginary parts first
+  // Feed the eight parts one per cycle, imaginary parts first. A reset starts one pass of
+  // the cleared sums, which flushes the rings.
   logic       feed_on;
   logic [2:0] feed_part;
   logic [W-1:0] feed;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      feed_on   <= 1'b0;
-      feed_part <= '0;
-    end else if (start_pipe[START_DELAY]) begin
+    if (rst || start_pipe[START_DELAY]) begin
       feed_on   <= 1'b1;
       feed_part <= '0;
     end else if (feed_on) begin
@@ -73,27 +76,43 @@ module extract_comb (
     for (int k = 2; k <= 4; k++) stage_part[k] <= stage_part[k-1];
   end
 
-  // Comb each part against its value of the previous decimated sample, kept in a ring of
-  // eight per stage that turns once for every part passing
-  logic [W-1:0] stage [1:4];
-  logic [W-1:0] ring [1:4][8];
+  // Hold every stage at zero until the flush pass has left the last ring, so that each ring
+  // is written with zeros once after a reset and the history reads as zero
+  logic flush;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int k = 1; k <= 4; k++) begin
-        stage[k] <= '0;
-        for (int p = 0; p < 8; p++) ring[k][p] <= '0;
-      end
-    end else begin
-      for (int k = 1; k <= 4; k++) begin
-        if ((k == 1) ? feed_on : stage_on[k-1]) begin
-          logic [W-1:0] source;
-          source = (k == 1) ? feed : stage[k-1];
-          stage[k]   <= source - ring[k][7];
-          ring[k][0] <= source;
-          for (int p = 1; p < 8; p++) ring[k][p] <= ring[k][p-1];
-        end
-      end
+    if (rst)                                         flush <= 1'b1;
+    else if (stage_on[4] && stage_part[4][2:0] == 3'd7) flush <= 1'b0;
+  end
+
+  // Comb each part against its value of the previous decimated sample, kept in a small RAM
+  // per stage at the part index. The stage registers run freely, because a stage is only
+  // read in the cycle after its valid.
+  logic [W-1:0] stage [1:4];
+
+  for (genvar k = 1; k <= 4; k++) begin : g_stage
+    logic [W-1:0] ring [8];
+    logic [W-1:0] source;
+    logic [2:0]   index;
+    logic         enable;
+
+    if (k == 1) begin : g_feed
+      assign source = feed;
+      assign index  = feed_part;
+      assign enable = feed_on;
+    end else begin : g_chain
+      assign source = stage[k-1];
+      assign index  = stage_part[k-1][2:0];
+      assign enable = stage_on[k-1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (enable) ring[index] <= source;
+    end
+
+    always_ff @(posedge clk) begin
+      if (flush) stage[k] <= '0;
+      else       stage[k] <= source - ring[index];
     end
   end
 
@@ -119,7 +138,7 @@ module extract_comb (
       last_part <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      last_part <= stage_on[4] && stage_part[4][2:0] == 3'd7;
+      last_part <= stage_on[4] && stage_part[4][2:0] == 3'd7 && !flush;
       out_valid <= last_part;
     end
   end
