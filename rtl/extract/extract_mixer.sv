@@ -24,23 +24,16 @@ module extract_mixer (
 
   assign mix_valid = step[6];
 
-  // Advance the phase of each occasion
-  logic [3:0][9:0] phase_acc, phase;
+  // Advance the phase of each occasion. The slot's first sample has phase zero whatever kf
+  // is, because the active copy of a new slot is loaded only on the edge of that first
+  // strobe.
+  logic [3:0][9:0] phase;
   logic signed [11:0] x_re, x_im;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      phase_acc <= '0;
-      phase     <= '0;
-    end else if (smp_stb) begin
-      // Add kf after the slot's first sample, whose phase is zero whatever kf is, because
-      // the active copy of a new slot is loaded only on the edge of that first strobe.
-      for (int o = 0; o < 4; o++) begin
-        logic [9:0] current;
-        current = (smp_n == 14'd0) ? 10'd0 : phase_acc[o] + occ_kf[o];
-        phase[o]     <= current;
-        phase_acc[o] <= current;
-      end
+    if (rst || (smp_stb && smp_n == 14'd0)) phase <= '0;
+    else if (smp_stb) begin
+      for (int o = 0; o < 4; o++) phase[o] <= phase[o] + occ_kf[o];
     end
   end
 
@@ -95,29 +88,22 @@ module extract_mixer (
     end
   end
 
-  // Queue the operands x_re, x_re + x_im and x_im - x_re behind an empty head
-  logic signed [12:0] data_a [4];
-  logic signed [12:0] data_b [4];
+  // Queue the operands x_re, x_re + x_im and x_im - x_re behind an empty head. Occasions 2
+  // and 3 take the head one cycle later.
+  logic signed [12:0] data [4];
+  logic signed [12:0] data_late;
 
   always_ff @(posedge clk) begin
-    data_a[0] <= data_a[1];
+    data[0] <= data[1];
     if (step[1]) begin
-      data_a[1] <= 13'(x_re);
-      data_a[2] <= 13'(x_re) + 13'(x_im);
-      data_a[3] <= 13'(x_im) - 13'(x_re);
+      data[1] <= 13'(x_re);
+      data[2] <= 13'(x_re) + 13'(x_im);
+      data[3] <= 13'(x_im) - 13'(x_re);
     end else begin
-      data_a[1] <= data_a[2];
-      data_a[2] <= data_a[3];
+      data[1] <= data[2];
+      data[2] <= data[3];
     end
-    data_b[0] <= data_b[1];
-    if (step[2]) begin
-      data_b[1] <= data_a[1];
-      data_b[2] <= data_a[2];
-      data_b[3] <= data_a[3];
-    end else begin
-      data_b[1] <= data_b[2];
-      data_b[2] <= data_b[3];
-    end
+    data_late <= data[0];
   end
 
   // Multiply, one product per cycle per occasion. The mixed sums stay below 2^25, so
@@ -127,7 +113,7 @@ module extract_mixer (
   always_ff @(posedge clk) begin
     for (int o = 0; o < 4; o++) begin
       logic signed [12:0] operand;
-      operand = (o < 2) ? data_a[0] : data_b[0];
+      operand = (o < 2) ? data[0] : data_late;
       product[o] <= 26'(coef[o][0] * operand);
     end
   end
