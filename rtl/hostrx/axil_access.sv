@@ -30,10 +30,17 @@ module axil_access (
   output logic [31:0] access_wdata,
   input  logic        access_done,
   input  logic [1:0]  access_resp,
-  input  logic [31:0] access_rdata
+  input  logic [31:0] access_rdata,
+  output logic        access_taken
 );
 
   logic busy, take_write, take_read;
+
+  // Pass the read data of the block through
+  // The block holds its read data until the answer is taken and keeps it
+  // zero otherwise, so the interconnect can OR the slaves together.
+  assign rdata        = access_rdata;
+  assign access_taken = (bvalid && bready) || (rvalid && rready);
 
   // Take a write when address and data are both offered, reads otherwise
   // The ready outputs come from registers, one cycle after the request, so
@@ -44,55 +51,41 @@ module axil_access (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      busy           <= 1'b0;
-      take_write     <= 1'b0;
-      take_read      <= 1'b0;
-      access_valid   <= 1'b0;
-      access_write   <= 1'b0;
-      access_address <= '0;
-      access_wdata   <= '0;
-      bvalid         <= 1'b0;
-      bresp          <= '0;
-      rvalid         <= 1'b0;
-      rresp          <= '0;
-      rdata          <= '0;
-    end else begin
+      busy         <= 1'b0;
+      take_write   <= 1'b0;
+      take_read    <= 1'b0;
       access_valid <= 1'b0;
+      bvalid       <= 1'b0;
+      rvalid       <= 1'b0;
+    end else begin
+      access_valid <= take_write || take_read;
       take_write   <= !busy && !take_write && !take_read && awvalid && wvalid;
       take_read    <= !busy && !take_write && !take_read && !(awvalid && wvalid) && arvalid;
-
-      if (take_write) begin
-        busy           <= 1'b1;
-        access_valid   <= 1'b1;
-        access_write   <= 1'b1;
-        access_address <= awaddr;
-        access_wdata   <= wdata;
-      end else if (take_read) begin
-        busy           <= 1'b1;
-        access_valid   <= 1'b1;
-        access_write   <= 1'b0;
-        access_address <= araddr;
-      end
+      if (take_write || take_read) busy <= 1'b1;
 
       // Hold the answer until the master takes it
       if (access_done) begin
-        if (access_write) begin
-          bvalid <= 1'b1;
-          bresp  <= access_resp;
-        end else begin
-          rvalid <= 1'b1;
-          rresp  <= access_resp;
-          rdata  <= access_rdata;
-        end
+        bvalid <= access_write;
+        rvalid <= !access_write;
       end
-      if (bvalid && bready) begin
+      if (access_taken) begin
         bvalid <= 1'b0;
-        busy   <= 1'b0;
-      end
-      if (rvalid && rready) begin
         rvalid <= 1'b0;
         busy   <= 1'b0;
       end
+    end
+  end
+
+  // Hold the access and its answer code
+  always_ff @(posedge clk) begin
+    if (take_write || take_read) begin
+      access_write   <= take_write;
+      access_address <= take_write ? awaddr : araddr;
+      access_wdata   <= wdata;
+    end
+    if (access_done) begin
+      bresp <= access_resp;
+      rresp <= access_resp;
     end
   end
 

@@ -120,19 +120,21 @@ module axil_interconnect
   end
 
   // Return the answer of the slave
+  // Every slave keeps its read data zero until it answers, so the data is
+  // an OR of all slaves and a DECERR reads zero.
   always_comb begin
+    rdata = '0;
+    for (int i = 0; i < SLAVES; i++) rdata |= s_rdata[i];
     if (missing) begin
       bvalid = open && writing && error_valid;
       rvalid = open && !writing && error_valid;
       bresp  = RESP_DECERR;
       rresp  = RESP_DECERR;
-      rdata  = '0;
     end else begin
       bvalid = open && s_bvalid[slave];
       rvalid = open && s_rvalid[slave];
       bresp  = s_bresp[slave];
       rresp  = s_rresp[slave];
-      rdata  = s_rdata[slave];
     end
   end
 

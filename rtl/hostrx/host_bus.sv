@@ -273,9 +273,27 @@ module host_bus
   );
 
   // Bridges
-  logic [SLAVES-1:0] bridge_error;
+  logic [SLAVES-1:0] bridge_error, bridge_busy;
 
   assign bridge_error[SLAVE_HOST] = 1'b0;
+  assign bridge_busy[SLAVE_HOST]  = 1'b0;
+
+  // Time every bridge access with one counter
+  // One access is on the bus at a time, so the bridges share the timer.
+  localparam int TIMER_BITS = $clog2(TIMEOUT);
+
+  logic [TIMER_BITS-1:0] bridge_timer;
+  logic                  bridge_expired;
+
+  always_ff @(posedge clk_host or posedge rst_host) begin
+    if (rst_host) begin
+      bridge_timer   <= '0;
+      bridge_expired <= 1'b0;
+    end else begin
+      bridge_timer   <= |bridge_busy ? bridge_timer + 1'b1 : '0;
+      bridge_expired <= bridge_timer == TIMER_BITS'(TIMEOUT - 2);
+    end
+  end
 
   always_ff @(posedge clk_host or posedge rst_host) begin
     if (rst_host)                                  bridge_errors <= '0;
@@ -288,7 +306,7 @@ module host_bus
   logic [31:0] dsp_wdata, dsp_rdata, left_rdata, right_rdata;
   logic        dsp_we, dsp_ready;
 
-  reg_bridge #(.TIMEOUT(TIMEOUT)) dsp_bridge (
+  reg_bridge dsp_bridge (
     .clk(clk_host), .rst(rst_host),
     .awvalid(s_awvalid[SLAVE_DSP]), .awready(s_awready[SLAVE_DSP]), .awaddr(s_awaddr),
     .wvalid(s_wvalid[SLAVE_DSP]), .wready(s_wready[SLAVE_DSP]), .wdata(s_wdata),
@@ -297,12 +315,13 @@ module host_bus
     .rvalid(s_rvalid[SLAVE_DSP]), .rready(s_rready[SLAVE_DSP]),
     .rdata(s_rdata[SLAVE_DSP]), .rresp(s_rresp[SLAVE_DSP]),
     .error(bridge_error[SLAVE_DSP]), .target_down(dsp_down),
+    .busy(bridge_busy[SLAVE_DSP]), .expired(bridge_expired),
     .target_clk(clk_dsp), .target_rst(rst_dsp),
     .reg_address(dsp_address), .reg_wdata(dsp_wdata), .reg_we(dsp_we),
     .reg_rdata(dsp_rdata), .reg_ready(dsp_ready)
   );
 
-  reg_bridge #(.TIMEOUT(TIMEOUT)) left_bridge (
+  reg_bridge left_bridge (
     .clk(clk_host), .rst(rst_host),
     .awvalid(s_awvalid[SLAVE_LEFT]), .awready(s_awready[SLAVE_LEFT]), .awaddr(s_awaddr),
     .wvalid(s_wvalid[SLAVE_LEFT]), .wready(s_wready[SLAVE_LEFT]), .wdata(s_wdata),
@@ -311,12 +330,13 @@ module host_bus
     .rvalid(s_rvalid[SLAVE_LEFT]), .rready(s_rready[SLAVE_LEFT]),
     .rdata(s_rdata[SLAVE_LEFT]), .rresp(s_rresp[SLAVE_LEFT]),
     .error(bridge_error[SLAVE_LEFT]), .target_down(left_down),
+    .busy(bridge_busy[SLAVE_LEFT]), .expired(bridge_expired),
     .target_clk(clk_left), .target_rst(rst_left),
     .reg_address(left_address), .reg_wdata(), .reg_we(),
     .reg_rdata(left_rdata), .reg_ready(!rst_left)
   );
 
-  reg_bridge #(.TIMEOUT(TIMEOUT)) right_bridge (
+  reg_bridge right_bridge (
     .clk(clk_host), .rst(rst_host),
     .awvalid(s_awvalid[SLAVE_RIGHT]), .awready(s_awready[SLAVE_RIGHT]), .awaddr(s_awaddr),
     .wvalid(s_wvalid[SLAVE_RIGHT]), .wready(s_wready[SLAVE_RIGHT]), .wdata(s_wdata),
@@ -325,12 +345,13 @@ module host_bus
     .rvalid(s_rvalid[SLAVE_RIGHT]), .rready(s_rready[SLAVE_RIGHT]),
     .rdata(s_rdata[SLAVE_RIGHT]), .rresp(s_rresp[SLAVE_RIGHT]),
     .error(bridge_error[SLAVE_RIGHT]), .target_down(right_down),
+    .busy(bridge_busy[SLAVE_RIGHT]), .expired(bridge_expired),
     .target_clk(clk_right), .target_rst(rst_right),
     .reg_address(right_address), .reg_wdata(), .reg_we(),
     .reg_rdata(right_rdata), .reg_ready(!rst_right)
   );
 
-  reg_bridge #(.TIMEOUT(TIMEOUT)) hram_bridge (
+  reg_bridge hram_bridge (
     .clk(clk_host), .rst(rst_host),
     .awvalid(s_awvalid[SLAVE_HRAM]), .awready(s_awready[SLAVE_HRAM]), .awaddr(s_awaddr),
     .wvalid(s_wvalid[SLAVE_HRAM]), .wready(s_wready[SLAVE_HRAM]), .wdata(s_wdata),
@@ -339,6 +360,7 @@ module host_bus
     .rvalid(s_rvalid[SLAVE_HRAM]), .rready(s_rready[SLAVE_HRAM]),
     .rdata(s_rdata[SLAVE_HRAM]), .rresp(s_rresp[SLAVE_HRAM]),
     .error(bridge_error[SLAVE_HRAM]), .target_down(hram_down),
+    .busy(bridge_busy[SLAVE_HRAM]), .expired(bridge_expired),
     .target_clk(clk_hram), .target_rst(rst_hram),
     .reg_address(hram_address), .reg_wdata(hram_wdata), .reg_we(hram_we),
     .reg_rdata(hram_rdata), .reg_ready(hram_ready)

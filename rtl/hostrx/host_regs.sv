@@ -71,13 +71,14 @@ module host_regs
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] access_wdata, access_rdata;
   logic [1:0]  access_resp;
+  logic        access_taken;
 
   axil_access bus (
     .clk, .rst,
     .awvalid, .awready, .awaddr, .wvalid, .wready, .wdata, .bvalid, .bready, .bresp,
     .arvalid, .arready, .araddr, .rvalid, .rready, .rdata, .rresp,
     .access_valid, .access_write, .access_address, .access_wdata,
-    .access_done, .access_resp, .access_rdata
+    .access_done, .access_resp, .access_rdata, .access_taken
   );
 
   logic [5:0]  word;
@@ -116,7 +117,6 @@ module host_regs
     if (rst) begin
       access_done         <= 1'b0;
       access_resp         <= '0;
-      access_rdata        <= '0;
       flash_pending       <= 1'b0;
       dest_high           <= DEST_RESET[47:32];
       source_high         <= SOURCE_RESET[47:32];
@@ -138,17 +138,15 @@ module host_regs
 
       // Answer flash words from the port
       if (flash_pending) begin
-        access_done  <= 1'b1;
-        access_resp  <= flash_ready ? RESP_OKAY : RESP_SLVERR;
-        access_rdata <= flash_rdata;
+        access_done <= 1'b1;
+        access_resp <= flash_ready ? RESP_OKAY : RESP_SLVERR;
       end
 
       if (access_valid && flash_word) begin
         flash_pending <= 1'b1;
       end else if (access_valid) begin
-        access_done  <= 1'b1;
-        access_resp  <= RESP_OKAY;
-        access_rdata <= '0;
+        access_done <= 1'b1;
+        access_resp <= RESP_OKAY;
 
         // Write the local registers
         if (access_write) begin
@@ -173,8 +171,6 @@ module host_regs
             default: ;
           endcase
         end
-
-        access_rdata <= word[4] ? '0 : words[word[3:0]];
       end
 
       // Start a host reset or reconfiguration once the response has left
@@ -185,6 +181,13 @@ module host_regs
         reconfigure_pending <= 1'b0;
       end
     end
+  end
+
+  // Read a local word or the flash port, zero once the answer is taken
+  always_ff @(posedge clk) begin
+    if (rst || access_taken)              access_rdata <= '0;
+    else if (flash_pending)               access_rdata <= flash_rdata;
+    else if (access_valid && !flash_word) access_rdata <= word[4] ? '0 : words[word[3:0]];
   end
 
 endmodule

@@ -2,9 +2,7 @@
 
 module reg_bridge
   import register_map_pkg::*;
-#(
-  parameter int TIMEOUT = 1024
-) (
+(
   input  logic        clk,
   input  logic        rst,
 
@@ -29,6 +27,10 @@ module reg_bridge
   output logic        error,
   output logic        target_down,
 
+  // Shared time-out, counting while any bridge is busy
+  output logic        busy,
+  input  logic        expired,
+
   // Register port in the target domain, read data one cycle after the address
   input  logic        target_clk,
   input  logic        target_rst,
@@ -39,21 +41,20 @@ module reg_bridge
   input  logic        reg_ready
 );
 
-  localparam int TIMER_BITS = $clog2(TIMEOUT);
-
   typedef enum logic [1:0] {IDLE, SETTLE, WAIT} state_t;
 
   logic        access_valid, access_write, access_done;
   logic [15:0] access_address;
   logic [31:0] access_wdata, access_rdata;
   logic [1:0]  access_resp;
+  logic        access_taken;
 
   axil_access bus (
     .clk, .rst,
     .awvalid, .awready, .awaddr, .wvalid, .wready, .wdata, .bvalid, .bready, .bresp,
     .arvalid, .arready, .araddr, .rvalid, .rready, .rdata, .rresp,
     .access_valid, .access_write, .access_address, .access_wdata,
-    .access_done, .access_resp, .access_rdata
+    .access_done, .access_resp, .access_rdata, .access_taken
   );
 
   // Clear both sides when either is reset
@@ -69,12 +70,13 @@ module reg_bridge
   // the front end holds the address and data meanwhile. A time-out drops
   // the request, and a new one waits until the old answer has gone low, so
   // a late answer is never taken for the next access.
-  state_t                state;
-  logic [TIMER_BITS-1:0] timer;
-  logic                  request, request_set, request_drop;
-  logic                  answer, answer_seen, answer_error;
-  logic [31:0]           answer_data;
-  logic                  expired;
+  state_t      state;
+  logic        request, request_set, request_drop;
+  logic        answer, answer_seen, answer_error;
+  logic [31:0] answer_data;
+  logic        answer_ok;
+
+  assign busy = state != IDLE;
 
   bit_sync #(.STAGES(2)) answer_sync (.clk(clk), .rst(host_clear), .d(answer), .q(answer_seen));
 
@@ -87,25 +89,21 @@ module reg_bridge
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state        <= IDLE;
-      timer        <= '0;
       request_set  <= 1'b0;
       request_drop <= 1'b0;
       access_done  <= 1'b0;
       access_resp  <= '0;
-      access_rdata <= '0;
+      answer_ok    <= 1'b0;
       error        <= 1'b0;
-      expired      <= 1'b0;
     end else begin
       access_done  <= 1'b0;
+      answer_ok    <= 1'b0;
       error        <= 1'b0;
       request_set  <= 1'b0;
       request_drop <= 1'b0;
-      timer        <= timer + 1'b1;
-      expired      <= timer == TIMER_BITS'(TIMEOUT - 2);
 
       unique case (state)
         IDLE: begin
-          timer <= '0;
           if (access_valid) begin
             if (host_cleared) begin
               access_done  <= 1'b1;
@@ -140,7 +138,7 @@ module reg_bridge
             request_drop <= 1'b1;
             access_done  <= 1'b1;
             access_resp  <= answer_error ? RESP_SLVERR : RESP_OKAY;
-            access_rdata <= answer_data;
+            answer_ok    <= !answer_error;
             error        <= answer_error;
             state        <= IDLE;
           end
@@ -149,6 +147,14 @@ module reg_bridge
         default: state <= IDLE;
       endcase
     end
+  end
+
+  // Take the read data of an OKAY answer, and clear it once the master has it
+  // The target holds its answer still while the answer level is high, so
+  // the data is sampled here without a synchronizer.
+  always_ff @(posedge clk) begin
+    if (rst || access_taken) access_rdata <= '0;
+    else if (answer_ok)      access_rdata <= answer_data;
   end
 
   // Target side
@@ -165,36 +171,24 @@ module reg_bridge
 
   always_ff @(posedge target_clk or posedge target_clear) begin
     if (target_clear) begin
-      step         <= READY;
-      reg_address  <= '0;
-      reg_wdata    <= '0;
-      we_pending   <= 1'b0;
-      ready_seen   <= 1'b0;
-      answer       <= 1'b0;
-      answer_error <= 1'b0;
-      answer_data  <= '0;
+      step       <= READY;
+      we_pending <= 1'b0;
+      answer     <= 1'b0;
     end else begin
       we_pending <= 1'b0;
       unique case (step)
         READY: begin
           if (request_seen) begin
-            reg_address <= access_address;
-            reg_wdata   <= access_wdata;
-            we_pending  <= access_write;
-            step        <= PRESENT;
+            we_pending <= access_write;
+            step       <= PRESENT;
           end
         end
 
-        PRESENT: begin
-          ready_seen <= reg_ready;
-          step       <= CAPTURE;
-        end
+        PRESENT: step <= CAPTURE;
 
         CAPTURE: begin
-          answer_data  <= reg_rdata;
-          answer_error <= !ready_seen;
-          answer       <= 1'b1;
-          step         <= ANSWERED;
+          answer <= 1'b1;
+          step   <= ANSWERED;
         end
 
         ANSWERED: begin
@@ -206,6 +200,19 @@ module reg_bridge
 
         default: step <= READY;
       endcase
+    end
+  end
+
+  // Hold the access and the answer still while they cross
+  always_ff @(posedge target_clk) begin
+    if (step == READY && request_seen) begin
+      reg_address <= access_address;
+      reg_wdata   <= access_wdata;
+    end
+    if (step == PRESENT) ready_seen <= reg_ready;
+    if (step == CAPTURE) begin
+      answer_data  <= reg_rdata;
+      answer_error <= !ready_seen;
     end
   end
 

@@ -41,13 +41,12 @@ module request_engine #(
   logic [7:0]  words;
   logic [31:0] header;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] status, access_word;
+  logic [31:0] status;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [6:0]  access_index, last_index;
   logic        final_access;
   logic [2:0]  step;
   logic [1:0]  answer_resp;
-  logic [31:0] answer_data;
   logic        length_ok, header_ok, frame_bad, request_bad;
   logic [15:0] count;
 
@@ -115,13 +114,11 @@ module request_engine #(
       status          <= '0;
       frame_bad       <= 1'b0;
       request_bad     <= 1'b0;
-      access_word     <= '0;
       access_index    <= '0;
       last_index      <= '0;
       final_access    <= 1'b0;
       step            <= '0;
       answer_resp     <= '0;
-      answer_data     <= '0;
       pointer         <= '0;
       write_enable    <= 1'b0;
       write_address   <= '0;
@@ -194,19 +191,19 @@ module request_engine #(
           unique case (step)
             3'd0:    pointer <= {access_index, 1'b0} + 8'd2;
             3'd1:    pointer <= {access_index, 1'b0} + 8'd3;
-            3'd3:    access_word <= read_data;
+            3'd3: begin
+              cmd_write   <= read_data[31];
+              cmd_address <= read_data[15:0];
+            end
             3'd4: begin
-              step <= '0;
+              step      <= '0;
+              cmd_wdata <= cmd_write ? read_data : '0;
               if (stopped) begin
                 answer_resp <= 2'd2;
-                answer_data <= '0;
                 state       <= ANSWER;
               end else begin
-                cmd_valid   <= 1'b1;
-                cmd_write   <= access_word[31];
-                cmd_address <= access_word[15:0];
-                cmd_wdata   <= access_word[31] ? read_data : '0;
-                state       <= ACCESS;
+                cmd_valid <= 1'b1;
+                state     <= ACCESS;
               end
             end
             default: ;
@@ -216,7 +213,6 @@ module request_engine #(
         ACCESS: begin
           if (cmd_done) begin
             answer_resp <= cmd_resp;
-            answer_data <= cmd_write || cmd_resp != 2'd0 ? '0 : cmd_rdata;
             state       <= ANSWER;
           end
         end
@@ -227,10 +223,10 @@ module request_engine #(
           write_enable <= 1'b1;
           if (step == 3'd0) begin
             write_address <= {access_index, 1'b0} + 8'd2;
-            write_data    <= {access_word[31], 13'd0, answer_resp, access_word[15:0]};
+            write_data    <= {cmd_write, 13'd0, answer_resp, cmd_address};
           end else begin
             write_address <= {access_index, 1'b0} + 8'd3;
-            write_data    <= answer_data;
+            write_data    <= cmd_write || answer_resp != 2'd0 ? '0 : cmd_rdata;
             step          <= '0;
             access_index  <= access_index + 1'b1;
             if (final_access) begin

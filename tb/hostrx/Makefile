@@ -4,7 +4,7 @@ ROOT  := $(abspath ../..)
 OUT   := $(ROOT)/build/tb/hostrx
 BENCH := hostrx_tb
 
-VFLAGS := --binary --timing --timescale 1ns/1ps -Wno-INITIALDLY -Wno-SYNCASYNCNET -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -j 4
+VFLAGS := --binary --timing --timescale 1ns/1ps -Wno-INITIALDLY -Wno-SYNCASYNCNET -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -j 2
 
 SOURCES := $(addprefix $(ROOT)/sim/ecp5/,IDDRX1F.v ODDRX1F.v) \
            $(ROOT)/rtl/generated/prach_tables_pkg.sv \
