@@ -22,8 +22,8 @@ module axil_access (
   output logic [31:0] rdata,
   output logic [1:0]  rresp,
 
-  // One access at a time towards the block, address and data held until
-  // the master has taken the answer
+  // One access at a time towards the block, address and data held by the
+  // master until it has taken the answer
   output logic        access_valid,
   output logic        access_write,
   output logic [15:0] access_address,
@@ -42,6 +42,11 @@ module axil_access (
   assign rdata        = access_rdata;
   assign access_taken = (bvalid && bready) || (rvalid && rready);
 
+  // Use the address and data of the master in place
+  // The master holds them until it has taken the answer, so no copy is kept.
+  assign access_address = access_write ? awaddr : araddr;
+  assign access_wdata   = wdata;
+
   // Take a write when address and data are both offered, reads otherwise
   // The ready outputs come from registers, one cycle after the request, so
   // no path runs from the master through this block and back.
@@ -55,6 +60,7 @@ module axil_access (
       take_write   <= 1'b0;
       take_read    <= 1'b0;
       access_valid <= 1'b0;
+      access_write <= 1'b0;
       bvalid       <= 1'b0;
       rvalid       <= 1'b0;
     end else begin
@@ -62,6 +68,13 @@ module axil_access (
       take_write   <= !busy && !take_write && !take_read && awvalid && wvalid;
       take_read    <= !busy && !take_write && !take_read && !(awvalid && wvalid) && arvalid;
       if (take_write || take_read) busy <= 1'b1;
+
+      // Keep the write flag low between accesses
+      // A target whose clock stops just after it saw a request can sample
+      // the flag when the clock returns, long after a time-out. It then
+      // reads instead of writing whatever the master offers by then.
+      if (take_write)        access_write <= 1'b1;
+      else if (access_taken) access_write <= 1'b0;
 
       // Hold the answer until the master takes it
       if (access_done) begin
@@ -76,13 +89,8 @@ module axil_access (
     end
   end
 
-  // Hold the access and its answer code
+  // Hold the answer code
   always_ff @(posedge clk) begin
-    if (take_write || take_read) begin
-      access_write   <= take_write;
-      access_address <= take_write ? awaddr : araddr;
-      access_wdata   <= wdata;
-    end
     if (access_done) begin
       bresp <= access_resp;
       rresp <= access_resp;
