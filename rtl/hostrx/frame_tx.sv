@@ -34,7 +34,7 @@ module frame_tx #(
   logic [1:0]   phase;
   logic [7:0]   words;
   logic [5:0]   pad_bytes;
-  logic [111:0] header;
+  logic [95:0]  addresses;
   logic [7:0]   byte_select;
 
   logic         byte_valid, byte_in_crc, byte_is_fcs;
@@ -58,7 +58,10 @@ module frame_tx #(
   always_comb begin
     unique case (region)
       PREAMBLE: byte_select = remaining == '0 ? 8'hd5 : 8'h55;
-      HEADER:   byte_select = header[8 * remaining[3:0] +: 8];
+      HEADER: begin
+        if (remaining[3:1] == '0) byte_select = remaining[0] ? ETHER_TYPE[15:8] : ETHER_TYPE[7:0];
+        else                      byte_select = addresses[8 * (remaining[3:0] - 4'd2) +: 8];
+      end
       DATA: begin
         unique case (phase)
           2'd0:    byte_select = read_data[31:24];
@@ -84,7 +87,6 @@ module frame_tx #(
       phase       <= '0;
       words       <= '0;
       pad_bytes   <= '0;
-      header      <= '0;
       byte_valid  <= 1'b0;
       byte_in_crc <= 1'b0;
       byte_is_fcs <= 1'b0;
@@ -110,7 +112,6 @@ module frame_tx #(
             phase     <= '0;
             words     <= frame_words;
             pad_bytes <= frame_words < 8'd12 ? 6'(MIN_PAYLOAD) - {frame_words[3:0], 2'b00} : '0;
-            header    <= {dest_mac, source_mac, ETHER_TYPE};
           end
         end
 
@@ -147,6 +148,11 @@ module frame_tx #(
         default: region <= IDLE;
       endcase
     end
+  end
+
+  // Take the addresses at the start of each frame
+  always_ff @(posedge clk) begin
+    if (start) addresses <= {dest_mac, source_mac};
   end
 
   // Step the word address READ_LATENCY cycles ahead of its bytes

@@ -39,7 +39,7 @@ module request_engine #(
   state_t      state;
   logic        collecting, stopped;
   logic [7:0]  words;
-  logic [31:0] header;
+  logic        type_ok;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] status;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -72,8 +72,7 @@ module request_engine #(
   // Check the request against its frame
   // A frame shorter than the Ethernet minimum carries 46 payload bytes, so
   // a short request may sit in front of padding.
-  assign count     = header[15:0];
-  assign header_ok = words != '0 && header[31:16] == 16'h0101 && !count[0]
+  assign header_ok = words != '0 && type_ok && !count[0]
                   && count >= 16'd2 && count <= 16'(MAX_WORDS);
   assign length_ok = status[10:0] == {count[8:0], 2'b00}
                   || (count < 16'd12 && status[10:0] == 11'd46);
@@ -110,7 +109,8 @@ module request_engine #(
       collecting      <= 1'b0;
       stopped         <= 1'b0;
       words           <= '0;
-      header          <= '0;
+      type_ok         <= 1'b0;
+      count           <= '0;
       status          <= '0;
       frame_bad       <= 1'b0;
       request_bad     <= 1'b0;
@@ -153,7 +153,10 @@ module request_engine #(
               write_address <= entry_first ? 8'd0 : words;
               write_data    <= entry;
               words         <= entry_first ? 8'd1 : words + 1'b1;
-              if (entry_first) header <= entry;
+              if (entry_first) begin
+                type_ok <= entry[31:16] == 16'h0101;
+                count   <= entry[15:0];
+              end
             end
           end
         end
