@@ -1,7 +1,6 @@
 // DSP register blocks
 
 module dsp_regs (
-  input  logic             clk,
   input  logic             rst,
 
   // Bridge port
@@ -49,7 +48,7 @@ module dsp_regs (
 
   typedef enum logic [1:0] {FROM_SCHED, FROM_CORE, FROM_CAPTURE, FROM_LOCAL} source_t;
 
-  source_t    source, source_read;
+  source_t    source;
   logic [5:0] word;
   logic       local_word;
   logic [31:0] local_rdata;
@@ -91,33 +90,29 @@ module dsp_regs (
     endcase
   end
 
-  // Read the local words one cycle after the address, like the blocks
+  // Select the local words
+  // The bridge takes the data a cycle after the address, so the local words
+  // need no register to line up with the blocks.
   logic [15:0] link_word;
 
   assign link_word = word[3] ? link_marker[word[2:0]] : link_underflow[word[2:0]];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      source_read <= FROM_LOCAL;
-      local_rdata <= '0;
+  always_comb begin
+    if (reg_address[8]) begin
+      local_rdata = word[4] ? {16'd0, link_word}
+                            : {12'd0, reports_held, report_refused, report_malformed};
     end else begin
-      source_read <= source;
-      if (reg_address[8]) begin
-        local_rdata <= word[4] ? {16'd0, link_word}
-                               : {12'd0, reports_held, report_refused, report_malformed};
-      end else begin
-        unique case (word[1:0])
-          2'd0:    local_rdata <= slot_count;
-          2'd1:    local_rdata <= {generation_buffer1, generation_buffer0};
-          2'd2:    local_rdata <= {24'd0, joined};
-          default: local_rdata <= {10'd0, field_errors};
-        endcase
-      end
+      unique case (word[1:0])
+        2'd0:    local_rdata = slot_count;
+        2'd1:    local_rdata = {generation_buffer1, generation_buffer0};
+        2'd2:    local_rdata = {24'd0, joined};
+        default: local_rdata = {10'd0, field_errors};
+      endcase
     end
   end
 
   always_comb begin
-    unique case (source_read)
+    unique case (source)
       FROM_SCHED:   reg_rdata = sched_rdata;
       FROM_CORE:    reg_rdata = core_rdata;
       FROM_CAPTURE: reg_rdata = capture_rdata;
