@@ -45,21 +45,46 @@ module axil_interconnect
   input  logic [SLAVES-1:0][1:0]  s_rresp
 );
 
-  // Decode each transaction in a register stage and route it two cycles
-  // after it appears. Holding ready low meanwhile keeps the decode off the
-  // paths into the slaves, and the master must hold its address anyway.
+  // Decode each transaction in two register stages and route it three
+  // cycles after it appears. Holding ready low meanwhile keeps the decode
+  // off the paths into the slaves, and the master must hold its address
+  // anyway.
   logic              open, seen, writing, missing;
   logic [2:0]        slave, slave_found;
   logic [SLAVES-1:0] route_write, route_read;
   logic              error_valid, closing;
 
+  // Match the address against each block, then pick the slave
+  logic [15:0] address;
+  logic [3:0]  block;
+  logic        host_match, dsp_match, link_match, hram_match, offered;
+
+  assign address = awvalid && wvalid ? awaddr : araddr;
+
+  always_ff @(posedge clk) begin
+    block      <= address[15:12];
+    host_match <= host_register(address);
+    dsp_match  <= dsp_register(address);
+    link_match <= link_register(address[11:0]);
+    hram_match <= address[11:3] == '0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      offered     <= 1'b0;
       seen        <= 1'b0;
       slave_found <= SLAVE_NONE;
     end else begin
-      seen        <= !open && ((awvalid && wvalid) || arvalid);
-      slave_found <= register_slave(awvalid && wvalid ? awaddr : araddr);
+      offered <= !open && ((awvalid && wvalid) || arvalid);
+      seen    <= offered && !open && ((awvalid && wvalid) || arvalid);
+      unique case (block)
+        4'h0:    slave_found <= host_match ? SLAVE_HOST : SLAVE_NONE;
+        4'h1:    slave_found <= dsp_match ? SLAVE_DSP : SLAVE_NONE;
+        4'h2:    slave_found <= link_match ? SLAVE_LEFT : SLAVE_NONE;
+        4'h3:    slave_found <= link_match ? SLAVE_RIGHT : SLAVE_NONE;
+        4'h4:    slave_found <= hram_match ? SLAVE_HRAM : SLAVE_NONE;
+        default: slave_found <= SLAVE_NONE;
+      endcase
     end
   end
 

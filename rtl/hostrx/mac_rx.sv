@@ -50,9 +50,15 @@ module mac_rx #(
     return result;
   endfunction
 
+  // Compare the byte position without carry chains, they sit on the enables
+  logic in_address, in_payload;
+
+  assign in_address = frame_bytes[10:3] == '0 && frame_bytes[2:1] != 2'b11;
+  assign in_payload = frame_bytes[10:4] != '0 || frame_bytes[3:1] == 3'b111;
+
   // Expected header byte, the source address is not checked
   always_comb begin
-    if (frame_bytes < 11'd6)        expected = own_mac[8 * (5 - int'(frame_bytes[2:0])) +: 8];
+    if (in_address)                 expected = own_mac[8 * (5 - int'(frame_bytes[2:0])) +: 8];
     else if (frame_bytes == 11'd12) expected = ETHER_TYPE[15:8];
     else                            expected = ETHER_TYPE[7:0];
   end
@@ -129,7 +135,7 @@ module mac_rx #(
             if (frame_bytes != '1) frame_bytes <= frame_bytes + 1'b1;
 
             // Check the destination and type
-            if (frame_bytes < 11'd6 || frame_bytes == 11'd12 || frame_bytes == 11'd13) begin
+            if (in_address || frame_bytes == 11'd12 || frame_bytes == 11'd13) begin
               if (rx_data != expected) match <= 1'b0;
             end
 
@@ -140,7 +146,7 @@ module mac_rx #(
             end
 
             // Keep the last four bytes back, they are the FCS at the end
-            if (frame_bytes >= 11'd14) begin
+            if (in_payload) begin
               tail <= {tail[23:0], rx_data};
               if (tail_bytes != 3'd4) tail_bytes <= tail_bytes + 1'b1;
             end

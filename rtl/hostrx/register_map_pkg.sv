@@ -48,15 +48,4 @@ package register_map_pkg;
 
   /* verilator lint_on UNUSEDSIGNAL */
 
-  function automatic logic [2:0] register_slave(input logic [15:0] address);
-    case (address[15:12])
-      4'h0:    return host_register(address) ? SLAVE_HOST : SLAVE_NONE;
-      4'h1:    return dsp_register(address) ? SLAVE_DSP : SLAVE_NONE;
-      4'h2:    return link_register(address[11:0]) ? SLAVE_LEFT : SLAVE_NONE;
-      4'h3:    return link_register(address[11:0]) ? SLAVE_RIGHT : SLAVE_NONE;
-      4'h4:    return address[11:3] == '0 ? SLAVE_HRAM : SLAVE_NONE;
-      default: return SLAVE_NONE;
-    endcase
-  endfunction
-
 endpackage
