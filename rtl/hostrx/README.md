@@ -56,8 +56,10 @@ Capture read-out requests (type 0x04) count as malformed until the capture read-
 ## Executing accesses
 
 Each access waits until the previous one has been answered. The interconnect decodes the
-address in a register stage, so an access reaches its block two cycles after the master offers
-it. Every address that the register map does not name gets DECERR, the gaps inside a block
+address in two register stages, so an access reaches its block three cycles after the master
+offers it. The master holds the address and data until it has taken the answer, and the slaves
+use them in place. Every slave keeps its read data zero until it answers, so the interconnect
+ORs the slaves together. Every address that the register map does not name gets DECERR, the gaps inside a block
 included. The answer words overwrite the access words in the buffer, and the read data is zero
 for writes and for every answer other than OKAY.
 
@@ -71,7 +73,11 @@ A bridge passes one access at a time with a request level and an answer level, e
 flip-flops, while the address, data and answer are held still. A level is used instead of a
 toggle so that a request dropped at a time-out cannot be executed later, when a stopped clock
 returns. The target side registers the address and data, presents them to its block for one
-cycle, and takes the read data one cycle later.
+cycle, and takes the read data one cycle later. The link blocks and the local words of the DSP
+block select their data without a register, and the bridge registers it. The four bridges share
+one time-out counter because only one access is on the bus at a time. A bridge keeps its write
+flag low between accesses, so a target that sees a stale request after a time-out performs a
+read.
 
 | Target state | Answer |
 |---|---|
@@ -144,19 +150,24 @@ the target fails unless that run fails.
 ## Timing and size
 
 You place and route `host_bus` alone out of context with `bash tb/hostrx/ooc.sh`. Every clock gets
-a third above its rate (the host and receive clocks 167 MHz), and the netlist is placed with seeds
-1 to 4. The script fails when the host clock misses 167 MHz on seed 1 or a report is missing.
+a third above its rate (the host and receive clocks 167 MHz). The script fails when the host clock
+misses 167 MHz on seed 1 or a report is missing.
 
-| Seed | Host clock | Receive clock | DSP | Link left | Link right | HyperRAM |
-|---|---|---|---|---|---|---|
-| 1 | 169.8 | 186.2 | 199.2 | 228.3 | 228.0 | 433.5 |
-| 2 | 172.6 | 171.4 | 206.9 | 217.5 | 226.4 | 385.8 |
-| 3 | 169.2 | 170.8 | 212.1 | 231.4 | 245.6 | 374.7 |
-| 4 | 166.6 | 163.8 | 196.7 | 210.5 | 182.1 | 472.8 |
+The figures below come from the netlist of `host_bus` synthesized with `synth_ecp5 -nowidelut`
+and placed alone with seeds 1 to 3, before and after the area cuts that share the bridges'
+time-out counter and OR the slaves' read data. Seed 4 was not run.
 
-Figures are in MHz. On seeds 2 to 4 the host clock is limited by a block RAM output that feeds a
-flip-flop with no logic between (4.26 ns clock to output, then routing), because yosys maps the
-inferred block RAMs without their output registers. The receive clock on seed 4 is limited by the
-byte path of `mac_rx`. `host_bus` takes 3,723 LUT positions (TRELLIS_COMB), 2,167 flip-flops and
-2 DP16KD. About 1,500 of those LUTs are the read multiplexers of the two link blocks and the DSP
-status block, which select among about 1,400 status bits.
+| Netlist | Seed | Host clock | Receive clock | DSP | Link left | Link right | HyperRAM |
+|---|---|---|---|---|---|---|---|
+| before | 1 | 154.9 | 145.8 | 279.1 | 248.2 | 221.3 | 304.3 |
+| before | 2 | 170.2 | 146.2 | 219.2 | 206.9 | 203.0 | 464.5 |
+| after | 1 | 155.9 | 150.1 | 191.8 | 183.8 | 185.0 | 399.0 |
+| after | 2 | 161.3 | 159.9 | 168.4 | 193.8 | 192.5 | 474.2 |
+| after | 3 | 166.6 | 163.2 | 171.0 | 198.5 | 174.3 | 464.5 |
+
+Figures are in MHz. Every clock meets its own rate, but the host and receive clocks miss the
+167 MHz margin target on every seed. The slow paths are mostly routing (about 4.7 of 6.4 ns), in
+the length arithmetic of `frame_tx` that feeds `txd` and in the bridge answer code that feeds the
+transmitter's enables. `host_bus` takes 3,438 logic cells (TRELLIS_COMB), 1,707 flip-flops and
+2 DP16KD after the cuts, against 3,693 cells and 2,167 flip-flops before. About 1,300 of those
+cells are the read multiplexers over the status bits that the register map defines.
