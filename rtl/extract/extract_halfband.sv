@@ -16,7 +16,8 @@ module extract_halfband (
   import prach_tables_pkg::*;
 
   // Count stored inputs so that history from before a reset reads as zero
-  logic [3:0] even_next, odd_next;
+  logic [4:0] even_next;
+  logic [3:0] odd_next;
   logic [4:0] even_count;
   logic [3:0] odd_count;
 
@@ -55,25 +56,27 @@ module extract_halfband (
   end
 
   // Address the pair e[j+1+k], e[j-k] around the newest input e[j+12]
-  logic [3:0] addr_front, addr_back;
-  logic       keep_front, keep_back, part_im, move;
+  logic [3:0] step_pair, addr_front;
+  logic [4:0] newest, addr_back;
+  logic       step_im;
+  logic       keep_front, keep_back, part_im;
   logic       pair_on, pair_first, pair_last;
   logic [3:0] pair;
 
+  assign step_im   = step >= 5'd12;
+  assign step_pair = step_im ? 4'(step - 5'd12) : step[3:0];
+  assign newest    = even_next - 1'b1;
+  assign addr_back = newest - 5'(12 + step_pair);
+
   always_ff @(posedge clk) begin
-    logic [3:0] k, newest;
-    k = (step < 5'd12) ? step[3:0] : 4'(step - 5'd12);
-    newest = even_next - 1'b1;
-    addr_front  <= newest - 4'(11 - k);
-    addr_back   <= newest - 4'(12 + k);
-    keep_front  <= 5'(11 - k) < even_count;
-    keep_back   <= 5'(12 + k) < even_count;
-    part_im     <= step >= 5'd12;
-    pair        <= k;
-    pair_first  <= busy && (k == 4'd0);
-    pair_last   <= busy && (k == 4'd11);
+    addr_front  <= newest[3:0] - 4'(11 - step_pair);
+    keep_front  <= 5'(11 - step_pair) < even_count;
+    keep_back   <= 5'(12 + step_pair) < even_count;
+    part_im     <= step_im;
+    pair        <= step_pair;
+    pair_first  <= busy && (step_pair == 4'd0);
+    pair_last   <= busy && (step_pair == 4'd11);
     pair_on     <= busy;
-    move        <= busy && (step == 5'd0);
   end
 
   // Keep the outer taps hb[22 - 2k] of the twelve pairs
@@ -109,29 +112,36 @@ module extract_halfband (
     else     out_valid <= on_pipe[2] && last_pipe[2] && im_pipe[2];
   end
 
-  // Store the even inputs of the four occasions side by side for the 24 outer taps. The
-  // twelve newest are read from front and the twelve before them from back. An input moves
-  // to back when it is read for the first pair, so each store needs one read port.
-  logic [119:0] back [16];
-  logic [119:0] front_word, back_word;
+  // Keep the twelve newest even inputs of the four occasions side by side in distributed RAM.
+  // The parts of an even input are written one by one as the comb sends them, each part in
+  // its own store, to the slot after the newest, which the output in progress never reads.
+  logic [119:0] front_word;
 
-  // Write the parts of an even input one by one as the comb sends them, each part in its own
-  // store. They go to the slot after the newest, which the output in progress never reads.
   for (genvar p = 0; p < 8; p++) begin : g_front
     logic [14:0] part_store [16];
 
     always_ff @(posedge clk) begin
-      if (in_part_valid && in_part_index == {1'b1, 3'(p)}) part_store[even_next] <= in_part_value;
+      if (in_part_valid && in_part_index == {1'b1, 3'(p)}) part_store[even_next[3:0]] <= in_part_value;
     end
 
     assign front_word[30 * (p % 4) + 15 * (p / 4) +: 15] = part_store[addr_front];
   end
 
-  always_ff @(posedge clk) begin
-    if (move) back[addr_front] <= front_word;
-  end
+  // Keep the twelve even inputs before them in two block RAMs, occasions 0 and 1 in one and
+  // 2 and 3 in the other, one word per slot and part. The ring of 32 slots leaves the slot
+  // being written clear of the twelve that are read.
+  logic [1:0][35:0] back_word;
 
-  assign back_word  = back[addr_back];
+  for (genvar r = 0; r < 2; r++) begin : g_back
+    (* ram_style = "block" *) logic [1:0][17:0] back_store [64];
+
+    always_ff @(posedge clk) begin
+      if (in_part_valid && in_part_index[3] && in_part_index[1] == 1'(r))
+        back_store[{even_next, in_part_index[2]}][in_part_index[0]] <= 18'($signed(in_part_value));
+    end
+
+    always_ff @(posedge clk) back_word[r] <= back_store[{addr_back, ~step_im}];
+  end
 
   // Store the odd inputs in block RAM, one part per word in the order the comb sends them
   (* ram_style = "block" *) logic [14:0] odd_store [128];
@@ -200,7 +210,7 @@ module extract_halfband (
     always_ff @(posedge clk) begin
       logic signed [14:0] front_part, back_part;
       front_part = part_im ? $signed(front_word[30 * o +: 15]) : $signed(front_word[30 * o + 15 +: 15]);
-      back_part  = part_im ? $signed(back_word[30 * o +: 15])  : $signed(back_word[30 * o + 15 +: 15]);
+      back_part  = $signed(back_word[o / 2][18 * (o % 2) +: 15]);
       if (!keep_front) front_part = '0;
       if (!keep_back)  back_part = '0;
       pair_sum <= 16'(front_part) + 16'(back_part);
