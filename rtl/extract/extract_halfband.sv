@@ -15,63 +15,77 @@ module extract_halfband (
 
   import prach_tables_pkg::*;
 
-  // Count stored inputs so that history from before a reset reads as zero
+  // Count stored inputs so that history from before a reset reads as zero. The newest twelve
+  // even inputs are counted apart from the twelve before them.
   logic [4:0] even_next;
-  logic [3:0] odd_next;
-  logic [4:0] even_count;
-  logic [3:0] odd_count;
+  logic [3:0] odd_next, odd_count;
+  logic [3:0] front_count, back_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      even_next  <= '0;
-      even_count <= '0;
-      odd_next   <= '0;
-      odd_count  <= '0;
+      even_next   <= '0;
+      front_count <= '0;
+      back_count  <= '0;
+      odd_next    <= '0;
+      odd_count   <= '0;
     end else if (in_valid) begin
       if (in_even) begin
         even_next <= even_next + 1'b1;
-        if (even_count != 5'd31) even_count <= even_count + 1'b1;
+        if (front_count != 4'd12)     front_count <= front_count + 1'b1;
+        else if (back_count != 4'd12) back_count <= back_count + 1'b1;
       end else begin
         odd_next <= odd_next + 1'b1;
-        if (odd_count != 4'd15) odd_count <= odd_count + 1'b1;
+        if (odd_count != 4'd12) odd_count <= odd_count + 1'b1;
       end
     end
   end
 
+  // Compare in plain logic, because a carry chain this short costs more
+  function automatic logic less(input logic [3:0] a, input logic [3:0] b);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 4; i++) result = (~a[i] & b[i]) | (~(a[i] ^ b[i]) & result);
+    return result;
+  endfunction
+
   // Step through 12 symmetric pairs for the real parts, then 12 for the imaginary parts
-  logic       busy;
-  logic [4:0] step;
+  logic       busy, step_im;
+  logic [3:0] step_pair;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy <= 1'b0;
-      step <= '0;
+      busy      <= 1'b0;
+      step_im   <= 1'b0;
+      step_pair <= '0;
     end else if (in_valid && in_even) begin
-      busy <= 1'b1;
-      step <= '0;
+      busy      <= 1'b1;
+      step_im   <= 1'b0;
+      step_pair <= '0;
     end else if (busy) begin
-      busy <= (step != 5'd23);
-      step <= step + 1'b1;
+      if (step_pair == 4'd11) begin
+        busy      <= !step_im;
+        step_im   <= !step_im;
+        step_pair <= '0;
+      end else begin
+        step_pair <= step_pair + 1'b1;
+      end
     end
   end
 
   // Address the pair e[j+1+k], e[j-k] around the newest input e[j+12]
-  logic [3:0] step_pair, addr_front;
+  logic [3:0] addr_front;
   logic [4:0] newest, addr_back;
-  logic       step_im;
   logic       keep_front, keep_back, part_im;
   logic       pair_on, pair_first, pair_last;
   logic [3:0] pair;
 
-  assign step_im   = step >= 5'd12;
-  assign step_pair = step_im ? 4'(step - 5'd12) : step[3:0];
   assign newest    = even_next - 1'b1;
   assign addr_back = newest - 5'(12 + step_pair);
 
   always_ff @(posedge clk) begin
     addr_front  <= newest[3:0] - 4'(11 - step_pair);
-    keep_front  <= 5'(11 - step_pair) < even_count;
-    keep_back   <= 5'(12 + step_pair) < even_count;
+    keep_front  <= less(4'(11 - step_pair), front_count);
+    keep_back   <= less(step_pair, back_count);
     part_im     <= step_im;
     pair        <= step_pair;
     pair_first  <= busy && (step_pair == 4'd0);
@@ -140,7 +154,7 @@ module extract_halfband (
         back_store[{even_next, in_part_index[2]}][in_part_index[0]] <= 18'($signed(in_part_value));
     end
 
-    always_ff @(posedge clk) back_word[r] <= back_store[{addr_back, ~step_im}];
+    always_ff @(posedge clk) back_word[r] <= back_store[{addr_back, !step_im}];
   end
 
   // Store the odd inputs in block RAM, one part per word in the order the comb sends them
@@ -151,57 +165,36 @@ module extract_halfband (
     if (in_part_valid && !in_part_index[3]) odd_store[{odd_next, in_part_index[2:0]}] <= in_part_value;
   end
 
-  // Fetch the next output's centre tap input vs[2j+3] when an odd input arrives. This holds
-  // only because the odd input comes exactly twelve cycles after the even one, so exactly one
-  // odd input lies between two outputs. Real parts go first because the current output still
-  // reads its imaginary centre four cycles after the odd input.
-  logic       fetch_on, fetch_keep, load_on;
-  logic [2:0] fetch_count, load_part;
-  logic [3:0] fetch_slot;
+  // Fetch the centre tap input vs[2j+3] of the next output, the real parts at steps 16 to 19
+  // after the current output has read its imaginary centre, and the imaginary parts at steps
+  // 4 to 7 of the next output after it has read its real centre. This holds only because the
+  // odd input comes exactly twelve cycles after the even one, so the odd count stays the same
+  // between the two fetches.
+  logic       fetch_on, fetch_keep, load_on, load_keep;
+  logic [1:0] load_occ;
+
+  assign fetch_on   = busy && step_pair[3:2] == 2'b01;
+  assign fetch_keep = odd_count[3] && odd_count[2];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      fetch_on    <= 1'b0;
-      fetch_count <= '0;
-    end else if (in_valid && !in_even) begin
-      fetch_on    <= 1'b1;
-      fetch_count <= '0;
-    end else if (fetch_on) begin
-      fetch_on    <= fetch_count != 3'd7;
-      fetch_count <= fetch_count + 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_valid && !in_even) begin
-      fetch_slot <= odd_next - 4'd11;
-      fetch_keep <= odd_count >= 4'd11;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fetch_on) odd_read <= odd_store[{fetch_slot, ~fetch_count[2], fetch_count[1:0]}];
+    if (fetch_on) odd_read <= odd_store[{4'(odd_next - 4'd12), step_im, step_pair[1:0]}];
   end
 
   always_ff @(posedge clk) begin
     if (rst) load_on <= 1'b0;
     else     load_on <= fetch_on;
-    load_part <= {~fetch_count[2], fetch_count[1:0]};
+    load_occ  <= step_pair[1:0];
+    load_keep <= fetch_keep;
   end
 
   // Filter each occasion with its own multiplier
   for (genvar o = 0; o < 4; o++) begin : g_occ
     // Load the centre tap input, zero until the history is complete
-    logic signed [14:0] centre_re, centre_im;
+    logic signed [14:0] centre;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
-        centre_re <= '0;
-        centre_im <= '0;
-      end else if (load_on && load_part[1:0] == 2'(o)) begin
-        if (load_part[2]) centre_re <= fetch_keep ? $signed(odd_read) : '0;
-        else              centre_im <= fetch_keep ? $signed(odd_read) : '0;
-      end
+      if (rst) centre <= '0;
+      else if (load_on && load_occ == 2'(o)) centre <= load_keep ? $signed(odd_read) : '0;
     end
 
     // Add each pair
@@ -232,7 +225,7 @@ module extract_halfband (
     always_ff @(posedge clk) begin
       logic [32:0] sum;
       logic [32:16] base_high;
-      base_high = first_pipe[1] ? 17'($signed(im_pipe[1] ? centre_im : centre_re)) : acc_high;
+      base_high = first_pipe[1] ? 17'(centre) : acc_high;
       sum = {base_high, acc_low} + product + 33'(first_pipe[1]);
       if (on_pipe[1]) acc_high <= sum[32:16];
       if (rst || (on_pipe[1] && last_pipe[1])) acc_low <= '1;
