@@ -25,10 +25,6 @@ module extractor (
   output logic               ch_lost
 );
 
-  // Input samples per slot and the half-band look-ahead in input samples
-  localparam int SLOT_INPUT = 15360;
-  localparam int LOOKAHEAD = 98;
-
   // Mix every occasion
   logic             mix_valid;
   logic [3:0][13:0] mix_sum;
@@ -73,8 +69,6 @@ module extractor (
   // Label each output when its newest input arrives. The phase is right from the first slot
   // start after a reset, so outputs that reach back before it are marked lost, unless the
   // reset ended at a slot start and the history is the zero of the model.
-  localparam int CLEAN_FROM = 8 * 13 + LOOKAHEAD;
-
   logic seen_strobe, slot_ok, prev_slot_ok, clean_start;
   logic [12:0] tag_queue [4];
   logic [1:0]  tag_read, tag_write;
@@ -100,15 +94,20 @@ module extractor (
       tag_read  <= '0;
       tag_write <= '0;
     end else begin
+      // Derive j = (n - 98) / 8 from n / 8 with bit tests for the constant compares. Inputs
+      // 0 to 97 of a slot complete samples 1908 to 1919 of the previous slot, which differ
+      // from n / 8 - 12 only in bits 10:7. From j = 13 on, whose newest input is 202, no
+      // sample needs history from before the slot start.
       if (smp_stb && smp_n[2:0] == 3'd2) begin
-        logic        late, ok;
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic [13:0] offset;
-        /* verilator lint_on UNUSEDSIGNAL */
-        late = smp_n < 14'(LOOKAHEAD);
-        ok = late ? prev_slot_ok : slot_ok && (clean_start || smp_n >= 14'(CLEAN_FROM));
-        offset = late ? smp_n + 14'(SLOT_INPUT - LOOKAHEAD) : smp_n - 14'(LOOKAHEAD);
-        tag_queue[tag_write] <= {offset[13:3], slot_buf ^ late, ant_lost || !ok};
+        logic [10:0] group, j;
+        logic        late, clean, ok;
+        group = smp_n[13:3];
+        late  = group[10:4] == '0 && !(group[3] && group[2]);
+        clean = group[10:5] != '0 || (group[4] && group[3] && group[2:0] != '0);
+        j = {9'(group[10:2] - 9'd3), group[1:0]};
+        if (late) j[10:7] = 4'b1110;
+        ok = late ? prev_slot_ok : slot_ok && (clean_start || clean);
+        tag_queue[tag_write] <= {j, slot_buf ^ late, ant_lost || !ok};
         tag_write <= tag_write + 1'b1;
       end
       if (hb_valid) tag_read <= tag_read + 1'b1;
