@@ -73,17 +73,16 @@ module extract_halfband (
   end
 
   // Address the pair e[j+1+k], e[j-k] around the newest input e[j+12]
-  logic [3:0] addr_front;
-  logic [4:0] newest, addr_back;
+  logic [4:0] newest, addr_front, addr_back;
   logic       keep_front, keep_back, part_im;
   logic       pair_on, pair_first, pair_last;
   logic [3:0] pair;
 
   assign newest    = even_next - 1'b1;
-  assign addr_back = newest - 5'(12 + step_pair);
+  assign addr_front = newest - 5'(11 - step_pair);
+  assign addr_back  = newest - 5'(12 + step_pair);
 
   always_ff @(posedge clk) begin
-    addr_front  <= newest[3:0] - 4'(11 - step_pair);
     keep_front  <= less(4'(11 - step_pair), front_count);
     keep_back   <= less(step_pair, back_count);
     part_im     <= step_im;
@@ -126,35 +125,26 @@ module extract_halfband (
     else     out_valid <= on_pipe[2] && last_pipe[2] && im_pipe[2];
   end
 
-  // Keep the twelve newest even inputs of the four occasions side by side in distributed RAM.
-  // The parts of an even input are written one by one as the comb sends them, each part in
-  // its own store, to the slot after the newest, which the output in progress never reads.
-  logic [119:0] front_word;
+  // Keep the even inputs of the four occasions in block RAM, occasions 0 and 1 in one word and
+  // 2 and 3 in another, one word per slot and part. The parts are written one by one as the
+  // comb sends them, to the slot after the newest, and a ring of 32 slots keeps that slot
+  // clear of the 24 being read. Every input is written twice, so that the front e[j+1+k] and
+  // the back e[j-k] of a pair each have their own read port.
+  logic [1:0][35:0] front_word, back_word;
 
-  for (genvar p = 0; p < 8; p++) begin : g_front
-    logic [14:0] part_store [16];
-
-    always_ff @(posedge clk) begin
-      if (in_part_valid && in_part_index == {1'b1, 3'(p)}) part_store[even_next[3:0]] <= in_part_value;
-    end
-
-    assign front_word[30 * (p % 4) + 15 * (p / 4) +: 15] = part_store[addr_front];
-  end
-
-  // Keep the twelve even inputs before them in two block RAMs, occasions 0 and 1 in one and
-  // 2 and 3 in the other, one word per slot and part. The ring of 32 slots leaves the slot
-  // being written clear of the twelve that are read.
-  logic [1:0][35:0] back_word;
-
-  for (genvar r = 0; r < 2; r++) begin : g_back
+  for (genvar r = 0; r < 2; r++) begin : g_even
+    (* ram_style = "block" *) logic [1:0][17:0] front_store [64];
     (* ram_style = "block" *) logic [1:0][17:0] back_store [64];
 
     always_ff @(posedge clk) begin
-      if (in_part_valid && in_part_index[3] && in_part_index[1] == 1'(r))
-        back_store[{even_next, in_part_index[2]}][in_part_index[0]] <= 18'($signed(in_part_value));
+      if (in_part_valid && in_part_index[3] && in_part_index[1] == 1'(r)) begin
+        front_store[{even_next, in_part_index[2]}][in_part_index[0]] <= 18'($signed(in_part_value));
+        back_store[{even_next, in_part_index[2]}][in_part_index[0]]  <= 18'($signed(in_part_value));
+      end
     end
 
-    always_ff @(posedge clk) back_word[r] <= back_store[{addr_back, !step_im}];
+    always_ff @(posedge clk) front_word[r] <= front_store[{addr_front, !step_im}];
+    always_ff @(posedge clk) back_word[r]  <= back_store[{addr_back, !step_im}];
   end
 
   // Store the odd inputs in block RAM, one part per word in the order the comb sends them
@@ -202,7 +192,7 @@ module extract_halfband (
 
     always_ff @(posedge clk) begin
       logic signed [14:0] front_part, back_part;
-      front_part = part_im ? $signed(front_word[30 * o +: 15]) : $signed(front_word[30 * o + 15 +: 15]);
+      front_part = $signed(front_word[o / 2][18 * (o % 2) +: 15]);
       back_part  = $signed(back_word[o / 2][18 * (o % 2) +: 15]);
       if (!keep_front) front_part = '0;
       if (!keep_back)  back_part = '0;
