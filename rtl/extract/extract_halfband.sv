@@ -74,7 +74,7 @@ module extract_halfband (
 
   // Address the pair e[j+1+k], e[j-k] around the newest input e[j+12]
   logic [4:0] newest, addr_front, addr_back;
-  logic       keep_front, keep_back, part_im;
+  logic       part_im;
   logic       pair_on, pair_first, pair_last;
   logic [3:0] pair;
 
@@ -83,8 +83,6 @@ module extract_halfband (
   assign addr_back  = newest - 5'(12 + step_pair);
 
   always_ff @(posedge clk) begin
-    keep_front  <= less(4'(11 - step_pair), front_count);
-    keep_back   <= less(step_pair, back_count);
     part_im     <= step_im;
     pair        <= step_pair;
     pair_first  <= busy && (step_pair == 4'd0);
@@ -143,8 +141,14 @@ module extract_halfband (
       end
     end
 
-    always_ff @(posedge clk) front_word[r] <= front_store[{addr_front, !step_im}];
-    always_ff @(posedge clk) back_word[r]  <= back_store[{addr_back, !step_im}];
+    // Read zero from a slot that has held no input since the reset. The clear maps to the
+    // block RAM's output reset, so it takes no logic cells.
+    always_ff @(posedge clk) begin
+      if (!less(4'(11 - step_pair), front_count)) front_word[r] <= '0;
+      else                                        front_word[r] <= front_store[{addr_front, !step_im}];
+      if (!less(step_pair, back_count)) back_word[r] <= '0;
+      else                              back_word[r] <= back_store[{addr_back, !step_im}];
+    end
   end
 
   // Store the odd inputs in block RAM, one part per word in the order the comb sends them
@@ -160,31 +164,33 @@ module extract_halfband (
   // 4 to 7 of the next output after it has read its real centre. This holds only because the
   // odd input comes exactly twelve cycles after the even one, so the odd count stays the same
   // between the two fetches.
-  logic       fetch_on, fetch_keep, load_on, load_keep;
+  logic       fetch_on, fetch_keep, load_on;
   logic [1:0] load_occ;
 
   assign fetch_on   = busy && step_pair[3:2] == 2'b01;
   assign fetch_keep = odd_count[3] && odd_count[2];
 
+  // Read zero until the history is complete. The read data are used only after a fetch, so
+  // the clear need not wait for one and maps to the output reset.
   always_ff @(posedge clk) begin
-    if (fetch_on) odd_read <= odd_store[{4'(odd_next - 4'd12), step_im, step_pair[1:0]}];
+    if (!fetch_keep)   odd_read <= '0;
+    else if (fetch_on) odd_read <= odd_store[{4'(odd_next - 4'd12), step_im, step_pair[1:0]}];
   end
 
   always_ff @(posedge clk) begin
     if (rst) load_on <= 1'b0;
     else     load_on <= fetch_on;
     load_occ  <= step_pair[1:0];
-    load_keep <= fetch_keep;
   end
 
   // Filter each occasion with its own multiplier
   for (genvar o = 0; o < 4; o++) begin : g_occ
-    // Load the centre tap input, zero until the history is complete
+    // Load the centre tap input
     logic signed [14:0] centre;
 
     always_ff @(posedge clk) begin
       if (rst) centre <= '0;
-      else if (load_on && load_occ == 2'(o)) centre <= load_keep ? $signed(odd_read) : '0;
+      else if (load_on && load_occ == 2'(o)) centre <= $signed(odd_read);
     end
 
     // Add each pair
@@ -194,8 +200,6 @@ module extract_halfband (
       logic signed [14:0] front_part, back_part;
       front_part = $signed(front_word[o / 2][18 * (o % 2) +: 15]);
       back_part  = $signed(back_word[o / 2][18 * (o % 2) +: 15]);
-      if (!keep_front) front_part = '0;
-      if (!keep_back)  back_part = '0;
       pair_sum <= 16'(front_part) + 16'(back_part);
     end
 
