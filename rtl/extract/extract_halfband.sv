@@ -78,7 +78,7 @@ module extract_halfband (
   logic       pair_on, pair_first, pair_last;
   logic [3:0] pair;
 
-  assign newest    = even_next - 1'b1;
+  assign newest     = even_next - 1'b1;
   assign addr_front = newest - 5'(11 - step_pair);
   assign addr_back  = newest - 5'(12 + step_pair);
 

@@ -25,53 +25,60 @@ module extract_integrator (
   // Twelve cycles on, both sums of all four occasions are held together for one cycle
   assign out_ready = sample_step[6];
 
-  // Integrate at the input rate. Each stage adds for the real part in one cycle and for the
-  // imaginary part in the next, so one adder serves both and older holds the other part.
-  // Occasions 2 and 3 run one cycle behind 0 and 1.
+  // Integrate the eight parts on three adders per stage. The mixer sends the real parts of
+  // occasions 0 and 1 in the strobe cycle, their imaginary parts and the real parts of 2 and
+  // 3 in the next, and the imaginary parts of 2 and 3 in the third. Lane 0 takes re0, im0 and
+  // im3, lane 1 re1, im1 and re3 one cycle late, and lane 2 re2 and im2. Each lane keeps its
+  // parts in a ring that turns once per part, and every stage runs one cycle behind the one
+  // before it, so it adds the part that stage has just finished.
   logic [6:0] active;
-  logic [W-1:0] integ [4][1:4];
-  logic [W-1:0] integ_older [4][1:4];
-  logic [3:0][W-1:0] feed;
-  logic [3:0] carry;
+  logic [13:0] late;
+  logic [2:0][13:0] feed;
 
   assign active = {sample_step, in_valid};
 
-  // Take the rounding bit of the mixed sum as the first stage's carry in
-  for (genvar o = 0; o < 4; o++) begin : g_feed
-    assign feed[o]  = W'($signed(in_sum[o][13:1]));
-    assign carry[o] = in_sum[o][0];
-  end
+  always_ff @(posedge clk) late <= in_sum[3];
+
+  assign feed[0] = sample_step[2] ? in_sum[3] : in_sum[0];
+  assign feed[1] = sample_step[2] ? late : in_sum[1];
+  assign feed[2] = in_sum[2];
+
+  logic [W-1:0] ring [3][1:4][3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int o = 0; o < 4; o++) begin
+      for (int l = 0; l < 3; l++) begin
         for (int k = 1; k <= 4; k++) begin
-          integ[o][k]       <= '0;
-          integ_older[o][k] <= '0;
+          for (int i = 0; i <= ((l < 2) ? 2 : 1); i++) ring[l][k][i] <= '0;
         end
       end
     end else begin
-      for (int o = 0; o < 4; o++) begin
-        int late;
-        late = (o < 2) ? 0 : 1;
+      for (int l = 0; l < 3; l++) begin
         for (int k = 1; k <= 4; k++) begin
-          if (active[k - 1 + late] || active[k + late]) begin
-            if (k == 1)
-              integ[o][k] <= integ_older[o][k] + feed[o] + W'(carry[o]);
-            else
-              integ[o][k] <= integ_older[o][k] + integ[o][k-1];
-            integ_older[o][k] <= integ[o][k];
+          logic [W-1:0] addend;
+          logic         carry;
+          int           last;
+          last   = (l < 2) ? 2 : 1;
+          addend = (k == 1) ? W'($signed(feed[l][13:1])) : ring[l][k-1][0];
+          carry  = (k == 1) ? feed[l][0] : 1'b0;
+          if ((l < 2 && (active[k-1] || active[k] || active[k+1])) ||
+              (l == 2 && (active[k] || active[k+1]))) begin
+            ring[l][k][0] <= ring[l][k][last] + addend + W'(carry);
+            for (int i = 1; i <= last; i++) ring[l][k][i] <= ring[l][k][i-1];
           end
         end
       end
     end
   end
 
-  always_comb begin
-    for (int o = 0; o < 4; o++) begin
-      out_re[o] = integ_older[o][4];
-      out_im[o] = integ[o][4];
-    end
-  end
+  // Pick the parts of one sample out of the rings of the last stage
+  assign out_re[0] = ring[0][4][2];
+  assign out_im[0] = ring[0][4][1];
+  assign out_re[1] = ring[1][4][2];
+  assign out_im[1] = ring[1][4][1];
+  assign out_re[2] = ring[2][4][1];
+  assign out_im[2] = ring[2][4][0];
+  assign out_re[3] = ring[1][4][0];
+  assign out_im[3] = ring[0][4][0];
 
 endmodule
