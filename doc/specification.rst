@@ -263,6 +263,10 @@ samples mixed with both values. Channel samples 1908 to 1919 of the last old slo
 look-ahead inputs from the new slot, and channel samples 0 to 12 of the first new slot take
 their history from the old one, each input mixed with the ``kf`` of its own slot.
 
+Each extractor keeps the even inputs of its half-band history twice in block RAM, two blocks per
+copy, so that both inputs of a symmetric pair are read in one cycle. The odd inputs take a fifth
+block and the NCO tables two more, seven blocks in all.
+
 Window buffer and FFT lanes
 ---------------------------
 
