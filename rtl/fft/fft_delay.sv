@@ -30,13 +30,16 @@ module fft_delay #(
     end
 
     assign dout = rd_hold;
-  end else if (LENGTH >= 16) begin : g_lutram
-    logic [WIDTH-1:0] head [16];
+  end else if (LENGTH >= 4) begin : g_lutram
+    localparam int AW = (LENGTH > 16) ? 4 : $clog2(LENGTH);
+
+    logic [WIDTH-1:0] head [2**AW];
     logic [WIDTH-1:0] head_out;
 
-    // Read each 16-entry LUT RAM asynchronously at its write address
-    always_ff @(posedge clk) head[index[3:0]] <= din;
-    assign head_out = head[index[3:0]];
+    // Read each LUT RAM of up to 16 entries asynchronously at its write address. Short
+    // lines go there too, because a shift register costs a flip-flop per bit and stage.
+    always_ff @(posedge clk) head[index[AW-1:0]] <= din;
+    assign head_out = head[index[AW-1:0]];
 
     // Chain a second one for 32 entries
     if (LENGTH == 32) begin : g_tail

@@ -12,7 +12,7 @@ module fft_w8 #(
 );
 
   logic [2:0] index;
-  logic [1:0] exponent;
+  logic [1:0] exponent, late_exponent;
   logic signed [18:0] in_r, in_i, pa_re, qa_re, pa_im, qa_im;
   logic       carry_re, carry_im;
   logic signed [18:0] u_re, u_im, hold_im, operand;
@@ -24,19 +24,21 @@ module fft_w8 #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [19:0] sum_re, sum_im;
   logic signed [31:0] product;
-  logic signed [18:0] pass_re [1:4];
-  logic signed [18:0] pass_im [1:4];
   /* verilator lint_on UNUSEDSIGNAL */
-  logic       bypass [1:5];
-  logic       negate [1:5];
+  logic signed [17:0] pass_re, pass_im;
+  logic       negate;
   logic       network_negate [2:3];
+
+  function automatic logic [1:0] exponent_at(input logic [2:0] position);
+    return position[0] ? {position[1], position[2]} : 2'd0;
+  endfunction
 
   // Track the element position
   always_ff @(posedge clk) begin
     if (rst) index <= START[2:0];
     else     index <= index + 1'b1;
   end
-  assign exponent = index[0] ? {index[1], index[2]} : 2'd0;
+  assign exponent = exponent_at(index);
 
   // Select the operands of u_re and u_im for W_8^e
   // e = 0: (xr, xi)  e = 1: (xr + xi, xi - xr)  e = 2: (xi, -xr)  e = 3: (xi - xr, ~(xr + xi))
@@ -73,15 +75,14 @@ module fft_w8 #(
     u_re      <= sum_re[19:1];
     u_im      <= sum_im[19:1];
     odd       <= index[0];
-    bypass[1] <= !exponent[0];
-    negate[1] <= (exponent == 2'd3);
+    negate    <= (exponent == 2'd3);
   end
 
   // Share one multiplier: u_re of an odd element goes in first, its u_im one cycle
   // later, in the slot that the following even element leaves free
   always_ff @(posedge clk) begin
     hold_im     <= u_im;
-    hold_negate <= negate[1];
+    hold_negate <= negate;
   end
   assign operand        = odd ? u_re : hold_im;
   assign operand_negate = !odd && hold_negate;
@@ -106,24 +107,16 @@ module fft_w8 #(
     product_re <= product[31:14];
   end
 
-  // Carry the passed values and flags along
-  always_ff @(posedge clk) begin
-    pass_re[1] <= u_re;
-    pass_im[1] <= u_im;
-    for (int k = 2; k <= 4; k++) begin
-      pass_re[k] <= pass_re[k-1];
-      pass_im[k] <= pass_im[k-1];
-    end
-    for (int k = 2; k <= 5; k++) begin
-      bypass[k] <= bypass[k-1];
-      negate[k] <= negate[k-1];
-    end
-  end
+  // Carry the passed values along in LUT RAM
+  fft_delay #(.WIDTH(36), .LENGTH(4)) pass (
+    .clk(clk), .index(7'(index)), .din({u_re[17:0], u_im[17:0]}), .dout({pass_re, pass_im}));
 
-  // Pick the product or the passed value
+  // Pick the product or the passed value, with the flags of the element five cycles back
+  assign late_exponent = exponent_at(index - 3'd5);
+
   always_ff @(posedge clk) begin
-    out_re <= bypass[5] ? pass_re[4][17:0] : product_re;
-    out_im <= (bypass[5] ? pass_im[4][17:0] : product[31:14]) + 18'(negate[5]);
+    out_re <= !late_exponent[0] ? pass_re : product_re;
+    out_im <= (!late_exponent[0] ? pass_im : product[31:14]) + 18'(late_exponent == 2'd3);
   end
 
 endmodule
