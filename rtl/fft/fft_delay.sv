@@ -12,10 +12,11 @@ module fft_delay #(
   output logic [WIDTH-1:0] dout
 );
 
-  if (LENGTH >= 64) begin : g_block
+  if (LENGTH >= 32) begin : g_block
     localparam int AW = $clog2(LENGTH);
 
-    logic [WIDTH-1:0] mem [LENGTH];
+    // Keep 32 entries in block RAM as well, where LUT RAM would take 18 cells
+    (* ram_style = "block" *) logic [WIDTH-1:0] mem [LENGTH];
     logic [AW-1:0]    read_addr;
     logic [WIDTH-1:0] rd_data, rd_hold;
 
@@ -31,25 +32,14 @@ module fft_delay #(
 
     assign dout = rd_hold;
   end else if (LENGTH >= 4) begin : g_lutram
-    localparam int AW = (LENGTH > 16) ? 4 : $clog2(LENGTH);
+    localparam int AW = $clog2(LENGTH);
 
-    logic [WIDTH-1:0] head [2**AW];
-    logic [WIDTH-1:0] head_out;
+    logic [WIDTH-1:0] ring [LENGTH];
 
-    // Read each LUT RAM of up to 16 entries asynchronously at its write address. Short
-    // lines go there too, because a shift register costs a flip-flop per bit and stage.
-    always_ff @(posedge clk) head[index[AW-1:0]] <= din;
-    assign head_out = head[index[AW-1:0]];
-
-    // Chain a second one for 32 entries
-    if (LENGTH == 32) begin : g_tail
-      logic [WIDTH-1:0] tail [16];
-
-      always_ff @(posedge clk) tail[index[3:0]] <= head_out;
-      assign dout = tail[index[3:0]];
-    end else begin : g_single
-      assign dout = head_out;
-    end
+    // Read the LUT RAM asynchronously at its write address. Short lines go there too,
+    // because a shift register costs a flip-flop per bit and stage.
+    always_ff @(posedge clk) ring[index[AW-1:0]] <= din;
+    assign dout = ring[index[AW-1:0]];
   end else begin : g_shift
     logic [WIDTH-1:0] chain [LENGTH];
 
