@@ -86,37 +86,34 @@ module fft128_sdf #(
 
   // First stage pair, N = 128
   fft_butterfly #(.LENGTH(64), .ROTATE_NEXT(1'b1), .START(start_of(AT_S1))) stage1 (
-    .clk(clk), .rst(rst), .in_re(s0_re), .in_im(s0_im), .out_re(s1_re), .out_im(s1_im));
+    .clk(clk), .rst(rst), .phase(phase), .in_re(s0_re), .in_im(s0_im), .out_re(s1_re), .out_im(s1_im));
   fft_butterfly #(.LENGTH(32), .ROTATE_NEXT(1'b0), .START(start_of(AT_S2))) stage2 (
-    .clk(clk), .rst(rst), .in_re(s1_re), .in_im(s1_im), .out_re(s2_re), .out_im(s2_im));
+    .clk(clk), .rst(rst), .phase(phase), .in_re(s1_re), .in_im(s1_im), .out_re(s2_re), .out_im(s2_im));
   fft_twiddle #(.SIZE(128), .START(start_of(AT_T1))) twiddle1 (
-    .clk(clk), .rst(rst), .in_re(s2_re), .in_im(s2_im), .out_re(t1_re), .out_im(t1_im));
+    .clk(clk), .phase(phase), .in_re(s2_re), .in_im(s2_im), .out_re(t1_re), .out_im(t1_im));
 
   // Second stage pair, N = 32
   fft_butterfly #(.LENGTH(16), .ROTATE_NEXT(1'b1), .START(start_of(AT_S3))) stage3 (
-    .clk(clk), .rst(rst), .in_re(t1_re), .in_im(t1_im), .out_re(s3_re), .out_im(s3_im));
+    .clk(clk), .rst(rst), .phase(phase), .in_re(t1_re), .in_im(t1_im), .out_re(s3_re), .out_im(s3_im));
   fft_butterfly #(.LENGTH(8), .ROTATE_NEXT(1'b0), .START(start_of(AT_S4))) stage4 (
-    .clk(clk), .rst(rst), .in_re(s3_re), .in_im(s3_im), .out_re(s4_re), .out_im(s4_im));
+    .clk(clk), .rst(rst), .phase(phase), .in_re(s3_re), .in_im(s3_im), .out_re(s4_re), .out_im(s4_im));
   fft_twiddle #(.SIZE(32), .START(start_of(AT_T2))) twiddle2 (
-    .clk(clk), .rst(rst), .in_re(s4_re), .in_im(s4_im), .out_re(t2_re), .out_im(t2_im));
+    .clk(clk), .phase(phase), .in_re(s4_re), .in_im(s4_im), .out_re(t2_re), .out_im(t2_im));
 
   // Third stage pair, N = 8
   fft_butterfly #(.LENGTH(4), .ROTATE_NEXT(1'b1), .START(start_of(AT_S5))) stage5 (
-    .clk(clk), .rst(rst), .in_re(t2_re), .in_im(t2_im), .out_re(s5_re), .out_im(s5_im));
+    .clk(clk), .rst(rst), .phase(phase), .in_re(t2_re), .in_im(t2_im), .out_re(s5_re), .out_im(s5_im));
   fft_butterfly #(.LENGTH(2), .ROTATE_NEXT(1'b0), .START(start_of(AT_S6))) stage6 (
-    .clk(clk), .rst(rst), .in_re(s5_re), .in_im(s5_im), .out_re(s6_re), .out_im(s6_im));
+    .clk(clk), .rst(rst), .phase(phase), .in_re(s5_re), .in_im(s5_im), .out_re(s6_re), .out_im(s6_im));
   fft_w8 #(.START(start_of(AT_T3))) twiddle3 (
-    .clk(clk), .rst(rst), .in_re(s6_re), .in_im(s6_im), .out_re(t3_re), .out_im(t3_im));
+    .clk(clk), .phase(phase), .in_re(s6_re), .in_im(s6_im), .out_re(t3_re), .out_im(t3_im));
 
   // Last radix-2 stage
   fft_butterfly #(.LENGTH(1), .ROTATE_NEXT(1'b0), .START(start_of(AT_S7))) stage7 (
-    .clk(clk), .rst(rst), .in_re(t3_re), .in_im(t3_im), .out_re(s7_re), .out_im(s7_im));
+    .clk(clk), .rst(rst), .phase(phase), .in_re(t3_re), .in_im(t3_im), .out_re(s7_re), .out_im(s7_im));
 
   // Track the output position
-  always_ff @(posedge clk) begin
-    if (rst) out_index <= start_of(AT_END);
-    else     out_index <= out_index + 1'b1;
-  end
+  assign out_index = phase + start_of(AT_END);
 
   // Register the output in bit-reversed order
   always_ff @(posedge clk) begin

@@ -7,6 +7,9 @@ module fft_butterfly #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [6:0]         phase,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic signed [17:0] in_re,
   input  logic signed [17:0] in_im,
   output logic signed [17:0] out_re,
@@ -15,7 +18,6 @@ module fft_butterfly #(
 
   localparam int SEL = $clog2(LENGTH);
 
-  logic [SEL:0] index;
   logic       second, turn;
   logic signed [17:0] a_re, a_im, diff_re, diff_im, x_re, x_im, y_re, y_im;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -23,20 +25,32 @@ module fft_butterfly #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [35:0] line_in, line_out;
 
-  // Track the element position
+  // Tabulate the half and the rotation per phase, one cycle ahead
+  function automatic logic [2*LENGTH-1:0] flag_table(input bit rotation);
+    logic [2*LENGTH-1:0] flags;
+    for (int p = 0; p < 2 * LENGTH; p++) begin
+      int position;
+      position = (p + 1 + int'(START)) % (2 * LENGTH);
+      if (rotation) flags[p] = ROTATE_NEXT && position >= LENGTH / 2 && position < LENGTH;
+      else          flags[p] = position >= LENGTH;
+    end
+    return flags;
+  endfunction
+
+  localparam logic [2*LENGTH-1:0] SECOND_NEXT = flag_table(1'b0);
+  localparam logic [2*LENGTH-1:0] TURN_NEXT   = flag_table(1'b1);
+
+  // Decode the position from the shared phase. The next stage's -j is applied to the last
+  // quarter of this stage's output, because a -j inside the next stage would need a second
+  // carry for its rounded sum.
   always_ff @(posedge clk) begin
-    if (rst) index <= START[SEL:0];
-    else     index <= index + 1'b1;
-  end
-
-  assign second = index[SEL];
-
-  // Apply the next stage's -j to the last quarter of this stage's output. A -j inside
-  // the next stage would need a second carry for its rounded sum.
-  if (ROTATE_NEXT) begin : g_turn
-    assign turn = !second && index[SEL-1];
-  end else begin : g_plain
-    assign turn = 1'b0;
+    if (rst) begin
+      second <= SECOND_NEXT[2*LENGTH-1];
+      turn   <= TURN_NEXT[2*LENGTH-1];
+    end else begin
+      second <= SECOND_NEXT[phase[SEL:0]];
+      turn   <= TURN_NEXT[phase[SEL:0]];
+    end
   end
 
   // Keep the raw difference in the line, so its rounding shares the output adder. It fits
@@ -48,7 +62,7 @@ module fft_butterfly #(
   assign line_in = second ? {diff_re, diff_im} : {in_re, in_im};
 
   fft_delay #(.WIDTH(36), .LENGTH(LENGTH)) line (
-    .clk(clk), .index(7'(index)), .din(line_in), .dout(line_out));
+    .clk(clk), .index(phase), .din(line_in), .dout(line_out));
 
   // Pick the sum or the held difference, rotated by -j where due
   assign x_re = turn ? a_im : a_re;

@@ -15,18 +15,19 @@ module fft_delay #(
   if (LENGTH >= 32) begin : g_block
     localparam int AW = $clog2(LENGTH);
 
-    // Keep 32 entries in block RAM as well, where LUT RAM would take 18 cells
-    (* ram_style = "block" *) logic [WIDTH-1:0] mem [LENGTH];
-    logic [AW-1:0]    read_addr;
+    // Keep 32 entries in block RAM as well, where LUT RAM would take 18 cells. The read
+    // runs two entries ahead of the write, so the ports never collide.
+    (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] mem [LENGTH];
+    logic [AW-1:0]    write_addr, late_addr;
     logic [WIDTH-1:0] rd_data, rd_hold;
 
     // Read two ahead and register once more, so the slow block RAM output never feeds
-    // the butterfly adders directly
-    assign read_addr = index[AW-1:0] + AW'(2);
-
+    // the butterfly adders directly. The write address trails the index by two cycles.
     always_ff @(posedge clk) begin
-      mem[index[AW-1:0]] <= din;
-      rd_data <= mem[read_addr];
+      late_addr  <= index[AW-1:0];
+      write_addr <= late_addr;
+      mem[write_addr] <= din;
+      rd_data <= mem[index[AW-1:0]];
       rd_hold <= rd_data;
     end
 

@@ -5,7 +5,9 @@ module fft_twiddle #(
   parameter bit [6:0] START = 7'd0
 ) (
   input  logic               clk,
-  input  logic               rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [6:0]         phase,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic signed [17:0] in_re,
   input  logic signed [17:0] in_im,
   output logic signed [17:0] out_re,
@@ -16,7 +18,6 @@ module fft_twiddle #(
 
   localparam int BITS = $clog2(SIZE);
 
-  logic [BITS-1:0] position;
   logic signed [17:0] x_re, x_im, w_re, w_im;
   logic signed [35:0] prod_rr, prod_ii, prod_ri, prod_ir;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -39,16 +40,10 @@ module fft_twiddle #(
     return {wr, wi};
   endfunction
 
-  // Track the element position
-  always_ff @(posedge clk) begin
-    if (rst) position <= START[BITS-1:0];
-    else     position <= position + 1'b1;
-  end
-
-  // Fill the coefficient table
+  // Fill the coefficient table in phase order
   logic [33:0] table_rom [SIZE];
   initial begin
-    for (int p = 0; p < SIZE; p++) table_rom[p] = twiddle(p);
+    for (int p = 0; p < SIZE; p++) table_rom[p] = twiddle((p + int'(START)) % SIZE);
   end
 
   if (SIZE >= 128) begin : g_block
@@ -58,7 +53,7 @@ module fft_twiddle #(
     // Register data and coefficient twice, because a block RAM output is slow to reach
     // a multiplier
     always_ff @(posedge clk) begin
-      w_rom   <= table_rom[position];
+      w_rom   <= table_rom[phase[BITS-1:0]];
       x_re_d1 <= in_re;
       x_im_d1 <= in_im;
     end
@@ -73,7 +68,7 @@ module fft_twiddle #(
     logic [33:0] w_rom;
 
     // Read the small table from LUTs straight into the multiplier register
-    assign w_rom = table_rom[position];
+    assign w_rom = table_rom[phase[BITS-1:0]];
 
     always_ff @(posedge clk) begin
       x_re <= in_re;

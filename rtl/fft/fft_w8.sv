@@ -4,7 +4,9 @@ module fft_w8 #(
   parameter bit [6:0] START = 7'd0
 ) (
   input  logic               clk,
-  input  logic               rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [6:0]         phase,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic signed [17:0] in_re,
   input  logic signed [17:0] in_im,
   output logic signed [17:0] out_re,
@@ -33,11 +35,8 @@ module fft_w8 #(
     return position[0] ? {position[1], position[2]} : 2'd0;
   endfunction
 
-  // Track the element position
-  always_ff @(posedge clk) begin
-    if (rst) index <= START[2:0];
-    else     index <= index + 1'b1;
-  end
+  // Find the element position from the shared phase
+  assign index    = phase[2:0] + START[2:0];
   assign exponent = exponent_at(index);
 
   // Select the operands of u_re and u_im for W_8^e
@@ -109,7 +108,7 @@ module fft_w8 #(
 
   // Carry the passed values along in LUT RAM
   fft_delay #(.WIDTH(36), .LENGTH(4)) pass (
-    .clk(clk), .index(7'(index)), .din({u_re[17:0], u_im[17:0]}), .dout({pass_re, pass_im}));
+    .clk(clk), .index(phase), .din({u_re[17:0], u_im[17:0]}), .dout({pass_re, pass_im}));
 
   // Pick the product or the passed value, with the flags of the element five cycles back
   assign late_exponent = exponent_at(index - 3'd5);
