@@ -20,6 +20,7 @@ module fft_twiddle #(
 
   logic signed [17:0] x_re, x_im, w_re, w_im;
   logic signed [35:0] prod_rr, prod_ii, prod_ri, prod_ir;
+  logic signed [17:0] round_re, round_im;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [36:0] acc_re, acc_im;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -78,15 +79,13 @@ module fft_twiddle #(
     end
   end
 
-  // Multiply
-  always_ff @(posedge clk) begin
-    prod_rr <= x_re * w_re;
-    prod_ii <= x_im * w_im;
-    prod_ri <= x_re * w_im;
-    prod_ir <= x_im * w_re;
-  end
+  // Multiply and add in one cycle. A register on the four 36-bit products would cost more
+  // than the one on the output that keeps the stage latency.
+  assign prod_rr = x_re * w_re;
+  assign prod_ii = x_im * w_im;
+  assign prod_ri = x_re * w_im;
+  assign prod_ir = x_im * w_re;
 
-  // Add the products
   always_ff @(posedge clk) begin
     acc_re <= 37'(prod_rr) - 37'(prod_ii);
     acc_im <= 37'(prod_ri) + 37'(prod_ir);
@@ -94,8 +93,10 @@ module fft_twiddle #(
 
   // Round half up by adding the bit below the result
   always_ff @(posedge clk) begin
-    out_re <= acc_re[32:15] + 18'(acc_re[14]);
-    out_im <= acc_im[32:15] + 18'(acc_im[14]);
+    round_re <= acc_re[32:15] + 18'(acc_re[14]);
+    round_im <= acc_im[32:15] + 18'(acc_im[14]);
+    out_re   <= round_re;
+    out_im   <= round_im;
   end
 
 endmodule
