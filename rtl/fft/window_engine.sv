@@ -38,7 +38,6 @@ module window_engine (
   logic [7:0][1:0]  wr_occ;
   logic [7:0][10:0] wr_j;
   logic [7:0]       wr_slot;
-  logic [7:0][31:0] wr_data;
   logic [7:0]       wr_lost;
 
   always_ff @(posedge clk) begin
@@ -48,7 +47,6 @@ module window_engine (
     wr_j    <= ch_j;
     wr_slot <= ch_slot;
     wr_lost <= ch_lost;
-    for (int a = 0; a < 8; a++) wr_data[a] <= {ch_re[a], ch_im[a]};
   end
 
   // Ring address of a channel sample, continuous across slots because a slot is 1920 samples
@@ -56,8 +54,18 @@ module window_engine (
     return {j[7] ^ slot, j[6:0]};
   endfunction
 
-  // Track lost samples per half window
+  // Track lost samples per half window. The flags are written as set and clear terms,
+  // so that they share the reset instead of taking an enable per channel.
   logic [31:0] lost_prev, lost_cur, win_lost;
+  logic [31:0] hit, half_end, sample_lost;
+
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      hit[c]         = wr_valid[c % 8] && wr_occ[c % 8] == 2'(c / 8);
+      half_end[c]    = hit[c] && wr_j[c % 8][5:0] == 6'd63;
+      sample_lost[c] = hit[c] && wr_lost[c % 8];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -65,23 +73,9 @@ module window_engine (
       lost_cur  <= '0;
       win_lost  <= '0;
     end else begin
-      for (int a = 0; a < 8; a++) begin
-        if (wr_valid[a]) begin
-          logic [4:0] c;
-          logic [5:0] j;
-          logic       half_lost;
-          c = {wr_occ[a], 3'(a)};
-          j = 6'(wr_j[a]);
-          half_lost = lost_cur[c] | wr_lost[a];
-          if (j[5:0] == 6'd63) begin
-            win_lost[c]  <= lost_prev[c] | half_lost;
-            lost_prev[c] <= half_lost;
-            lost_cur[c]  <= 1'b0;
-          end else begin
-            lost_cur[c] <= half_lost;
-          end
-        end
-      end
+      lost_cur  <= (lost_cur | sample_lost) & ~half_end;
+      lost_prev <= (lost_prev & ~half_end) | (half_end & (lost_cur | sample_lost));
+      win_lost  <= (win_lost & ~half_end) | (half_end & (lost_prev | lost_cur | sample_lost));
     end
   end
 
@@ -260,11 +254,14 @@ module window_engine (
 
   // Each antenna ring keeps 256 samples of its four channels. A window waits at most 1419
   // cycles (60 channel samples) for its first FFT input, so 188 samples would be enough.
+  // The rings are written straight from the ports, a cycle ahead of the window logic,
+  // to save a register on the samples. Nothing reads a sample that close to its write.
   for (genvar a = 0; a < 8; a++) begin : g_ring
     logic [31:0] ring [1024];
 
     always_ff @(posedge clk) begin
-      if (wr_valid[a]) ring[{wr_occ[a], ring_address(wr_j[a][7:0], wr_slot[a])}] <= wr_data[a];
+      if (ch_valid[a] && !rst)
+        ring[{ch_occ[a], ring_address(ch_j[a][7:0], ch_slot[a])}] <= {ch_re[a], ch_im[a]};
       bank_data[a] <= ring[bank_addr[a]];
     end
   end
