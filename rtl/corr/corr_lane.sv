@@ -182,16 +182,20 @@ module corr_lane (
     acc_im <= sat_im;
   end
 
-  // Multiply by conjugate root and sum the cross products in one cycle. A register on the
-  // four products would cost more than the one before the transform that keeps the latency.
+  // Multiply by conjugate root
   logic signed [34:0] prod_rr, prod_ii, prod_ir, prod_ri;
-  logic signed [35:0] sum_re, sum_im;
-  logic               valid_2, valid_3;
+  logic               valid_2;
 
-  assign prod_rr = acc_re * root_re;
-  assign prod_ii = acc_im * root_im;
-  assign prod_ir = acc_im * root_re;
-  assign prod_ri = acc_re * root_im;
+  always_ff @(posedge clk) begin
+    prod_rr <= acc_re * root_re;
+    prod_ii <= acc_im * root_im;
+    prod_ir <= acc_im * root_re;
+    prod_ri <= acc_re * root_im;
+  end
+
+  // Sum cross products
+  logic signed [35:0] sum_re, sum_im;
+  logic               valid_3;
 
   always_ff @(posedge clk) begin
     sum_re <= 36'(prod_rr) + 36'(prod_ii);
@@ -210,20 +214,17 @@ module corr_lane (
   // Saturate and conjugate
   // The imaginary part is negated and clamped to +-32767, because -(-32768) does not fit the
   // FFT input.
-  logic signed [15:0] clamp_re, clamp_im, fft_re, fft_im;
+  logic signed [15:0] fft_re, fft_im;
   logic               fft_valid;
 
   always_ff @(posedge clk) begin
-    if (round_re > 22'sd32767) clamp_re <= 16'sd32767;
-    else if (round_re < -22'sd32768) clamp_re <= -16'sd32768;
-    else clamp_re <= 16'(round_re);
+    if (round_re > 22'sd32767) fft_re <= 16'sd32767;
+    else if (round_re < -22'sd32768) fft_re <= -16'sd32768;
+    else fft_re <= 16'(round_re);
 
-    if (round_im >= 22'sd32767) clamp_im <= -16'sd32767;
-    else if (round_im <= -22'sd32767) clamp_im <= 16'sd32767;
-    else clamp_im <= 16'(-round_im);
-
-    fft_re <= clamp_re;
-    fft_im <= clamp_im;
+    if (round_im >= 22'sd32767) fft_im <= -16'sd32767;
+    else if (round_im <= -22'sd32767) fft_im <= 16'sd32767;
+    else fft_im <= 16'(-round_im);
   end
 
   // Delay valid
@@ -301,23 +302,20 @@ module corr_lane (
     else if (fft_valid && fft_count == 7'd0 && !blk_tick) align_error <= 1'b1;
   end
 
-  // Square the output and add the parts in one cycle
+  // Square output
   logic signed [17:0] sq_re_in, sq_im_in;
   logic signed [35:0] sq_re, sq_im;
-  logic [35:0]        power;
   logic [TAG_W-1:0]   tag_1, tag_2;
   logic [6:0]         lag_1, lag_2;
   logic               out_valid_1, out_valid_2, first_1, first_2, last_1, last_2;
-
-  assign sq_re = sq_re_in * sq_re_in;
-  assign sq_im = sq_im_in * sq_im_in;
 
   always_ff @(posedge clk) begin
     sq_re_in <= out_re;
     sq_im_in <= out_im;
     tag_1    <= out_tag;
     lag_1    <= out_bin;
-    power    <= 36'(sq_re) + 36'(sq_im);
+    sq_re    <= sq_re_in * sq_re_in;
+    sq_im    <= sq_im_in * sq_im_in;
     tag_2    <= tag_1;
     lag_2    <= lag_1;
   end
@@ -340,7 +338,7 @@ module corr_lane (
     end
   end
 
-  // Emit profile
+  // Add power and emit profile
   always_ff @(posedge clk) begin
     if (rst) begin
       pf_valid <= 1'b0;
@@ -359,6 +357,8 @@ module corr_lane (
     end
   end
 
-  always_ff @(posedge clk) pf_pow <= power;
+  always_ff @(posedge clk) begin
+    pf_pow <= 36'(sq_re) + 36'(sq_im);
+  end
 
 endmodule

@@ -6,7 +6,6 @@ module fft_butterfly #(
   parameter bit [6:0] START  = 7'd0
 ) (
   input  logic               clk,
-  input  logic               rst,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [6:0]         phase,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -42,15 +41,11 @@ module fft_butterfly #(
 
   // Decode the position from the shared phase. The next stage's -j is applied to the last
   // quarter of this stage's output, because a -j inside the next stage would need a second
-  // carry for its rounded sum.
+  // carry for its rounded sum. The flags take no reset, because in the first cycle after a
+  // reset every stage still holds data from before it.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      second <= SECOND_NEXT[2*LENGTH-1];
-      turn   <= TURN_NEXT[2*LENGTH-1];
-    end else begin
-      second <= SECOND_NEXT[phase[SEL:0]];
-      turn   <= TURN_NEXT[phase[SEL:0]];
-    end
+    second <= SECOND_NEXT[phase[SEL:0]];
+    turn   <= TURN_NEXT[phase[SEL:0]];
   end
 
   // Keep the raw difference in the line, so its rounding shares the output adder. It fits

@@ -20,7 +20,6 @@ module fft_twiddle #(
 
   logic signed [17:0] x_re, x_im, w_re, w_im;
   logic signed [35:0] prod_rr, prod_ii, prod_ri, prod_ir;
-  logic signed [17:0] round_re, round_im;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [36:0] acc_re, acc_im;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -41,29 +40,28 @@ module fft_twiddle #(
     return {wr, wi};
   endfunction
 
-  // Fill the coefficient table in phase order
+  // Fill the coefficient table in phase order, read ahead by the cycles that the table
+  // takes to reach the multipliers. The data goes straight in from the register of the
+  // butterfly before.
+  localparam int AHEAD = (SIZE >= 128) ? 2 : 1;
+
   logic [33:0] table_rom [SIZE];
   initial begin
-    for (int p = 0; p < SIZE; p++) table_rom[p] = twiddle((p + int'(START)) % SIZE);
+    for (int p = 0; p < SIZE; p++) table_rom[p] = twiddle((p + int'(START) + AHEAD) % SIZE);
   end
+
+  assign x_re = in_re;
+  assign x_im = in_im;
 
   if (SIZE >= 128) begin : g_block
     logic [33:0] w_rom;
-    logic signed [17:0] x_re_d1, x_im_d1;
 
-    // Register data and coefficient twice, because a block RAM output is slow to reach
-    // a multiplier
+    // Register the coefficient twice, because a block RAM output is slow to reach a
+    // multiplier
     always_ff @(posedge clk) begin
-      w_rom   <= table_rom[phase[BITS-1:0]];
-      x_re_d1 <= in_re;
-      x_im_d1 <= in_im;
-    end
-
-    always_ff @(posedge clk) begin
-      x_re <= x_re_d1;
-      x_im <= x_im_d1;
-      w_re <= 18'($signed(w_rom[33:17]));
-      w_im <= 18'($signed(w_rom[16:0]));
+      w_rom <= table_rom[phase[BITS-1:0]];
+      w_re  <= 18'($signed(w_rom[33:17]));
+      w_im  <= 18'($signed(w_rom[16:0]));
     end
   end else begin : g_lut
     logic [33:0] w_rom;
@@ -72,20 +70,20 @@ module fft_twiddle #(
     assign w_rom = table_rom[phase[BITS-1:0]];
 
     always_ff @(posedge clk) begin
-      x_re <= in_re;
-      x_im <= in_im;
       w_re <= 18'($signed(w_rom[33:17]));
       w_im <= 18'($signed(w_rom[16:0]));
     end
   end
 
-  // Multiply and add in one cycle. A register on the four 36-bit products would cost more
-  // than the one on the output that keeps the stage latency.
-  assign prod_rr = x_re * w_re;
-  assign prod_ii = x_im * w_im;
-  assign prod_ri = x_re * w_im;
-  assign prod_ir = x_im * w_re;
+  // Multiply
+  always_ff @(posedge clk) begin
+    prod_rr <= x_re * w_re;
+    prod_ii <= x_im * w_im;
+    prod_ri <= x_re * w_im;
+    prod_ir <= x_im * w_re;
+  end
 
+  // Add the products
   always_ff @(posedge clk) begin
     acc_re <= 37'(prod_rr) - 37'(prod_ii);
     acc_im <= 37'(prod_ri) + 37'(prod_ir);
@@ -93,10 +91,8 @@ module fft_twiddle #(
 
   // Round half up by adding the bit below the result
   always_ff @(posedge clk) begin
-    round_re <= acc_re[32:15] + 18'(acc_re[14]);
-    round_im <= acc_im[32:15] + 18'(acc_im[14]);
-    out_re   <= round_re;
-    out_im   <= round_im;
+    out_re <= acc_re[32:15] + 18'(acc_re[14]);
+    out_im <= acc_im[32:15] + 18'(acc_im[14]);
   end
 
 endmodule

@@ -1,6 +1,7 @@
 // Radix-8 twiddle by constants
 
 module fft_w8 #(
+  parameter int       DELAY = 4,
   parameter bit [6:0] START = 7'd0
 ) (
   input  logic               clk,
@@ -29,7 +30,9 @@ module fft_w8 #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [17:0] pass_re, pass_im;
   logic       negate;
-  logic       network_negate [2:3];
+  logic       network_negate [1:3];
+  logic signed [18:0] network_operand;
+  logic [19:0] operand_line [DELAY];
 
   function automatic logic [1:0] exponent_at(input logic [2:0] position);
     return position[0] ? {position[1], position[2]} : 2'd0;
@@ -86,13 +89,22 @@ module fft_w8 #(
   assign operand        = odd ? u_re : hold_im;
   assign operand_negate = !odd && hold_negate;
 
+  // Delay the operand to make up for the twiddle and output registers that the FFT leaves
+  // out elsewhere. At 20 bits it is the narrowest point of the whole pipeline.
+  always_ff @(posedge clk) begin
+    operand_line[0] <= {operand_negate, operand};
+    for (int k = 1; k < DELAY; k++) operand_line[k] <= operand_line[k-1];
+  end
+  assign {network_negate[1], network_operand} = operand_line[DELAY-1];
+
   // Multiply by 11585 = (5 * 9) * 256 + 65, half of round(32768 cos(pi/4)).
   // The rounding constant rides in the spare low bits: 8192 for a plain product, and
   // 3393 with a final +1 for the im part of W_8^3, whose operand is ~(xr + xi).
   always_ff @(posedge clk) begin
-    t1 <= 22'($signed({operand, operand_negate ? 2'b01 : 2'b11})) + 22'(operand);
-    t3 <= 26'($signed({operand, 6'b0})) + 26'(operand);
-    network_negate[2] <= operand_negate;
+    t1 <= 22'($signed({network_operand, network_negate[1] ? 2'b01 : 2'b11}))
+        + 22'(network_operand);
+    t3 <= 26'($signed({network_operand, 6'b0})) + 26'(network_operand);
+    network_negate[2] <= network_negate[1];
   end
 
   always_ff @(posedge clk) begin
@@ -107,11 +119,12 @@ module fft_w8 #(
   end
 
   // Carry the passed values along in LUT RAM
-  fft_delay #(.WIDTH(36), .LENGTH(4)) pass (
+  fft_delay #(.WIDTH(36), .LENGTH(DELAY + 4)) pass (
     .clk(clk), .index(phase), .din({u_re[17:0], u_im[17:0]}), .dout({pass_re, pass_im}));
 
-  // Pick the product or the passed value, with the flags of the element five cycles back
-  assign late_exponent = exponent_at(index - 3'd5);
+  // Pick the product or the passed value, with the flags of the element that left the
+  // input register DELAY + 5 cycles back
+  assign late_exponent = exponent_at(index - 3'(DELAY + 5));
 
   always_ff @(posedge clk) begin
     out_re <= !late_exponent[0] ? pass_re : product_re;
