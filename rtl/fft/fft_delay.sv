@@ -12,41 +12,35 @@ module fft_delay #(
   output logic [WIDTH-1:0] dout
 );
 
-  if (LENGTH >= 64) begin : g_block
+  if (LENGTH >= 32) begin : g_block
     localparam int AW = $clog2(LENGTH);
 
-    logic [WIDTH-1:0] mem [LENGTH];
-    logic [AW-1:0]    read_addr;
+    // Keep 32 entries in block RAM as well, where LUT RAM would take 18 cells. The read
+    // runs two entries ahead of the write, so the ports never collide.
+    (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] mem [LENGTH];
+    logic [AW-1:0]    write_addr, late_addr;
     logic [WIDTH-1:0] rd_data, rd_hold;
 
     // Read two ahead and register once more, so the slow block RAM output never feeds
-    // the butterfly adders directly
-    assign read_addr = index[AW-1:0] + AW'(2);
-
+    // the butterfly adders directly. The write address trails the index by two cycles.
     always_ff @(posedge clk) begin
-      mem[index[AW-1:0]] <= din;
-      rd_data <= mem[read_addr];
+      late_addr  <= index[AW-1:0];
+      write_addr <= late_addr;
+      mem[write_addr] <= din;
+      rd_data <= mem[index[AW-1:0]];
       rd_hold <= rd_data;
     end
 
     assign dout = rd_hold;
-  end else if (LENGTH >= 16) begin : g_lutram
-    logic [WIDTH-1:0] head [16];
-    logic [WIDTH-1:0] head_out;
+  end else if (LENGTH >= 4) begin : g_lutram
+    localparam int AW = $clog2(LENGTH);
 
-    // Read each 16-entry LUT RAM asynchronously at its write address
-    always_ff @(posedge clk) head[index[3:0]] <= din;
-    assign head_out = head[index[3:0]];
+    logic [WIDTH-1:0] ring [LENGTH];
 
-    // Chain a second one for 32 entries
-    if (LENGTH == 32) begin : g_tail
-      logic [WIDTH-1:0] tail [16];
-
-      always_ff @(posedge clk) tail[index[3:0]] <= head_out;
-      assign dout = tail[index[3:0]];
-    end else begin : g_single
-      assign dout = head_out;
-    end
+    // Read the LUT RAM asynchronously at its write address. Short lines go there too,
+    // because a shift register costs a flip-flop per bit and stage.
+    always_ff @(posedge clk) ring[index[AW-1:0]] <= din;
+    assign dout = ring[index[AW-1:0]];
   end else begin : g_shift
     logic [WIDTH-1:0] chain [LENGTH];
 

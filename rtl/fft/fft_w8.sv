@@ -1,10 +1,13 @@
 // Radix-8 twiddle by constants
 
 module fft_w8 #(
+  parameter int       DELAY = 4,
   parameter bit [6:0] START = 7'd0
 ) (
   input  logic               clk,
-  input  logic               rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [6:0]         phase,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic signed [17:0] in_re,
   input  logic signed [17:0] in_im,
   output logic signed [17:0] out_re,
@@ -12,7 +15,7 @@ module fft_w8 #(
 );
 
   logic [2:0] index;
-  logic [1:0] exponent;
+  logic [1:0] exponent, late_exponent;
   logic signed [18:0] in_r, in_i, pa_re, qa_re, pa_im, qa_im;
   logic       carry_re, carry_im;
   logic signed [18:0] u_re, u_im, hold_im, operand;
@@ -24,19 +27,20 @@ module fft_w8 #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [19:0] sum_re, sum_im;
   logic signed [31:0] product;
-  logic signed [18:0] pass_re [1:4];
-  logic signed [18:0] pass_im [1:4];
   /* verilator lint_on UNUSEDSIGNAL */
-  logic       bypass [1:5];
-  logic       negate [1:5];
-  logic       network_negate [2:3];
+  logic signed [17:0] pass_re, pass_im;
+  logic       negate;
+  logic       network_negate [1:3];
+  logic signed [18:0] network_operand;
+  logic [19:0] operand_line [DELAY];
 
-  // Track the element position
-  always_ff @(posedge clk) begin
-    if (rst) index <= START[2:0];
-    else     index <= index + 1'b1;
-  end
-  assign exponent = index[0] ? {index[1], index[2]} : 2'd0;
+  function automatic logic [1:0] exponent_at(input logic [2:0] position);
+    return position[0] ? {position[1], position[2]} : 2'd0;
+  endfunction
+
+  // Find the element position from the shared phase
+  assign index    = phase[2:0] + START[2:0];
+  assign exponent = exponent_at(index);
 
   // Select the operands of u_re and u_im for W_8^e
   // e = 0: (xr, xi)  e = 1: (xr + xi, xi - xr)  e = 2: (xi, -xr)  e = 3: (xi - xr, ~(xr + xi))
@@ -73,26 +77,34 @@ module fft_w8 #(
     u_re      <= sum_re[19:1];
     u_im      <= sum_im[19:1];
     odd       <= index[0];
-    bypass[1] <= !exponent[0];
-    negate[1] <= (exponent == 2'd3);
+    negate    <= (exponent == 2'd3);
   end
 
   // Share one multiplier: u_re of an odd element goes in first, its u_im one cycle
   // later, in the slot that the following even element leaves free
   always_ff @(posedge clk) begin
     hold_im     <= u_im;
-    hold_negate <= negate[1];
+    hold_negate <= negate;
   end
   assign operand        = odd ? u_re : hold_im;
   assign operand_negate = !odd && hold_negate;
+
+  // Delay the operand to make up for the twiddle and output registers that the FFT leaves
+  // out elsewhere. At 20 bits it is the narrowest point of the whole pipeline.
+  always_ff @(posedge clk) begin
+    operand_line[0] <= {operand_negate, operand};
+    for (int k = 1; k < DELAY; k++) operand_line[k] <= operand_line[k-1];
+  end
+  assign {network_negate[1], network_operand} = operand_line[DELAY-1];
 
   // Multiply by 11585 = (5 * 9) * 256 + 65, half of round(32768 cos(pi/4)).
   // The rounding constant rides in the spare low bits: 8192 for a plain product, and
   // 3393 with a final +1 for the im part of W_8^3, whose operand is ~(xr + xi).
   always_ff @(posedge clk) begin
-    t1 <= 22'($signed({operand, operand_negate ? 2'b01 : 2'b11})) + 22'(operand);
-    t3 <= 26'($signed({operand, 6'b0})) + 26'(operand);
-    network_negate[2] <= operand_negate;
+    t1 <= 22'($signed({network_operand, network_negate[1] ? 2'b01 : 2'b11}))
+        + 22'(network_operand);
+    t3 <= 26'($signed({network_operand, 6'b0})) + 26'(network_operand);
+    network_negate[2] <= network_negate[1];
   end
 
   always_ff @(posedge clk) begin
@@ -106,24 +118,17 @@ module fft_w8 #(
     product_re <= product[31:14];
   end
 
-  // Carry the passed values and flags along
-  always_ff @(posedge clk) begin
-    pass_re[1] <= u_re;
-    pass_im[1] <= u_im;
-    for (int k = 2; k <= 4; k++) begin
-      pass_re[k] <= pass_re[k-1];
-      pass_im[k] <= pass_im[k-1];
-    end
-    for (int k = 2; k <= 5; k++) begin
-      bypass[k] <= bypass[k-1];
-      negate[k] <= negate[k-1];
-    end
-  end
+  // Carry the passed values along in LUT RAM
+  fft_delay #(.WIDTH(36), .LENGTH(DELAY + 4)) pass (
+    .clk(clk), .index(phase), .din({u_re[17:0], u_im[17:0]}), .dout({pass_re, pass_im}));
 
-  // Pick the product or the passed value
+  // Pick the product or the passed value, with the flags of the element that left the
+  // input register DELAY + 5 cycles back
+  assign late_exponent = exponent_at(index - 3'(DELAY + 5));
+
   always_ff @(posedge clk) begin
-    out_re <= bypass[5] ? pass_re[4][17:0] : product_re;
-    out_im <= (bypass[5] ? pass_im[4][17:0] : product[31:14]) + 18'(negate[5]);
+    out_re <= !late_exponent[0] ? pass_re : product_re;
+    out_im <= (!late_exponent[0] ? pass_im : product[31:14]) + 18'(late_exponent == 2'd3);
   end
 
 endmodule
