@@ -12,7 +12,7 @@ from pathlib import Path
 DEVICE = {"LUT": 83640, "TRELLIS_FF": 83640, "DP16KD": 208, "MULT18X18D": 156}
 
 # Slice positions taken by cells that are not plain LUTs
-LUT_WEIGHTS = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 4}
+LUT_WEIGHTS = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 6}
 
 GLUE = "Top level, clocks and resets"
 
@@ -159,7 +159,7 @@ def main():
         f"Unit counts come from `{args.netlist}`, synthesized with every instance kept as its own "
         "module, so nothing is optimized across a unit boundary and the counts are upper bounds. "
         f"Device totals come from the flat netlist `{args.flat}`, which is placed and routed. "
-        "LUTs count LUT4 once, CCU2C twice and TRELLIS_DPR16X4 four times, the slice positions each takes.",
+        "LUTs count LUT4 once, CCU2C twice and TRELLIS_DPR16X4 six times, the logic cells each takes once packed (four for the RAM and two that block its write slice).",
         "",
     ]
     if aborts:
