@@ -29,11 +29,11 @@ module link_frame (
   state_t      state;
   logic        slot;
   logic [6:0]  seq;
-  logic [6:0]  last_seq;
   logic        have_last;
   logic [6:0]  index;
   logic [1:0]  phase;
   logic [15:0] held;
+  logic [7:0]  last_byte;
   logic [15:0] crc, crc_next;
   logic [3:0]  fill_count;
 
@@ -48,23 +48,28 @@ module link_frame (
   // Run the CRC over its own two characters, which leaves zero on a good frame
   assign crc_next = crc_step(crc, in_byte);
 
+  // Present the sample from the parser's own registers
+  // A sample is taken in the cycle after smp_valid rises, and the next
+  // character comes two cycles or more after the last one, so none of these
+  // registers has changed by then.
+  assign smp_data  = {held, last_byte};
+  assign smp_seq   = seq;
+  assign smp_index = index;
+  assign smp_slot  = slot;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state      <= HUNT;
       slot       <= 1'b0;
       seq        <= '0;
-      last_seq   <= '0;
       have_last  <= 1'b0;
       index      <= '0;
       phase      <= '0;
       held       <= '0;
+      last_byte  <= '0;
       crc        <= '1;
       fill_count <= '0;
       smp_valid  <= 1'b0;
-      smp_data   <= '0;
-      smp_seq    <= '0;
-      smp_index  <= '0;
-      smp_slot   <= 1'b0;
       frame_ok   <= 1'b0;
       frame_err  <= 1'b0;
       seq_err    <= 1'b0;
@@ -98,12 +103,11 @@ module link_frame (
               end else begin
                 // Check the sequence against the slot marker and the last frame
                 seq_err   <= (slot != (in_byte == 8'd0)) ||
-                             (have_last && in_byte[6:0] != (last_seq == 7'(FRAMES - 1) ? 7'd0 : last_seq + 7'd1));
+                             (have_last && in_byte[6:0] != (seq == 7'(FRAMES - 1) ? 7'd0 : seq + 7'd1));
                 seq       <= in_byte[6:0];
-                last_seq  <= in_byte[6:0];
                 have_last <= 1'b1;
                 crc       <= crc_next;
-                index     <= '0;
+                index     <= '1;
                 phase     <= '0;
                 state     <= DATA;
               end
@@ -115,18 +119,15 @@ module link_frame (
                 state     <= HUNT;
               end else begin
                 crc <= crc_next;
+                // Count the sample on its first character, from all ones
                 unique case (phase)
-                  2'd0: begin held[15:8] <= in_byte; phase <= 2'd1; end
+                  2'd0: begin held[15:8] <= in_byte; phase <= 2'd1; index <= index + 7'd1; end
                   2'd1: begin held[7:0]  <= in_byte; phase <= 2'd2; end
                   default: begin
                     // Emit one sample per three characters
                     smp_valid <= 1'b1;
-                    smp_data  <= {held, in_byte};
-                    smp_seq   <= seq;
-                    smp_index <= index;
-                    smp_slot  <= slot;
+                    last_byte <= in_byte;
                     phase     <= 2'd0;
-                    index     <= index + 7'd1;
                     if (index == 7'(SAMPLES - 1)) state <= CRC_HI;
                   end
                 endcase
