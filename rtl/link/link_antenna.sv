@@ -178,10 +178,12 @@ module link_antenna #(
   end
 
   // Count errors once the lanes are trained
+  // Two events at 0xFFFE add one, so the sum never wraps and needs no clamp.
   function automatic logic [15:0] bump(input logic [15:0] count, input logic [1:0] events);
-    logic [16:0] sum;
-    sum = {1'b0, count} + 17'(events[0]) + 17'(events[1]);
-    return sum[16] ? 16'hFFFF : sum[15:0];
+    logic top;
+    top = &count[15:1];
+    if (top && count[0]) return count;
+    return count + {14'd0, &events && !top, ^events || (&events && top)};
   endfunction
 
   always_ff @(posedge clk or posedge rst_count) begin
