@@ -5,7 +5,7 @@ module link_align (
   input  logic       rst,
   input  logic [3:0] in_bits,     // oldest bit in [3]
   input  logic       unlock,
-  output logic       out_valid,
+  output logic       out_valid,   // character taken at this edge
   output logic [9:0] out_code,    // bit a in [9]
   output logic       out_first,
   output logic       locked,
@@ -19,7 +19,6 @@ module link_align (
   logic [4:0]  fill_new;
   logic        take, comma_any, on_boundary, misplaced, realign, missed;
   logic [1:0]  comma_pos, take_pos, pick;
-  logic [9:0]  pick_code;
 
   assign window = {history, in_bits};
 
@@ -55,10 +54,10 @@ module link_align (
 
   always_comb begin
     unique case (pick)
-      2'd0:    pick_code = window_q[9:0];
-      2'd1:    pick_code = window_q[10:1];
-      2'd2:    pick_code = window_q[11:2];
-      default: pick_code = window_q[12:3];
+      2'd0:    out_code = window_q[9:0];
+      2'd1:    out_code = window_q[10:1];
+      2'd2:    out_code = window_q[11:2];
+      default: out_code = window_q[12:3];
     endcase
   end
 
@@ -71,33 +70,26 @@ module link_align (
   // reported and the lane keeps its boundary.
   assign realign = comma_any && (!locked || (misplaced && missed));
 
+  // Hand the character to the decoder, which registers it
+  assign out_valid = realign || (take && locked);
+  assign out_first = realign;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       fill      <= '0;
       locked    <= 1'b0;
       missed    <= 1'b0;
-      out_valid <= 1'b0;
-      out_code  <= '0;
-      out_first <= 1'b0;
       comma_err <= 1'b0;
     end else begin
-      out_valid <= 1'b0;
-      out_first <= 1'b0;
       comma_err <= 1'b0;
 
       if (realign) begin
-        out_valid <= 1'b1;
-        out_code  <= pick_code;
-        out_first <= 1'b1;
         fill      <= {2'b00, comma_pos};
         locked    <= 1'b1;
         missed    <= 1'b0;
         comma_err <= locked;
       end else if (take) begin
-        // Emit the next character on the current boundary
-        out_valid <= locked;
-        out_code  <= pick_code;
-        fill      <= 4'(fill_new - 5'd10);
+        fill <= 4'(fill_new - 5'd10);
       end else begin
         fill <= fill_new[3:0];
       end

@@ -35,6 +35,10 @@ module link_core #(
   output logic [3:0][15:0] overflow_count
 );
 
+  logic [7:0]        char_valid, char_first;
+  logic [7:0][9:0]   char_code;
+  logic [7:0]        dec_valid, dec_k, dec_comma, dec_fill;
+  logic [7:0][7:0]   dec_byte;
   logic [7:0]        smp_valid, smp_slot;
   logic [7:0][23:0]  smp_data;
   logic [7:0][6:0]   smp_seq, smp_index;
@@ -47,14 +51,36 @@ module link_core #(
     .trained(lane_trained), .tap(lane_tap), .eye(lane_eye), .attempts(side_attempts)
   );
 
-  for (genvar l = 0; l < 8; l++) begin : g_lane
-    link_lane lane (
-      .clk(clk), .rst(rst), .in_bits(lane_bits[l]), .unlock(unlock[l]), .trained(lane_trained[l]),
-      .smp_valid(smp_valid[l]), .smp_data(smp_data[l]), .smp_seq(smp_seq[l]),
-      .smp_index(smp_index[l]), .smp_slot(smp_slot[l]), .locked(lane_locked[l]),
-      .code_err(code_err[l]), .disp_err(disp_err[l]),
-      .comma_err(comma_err[l]), .frame_err(frame_err[l]), .seq_err(seq_err[l]),
-      .crc_err(crc_err[l]), .frame_ok(frame_ok[l])
+  // Align the characters of each lane
+  for (genvar l = 0; l < 8; l++) begin : g_align
+    link_align align (
+      .clk(clk), .rst(rst), .in_bits(lane_bits[l]), .unlock(unlock[l]),
+      .out_valid(char_valid[l]), .out_code(char_code[l]), .out_first(char_first[l]),
+      .locked(lane_locked[l]), .comma_err(comma_err[l])
+    );
+  end
+
+  // Decode lanes 0 to 3 from block RAM and the others in logic
+  // Each RAM port serves one lane, and two RAMs are all the side may add.
+  for (genvar p = 0; p < 4; p++) begin : g_decode
+    link_decode #(.BLOCK_RAM(p < 2)) decode (
+      .clk(clk), .rst(rst), .in_valid(char_valid[2*p +: 2]), .in_code(char_code[2*p +: 2]),
+      .in_first(char_first[2*p +: 2]), .out_valid(dec_valid[2*p +: 2]),
+      .out_k(dec_k[2*p +: 2]), .out_byte(dec_byte[2*p +: 2]), .out_comma(dec_comma[2*p +: 2]),
+      .out_fill(dec_fill[2*p +: 2]), .out_code_err(code_err[2*p +: 2]),
+      .out_disp_err(disp_err[2*p +: 2])
+    );
+  end
+
+  // Check the frames of each lane
+  for (genvar l = 0; l < 8; l++) begin : g_frame
+    link_frame frame (
+      .clk(clk), .rst(rst), .locked(lane_locked[l] && lane_trained[l]),
+      .in_valid(dec_valid[l]), .in_k(dec_k[l]), .in_byte(dec_byte[l]),
+      .in_comma(dec_comma[l]), .in_fill(dec_fill[l]), .smp_valid(smp_valid[l]),
+      .smp_data(smp_data[l]), .smp_seq(smp_seq[l]), .smp_index(smp_index[l]),
+      .smp_slot(smp_slot[l]), .frame_ok(frame_ok[l]), .frame_err(frame_err[l]),
+      .seq_err(seq_err[l]), .crc_err(crc_err[l])
     );
   end
 

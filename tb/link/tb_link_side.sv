@@ -414,12 +414,10 @@ module tb_link_side;
       if (l == trace_lane && dut.core.train.state == TRAIN_RESULT)
         $display("%0t: lane %0d tap %0d %s", $time, l, dut.core.train.position,
                  dut.core.train.bad[l] ? "fail" : "pass");
-      if (l == trace_lane && dut.core.g_lane[l].lane.trained &&
-          (dut.core.g_lane[l].lane.code_err || dut.core.g_lane[l].lane.disp_err ||
-           dut.core.g_lane[l].lane.comma_err))
+      if (l == trace_lane && dut.core.lane_trained[l] &&
+          (dut.core.code_err[l] || dut.core.disp_err[l] || dut.core.comma_err[l]))
         $display("%0t: lane %0d error: code %0d disparity %0d comma %0d", $time, l,
-                 dut.core.g_lane[l].lane.code_err, dut.core.g_lane[l].lane.disp_err,
-                 dut.core.g_lane[l].lane.comma_err);
+                 dut.core.code_err[l], dut.core.disp_err[l], dut.core.comma_err[l]);
     end
   end
 
