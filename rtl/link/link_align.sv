@@ -12,15 +12,15 @@ module link_align (
   output logic       comma_err
 );
 
-  logic [8:0]  history;
   logic [12:0] window, window_q;
-  logic [3:0]  comma_at, comma_q;
-  logic [3:0]  fill;
-  logic [4:0]  fill_new;
-  logic        take, comma_any, on_boundary, misplaced, realign, missed;
-  logic [1:0]  comma_pos, take_pos, pick;
+  logic [3:0]  comma_at, fill, fill_next, take_mask_next;
+  logic [4:0]  fill_step;
+  logic [1:0]  comma_pos, comma_pos_next, take_pos_next, pick, pick_next;
+  logic        comma_any_next, locked_next, missed, missed_next;
+  logic        take, on_boundary, misplaced, realign;
+  logic        take_next, on_boundary_next, misplaced_next, realign_next;
 
-  assign window = {history, in_bits};
+  assign window = {window_q[8:0], in_bits};
 
   // Find a comma starting at bit 9 to 12 of the window
   // A character whose bit a sits at 9 to 12 is complete, and a comma
@@ -30,27 +30,64 @@ module link_align (
       comma_at[p] = window[p+9 -: 7] == 7'b0011111 || window[p+9 -: 7] == 7'b1100000;
   end
 
-  // Register the window and its commas ahead of the boundary decision
+  // The comma patterns never overlap within four bits, so at most one bit of
+  // comma_at is set and one selector serves the comma and the next character.
+  assign comma_any_next = |comma_at;
+  assign comma_pos_next = {comma_at[2] | comma_at[3], comma_at[1] | comma_at[3]};
+
+  // Step the boundary state to the coming cycle
+  // A single bit error can fake a comma, so one misplaced comma is only
+  // reported and the lane keeps its boundary.
+  assign fill_step   = 5'(fill) + 5'd4;
+  assign fill_next   = realign ? {2'b00, comma_pos} : take ? 4'(fill_step - 5'd10) : fill_step[3:0];
+  assign locked_next = (realign || locked) && !unlock;
+  assign missed_next = (misplaced && !missed) || (missed && !realign && !on_boundary);
+
+  // Decide the coming cycle's character start, one position of 9 to 12 each way
+  // Deciding a cycle ahead leaves only the position multiplexer between the
+  // registers and the decoder's block RAM. Lanes align to a comma when
+  // unlocked or when two commas in a row are misplaced.
+  // A take follows a cycle without take or realignment once fill reaches 2,
+  // since fill never exceeds 9, and the low fill bits survive the step of 4.
+  assign take_next        = !realign && !take && fill >= 4'd2;
+  assign take_pos_next    = fill_next[1:0] - 2'd2;
+  assign take_mask_next   = {4{take_next}} & (4'b0001 << (fill[1:0] + 2'd2));
+  assign on_boundary_next = |(comma_at & take_mask_next);
+  assign misplaced_next   = comma_any_next && locked_next && !on_boundary_next;
+  assign realign_next     = comma_any_next && (!locked_next || (misplaced_next && missed_next));
+  assign pick_next        = realign_next ? comma_pos_next : take_pos_next;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      history  <= '0;
-      window_q <= '0;
-      comma_q  <= '0;
+      window_q    <= '0;
+      fill        <= '0;
+      locked      <= 1'b0;
+      missed      <= 1'b0;
+      comma_err   <= 1'b0;
+      comma_pos   <= '0;
+      take        <= 1'b0;
+      on_boundary <= 1'b0;
+      misplaced   <= 1'b0;
+      realign     <= 1'b0;
+      pick        <= 2'd2;
     end else begin
-      history  <= window[8:0];
-      window_q <= window;
-      comma_q  <= comma_at;
+      window_q    <= window;
+      fill        <= fill_next;
+      locked      <= locked_next;
+      missed      <= missed_next;
+      comma_err   <= (realign && locked) || (misplaced && !missed);
+      comma_pos   <= comma_pos_next;
+      take        <= take_next;
+      on_boundary <= on_boundary_next;
+      misplaced   <= misplaced_next;
+      realign     <= realign_next;
+      pick        <= pick_next;
     end
   end
 
-  // Choose the character start, one position of 9 to 12 each way
-  // The comma patterns never overlap within four bits, so at most one bit of
-  // comma_q is set and one selector serves the comma and the next character.
-  assign fill_new  = 5'(fill) + 5'd4;
-  assign take      = fill_new >= 5'd10;
-  assign take_pos  = fill[1:0] - 2'd2;
-  assign comma_pos = {comma_q[2] | comma_q[3], comma_q[1] | comma_q[3]};
-  assign pick      = realign ? comma_pos : take_pos;
+  // Hand the character to the decoder, which registers it
+  assign out_valid = realign || (take && locked);
+  assign out_first = realign;
 
   always_comb begin
     unique case (pick)
@@ -59,50 +96,6 @@ module link_align (
       2'd2:    out_code = window_q[11:2];
       default: out_code = window_q[12:3];
     endcase
-  end
-
-  assign comma_any   = |comma_q;
-  assign on_boundary = comma_any && take && comma_pos == take_pos;
-  assign misplaced   = comma_any && locked && !on_boundary;
-
-  // Align to a comma when unlocked or when two commas in a row are misplaced
-  // A single bit error can fake a comma, so one misplaced comma is only
-  // reported and the lane keeps its boundary.
-  assign realign = comma_any && (!locked || (misplaced && missed));
-
-  // Hand the character to the decoder, which registers it
-  assign out_valid = realign || (take && locked);
-  assign out_first = realign;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      fill      <= '0;
-      locked    <= 1'b0;
-      missed    <= 1'b0;
-      comma_err <= 1'b0;
-    end else begin
-      comma_err <= 1'b0;
-
-      if (realign) begin
-        fill      <= {2'b00, comma_pos};
-        locked    <= 1'b1;
-        missed    <= 1'b0;
-        comma_err <= locked;
-      end else if (take) begin
-        fill <= 4'(fill_new - 5'd10);
-      end else begin
-        fill <= fill_new[3:0];
-      end
-
-      if (misplaced && !missed) begin
-        comma_err <= 1'b1;
-        missed    <= 1'b1;
-      end else if (on_boundary) begin
-        missed <= 1'b0;
-      end
-
-      if (unlock) locked <= 1'b0;
-    end
   end
 
 endmodule

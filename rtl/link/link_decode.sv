@@ -166,10 +166,9 @@ module link_decode #(
     return word;
   endfunction
 
-  // Keep both running disparities in the table, so a word is
-  // {RD after RD+, RD after RD-, first and other disparity errors after RD+
-  // and after RD-, fields that do not depend on the disparity}.
-  typedef logic [17:0] table_t [1024];
+  // Keep both running disparities in the table, so a word is {RD after RD+,
+  // RD after RD-, disparity error after RD+ and after RD-, the other fields}.
+  typedef logic [15:0] table_t [1024];
 
   function automatic table_t build_table();
     table_t      entries;
@@ -177,14 +176,15 @@ module link_decode #(
     for (int code = 0; code < 1024; code++) begin
       minus = decode(10'(code), 1'b0);
       plus  = decode(10'(code), 1'b1);
-      entries[code] = {plus[RD_BIT], minus[RD_BIT], plus[FIRST_DISP_BIT:DISP_BIT],
-                       minus[FIRST_DISP_BIT:DISP_BIT], minus[CODE_BIT:0]};
+      entries[code] = {plus[RD_BIT], minus[RD_BIT], plus[DISP_BIT], minus[DISP_BIT],
+                       minus[CODE_BIT:0]};
     end
     return entries;
   endfunction
 
   logic [1:0]       valid_q, first_q, rd;
-  logic [1:0][14:0] result;
+  logic [1:0]       disp_err, rd_next;
+  logic [1:0][11:0] fields;
 
   if (BLOCK_RAM) begin : g_table
     // Look both lanes up in one block RAM, one port each
@@ -192,8 +192,9 @@ module link_decode #(
     // the latency of the decoder in logic.
     localparam table_t TABLE = build_table();
 
-    logic [17:0]      table_data [1024];
-    logic [1:0][17:0] word;
+    logic [15:0]      table_data [1024];
+    logic [1:0][15:0] word;
+    logic [1:0]       sign_q;
 
     // Copy the table from a constant
     // Synthesis evaluates the case statements of decode() wrongly when it is
@@ -203,12 +204,17 @@ module link_decode #(
     always_ff @(posedge clk) begin
       word[0] <= table_data[in_code[0]];
       word[1] <= table_data[in_code[1]];
+      sign_q  <= {in_code[1][9], in_code[0][9]};
     end
 
-    // Pick the fields for each lane's running disparity
+    // Check the first character against the disparity its 6b sub-block implies
+    // The first character is always a comma, whose 6b sub-block leaves the same
+    // disparity whatever came before, and selecting the column from registers
+    // leaves one LUT after the RAM.
     for (genvar l = 0; l < 2; l++) begin : g_pick
-      assign result[l] = {word[l][16 + rd[l]], rd[l] ? word[l][15:14] : word[l][13:12],
-                          word[l][CODE_BIT:0]};
+      assign fields[l]   = word[l][CODE_BIT:0];
+      assign disp_err[l] = (first_q[l] ? sign_q[l] : rd[l]) ? word[l][13] : word[l][12];
+      assign rd_next[l]  = rd[l] ? word[l][15] : word[l][14];
     end
   end else begin : g_logic
     // Register the codes and decode them in logic
@@ -216,8 +222,14 @@ module link_decode #(
 
     always_ff @(posedge clk) code_q <= in_code;
 
-    assign result[0] = decode(code_q[0], rd[0]);
-    assign result[1] = decode(code_q[1], rd[1]);
+    for (genvar l = 0; l < 2; l++) begin : g_pick
+      logic [14:0] result;
+
+      assign result      = decode(code_q[l], rd[l]);
+      assign fields[l]   = result[CODE_BIT:0];
+      assign disp_err[l] = result[first_q[l] ? FIRST_DISP_BIT : DISP_BIT];
+      assign rd_next[l]  = result[RD_BIT];
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -244,14 +256,14 @@ module link_decode #(
         out_disp_err[l] <= 1'b0;
       end else begin
         out_valid[l]    <= valid_q[l];
-        out_code_err[l] <= valid_q[l] && result[l][CODE_BIT];
-        out_disp_err[l] <= valid_q[l] && result[l][first_q[l] ? FIRST_DISP_BIT : DISP_BIT];
+        out_code_err[l] <= valid_q[l] && fields[l][CODE_BIT];
+        out_disp_err[l] <= valid_q[l] && disp_err[l];
         if (valid_q[l]) begin
-          rd[l]        <= result[l][RD_BIT];
-          out_k[l]     <= result[l][K_BIT];
-          out_byte[l]  <= result[l][7:0];
-          out_comma[l] <= result[l][COMMA_BIT];
-          out_fill[l]  <= result[l][FILL_BIT];
+          rd[l]        <= rd_next[l];
+          out_k[l]     <= fields[l][K_BIT];
+          out_byte[l]  <= fields[l][7:0];
+          out_comma[l] <= fields[l][COMMA_BIT];
+          out_fill[l]  <= fields[l][FILL_BIT];
         end
       end
     end
