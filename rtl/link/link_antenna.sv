@@ -179,27 +179,29 @@ module link_antenna #(
 
   // Count errors once the lanes are trained
   // Two events at 0xFFFE add one, so the sum never wraps and needs no clamp.
-  function automatic logic [15:0] bump(input logic [15:0] count, input logic [1:0] events);
-    logic top;
-    top = &count[15:1];
-    if (top && count[0]) return count;
-    return count + {14'd0, &events && !top, ^events || (&events && top)};
-  endfunction
+  // Each counter registers whether it has reached 0xFFFE, which keeps the
+  // saturation test off the path into its carry chain.
+  logic [4:0][15:0] count, sum;
+  logic [4:0][1:0]  events;
+  logic [4:0]       top;
 
-  always_ff @(posedge clk or posedge rst_count) begin
-    if (rst_count) begin
-      code_count     <= '0;
-      disp_count     <= '0;
-      crc_count      <= '0;
-      seq_count      <= '0;
-      overflow_count <= '0;
-    end else if (ready) begin
-      code_count     <= bump(code_count, code_seen);
-      disp_count     <= bump(disp_count, disp_seen);
-      crc_count      <= bump(crc_count, crc_seen);
-      seq_count      <= bump(seq_count, framing_seen | {1'b0, mismatch_seen});
-      overflow_count <= bump(overflow_count, {1'b0, overflow_seen});
+  assign events = {{1'b0, overflow_seen}, framing_seen | {1'b0, mismatch_seen}, crc_seen,
+                   disp_seen, code_seen};
+
+  for (genvar c = 0; c < 5; c++) begin : g_count
+    assign sum[c] = count[c] + {14'd0, &events[c] && !top[c], ^events[c] || (&events[c] && top[c])};
+
+    always_ff @(posedge clk or posedge rst_count) begin
+      if (rst_count) begin
+        count[c] <= '0;
+        top[c]   <= 1'b0;
+      end else if (ready && !(top[c] && count[c][0])) begin
+        count[c] <= sum[c];
+        top[c]   <= &sum[c][15:1];
+      end
     end
   end
+
+  assign {overflow_count, seq_count, crc_count, disp_count, code_count} = count;
 
 endmodule
