@@ -9,9 +9,9 @@ sources="/usr/local/share/yosys/ecp5/cells_bb.v $(ls "$root"/rtl/common/{bit_syn
 
 # Synthesize the side flat and with every instance kept
 echo "synthesizing link_side flat"
-yosys -q -l "$out/flat.log" -p "read_slang $sources --top link_side; synth_ecp5 -top link_side; tee -q -o $out/flat.stat stat" >/dev/null &
+yosys -q -l "$out/flat.log" -p "read_slang $sources --top link_side; synth_ecp5 -nowidelut -top link_side; tee -q -o $out/flat.stat stat" >/dev/null &
 echo "synthesizing link_side by module"
-yosys -q -l "$out/hier.log" -p "read_slang --keep-hierarchy $sources --top link_side; synth_ecp5 -noflatten -top link_side; tee -q -o $out/hier.stat stat" >/dev/null &
+yosys -q -l "$out/hier.log" -p "read_slang --keep-hierarchy $sources --top link_side; synth_ecp5 -nowidelut -noflatten -top link_side; tee -q -o $out/hier.stat stat" >/dev/null &
 wait -n
 wait -n
 

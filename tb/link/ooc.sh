@@ -12,7 +12,7 @@ mkdir -p "$out"
 # Synthesize the module alone
 echo "synthesizing $top"
 sources=$(ls "$root"/rtl/link/link_*.sv | grep -v link_side.sv | tr '\n' ' ')
-yosys -q -l "$out/yosys.log" -p "read_slang $sources --top $top; synth_ecp5 -top $top -json $out/$top.json"
+yosys -q -l "$out/yosys.log" -p "read_slang $sources --top $top; synth_ecp5 -nowidelut -top $top -json $out/$top.json"
 
 # Place and route it at the target frequency
 echo "placing and routing $top at $freq MHz, seed $seed"

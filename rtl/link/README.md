@@ -14,7 +14,9 @@ modules below.
 |---|---|---|
 | `link_watch` | host | clock activity watch and bring-up order |
 | `link_core` | link | the eight lanes, the training sequencer and the four antennas |
-| `link_lane` | link | `link_align` (gearbox and comma alignment), `link_decode` (8b/10b), `link_frame` (frame and CRC-16 check) |
+| `link_align` | link | gearbox and comma alignment, each character start decided a cycle ahead |
+| `link_decode` | link | 8b/10b decoding for two lanes, from one DP16KD for lanes 0 to 3 and in logic for lanes 4 to 7 |
+| `link_frame` | link | frame and CRC-16 check |
 | `link_train` | link | one delay sweep shared by all lanes, judged per lane |
 | `link_antenna` | link | deskew of the two lanes (`link_skew`, 8 samples each), FIFO writer, error counters |
 | `async_fifo` | link to DSP | elastic FIFO, 256 words of 26 bits in one DP16KD |
@@ -55,6 +57,11 @@ the run, at least 29 taps in every bench case.
 * The decoder checks each sub-block against the running disparity and then follows the received
   code, so one bad character gives one error. It matches the model's decoder for all 1,024 codes
   in both disparities.
+* Lanes 0 to 3 decode through two DP16KD, one port per lane, which register the aligner's
+  character in place of a flip-flop, so every lane keeps the same latency. A word holds the
+  byte, the control flags and, for both running disparities, the disparity error and the next
+  disparity. A RAM lane checks the first character after alignment against the disparity that
+  its comma's 6b sub-block implies, because the aligner marks only commas as first.
 * Each antenna stops writing at its first fault and writes one word flagged lost. Its fault
   sources are registered twice, which still stops the writer before the sample that holds a bad
   character, since that sample reaches the writer four cycles after the error.
@@ -152,24 +159,19 @@ folder. `run.py --out <folder>` moves the bench builds and logs out of `build/li
 
 ## Area
 
-`tb/link/area.sh` synthesizes one side with `synth_ecp5`, once flat and once with every instance
-kept as its own module, as the unit utilization report does. The table below counts a CCU2C or a
-TRELLIS_DPR16X4 as two LUTs. The flat side also uses 4 DP16KD and about 3,000 flip-flops.
+`tb/link/area.sh` synthesizes one side with `synth_ecp5 -nowidelut`, once flat and once with every
+instance kept as its own module, as the unit utilization report does. The figures below are the
+flat synthesis of one side before and after the shared decoders, the decode tables in block RAM,
+the early alignment decision and the single-chain error counters.
 
-| Module | Instances | LUTs |
-|---|---|---|
-| `link_antenna` | 4 | 1,476 |
-| `link_frame` | 8 | 1,120 |
-| `link_decode` | 8 | 728 |
-| `link_align` | 8 | 664 |
-| `link_reader` | 4 | 536 |
-| `link_train` | 1 | 512 |
-| `link_skew` | 8 | 416 |
-| `async_fifo` | 4 | 328 |
-| `link_watch` | 1 | 121 |
-| Side, by module | | 5,936 |
-| Side, flat | | 5,295 |
+| `link_side` | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|
+| before | 4,174 | 425 | 86 | 3,013 | 4 |
+| after | 3,382 | 405 | 86 | 2,805 | 6 |
 
-Note that `synth_ecp5` maps for delay first, against the deepest path of the whole netlist, so
-a module's count can change when logic elsewhere gets shallower. The source of `link_antenna`,
-for example, stayed the same while its count in this table ranged from 1,164 to 1,476 LUTs.
+Packed alone by nextpnr, `link_core` takes 4,147 logic cells and 2,180 flip-flops, against 4,934
+and 2,388 before. The side itself cannot be packed out of context, because the packer requires
+each DELAYF to connect directly to a top-level port. Placed alone at 160 MHz, `link_core` reaches
+158.7, 159.9 and 153.7 MHz on seeds 1 to 3, so it meets its 120 MHz clock but not the margin
+target. Its slowest path runs through the antenna pairing, from the skew front through the tag
+compare and the pop to the load enable of the skew buffer.
