@@ -53,7 +53,6 @@ module loop_full_ooc
   input  logic                      prof_set,
   input  logic                      slot_start,
   input  logic                      slot_buf,
-  input  logic                      report_buf,
   input  logic [1:0][31:0]          tab_slot,
   input  logic [1:0][15:0]          tab_generation,
   input  logic [1:0][3:0]           tab_enable,
@@ -79,16 +78,18 @@ module loop_full_ooc
   output logic [15:0]               profile_ded_count
 );
 
-  logic [1:0][31:0][WINDOWS-1:0] win_accept;
-  logic [1:0][31:0]              win_lost_any;
-  logic [1:0][31:0][4:0]         blank_count;
+  logic                          result_buf;
+  logic [4:0]                    result_chan;
+  logic [WINDOWS-1:0]            result_accept;
+  logic                          result_lost_any;
+  logic [4:0]                    result_blank_count;
 
   loop_ooc loop (
     .clk, .rst, .blank_factor, .rejoin,
     .sp_valid, .sp_first, .sp_last, .sp_chan, .sp_win, .sp_buf, .sp_lost, .sp_bin, .sp_re, .sp_im,
     .rd_req, .rd_buf, .rd_set, .rd_ant, .rd_bin, .rd_valid, .rd_re, .rd_im, .rd_sec, .rd_ded,
     .acc_done, .acc_done_buf, .acc_done_set, .inj_arm, .inj_double, .sec_count, .ded_count,
-    .win_accept, .win_lost_any, .blank_count);
+    .result_buf, .result_chan, .result_accept, .result_lost_any, .result_blank_count);
 
   combine engines (
     .clk, .rst,
@@ -96,8 +97,7 @@ module loop_full_ooc
     .pf_pow, .pf_ded, .prof_done, .prof_buf, .prof_set, .slot_start, .slot_buf,
     .tab_slot, .tab_generation, .tab_enable, .tab_root, .tab_threshold, .tab_mask, .tab_lost,
     .tab_root_parity, .tab_threshold_parity, .tab_occ_parity, .tab_global_parity,
-    .win_accept(win_accept[report_buf]), .win_lost_any(win_lost_any[report_buf]),
-    .blank_count(blank_count[report_buf]),
+    .result_buf, .result_chan, .result_accept, .result_lost_any, .result_blank_count,
     .inject, .inject_occ, .inject_double,
     .rep_valid, .rep_first, .rep_last, .rep_data, .rep_ready, .rel_valid, .rel_buf,
     .sec_count(profile_sec_count), .ded_count(profile_ded_count));

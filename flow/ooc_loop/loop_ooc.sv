@@ -38,9 +38,11 @@ module loop_ooc
   output logic [3:0][15:0]              sec_count,
   output logic [3:0][15:0]              ded_count,
 
-  output logic [1:0][31:0][WINDOWS-1:0] win_accept,
-  output logic [1:0][31:0]              win_lost_any,
-  output logic [1:0][31:0][4:0]         blank_count
+  input  logic                          result_buf,
+  input  logic [4:0]                    result_chan,
+  output logic [WINDOWS-1:0]            result_accept,
+  output logic                          result_lost_any,
+  output logic [4:0]                    result_blank_count
 );
 
   logic [2:0]       ws_valid;
@@ -62,7 +64,7 @@ module loop_ooc
     .ws_valid, .ws_first, .ws_last, .ws_chan, .ws_win, .ws_buf, .ws_lost, .ws_bin, .ws_re, .ws_im,
     .ws_acc_e, .ws_acc_l,
     .dec_valid(), .dec_chan(), .dec_win(), .dec_buf(), .dec_guard(), .dec_floor(), .dec_blank(),
-    .win_accept, .win_lost_any, .blank_count);
+    .result_buf, .result_chan, .result_accept, .result_lost_any, .result_blank_count);
 
   accum_bank accumulate (
     .clk, .rst,

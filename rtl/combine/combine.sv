@@ -37,10 +37,12 @@ module combine (
   input  logic [1:0][3:0]           tab_occ_parity,
   input  logic [1:0]                tab_global_parity,
 
-  // Window selection of each buffer
-  input  logic [1:0][31:0][28:0]    win_accept,
-  input  logic [1:0][31:0]          win_lost_any,
-  input  logic [1:0][31:0][4:0]     blank_count,
+  // Window selection results, two cycles from address to data
+  output logic                      result_buf,
+  output logic [4:0]                result_chan,
+  input  logic [28:0]               result_accept,
+  input  logic                      result_lost_any,
+  input  logic [4:0]                result_blank_count,
 
   // Error injection
   input  logic                      inject,
@@ -143,10 +145,12 @@ module combine (
   end
 
   assign report_final     = &sets_done[report_buf];
+  assign result_buf       = report_buf;
 
   // Engine
   logic [3:0]      ready;
   logic [3:0][3:0] used;
+  logic [3:0]      occ_lost;
   logic [3:0]      occ_ded;
   logic [5:0]      read_address;
   logic [31:0]     read_data;
@@ -179,12 +183,16 @@ module combine (
     .ant_mask        (ant_mask),
     .root_parity     (root_parity),
     .threshold_parity(threshold_parity),
-    .accept          (win_accept),
+    .result_chan     (result_chan),
+    .result_accept   (result_accept),
+    .result_lost_any (result_lost_any),
+    .result_blanks   (result_blank_count),
     .inject          (inject),
     .inject_occ      (inject_occ),
     .inject_double   (inject_double),
     .ready           (ready),
     .used            (used),
+    .occ_lost        (occ_lost),
     .occ_ded         (occ_ded),
     .read_address    (read_address),
     .read_data       (read_data),
@@ -209,10 +217,8 @@ module combine (
     .threshold_parity(threshold_parity),
     .occ_parity      (occ_parity),
     .global_parity   (global_parity),
-    .report_buf      (report_buf),
-    .lost_any        (win_lost_any),
-    .blank_count     (blank_count),
     .used            (used),
+    .occ_lost        (occ_lost),
     .occ_ded         (occ_ded),
     .read_address    (read_address),
     .read_data       (read_data),

@@ -17,12 +17,15 @@ module combine_decision (
   input  logic [3:0][1:0]      root_parity,
   input  logic                 threshold_parity,
 
-  // Window selection
-  input  logic                 report_buf,
-  input  logic [1:0][31:0][28:0] accept,
+  // Window selection results of the report buffer
+  output logic [4:0]           result_chan,
+  input  logic [28:0]          result_accept,
+  input  logic                 result_lost_any,
+  input  logic [4:0]           result_blanks,
   input  logic                 count_start,
   output logic                 count_busy,
   output logic [3:0][3:0]      used,
+  output logic [3:0]           occ_lost,
 
   // Profile stores
   output logic [3:0]           rd_req,
@@ -226,13 +229,7 @@ module combine_decision (
   logic [1:0]  covered_combo;
   logic [11:0] covered;
 
-  // Select one channel's accepted windows a cycle
   logic [2:0]  antenna;
-  logic [4:0]  channel;
-  logic [28:0] selected;
-
-  always_ff @(posedge clk)
-    selected <= accept[report_buf][channel];
 
   coverage_sum u_coverage (
     .clk          (clk),
@@ -245,7 +242,7 @@ module combine_decision (
     .covered      (covered),
     .ant_mask     (ant_mask),
     .antenna      (antenna),
-    .windows      (selected)
+    .windows      (result_accept)
   );
 
   // Read the peak region
@@ -445,25 +442,45 @@ module combine_decision (
     y_scaled <= {y_value[53:0], 4'd0} + 59'(y_value[53:0]);
   end
 
-  // Follow each counted channel through the registered selection
-  logic       tally_fetch;
-  logic [4:0] tally_channel;
-  logic       tally_valid;
-  logic       tally_any;
-  logic       tally_mask;
-  logic [1:0] tally_occ;
+  // Follow each counted channel through the result read port
+  logic [1:0]      tally_fetch;
+  logic [1:0][4:0] tally_channel;
+  logic            tally_valid;
+  logic            tally_any;
+  logic            tally_lost;
+  logic            tally_mask;
+  logic [4:0]      tally_blanks;
+  logic [2:0]      tally_antenna;
+  logic [1:0]      tally_occ;
 
   always_ff @(posedge clk) begin
-    tally_fetch   <= state == COUNT && !count[5];
-    tally_channel <= count[4:0];
-    tally_valid   <= tally_fetch;
-    tally_mask    <= ant_mask[tally_channel[2:0]];
-    tally_occ     <= tally_channel[4:3];
-    tally_any     <= |selected;
+    tally_fetch   <= {tally_fetch[0], state == COUNT && !count[5]};
+    tally_channel <= {tally_channel[0], count[4:0]};
+    tally_valid   <= tally_fetch[1];
+    tally_mask    <= ant_mask[tally_channel[1][2:0]];
+    tally_antenna <= tally_channel[1][2:0];
+    tally_occ     <= tally_channel[1][4:3];
+    tally_any     <= |result_accept;
+    tally_lost    <= result_lost_any;
+    tally_blanks  <= result_blanks;
   end
 
-  assign channel    = state == COUNT ? count[4:0] : {occ, antenna};
-  assign count_busy = state == COUNT;
+  // Pack the blanked counts of four antennas into one report word
+  // The formatter reads words 4 and 5 of each occasion from the word store, which the count
+  // fills before the first decision.
+  logic [31:0] blank_word;
+  logic        blank_write;
+  logic [5:0]  blank_address;
+
+  always_ff @(posedge clk) begin
+    if (tally_valid)
+      blank_word <= {blank_word[23:0], 3'd0, tally_blanks};
+    blank_write   <= tally_valid && tally_antenna[1:0] == 2'd3;
+    blank_address <= {tally_occ, 3'd2, tally_antenna[2]};
+  end
+
+  assign result_chan = state == COUNT ? count[4:0] : {occ, antenna};
+  assign count_busy  = state == COUNT;
 
   // Sequence a task
   logic near_peak;
@@ -480,9 +497,10 @@ module combine_decision (
       case (state)
         IDLE: begin
           if (count_start) begin
-            count <= '0;
-            used  <= '0;
-            state <= COUNT;
+            count    <= '0;
+            used     <= '0;
+            occ_lost <= '0;
+            state    <= COUNT;
           end else if (task_decide) begin
             occ       <= task_occ;
             root_slot <= task_root;
@@ -491,13 +509,15 @@ module combine_decision (
           end
         end
 
-        // Count channels 0 to 31, the last two cycles draining the selection
+        // Count channels 0 to 31, the last four cycles draining the read port
         COUNT: begin
           count <= count + 1'b1;
-          if (count == 6'd33)
+          if (count == 6'd35)
             state <= IDLE;
           if (tally_valid && tally_any && tally_mask)
             used[tally_occ] <= used[tally_occ] + 1'b1;
+          if (tally_valid && tally_lost && tally_mask)
+            occ_lost[tally_occ] <= 1'b1;
         end
 
         LOAD: begin
@@ -623,8 +643,9 @@ module combine_decision (
     endcase
   end
 
-  assign word_write   = state == WRITE;
-  assign word_address = {occ, 4'(6 + 5 * int'(root_slot) + int'(count))};
-  assign word_data    = entry_word;
+  assign word_write   = state == WRITE || blank_write;
+  assign word_address = state == WRITE ? {occ, 4'(6 + 5 * int'(root_slot) + int'(count))} :
+                                         blank_address;
+  assign word_data    = state == WRITE ? entry_word : blank_word;
 
 endmodule

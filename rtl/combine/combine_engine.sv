@@ -33,8 +33,11 @@ module combine_engine (
   input  logic [3:0][1:0]      root_parity,
   input  logic                 threshold_parity,
 
-  // Window selection
-  input  logic [1:0][31:0][28:0] accept,
+  // Window selection results of the report buffer
+  output logic [4:0]           result_chan,
+  input  logic [28:0]          result_accept,
+  input  logic                 result_lost_any,
+  input  logic [4:0]           result_blanks,
 
   // Error injection
   input  logic                 inject,
@@ -44,6 +47,7 @@ module combine_engine (
   // Report words
   output logic [3:0]           ready,
   output logic [3:0][3:0]      used,
+  output logic [3:0]           occ_lost,
   output logic [3:0]           occ_ded,
   input  logic [5:0]           read_address,
   output logic [31:0]          read_data,
@@ -331,11 +335,14 @@ module combine_engine (
     .ant_mask        (ant_mask),
     .root_parity     (root_parity),
     .threshold_parity(threshold_parity),
-    .report_buf      (report_buf),
-    .accept          (accept),
+    .result_chan     (result_chan),
+    .result_accept   (result_accept),
+    .result_lost_any (result_lost_any),
+    .result_blanks   (result_blanks),
     .count_start     (count_start),
     .count_busy      (count_busy),
     .used            (used),
+    .occ_lost        (occ_lost),
     .rd_req          (rd_req),
     .rd_root         (rd_root),
     .rd_lag          (rd_lag),

@@ -12,7 +12,7 @@ module coverage_sum (
   output logic [1:0]  covered_combo,
   output logic [11:0] covered,
 
-  // Accepted windows of the antenna, one cycle after its selection
+  // Accepted windows of the antenna, two cycles after its selection
   input  logic [7:0]  ant_mask,
   output logic [2:0]  antenna,
   input  logic [28:0] windows
@@ -42,13 +42,13 @@ module coverage_sum (
 
   assign antenna = term[4:2];
 
-  // Wait one cycle for the registered windows of the antenna
-  logic       fetch_valid;
-  logic [4:0] fetch_term;
+  // Wait two cycles for the windows of the antenna
+  logic [1:0]      fetch_valid;
+  logic [1:0][4:0] fetch_term;
 
   always_ff @(posedge clk) begin
-    fetch_valid <= running && !rst;
-    fetch_term  <= term[4:0];
+    fetch_valid <= {fetch_valid[0], running && !rst};
+    fetch_term  <= {fetch_term[0], term[4:0]};
   end
 
   // Align windows to the delay
@@ -61,11 +61,11 @@ module coverage_sum (
   always_ff @(posedge clk) begin
     logic [28:0] set_windows;
     logic [1:0]  quotient;
-    set_windows = windows & (fetch_term[1] ? LATE_WINDOWS : EARLY_WINDOWS);
-    quotient    = {fetch_term[0], peak_lag[6]};
-    stage_valid     <= fetch_valid && !rst;
-    stage_combo     <= fetch_term[1:0];
-    stage_shifted   <= ant_mask[fetch_term[4:2]] ? {set_windows, 1'b0} >> quotient : '0;
+    set_windows = windows & (fetch_term[1][1] ? LATE_WINDOWS : EARLY_WINDOWS);
+    quotient    = {fetch_term[1][0], peak_lag[6]};
+    stage_valid     <= fetch_valid[1] && !rst;
+    stage_combo     <= fetch_term[1][1:0];
+    stage_shifted   <= ant_mask[fetch_term[1][4:2]] ? {set_windows, 1'b0} >> quotient : '0;
     stage_remainder <= peak_lag[5:0];
   end
 
@@ -100,14 +100,14 @@ module coverage_sum (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    covered_valid <= count_valid && !rst;
-    covered_combo <= count_combo;
-    covered       <= {count_full, 7'd0} + 12'(count_base) + 12'(count_edge);
-  end
+  // Add the counts on the way into the multiplier register
+  // The sum is left unregistered to make up for the cycle of the result read port.
+  assign covered_valid = count_valid;
+  assign covered_combo = count_combo;
+  assign covered       = {count_full, 7'd0} + 12'(count_base) + 12'(count_edge);
 
   // Register busy from the next state of every stage
   always_ff @(posedge clk)
-    busy <= !rst && (start || running || fetch_valid || stage_valid || count_valid);
+    busy <= !rst && (start || running || |fetch_valid || stage_valid);
 
 endmodule

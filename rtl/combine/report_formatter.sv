@@ -23,13 +23,11 @@ module report_formatter (
   input  logic                 global_parity,
 
   // Occasion status
-  input  logic                 report_buf,
-  input  logic [1:0][31:0]     lost_any,
-  input  logic [1:0][31:0][4:0] blank_count,
   input  logic [3:0][3:0]      used,
+  input  logic [3:0]           occ_lost,
   input  logic [3:0]           occ_ded,
 
-  // Engine entry words
+  // Engine words
   output logic [5:0]           read_address,
   input  logic [31:0]          read_data,
 
@@ -54,7 +52,6 @@ module report_formatter (
 
   // Form the word
   logic [13:0]      flags;
-  logic [7:0][4:0]  blanks;
   logic             entry_root;
   logic [31:0]      disabled_word;
   logic [31:0]      next_word;
@@ -64,11 +61,7 @@ module report_formatter (
     flags[0] = occ_ded[occ];
     flags[1] = |root_parity[occ] || threshold_parity || occ_parity[occ] || global_parity;
     flags[3] = |(lost_mask & ant_mask);
-    for (int antenna = 0; antenna < 8; antenna++) begin
-      if (lost_any[report_buf][{occ, 3'(antenna)}] && ant_mask[antenna])
-        flags[4] = 1'b1;
-      blanks[antenna] = blank_count[report_buf][{occ, 3'(antenna)}];
-    end
+    flags[4] = occ_lost[occ];
 
     entry_root    = word >= 4'd11;
     disabled_word = {2'b00, root_parity[occ][entry_root] || threshold_parity, 2'b00, occ,
@@ -79,8 +72,8 @@ module report_formatter (
       4'd1:    next_word = slot;
       4'd2:    next_word = {occ, generation, flags};
       4'd3:    next_word = {ant_mask, lost_mask, used[occ], 12'd0};
-      4'd4:    next_word = {3'd0, blanks[0], 3'd0, blanks[1], 3'd0, blanks[2], 3'd0, blanks[3]};
-      4'd5:    next_word = {3'd0, blanks[4], 3'd0, blanks[5], 3'd0, blanks[6], 3'd0, blanks[7]};
+      4'd4:    next_word = read_data;
+      4'd5:    next_word = read_data;
       default: begin
         if (root[occ][entry_root] != '0)
           next_word = read_data;

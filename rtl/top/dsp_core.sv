@@ -169,9 +169,11 @@ module dsp_core
   logic [2:0][4:0]        ws_chan, ws_win;
   logic [2:0][6:0]        ws_bin;
   logic [2:0][17:0]       ws_re, ws_im;
-  logic [1:0][31:0][28:0] win_accept;
-  logic [1:0][31:0]       win_lost_any;
-  logic [1:0][31:0][4:0]  blank_count;
+  logic                   result_buf;
+  logic [4:0]             result_chan;
+  logic [28:0]            result_accept;
+  logic                   result_lost_any;
+  logic [4:0]             result_blank_count;
 
   window_select_bank select (
     .clk, .rst, .blank_factor, .rejoin,
@@ -181,7 +183,7 @@ module dsp_core
     .ws_re, .ws_im, .ws_acc_e, .ws_acc_l,
     .dec_valid(), .dec_chan(), .dec_win(), .dec_buf(), .dec_guard(), .dec_floor(),
     .dec_blank(),
-    .win_accept, .win_lost_any, .blank_count
+    .result_buf, .result_chan, .result_accept, .result_lost_any, .result_blank_count
   );
 
   // ---------------------------------------------------------------------
@@ -250,7 +252,7 @@ module dsp_core
     .tab_slot, .tab_generation, .tab_enable(occ_enable), .tab_root(occ_root), .tab_threshold,
     .tab_mask(slot_mask), .tab_lost(lost_buf), .tab_root_parity, .tab_threshold_parity,
     .tab_occ_parity, .tab_global_parity,
-    .win_accept, .win_lost_any, .blank_count,
+    .result_buf, .result_chan, .result_accept, .result_lost_any, .result_blank_count,
     .inject(profile_inject), .inject_occ(profile_inject_occ),
     .inject_double(profile_inject_double),
     .rep_valid, .rep_first, .rep_last, .rep_data, .rep_ready,

@@ -45,10 +45,12 @@ module window_select_bank
   output logic [LANES-1:0][FLOOR_W-1:0]      dec_floor,
   output logic [LANES-1:0]                   dec_blank,
 
-  // Per channel and buffer, complete after window 28
-  output logic [1:0][31:0][WINDOWS-1:0]      win_accept,
-  output logic [1:0][31:0]                   win_lost_any,
-  output logic [1:0][31:0][4:0]              blank_count
+  // Per channel and buffer, complete after window 28, two cycles from address to data
+  input  logic                               result_buf,
+  input  logic [4:0]                         result_chan,
+  output logic [WINDOWS-1:0]                 result_accept,
+  output logic                               result_lost_any,
+  output logic [4:0]                         result_blank_count
 );
 
   // Lane request signals
@@ -171,34 +173,31 @@ module window_select_bank
   end
 
   // Publish per-buffer results
-  // The write is registered and decoded to one enable per word first, because each enable
-  // reaches 35 flip-flops spread over the die.
-  logic [1:0][31:0]   publish;
-  logic               publish_lost;
-  logic [4:0]         publish_blanks;
-  logic [WINDOWS-1:0] publish_accept;
+  // One block RAM holds every channel and buffer. An entry not yet published since reset
+  // reads as zero, as the registers that the RAM replaces did. Combining reads a buffer only
+  // after its late set is complete, never while it is written (no_rw_check).
+  (* ram_style = "block", no_rw_check *) logic [WINDOWS+5:0] result_ram [64];
+  logic [63:0]        published;
+  logic [WINDOWS+5:0] result_word;
+  logic               result_known;
 
   always_ff @(posedge clk) begin
-    publish_lost   <= wr_word.lost_any;
-    publish_blanks <= wr_word.blank_count;
-    publish_accept <= wr_word.accept;
+    if (wr_enable)
+      result_ram[{wr_buffer, wr_address}] <= {wr_word.lost_any, wr_word.blank_count,
+                                              wr_word.accept};
+    result_word <= result_ram[{result_buf, result_chan}];
   end
 
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_publish_buffer
-    for (genvar channel = 0; channel < 32; channel++) begin : g_publish_channel
-      always_ff @(posedge clk) begin
-        publish[buffer][channel] <= !rst && wr_enable && wr_buffer == 1'(buffer) &&
-                                    wr_address == 5'(channel);
-        if (rst) begin
-          win_accept[buffer][channel]   <= '0;
-          win_lost_any[buffer][channel] <= 1'b0;
-          blank_count[buffer][channel]  <= '0;
-        end else if (publish[buffer][channel]) begin
-          win_accept[buffer][channel]   <= publish_accept;
-          win_lost_any[buffer][channel] <= publish_lost;
-          blank_count[buffer][channel]  <= publish_blanks;
-        end
-      end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      published    <= '0;
+      result_known <= 1'b0;
+      {result_lost_any, result_blank_count, result_accept} <= '0;
+    end else begin
+      if (wr_enable)
+        published[{wr_buffer, wr_address}] <= 1'b1;
+      result_known <= published[{result_buf, result_chan}];
+      {result_lost_any, result_blank_count, result_accept} <= result_known ? result_word : '0;
     end
   end
 

@@ -35,9 +35,11 @@ module loop_xcheck_tb;
   logic [LANES-1:0][17:0] ws_im;
   logic [LANES-1:0]       ws_acc_e;
   logic [LANES-1:0]       ws_acc_l;
-  logic [1:0][31:0][28:0] win_accept;
-  logic [1:0][31:0]       win_lost_any;
-  logic [1:0][31:0][4:0]  blank_count;
+  logic                   result_buf = 1'b0;
+  logic [4:0]             result_chan = '0;
+  logic [28:0]            result_accept;
+  logic                   result_lost_any;
+  logic [4:0]             result_blank_count;
 
   window_select_bank #(.LANES(LANES)) select (
     .clk, .rst, .blank_factor, .rejoin,
@@ -45,7 +47,11 @@ module loop_xcheck_tb;
     .ws_valid, .ws_first, .ws_last, .ws_chan, .ws_win, .ws_buf, .ws_lost, .ws_bin, .ws_re, .ws_im,
     .ws_acc_e, .ws_acc_l,
     .dec_valid(), .dec_chan(), .dec_win(), .dec_buf(), .dec_guard(), .dec_floor(), .dec_blank(),
-    .win_accept, .win_lost_any, .blank_count);
+    .result_buf, .result_chan, .result_accept, .result_lost_any, .result_blank_count);
+
+  // Sweep the result read port over every channel and buffer
+  always @(negedge clk)
+    {result_buf, result_chan} <= {result_buf, result_chan} + 6'd1;
 
   // Accumulators
   logic [3:0]       rd_req;
@@ -83,12 +89,14 @@ module loop_xcheck_tb;
   always @(negedge clk) begin
     if (!rst) begin
       if ($isunknown(ws_valid) || $isunknown(rd_valid) || $isunknown(acc_done) ||
-          $isunknown(win_accept) || $isunknown(win_lost_any) || $isunknown(blank_count) ||
           $isunknown(sec_count) || $isunknown(ded_count) ||
           (acc_done && $isunknown({acc_done_buf, acc_done_set})) ||
           ((ws_valid != '0) && $isunknown({ws_first, ws_last, ws_chan, ws_win, ws_buf,
                                            ws_acc_e, ws_acc_l})) ||
-          ((rd_valid != '0) && $isunknown({rd_re, rd_im, rd_sec, rd_ded}))) begin
+          ((rd_valid != '0) && ($isunknown(rd_re) || $isunknown(rd_im) || $isunknown(rd_sec) ||
+                                $isunknown(rd_ded))) ||
+          $isunknown(result_accept) || $isunknown(result_lost_any) ||
+          $isunknown(result_blank_count)) begin
         unknown_cycles++;
         if (unknown_cycles <= 5)
           $display("FAIL unknown control output at %0t", $time);

@@ -44,6 +44,9 @@ module tb_combine;
   logic [1:0]                inject_occ = '0;
   logic                      inject_double = 1'b0;
   logic                      rep_ready = 1'b0;
+  logic [28:0]               result_accept = '0;
+  logic                      result_lost_any = 1'b0;
+  logic [4:0]                result_blank_count = '0;
 
   // Design outputs
   logic        rep_valid;
@@ -54,8 +57,19 @@ module tb_combine;
   logic        rel_buf;
   logic [15:0] sec_count;
   logic [15:0] ded_count;
+  logic        result_buf;
+  logic [4:0]  result_chan;
 
   combine dut (.*);
+
+  // Answer the result read port two cycles after the address, as window selection does
+  logic [34:0] result_stage = '0;
+
+  always @(posedge clk) begin
+    result_stage <= {win_lost_any[result_buf][result_chan], blank_count[result_buf][result_chan],
+                     win_accept[result_buf][result_chan]};
+    {result_lost_any, result_blank_count, result_accept} <= result_stage;
+  end
 
   // Results
   int passed = 0;

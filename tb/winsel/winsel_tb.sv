@@ -46,9 +46,11 @@ module winsel_tb;
   logic [LANES-1:0][GUARD_W-1:0]   dec_guard;
   logic [LANES-1:0][FLOOR_W-1:0]   dec_floor;
   logic [LANES-1:0]                dec_blank;
-  logic [1:0][31:0][WINDOWS-1:0]   win_accept;
-  logic [1:0][31:0]                win_lost_any;
-  logic [1:0][31:0][4:0]           blank_count;
+  logic                            result_buf = 1'b0;
+  logic [4:0]                      result_chan = '0;
+  logic [WINDOWS-1:0]              result_accept;
+  logic                            result_lost_any;
+  logic [4:0]                      result_blank_count;
 
   window_select_bank #(.LANES(LANES)) dut (.*);
 
@@ -312,12 +314,15 @@ module winsel_tb;
     end
   end
 
-  // Check per-buffer results
+  // Check per-buffer results through the read port
   task automatic check_slot(input int slot);
     for (int chan = 0; chan < CHANNELS; chan++) begin
       logic [WINDOWS-1:0] want_accept;
       int want_blanks;
       bit want_lost;
+      result_buf  = 1'(slot);
+      result_chan = 5'(chan);
+      repeat (2) @(negedge clk);
       want_blanks = 0;
       want_lost   = 0;
       for (int win = 0; win < WINDOWS; win++) begin
@@ -327,12 +332,11 @@ module winsel_tb;
         want_blanks += int'(expect_blank[index]);
         want_lost |= window_lost[index];
       end
-      check(win_accept[slot % 2][chan] == want_accept &&
-            blank_count[slot % 2][chan] == 5'(want_blanks) &&
-            win_lost_any[slot % 2][chan] == want_lost,
+      check(result_accept == want_accept && result_blank_count == 5'(want_blanks) &&
+            result_lost_any == want_lost,
             $sformatf("slot %0d chan %0d results: accept %h blanks %0d lost %0d, expected %h %0d %0d",
-                      slot, chan, win_accept[slot % 2][chan], blank_count[slot % 2][chan],
-                      win_lost_any[slot % 2][chan], want_accept, want_blanks, want_lost));
+                      slot, chan, result_accept, result_blank_count, result_lost_any,
+                      want_accept, want_blanks, want_lost));
     end
   endtask
 
@@ -376,9 +380,11 @@ module winsel_tb;
       rst = 1'b1;
       sp_valid = '0;
       quiet = 0;
-      repeat (5) begin
+      for (int cycle = 0; cycle < 5; cycle++) begin
+        result_chan = 5'(cycle);
         @(negedge clk);
-        quiet += int'(ws_valid == '0 && dec_valid == '0 && win_accept == '0);
+        quiet += int'(ws_valid == '0 && dec_valid == '0 && result_accept == '0 &&
+                      result_blank_count == '0 && !result_lost_any);
       end
       check(quiet == 5, $sformatf("reset %0d: outputs quiet during reset", attempt));
       decided      = '{default: 0};
