@@ -360,15 +360,14 @@ module combine_engine (
   );
 
   // Hold the report words
-  // The formatter reads an occasion only after its last word was written, so the block RAM
-  // needs no collision logic (no_rw_check).
-  (* ram_style = "block", no_rw_check *) logic [31:0] words [64];
+  logic [31:0] words [64];
 
   always_ff @(posedge clk) begin
     if (word_write)
       words[word_address] <= word_data;
-    read_data <= words[read_address];
   end
+
+  assign read_data = words[read_address];
 
   // Add error events
   always_ff @(posedge clk) begin

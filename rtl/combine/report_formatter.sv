@@ -45,32 +45,10 @@ module report_formatter (
   logic       finished;
   logic [1:0] occ;
   logic [3:0] word;
-  logic [1:0] occ_next;
-  logic [3:0] word_next;
-  logic       skip;
   logic       load;
 
-  assign skip = active && !finished && !enable[occ];
+  assign read_address = {occ, word};
   assign load = active && !finished && enable[occ] && ready[occ] && (!rep_valid || rep_ready);
-
-  // Address the word store one cycle ahead
-  // The store has a registered read, so it is given the position that the next cycle holds.
-  always_comb begin
-    occ_next  = occ;
-    word_next = word;
-    if (start) begin
-      occ_next  = '0;
-      word_next = '0;
-    end else if (skip) begin
-      occ_next = occ + 1'b1;
-    end else if (load) begin
-      word_next = word + 1'b1;
-      if (word == 4'd15)
-        occ_next = occ + 1'b1;
-    end
-  end
-
-  assign read_address = {occ_next, word_next};
 
   // Form the word
   logic [13:0]      flags;
@@ -117,12 +95,13 @@ module report_formatter (
       if (rep_valid && rep_ready)
         rep_valid <= 1'b0;
 
-      occ  <= occ_next;
-      word <= word_next;
       if (start) begin
         active   <= 1'b1;
         finished <= 1'b0;
-      end else if (skip) begin
+        occ      <= '0;
+        word     <= '0;
+      end else if (active && !finished && !enable[occ]) begin
+        occ <= occ + 1'b1;
         if (occ == 2'd3)
           finished <= 1'b1;
       end else if (load) begin
@@ -130,8 +109,12 @@ module report_formatter (
         rep_first <= word == 4'd0;
         rep_last  <= word == 4'd15;
         rep_data  <= next_word;
-        if (word == 4'd15 && occ == 2'd3)
-          finished <= 1'b1;
+        word      <= word + 1'b1;
+        if (word == 4'd15) begin
+          occ <= occ + 1'b1;
+          if (occ == 2'd3)
+            finished <= 1'b1;
+        end
       end
 
       // Release the buffer once its last word has left
