@@ -135,6 +135,7 @@ module combine (
     generation       <= tab_generation[report_buf];
     enable           <= tab_enable[report_buf];
     root             <= tab_root[report_buf];
+    threshold        <= tab_threshold[report_buf];
     ant_mask         <= tab_mask[report_buf];
     lost_mask        <= tab_lost[report_buf];
     root_parity      <= tab_root_parity[report_buf];
@@ -143,8 +144,6 @@ module combine (
     global_parity    <= tab_global_parity[report_buf];
   end
 
-  // Leave the thresholds unregistered, as only the decision's load step reads them
-  assign threshold        = tab_threshold[report_buf];
   assign report_final     = &sets_done[report_buf];
   assign result_buf       = report_buf;
 
