@@ -384,7 +384,10 @@ bin order with the even windows rotated.
    * - WSL-FN-08
      - For every channel and buffer, the accepted windows (29 bits), a flag for any lost window
        and the count of blanked windows (0 to 29) shall be valid from the end of window 28
-       until the buffer's next slot.
+       until the buffer's next slot. The result port shall return them (``result_accept``,
+       ``result_lost_any``, ``result_blank_count``) two cycles after the address
+       (``result_buf``, ``result_chan``), and an entry not written since reset shall read as
+       zero.
      - Arch. 2
 
 Windows of antennas outside the slot's mask are processed like any other, so their floors stay
