@@ -1158,12 +1158,14 @@ Resources
 =========
 
 The estimates are those of the requirements. The synthesized column comes from the synthesis of
-commit d15f933 with every instance kept as its own module. It counts a LUT4 once, a carry cell
-twice and a LUT RAM cell four times, the slice positions each takes. The flat netlist of the same
-commit needs 67,685 such positions (81%). After packing, the netlist of commit ad9c52c used
-74,717 of the 83,640 logic cells (89%), and no placement of it legalised. DR-10 gives every
-extractor 8 multipliers, so the extractor row is expected 16 multipliers above its estimate. The
-device has 83,640 LUTs, 208 blocks and 156 multipliers.
+commit 468b679 with ``synth_ecp5 -nowidelut`` and every instance kept as its own module. It
+counts a LUT4 once, a carry cell twice and a LUT RAM cell six times, the logic cells each takes
+once packed. The flat netlist of the same commit packs into 65,038 of the 83,640 logic cells
+(78%) and 52,092 flip-flops (62%). The units hold 48 more blocks than estimated because the
+extractors, the FFT cores and the link decoders keep tables and histories in block RAM that
+would otherwise cost logic cells. DR-10 gives every extractor 8 multipliers, so the extractor
+row is expected 16 multipliers above its estimate. The device has 83,640 LUTs, 208 blocks and
+156 multipliers.
 
 .. list-table::
    :header-rows: 1
@@ -1180,43 +1182,43 @@ device has 83,640 LUTs, 208 blocks and 156 multipliers.
      - 5,600
      - 8
      - 0
-     - 12,037 LUTs, 8 RAMs, 0 multipliers
+     - 9,812 LUTs, 12 RAMs, 0 multipliers
    * - Occasion extractor
      - 8
      - 14,400
      - 8
      - 48
-     - 17,328 LUTs, 16 RAMs, 64 multipliers
+     - 13,264 LUTs, 56 RAMs, 64 multipliers
    * - Window buffer and FFT lane
      - 3
      - 8,400
      - 28
      - 24
-     - 7,344 LUTs, 22 RAMs, 24 multipliers
+     - 7,568 LUTs, 25 RAMs, 24 multipliers
    * - Spectrum accumulator
      - 4
      - 3,600
      - 64
      - 0
-     - 10,113 LUTs, 64 RAMs, 0 multipliers
+     - 6,859 LUTs, 64 RAMs, 0 multipliers
    * - Correlation lane
      - 3
      - 10,200
      - 12
      - 36
-     - 8,574 LUTs, 12 RAMs, 42 multipliers
+     - 8,707 LUTs, 15 RAMs, 42 multipliers
    * - Window-selection and combining engine
      - 2
      - 5,200
      - 16
      - 4
-     - 13,382 LUTs, 19 RAMs, 4 multipliers
+     - 11,418 LUTs, 20 RAMs, 4 multipliers
    * - Host port
      - 1
      - 2,600
      - 6
      - 0
-     - 4,644 LUTs, 4 RAMs, 0 multipliers
+     - 3,915 LUTs, 4 RAMs, 0 multipliers
    * - HyperRAM capture
      - 1
      - 2,200
@@ -1228,13 +1230,13 @@ device has 83,640 LUTs, 208 blocks and 156 multipliers.
      - 1,200
      - 2
      - 0
-     - 1,110 LUTs, 0 RAMs, 0 multipliers
+     - 1,083 LUTs, 0 RAMs, 0 multipliers
    * - Total
      -
      - 53,400
      - 148
      - 112
-     - 74,912 LUTs, 145 RAMs, 134 multipliers
+     - 62,894 LUTs, 196 RAMs, 134 multipliers
 
 Throughput
 ==========
