@@ -13,8 +13,8 @@ PASS_LINE := '^[1-9][0-9]* passed, 0 failed$$'
 FAIL_LINE := '^[0-9]+ passed, [1-9][0-9]* failed$$'
 LAST_LINE  = grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -n 1
 
-.PHONY: all extractor_tb stale reset corrupted latency
-all: extractor_tb stale reset corrupted latency
+.PHONY: all extractor_tb stale reset corrupted latency xinit
+all: extractor_tb stale reset corrupted latency xinit
 
 # Model vectors, one folder per case
 $(OUT)/vectors/%/extractor_out.hex: $(ROOT)/tests/cases/%.json $(MODEL)
@@ -62,3 +62,19 @@ latency: $(OUT)/extractor_tb/Vextractor_tb $(OUT)/vectors/unit_basic/extractor_o
 	$< +verilator+quiet +vectors=$(OUT)/vectors/unit_basic +latency=62 | tee $(OUT)/$@.log
 	$(call LAST_LINE,$(OUT)/$@.log) | grep -Eq $(FAIL_LINE)
 	@echo "wrong latency caught"
+
+# Start every register and RAM word at a random value, so that history from before the reset
+# must be read as zero by the design and not by the simulator's zero start (EXT-FN-06)
+$(OUT)/extractor_tb_xinit/Vextractor_tb: $(SRC) extractor_tb.sv
+	mkdir -p $(OUT)
+	rm -rf $(OUT)/extractor_tb_xinit
+	verilator $(VFLAGS) --x-initial unique --x-assign unique --top-module extractor_tb \
+	  -Mdir $(OUT)/extractor_tb_xinit $^ \
+	  >$(OUT)/extractor_tb_xinit.build.log 2>&1 || { cat $(OUT)/extractor_tb_xinit.build.log; exit 1; }
+
+xinit: $(OUT)/extractor_tb_xinit/Vextractor_tb $(OUT)/vectors/unit_basic/extractor_out.hex $(OUT)/vectors/unit_delays/extractor_out.hex
+	@echo "--- $@"
+	$< +verilator+quiet +verilator+rand+reset+2 +verilator+seed+7 +vectors=$(OUT)/vectors/unit_basic | tee $(OUT)/$@.basic.log
+	$(call LAST_LINE,$(OUT)/$@.basic.log) | grep -Eq $(PASS_LINE)
+	$< +verilator+quiet +verilator+rand+reset+2 +verilator+seed+7 +vectors=$(OUT)/vectors/unit_delays +reset_at=22360 | tee $(OUT)/$@.reset.log
+	$(call LAST_LINE,$(OUT)/$@.reset.log) | grep -Eq $(PASS_LINE)
