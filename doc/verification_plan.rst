@@ -285,7 +285,9 @@ in TC-MOD-02.
    * - TC-EXT-02
      - extract, reset run
      - A DSP reset in mid-slot. Filter history reads as zero, and every channel sample that
-       needs an input from before the next slot start is flagged lost.
+       needs an input from before the next slot start is flagged lost. The ``xinit`` run repeats
+       ``unit_basic`` and the reset run with every register and RAM bit started at a random
+       value, so that the zero history comes from the design and not from the simulator.
      - EXT-FN-06
    * - TC-EXT-03
      - extract, new case
