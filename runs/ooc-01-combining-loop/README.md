@@ -93,3 +93,28 @@ Source accum.p0_enable   ->  Sink store read_address / ADB     8.29 ns (seed 4)
 
 A narrow read port in window selection, so that the decision reads accepted windows serially,
 and a registered read address per accumulator store are the next fixes.
+
+## Accepted windows in block RAM
+
+Window selection now writes each channel's accepted windows, lost flag and blank count into one
+block RAM, and the decision reads them through a port with two cycles of latency, which removes
+the 64:1 select. The harness `loop_full_ooc` now connects both buffers of the results, where it
+used to pass one buffer into the two-buffer port, so the earlier runs timed a partly constant
+multiplexer. The tree of commit 468b679, synthesized with `-nowidelut`, on the same four seeds:
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| Results in block RAM (468b679) | 125.68 | 122.46 | 117.50 | 124.46 |
+
+Two seeds reach 123 MHz and every seed meets 92.16 MHz. Seeds 2 and 3 are limited in the
+decision's load step, where the occasion select picks the peak of one of the four profile stores
+and the near-peak compare follows in the same cycle, with the stores spread across the die:
+
+```
+Source u_decision.occ  ->  store peak_valid  ->  Sink u_decision.coverage_start   8.51 ns (seed 3)
+Info: 1.48 ns logic, 7.04 ns routing
+```
+
+The loop needs 18,679 TRELLIS_COMB, 13,595 TRELLIS_FF, 84 DP16KD and 4 MULT18X18D, against
+21,657, 15,195, 83 and 4 before. A register stage for the selected peak would remove the path,
+but it adds one cycle to every decision, which the derived latency bound would have to take in.
