@@ -116,5 +116,5 @@ Info: 1.48 ns logic, 7.04 ns routing
 ```
 
 The loop needs 18,679 TRELLIS_COMB, 13,595 TRELLIS_FF, 84 DP16KD and 4 MULT18X18D, against
-21,657, 15,195, 83 and 4 before. A register stage for the selected peak would remove the path,
+21,657, 15,195, 83 and 4 for commit 338e208, which was mapped with wide LUTs. A register stage for the selected peak would remove the path,
 but it adds one cycle to every decision, which the derived latency bound would have to take in.
