@@ -28,8 +28,8 @@ bound of 130.6 µs.
 | rtl/winsel | 272 | 272 | 100.0% |
 | All of rtl/ | 3,516 | 3,832 | 91.8% |
 
-The lines are those that Verilator counts as line coverage points, merged over the nine cases
+The lines are those that Verilator counts as line coverage points, merged over the seven cases
 with `verilator_coverage`. The short set cuts every case to its first slots, so the full set
 would hit at least as many. The missed lines were not listed one by one in this run, and the unit
 benches were not run with coverage. The figure is above the 90% of the requirements for the
-whole RTL, while four folders (accum, common, hostrx, host) stay below it on their own.
+whole RTL, while six folders (accum, combine, common, host, hostrx, sched) stay below it on their own.
