@@ -7,7 +7,8 @@ lpf=$2
 out=$3
 seed=$4
 placer=${PLACER:-static}
-router=${ROUTER:-router1}
+# router2 converges on the full image, where router1 spent hours ripping up congested regions
+router=${ROUTER:-router2}
 
 mkdir -p "$out"
 rm -f "$out/done"
@@ -19,9 +20,14 @@ python3 flow/check_lpf.py --netlist "$netlist" --top prach_top --lpf "$lpf"
 echo "placing and routing, seed $seed, placer $placer, router $router"
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$netlist" --lpf "$lpf" \
-  --seed "$seed" --placer "$placer" --router "$router" \
+  --seed "$seed" --placer "$placer" --router "$router" ${PNR_OPTIONS:-} \
   --report "$out/report.json" --placed-svg "$out/placed.svg" \
   --textcfg "$out/prach_top.config" --log "$out/pnr.log" > /dev/null 2>&1 || status=$?
+
+# Map the placement density, also when routing failed
+if [[ -s "$out/placed.svg" ]]; then
+  python3 flow/placement_map.py "$out/placed.svg" "$out/placed.png" || status=1
+fi
 
 # Summarize clocks and crossings, also after a failure
 python3 flow/timing_summary.py --log "$out/pnr.log" --seed "$seed" --out "$out/summary.md" || status=1
@@ -30,13 +36,6 @@ if (( status != 0 )); then
   echo "placement and routing failed, see $out/pnr.log"
   exit "$status"
 fi
-
-# Render the placement
-if ! command -v rsvg-convert > /dev/null; then
-  apt-get update
-  apt-get install -y librsvg2-bin
-fi
-rsvg-convert -w 3200 "$out/placed.svg" -o "$out/placed.png"
 
 # Pack the bitstream
 ecppack --compress "$out/prach_top.config" "$out/prach_top.bit"
