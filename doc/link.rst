@@ -231,3 +231,35 @@ slot.
 After power-up or a DSP reset, the readers start with slot 0 and cannot have seen its marker,
 so no antenna is joined in slot 0, and slot 0 counts as lost for every antenna. The antennas
 therefore enter the mask in slot 2 at the earliest.
+
+A side whose forwarded clock fell silent can deliver again only after its bring-up and a new
+training sweep, so its antennas join later than the first slot marker after the clock returns.
+The table bounds the time from the first returning edge until every lane is trained, when every
+lane passes in its first sweep. Link cycles are counted at the side's own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Shortest
+     - Longest
+   * - Steady clock (2,048 host cycles), bring-up steps and synchronizers
+     - 16.4 µs
+     - 17.0 µs
+   * - Sweep of 128 taps, at least 341 link cycles each
+     - 363.7 µs
+     - 1,460 µs
+   * - Total
+     - 380.1 µs
+     - 1,477 µs
+
+The side joins its antennas at the first slot marker after its lanes are trained, and a marker
+may reach the pins up to 1 µs off its slot boundary. For a clock that returns at time ``t``, the
+join therefore falls at the first slot boundary after ``t`` + 379.1 µs at the earliest and at
+the first slot boundary after ``t`` + 1,478 µs at the latest. The antennas are lost in every
+slot before the join and enter ``M`` in the slot after it. A clock that returns 350 µs into slot
+3, for example, lets its antennas join at slot 5, 6 or 7 and enter ``M`` in slot 6, 7 or 8. A
+testbench must accept a join at every slot start within the bound and fail a join at any other.
+Each further sweep of a lane with a narrow eye adds up to 1.46 ms, which the bound does not
+cover.

@@ -191,7 +191,8 @@ the training, loss and rejoin rules. The receiver side of those rules is listed 
      - A silent forwarded clock shall hold the side's link domain in reset. When edges return,
        the side shall stop the edge clock, reset the divider, restart the edge clock and train
        again, in the order of *Antenna link*, section Training and alignment, before it leaves
-       reset.
+       reset. Its antennas shall join again at a slot start within the bound of *Antenna
+       link*, section Loss and rejoin.
      - DR-05
    * - LNK-ER-03
      - The receiver shall count, per antenna, code errors, disparity errors, CRC errors,

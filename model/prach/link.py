@@ -1,5 +1,6 @@
 """Antenna link coding"""
 
+import math
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -14,6 +15,8 @@ FILL_NOMINAL = 6
 FILL_RANGE = (5, 7)
 LANES = 2
 SLOT_SAMPLES = 15360
+SAMPLE_RATE = 30.72e6
+SLOT_S = 0.5e-3
 
 K28_0 = 0x11C
 K28_1 = 0x13C
@@ -263,14 +266,20 @@ def bit_times(count_chars, ppm, skew_ui=0.0, offset_s=0.0):
     return offset_s + (np.arange(10 * count_chars) + skew_ui) * ui
 
 
+def stop_span(slot, frame, duration_us):
+    """Begin and end of a clock stop in seconds after the first slot boundary."""
+    begin = (slot * FRAMES_PER_SLOT + frame) * FRAME_CHARS / CHAR_RATE
+    return begin, begin + duration_us * 1e-6
+
+
 def delivered_codes(stream, offset_s=0.0):
     """Codes that reach the receiver and their places in the stream, without those sent while
     the forwarded clock is stopped."""
     times = char_times(len(stream.codes), stream.ppm, offset_s)
     keep = np.ones(len(stream.codes), dtype=bool)
-    for slot, frame, duration_us in stream.stops:
-        begin = (slot * FRAMES_PER_SLOT + frame) * FRAME_CHARS / CHAR_RATE
-        keep &= ~((times >= begin) & (times < begin + duration_us * 1e-6))
+    for stop in stream.stops:
+        begin, end = stop_span(*stop)
+        keep &= ~((times >= begin) & (times < end))
     positions = np.flatnonzero(keep)
     return [stream.codes[i] for i in positions], positions
 
@@ -370,3 +379,36 @@ def deframe_antenna(lane_codes, slots, ppm=0.0, lane_positions=None):
         im[lane::LANES] = result.im
         lost[lane::LANES] = result.lost
     return re, im, lost, lanes
+
+
+# Side bring-up and training after its forwarded clock returns
+HOST_CLOCK = 125e6
+LINK_CLOCK = 120e6
+STEADY_CYCLES = 2048
+BRING_UP_LONGEST_S = 17.0e-6
+TAPS = 128
+TAP_CYCLES_LOCKED = 341
+SWEEP_LONGEST_S = 1.46e-3
+MARKER_OFFSET_S = 1.0e-6
+
+
+def training_span(ppm=0.0):
+    """Shortest and longest time from the first edge of a returning forwarded clock until the
+    side's lanes are trained, every lane passing in its first sweep."""
+    rate = 1.0 + ppm * 1e-6
+    shortest = STEADY_CYCLES / HOST_CLOCK + TAPS * TAP_CYCLES_LOCKED / (LINK_CLOCK * rate)
+    longest = BRING_UP_LONGEST_S + SWEEP_LONGEST_S / rate
+    return shortest, longest
+
+
+def join_slots(clock_back_s, ppm=0.0):
+    """Slots at whose start a side may join its antennas again after its forwarded clock
+    returns at clock_back_s (seconds after the first slot boundary).
+
+    The side joins at the first slot marker after training, and a marker may reach the pins up
+    to 1 us off its slot boundary.
+    """
+    shortest, longest = training_span(ppm)
+    earliest = math.ceil((clock_back_s + shortest - MARKER_OFFSET_S) / SLOT_S)
+    latest = math.ceil((clock_back_s + longest + MARKER_OFFSET_S) / SLOT_S)
+    return range(earliest, latest + 1)
