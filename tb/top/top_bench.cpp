@@ -244,15 +244,33 @@ struct Expected {
   std::vector<uint8_t> bytes;
 };
 
-std::vector<Expected> read_expected(const std::string& path) {
+// Expected frames of one outcome, and what the frames seen so far left against it
+struct Outcome {
+  std::string name;
   std::vector<Expected> frames;
-  bool pending = false;
+  size_t next = 0;
+  int passed = 0;
+  std::vector<std::string> failures;
+};
+
+// Frames of one or more outcomes, each begun by an outcome comment when there are several
+std::vector<Outcome> read_expected(const std::string& path) {
+  std::vector<Outcome> outcomes(1);
+  bool pending = false, named = false;
   Expected current;
   const std::vector<std::string> lines = read_lines(path);
   for (size_t n = 0; n < lines.size(); n++) {
     const std::string& line = lines[n];
     const std::string where = path + ":" + std::to_string(n + 1);
     if (line.empty()) continue;
+    if (line.rfind("# outcome ", 0) == 0) {
+      if (pending) fatal(where + ": frame comment without a frame before it");
+      if (!named && !outcomes.back().frames.empty()) fatal(where + ": frames before the first outcome");
+      if (named) outcomes.emplace_back();
+      outcomes.back().name = line.substr(10);
+      named = true;
+      continue;
+    }
     if (line[0] == '#') {
       int slot, occasion, used = 0;
       if (std::sscanf(line.c_str(), "# slot %d occasion %d%n", &slot, &occasion, &used) == 2) {
@@ -277,11 +295,13 @@ std::vector<Expected> read_expected(const std::string& path) {
       if (*end != '\0') fatal(where + ": bad hex '" + pair + "'");
       current.bytes.push_back(static_cast<uint8_t>(b));
     }
-    frames.push_back(current);
+    outcomes.back().frames.push_back(current);
     pending = false;
   }
   if (pending) fatal(path + ": last frame comment has no frame");
-  return frames;
+  for (const Outcome& outcome : outcomes)
+    if (outcome.frames.empty()) fatal(path + ": outcome '" + outcome.name + "' holds no frame");
+  return outcomes;
 }
 
 uint32_t crc32(const uint8_t* data, size_t length) {
@@ -542,15 +562,16 @@ struct Request {
 
 // Comparison of the frames with the model's and latency check
 struct Checker {
-  std::vector<Expected> expected;
+  std::vector<Outcome> outcomes;
   uint64_t stream_origin = 0;
   double bound_us = LATENCY_BOUND_US;
   Tally tally;
-  size_t next_expected = 0;
   size_t frames_seen = 0;
   double worst_latency_us = -1.0;
 
   std::vector<Request> requests;
+
+  bool named() const { return !outcomes.front().name.empty(); }
 
   void answer(const std::vector<uint8_t>& body, const std::string& name) {
     const uint32_t sequence = payload_word(body, 1);
@@ -616,21 +637,57 @@ struct Checker {
     }
     if (!length_ok) return;
 
-    // Find the expected frame of the same slot and occasion
+    // Compare with the next frame of the same slot and occasion in every outcome
     const int slot = static_cast<int>(payload_word(body, 1));
     const int occasion = static_cast<int>(payload_word(body, 2) >> 30);
     const std::string label = name + " slot " + std::to_string(slot) + " occasion " + std::to_string(occasion);
-    size_t match = next_expected;
+    bool placed = false;
+    std::string equal_in, differs_in, verdict;
+    for (Outcome& outcome : outcomes) {
+      const size_t before = outcome.failures.size();
+      placed |= compare(outcome, body, slot, occasion, label, name, verdict);
+      std::string& list = outcome.failures.size() == before ? equal_in : differs_in;
+      list += (list.empty() ? "" : ", ") + outcome.name;
+      if (named()) continue;
+      if (outcome.failures.size() == before) {
+        std::printf("%s: %s\n", label.c_str(), verdict.c_str());
+        tally.passed++;
+      }
+      for (size_t i = before; i < outcome.failures.size(); i++) tally.check(false, outcome.failures[i]);
+    }
+    if (named()) {
+      if (differs_in.empty()) std::printf("%s: %s\n", label.c_str(), verdict.c_str());
+      else if (equal_in.empty()) std::printf("%s: differs in every outcome\n", label.c_str());
+      else std::printf("%s: equal for %s, differs for %s\n", label.c_str(), equal_in.c_str(), differs_in.c_str());
+    }
+    if (!placed) return;
+
+    // Measure from the zero-delay preamble end at the pins
+    const uint64_t reference_time = stream_origin + static_cast<uint64_t>(slot) * SLOT_FS + PREAMBLE_END_FS;
+    const double latency_us = frame.end_time >= reference_time ? to_us(frame.end_time - reference_time)
+                                                               : -to_us(reference_time - frame.end_time);
+    worst_latency_us = std::max(worst_latency_us, latency_us);
+    char text[160];
+    std::snprintf(text, sizeof text, "%s: latency %.3f us, bound %.3f us", label.c_str(), latency_us, bound_us);
+    std::printf("%s\n", text);
+    tally.check(latency_us >= 0.0 && latency_us <= bound_us, std::string(text) + ", outside the bound");
+  }
+
+  // Compare a report with an outcome's next frame of its slot and occasion, which must be found
+  static bool compare(Outcome& outcome, const std::vector<uint8_t>& body, int slot, int occasion,
+                      const std::string& label, const std::string& name, std::string& verdict) {
+    size_t match = outcome.next;
+    const std::vector<Expected>& expected = outcome.frames;
     while (match < expected.size() && !(expected[match].slot == slot && expected[match].occasion == occasion)) match++;
     if (match == expected.size()) {
-      tally.check(false, label + " is not expected here (extra, repeated or out of order)");
-      return;
+      outcome.failures.push_back(label + " is not expected here (extra, repeated or out of order)");
+      return false;
     }
-    for (size_t skipped = next_expected; skipped < match; skipped++)
-      tally.check(false, "slot " + std::to_string(expected[skipped].slot) + " occasion " +
-                             std::to_string(expected[skipped].occasion) + " is missing before " + name);
+    for (size_t skipped = outcome.next; skipped < match; skipped++)
+      outcome.failures.push_back("slot " + std::to_string(expected[skipped].slot) + " occasion " +
+                                 std::to_string(expected[skipped].occasion) + " is missing before " + name);
     const Expected& want = expected[match];
-    next_expected = match + 1;
+    outcome.next = match + 1;
 
     // Compare the whole frame or only the fields of a fault slot
     std::vector<std::string> differences;
@@ -647,31 +704,39 @@ struct Checker {
     }
     if (!want.fields_only && !std::equal(body.end() - 4, body.end(), want.bytes.end() - 4))
       differences.push_back("FCS differs from the expected frame");
-    if (differences.empty()) {
-      std::printf("%s: %s\n", label.c_str(), want.fields_only ? "fields equal" : "equal");
-      tally.passed++;
-    } else {
-      for (const std::string& d : differences) tally.check(false, label + ": " + d);
-    }
-
-    // Measure from the zero-delay preamble end at the pins
-    const uint64_t reference_time = stream_origin + static_cast<uint64_t>(want.slot) * SLOT_FS + PREAMBLE_END_FS;
-    const double latency_us = frame.end_time >= reference_time ? to_us(frame.end_time - reference_time)
-                                                               : -to_us(reference_time - frame.end_time);
-    worst_latency_us = std::max(worst_latency_us, latency_us);
-    char text[160];
-    std::snprintf(text, sizeof text, "%s: latency %.3f us, bound %.3f us", label.c_str(), latency_us, bound_us);
-    std::printf("%s\n", text);
-    tally.check(latency_us >= 0.0 && latency_us <= bound_us, std::string(text) + ", outside the bound");
+    for (const std::string& d : differences) outcome.failures.push_back(label + ": " + d);
+    if (differences.empty()) outcome.passed++;
+    verdict = want.fields_only ? "fields equal" : "equal";
+    return true;
   }
 
   void finish(bool frame_open) {
     if (frame_open) tally.check(false, "a frame was still on the pins when the run ended");
     for (const Request& request : requests)
       if (!request.settled) tally.check(false, request.label + " was never answered");
-    for (size_t i = next_expected; i < expected.size(); i++)
-      tally.check(false, "slot " + std::to_string(expected[i].slot) + " occasion " +
-                             std::to_string(expected[i].occasion) + " never arrived");
+    for (Outcome& outcome : outcomes) {
+      const size_t before = outcome.failures.size();
+      for (size_t i = outcome.next; i < outcome.frames.size(); i++)
+        outcome.failures.push_back("slot " + std::to_string(outcome.frames[i].slot) + " occasion " +
+                                   std::to_string(outcome.frames[i].occasion) + " never arrived");
+      if (!named())
+        for (size_t i = before; i < outcome.failures.size(); i++) tally.check(false, outcome.failures[i]);
+    }
+
+    // Take the outcome that every report matched, or show how each one failed
+    if (named()) {
+      const Outcome* seen = nullptr;
+      for (const Outcome& outcome : outcomes)
+        if (outcome.failures.empty() && !seen) seen = &outcome;
+      if (seen) {
+        std::printf("outcome %s matched\n", seen->name.c_str());
+        tally.passed += seen->passed + 1;
+      } else {
+        for (const Outcome& outcome : outcomes)
+          for (const std::string& failure : outcome.failures) tally.check(false, "[" + outcome.name + "] " + failure);
+        tally.check(false, "the reports match no listed outcome");
+      }
+    }
     if (worst_latency_us >= 0.0) std::printf("worst latency %.3f us, bound %.3f us\n", worst_latency_us, bound_us);
   }
 };
@@ -764,11 +829,14 @@ int main(int argc, char** argv) {
   Checker checker;
   checker.bound_us = options.bound_us;
 
-  // Read the expected reports
-  checker.expected = read_expected(options.expected_path);
-  if (checker.expected.empty()) fatal(options.expected_path + " holds no frame");
-  std::printf("expected %zu report frames of slots %d to %d\n", checker.expected.size(),
-              checker.expected.front().slot, checker.expected.back().slot);
+  // Read the expected reports of every outcome
+  checker.outcomes = read_expected(options.expected_path);
+  int last_slot = 0;
+  for (const Outcome& outcome : checker.outcomes) {
+    std::printf("expected %zu report frames of slots %d to %d%s%s\n", outcome.frames.size(), outcome.frames.front().slot,
+                outcome.frames.back().slot, outcome.name.empty() ? "" : ", outcome ", outcome.name.c_str());
+    for (const Expected& frame : outcome.frames) last_slot = std::max(last_slot, frame.slot);
+  }
 
   // Place time zero of the stream on a reference edge after the lock time
   Clock reference;
@@ -803,7 +871,7 @@ int main(int argc, char** argv) {
 
   // Run until the last expected report is overdue
   const uint64_t bound_fs = static_cast<uint64_t>(std::llround(options.bound_us * FS_PER_US));
-  uint64_t end_time = stream_origin + static_cast<uint64_t>(checker.expected.back().slot) * SLOT_FS +
+  uint64_t end_time = stream_origin + static_cast<uint64_t>(last_slot) * SLOT_FS +
                       PREAMBLE_END_FS + bound_fs + 20 * FS_PER_US;
   if (options.stop_us > 0) end_time = stream_origin + static_cast<uint64_t>(options.stop_us * FS_PER_US);
   std::printf("latency bound %.3f us\n", options.bound_us);
