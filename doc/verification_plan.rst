@@ -101,7 +101,10 @@ Checks in every test
        `Timing and latency bounds`_.
      - Top-level bench
      - TOP-PF-01
-   * - Each antenna joins at the slot that the case names and at no other.
+   * - Each antenna joins at the slot that the case names and at no other. After a clock
+       stop, the bench accepts the model's reports for a join at each slot start within the
+       bound of *Antenna link*, section Loss and rejoin, fails any other join and prints the
+       join that it saw.
      - Top-level bench
      - SCH-FN-05
    * - Each register access is answered OKAY, unless the test expects another answer.
@@ -174,9 +177,10 @@ in TC-MOD-02.
      - TOP-PF-01, HST-FN-04
    * - TC-TOP-08
      - top, ``top_clockstop``
-     - The left forwarded clock stops for more than one slot. A register read of the left link
-       block during the stop is answered SLVERR, antennas 4 to 7 keep reporting bit for bit, and
-       antennas 0 to 3 rejoin without a reset (REV-05).
+     - The left forwarded clock stops for 600 µs and returns 350 µs into case slot 1. A register
+       read of the left link block during the stop is answered SLVERR, antennas 4 to 7 keep
+       reporting bit for bit, and antennas 0 to 3 rejoin without a reset at case slot 3, 4 or
+       5, the bound after retraining (REV-05).
      - TOP-ER-02, LNK-ER-02, SCH-FN-05, HST-FN-07
    * - TC-TOP-09
      - top, new case
@@ -811,6 +815,9 @@ bad input for each check, and each is run when its check is written or changed.
      - One byte of one expected frame changed
    * - Top-level latency check
      - A bound set below the shortest measured latency
+   * - Top-level rejoin check
+     - The frames of ``top_clockstop`` against the model's reports for a join one slot before
+       and one slot after the bound
    * - Unit bench comparison
      - One value of a vector file changed, and a vector file removed
    * - Accumulator assertions

@@ -2,6 +2,8 @@
 """Top-level bench stimulus"""
 
 import argparse
+import copy
+import itertools
 import json
 import pathlib
 import sys
@@ -73,9 +75,9 @@ def write_lane(path, header, stream):
               f"ppm {header['ppm']:.1f}", f"skew_ui {header['skew_ui']:.3f}", "start_ns 0.000"]
 
     # List stops in nanoseconds from the first frame sync
-    for slot, frame, duration_us in stream.stops:
-        begin_ns = (slot * link.FRAMES_PER_SLOT + frame) * link.FRAME_CHARS / link.CHAR_RATE * 1e9
-        lines.append(f"stop {begin_ns:.3f} {duration_us * 1e3:.3f}")
+    for stop in stream.stops:
+        begin, end = link.stop_span(*stop)
+        lines.append(f"stop {begin * 1e9:.3f} {(end - begin) * 1e9:.3f}")
     lines.append(f"codes {len(stream.codes)}")
     for start in range(0, len(stream.codes), CODES_PER_LINE):
         lines.append(" ".join(f"{c:03x}" for c in stream.codes[start:start + CODES_PER_LINE]))
@@ -156,27 +158,65 @@ def fault_slots(lost, training):
     return {s for s in slots if s >= training}
 
 
-def expected_frames(case, samples, lead, training):
-    """Report frames of every slot before the trailing one, from the bit-exact receiver.
+def side_stops(streams):
+    """Clock stops of each side as (antennas, first lost sample, return time, join slots)."""
+    stops = []
+    for first in (0, 4):
+        stream = streams[first][0]
+        for stop in stream.stops:
+            begin, end = link.stop_span(*stop)
+            stops.append((range(first, first + 4), int(begin * link.SAMPLE_RATE), end,
+                          link.join_slots(end, stream.ppm)))
+    return stops
 
-    Antennas join at join_slot at the earliest. A slot in which a link fault begins is marked
-    fields-only.
-    """
-    re, im, lost = samples
-    lost = lost.copy()
-    lost[:, :training * link.SLOT_SAMPLES] = True
-    faulty = fault_slots(lost, training)
-    join_slot = case.get("join_slot", lead)
+
+def held_out(samples, stops, joins):
+    """Samples with every stopped side lost until the slot at which it joins again."""
+    re, im, lost = (array.copy() for array in samples)
+    for (antennas, first, _, _), join in zip(stops, joins):
+        for antenna in antennas:
+            lost[antenna, first:join * link.SLOT_SAMPLES] = True
+    re[lost] = 0
+    im[lost] = 0
+    return re, im, lost
+
+
+def rejoin_outcomes(samples, stops):
+    """Inputs for every combination of join slots that the training bound allows, and for a
+    join one slot outside the bound on either side, named by their join slots."""
+    def name(joins):
+        return ", ".join(f"{side_of(antennas[0])} side joins at slot {join}"
+                         for (antennas, _, _, _), join in zip(stops, joins))
+
+    inside = [(name(joins), held_out(samples, stops, joins))
+              for joins in itertools.product(*(allowed for *_, allowed in stops))]
+    earliest = [allowed[0] for *_, allowed in stops]
+    outside = []
+    for index, (_, _, back, allowed) in enumerate(stops):
+        for join in (allowed[0] - 1, allowed[-1] + 1):
+            if join * link.SLOT_S <= back:
+                continue
+            joins = earliest[:index] + [join] + earliest[index + 1:]
+            outside.append((name(joins) + ", outside the bound", held_out(samples, stops, joins)))
+    return inside, outside
+
+
+def new_receiver(case):
     model = receiver.Receiver()
     if "table" in case:
         for key, value in table_writes(case["table"]):
             model.table.write(key, value)
         model.table.commit()
-    commits = {c["slot"] + lead: c["table"] for c in case.get("commits", [])}
+    return model
 
+
+def run_receiver(model, case, samples, slots, lead, faulty):
+    """Push the given slots of input and return the report frames that they complete."""
+    re, im, lost = samples
+    join_slot = case.get("join_slot", lead)
+    commits = {c["slot"] + lead: c["table"] for c in case.get("commits", [])}
     frames = []
-    slots = re.shape[1] // link.SLOT_SAMPLES
-    for slot in range(slots):
+    for slot in slots:
         # Commit a new table so that it applies from this slot on
         if slot in commits:
             for key, value in table_writes(commits[slot]):
@@ -190,6 +230,46 @@ def expected_frames(case, samples, lead, training):
                     frames.append((result.slot_count, entry.occasion, result.slot_count in faulty,
                                    report.report_frame(entry)))
     return frames
+
+
+def expected_frames(case, outcomes, lead, training):
+    """Report frames of every slot before the trailing one for each outcome, from the bit-exact
+    receiver.
+
+    Antennas join at join_slot at the earliest. A slot in which a link fault begins is marked
+    fields-only. The outcomes share the receiver's run up to the first slot whose input differs.
+    """
+    inputs = []
+    for name, (re, im, lost) in outcomes:
+        lost = lost.copy()
+        lost[:, :training * link.SLOT_SAMPLES] = True
+        inputs.append((name, (re, im, lost), fault_slots(lost, training)))
+    first = inputs[0][1]
+    slots = first[0].shape[1] // link.SLOT_SAMPLES
+    shared = slots
+    for _, samples, _ in inputs[1:]:
+        differ = np.zeros(first[0].shape[1], dtype=bool)
+        for mine, theirs in zip(samples, first):
+            differ |= (mine != theirs).any(axis=0)
+        if differ.any():
+            shared = min(shared, int(np.argmax(differ)) // link.SLOT_SAMPLES)
+
+    model = new_receiver(case)
+    common = run_receiver(model, case, inputs[0][1], range(shared), lead, inputs[0][2])
+    return [(name, common + run_receiver(copy.deepcopy(model), case, samples, range(shared, slots), lead,
+                                         faulty))
+            for name, samples, faulty in inputs]
+
+
+def write_expected(path, relative, frames_by_outcome):
+    lines = [f"# Generated by tools/gen_top_stimulus.py from {relative}, do not edit."]
+    for name, frames in frames_by_outcome:
+        if name:
+            lines.append(f"# outcome {name}")
+        for slot, occasion, fields_only, data in frames:
+            lines.append(f"# slot {slot} occasion {occasion}" + (" fields-only" if fields_only else ""))
+            lines.append(data.hex())
+    path.write_text("\n".join(lines) + "\n")
 
 
 def main():
@@ -238,14 +318,35 @@ def main():
     # Run the receiver model on what the links deliver
     write_table(args.outdir / "table.txt", relative, case, lead)
     samples = received_samples(streams, slots)
-    frames = expected_frames(case, samples, lead, TRAINING_SLOTS)
-    lines = [f"# Generated by tools/gen_top_stimulus.py from {relative}, do not edit."]
-    for slot, occasion, fields_only, data in frames:
-        lines.append(f"# slot {slot} occasion {occasion}" + (" fields-only" if fields_only else ""))
-        lines.append(data.hex())
-    (args.outdir / "expected_frames.hex").write_text("\n".join(lines) + "\n")
-    marked = sorted({slot for slot, _, fields_only, _ in frames if fields_only})
-    print(f"  expected: {len(frames)} report frames, fields-only slots: "
+    stops = side_stops(streams)
+    if not stops:
+        frames = expected_frames(case, [("", samples)], lead, TRAINING_SLOTS)
+        write_expected(args.outdir / "expected_frames.hex", relative, frames)
+    else:
+        for antennas, _, back, allowed in stops:
+            print(f"  rejoin: antennas {antennas[0]} to {antennas[-1]} join at slot {allowed[0]} to "
+                  f"{allowed[-1]}, their clock returns at {back * 1e6:.1f} us")
+        inside, outside = rejoin_outcomes(samples, stops)
+        everything = expected_frames(case, inside + outside, lead, TRAINING_SLOTS)
+        frames, wrong = [], everything[len(inside):]
+
+        # Merge outcomes whose reports cannot be told apart
+        for name, listed in everything[:len(inside)]:
+            same = [index for index, (_, other) in enumerate(frames) if other == listed]
+            if same:
+                extra = name.rsplit(" ", 1)[-1] if len(stops) == 1 else name
+                frames[same[0]] = (f"{frames[same[0]][0]} or {extra}", listed)
+            else:
+                frames.append((name, listed))
+        for name, listed in wrong:
+            if any(listed == other for _, other in frames):
+                raise SystemExit(f"{relative}: the reports of '{name}' equal an outcome inside the bound, "
+                                 "so the case must report more slots")
+        write_expected(args.outdir / "expected_frames.hex", relative, frames)
+        write_expected(args.outdir / "expected_outside.hex", relative, wrong)
+        print(f"  outcomes: {len(frames)} inside the bound, {len(wrong)} outside")
+    marked = sorted({slot for _, listed in frames for slot, _, fields_only, _ in listed if fields_only})
+    print(f"  expected: {len(frames[0][1])} report frames, fields-only slots: "
           f"{' '.join(str(s) for s in marked) or 'none'}")
     return 0
 

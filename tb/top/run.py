@@ -20,9 +20,10 @@ BENCH = ROOT / "tb" / "top" / "top_bench.cpp"
 GENERATOR = ROOT / "tools" / "gen_top_stimulus.py"
 SPECIFICATION = ROOT / "doc" / "specification.rst"
 
-# Case slots in a short run, more where a case needs them for its rejoin or its three commits
+# Case slots in a short run, more where a case needs them for both ends of its rejoin bound or
+# its three commits
 SHORT_SLOTS = 2
-SHORT_SLOTS_BY_CASE = {"clockstop": 4, "commits": 4}
+SHORT_SLOTS_BY_CASE = {"clockstop": 6, "commits": 4}
 
 VERILATOR = ["verilator", "--cc", "--exe", "--build", "--timing", "-O3", "--x-assign", "fast",
              "--x-initial", "fast", "--timescale", "1ps/1fs", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -188,14 +189,13 @@ def line_coverage(runs):
 
 
 def corrupt_frame(expected, corrupted, slot, occasion):
-    """Flip one bit of word 7 in the expected frame of one slot and occasion."""
+    """Flip one bit of word 7 in the expected frame of one slot and occasion, in every outcome."""
     lines = expected.read_text().splitlines()
     for index, line in enumerate(lines):
         if re.match(rf"# slot {slot} occasion {occasion}\b", line):
             data = bytearray.fromhex(lines[index + 1])
             data[14 + 4 * 7 + 3] ^= 0x01
             lines[index + 1] = data.hex()
-            break
     corrupted.write_text("\n".join(lines) + "\n")
 
 
@@ -282,11 +282,13 @@ def main():
             counts = summary(text)
             speed = re.findall(r"^simulated .*, ([\d.]+) us/s", text, re.MULTILINE)
             worst = re.findall(r"^worst latency ([\d.]+) us", text, re.MULTILINE)
+            outcome = re.findall(r"^outcome (.+) matched$", text, re.MULTILINE)
             ok = code == 0 and counts is not None and counts[1] == 0 and counts[0] > 0
             detail = f"{counts[0]} passed, {counts[1]} failed" if counts else "no summary line"
             detail += f", {seconds:.0f} s"
             detail += f", {speed[-1]} us/s" if speed else ""
             detail += f", worst latency {worst[-1]} us" if worst else ""
+            detail += f", {outcome[-1]}" if outcome else ""
             listed = misses.get((args.set, name))
             if listed and not ok:
                 log(f"MISS case {name}: {detail}, listed: {listed}")
@@ -316,13 +318,23 @@ def main():
         corrupted = runs / f"{donor}.corrupted.hex"
         corrupt_frame(folders[donor] / "expected_frames.hex", corrupted, equal.group(1), equal.group(2))
         replay = f"+replay={runs / (donor + '.frames')}"
-        mutants = [("corrupted expected frame", [replay, f"+expected={corrupted}"], r"^FAIL .* word 7 \(root 0 power high\)"),
-                   ("wrong latency bound", [replay, "+latency_bound_us=50"], r"^FAIL .* latency [\d.]+ us, bound 50\.000 us")]
+        mutants = [("corrupted expected frame", folders[donor], [replay, f"+expected={corrupted}"],
+                    r"^FAIL .* word 7 \(root 0 power high\)"),
+                   ("wrong latency bound", folders[donor], [replay, "+latency_bound_us=50"],
+                    r"^FAIL .* latency [\d.]+ us, bound 50\.000 us")]
     else:
         log("FAIL checker mutants: no case recorded a frame equal to the model's to replay")
         results.append(False)
-    for index, (what, plusargs, pattern) in enumerate(mutants):
-        _, code, text, _ = run_bench(binary, what, folders[donor], plusargs, runs / f"mutant_{index}.log", 600)
+
+    # Show the checker failing on a rejoin one slot outside the bound
+    for name, folder in folders.items():
+        outside = folder / "expected_outside.hex"
+        if outside.exists() and (runs / f"{name}.frames").exists():
+            mutants.append((f"{name} rejoining outside the bound", folder,
+                            [f"+replay={runs / (name + '.frames')}", f"+expected={outside}"],
+                            r"^FAIL the reports match no listed outcome"))
+    for index, (what, folder, plusargs, pattern) in enumerate(mutants):
+        _, code, text, _ = run_bench(binary, what, folder, plusargs, runs / f"mutant_{index}.log", 600)
         counts = summary(text)
         ok = code != 0 and counts is not None and counts[1] > 0 and re.search(pattern, text, re.MULTILINE) is not None
         log(f"{'PASS' if ok else 'FAIL'} checker mutant, {what}: "

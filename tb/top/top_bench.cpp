@@ -647,7 +647,7 @@ struct Checker {
       const size_t before = outcome.failures.size();
       placed |= compare(outcome, body, slot, occasion, label, name, verdict);
       std::string& list = outcome.failures.size() == before ? equal_in : differs_in;
-      list += (list.empty() ? "" : ", ") + outcome.name;
+      list += (list.empty() ? "[" : " [") + outcome.name + "]";
       if (named()) continue;
       if (outcome.failures.size() == before) {
         std::printf("%s: %s\n", label.c_str(), verdict.c_str());

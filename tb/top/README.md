@@ -42,6 +42,14 @@ at that point, a frame of the list that is passed over and a frame that never ar
 failures. A frame whose comment ends with `fields-only` is compared on its header, type word,
 slot count, occasion, generation, link loss flag, antenna mask and lost mask only.
 
+After a clock stop, the side retrains before its antennas join, and *Antenna link*, section Loss
+and rejoin, only bounds the slot of the join. The generator then writes one list of frames for
+each join slot within the bound into `expected_frames.hex`, each list begun by a line
+`# outcome NAME`, and the lists for a join one slot before and one slot after the bound into
+`expected_outside.hex`. The bench compares every frame with each outcome and passes when all
+frames match one of them, which it names in the line `outcome NAME matched`. When none matches,
+it prints the failures of each outcome.
+
 The latency of each report runs from the end of a zero-delay preamble of its slot at the pins
 (450 µs after the slot start) to the falling edge of `rgmii_txc` that carries the last FCS
 nibble. The bound is the total of *PRACH receiver specification*, section Latency, which is
@@ -60,11 +68,13 @@ python3 tb/top/run.py short --cases noise delays --jobs 4
 The runner builds the model under `build/tb_top/model-<hash>/`, writes the stimulus of every
 `tests/cases/top_*.json` with `tools/gen_top_stimulus.py` under `build/tb_top/stimulus/`, runs
 the cases side by side and leaves one log per case under `build/tb_top/runs/<set>/`. The short
-set cuts each case to its first two slots (four for `top_clockstop` and `top_commits`, so that
-the rejoin and three commits are seen). After the cases, the runner checks the recorded frames
-of one case again, once against an expected list with one corrupted bit in a frame that matched
-and once against a bound of 50 µs. Both checks must fail. Its last line counts the runs, the
-bound comparison and those two checks.
+set cuts each case to its first two slots (six for `top_clockstop`, so that both ends of its
+rejoin bound are seen, and four for `top_commits`, so that its three commits are seen). After
+the cases, the runner checks the recorded frames of one case again, once against an expected
+list with one corrupted bit in a frame that matched and once against a bound of 50 µs. It also
+checks the recorded frames of every case with a rejoin bound against `expected_outside.hex`.
+Every one of these checks must fail. Its last line counts the runs, the bound comparison and
+those checks.
 
 | Runner option | Meaning |
 |---|---|
