@@ -14,7 +14,8 @@ exists. Since then the unit benches, the model tests, the planted-bug stage and 
 bench's short set run in every CI run, and the top-level bench's short and full sets have a run
 record of their own. In those sets the cases noise, delays (DR-01), two roots, table commits
 (DR-02, REV-13), square wave (DR-12) and drift pass bit-exactly, each report inside the derived
-latency bound (DR-03), and the clock-stop case (DR-05) passes with the rejoin inside the bound of *Antenna link*, section Loss and rejoin.
+latency bound (DR-03), and the clock-stop case (DR-05) passes with the rejoin inside the bound
+of *Antenna link*, section Loss and rejoin.
 
 .. list-table::
    :header-rows: 1
