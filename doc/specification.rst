@@ -1388,10 +1388,11 @@ Open items
 The items below are known differences between this specification and the design as built, and
 parts that are not built yet.
 
-* The whole image does not yet place on the device. After packing it needs 89% of the logic
-  cells, and no placement has legalised, so no clock of the whole image has been timed.
+* The whole image places on the device, but its routing does not converge. After packing it
+  needs 78% of the logic cells, 94% of the block RAMs and 86% of the multipliers, so no clock of
+  the whole image has been timed after routing.
 * The combining loop alone on grade 8 reaches 123 MHz, a third of margin over its clock, on two
-  of four seeds, and 112 and 121 MHz on the other two.
+  of four seeds, and 122 and 118 MHz on the other two.
 * The flagged reports for slots lost to a DSP reset (HST-FN-05) are not built, and the count in
   ``REPORT_FRAMES[31:24]`` stays zero.
 * The HyperRAM capture and its read-out (CAP-FN-01 to CAP-FN-04), the flash controller and the

@@ -54,8 +54,8 @@ content of their inputs changes.
 ## Status
 
 The figures below come from the commits named with each, and every run has its record under
-`runs/`. Release 1.0 is not reached: the whole image does not yet fit the device well enough to
-be placed (see the known issues).
+`runs/`. Release 1.0 is not reached: the whole image now places, but its routing does not
+converge, so no clock of the whole image has a routed figure (see the known issues).
 
 | Item | Target | Result | Source |
 |---|---|---|---|
@@ -63,13 +63,15 @@ be placed (see the known issues).
 | Detection of one user at -10 dB per antenna, delay within one sample, 10,752 occasions per delay set | 99% | all found at uniform delays and at 0, 64, 128 and 192, 95% lower bound 0.9997, met | `runs/stats-detection`, commit 088c9d4 |
 | Blanked edge windows, users at 0, 64, 128, 192 | delay within one sample | 100% with the coverage rule, 0 to 0.2% with the larger-set rule | `runs/stats-edges`, commit 088c9d4 |
 | Threshold by contributing antennas, four antennas lost | at most 1 in 1,000 per index | 9.8e-5 with the threshold of four, 2.7e-2 with the threshold of eight | `runs/stats-dropped`, commit 088c9d4 |
-| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | noise, delays (0, 1, 63, 64, 65, 127, 128, 129, 191, 192), two roots and four occasions, table commits, square wave, +-100 ppm drift equal; clockstop a listed miss | `runs/top-01-bench`, short and full sets, commit d15f933 |
-| Report latency in the top-level bench | 130.6 us (derived), 150 us (required) | worst 98.2 us, 113.5 us with two roots | same run |
-| Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | 125.0 and 131.1 MHz on two seeds, 112.3 and 120.7 MHz on the other two | `runs/ooc-01-combining-loop`, commit 6cc7e25 |
-| Other units alone, grade 8 | a third above their clock | met, see the record | `runs/ooc-02-units` |
-| Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 74,912 LUT positions, 145 RAMs, 134 multipliers (*PRACH receiver specification*, section Resources) | `utilization.md` of `make synth`, commit d15f933 |
-| Whole image, logic cells after packing | about 64% (estimate) | 89% (74,717 of 83,640), flip-flops 78% | `runs/pnr-02-whole-image`, commit ad9c52c |
-| Whole image placed and routed, grade 8 | every clock met | not placed, legalisation fails | `runs/pnr-02-whole-image` |
+| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | noise, delays (0, 1, 63, 64, 65, 127, 128, 129, 191, 192), two roots and four occasions, table commits, square wave, +-100 ppm drift equal | `runs/top-01-bench`, short and full sets, commit d15f933; short set again in `runs/top-02-coverage`, commit 468b679 |
+| Report latency in the top-level bench | 130.6 us (derived), 150 us (required) | worst 98.2 us, 113.5 us with two roots | `runs/top-01-bench` and `runs/top-02-coverage` |
+| Top-level bench, clock stop | rejoin within the bound of *Antenna link*, section Loss and rejoin | left side joins at slot 5, the earliest slot the bound allows, every frame equal | short set, commit aa67496 (`make test` runs it) |
+| Line coverage of the RTL by the top-level bench | 90% | 91.8% on the short set, six folders below 90% on their own | `runs/top-02-coverage`, commit 468b679 |
+| Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | 125.7 and 124.5 MHz on two seeds, 122.5 and 117.5 MHz on the other two | `runs/ooc-01-combining-loop`, commit 468b679 |
+| Other units alone, grade 8 | a third above their clock | met in the record; after the area cuts the register bus (host clock 155.9 to 166.6 MHz against 167) and the link core (153.7 to 159.9 MHz against 160) miss the margin on every seed run | `runs/ooc-02-units`, `rtl/hostrx/README.md`, `rtl/link/README.md` |
+| Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 62,894 LUTs (logic cells once packed), 196 RAMs, 134 multipliers (*PRACH receiver specification*, section Resources) | `utilization.md` of `make synth`, commit 468b679 |
+| Whole image, logic cells after packing | about 64% (estimate) | 78% (65,038 of 83,640), flip-flops 62%, block RAMs 94% | `runs/pnr-03-first-placement`, commit 468b679 |
+| Whole image placed and routed, grade 8 | every clock met | placed on every seed, routing not converged; estimates after placement 55.7 to 64.5 MHz for the DSP clock | `runs/pnr-03-first-placement`, commit 468b679 |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification | `make model`, `doc/report_protocol_check.rst`, commit 5d2ca69 |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the whole image (about 14
@@ -81,23 +83,32 @@ minutes) runs in the background beside the other stages, so a run from a clean c
 Each item is open and has its reason. The specification lists the open items of the design in
 its section Open items, and the review table gives the state of every finding.
 
-1. **The image does not place.** After packing it needs 89% of the logic cells and 78% of the
-   flip-flops. No placement legalised (runs/pnr-02-whole-image), so no clock of the whole image
-   is timed, hold and the routed delays of the crossings are not reported, and no bitstream of a
-   placed image exists. Three attempts to reduce the area (the FFT core, the extractor and the
-   combining unit, together with the link side) took the image from 96% to 89%, and later
-   cuts (the extractor's odd store in block RAM, the accumulators) with `-nowidelut` reached
-   87%. The cause is that most units exceed the requirements' estimates: extractors 2,524
-   packed cells each against 1,800, accumulators about 6,400 against 3,600, combining 9,856 against 5,200 with
-   window selection, link sides about 10,600 against 5,600, register bus 3,723 against 2,600.
-   Multipliers stand at 134 against the estimate of 112, because every extractor needs 8
-   (DR-10) and each FFT core 8.
-2. **The combining loop misses a third above its clock on two of four seeds** alone (112.3 and
-   120.7 MHz against 123 MHz), in the decision's accepted-window select and the accumulator's
-   read address. Every seed meets 92.16 MHz alone.
-3. **top_clockstop is a listed miss** of the top-level bench (tb/top/known_misses.txt). The model
-   lets the left antennas deliver samples as soon as their forwarded clock returns, while the
-   link side retrains first, so the lost mask of the slot after the stop differs.
+1. **The routing of the whole image does not converge.** After packing the image needs 78% of
+   the logic cells, 62% of the flip-flops, 94% of the block RAMs and 86% of the multipliers
+   (commit 468b679). It places on every seed, but router1 stalls with about 145,000 of 296,953
+   arcs unrouted and router2's overuse stops falling near 20,000 wires (runs/pnr-03-first-placement).
+   No clock of the whole image has a routed figure, hold and the routed delays of the crossings
+   are not reported, and no bitstream exists. The estimates after placement give the DSP clock
+   55.7 to 64.5 MHz, the link clocks 77 to 114 MHz and the host clock 77 to 86 MHz, far below
+   their targets. The area passes so far took the image from 96% to 78% of the logic cells:
+   the FFT core, extractor, combining and link side passes of the earlier records, then
+   `-nowidelut`, the extractor's rings and half-band history in RAM, the FFT delay lines in RAM,
+   the window-selection results in block RAM, the link decoders in block RAM and the register
+   bus. The remaining excess over the requirements' estimates lies in the accumulators (6,859
+   LUTs against 3,600), window selection and combining (11,418 against 5,200), the link
+   receivers (9,812 against 5,600) and the register bus (3,915 against 2,600). The block RAMs
+   stand at 196 against the estimate of 148 because several cuts traded logic for block RAM,
+   and the multipliers at 134 against 112 because every extractor needs 8 (DR-10) and each FFT
+   core 8. The DSP reset reaches about 12,000 flip-flops on general routing. A netlist with that
+   reset on a global line (a DCCA) was built outside main to try, and regional placement of the
+   units is not tried.
+2. **The combining loop misses a third above its clock on two of four seeds** alone (122.5 and
+   117.5 MHz against 123 MHz). The limiting path selects the peak of one of the four profile
+   stores by occasion and compares it in the same cycle. A register stage there would add one
+   cycle to every decision. Every seed meets 92.16 MHz alone.
+3. **The register bus and the link core miss the out-of-context margin** after their area cuts:
+   the host clock reaches 155.9 to 166.6 MHz against 167 MHz and the receive clock 150.1 to
+   163.2 MHz, and the link core 153.7 to 159.9 MHz against 160 MHz. Each meets its own clock.
 4. **Not built:** HyperRAM capture and read-out, the SPI flash controller with the fallback
    image and multi-boot, PHY management (MDC, MDIO), and the flagged reports for slots lost to a
    DSP reset. Their pins are held at the idle levels given in doc/interface.rst, and accesses to
@@ -105,10 +116,12 @@ its section Open items, and the review table gives the state of every finding.
 5. **A DSP reset followed by a host reset before a committed frame has left loses that report.**
    The Rumur models found it; the specification states it as the one exception to complete
    reports.
-6. **Four-state and coverage runs are not done.** Icarus does not elaborate the packed struct
-   and array code of several units, so the four-state check runs on the synthesized netlist
-   only (`make netlist-verilog`, outside CI). Line coverage of the top-level bench was not
-   measured on the present design.
+6. **The four-state run is not done on the RTL, and coverage is measured on the short set
+   only.** Icarus does not elaborate the packed struct and array code of several units, so the
+   four-state check runs on the synthesized netlist only (`make netlist-verilog`, outside CI).
+   Line coverage of the top-level bench's short set is 91.8% of the RTL, but the accumulators,
+   combining, common, host, register bus and scheduler folders stay between 83.9% and 89.3% on
+   their own, and the missed lines were not listed.
 7. **Grade 7 is not started.**
 8. **Assumptions not checked on hardware:** the bit order of IDDRX2F and IDDRX1F outputs, the
    eye centre found by lane training without jitter, and bank 8 at 3.3 V.
@@ -121,3 +134,10 @@ its section Open items, and the review table gives the state of every finding.
 12. **The link bench trains with 64 characters per tap**, while the design uses 128, so the
     bench does not show the device's training time; a full sweep can take up to 1.46 ms when
     lanes lose lock between taps.
+13. **The top-level clock-stop case assumes one training sweep.** The bench accepts a rejoin
+    anywhere within the bound of *Antenna link*, section Loss and rejoin, which covers one sweep
+    per lane. A lane that needs a second sweep would fail the case, and the bench cannot show
+    that the join falls at the first marker after training.
+14. **The scheduler's tables stay in flip-flops.** A version that kept the shadow and committed
+    tables in distributed RAM saved 383 flip-flops but no logic cells, and it moved the commit
+    deadline to 15 cycles before the slot end, so it was not taken.
