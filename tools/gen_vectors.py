@@ -3,7 +3,9 @@
 
 import argparse
 import json
+import os
 import pathlib
+import shutil
 import sys
 
 import numpy as np
@@ -392,10 +394,15 @@ def write_combine(folder, results):
         vectors.close()
 
 
-def generate(case_path, folder):
+def generate(case_path, target):
     case = load_case(case_path)
-    folder.mkdir(parents=True, exist_ok=True)
-    print(f"case {case_path} -> {folder}")
+    print(f"case {case_path} -> {target}")
+
+    # Write into a folder of this process and rename it at the end, because the benches run in
+    # parallel and several of them may ask for the same case at once
+    folder = target.with_name(f".{target.name}.{os.getpid()}")
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
 
     # Build the input stream
     print(f"  building {case['slots']} slots of input")
@@ -423,6 +430,15 @@ def generate(case_path, folder):
             found = [f"{e.index}:{e.delay}" for e in entry.entries if e.detected]
             print(f"  slot {result.slot_count} occasion {entry.occasion} gen {entry.generation} "
                   f"flags {entry.flags:#x} detected {' '.join(found) or '-'}")
+
+    # Keep the vectors of another run that finished first, since a case always gives the same
+    try:
+        os.rename(folder, target)
+    except OSError:
+        if not target.is_dir():
+            raise
+        print(f"  {target} was written by another run, keeping it")
+        shutil.rmtree(folder)
     return 0
 
 
