@@ -91,9 +91,15 @@ module prach_top
   // Release each domain after its PLL locks
   // The register reset of the host domain must not reset the block that requested it, so
   // that block runs on the power-on reset alone.
-  reset_sync dsp_reset   (.clk(clk_dsp),  .rst_in(!dsp_lock || dsp_reset_request),   .rst_out(rst_dsp));
+  logic rst_dsp_local;
+
+  reset_sync dsp_reset   (.clk(clk_dsp),  .rst_in(!dsp_lock || dsp_reset_request),   .rst_out(rst_dsp_local));
   reset_sync power_reset (.clk(clk_host), .rst_in(!host_lock),                        .rst_out(rst_power));
   reset_sync host_reset  (.clk(clk_host), .rst_in(!host_lock || host_reset_request), .rst_out(rst_host));
+
+  // Drive the DSP reset on a global line
+  // It reaches over 12,000 flip-flops, and on general routing its tree crowded the whole die.
+  DCCA dsp_reset_buffer (.CLKI(rst_dsp_local), .CE(1'b1), .CLKO(rst_dsp));
 
   // Scheduler
 
