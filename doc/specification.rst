@@ -1010,7 +1010,8 @@ locked to the same reference.
 
 Every domain has its own reset, asserted asynchronously and released on three clean edges of
 its own clock. The sources are PLL lock, a register bit and, for the link and RGMII receive
-domains, the clock watch in the host domain. A FIFO or bridge clears both of its sides when
+domains, the clock watch in the host domain. The DSP domain's reset reaches about 12,000
+flip-flops, so its synchronizer output is driven onto a global line through a DCCA. A FIFO or bridge clears both of its sides when
 either side is reset and accepts nothing until both have left reset. A write offered to it
 meanwhile is refused and counted, never lost silently.
 
