@@ -7,8 +7,7 @@ lpf=$2
 out=$3
 seed=$4
 placer=${PLACER:-static}
-# router2 converges on the full image, where router1 spent hours ripping up congested regions
-router=${ROUTER:-router2}
+router=${ROUTER:-router1}
 
 mkdir -p "$out"
 rm -f "$out/done"
