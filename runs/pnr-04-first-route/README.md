@@ -1,0 +1,107 @@
+# Whole image placed and routed, grade 8
+
+The whole image was placed and routed for the first time after its DSP reset was moved onto a
+global line. The RTL is that of commit c25874b (the same in e4c7911), synthesized with
+`flow/synth.ys` (`synth_ecp5 -nowidelut`) and placed and routed with nextpnr-ecp5 0.11.1 for the
+LFE5U-85F in CABGA381, speed grade 8, with `constraints/prach.lpf`, by `flow/pnr.sh` with the
+static placer and router1:
+
+```
+ROUTER=router1 bash flow/pnr.sh <netlist> constraints/prach.lpf <folder> 2
+```
+
+Seed 2 routed completely. Three of the six clocks meet their targets and three miss them, the
+DSP clock by 0.2 ns. Every clock crossing stays inside its bound. The bitstream packs with
+`ecppack --compress` (1.84 MB); `flow/pnr.sh` does not pack it itself, because it stops at the
+missed clocks.
+
+```
+Info:     DP16KD:     196/    208    94%
+Info: MULT18X18D:     134/    156    85%
+Info: TRELLIS_FF:   52092/  83640    62%
+Info: TRELLIS_COMB:   65190/  83640    77%
+Info: SA placement time 860.04s
+Info: Routing 289636 arcs.
+Info: Router1 time 2260.74s
+```
+
+## Cause and fix of the routing
+
+In runs/pnr-03-first-placement no routing converged. The DSP domain's reset then reached about
+12,000 flip-flop LSR inputs on general routing, and router1 stalled with about 145,000 arcs open.
+A DCCA now drives that reset onto global 7. The same placer and seeds then left 289,636 arcs to
+route instead of 296,953, and router1 finished seed 2 in 2,261 s.
+
+| Netlist | Seed | Open arcs part way | Outcome |
+|---|---|---|---|
+| 468b679, reset on general routing | 2 | 234,750 after 1,353 s | stalled at 150,120 after 4,620 s |
+| 468b679, reset on general routing | 4 | 203,108 after 1,397 s | stalled at 144,651 after 4,713 s |
+| c25874b, reset on a global line | 2 | 111,975 after 991 s | routed in 2,261 s |
+| c25874b, reset on a global line | 4 | 76,697 after 1,061 s | 24,106 open after 2,350 s, still running |
+
+## Clocks
+
+| Clock | Target (MHz) | Fmax, seed 2 (MHz) | Result |
+|---|---|---|---|
+| `clk_dsp` | 92.16 | 90.48 | missed by 0.20 ns |
+| `clk_host` | 125 | 104.83 | missed by 1.54 ns |
+| `clk_left` | 120 | 109.64 | missed by 0.79 ns |
+| `clk_right` | 120 | 123.73 | met |
+| `rgmii_rxc` | 125 | 167.31 | met |
+| `clk_hram` | 100 | 424.09 | met |
+
+The three critical paths are:
+
+| Clock | Path | Delay |
+|---|---|---|
+| `clk_dsp` | the scheduler's frame-sync counter, decoded into `smp_stb` and `slot_start`, through the ready flag of right antenna 3 into its elastic FIFO's read pointer | 11.05 ns, 8.58 ns of it routing |
+| `clk_host` | `access_done` of the left register bridge to the synchronous clear of its held read data, across the die twice | 9.54 ns, 8.32 ns routing |
+| `clk_left` | the left bridge's target side, from `reg_rdata` through the unregistered status select of the link block into `answer_data` | 9.12 ns, 6.47 ns routing |
+
+```
+Info: Source scheduler.frame_sync_in.q_LUT4_B_2_Z_LUT4_Z_1_C_TRELLIS_FF_Q_2.Q
+Info:   Sink right.g_antenna[3].elastic.rd_gray_TRELLIS_FF_Q_7.DI
+Info: 2.47 ns logic, 8.58 ns routing
+Info:    routing  4.14  6.11 Net bus.left_bridge.access_done_LUT4_C_D[1] (124,41) -> (47,55)
+Info:    routing  2.97  9.25 Net bus.left_bridge.access_done_LUT4_C_D_LUT4_D_Z (47,55) -> (97,75)
+```
+
+Each is a decode or select that fans out across the die in the same cycle. Registering
+`smp_stb` and `slot_start` at each side, registering the clear of the bridge's read data, and
+putting back the output register of the link block's status select would remove them. None of
+these was tried in this run.
+
+## Clock crossings
+
+The slowest routed path of every crossing, against the shorter of the two clock periods:
+
+| From | To | Routed delay (ns) | Bound (ns) |
+|---|---|---|---|
+| `clk_dsp` | `clk_host` | 3.55 | 8.00 |
+| `clk_dsp` | `clk_left` | 1.98 | 8.33 |
+| `clk_dsp` | `clk_right` | 2.32 | 8.33 |
+| `clk_host` | `clk_dsp` | 4.07 | 8.00 |
+| `clk_host` | `clk_host_shifted` | 3.52 | 8.00 |
+| `clk_host` | `clk_hram` | 3.70 | 8.00 |
+| `clk_host` | `clk_left` | 7.12 | 8.00 |
+| `clk_host` | `clk_right` | 3.53 | 8.00 |
+| `clk_host` | `rgmii_rxc` | 2.91 | 8.00 |
+| `clk_hram` | `clk_host` | 1.63 | 8.00 |
+| `clk_left` | `clk_dsp` | 2.98 | 8.33 |
+| `clk_left` | `clk_host` | 4.96 | 8.00 |
+| `clk_right` | `clk_dsp` | 2.40 | 8.33 |
+| `clk_right` | `clk_host` | 3.21 | 8.00 |
+| `rgmii_rxc` | `clk_host` | 1.85 | 8.00 |
+
+## Placement
+
+One block per tile, from white (empty) to red (full), drawn by `flow/placement_map.py` from the
+placed SVG of seed 2. The white rows are the block RAM and multiplier rows.
+
+![placement of seed 2](placement_seed2.png)
+
+## Not checked
+
+nextpnr 0.11.1 reports no hold analysis for the ECP5, so hold is not checked. Seeds 1 and 3
+were started later and seed 4 was still routing when this record was written. The routed
+netlist was not simulated, and the bitstream was not loaded into a device. Grade 7 was not run.
