@@ -1389,9 +1389,9 @@ Open items
 The items below are known differences between this specification and the design as built, and
 parts that are not built yet.
 
-* The whole image places on the device, but its routing does not converge. After packing it
-  needs 78% of the logic cells, 94% of the block RAMs and 86% of the multipliers, so no clock of
-  the whole image has been timed after routing.
+* The whole image is placed and routed on one seed, but the DSP, host and left link clocks
+  miss their targets (90.5, 104.8 and 109.6 MHz). After packing it needs 77% of the logic
+  cells, 94% of the block RAMs and 86% of the multipliers.
 * The combining loop alone on grade 8 reaches 123 MHz, a third of margin over its clock, on two
   of four seeds, and 122 and 118 MHz on the other two.
 * The flagged reports for slots lost to a DSP reset (HST-FN-05) are not built, and the count in

@@ -54,8 +54,8 @@ content of their inputs changes.
 ## Status
 
 The figures below come from the commits named with each, and every run has its record under
-`runs/`. Release 1.0 is not reached: the whole image now places, but its routing does not
-converge, so no clock of the whole image has a routed figure (see the known issues).
+`runs/`. Release 1.0 is not reached: the whole image is placed and routed, but three of its six
+clocks miss their targets (see the known issues).
 
 | Item | Target | Result | Source |
 |---|---|---|---|
@@ -70,8 +70,8 @@ converge, so no clock of the whole image has a routed figure (see the known issu
 | Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | 125.7 and 124.5 MHz on two seeds, 122.5 and 117.5 MHz on the other two | `runs/ooc-01-combining-loop`, commit 468b679 |
 | Other units alone, grade 8 | a third above their clock | met in the record; after the area cuts the register bus (host clock 155.9 to 166.6 MHz against 167) and the link core (153.7 to 159.9 MHz against 160) miss the margin on every seed run | `runs/ooc-02-units`, `rtl/hostrx/README.md`, `rtl/link/README.md` |
 | Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 62,894 LUTs (logic cells once packed), 196 RAMs, 134 multipliers (*PRACH receiver specification*, section Resources) | `utilization.md` of `make synth`, commit 468b679 |
-| Whole image, logic cells after packing | about 64% (estimate) | 78% (65,038 of 83,640), flip-flops 62%, block RAMs 94% | `runs/pnr-03-first-placement`, commit 468b679 |
-| Whole image placed and routed, grade 8 | every clock met | placed on every seed, routing not converged; estimates after placement 55.7 to 64.5 MHz for the DSP clock | `runs/pnr-03-first-placement`, commit 468b679 |
+| Whole image, logic cells after packing | about 64% (estimate) | 77% (65,190 of 83,640), flip-flops 62%, block RAMs 94% | `runs/pnr-04-first-route`, commit c25874b |
+| Whole image placed and routed, grade 8 | every clock met | seed 2 routed: DSP 90.48 MHz (target 92.16), host 104.83 (125), left link 109.64 (120) missed; right link 123.73, RGMII receive 167.31, HyperRAM 424.09 met; every crossing inside its bound; the bitstream packs | `runs/pnr-04-first-route`, commit c25874b |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification | `make model`, `doc/report_protocol_check.rst`, commit 5d2ca69 |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the whole image (about 14
@@ -83,25 +83,21 @@ minutes) runs in the background beside the other stages, so a run from a clean c
 Each item is open and has its reason. The specification lists the open items of the design in
 its section Open items, and the review table gives the state of every finding.
 
-1. **The routing of the whole image does not converge.** After packing the image needs 78% of
-   the logic cells, 62% of the flip-flops, 94% of the block RAMs and 86% of the multipliers
-   (commit 468b679). It places on every seed, but router1 stalls with about 145,000 of 296,953
-   arcs unrouted and router2's overuse stops falling near 20,000 wires (runs/pnr-03-first-placement).
-   No clock of the whole image has a routed figure, hold and the routed delays of the crossings
-   are not reported, and no bitstream exists. The estimates after placement give the DSP clock
-   55.7 to 64.5 MHz, the link clocks 77 to 114 MHz and the host clock 77 to 86 MHz, far below
-   their targets. The area passes so far took the image from 96% to 78% of the logic cells:
-   the FFT core, extractor, combining and link side passes of the earlier records, then
-   `-nowidelut`, the extractor's rings and half-band history in RAM, the FFT delay lines in RAM,
-   the window-selection results in block RAM, the link decoders in block RAM and the register
-   bus. The remaining excess over the requirements' estimates lies in the accumulators (6,859
-   LUTs against 3,600), window selection and combining (11,418 against 5,200), the link
-   receivers (9,812 against 5,600) and the register bus (3,915 against 2,600). The block RAMs
-   stand at 196 against the estimate of 148 because several cuts traded logic for block RAM,
-   and the multipliers at 134 against 112 because every extractor needs 8 (DR-10) and each FFT
-   core 8. The DSP reset reaches about 12,000 flip-flops on general routing. A netlist with that
-   reset on a global line (a DCCA) was built outside main to try, and regional placement of the
-   units is not tried.
+1. **Three clocks of the routed image miss their targets.** Seed 2 of commit c25874b routes
+   (runs/pnr-04-first-route): the DSP clock reaches 90.48 MHz against 92.16 MHz, the host clock
+   104.83 MHz against 125 MHz and the left link clock 109.64 MHz against 120 MHz. The critical
+   paths are decodes and selects that cross the die in one cycle: the scheduler's `smp_stb` and
+   `slot_start` into the elastic FIFO of a right antenna, the clear of the left register
+   bridge's read data, and the unregistered status select of the left link block. Registering
+   each of them is the next step. Hold is not analysed by nextpnr for this device, only one
+   seed has routed, and the image needs 77% of the logic cells, 94% of the block RAMs and 86%
+   of the multipliers (the requirements estimate about 64% of the logic). Before the DSP reset
+   moved onto a global line, no routing converged (runs/pnr-03-first-placement). The remaining
+   excess over the requirements' estimates lies in the accumulators (6,859 LUTs against
+   3,600), window selection and combining (11,418 against 5,200), the link receivers (9,812
+   against 5,600) and the register bus (3,915 against 2,600). The block RAMs stand at 196
+   against the estimate of 148 because several area cuts traded logic for block RAM, and the
+   multipliers at 134 against 112 because every extractor needs 8 (DR-10) and each FFT core 8.
 2. **The combining loop misses a third above its clock on two of four seeds** alone (122.5 and
    117.5 MHz against 123 MHz). The limiting path selects the peak of one of the four profile
    stores by occasion and compares it in the same cycle. A register stage there would add one

@@ -27,10 +27,11 @@ Info: Router1 time 2260.74s
 
 ## Cause and fix of the routing
 
-In runs/pnr-03-first-placement no routing converged. The DSP domain's reset then reached about
-12,000 flip-flop LSR inputs on general routing, and router1 stalled with about 145,000 arcs open.
-A DCCA now drives that reset onto global 7. The same placer and seeds then left 289,636 arcs to
-route instead of 296,953, and router1 finished seed 2 in 2,261 s.
+In runs/pnr-03-first-placement no routing converged. The DSP domain's reset then reached 12,239
+sinks on general routing, 11,158 of them flip-flop LSR inputs, and router1 stalled with about
+145,000 arcs open. A DCCA now drives that reset onto global 7. With the same placer and seed
+numbers, 289,636 arcs were left to route instead of 296,953, and router1 finished seed 2 in
+2,261 s.
 
 | Netlist | Seed | Open arcs part way | Outcome |
 |---|---|---|---|
