@@ -25,6 +25,26 @@ Info: Routing 289636 arcs.
 Info: Router1 time 2260.74s
 ```
 
+## Use by unit
+
+From `make synth` on the same RTL, with every instance kept as its own module (upper bounds, so
+the sum exceeds the flat netlist's 61,221). LUTs count a LUT4 once, a carry cell twice and a LUT
+RAM cell six times, the logic cells each takes once packed. The estimates are the requirements'.
+
+| Unit | Count | LUTs estimated | LUTs | RAMs estimated | DP16KD | Multipliers estimated | MULT18X18D | TRELLIS_FF |
+|---|---|---|---|---|---|---|---|---|
+| Link receivers: align, decode, CRC, elastic FIFO | 8 | 5,600 | 9,812 | 8 | 12 | 0 | 0 | 5,732 |
+| Occasion extractors: mix, decimate by 8 | 8 | 14,400 | 13,264 | 8 | 56 | 48 | 64 | 17,936 |
+| Window buffers and 128-point FFT lanes | 3 | 8,400 | 7,568 | 28 | 25 | 24 | 24 | 5,393 |
+| Spectrum accumulators, ECC, double-buffered | 4 | 3,600 | 6,859 | 64 | 64 | 0 | 0 | 5,251 |
+| Correlation lanes: root generator, multiply, IFFT | 3 | 10,200 | 8,707 | 12 | 15 | 36 | 42 | 6,459 |
+| Window-selection and combining engines | 2 | 5,200 | 11,418 | 16 | 20 | 4 | 4 | 8,479 |
+| RGMII host port, reports, register bus | 1 | 2,600 | 3,915 | 6 | 4 | 0 | 0 | 2,272 |
+| HyperRAM capture | 1 | 2,200 | not built | 4 | - | 0 | - | - |
+| Occasion scheduler and tables | 1 | 1,200 | 1,083 | 2 | 0 | 0 | 0 | 1,326 |
+| Top level, clocks and resets |  |  | 268 |  | 0 |  | 0 | 136 |
+| Total |  | 53,400 | 62,894 | 148 | 196 | 112 | 134 | 52,984 |
+
 ## Cause and fix of the routing
 
 In runs/pnr-03-first-placement no routing converged. The DSP domain's reset then reached 12,239
