@@ -151,10 +151,16 @@ module reg_bridge
 
   // Take the read data of an OKAY answer, and clear it once the master has it
   // The target holds its answer still while the answer level is high, so
-  // the data is sampled here without a synchronizer.
+  // the data is sampled here without a synchronizer. The clear waits a cycle
+  // after the hand-off, because the master's ready comes from across the die;
+  // no other block can answer that soon, since the interconnect takes three
+  // cycles to deliver the next access.
+  logic taken_last;
+
   always_ff @(posedge clk) begin
-    if (rst || access_taken) access_rdata <= '0;
-    else if (answer_ok)      access_rdata <= answer_data;
+    taken_last <= access_taken;
+    if (rst || taken_last) access_rdata <= '0;
+    else if (answer_ok)    access_rdata <= answer_data;
   end
 
   // Target side

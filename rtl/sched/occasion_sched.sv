@@ -64,6 +64,7 @@ module occasion_sched
   logic        sync_level, sync_last, sync_pulse;
   logic        running, sampling, relock_pending, seen_this_frame;
   logic [1:0]  phase;
+  logic        smp_n_zero;
   logic [19:0] frame_cycle;
   logic [19:0] candidate;
   logic        candidate_valid;
@@ -100,6 +101,7 @@ module occasion_sched
       relock_pending <= 1'b0;
       phase          <= '0;
       smp_n          <= '0;
+      smp_n_zero     <= 1'b1;
       frame_slot     <= '0;
       frame_cycle    <= '0;
       slot_count     <= '0;
@@ -115,10 +117,14 @@ module occasion_sched
         sampling   <= 1'b1;
         phase      <= '0;
         smp_n      <= '0;
+        smp_n_zero <= 1'b1;
         frame_slot <= '0;
       end else if (sampling) begin
         phase <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
-        if (phase == 2'd2) smp_n <= smp_n == 14'(SLOT_SAMPLES - 1) ? '0 : smp_n + 14'd1;
+        if (phase == 2'd2) begin
+          smp_n      <= smp_n == 14'(SLOT_SAMPLES - 1) ? '0 : smp_n + 14'd1;
+          smp_n_zero <= smp_n == 14'(SLOT_SAMPLES - 1);
+        end
       end
 
       if (slot_last_cycle) begin
@@ -134,12 +140,31 @@ module occasion_sched
         relock_pending <= 1'b0;
         phase          <= '0;
         smp_n          <= '0;
+        smp_n_zero     <= 1'b1;
       end
     end
   end
 
+  // Decode the slot start from a flag kept beside the sample count
+  // slot_start reaches every link reader and extractor across the die, so it must not wait for
+  // a 14-bit compare in the same cycle. The flag follows every write of the count.
+
   assign smp_stb    = sampling && phase == 2'd0;
-  assign slot_start = smp_stb && smp_n == '0;
+  assign slot_start = smp_stb && smp_n_zero;
+
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) reset_seen <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (reset_seen && !rst)
+      assert (smp_n_zero == (smp_n == '0))
+        else $error("occasion_sched: sample count zero flag %b with count %0d", smp_n_zero, smp_n);
+`endif
   assign slot_buf   = slot_count[0];
   assign locked     = running && !relock_pending;
 

@@ -59,7 +59,8 @@ Each access waits until the previous one has been answered. The interconnect dec
 address in two register stages, so an access reaches its block three cycles after the master
 offers it. The master holds the address and data until it has taken the answer, and the slaves
 use them in place. Every slave keeps its read data zero until it answers, so the interconnect
-ORs the slaves together. Every address that the register map does not name gets DECERR, the gaps inside a block
+ORs the slaves together. A bridge clears its read data one cycle after the master has taken it,
+which is safe because the next access reaches a block three cycles after it is offered. Every address that the register map does not name gets DECERR, the gaps inside a block
 included. The answer words overwrite the access words in the buffer, and the read data is zero
 for writes and for every answer other than OKAY.
 
