@@ -10,8 +10,8 @@ static placer and router1:
 ROUTER=router1 bash flow/pnr.sh <netlist> constraints/prach.lpf <folder> 2
 ```
 
-Seed 2 routed completely. Three of the six clocks meet their targets and three miss them, the
-DSP clock by 0.2 ns. Every clock crossing stays inside its bound. The bitstream packs with
+Seeds 2 and 4 routed completely. On seed 2 three of the six clocks meet their targets and three
+miss them, the DSP clock by 0.2 ns. Seed 4 misses four clocks by more. Every clock crossing stays inside its bound. The bitstream packs with
 `ecppack --compress` (1.84 MB); `flow/pnr.sh` does not pack it itself, because it stops at the
 missed clocks.
 
@@ -58,20 +58,20 @@ numbers, 289,636 arcs were left to route instead of 296,953, and router1 finishe
 | 468b679, reset on general routing | 2 | 234,750 after 1,353 s | stalled at 150,120 after 4,620 s |
 | 468b679, reset on general routing | 4 | 203,108 after 1,397 s | stalled at 144,651 after 4,713 s |
 | c25874b, reset on a global line | 2 | 111,975 after 991 s | routed in 2,261 s |
-| c25874b, reset on a global line | 4 | 76,697 after 1,061 s | 24,106 open after 2,350 s, still running |
+| c25874b, reset on a global line | 4 | 76,697 after 1,061 s | routed in 3,065 s |
 
 ## Clocks
 
-| Clock | Target (MHz) | Fmax, seed 2 (MHz) | Result |
+| Clock | Target (MHz) | Seed 2 (MHz) | Seed 4 (MHz) |
 |---|---|---|---|
-| `clk_dsp` | 92.16 | 90.48 | missed by 0.20 ns |
-| `clk_host` | 125 | 104.83 | missed by 1.54 ns |
-| `clk_left` | 120 | 109.64 | missed by 0.79 ns |
-| `clk_right` | 120 | 123.73 | met |
-| `rgmii_rxc` | 125 | 167.31 | met |
-| `clk_hram` | 100 | 424.09 | met |
+| `clk_dsp` | 92.16 | 90.48 | 73.18 |
+| `clk_host` | 125 | 104.83 | 99.60 |
+| `clk_left` | 120 | 109.64 | 102.42 |
+| `clk_right` | 120 | 123.73 | 117.99 |
+| `rgmii_rxc` | 125 | 167.31 | 146.97 |
+| `clk_hram` | 100 | 424.09 | 562.11 |
 
-The three critical paths are:
+The three critical paths of seed 2 are:
 
 | Clock | Path | Delay |
 |---|---|---|
@@ -87,7 +87,10 @@ Info:    routing  4.14  6.11 Net bus.left_bridge.access_done_LUT4_C_D[1] (124,41
 Info:    routing  2.97  9.25 Net bus.left_bridge.access_done_LUT4_C_D_LUT4_D_Z (47,55) -> (97,75)
 ```
 
-Each is a decode or select that fans out across the die in the same cycle. Registering
+Each is a decode or select that fans out across the die in the same cycle. Seed 4 shows the
+same kinds: the DSP path ends in the elastic FIFO of left antenna 0 (13.66 ns, 11.19 ns routing),
+the host path runs from the host reset into the same clear of the bridge's read data (10.04 ns),
+and the left link path from the bridge's address register to `answer_data` (9.77 ns). Registering
 `smp_stb` and `slot_start` at each side, registering the clear of the bridge's read data, and
 putting back the output register of the link block's status select would remove them. None of
 these was tried in this run.
@@ -96,23 +99,23 @@ these was tried in this run.
 
 The slowest routed path of every crossing, against the shorter of the two clock periods:
 
-| From | To | Routed delay (ns) | Bound (ns) |
-|---|---|---|---|
-| `clk_dsp` | `clk_host` | 3.55 | 8.00 |
-| `clk_dsp` | `clk_left` | 1.98 | 8.33 |
-| `clk_dsp` | `clk_right` | 2.32 | 8.33 |
-| `clk_host` | `clk_dsp` | 4.07 | 8.00 |
-| `clk_host` | `clk_host_shifted` | 3.52 | 8.00 |
-| `clk_host` | `clk_hram` | 3.70 | 8.00 |
-| `clk_host` | `clk_left` | 7.12 | 8.00 |
-| `clk_host` | `clk_right` | 3.53 | 8.00 |
-| `clk_host` | `rgmii_rxc` | 2.91 | 8.00 |
-| `clk_hram` | `clk_host` | 1.63 | 8.00 |
-| `clk_left` | `clk_dsp` | 2.98 | 8.33 |
-| `clk_left` | `clk_host` | 4.96 | 8.00 |
-| `clk_right` | `clk_dsp` | 2.40 | 8.33 |
-| `clk_right` | `clk_host` | 3.21 | 8.00 |
-| `rgmii_rxc` | `clk_host` | 1.85 | 8.00 |
+| From | To | Seed 2 (ns) | Seed 4 (ns) | Bound (ns) |
+|---|---|---|---|---|
+| `clk_dsp` | `clk_host` | 3.55 | 3.37 | 8.00 |
+| `clk_dsp` | `clk_left` | 1.98 | 2.60 | 8.33 |
+| `clk_dsp` | `clk_right` | 2.32 | 2.73 | 8.33 |
+| `clk_host` | `clk_dsp` | 4.07 | 5.74 | 8.00 |
+| `clk_host` | `clk_host_shifted` | 3.52 | 2.95 | 8.00 |
+| `clk_host` | `clk_hram` | 3.70 | 3.81 | 8.00 |
+| `clk_host` | `clk_left` | 7.12 | 7.83 | 8.00 |
+| `clk_host` | `clk_right` | 3.53 | 3.98 | 8.00 |
+| `clk_host` | `rgmii_rxc` | 2.91 | 3.27 | 8.00 |
+| `clk_hram` | `clk_host` | 1.63 | 1.70 | 8.00 |
+| `clk_left` | `clk_dsp` | 2.98 | 5.10 | 8.33 |
+| `clk_left` | `clk_host` | 4.96 | 4.74 | 8.00 |
+| `clk_right` | `clk_dsp` | 2.40 | 2.72 | 8.33 |
+| `clk_right` | `clk_host` | 3.21 | 4.38 | 8.00 |
+| `rgmii_rxc` | `clk_host` | 1.85 | 2.53 | 8.00 |
 
 ## Placement
 
@@ -124,5 +127,6 @@ placed SVG of seed 2. The white rows are the block RAM and multiplier rows.
 ## Not checked
 
 nextpnr 0.11.1 reports no hold analysis for the ECP5, so hold is not checked. Seeds 1 and 3
-were started later and seed 4 was still routing when this record was written. The routed
+were started later and were still routing when this record was written. The bitstream was
+packed from seed 2 only. The routed
 netlist was not simulated, and the bitstream was not loaded into a device. Grade 7 was not run.
