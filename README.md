@@ -89,10 +89,12 @@ its section Open items, and the review table gives the state of every finding.
    seed 4 the DSP clock reaches only 73.18 MHz and the right link clock misses as well. The critical
    paths are decodes and selects that cross the die in one cycle: the scheduler's `smp_stb` and
    `slot_start` into the elastic FIFO of a right antenna, the clear of the left register
-   bridge's read data, and the unregistered status select of the left link block. Registering
-   each of them is the next step. Hold is not analysed by nextpnr for this device, and the
-   image needs 77% of the logic cells, 94% of the block RAMs and 86%
-   of the multipliers (the requirements estimate about 64% of the logic). Before the DSP reset
+   bridge's read data, and the unregistered status select of the left link block. Commit
+   e1e5c47 takes `slot_start` from a zero flag kept beside the sample count and clears the
+   bridge's read data a cycle after the hand-off; its benches and the top-level short set pass,
+   but its routed figures are not recorded yet. Hold is not analysed by nextpnr for this
+   device, and the image needs 77% of the logic cells, 94% of the block RAMs and 86% of the
+   multipliers (the requirements estimate about 64% of the logic). Before the DSP reset
    moved onto a global line, no routing converged (runs/pnr-03-first-placement). The remaining
    excess over the requirements' estimates lies in the accumulators (6,859 LUTs against
    3,600), window selection and combining (11,418 against 5,200), the link receivers (9,812
