@@ -76,7 +76,7 @@ clocks miss their targets (see the known issues).
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the whole image (about 14
 minutes) runs in the background beside the other stages, so a run from a clean clone of commit
-e4c7911 with an empty HOME took 14 minutes on this machine (8 passed, 0 failed).
+f9adbd6 with an empty HOME took 16 minutes on this machine (8 passed, 0 failed).
 
 ## Known issues
 
