@@ -71,7 +71,7 @@ clocks miss their targets (see the known issues).
 | Other units alone, grade 8 | a third above their clock | met in the record; after the area cuts the register bus (host clock 155.9 to 166.6 MHz against 167) and the link core (153.7 to 159.9 MHz against 160) miss the margin on every seed run | `runs/ooc-02-units`, `rtl/hostrx/README.md`, `rtl/link/README.md` |
 | Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 62,894 LUTs (logic cells once packed), 196 RAMs, 134 multipliers (*PRACH receiver specification*, section Resources) | `utilization.md` of `make synth`, commit 468b679 |
 | Whole image, logic cells after packing | about 64% (estimate) | 77% (65,190 of 83,640), flip-flops 62%, block RAMs 94% | `runs/pnr-04-first-route`, commit c25874b |
-| Whole image placed and routed, grade 8 | every clock met | seeds 2 and 4 routed. Seed 2: DSP 90.48 MHz (target 92.16), host 104.83 (125), left link 109.64 (120) missed; right link 123.73, RGMII receive 167.31, HyperRAM 424.09 met. Seed 4: DSP 73.18, host 99.60, left 102.42, right 117.99 missed. Every crossing inside its bound; the bitstream of seed 2 packs | `runs/pnr-04-first-route`, commit c25874b |
+| Whole image placed and routed, grade 8 | every clock met | all four seeds routed; best (seed 2): DSP 90.48 MHz (target 92.16), host 104.83 (125), left link 109.64 (120) missed, right link 123.73, RGMII receive 167.31, HyperRAM 424.09 met; the other seeds miss the right link clock too (DSP 73.18 to 87.63 MHz); every crossing inside its bound; the bitstream of seed 2 packs | `runs/pnr-04-first-route`, commit c25874b |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification | `make model`, `doc/report_protocol_check.rst`, commit 5d2ca69 |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the whole image (about 14
@@ -83,10 +83,11 @@ f9adbd6 with an empty HOME took 16 minutes on this machine (8 passed, 0 failed).
 Each item is open and has its reason. The specification lists the open items of the design in
 its section Open items, and the review table gives the state of every finding.
 
-1. **Clocks of the routed image miss their targets.** Seeds 2 and 4 of commit c25874b route
-   (runs/pnr-04-first-route). On seed 2 the DSP clock reaches 90.48 MHz against 92.16 MHz, the
-   host clock 104.83 MHz against 125 MHz and the left link clock 109.64 MHz against 120 MHz; on
-   seed 4 the DSP clock reaches only 73.18 MHz and the right link clock misses as well. The critical
+1. **Clocks of the routed image miss their targets.** All four seeds of commit c25874b route
+   (runs/pnr-04-first-route). On seed 2, the best, the DSP clock reaches 90.48 MHz against
+   92.16 MHz, the host clock 104.83 MHz against 125 MHz and the left link clock 109.64 MHz
+   against 120 MHz; on seeds 1, 3 and 4 the DSP clock reaches 73.18 to 87.63 MHz and the right
+   link clock misses as well. The critical
    paths are decodes and selects that cross the die in one cycle: the scheduler's `smp_stb` and
    `slot_start` into the elastic FIFO of a right antenna, the clear of the left register
    bridge's read data, and the unregistered status select of the left link block. Commit

@@ -10,8 +10,8 @@ static placer and router1:
 ROUTER=router1 bash flow/pnr.sh <netlist> constraints/prach.lpf <folder> 2
 ```
 
-Seeds 2 and 4 routed completely. On seed 2 three of the six clocks meet their targets and three
-miss them, the DSP clock by 0.2 ns. Seed 4 misses four clocks by more. Every clock crossing stays inside its bound. The bitstream packs with
+All four seeds routed completely. On seed 2 three of the six clocks meet their targets and three
+miss them, the DSP clock by 0.2 ns. Seeds 1, 3 and 4 miss four clocks. Every clock crossing stays inside its bound. The bitstream packs with
 `ecppack --compress` (1.84 MB); `flow/pnr.sh` does not pack it itself, because it stops at the
 missed clocks.
 
@@ -59,17 +59,21 @@ numbers, 289,636 arcs were left to route instead of 296,953, and router1 finishe
 | 468b679, reset on general routing | 4 | 203,108 after 1,397 s | stalled at 144,651 after 4,713 s |
 | c25874b, reset on a global line | 2 | 111,975 after 991 s | routed in 2,261 s |
 | c25874b, reset on a global line | 4 | 76,697 after 1,061 s | routed in 3,065 s |
+| c25874b, reset on a global line | 1 | 101,335 after 1,307 s | routed in 3,862 s |
+| c25874b, reset on a global line | 3 | 154,542 after 1,402 s | routed in 5,044 s |
 
 ## Clocks
 
-| Clock | Target (MHz) | Seed 2 (MHz) | Seed 4 (MHz) |
-|---|---|---|---|
-| `clk_dsp` | 92.16 | 90.48 | 73.18 |
-| `clk_host` | 125 | 104.83 | 99.60 |
-| `clk_left` | 120 | 109.64 | 102.42 |
-| `clk_right` | 120 | 123.73 | 117.99 |
-| `rgmii_rxc` | 125 | 167.31 | 146.97 |
-| `clk_hram` | 100 | 424.09 | 562.11 |
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `clk_dsp` | 92.16 | 81.55 | 90.48 | 87.63 | 73.18 |
+| `clk_host` | 125 | 104.30 | 104.83 | 111.06 | 99.60 |
+| `clk_left` | 120 | 114.40 | 109.64 | 107.55 | 102.42 |
+| `clk_right` | 120 | 116.36 | 123.73 | 111.56 | 117.99 |
+| `rgmii_rxc` | 125 | 150.49 | 167.31 | 165.51 | 146.97 |
+| `clk_hram` | 100 | 493.10 | 424.09 | 484.73 | 562.11 |
+
+Figures are in MHz after routing.
 
 The three critical paths of seed 2 are:
 
@@ -90,7 +94,11 @@ Info:    routing  2.97  9.25 Net bus.left_bridge.access_done_LUT4_C_D_LUT4_D_Z (
 Each is a decode or select that fans out across the die in the same cycle. Seed 4 shows the
 same kinds: the DSP path ends in the elastic FIFO of left antenna 0 (13.66 ns, 11.19 ns routing),
 the host path runs from the host reset into the same clear of the bridge's read data (10.04 ns),
-and the left link path from the bridge's address register to `answer_data` (9.77 ns). Registering
+and the left link path from the bridge's address register to `answer_data` (9.77 ns). On seed 1
+the DSP path runs from the marker synchronizer of right antenna 1 into the elastic FIFO of right
+antenna 2 (12.26 ns), and the right link path through the deskew pairing of right antenna 3
+(8.60 ns). On seed 3 the DSP path lies in correlation lane 2, from the root generator into the
+product register (11.41 ns). Registering
 `smp_stb` and `slot_start` at each side, registering the clear of the bridge's read data, and
 putting back the output register of the link block's status select would remove them. None of
 these was tried in this run.
@@ -99,23 +107,23 @@ these was tried in this run.
 
 The slowest routed path of every crossing, against the shorter of the two clock periods:
 
-| From | To | Seed 2 (ns) | Seed 4 (ns) | Bound (ns) |
-|---|---|---|---|---|
-| `clk_dsp` | `clk_host` | 3.55 | 3.37 | 8.00 |
-| `clk_dsp` | `clk_left` | 1.98 | 2.60 | 8.33 |
-| `clk_dsp` | `clk_right` | 2.32 | 2.73 | 8.33 |
-| `clk_host` | `clk_dsp` | 4.07 | 5.74 | 8.00 |
-| `clk_host` | `clk_host_shifted` | 3.52 | 2.95 | 8.00 |
-| `clk_host` | `clk_hram` | 3.70 | 3.81 | 8.00 |
-| `clk_host` | `clk_left` | 7.12 | 7.83 | 8.00 |
-| `clk_host` | `clk_right` | 3.53 | 3.98 | 8.00 |
-| `clk_host` | `rgmii_rxc` | 2.91 | 3.27 | 8.00 |
-| `clk_hram` | `clk_host` | 1.63 | 1.70 | 8.00 |
-| `clk_left` | `clk_dsp` | 2.98 | 5.10 | 8.33 |
-| `clk_left` | `clk_host` | 4.96 | 4.74 | 8.00 |
-| `clk_right` | `clk_dsp` | 2.40 | 2.72 | 8.33 |
-| `clk_right` | `clk_host` | 3.21 | 4.38 | 8.00 |
-| `rgmii_rxc` | `clk_host` | 1.85 | 2.53 | 8.00 |
+| From | To | Seed 1 (ns) | Seed 2 (ns) | Seed 3 (ns) | Seed 4 (ns) | Bound (ns) |
+|---|---|---|---|---|---|---|
+| `clk_dsp` | `clk_host` | 3.84 | 3.55 | 3.58 | 3.37 | 8.00 |
+| `clk_dsp` | `clk_left` | 2.53 | 1.98 | 2.22 | 2.60 | 8.33 |
+| `clk_dsp` | `clk_right` | 2.68 | 2.32 | 2.22 | 2.73 | 8.33 |
+| `clk_host` | `clk_dsp` | 4.12 | 4.07 | 3.52 | 5.74 | 8.00 |
+| `clk_host` | `clk_host_shifted` | 2.58 | 3.52 | 1.12 | 2.95 | 8.00 |
+| `clk_host` | `clk_hram` | 3.70 | 3.70 | 3.62 | 3.81 | 8.00 |
+| `clk_host` | `clk_left` | 5.32 | 7.12 | 6.14 | 7.83 | 8.00 |
+| `clk_host` | `clk_right` | 4.66 | 3.53 | 4.55 | 3.98 | 8.00 |
+| `clk_host` | `rgmii_rxc` | 2.92 | 2.91 | 3.68 | 3.27 | 8.00 |
+| `clk_hram` | `clk_host` | 2.03 | 1.63 | 2.05 | 1.70 | 8.00 |
+| `clk_left` | `clk_dsp` | 5.75 | 2.98 | 6.12 | 5.10 | 8.33 |
+| `clk_left` | `clk_host` | 5.18 | 4.96 | 3.19 | 4.74 | 8.00 |
+| `clk_right` | `clk_dsp` | 6.35 | 2.40 | 5.15 | 2.72 | 8.33 |
+| `clk_right` | `clk_host` | 3.00 | 3.21 | 3.08 | 4.38 | 8.00 |
+| `rgmii_rxc` | `clk_host` | 2.08 | 1.85 | 2.80 | 2.53 | 8.00 |
 
 ## Placement
 
@@ -126,7 +134,6 @@ placed SVG of seed 2. The white rows are the block RAM and multiplier rows.
 
 ## Not checked
 
-nextpnr 0.11.1 reports no hold analysis for the ECP5, so hold is not checked. Seeds 1 and 3
-were started later and were still routing when this record was written. The bitstream was
+nextpnr 0.11.1 reports no hold analysis for the ECP5, so hold is not checked. The bitstream was
 packed from seed 2 only. The routed
 netlist was not simulated, and the bitstream was not loaded into a device. Grade 7 was not run.
