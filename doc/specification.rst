@@ -1389,8 +1389,8 @@ Open items
 The items below are known differences between this specification and the design as built, and
 parts that are not built yet.
 
-* The whole image is placed and routed on one seed, but the DSP, host and left link clocks
-  miss their targets (90.5, 104.8 and 109.6 MHz). After packing it needs 77% of the logic
+* The whole image is placed and routed on four seeds, but on the best of them the DSP, host and
+  left link clocks miss their targets (90.5, 104.8 and 109.6 MHz). After packing it needs 77% of the logic
   cells, 94% of the block RAMs and 86% of the multipliers.
 * The combining loop alone on grade 8 reaches 123 MHz, a third of margin over its clock, on two
   of four seeds, and 122 and 118 MHz on the other two.
