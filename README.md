@@ -92,8 +92,11 @@ its section Open items, and the review table gives the state of every finding.
    `slot_start` into the elastic FIFO of a right antenna, the clear of the left register
    bridge's read data, and the unregistered status select of the left link block. Commit
    e1e5c47 takes `slot_start` from a zero flag kept beside the sample count and clears the
-   bridge's read data a cycle after the hand-off; its benches and the top-level short set pass,
-   but its routed figures are not recorded yet. Hold is not analysed by nextpnr for this
+   bridge's read data a cycle after the hand-off. On seed 2 it takes the host clock to 118.25
+   MHz and the left link to 115.27 MHz, but the DSP clock to 85.18 MHz and the right link to
+   113.53 MHz, because the DSP path still crosses the die into an elastic FIFO and the link
+   clocks are limited by the bridges' status selects. A register stage for `smp_stb` and
+   `slot_start` at each link side is the fix the DSP path needs. Hold is not analysed by nextpnr for this
    device, and the image needs 77% of the logic cells, 94% of the block RAMs and 86% of the
    multipliers (the requirements estimate about 64% of the logic). Before the DSP reset
    moved onto a global line, no routing converged (runs/pnr-03-first-placement). The remaining

@@ -103,6 +103,32 @@ product register (11.41 ns). Registering
 putting back the output register of the link block's status select would remove them. None of
 these was tried in this run.
 
+## After two of the path fixes
+
+Commit e1e5c47 takes `slot_start` from a zero flag kept beside the sample count and clears the
+register bridge's read data a cycle after the hand-off. Its netlist was placed and routed the
+same way on seeds 2 and 4. Seed 2 routed in 4,359 s (SA refinement 504 s); seed 4 still had
+55,818 arcs open after 4,262 s and was stopped.
+
+| Clock | Target (MHz) | Seed 2, c25874b | Seed 2, e1e5c47 |
+|---|---|---|---|
+| `clk_dsp` | 92.16 | 90.48 | 85.18 |
+| `clk_host` | 125 | 104.83 | 118.25 |
+| `clk_left` | 120 | 109.64 | 115.27 |
+| `clk_right` | 120 | 123.73 | 113.53 |
+| `rgmii_rxc` | 125 | 167.31 | 158.00 |
+| `clk_hram` | 100 | 424.09 | 466.64 |
+
+The bridge's clear is gone from the critical paths, and the host clock gained 13 MHz. The DSP
+path still runs from the scheduler across the die into an elastic FIFO, now that of left
+antenna 3 (11.74 ns, 9.35 ns of it routing), so the shorter decode did not help once the
+placement changed. The slowest host path now runs from the right side's clock watch into the
+clock enable of a flip-flop in the logic of the DSP PLL's lock (8.46 ns), and both link clocks are limited by
+the bridges' unregistered status selects (8.68 and 8.81 ns). Every crossing stays inside its
+bound, the slowest being host to right link at 6.35 ns against 8.00 ns. The fix that the DSP
+path needs is a register stage for `smp_stb` and `slot_start` at each link side, with the
+readers' timing moved by the same cycle.
+
 ## Clock crossings
 
 The slowest routed path of every crossing, against the shorter of the two clock periods:
