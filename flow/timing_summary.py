@@ -76,7 +76,14 @@ def parse(log_path):
     return clocks, crossings, errors, hold
 
 
+# Pairs whose bound in the specification's crossing table is not a whole clock period. The
+# HyperRAM clock's falling edge reaches the edge of its 90 degree copy 7.5 ns later.
+SPECIFIED_BOUNDS = {("clk_hram", "clk_hram_shifted"): 7.5}
+
+
 def bound_ns(clocks, source, dest):
+    if (source, dest) in SPECIFIED_BOUNDS:
+        return SPECIFIED_BOUNDS[(source, dest)]
     periods = [1000.0 / clocks[name][1] for name in (source, dest) if name in clocks]
     return min(periods) if periods else None
 
