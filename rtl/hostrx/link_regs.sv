@@ -28,9 +28,16 @@ module link_regs (
   logic [31:0]           lane_word, status_word;
   logic [4:0][15:0]      antenna_counters;
 
-  assign lane    = reg_address[4:2];
-  assign field   = reg_address[4:2];
-  assign antenna = {~reg_address[6], reg_address[5]};
+  // Copy the address beside the status it selects
+  // The bridge gives this block three cycles, and the copy takes the first, because the bridge's
+  // own address register can be placed far from the side.
+  logic [7:2] address;
+
+  always_ff @(posedge clk) address <= reg_address[7:2];
+
+  assign lane    = address[4:2];
+  assign field   = address[4:2];
+  assign antenna = {~address[6], address[5]};
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
@@ -39,8 +46,8 @@ module link_regs (
   end
 
   // Select by lane and by antenna
-  // The select is split over the two cycles that the bridge allows between the address and its
-  // capture, because the status words lie across the whole side.
+  // The select is split over the remaining two cycles, because the status words lie across the
+  // whole side.
   always_ff @(posedge clk) begin
     lane_word <= {4'd0, side_attempts, lane_eye[lane], 1'b0, lane_tap[lane],
                   6'd0, lane_locked[lane], lane_trained[lane]};
@@ -51,7 +58,7 @@ module link_regs (
   // Select the word, every register is read only
   // Fields 6 and 7 are not in the map and read anything.
   always_ff @(posedge clk) begin
-    if (reg_address[7:6] == 2'd0)  reg_rdata <= lane_word;
+    if (address[7:6] == 2'd0)      reg_rdata <= lane_word;
     else if (field[2] && field[0]) reg_rdata <= status_word;
     else                           reg_rdata <= {16'd0, antenna_counters[field]};
   end

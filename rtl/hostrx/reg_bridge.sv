@@ -2,7 +2,9 @@
 
 module reg_bridge
   import register_map_pkg::*;
-(
+#(
+  parameter int READ_CYCLES = 2
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -31,7 +33,7 @@ module reg_bridge
   output logic        busy,
   input  logic        expired,
 
-  // Register port in the target domain, read data two cycles after the address
+  // Register port in the target domain, read data READ_CYCLES cycles after the address
   input  logic        target_clk,
   input  logic        target_rst,
   output logic [15:0] reg_address,
@@ -168,6 +170,7 @@ module reg_bridge
 
   step_t step;
   logic  request_seen, we_pending, ready_seen;
+  logic [1:0] select_count;
 
   bit_sync #(.STAGES(2)) request_sync (
     .clk(target_clk), .rst(target_clear), .d(request), .q(request_seen)
@@ -177,9 +180,10 @@ module reg_bridge
 
   always_ff @(posedge target_clk or posedge target_clear) begin
     if (target_clear) begin
-      step       <= READY;
-      we_pending <= 1'b0;
-      answer     <= 1'b0;
+      step         <= READY;
+      we_pending   <= 1'b0;
+      answer       <= 1'b0;
+      select_count <= '0;
     end else begin
       we_pending <= 1'b0;
       unique case (step)
@@ -190,10 +194,16 @@ module reg_bridge
           end
         end
 
-        // Give the target two cycles, so a status select can be pipelined
-        PRESENT: step <= SELECT;
+        // Give the target READ_CYCLES cycles, so a status select can be pipelined
+        PRESENT: begin
+          select_count <= 2'(READ_CYCLES - 2);
+          step         <= SELECT;
+        end
 
-        SELECT: step <= CAPTURE;
+        SELECT: begin
+          select_count <= select_count - 2'd1;
+          if (select_count == '0) step <= CAPTURE;
+        end
 
         CAPTURE: begin
           answer <= 1'b1;

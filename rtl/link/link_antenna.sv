@@ -40,9 +40,11 @@ module link_antenna #(
   output logic [15:0] overflow_count
 );
 
-  localparam int ENTRY_W = 1 + 7 + 7 + 24;
+  localparam int TAG_W   = 1 + 7 + 7;
+  localparam int ENTRY_W = 1 + TAG_W + 24;
 
-  logic [1:0]         full, pop;
+  logic [1:0]         full, pop, pop_issued;
+  logic               settled;
   logic [ENTRY_W-1:0] front [2];
   logic [1:0]         front_valid, front_marker;
   logic               tags_equal, mismatch;
@@ -61,11 +63,14 @@ module link_antenna #(
   for (genvar l = 0; l < 2; l++) begin : g_skew
     link_skew #(.WIDTH(ENTRY_W), .DEPTH_LOG2(SKEW_LOG2)) skew (
       .clk(clk), .rst(rst), .push(smp_valid[l]),
-      .push_data({smp_slot[l], smp_seq[l], smp_index[l], smp_data[l]}), .pop(pop[l]),
+      .push_data({smp_slot[l] && smp_index[l] == 7'd0, smp_slot[l], smp_seq[l], smp_index[l],
+                  smp_data[l]}),
+      .pop(pop_issued[l]),
       .front_valid(front_valid[l]), .front(front[l]), .full(full[l])
     );
 
-    assign front_marker[l] = front_valid[l] && front[l][ENTRY_W-1] && front[l][30:24] == 7'd0;
+    // Decode the marker as the sample is pushed, to keep it off the choice below
+    assign front_marker[l] = front_valid[l] && front[l][ENTRY_W-1];
 
     // Count consecutive CRC errors
     always_ff @(posedge clk or posedge rst) begin
@@ -76,8 +81,8 @@ module link_antenna #(
     assign crc_run_limit[l] = crc_run[l] == 2'(CRC_LIMIT);
   end
 
-  assign tags_equal = front[0][ENTRY_W-1:24] == front[1][ENTRY_W-1:24];
-  assign mismatch   = running && !phase && &front_valid && !tags_equal;
+  assign tags_equal = front[0][TAG_W+23:24] == front[1][TAG_W+23:24];
+  assign mismatch   = running && settled && !phase && &front_valid && !tags_equal;
   assign ready      = &trained;
 
   // Register the reasons to stop writing
@@ -114,35 +119,43 @@ module link_antenna #(
   assign start_ok = !fault && !lost_pending && wr_ready;
 
   // Pair the lanes and choose what to write
+  // The pops are registered before they reach the deskew buffers, which keeps the tag compare
+  // and the choice off the buffers' load logic. A front popped in the last cycle is not
+  // reloaded yet, so no choice is made in the cycle after a pop. A pair then takes four
+  // cycles, against 7.5 cycles per sample on each lane.
+  assign settled = pop_issued == '0;
+
   always_comb begin
     pop        = '0;
     write_data = 1'b0;
     data_word  = '0;
-    if (phase) begin
-      if (front_valid[1]) begin
-        pop[1]     = 1'b1;
-        write_data = running;
-        data_word  = {2'b00, front[1][23:0]};
-      end
-    end else if (running) begin
-      if (&front_valid && tags_equal) begin
-        pop[0]     = 1'b1;
-        write_data = 1'b1;
-        data_word  = {1'b0, front_marker[0], front[0][23:0]};
-      end
-    end else if (&front_marker) begin
-      // Start on a marker pair, or drop it
-      if (start_ok) begin
-        pop[0]     = 1'b1;
-        write_data = 1'b1;
-        data_word  = {2'b01, front[0][23:0]};
+    if (settled) begin
+      if (phase) begin
+        if (front_valid[1]) begin
+          pop[1]     = 1'b1;
+          write_data = running;
+          data_word  = {2'b00, front[1][23:0]};
+        end
+      end else if (running) begin
+        if (&front_valid && tags_equal) begin
+          pop[0]     = 1'b1;
+          write_data = 1'b1;
+          data_word  = {1'b0, front_marker[0], front[0][23:0]};
+        end
+      end else if (&front_marker) begin
+        // Start on a marker pair, or drop it
+        if (start_ok) begin
+          pop[0]     = 1'b1;
+          write_data = 1'b1;
+          data_word  = {2'b01, front[0][23:0]};
+        end else begin
+          pop = 2'b11;
+        end
       end else begin
-        pop = 2'b11;
+        // Drop everything ahead of a marker, and a marker whose partner never came
+        pop[0] = front_valid[0] && (!front_marker[0] || full[0]);
+        pop[1] = front_valid[1] && (!front_marker[1] || full[1]);
       end
-    end else begin
-      // Drop everything ahead of a marker, and a marker whose partner never came
-      pop[0] = front_valid[0] && (!front_marker[0] || full[0]);
-      pop[1] = front_valid[1] && (!front_marker[1] || full[1]);
     end
   end
 
@@ -154,10 +167,12 @@ module link_antenna #(
       phase        <= 1'b0;
       lost_pending <= 1'b0;
       marker       <= 1'b0;
+      pop_issued   <= '0;
       wr_valid     <= 1'b0;
       wr_data      <= '0;
     end else begin
-      wr_valid <= write_data || write_lost;
+      pop_issued <= pop;
+      wr_valid   <= write_data || write_lost;
       wr_data  <= write_data ? data_word : {2'b10, 24'd0};
       marker   <= write_data && !phase && data_word[24];
 

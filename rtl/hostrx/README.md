@@ -83,8 +83,9 @@ flip-flops, while the address, data and answer are held still. A level is used i
 toggle so that a request dropped at a time-out cannot be executed later, when a stopped clock
 returns. The target side registers the address and data, presents them to its block, and takes
 the read data two cycles later, so a block can select its data in two register stages. The link
-blocks do so, first by lane and by antenna and then by field, and take the FIFO levels from a
-register in the link side. The local words of the DSP block are selected without a register,
+bridges wait three cycles. Their blocks first copy the address beside the side's status, then
+select by lane and by antenna and then by field, and take the FIFO levels from a register in the
+link side. The local words of the DSP block are selected without a register,
 and the bridge registers them. The four bridges share
 one time-out counter because only one access is on the bus at a time. A bridge keeps its write
 flag low between accesses, so a target that sees a stale request after a time-out performs a

@@ -71,6 +71,10 @@ the run, at least 29 taps in every bench case.
 * Each antenna stops writing at its first fault and writes one word flagged lost. Its fault
   sources are registered twice, which still stops the writer before the sample that holds a bad
   character, since that sample reaches the writer four cycles after the error.
+* The writer registers its pops into the deskew buffers and chooses only when no pop is in
+  flight, so a sample pair takes four cycles against 7.5 per sample on a lane. This keeps the tag
+  compare and the choice off the buffers' load logic. The marker flag of a sample is decoded
+  before it enters its deskew buffer for the same reason.
 * Each DELAYF input must be driven by its pad buffer alone, so that nextpnr can pack the DELAYF
   into the IOLOGIC in front of the IDDRX2F.
 * The bit order of IDDRX2F (first bit on Q0) is taken from the primitive's description and has
