@@ -34,6 +34,8 @@ module frame_tx #(
   logic [1:0]   phase;
   logic [8:0]   words;
   logic [5:0]   pad_bytes;
+  logic [10:0]  data_reload, pad_reload;
+  logic         words_zero, pad_zero;
   logic [95:0]  addresses;
   logic [7:0]   byte_select;
 
@@ -121,13 +123,13 @@ module frame_tx #(
         end
 
         HEADER: if (remaining == '0) begin
-          region    <= words == '0 ? PAD : DATA;
-          remaining <= words == '0 ? 11'(pad_bytes) - 1'b1 : {words, 2'b00} - 1'b1;
+          region    <= words_zero ? PAD : DATA;
+          remaining <= words_zero ? pad_reload : data_reload;
         end
 
         DATA: if (remaining == '0) begin
-          region    <= pad_bytes == '0 ? FCS : PAD;
-          remaining <= pad_bytes == '0 ? 11'd3 : 11'(pad_bytes) - 1'b1;
+          region    <= pad_zero ? FCS : PAD;
+          remaining <= pad_zero ? 11'd3 : pad_reload;
         end
 
         PAD: if (remaining == '0) begin
@@ -148,6 +150,16 @@ module frame_tx #(
         default: region <= IDLE;
       endcase
     end
+  end
+
+  // Form the region lengths during the preamble
+  // words and pad_bytes are taken at the start, eight cycles before the header needs these, so
+  // the subtractions stay off the region step.
+  always_ff @(posedge clk) begin
+    data_reload <= {words, 2'b00} - 1'b1;
+    pad_reload  <= 11'(pad_bytes) - 1'b1;
+    words_zero  <= words == '0;
+    pad_zero    <= pad_bytes == '0;
   end
 
   // Take the addresses at the start of each frame
