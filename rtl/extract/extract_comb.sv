@@ -33,9 +33,9 @@ module extract_comb (
     end
   end
 
-  // Start feeding a few cycles late to keep the output timing. The last part is read in
-  // the cycle before the next sample's sums replace the held ones.
-  localparam int START_DELAY = 4;
+  // Start feeding a few cycles late to keep the output timing. Decimated samples come 12 cycles
+  // apart, and the multiplexer reads the last part one cycle before the next sums are loaded.
+  localparam int START_DELAY = 3;
 
   logic [START_DELAY:1] start_pipe;
 
@@ -44,14 +44,18 @@ module extract_comb (
     else     start_pipe <= START_DELAY'({start_pipe, in_decimate});
   end
 
-  // Feed the eight parts one per cycle, imaginary parts first. A reset starts one pass of
+  // Select the eight parts one per cycle, imaginary parts first. A reset starts one pass of
   // the cleared sums, which flushes the rings.
-  logic       feed_on;
-  logic [2:0] feed_part;
-  logic [W-1:0] feed;
+  // The reset loads the count one part ahead, so that the registered feed below starts the
+  // flush pass in the first cycle after reset, as the feed did before it was registered.
+  logic         feed_on;
+  logic [2:0]   feed_part;
 
   always_ff @(posedge clk) begin
-    if (rst || start_pipe[START_DELAY]) begin
+    if (rst) begin
+      feed_on   <= 1'b1;
+      feed_part <= 3'd1;
+    end else if (start_pipe[START_DELAY]) begin
       feed_on   <= 1'b1;
       feed_part <= '0;
     end else if (feed_on) begin
@@ -60,7 +64,24 @@ module extract_comb (
     end
   end
 
-  assign feed = feed_part[2] ? hold_re[feed_part[1:0]] : hold_im[feed_part[1:0]];
+  // Register the selected part, because the held sums are placed far from the first ring
+  logic         feed_valid, feed_even;
+  logic [2:0]   feed_index;
+  logic [W-1:0] feed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      feed_valid <= 1'b1;
+      feed_index <= '0;
+      feed_even  <= 1'b0;
+      feed       <= '0;
+    end else begin
+      feed_valid <= feed_on;
+      feed_index <= feed_part;
+      feed_even  <= hold_even;
+      feed       <= feed_part[2] ? hold_re[feed_part[1:0]] : hold_im[feed_part[1:0]];
+    end
+  end
 
   // Track the part held by each stage
   logic [4:1] stage_on;
@@ -70,9 +91,9 @@ module extract_comb (
     if (rst) begin
       stage_on <= '0;
     end else begin
-      stage_on <= {stage_on[3:1], feed_on};
+      stage_on <= {stage_on[3:1], feed_valid};
     end
-    stage_part[1] <= {hold_even, feed_part};
+    stage_part[1] <= {feed_even, feed_index};
     for (int k = 2; k <= 4; k++) stage_part[k] <= stage_part[k-1];
   end
 
@@ -98,8 +119,8 @@ module extract_comb (
 
     if (k == 1) begin : g_feed
       assign source = feed;
-      assign index  = feed_part;
-      assign enable = feed_on;
+      assign index  = feed_index;
+      assign enable = feed_valid;
     end else begin : g_chain
       assign source = stage[k-1];
       assign index  = stage_part[k-1][2:0];
