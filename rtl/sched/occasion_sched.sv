@@ -69,12 +69,12 @@ module occasion_sched
   logic        sync_level, sync_last, sync_pulse;
   logic        running, sampling, relock_pending, seen_this_frame;
   logic [1:0]  phase;
-  logic        smp_n_zero;
+  logic        smp_n_zero, smp_n_last, release_cycle;
   logic [19:0] frame_cycle;
   logic [19:0] candidate;
   logic        candidate_valid;
   logic        on_time, near_candidate, slot_last_cycle, first_slot, load;
-  logic        relock_done, sampling_next, smp_n_zero_next;
+  logic        relock_done, sampling_next, smp_n_zero_next, smp_n_last_next;
   logic [1:0]  phase_next;
   logic [7:0]  missing_count, misplaced_count;
 
@@ -95,9 +95,8 @@ module occasion_sched
                           <= 20'(SYNC_TOLERANCE);
 
   // Mark the cycle before each slot start, where the active copy is loaded
-  assign slot_last_cycle = sampling && phase == 2'd2 && smp_n == 14'(SLOT_SAMPLES - 1);
-  assign first_slot      = running && !sampling && !relock_pending
-                           && frame_cycle == 20'(RELEASE_CYCLES - 1);
+  assign slot_last_cycle = sampling && phase == 2'd2 && smp_n_last;
+  assign first_slot      = running && !sampling && !relock_pending && release_cycle;
   assign load            = first_slot || (slot_last_cycle && !relock_pending);
 
   // Step the sample timing
@@ -110,17 +109,20 @@ module occasion_sched
     phase_next      = phase;
     smp_n_next      = smp_n;
     smp_n_zero_next = smp_n_zero;
+    smp_n_last_next = smp_n_last;
     if (running) begin
       if (first_slot) begin
         sampling_next   = 1'b1;
         phase_next      = '0;
         smp_n_next      = '0;
         smp_n_zero_next = 1'b1;
+        smp_n_last_next = 1'b0;
       end else if (sampling) begin
         phase_next = phase == 2'd2 ? 2'd0 : phase + 2'd1;
         if (phase == 2'd2) begin
-          smp_n_next      = smp_n == 14'(SLOT_SAMPLES - 1) ? '0 : smp_n + 14'd1;
-          smp_n_zero_next = smp_n == 14'(SLOT_SAMPLES - 1);
+          smp_n_next      = smp_n_last ? '0 : smp_n + 14'd1;
+          smp_n_zero_next = smp_n_last;
+          smp_n_last_next = !smp_n_last && smp_n == 14'(SLOT_SAMPLES - 2);
         end
       end
 
@@ -129,6 +131,7 @@ module occasion_sched
         phase_next      = '0;
         smp_n_next      = '0;
         smp_n_zero_next = 1'b1;
+        smp_n_last_next = 1'b0;
       end
     end
   end
@@ -142,6 +145,8 @@ module occasion_sched
       phase          <= '0;
       smp_n          <= '0;
       smp_n_zero     <= 1'b1;
+      smp_n_last     <= 1'b0;
+      release_cycle  <= RELEASE_CYCLES == 1;
       frame_slot     <= '0;
       frame_cycle    <= '0;
       slot_count     <= '0;
@@ -150,14 +155,18 @@ module occasion_sched
       phase      <= phase_next;
       smp_n      <= smp_n_next;
       smp_n_zero <= smp_n_zero_next;
+      smp_n_last <= smp_n_last_next;
 
       if (!running) begin
         if (sync_pulse) begin
-          running     <= 1'b1;
-          frame_cycle <= '0;
+          running       <= 1'b1;
+          frame_cycle   <= '0;
+          release_cycle <= RELEASE_CYCLES == 1;
         end
       end else begin
-        frame_cycle <= frame_cycle == 20'(FRAME_CYCLES - 1) ? '0 : frame_cycle + 20'd1;
+        frame_cycle   <= frame_cycle == 20'(FRAME_CYCLES - 1) ? '0 : frame_cycle + 20'd1;
+        release_cycle <= RELEASE_CYCLES == 1 ? frame_cycle == 20'(FRAME_CYCLES - 1)
+                                             : frame_cycle == 20'(RELEASE_CYCLES - 2);
 
         if (first_slot) frame_slot <= '0;
 
@@ -178,7 +187,8 @@ module occasion_sched
 
   // Decode the slot start from a flag kept beside the sample count
   // slot_start reaches every link reader and extractor across the die, so it must not wait for
-  // a 14-bit compare in the same cycle. The flag follows every write of the count.
+  // a 14-bit compare in the same cycle. The zero and last flags follow every write of the count,
+  // and the release flag is set a cycle ahead of the frame cycle it marks.
 
   assign smp_stb    = sampling && phase == 2'd0;
   assign slot_start = smp_stb && smp_n_zero;
@@ -202,11 +212,16 @@ module occasion_sched
     slot_start_ahead <= slot_start_next;
   end
 
-  // Check the zero flag and the timing sent ahead
+  // Check the count flags and the timing sent ahead
   always_ff @(posedge clk)
     if (reset_seen && !rst) begin
       assert (smp_n_zero == (smp_n == '0))
         else $error("occasion_sched: sample count zero flag %b with count %0d", smp_n_zero, smp_n);
+      assert (smp_n_last == (smp_n == 14'(SLOT_SAMPLES - 1)))
+        else $error("occasion_sched: sample count last flag %b with count %0d", smp_n_last, smp_n);
+      assert (release_cycle == (frame_cycle == 20'(RELEASE_CYCLES - 1)))
+        else $error("occasion_sched: release flag %b with frame cycle %0d", release_cycle,
+                    frame_cycle);
       assert (smp_stb_ahead == smp_stb && smp_n_ahead == smp_n && slot_start_ahead == slot_start)
         else $error("occasion_sched: timing sent ahead %b %0d %b, now %b %0d %b", smp_stb_ahead,
                     smp_n_ahead, slot_start_ahead, smp_stb, smp_n, slot_start);

@@ -20,6 +20,12 @@ ahead. Each link side registers them, so its readers get a copy of the timing fr
 beside them in the same cycle as the rest of the DSP domain. The simulation checks that a
 registered copy of the three equals the timing in every cycle after reset.
 
+The slot start, the last cycle of a slot and the release of the first slot are decoded from
+flags kept beside the counters (sample 0, sample 15359 and frame cycle `3 * RELEASE_SAMPLES - 1`),
+so no wide compare lies on the paths into the next values. The release flag is set a cycle
+ahead from the frame count. Simulation assertions check every flag against its compare in every
+cycle after reset.
+
 Each later pulse is compared with the running frame boundary.
 
 | Pulse | Action |
