@@ -185,21 +185,32 @@ module corr_lane (
   // The multipliers take whatever sites are left in the columns, often far from the root
   // generator and the adders, so the operands and the products each get one more register to
   // sit beside them. LEAD in corr_engine counts both stages.
-  logic signed [17:0] mult_acc_re, mult_acc_im;
-  logic signed [16:0] mult_root_re, mult_root_im;
+  // Every multiplier has its own copy of both operands, because one register feeding two
+  // multipliers cannot be placed beside both. Yosys merges identical registers unless the
+  // process itself carries keep, which read_slang passes to the flip-flop cells. The same
+  // attribute on the variables is not enough.
+  logic signed [17:0] rr_acc, ii_acc, ir_acc, ri_acc;
+  logic signed [16:0] rr_root, ii_root, ir_root, ri_root;
   logic signed [34:0] mult_rr, mult_ii, mult_ir, mult_ri;
   logic signed [34:0] prod_rr, prod_ii, prod_ir, prod_ri;
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    mult_acc_re  <= acc_re;
-    mult_acc_im  <= acc_im;
-    mult_root_re <= root_re;
-    mult_root_im <= root_im;
+    rr_acc  <= acc_re;
+    rr_root <= root_re;
+    ii_acc  <= acc_im;
+    ii_root <= root_im;
+    ir_acc  <= acc_im;
+    ir_root <= root_re;
+    ri_acc  <= acc_re;
+    ri_root <= root_im;
+  end
 
-    mult_rr <= mult_acc_re * mult_root_re;
-    mult_ii <= mult_acc_im * mult_root_im;
-    mult_ir <= mult_acc_im * mult_root_re;
-    mult_ri <= mult_acc_re * mult_root_im;
+  always_ff @(posedge clk) begin
+    mult_rr <= rr_acc * rr_root;
+    mult_ii <= ii_acc * ii_root;
+    mult_ir <= ir_acc * ir_root;
+    mult_ri <= ri_acc * ri_root;
 
     prod_rr <= mult_rr;
     prod_ii <= mult_ii;
