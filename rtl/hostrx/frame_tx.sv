@@ -88,7 +88,6 @@ module frame_tx #(
       remaining   <= '0;
       phase       <= '0;
       words       <= '0;
-      pad_bytes   <= '0;
       byte_valid  <= 1'b0;
       byte_in_crc <= 1'b0;
       byte_is_fcs <= 1'b0;
@@ -113,7 +112,6 @@ module frame_tx #(
             remaining <= 11'd7;
             phase     <= '0;
             words     <= frame_words;
-            pad_bytes <= frame_words < 9'd12 ? 6'(MIN_PAYLOAD) - {frame_words[3:0], 2'b00} : '0;
           end
         end
 
@@ -153,9 +151,10 @@ module frame_tx #(
   end
 
   // Form the region lengths during the preamble
-  // words and pad_bytes are taken at the start, eight cycles before the header needs these, so
-  // the subtractions stay off the region step.
+  // The word count is taken at the start, eight cycles before the header needs these, so the
+  // subtractions stay off the region step and off the sources' own count logic.
   always_ff @(posedge clk) begin
+    pad_bytes   <= words < 9'd12 ? 6'(MIN_PAYLOAD) - {words[3:0], 2'b00} : '0;
     data_reload <= {words, 2'b00} - 1'b1;
     pad_reload  <= 11'(pad_bytes) - 1'b1;
     words_zero  <= words == '0;
