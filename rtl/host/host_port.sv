@@ -41,14 +41,16 @@ module host_port #(
   logic        sent_host, sent_dsp;
   logic        link_valid, link_ready, link_error;
   logic [33:0] link_data;
-  logic        store_valid, store_ready, store_writing;
+  logic        offer_valid, offer_ready;
+  logic [34:0] offer_data;
+  logic        store_valid, store_ready, store_writing, store_flagged;
   logic [33:0] store_data;
   logic        sender_idle, sender_idle_host;
   logic        fifo_valid, fifo_ready;
   logic [33:0] fifo_data;
   logic        flagging, flag_valid;
   logic [33:0] flag_data;
-  logic        committed, slot_started;
+  logic        committed, committed_flagged, slot_started;
   logic [31:0] committed_slot;
   logic [1:0]  committed_occasion;
 
@@ -81,7 +83,7 @@ module host_port #(
   report_store #(.REPORT_WORDS(REPORT_WORDS)) store (
     .clk(clk_host), .rst(rst_host),
     .in_valid(store_valid), .in_data(store_data), .in_ready(store_ready),
-    .dsp_in_reset, .flagged(flagging),
+    .dsp_in_reset, .flagged(store_flagged),
     .frame_ready, .read_word, .read_data, .frame_done, .sent(sent_host),
     .writing(store_writing), .discarded_count,
     .committed, .committed_slot, .committed_occasion
@@ -90,9 +92,22 @@ module host_port #(
   // Give the store to the flagged reports while they are formed
   // The crossing is cleared during a DSP reset and carries nothing until
   // the next run reports its first slot, so its words only wait.
-  assign store_valid = flagging ? flag_valid : fifo_valid;
-  assign store_data  = flagging ? flag_data  : fifo_data;
-  assign fifo_ready  = store_ready && !flagging;
+  assign offer_valid = flagging ? flag_valid : fifo_valid;
+  assign offer_data  = {flagging, flagging ? flag_data : fifo_data};
+  assign fifo_ready  = offer_ready && !flagging;
+
+  // Slice the store's input
+  // Neither the crossing nor the flagged reports see the store's accept in
+  // the same cycle. Each word carries its own flag, because the last words
+  // of a flagged report can still wait here after lost_reports has left
+  // its sending state.
+  skid_buffer #(.WIDTH(35)) slice (
+    .clk(clk_host), .rst(rst_host),
+    .in_valid(offer_valid), .in_data(offer_data), .in_ready(offer_ready),
+    .out_valid(store_valid), .out_data({store_flagged, store_data}), .out_ready(store_ready)
+  );
+
+  assign committed_flagged = committed && store_flagged;
 
   pulse_sync slot_to_host (
     .src_clk(clk_dsp),  .src_rst(rst_dsp),  .src_pulse(slot_start),
@@ -106,15 +121,15 @@ module host_port #(
     .clk(clk_host), .rst(rst_power),
     .dsp_in_reset, .slot_started,
     .table_write, .table_word, .table_data,
-    .committed, .committed_flagged(flagging), .committed_slot, .committed_occasion,
+    .committed, .committed_flagged, .committed_slot, .committed_occasion,
     .store_reset(rst_host), .active(flagging),
-    .out_valid(flag_valid), .out_data(flag_data), .out_ready(store_ready)
+    .out_valid(flag_valid), .out_data(flag_data), .out_ready(offer_ready)
   );
 
   // Count flagged reports as the store commits them
   always_ff @(posedge clk_host or posedge rst_host) begin
-    if (rst_host)                                    flagged_count <= '0;
-    else if (committed && flagging && flagged_count != '1) flagged_count <= flagged_count + 8'd1;
+    if (rst_host)                                flagged_count <= '0;
+    else if (committed_flagged && flagged_count != '1) flagged_count <= flagged_count + 8'd1;
   end
 
   // Show when no report is on its way into the store
@@ -124,7 +139,7 @@ module host_port #(
 
   bit_sync sender_idle_sync (.clk(clk_host), .rst(rst_host), .d(sender_idle), .q(sender_idle_host));
 
-  assign report_idle = sender_idle_host && !store_valid && !store_writing;
+  assign report_idle = sender_idle_host && !offer_valid && !store_valid && !store_writing;
 
   pulse_sync sent_to_dsp (
     .src_clk(clk_host), .src_rst(rst_host), .src_pulse(sent_host),

@@ -7,7 +7,7 @@ module report_store #(
   input  logic        clk,
   input  logic        rst,
 
-  // Words from the crossing
+  // Words from the crossing, flagged marks a word of a flagged report
   input  logic        in_valid,
   input  logic [33:0] in_data,
   output logic        in_ready,
@@ -42,10 +42,31 @@ module report_store #(
 
   assign first     = in_data[33];
   assign last      = in_data[32];
-  assign in_ready  = !rst && (write_frame - read_frame) != (FRAMES_LOG2+1)'(FRAMES);
   assign accept    = in_valid && in_ready;
   assign last_word = write_word == WORD_BITS'(REPORT_WORDS - 1);
   assign commit    = accept && !first && writing && last && last_word;
+
+  // Register the ready from the frames held after this cycle
+  // A frame freed by the transmitter is seen a cycle late, which only
+  // delays the next word, and a commit that fills the store clears the
+  // ready at once, so no word is ever accepted into a full store.
+  logic [FRAMES_LOG2:0] held;
+
+  assign held = write_frame - read_frame;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)         in_ready <= 1'b0;
+    else if (commit) in_ready <= held != (FRAMES_LOG2+1)'(FRAMES - 1);
+    else             in_ready <= held != (FRAMES_LOG2+1)'(FRAMES);
+  end
+
+`ifndef SYNTHESIS
+  // Check that a full store takes no word
+  always @(posedge clk) begin
+    if (!rst && accept && held == (FRAMES_LOG2+1)'(FRAMES))
+      $error("report_store: word accepted with all %0d frames held", FRAMES);
+  end
+`endif
 
   // Commit the write pointer after a whole report only
   // Words are discarded until a first word arrives, so a report cut by a

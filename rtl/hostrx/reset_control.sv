@@ -47,11 +47,32 @@ module reset_control #(
     end
   end
 
-  always_comb begin
-    for (int d = 0; d < 5; d++) reset_request[d] = remaining[d] != '0;
+  // Register the requests from the next count
+  // The requests drive the asynchronous inputs of the domain reset
+  // synchronizers, so they must come straight from flip-flops. Each one is
+  // high exactly while its count is not zero, as a decode of the count was.
+  logic [5:0] request;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      request <= '0;
+    end else begin
+      for (int d = 0; d < 6; d++) request[d] <= begin_reset[d] || remaining[d] > COUNT_BITS'(1);
+    end
   end
 
-  assign host_reset_request = remaining[5] != '0;
+  assign reset_request      = request[4:0];
+  assign host_reset_request = request[5];
+
+`ifndef SYNTHESIS
+  // Check each request against its count
+  always @(posedge clk) begin
+    for (int d = 0; d < 6; d++) begin
+      if (!rst && request[d] != (remaining[d] != '0))
+        $error("reset_control: request %0d is %b with %0d cycles remaining", d, request[d], remaining[d]);
+    end
+  end
+`endif
 
   // Pull PROGRAMN for good, the device reconfigures
   always_ff @(posedge clk or posedge rst) begin

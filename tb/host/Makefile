@@ -4,7 +4,7 @@ ROOT    := $(abspath ../..)
 OUT     := $(ROOT)/build/tb/host
 BENCHES := async_fifo_tb report_store_tb host_port_tb pll_model_tb lost_reports_tb
 
-COMMON  := $(addprefix $(ROOT)/rtl/common/,reset_sync.sv bit_sync.sv pulse_sync.sv async_fifo.sv)
+COMMON  := $(addprefix $(ROOT)/rtl/common/,reset_sync.sv bit_sync.sv pulse_sync.sv async_fifo.sv skid_buffer.sv)
 VFLAGS  := --binary --timing --timescale 1ns/1ps -Wno-INITIALDLY -Wno-SYNCASYNCNET -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -j 4
 
 async_fifo_tb_SRC := $(COMMON) async_fifo_tb.sv
