@@ -838,7 +838,10 @@ next frame sync, up to 20 slots in all. The first report of the new run, slot 0,
 550 µs after the last flagged slot was flagged, so the flagged reports always leave first.
 
 The flagged reports enter the frame store through the same commit rule as the others, and the
-store serves them instead of the crossing while they are formed. The crossing carries nothing
+store serves them instead of the crossing while they are formed. Every word carries its flag
+through the register slice in front of the store, and the store acknowledges and counts a
+report by the flag of the word that commits it, because the last words of a flagged report can
+still be in the slice when the host domain has finished forming it. The crossing carries nothing
 then, because it is cleared by the reset. A report that the reset cuts in the crossing is
 discarded by the store and counted in ``REPORT_FRAMES[23:16]``, and its occasion is flagged,
 because the cursor moves only at a commit. ``REPORT_FRAMES[31:24]`` counts the flagged reports
@@ -2036,8 +2039,9 @@ measured figure above it is a finding, and the derivation is never moved to fit 
    * - Combining, decision and report into the frame store
      - 301 from the last profile to the last report word in the order of the correlation
        scheduler, 81 for the report sender to pass four reports that leave the formatter back
-       to back, 382 in all, and 5 host cycles to cross and commit
-     - 4.185 µs
+       to back, 382 in all, and 6 host cycles to cross, pass the register slice in front of
+       the frame store and commit
+     - 4.193 µs
    * - Wait behind one frame, then 4 reports
      - 1,538 byte times for a full-size frame, 3 x 102 for the first three reports and 90 for
        the last, 8 host cycles of output registers. The longest frame the port sends is a
@@ -2048,7 +2052,7 @@ measured figure above it is a finding, and the derivation is never moved to fit 
      -
      - 130.6 µs
 
-The stages add up to 130.55 µs, and the bound is rounded up to 130.6 µs, which leaves 19.4 µs
+The stages add up to 130.56 µs, and the bound is rounded up to 130.6 µs, which leaves 19.4 µs
 of the 150 µs limit. The combining stage assumes the block order that the correlation scheduler
 produces. For any other order the combining unit needs up to 521 cycles, and the total would
 grow by 2.4 µs. The correlation stage is the full table, two roots in every occasion. With one

@@ -36,9 +36,12 @@ module skid_buffer #(
     end
   end
 
+  // Load the spare word whenever it is empty
+  // Its enable is then a register, which keeps the late in_valid off the
+  // enables of the data registers.
   always_ff @(posedge clk) begin
-    if (output_free) out_data <= spare_valid ? spare_data : in_data;
-    if (push && !output_free) spare_data <= in_data;
+    if (output_free)  out_data   <= spare_valid ? spare_data : in_data;
+    if (!spare_valid) spare_data <= in_data;
   end
 
 endmodule

@@ -2,8 +2,10 @@
 
 Reports travel from the DSP domain to the RGMII pins in four steps. The report sender in the DSP
 domain stores each complete report. It hands the words, marked first and last, to an
-asynchronous FIFO into the host domain. The report store on the host side commits a frame only
-after the last word of a whole report. The host bus's transmitter (`tx_arbiter` and `frame_tx`)
+asynchronous FIFO into the host domain. A two-entry register slice passes them on to the
+report store, which commits a frame only after the last word of a whole report. The slice and
+the store's own ready are registers, so the FIFO's read logic never waits on the store's accept
+in the same cycle. The host bus's transmitter (`tx_arbiter` and `frame_tx`)
 then sends each committed frame, reports before register responses, and gives `frame_done`
 after the inter-frame gap. Only then does the store tell the sender, which frees the report. A report can therefore be lost only by a
 reset of the DSP domain before it has crossed, and a frame on the pins is cut only by a reset of
@@ -46,7 +48,7 @@ strapped to add its own delay, the 90 degree copy must be set to 0 degrees.
 | DSP reset during a report on the `rep_*` bus | The partial report is dropped. `rep_ready` is low during the reset. |
 | DSP reset while a report crosses | The FIFO clears on both sides. The store drops its partial frame when the next first word arrives, and counts it. |
 | DSP reset while the store holds committed frames | The frames are still sent, but their acknowledges are suppressed, because the sender that stored them has been cleared. |
-| Host reset while frames wait | The store and the FIFO clear. The sender rewinds to the oldest report that was not acknowledged and sends every report again from its first word. |
+| Host reset while frames wait | The store, the register slice and the FIFO clear. The sender rewinds to the oldest report that was not acknowledged and sends every report again from its first word. |
 | Host reset during a frame on the wire | The frame is cut on the wire. Its report is sent again complete. |
 
 The sender drops a report that does not start with a first word or whose length is not 16 words,
@@ -59,8 +61,8 @@ and counts it. Every counter saturates.
 | `discarded_count` | host | partial frames dropped by the store |
 
 `report_idle` (host domain) is high when the sender holds no report, no word is on the `rep_*`
-bus, the FIFO is empty and the store is not in the middle of a report. A DSP reset requested by
-register waits for it.
+bus, the FIFO output and the register slice hold no word and the store is not in the middle of a
+report. A DSP reset requested by register waits for it.
 
 A report whose acknowledge is lost in the reset of the host domain is sent twice. You can
 recognize the copy by its slot count and occasion.
