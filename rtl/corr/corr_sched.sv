@@ -88,31 +88,49 @@ module corr_sched #(
     end
   end
 
-  // Count jobs of the next set
-  logic [1:0]  head;
-  logic [55:0] head_roots;
-  logic [3:0]  head_enable;
-  logic [4:0]  load_count [4];
-  logic        load_empty;
-
-  assign head        = queue[queue_head*2 +: 2];
-  assign head_roots  = head[1] ? root_flat[111:56] : root_flat[55:0];
-  assign head_enable = head[1] ? enable_flat[7:4] : enable_flat[3:0];
-
+  // Count jobs of each buffer's table
   function automatic logic [4:0] job_count(input logic enable, input logic first,
                                            input logic second);
     if (!enable) return 5'd0;
     return {first && second, first != second, 3'd0};
   endfunction
 
+  logic [4:0] buffer_count [2][4];
+  logic       buffer_empty [2];
+
   always_comb begin
-    load_empty = 1'b1;
-    for (int o = 0; o < 4; o++) begin
-      load_count[o] = job_count(head_enable[o], head_roots[o*14 +: 7] != 7'd0,
-                                head_roots[o*14+7 +: 7] != 7'd0);
-      if (load_count[o] != 5'd0) load_empty = 1'b0;
+    for (int b = 0; b < 2; b++) begin
+      buffer_empty[b] = 1'b1;
+      for (int o = 0; o < 4; o++) begin
+        buffer_count[b][o] = job_count(enable_flat[b*4+o], root_flat[b*56+o*14 +: 7] != 7'd0,
+                                       root_flat[b*56+o*14+7 +: 7] != 7'd0);
+        if (buffer_count[b][o] != 5'd0) buffer_empty[b] = 1'b0;
+      end
     end
   end
+
+  // Register the head set a cycle ahead
+  // A set that enters an empty queue is taken from the accumulator's strobe, so these registers
+  // hold the head in every cycle in which can_load can rise. They lag for one cycle after a pop,
+  // when active or empty_pending is already set.
+  logic [1:0]  head_next, head;
+  logic [4:0]  load_count [4];
+  logic        load_empty;
+  logic [3:0]  load_slot;
+  logic [55:0] head_roots;
+
+  assign head_next = queue_count == 3'd0 ? {acc_done_buf, acc_done_set} : queue[queue_head*2 +: 2];
+
+  always_ff @(posedge clk) begin
+    head       <= head_next;
+    load_empty <= buffer_empty[head_next[1]];
+    for (int o = 0; o < 4; o++) begin
+      load_count[o] <= buffer_count[head_next[1]][o];
+      load_slot[o]  <= root_flat[head_next[1]*56+o*14 +: 7] == 7'd0;
+    end
+  end
+
+  assign head_roots = head[1] ? root_flat[111:56] : root_flat[55:0];
 
   // Load the next set and its table
   logic        active, empty_pending, can_load;
@@ -192,7 +210,7 @@ module corr_sched #(
         for (int o = 0; o < 4; o++) begin
           roots[o]     <= head_roots[o*14 +: 14];
           remaining[o] <= load_count[o];
-          slot_of[o]   <= head_roots[o*14 +: 7] == 7'd0;
+          slot_of[o]   <= load_slot[o];
           ant_of[o]    <= '0;
         end
         if (load_empty) empty_pending <= 1'b1;
@@ -253,6 +271,37 @@ module corr_sched #(
   end
 
 `ifndef SYNTHESIS
+  // Check the registered head against the queue and tables
+  logic [1:0]  check_head;
+  logic [55:0] check_roots;
+  logic [3:0]  check_enable;
+
+  assign check_head   = queue[queue_head*2 +: 2];
+  assign check_roots  = check_head[1] ? root_flat[111:56] : root_flat[55:0];
+  assign check_enable = check_head[1] ? enable_flat[7:4] : enable_flat[3:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst && can_load) begin
+      logic       empty;
+      logic [4:0] count;
+      empty = 1'b1;
+      if (head != check_head)
+        $error("corr_sched: registered head %b, queue head %b", head, check_head);
+      for (int o = 0; o < 4; o++) begin
+        count = job_count(check_enable[o], check_roots[o*14 +: 7] != 7'd0,
+                          check_roots[o*14+7 +: 7] != 7'd0);
+        if (count != 5'd0) empty = 1'b0;
+        if (load_count[o] != count)
+          $error("corr_sched: occasion %0d registered count %0d, table count %0d",
+                 o, load_count[o], count);
+        if (load_slot[o] != (check_roots[o*14 +: 7] == 7'd0))
+          $error("corr_sched: occasion %0d registered root slot %b", o, load_slot[o]);
+      end
+      if (load_empty != empty)
+        $error("corr_sched: registered empty flag %b, table %b", load_empty, empty);
+    end
+  end
+
   // Check lanes run in step
   always_ff @(posedge clk) begin
     if (!rst) assert (blk_tick == 3'b000 || blk_tick == 3'b111)
