@@ -150,6 +150,17 @@ def synthetic_cases():
     case.roots[1, 2, 1] = 90
     case.events = [(10, 0, 0, 1), (500, 0, 1, 1), (500, 1, 0, 1), (6000, 1, 1, 1)]
     cases.append(case)
+
+    # Sweep a set's arrival in an empty queue over every block phase
+    # Each set of buffer 1 follows two empty sets of buffer 0, so the queue entry that it
+    # overwrites belongs to the other buffer and a head taken from the stale entry shows.
+    case = Case("load_edge")
+    random_spectra(case, rng, 1 << 12)
+    case.enable[0] = 0
+    case.roots[1, 1, 0] = 40
+    for gap in range(128):
+        case.events += [(5, 0, 0, 1), (5, 0, 1, 1), (gap + 1, 1, gap % 2, 1)]
+    cases.append(case)
     return cases
 
 

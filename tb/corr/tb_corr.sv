@@ -160,6 +160,15 @@ module tb_corr;
     return count;
   endfunction
 
+  // Clear the seen flags of one set, so that it can be correlated again
+  function automatic void forget_set(int buffer, int set);
+    for (int o = 0; o < 4; o++)
+      for (int a = 0; a < 8; a++)
+        for (int r = 0; r < 2; r++)
+          for (int t = 0; t < 128; t++)
+            seen[profile_index(buffer, set, o, a, r, t)] = 1'b0;
+  endfunction
+
   function automatic int missing_lags(int buffer, int set);
     int count;
     count = 0;
@@ -237,6 +246,8 @@ module tb_corr;
         break;
       end
       repeat (gap) @(posedge clk);
+      // Accept a repeated set only after the earlier one is done
+      if (done_count[buffer][set] == set_events[buffer][set]) forget_set(buffer, set);
       set_ready[buffer][set] = 1'b1;
       set_events[buffer][set]++;
       acc_done     = 1'b1;
