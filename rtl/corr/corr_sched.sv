@@ -112,7 +112,8 @@ module corr_sched #(
   // Register the head set a cycle ahead
   // A set that enters an empty queue is taken from the accumulator's strobe, so these registers
   // hold the head in every cycle in which can_load can rise. They lag for one cycle after a pop,
-  // when active or empty_pending is already set.
+  // when active or empty_pending is already set. A slot's table copy is reloaded two slots
+  // later, long after that slot's sets have left the queue.
   logic [1:0]  head_next, head;
   logic [4:0]  load_count [4];
   logic        load_empty;
