@@ -406,7 +406,8 @@ in TC-MOD-02.
    * - TC-COR-01
      - corr
      - Correlation vectors of the unit cases and extra vectors with saturated accumulators, ``Zi
-       = -32768``, roots 1, 29, 56 and 112 and corrupted roots.
+       = -32768``, roots 1, 29, 56 and 112 and corrupted roots. A set that enters an empty
+       queue is swept over every block phase, including the cycle before the scheduler loads it.
      - COR-FN-01, COR-FN-02, COR-FN-03, COR-FN-04, COR-FN-05, COR-FN-06, COR-ER-01
    * - TC-CMB-01
      - combine
