@@ -90,9 +90,8 @@ module lost_reports #(
   logic [2:0]            cursor_occasion;
   logic [PHASE_BITS-1:0] phase;
   logic                  dsp_was_reset, reset_begins;
-  slot_table_t           sending_table;
   logic [WORD_BITS-1:0]  word;
-  logic                  enabled, last_word, slot_done, take_start;
+  logic                  last_word, slot_done, take_start;
   logic                  cursor_behind, cursor_ahead, cursor_at_run;
   logic [31:0]           flag_count;
 
@@ -118,12 +117,50 @@ module lost_reports #(
   assign take_start   = (slot_started || restart_pending)
                         && (state == RUN || state == OUTAGE) && !reset_begins;
 
-  assign sending_table = state == SEND_LOST ? slot_table[cursor_slot[0]] : committed_table;
-  assign enabled       = !cursor_occasion[2] && sending_table.enable[cursor_occasion[1:0]];
   assign last_word     = word == WORD_BITS'(REPORT_WORDS - 1);
   assign slot_done     = cursor_occasion[2];
 
   assign active = state == SEND_LOST || state == SEND_OUTAGE;
+
+  // Select the table entry at the cursor a cycle ahead
+  // The selection follows the cursor one cycle late, and a report uses it only while settled is
+  // high. Every cursor move, entry to a sending state, table commit and start of a DSP reset
+  // clears settled for one cycle, and the slot copies are reloaded only outside the sending
+  // states. A settled cycle therefore sees the inputs of the cycle before, so the registers equal
+  // the same-cycle select.
+  slot_table_t cursor_table;
+  logic        settled, selected_enabled, table_changes;
+  logic [15:0] selected_generation;
+  logic [6:0]  selected_root0, selected_root1;
+
+  assign cursor_table  = state == SEND_LOST ? slot_table[cursor_slot[0]] : committed_table;
+  assign table_changes = reset_begins || (table_write && table_word == 4'(COMMIT_WORD));
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      selected_enabled    <= 1'b0;
+      selected_generation <= '0;
+      selected_root0      <= '0;
+      selected_root1      <= '0;
+    end else begin
+      selected_enabled    <= !cursor_occasion[2] && cursor_table.enable[cursor_occasion[1:0]];
+      selected_generation <= cursor_table.generation;
+      selected_root0      <= cursor_table.root0[cursor_occasion[1:0]];
+      selected_root1      <= cursor_table.root1[cursor_occasion[1:0]];
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check the selection against the same-cycle select
+  always @(posedge clk) begin
+    if (!rst && active && settled
+        && (selected_enabled != (!cursor_occasion[2] && cursor_table.enable[cursor_occasion[1:0]])
+            || selected_generation != cursor_table.generation
+            || selected_root0 != cursor_table.root0[cursor_occasion[1:0]]
+            || selected_root1 != cursor_table.root1[cursor_occasion[1:0]]))
+      $error("lost_reports: selection differs from the table entry at the cursor");
+  end
+`endif
 
   // Form the words of a flagged report
   always_comb begin
@@ -135,15 +172,15 @@ module lost_reports #(
     unique case (word)
       WORD_BITS'(0):  out_data[31:0] = 32'h02010010;
       WORD_BITS'(1):  out_data[31:0] = flag_count;
-      WORD_BITS'(2):  out_data[31:0] = {o, sending_table.generation, 14'h0004};
+      WORD_BITS'(2):  out_data[31:0] = {o, selected_generation, 14'h0004};
       WORD_BITS'(3):  out_data[31:0] = 32'h00ff0000;
-      WORD_BITS'(6):  out_data[31:0] = {5'd0, o, 1'b0, 1'b0, sending_table.root0[o], 16'd0};
-      WORD_BITS'(11): out_data[31:0] = {5'd0, o, 1'b1, 1'b0, sending_table.root1[o], 16'd0};
+      WORD_BITS'(6):  out_data[31:0] = {5'd0, o, 1'b0, 1'b0, selected_root0, 16'd0};
+      WORD_BITS'(11): out_data[31:0] = {5'd0, o, 1'b1, 1'b0, selected_root1, 16'd0};
       default: ;
     endcase
   end
 
-  assign out_valid = active && enabled;
+  assign out_valid = active && settled && selected_enabled;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -158,10 +195,12 @@ module lost_reports #(
       cursor_occasion <= '0;
       phase           <= '0;
       dsp_was_reset   <= 1'b0;
+      settled         <= 1'b0;
       word            <= '0;
       slot_table      <= {reset_table(), reset_table()};
     end else begin
       dsp_was_reset <= dsp_in_reset;
+      settled       <= !table_changes;
 
       // Time slot periods from the last slot start, also through an outage
       if (slot_started) begin
@@ -216,34 +255,41 @@ module lost_reports #(
               cursor_occasion <= '0;
             end
             run_started <= 1'b0;
+            settled     <= 1'b0;
             word        <= '0;
           end
         end
         OUTAGE: begin
           if (due && phase == PHASE_BITS'(SLOT_CYCLES / 2) && !slot_started) begin
-            state <= SEND_OUTAGE;
-            due   <= 1'b0;
-            word  <= '0;
+            state   <= SEND_OUTAGE;
+            due     <= 1'b0;
+            settled <= 1'b0;
+            word    <= '0;
           end
         end
         default: begin
           if (store_reset) begin
             word <= '0;
-          end else if (slot_done) begin
-            cursor_occasion <= '0;
-            if (state == SEND_LOST && !cursor_at_run) begin
-              cursor_slot <= cursor_slot + 1'b1;
-            end else begin
-              cursor_slot <= cursor_slot + 1'b1;
-              state       <= OUTAGE;
-            end
-          end else if (!enabled) begin
-            cursor_occasion <= cursor_occasion + 1'b1;
-          end else if (out_ready) begin
-            word <= word + 1'b1;
-            if (last_word) begin
-              word            <= '0;
+          end else if (settled) begin
+            if (slot_done) begin
+              settled         <= 1'b0;
+              cursor_occasion <= '0;
+              if (state == SEND_LOST && !cursor_at_run) begin
+                cursor_slot <= cursor_slot + 1'b1;
+              end else begin
+                cursor_slot <= cursor_slot + 1'b1;
+                state       <= OUTAGE;
+              end
+            end else if (!selected_enabled) begin
+              settled         <= 1'b0;
               cursor_occasion <= cursor_occasion + 1'b1;
+            end else if (out_ready) begin
+              word <= word + 1'b1;
+              if (last_word) begin
+                settled         <= 1'b0;
+                word            <= '0;
+                cursor_occasion <= cursor_occasion + 1'b1;
+              end
             end
           end
         end
