@@ -89,5 +89,27 @@ which carries nothing then because the reset has cleared it. A flagged report ha
 flag, antenna mask 0, lost mask 0xFF and, in each index entry, its index and root only. The
 store commits it like any other, and `flagged_count` counts the commits for
 `REPORT_FRAMES[31:24]`. The 32-bit compares and the sum that forms the slot count are
-registered a cycle ahead, which takes the unit alone from 162.8 to 192.2 MHz at 167 MHz on
-grade 8 (`make ooc UNIT=lost_reports FREQ=167`, 701 LUT4, 96 carry cells and 451 flip-flops).
+registered a cycle ahead. So is the table entry at the cursor (its enable, generation and roots),
+and the unit waits one cycle after every move of the cursor, entry to a sending state, table
+commit and start of a DSP reset before it uses the entry again. A flagged report therefore
+takes one cycle more per occasion, and its words come only from registers. In simulation, every
+cycle in which a report uses the entry compares it with the table at the cursor and stops with
+an error if they differ.
+
+The table gives the 167 MHz out-of-context results on grade 8 (`make ooc UNIT=lost_reports
+FREQ=167` and `make ooc UNIT=host_port FREQ=167`, with seeds 2 and 3 by `nextpnr-ecp5` on the
+same netlist). The first column is the design at commit 26356f0, the second the design with
+the registered entry at commit f2d7af8.
+
+| Unit and seed | Cursor select in the same cycle | Registered entry |
+|---|---|---|
+| `lost_reports`, seed 1 | 192.2 MHz | 206.6 MHz |
+| `host_port` `clk_host`, seed 1 | 148.1 MHz | 150.9 MHz |
+| `host_port` `clk_host`, seed 2 | 139.2 MHz | 163.0 MHz |
+| `host_port` `clk_host`, seed 3 | 134.9 MHz | 170.6 MHz |
+
+`lost_reports` alone takes 695 LUT4, 96 carry cells and 483 flip-flops after the change (701
+LUT4 and 451 flip-flops before). Before it, the worst host path of every seed started or ended in
+the state machine of `lost_reports`. After it, the worst paths of seeds 1 and 3 run from the
+store's commit and from the host reset into that state machine, and that of seed 2 from the store's block RAM output,
+so `host_port` still misses 167 MHz on two of the three seeds.
