@@ -21,8 +21,9 @@ readout: last frame, 1440 bytes from 0x7a5260 answered as expected, status 0
 hyperram: 15708 bursts, 5237 with doubled latency, 40 register reads, 4008960 words written, 1444 words read
 ```
 
-The HyperRAM model doubled the latency of a third of the bursts, and the capture FIFO never
-overflowed, so the write side kept up with 92.16 MB/s over the whole capture. The status word
-(0x0000AE04) shows 174 slots (0xAE) and the done state. Only the three read-outs above were
+The HyperRAM model doubled the latency of a third of the bursts. The capture status read after
+the end matched the expected value under its mask (0xAE04, 174 slots in bits 15 to 8), and the
+read-outs at both ends carried the model's bytes, so the writer kept pace with 92.16 MB/s over
+the whole capture in this run. Only the three read-outs above were
 compared with the model's capture. The other 8,014,033 bytes were written to the model device and
 counted (4,008,960 words) but not read back.
