@@ -58,7 +58,7 @@ content of their inputs changes.
 
 The figures below come from the commits named with each, and every run has its record under
 `runs/`. Release 1.0 is not reached: every unit is built and works at the top level, but the
-whole image misses three of its six clocks on the committed seed (see the known issues).
+whole image misses two of its six clocks on the committed seed 2 (see the known issues).
 
 | Item | Target | Result | Source |
 |---|---|---|---|
@@ -66,61 +66,63 @@ whole image misses three of its six clocks on the committed seed (see the known 
 | Detection of one user at -10 dB per antenna, delay within one sample, 10,752 occasions per delay set | 99% | all found at uniform delays and at 0, 64, 128 and 192, 95% lower bound 0.9997, met | `runs/stats-detection`, commit 088c9d4 |
 | Blanked edge windows, users at 0, 64, 128, 192 | delay within one sample | 100% with the coverage rule, 0 to 0.2% with the larger-set rule | `runs/stats-edges`, commit 088c9d4 |
 | Threshold by contributing antennas, four antennas lost | at most 1 in 1,000 per index | 9.8e-5 with the threshold of four, 2.7e-2 with the threshold of eight | `runs/stats-dropped`, commit 088c9d4 |
-| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 23 short cases pass: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets, two DSP resets, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image | `make test`, commit 2f4da4e (clean-clone CI run); `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio`, `runs/capture-01-first-runs`, `runs/flash-01-controller` |
-| Report latency in the top-level bench | 130.6 us (derived), 150 us (required) | worst 109.7 us with capture and read-out running, 113.5 us with two roots | short set, commit 3265a3e |
+| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 23 short cases pass: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets, two DSP resets, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image | `make test`, commit 3dc30d0 (clean-clone CI run); `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio`, `runs/capture-01-first-runs`, `runs/flash-01-controller` |
+| Report latency in the top-level bench | 130.6 us (derived), 150 us (required) | worst 109.7 us with capture and read-out running, 113.5 us with two roots | short set, commit 3f0b4cf (`runs/top-06-coverage`) |
 | Loss of one antenna link | that antenna leaves from the next occasion, the others bit-exact, rejoin without reset | met for a corrupted lane, an early slot marker, an elastic FIFO underflow and overflow; fault slots compared on fields only | `runs/top-03-link-faults` |
 | Reset of each domain alone, access in the first cycle after | every report complete, one per occasion, no transfer accepted in reset | met for link left and right, DSP, host, RGMII receive and HyperRAM; each case has one access in cycle 1 at its port (OKAY in every domain) and bound checks that fail on an accepted transfer | `runs/top-04-resets`, short set of commit 2f4da4e |
 | Flagged reports for slots lost to a DSP reset | one complete report per occasion, flagged, then bit-exact | met in mid-slot and while reports leave; the mid-slot case runs past the restart | `runs/top-05-dsp-reset-mdio` |
-| HyperRAM capture of one occasion on eight antennas | 92.16 MB/s, about 87 ms | two slots (92,160 bytes) read back byte for byte; write rate derived 188.2 MB/s with every latency doubled, 189.9 MB/s over eight bursts in the unit bench; the 174-slot full-set case (87.0 ms) not run | `runs/capture-01-first-runs`, `runs/hram-01-controller` |
+| HyperRAM capture of one occasion on eight antennas | 92.16 MB/s, about 87 ms | two slots (92,160 bytes) read back byte for byte; the 174-slot full-set case (87.0 ms) passes with read-outs at both ends and across a slot boundary; write rate derived 188.2 MB/s with every latency doubled, 189.9 MB/s over eight bursts in the unit bench | `runs/capture-01-first-runs`, `runs/capture-02-full-capacity` (commit 3f0b4cf), `runs/hram-01-controller` |
 | Fallback image and update | start the working image only after a complete update | met in the flash bench (update interrupted after each step, five corrupted records) and at the top level (update through host frames, fallback region refused); no device boot run | `runs/flash-01-controller` |
-| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 1 to 3 of 3265a3e and seeds 2 to 4 of the intermediate netlist route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-05-full-image` |
+| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 2 and 3 of 26356f0, seeds 1 to 3 of 3265a3e and seeds 2 to 4 of an intermediate netlist route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-06-third-image`, `runs/pnr-05-full-image` |
 | Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | 130.0, 136.0, 124.4 and 138.2 MHz on four seeds, met | `runs/ooc-01-combining-loop`, commit f2b2dd0 |
-| Other units alone, grade 8 | a third above their clock | met in the records, except the register bus on the host clock (166.7 to 166.9 MHz against 167) | `runs/ooc-02-units`, `runs/ooc-03-path-fixes`, `runs/ooc-04-host-management`, `runs/hram-01-controller`, `runs/flash-01-controller` |
+| Other units alone, grade 8 | a third above their clock | met in the records, except the register bus's RGMII receive clock (148.1 MHz against 167) and the host port (150.9 and 163.0 MHz on two of three seeds against 167) | `runs/ooc-05-second-path-fixes`, `runs/ooc-02-units` to `runs/ooc-04-host-management`, `runs/hram-01-controller`, `runs/flash-01-controller` |
 | Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 66,846 LUTs, 200 RAMs, 134 multipliers (*PRACH receiver specification*, section Resources) | `utilization.md` of `make synth`, commit 3265a3e |
-| Line coverage of the RTL by the top-level bench | 90% | 91.8% on the short set of commit 468b679, six folders below 90% on their own; not measured again with the new units | `runs/top-02-coverage` |
+| Line coverage of the RTL by the top-level bench | 90% | 93.5% on the short set of commit 3f0b4cf with every unit, four folders below 90% on their own | `runs/top-06-coverage` |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification | `make model`, `doc/report_protocol_check.rst`, commit 5d2ca69 |
-| Whole image, logic cells after packing | about 64% (estimate) | 82% (69,334 of 83,640), flip-flops 66%, block RAMs 96% (200 of 208), multipliers 86% | `runs/pnr-05-full-image`, commit 3265a3e |
-| Whole image placed and routed, grade 8, committed seed 1 | every clock and hold met on seed 1 and one other seed | seed 1: DSP 101.62 MHz (target 92.16), RGMII receive 149.23 and HyperRAM 109.08 met, host 116.63 (125), left link 113.80 (120) and right link 117.86 (120) missed; seed 2: DSP 82.49, host 118.55, left 119.83, right 112.44 missed; seed 3: DSP 89.06, host 106.28, left 115.55, right 114.44 missed; hold met and every crossing inside its bound on all three (worst 7.08 ns against 8.33 ns); seed 4 unfinished when recorded; not met | `runs/pnr-05-full-image`, commit 3265a3e |
+| Whole image, logic cells after packing | about 64% (estimate) | 82% (69,229 of 83,640), flip-flops 66%, block RAMs 96% (200 of 208), multipliers 85% | `runs/pnr-06-third-image`, commit 26356f0 |
+| Whole image placed and routed, grade 8, committed seed 2 | every clock and hold met on the committed seed and one other seed | seed 2: DSP 92.78 MHz (target 92.16), right link 120.57, RGMII receive 140.04 and HyperRAM 108.66 met, host 123.20 (125) and left link 116.97 (120) missed; seed 3: both links (128.22, 122.77), RGMII receive and HyperRAM met, DSP 83.17 and host 105.22 missed; hold met and every crossing inside its bound on both (worst 7.72 ns against 8.00 ns); seeds 1 and 4 unfinished when recorded; not met | `runs/pnr-06-third-image`, commit 26356f0 |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
-image runs in the background beside the other stages. Runs from a clean clone of commits 2f4da4e
-and b747cea with an empty HOME took 28 and 29 minutes on this machine while placement runs
-shared it (11 passed, 0 failed each): synthesis 27 minutes, the top-level short set 17 minutes. This is above the
-twenty minutes that CI aims at.
+image runs in the background beside the other stages. A run from a clean clone of commit 3dc30d0
+with an empty HOME took 27 minutes on this machine while eight placement runs shared it (11
+passed, 0 failed), of which synthesis took 26 minutes. This is above the twenty minutes that CI
+aims at.
 
 ## Known issues
 
 Each item is open and has its reason. The specification lists the open items of the design in
 its section Open items, and the review table gives the state of every finding.
 
-1. **Clocks of the routed image miss their targets.** On the committed seed 1 of commit 3265a3e
-   (`runs/pnr-05-full-image`) the host clock reaches 116.63 MHz against 125, the left link 113.80
-   and the right link 117.86 against 120, while the DSP clock (101.62 MHz) is met. Seed 2 misses
-   the DSP clock too (82.49 MHz, an extractor's feed multiplexer placed 60 rows from its
-   registers) and the host (118.55) and both links (119.83, 112.44). The host path is new logic,
-   the flagged-report select into the frame store; the link paths are the deskew and the elastic
-   FIFO's write level; all are routing-dominated in an image that needs 82% of the logic cells.
-   Seed 3 misses four clocks as well (DSP 89.06 MHz), and seed 4 had not finished routing when
-   the record was written. The bridge fixes raised
-   the host clock from 104.8 MHz to 134 to 158 MHz before the new units were merged.
-2. **The scheduler's sample timing sent a cycle ahead can limit the DSP clock.** With the
-   next-state logic shared by the scheduler and both link sides' registers, the placer spread
-   it across the die, and the intermediate netlist of the path fixes reached only 63.6 to 75.2
-   MHz on it. In the merged image neither routed seed ends there (seed 1 meets the DSP clock).
-   A hand-over with a flip-flop at both ends of every cross-die hop, with the DSP core's view of
-   the scheduler delayed by the cycles added, would remove the path; it is not built.
-3. **The register bus misses the out-of-context margin** on the host clock (166.7 to 166.9 MHz
-   against 167 MHz), limited by block RAM outputs of the request engine and the frame FIFO. The
-   link side cannot be timed alone, because nextpnr's out-of-context mode refuses its DELAYF
-   cells. The combining loop now meets 123 MHz alone on all four seeds, with 1.1% to spare on
-   seed 3.
+1. **Clocks of the routed image miss their targets.** On the committed seed 2 of commit 26356f0
+   (`runs/pnr-06-third-image`) the host clock reaches 123.20 MHz against 125 and the left link
+   116.97 against 120, while the DSP clock (92.78 MHz), the right link (120.57), the RGMII
+   receive and the HyperRAM clocks are met. Seed 3 meets both links, the RGMII receive and the
+   HyperRAM clocks and misses the DSP clock (83.17 MHz) and the host clock (105.22). The limiting
+   paths are new: the two link sides' copies of the scheduler timing, which Yosys merged into one
+   set that drives the readers' marker window compares and FIFO reads of both sides (DSP, seeds 2
+   and 3), the report idle level into the DSP reset request (host, seed 3), a path into the data
+   input of the report store's slice (host, seed 2) and the lane lock states into the training
+   sequencer (left link, seed 2). Seeds 1 and 4 had not finished routing when the record was
+   written, so the four-seed record is incomplete, and no seed meets every clock.
+2. **Fixes after the routed netlist.** Commit 3f0b4cf adds the correlation scheduler's registered
+   head (the correlation engine alone rises from 118.8 to 157.4 MHz) and the lost-slot reports'
+   registered table entry. Its netlist was placed and routed beside the one of 26356f0, and none
+   of its seeds had finished when recorded. The next fixes are `keep` on the process that holds
+   each side's copy of the timing, a register on the report idle level and registers for the lane
+   states at the training sequencer.
+3. **Units that miss their out-of-context margin.** The register bus's RGMII receive clock
+   reaches 148.1 MHz alone against 167, on the receive frame FIFO's write pointer, and the host
+   port 150.9 and 163.0 MHz on two of three seeds, on the store's commit into the lost-slot
+   cursor (`runs/ooc-05-second-path-fixes`). The link side cannot be timed alone, because
+   nextpnr's out-of-context mode refuses its DELAYF cells. Router1 needs 76 to more than 160
+   minutes per seed on this image, which limits the runs a session can finish, and router2 does
+   not converge on it.
 4. **The HyperRAM read capture has little margin.** The delay line covers 3.2 ns of the 5 ns
    beat. Where calibration finds the RWDS edge at taps 28 to 99, 0.25 ns remain at the nominal tap
    delay, and none if the taps are 20% off. A phase-shifted PLL output for capture would widen it.
-5. **Not run:** the full-capacity capture case (174 slots, about 70 minutes in Verilator, so the
-   92.16 MB/s rate over the whole 87 ms is shown only by derivation and the unit bench), the full
-   set of the top-level bench with the new cases, `make images` (both bitstreams and the flash
-   layout), a DSP reset from a loss of the PLL lock, and line coverage with the new units.
+5. **Not run:** the full set of the top-level bench beyond the 174-slot capture case, `make
+   images` (both bitstreams and the flash layout) and a DSP reset from a loss of the PLL lock.
+   The capture case compares only three read-outs with the model.
 6. **Capture length.** CAP-FN-02 now limits a capture to 174 slots (87.0 ms, 8,017,920 bytes), the
    requirements' figure, although the part holds 182 slots (91.0 ms). The specification records
    both and the arithmetic. Read-out packs one byte per host cycle, about 30 µs per 1,440-byte
@@ -148,7 +150,7 @@ its section Open items, and the review table gives the state of every finding.
 11. **The four-state run is not done on the RTL, and coverage is measured on the short set
     only.** Icarus does not elaborate the packed struct and array code of several units, so the
     four-state check runs on the synthesized netlist only (`make netlist-verilog`, outside CI).
-    Line coverage of 91.8% is from commit 468b679, before the new units.
+    Line coverage (93.5%) comes from the short set, and the unit benches are not counted.
 12. **Grade 7 is not started.**
 13. **Assumptions not checked on hardware:** the bit order of IDDRX2F and IDDRX1F outputs, the
     eye centre found by lane training without jitter, bank 8 at 3.3 V, the RGMII receive clock
@@ -169,8 +171,12 @@ its section Open items, and the review table gives the state of every finding.
 19. **The scheduler's tables stay in flip-flops.** A version that kept the shadow and committed
     tables in distributed RAM saved 383 flip-flops but no logic cells, and it moved the commit
     deadline to 15 cycles before the slot end, so it was not taken.
-20. **The timing summary bounds the HyperRAM clock's pair with its 90° copy by the clock
-    period (10 ns)**, looser than the 7.5 ns of the specification's crossing table. The routed
-    worst path of that pair is 4.11 ns (`runs/pnr-05-full-image`).
+20. **Several checks rest on arguments, not runs.** The correlation scheduler's registered
+    counts never see a table reload because a slot outlasts the queue's drain, which only the
+    simulation check watches. No bench fills the frame store to eight frames while words are
+    offered, so its registered ready's full case is not exercised, and no bench commits a table
+    while a flagged report is formed. The Murphi cycle model of the report hand-off does not
+    contain the register slice. The lane operand copies stay apart only because read_slang passes
+    `keep` from a process to its flip-flops, and no check counts them.
 21. **The ODDRX1F simulation model emits a zero-width pulse when its D0 falls.** The HyperRAM
     device model filters it on CK; other event-driven benches watching ODDR outputs could see it.
