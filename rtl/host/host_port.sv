@@ -135,11 +135,16 @@ module host_port #(
   // Show when no report is on its way into the store
   // A register-requested DSP reset waits for this, so that no formed report
   // is cut. The sender's level is stable for many cycles around a change.
+  // The level is registered, because the reset request that it releases is
+  // placed beside the DSP reset synchronizer, far from the store.
   assign sender_idle = reports_held == '0 && !rep_valid;
 
   bit_sync sender_idle_sync (.clk(clk_host), .rst(rst_host), .d(sender_idle), .q(sender_idle_host));
 
-  assign report_idle = sender_idle_host && !offer_valid && !store_valid && !store_writing;
+  always_ff @(posedge clk_host or posedge rst_host) begin
+    if (rst_host) report_idle <= 1'b0;
+    else          report_idle <= sender_idle_host && !offer_valid && !store_valid && !store_writing;
+  end
 
   pulse_sync sent_to_dsp (
     .src_clk(clk_host), .src_rst(rst_host), .src_pulse(sent_host),

@@ -124,7 +124,10 @@ module link_side #(
   // Register the scheduler timing at the side
   // The scheduler sends the timing a cycle ahead, so this copy equals its own in every cycle
   // and the readers start from a local flip-flop. No reset is needed, because a scheduler in
-  // reset sends its reset state.
+  // reset sends its reset state. The process carries keep, because Yosys otherwise merges
+  // both sides' copies and the scheduler's own registers, which have the same inputs, into one
+  // set that drives all eight readers across the die.
+  (* keep *)
   always_ff @(posedge clk_dsp) begin
     smp_stb    <= smp_stb_next;
     smp_n      <= smp_n_next;

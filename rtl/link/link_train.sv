@@ -48,6 +48,22 @@ module link_train #(
   logic [22:0]             runs [LANES];
   logic [22:0]             entry;
 
+  // Register the lane states beside the sequencer
+  // The eight aligners lie along the side's pins, far from the sequencer. A lane state seen a
+  // cycle late moves the lock wait and the check window by one cycle, which the settle time
+  // before each lock wait covers.
+  logic [LANES-1:0]        lane_locked, lane_error;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      lane_locked <= '0;
+      lane_error  <= '0;
+    end else begin
+      lane_locked <= locked;
+      lane_error  <= char_err;
+    end
+  end
+
   // Drive the delay lines of the lanes being swept or centred
   assign sweeping    = ~trained;
   assign centring    = state == CENTRE_LOAD || state == CENTRE_HIGH || state == CENTRE_LOW;
@@ -96,7 +112,7 @@ module link_train #(
         // Wait for a comma on every lane, or give up on the missing ones
         LOCK_WAIT: begin
           timer <= timer + 1'b1;
-          if ((locked & sweeping) == sweeping || timer == TIMER_W'(LOCK_CYCLES - 1)) begin
+          if ((lane_locked & sweeping) == sweeping || timer == TIMER_W'(LOCK_CYCLES - 1)) begin
             timer <= '0;
             state <= CHECK;
           end
@@ -270,7 +286,7 @@ module link_train #(
           LOCK_WAIT: bad[l] <= 1'b0;
 
           // Fail the tap on any error, and realign before the next one
-          CHECK: if (sweeping[l] && !bad[l] && (char_err[l] || !locked[l])) begin
+          CHECK: if (sweeping[l] && !bad[l] && (lane_error[l] || !lane_locked[l])) begin
             bad[l]    <= 1'b1;
             unlock[l] <= 1'b1;
           end
