@@ -62,7 +62,8 @@ and counts it. Every counter saturates.
 
 `report_idle` (host domain) is high when the sender holds no report, no word is on the `rep_*`
 bus, the FIFO output and the register slice hold no word and the store is not in the middle of a
-report. A DSP reset requested by register waits for it.
+report. The level is registered, so it follows these conditions one host cycle late. A DSP
+reset requested by register waits for it.
 
 A report whose acknowledge is lost in the reset of the host domain is sent twice. You can
 recognize the copy by its slot count and occasion.
