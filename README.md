@@ -107,9 +107,11 @@ its section Open items, and the review table gives the state of every finding.
 2. **Fixes after the routed netlist.** Commit 3f0b4cf adds the correlation scheduler's registered
    head (the correlation engine alone rises from 118.8 to 157.4 MHz) and the lost-slot reports'
    registered table entry. Its netlist was placed and routed beside the one of 26356f0, and none
-   of its seeds had finished when recorded. The next fixes are `keep` on the process that holds
-   each side's copy of the timing, a register on the report idle level and registers for the lane
-   states at the training sequencer.
+   of its seeds had finished when recorded. The main line then adds `keep` on the process that
+   holds each side's copy of the timing, a register on the report idle level and registers for
+   the lane states at the training sequencer, which answer the three new paths of item 1. These
+   changes pass the unit benches and the top-level short set, but no netlist that holds them
+   has been placed and routed.
 3. **Units that miss their out-of-context margin.** The register bus's RGMII receive clock
    reaches 148.1 MHz alone against 167, on the receive frame FIFO's write pointer, and the host
    port 150.9 and 163.0 MHz on two of three seeds, on the store's commit into the lost-slot
