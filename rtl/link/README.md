@@ -23,7 +23,8 @@ modules below.
 | `link_reader` | DSP | release per `smp_stb`, marker window, join state |
 
 The scheduler sends `smp_stb`, `smp_n` and `slot_start` one cycle ahead, and the side registers
-them once for its four readers. The copy equals the scheduler's own timing in every cycle, so
+them once for its four readers. The register process carries `keep`, because Yosys otherwise
+merges both sides' copies and the scheduler's own registers into one set. The copy equals the scheduler's own timing in every cycle, so
 the readers deliver their samples in the same strobe as before and the link stage of the
 latency derivation keeps its cycle count. The register holds no reset, because a scheduler in
 reset sends its reset state.
@@ -71,6 +72,8 @@ the run, at least 29 taps in every bench case.
 * Each antenna stops writing at its first fault and writes one word flagged lost. Its fault
   sources are registered twice, which still stops the writer before the sample that holds a bad
   character, since that sample reaches the writer four cycles after the error.
+* The training sequencer registers the lane lock and error states before it uses them, because
+  the aligners lie along the side's pins. The lock wait and the check window move by one cycle.
 * The writer registers its pops into the deskew buffers and chooses only when no pop is in
   flight, so a sample pair takes four cycles against 7.5 per sample on a lane. This keeps the tag
   compare and the choice off the buffers' load logic. The marker flag of a sample is decoded
