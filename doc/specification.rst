@@ -2130,10 +2130,10 @@ Open items
 The items below are known differences between this specification and the design as built, and
 parts that are not built yet.
 
-* The whole image with every unit is placed and routed on seeds 2 and 3 of the path fixes. On
+* The whole image with every unit is placed and routed on seeds 1 to 3 of the path fixes. On
   seed 2 the host and left link clocks miss their targets (123.2 and 117.0 MHz) while the DSP
-  clock is met (92.8 MHz), and seed 3 meets both links and misses the DSP and host clocks (83.2
-  and 105.2 MHz). Hold and every clock crossing are met on both. After packing the image needs
+  clock is met (92.8 MHz), and seeds 1 and 3 meet both links and miss the DSP and host clocks
+  (81.2 to 83.2 and 103.2 to 105.2 MHz). Hold and every clock crossing are met on both. After packing the image needs
   82% of the logic cells, 96% of the block RAMs and 85% of the multipliers.
 * The combining loop alone on grade 8 reaches 124 to 138 MHz on four seeds, above the 123 MHz
   target, and has not been run on grade 7.

@@ -80,7 +80,7 @@ whole image misses two of its six clocks on the committed seed 2 (see the known 
 | Line coverage of the RTL by the top-level bench | 90% | 93.5% on the short set of commit 3f0b4cf with every unit, four folders below 90% on their own | `runs/top-06-coverage` |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification | `make model`, `doc/report_protocol_check.rst`, commit 5d2ca69 |
 | Whole image, logic cells after packing | about 64% (estimate) | 82% (69,229 of 83,640), flip-flops 66%, block RAMs 96% (200 of 208), multipliers 85% | `runs/pnr-06-third-image`, commit 26356f0 |
-| Whole image placed and routed, grade 8, committed seed 2 | every clock and hold met on the committed seed and one other seed | seed 2: DSP 92.78 MHz (target 92.16), right link 120.57, RGMII receive 140.04 and HyperRAM 108.66 met, host 123.20 (125) and left link 116.97 (120) missed; seed 3: both links (128.22, 122.77), RGMII receive and HyperRAM met, DSP 83.17 and host 105.22 missed; hold met and every crossing inside its bound on both (worst 7.72 ns against 8.00 ns); seeds 1 and 4 unfinished when recorded; not met | `runs/pnr-06-third-image`, commit 26356f0 |
+| Whole image placed and routed, grade 8, committed seed 2 | every clock and hold met on the committed seed and one other seed | seed 2: DSP 92.78 MHz (target 92.16), right link 120.57, RGMII receive 140.04 and HyperRAM 108.66 met, host 123.20 (125) and left link 116.97 (120) missed; seed 1: both links and HyperRAM met, DSP 81.18, host 103.19 and RGMII receive 124.64 missed; seed 3: both links, RGMII receive and HyperRAM met, DSP 83.17 and host 105.22 missed; hold met and every crossing inside its bound on all three (worst 7.72 ns against 8.00 ns); seed 4 unfinished when recorded; not met | `runs/pnr-06-third-image`, commit 26356f0 |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
 image runs in the background beside the other stages. A run from a clean clone of commit 3dc30d0
@@ -96,18 +96,21 @@ its section Open items, and the review table gives the state of every finding.
 1. **Clocks of the routed image miss their targets.** On the committed seed 2 of commit 26356f0
    (`runs/pnr-06-third-image`) the host clock reaches 123.20 MHz against 125 and the left link
    116.97 against 120, while the DSP clock (92.78 MHz), the right link (120.57), the RGMII
-   receive and the HyperRAM clocks are met. Seed 3 meets both links, the RGMII receive and the
-   HyperRAM clocks and misses the DSP clock (83.17 MHz) and the host clock (105.22). The limiting
-   paths are new: the two link sides' copies of the scheduler timing, which Yosys merged into one
-   set that drives the readers' marker window compares and FIFO reads of both sides (DSP, seeds 2
-   and 3), the report idle level into the DSP reset request (host, seed 3), a path into the data
-   input of the report store's slice (host, seed 2) and the lane lock states into the training
-   sequencer (left link, seed 2). Seeds 1 and 4 had not finished routing when the record was
+   receive and the HyperRAM clocks are met. Seeds 1 and 3 meet both links and miss the DSP clock
+   (81.18 and 83.17 MHz) and the host clock (103.19 and 105.22), and seed 1 misses the RGMII
+   receive clock by 0.3% (124.64 MHz). The limiting paths are new: the two link sides' copies of
+   the scheduler timing, which Yosys merged into one set that drives the readers' marker window
+   compares and FIFO reads of both sides (DSP, every seed), the report idle level into the DSP
+   reset request (host, seeds 1 and 3), a path into the data input of the report store's slice
+   (host, seed 2), the lane lock states into the training sequencer (left link, seed 2) and the
+   receive frame FIFO's write (seed 1). Seed 4 had not finished routing when the record was
    written, so the four-seed record is incomplete, and no seed meets every clock.
 2. **Fixes after the routed netlist.** Commit 3f0b4cf adds the correlation scheduler's registered
    head (the correlation engine alone rises from 118.8 to 157.4 MHz) and the lost-slot reports'
-   registered table entry. Its netlist was placed and routed beside the one of 26356f0, and none
-   of its seeds had finished when recorded. The main line then adds `keep` on the process that
+   registered table entry. Its netlist was placed and routed beside the one of 26356f0. Seed 2
+   meets both links and the I/O clocks and misses the DSP (82.48 MHz, the merged timing copy) and
+   host (117.01, the store's read frame into the transmitter, placed 75 columns away) clocks, and
+   its other seeds did not finish. The main line then adds `keep` on the process that
    holds each side's copy of the timing, a register on the report idle level and registers for
    the lane states at the training sequencer, which answer the three new paths of item 1. These
    changes pass the unit benches and the top-level short set, but no netlist that holds them
