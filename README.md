@@ -83,10 +83,10 @@ whole image misses two of its six clocks on the committed seed 2 (see the known 
 | Whole image placed and routed, grade 8, committed seed 2 | every clock and hold met on the committed seed and one other seed | seed 2: DSP 92.78 MHz (target 92.16), right link 120.57, RGMII receive 140.04 and HyperRAM 108.66 met, host 123.20 (125) and left link 116.97 (120) missed; seed 1: both links and HyperRAM met, DSP 81.18, host 103.19 and RGMII receive 124.64 missed; seed 3: both links, RGMII receive and HyperRAM met, DSP 83.17 and host 105.22 missed; hold met and every crossing inside its bound on all three (worst 7.72 ns against 8.00 ns); seed 4 unfinished when recorded; not met | `runs/pnr-06-third-image`, commit 26356f0 |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
-image runs in the background beside the other stages. A run from a clean clone of commit 3dc30d0
-with an empty HOME took 27 minutes on this machine while eight placement runs shared it (11
-passed, 0 failed), of which synthesis took 26 minutes. This is above the twenty minutes that CI
-aims at.
+image runs in the background beside the other stages. Runs from a clean clone of commits 3dc30d0 and
+3c1b195 with an empty HOME took 27 and 24 minutes on this machine while four to eight placement
+runs shared it (11 passed, 0 failed each), of which synthesis took 26 and 23 minutes. This is
+above the twenty minutes that CI aims at.
 
 ## Known issues
 
@@ -113,8 +113,9 @@ its section Open items, and the review table gives the state of every finding.
    its other seeds did not finish. The main line then adds `keep` on the process that
    holds each side's copy of the timing, a register on the report idle level and registers for
    the lane states at the training sequencer, which answer the three new paths of item 1. These
-   changes pass the unit benches and the top-level short set, but no netlist that holds them
-   has been placed and routed.
+   changes pass the unit benches and the top-level short set (clean-clone CI run of 3c1b195),
+   and its netlist gives the two sides' copies their own flip-flops, but no netlist that holds
+   them has been placed and routed.
 3. **Units that miss their out-of-context margin.** The register bus's RGMII receive clock
    reaches 148.1 MHz alone against 167, on the receive frame FIFO's write pointer, and the host
    port 150.9 and 163.0 MHz on two of three seeds, on the store's commit into the lost-slot
