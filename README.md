@@ -112,15 +112,16 @@ its section Open items, and the review table gives the state of every finding.
    host (117.01, the store's read frame into the transmitter, placed 75 columns away) clocks, and
    its other seeds did not finish. The main line then adds `keep` on the process that
    holds each side's copy of the timing, a register on the report idle level and registers for
-   the lane states at the training sequencer, which answer the three new paths of item 1. These
-   changes pass the unit benches and the top-level short set (clean-clone CI run of 3c1b195),
+   the lane states at the training sequencer, for the merged copies, the report idle level and
+   the lane lock states of item 1. The receive frame FIFO's write and the store's read frame into
+   the transmitter are not changed. These changes pass the unit benches and the top-level short set (clean-clone CI run of 3c1b195),
    and its netlist gives the two sides' copies their own flip-flops, but no netlist that holds
    them has been placed and routed.
 3. **Units that miss their out-of-context margin.** The register bus's RGMII receive clock
    reaches 148.1 MHz alone against 167, on the receive frame FIFO's write pointer, and the host
    port 150.9 and 163.0 MHz on two of three seeds, on the store's commit into the lost-slot
    cursor (`runs/ooc-05-second-path-fixes`). The link side cannot be timed alone, because
-   nextpnr's out-of-context mode refuses its DELAYF cells. Router1 needs 76 to more than 160
+   nextpnr's out-of-context mode refuses its DELAYF cells. Router1 needs 76 to more than 188
    minutes per seed on this image, which limits the runs a session can finish, and router2 does
    not converge on it.
 4. **The HyperRAM read capture has little margin.** The delay line covers 3.2 ns of the 5 ns
