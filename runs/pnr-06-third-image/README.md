@@ -44,7 +44,7 @@ violation, which `runs/hold-01-probe` shows nextpnr would print. `placement_seed
 of the placement of seed 2.
 
 Seed 4 of 26356f0 had not finished routing when this record was written: router1 still had
-24,313 arcs open after 12,530 s. Its clocks, hold and crossings are not known. Of the netlist of
+14,559 arcs open after 13,775 s. Its clocks, hold and crossings are not known. Of the netlist of
 3f0b4cf, seed 3 still had 2,608 arcs open after 12,395 s, and seeds 1 and 4 were stopped after
 about 7,650 s with more than 80,000 arcs open, to leave the machine to the others. No routed seed meets
 every clock, so the requirement that the committed seed and one other meet every clock is not
@@ -122,7 +122,7 @@ host to left link, 7.20 ns against 8.00 ns on seed 1.
 ## Routing time
 
 Router1 slows sharply over its last arcs in this image. Seed 2 finished in 76 minutes, seed 3
-in 136 and seed 1 in 188, while seed 4 still had 24,313 arcs open after 209 minutes. Eight
+in 136 and seed 1 in 188, while seed 4 still had 14,559 arcs open after 230 minutes. Eight
 router runs and a CI run shared the machine's cores for most of that time. router2
 was tried once on the netlist of `runs/pnr-05-full-image`, seed 1: its overuse fell from 128,924
 to 20,256 wires in ten iterations and then stayed near 20,000, so it was stopped.
