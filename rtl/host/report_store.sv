@@ -137,13 +137,31 @@ module report_store #(
   // keeps the slow RAM output off the transmitter's paths. Reads take two
   // cycles.
   logic [31:0] memory_data;
+  logic        read_advance;
 
-  assign frame_ready = read_frame != write_frame;
+  assign read_advance = frame_done && frame_ready;
 
   always_ff @(posedge clk) begin
     memory_data <= memory[{read_frame[FRAMES_LOG2-1:0], read_word}];
     read_data   <= memory_data;
   end
+
+  // Register the frame ready from the pointers after this cycle
+  // It then equals the pointer compare of the same cycle, but the
+  // transmitter sees a register rather than the compare.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) frame_ready <= 1'b0;
+    else     frame_ready <= write_frame + (FRAMES_LOG2+1)'(commit)
+                            != read_frame + (FRAMES_LOG2+1)'(read_advance);
+  end
+
+`ifndef SYNTHESIS
+  // Check the registered ready against the pointers
+  always @(posedge clk) begin
+    if (!rst && frame_ready != (read_frame != write_frame))
+      $error("report_store: frame_ready differs from the frame pointers");
+  end
+`endif
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -151,7 +169,7 @@ module report_store #(
       sent       <= 1'b0;
     end else begin
       sent <= 1'b0;
-      if (frame_done && frame_ready) begin
+      if (read_advance) begin
         read_frame <= read_frame + 1'b1;
         sent       <= acknowledge[read_frame[FRAMES_LOG2-1:0]] && !dsp_in_reset;
       end

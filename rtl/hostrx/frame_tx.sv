@@ -53,8 +53,23 @@ module frame_tx #(
     return result;
   endfunction
 
-  // Wait one cycle after a frame, until its source has moved on
-  assign start = region == IDLE && !frame_done && frame_ready;
+  // Start a frame a cycle after its source is seen ready
+  // The start is a register because it enables the word count, address and
+  // word address registers across the transmitter. Every source holds its
+  // ready until its frame is done, so it is still ready at the start. The
+  // cycle after a frame is left out, until its source has moved on.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) start <= 1'b0;
+    else     start <= region == IDLE && !start && !frame_done && frame_ready;
+  end
+
+`ifndef SYNTHESIS
+  // Check that a source is still ready at the start
+  always @(posedge clk) begin
+    if (!rst && start && !frame_ready)
+      $error("frame_tx: frame started with no source ready");
+  end
+`endif
 
   // Pick the byte of this position, the FCS follows in the next stage
   always_comb begin
