@@ -113,6 +113,31 @@ module lost_reports #(
     end
   end
 
+  // Form the cursor after each real report a cycle ahead
+  // The store takes the slot count and occasion from the second and third words of a report and
+  // commits at the sixteenth, so both hold for many cycles before every commit, and the commit
+  // itself only selects these registers.
+  logic [31:0] next_slot;
+  logic [2:0]  next_occasion;
+
+  always_ff @(posedge clk) begin
+    next_slot     <= committed_slot + {31'd0, committed_occasion == 2'd3};
+    next_occasion <= committed_occasion == 2'd3 ? 3'd0 : {1'b0, committed_occasion + 2'd1};
+  end
+
+`ifndef SYNTHESIS
+  // Check that the slot count and occasion held before each commit
+  logic [31:0] last_slot;
+  logic [1:0]  last_occasion;
+
+  always @(posedge clk) begin
+    last_slot     <= committed_slot;
+    last_occasion <= committed_occasion;
+    if (!rst && committed && (committed_slot != last_slot || committed_occasion != last_occasion))
+      $error("lost_reports: slot count or occasion changed in the cycle before a commit");
+  end
+`endif
+
   assign reset_begins = dsp_in_reset && !dsp_was_reset;
   assign take_start   = (slot_started || restart_pending)
                         && (state == RUN || state == OUTAGE) && !reset_begins;
@@ -240,8 +265,8 @@ module lost_reports #(
       // Move the cursor past each real report
       if (committed && !committed_flagged && state == RUN && !reset_begins) begin
         offset          <= '0;
-        cursor_slot     <= committed_slot + {31'd0, committed_occasion == 2'd3};
-        cursor_occasion <= committed_occasion == 2'd3 ? 3'd0 : {1'b0, committed_occasion + 2'd1};
+        cursor_slot     <= next_slot;
+        cursor_occasion <= next_occasion;
       end
 
       // Report the slots that the reset takes, then each slot of the outage

@@ -56,12 +56,12 @@ module lost_reports_tb;
     if (out_valid && out_ready) begin
       if (out_data[33]) word_index = 0;
       building.words[word_index] = out_data[31:0];
+      if (word_index == 1) committed_slot     <= out_data[31:0];
+      if (word_index == 2) committed_occasion <= out_data[31:30];
       if (out_data[32] && word_index == 15) begin
         received.push_back(building);
         committed          <= 1'b1;
         committed_flagged  <= 1'b1;
-        committed_slot     <= building.words[1];
-        committed_occasion <= building.words[2][31:30];
       end
       word_index++;
     end
@@ -86,12 +86,14 @@ module lost_reports_tb;
     table_write <= 1'b0;
   endtask
 
+  // The store sets the slot count and occasion well ahead of the commit
   task automatic real_report(input int slot, input int occasion);
     @(posedge clk);
-    committed          <= 1'b1;
-    committed_flagged  <= 1'b0;
     committed_slot     <= slot;
     committed_occasion <= 2'(occasion);
+    repeat (2) @(posedge clk);
+    committed          <= 1'b1;
+    committed_flagged  <= 1'b0;
     @(posedge clk);
   endtask
 
