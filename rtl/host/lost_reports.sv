@@ -138,8 +138,19 @@ module lost_reports #(
   end
 `endif
 
+  // Register the slot start
+  // The pulse comes from a synchronizer, so one more cycle only adds to its
+  // latency, and take_start and the selects that it drives then start from
+  // registers.
+  logic slot_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) slot_seen <= 1'b0;
+    else     slot_seen <= slot_started;
+  end
+
   assign reset_begins = dsp_in_reset && !dsp_was_reset;
-  assign take_start   = (slot_started || restart_pending)
+  assign take_start   = (slot_seen || restart_pending)
                         && (state == RUN || state == OUTAGE) && !reset_begins;
 
   assign last_word     = word == WORD_BITS'(REPORT_WORDS - 1);
@@ -228,14 +239,14 @@ module lost_reports #(
       settled       <= !table_changes;
 
       // Time slot periods from the last slot start, also through an outage
-      if (slot_started) begin
+      if (slot_seen) begin
         phase <= '0;
       end else if (timing_known) begin
         phase <= phase == PHASE_BITS'(SLOT_CYCLES - 1) ? '0 : phase + 1'b1;
         if (state == OUTAGE && phase == PHASE_BITS'(SLOT_CYCLES - 1)) due <= 1'b1;
       end
 
-      if (slot_started && !take_start) restart_pending <= 1'b1;
+      if (slot_seen && !take_start) restart_pending <= 1'b1;
 
       // Load each slot's copy at its start
       if (take_start) begin
@@ -262,13 +273,6 @@ module lost_reports #(
         end
       end
 
-      // Move the cursor past each real report
-      if (committed && !committed_flagged && state == RUN && !reset_begins) begin
-        offset          <= '0;
-        cursor_slot     <= next_slot;
-        cursor_occasion <= next_occasion;
-      end
-
       // Report the slots that the reset takes, then each slot of the outage
       unique case (state)
         RUN: begin
@@ -285,7 +289,7 @@ module lost_reports #(
           end
         end
         OUTAGE: begin
-          if (due && phase == PHASE_BITS'(SLOT_CYCLES / 2) && !slot_started) begin
+          if (due && phase == PHASE_BITS'(SLOT_CYCLES / 2) && !slot_seen) begin
             state   <= SEND_OUTAGE;
             due     <= 1'b0;
             settled <= 1'b0;
@@ -319,6 +323,15 @@ module lost_reports #(
           end
         end
       endcase
+
+      // Move the cursor past each real report
+      // The move comes last, so that the commit only drives the final select. No case above
+      // assigns the cursor in RUN without the start of a DSP reset.
+      if (committed && !committed_flagged && state == RUN && !reset_begins) begin
+        offset          <= '0;
+        cursor_slot     <= next_slot;
+        cursor_occasion <= next_occasion;
+      end
     end
   end
 

@@ -33,18 +33,22 @@ module report_store #(
   localparam int WORD_BITS = $clog2(REPORT_WORDS);
   localparam int FRAMES    = 1 << FRAMES_LOG2;
 
-  logic [31:0] memory [FRAMES * REPORT_WORDS];
+  // Leave out the block RAM's bypass of a same-address write
+  // A word is never written at the address being read while a frame is
+  // sent, because that needs all frames held and a full store takes no word.
+  (* no_rw_check *) logic [31:0] memory [FRAMES * REPORT_WORDS];
   logic [FRAMES-1:0] acknowledge;
 
   logic [FRAMES_LOG2:0]  write_frame, read_frame;
   logic [WORD_BITS-1:0]  write_word;
   logic                  dropping, first, last, accept, last_word, commit;
+  logic                  expect_last;
 
   assign first     = in_data[33];
   assign last      = in_data[32];
   assign accept    = in_valid && in_ready;
   assign last_word = write_word == WORD_BITS'(REPORT_WORDS - 1);
-  assign commit    = accept && !first && writing && last && last_word;
+  assign commit    = accept && !first && last && expect_last;
 
   // Register the ready from the frames held after this cycle
   // A frame freed by the transmitter is seen a cycle late, which only
@@ -66,28 +70,40 @@ module report_store #(
     if (!rst && accept && held == (FRAMES_LOG2+1)'(FRAMES))
       $error("report_store: word accepted with all %0d frames held", FRAMES);
   end
+
+  // Check the last word mark against the word count
+  always @(posedge clk) begin
+    if (!rst && expect_last != (writing && last_word))
+      $error("report_store: expect_last differs from the word count");
+  end
 `endif
 
   // Commit the write pointer after a whole report only
   // Words are discarded until a first word arrives, so a report cut by a
-  // reset of either side never reaches the transmitter.
+  // reset of either side never reaches the transmitter. expect_last marks
+  // the last word ahead, which keeps the word compare off the commit and so
+  // off the lost-slot cursor that the commit moves.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       write_frame     <= '0;
       write_word      <= '0;
       writing         <= 1'b0;
+      expect_last     <= 1'b0;
       dropping        <= 1'b0;
       discarded_count <= '0;
     end else if (accept) begin
+      expect_last <= 1'b0;
       if (first) begin
-        writing    <= 1'b1;
-        write_word <= WORD_BITS'(1);
+        writing     <= 1'b1;
+        write_word  <= WORD_BITS'(1);
+        expect_last <= REPORT_WORDS == 2;
       end else if (commit) begin
         writing     <= 1'b0;
         write_word  <= '0;
         write_frame <= write_frame + 1'b1;
       end else if (writing && !last && !last_word) begin
-        write_word <= write_word + 1'b1;
+        write_word  <= write_word + 1'b1;
+        expect_last <= write_word == WORD_BITS'(REPORT_WORDS - 2);
       end else begin
         writing    <= 1'b0;
         write_word <= '0;
@@ -133,9 +149,8 @@ module report_store #(
   end
 
   // Read committed frames
-  // The second register is the block RAM's own output register, which
-  // keeps the slow RAM output off the transmitter's paths. Reads take two
-  // cycles.
+  // Reads take two cycles. The second register is in the fabric and keeps
+  // the slow RAM output off the transmitter's paths.
   logic [31:0] memory_data;
   logic        read_advance;
 
@@ -146,13 +161,14 @@ module report_store #(
     read_data   <= memory_data;
   end
 
-  // Register the frame ready from the pointers after this cycle
-  // It then equals the pointer compare of the same cycle, but the
-  // transmitter sees a register rather than the compare.
+  // Register the frame ready for the pointers after this cycle
+  // It equals the pointer compare of the same cycle, but the transmitter sees
+  // a register. A commit always leaves a frame held, and a frame done clears
+  // the ready only when it frees the last one.
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) frame_ready <= 1'b0;
-    else     frame_ready <= write_frame + (FRAMES_LOG2+1)'(commit)
-                            != read_frame + (FRAMES_LOG2+1)'(read_advance);
+    if (rst)               frame_ready <= 1'b0;
+    else if (commit)       frame_ready <= 1'b1;
+    else if (read_advance) frame_ready <= held != (FRAMES_LOG2+1)'(1);
   end
 
 `ifndef SYNTHESIS
