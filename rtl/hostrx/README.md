@@ -107,6 +107,9 @@ that window.
 ## Transmitting
 
 At every frame boundary `tx_arbiter` takes a committed report before a waiting response.
+`frame_tx` registers its start, so a frame begins one host cycle after a source shows ready, and
+the arbiter chooses the source in that start cycle. Every source holds its ready until its frame
+is done, so a source is still ready then.
 `frame_tx` pads a payload below 46 bytes with zero bytes, appends the FCS and keeps 12 idle
 bytes after each frame. It reports a frame done only after that gap, which is when the report
 store advances and when a pending host reset or reconfiguration may start. The destination and
