@@ -1,15 +1,17 @@
 # Host port report path
 
 Reports travel from the DSP domain to the RGMII pins in four steps. The report sender in the DSP
-domain stores each complete report. It hands the words, marked first and last, to an
-asynchronous FIFO into the host domain. A two-entry register slice passes them on to the
-report store, which commits a frame only after the last word of a whole report. The slice and
-the store's own ready are registers, so the FIFO's read logic never waits on the store's accept
-in the same cycle. The host bus's transmitter (`tx_arbiter` and `frame_tx`)
-then sends each committed frame, reports before register responses, and gives `frame_done`
-after the inter-frame gap. Only then does the store tell the sender, which frees the report. A report can therefore be lost only by a
-reset of the DSP domain before it has crossed, and a frame on the pins is cut only by a reset of
-the host domain, which contains the MAC itself.
+domain stores each complete report. It hands the words, marked first and last, to an asynchronous
+FIFO into the host domain. A two-entry register slice passes them on to the report store, which
+commits a frame only after the last word of a whole report. The slice and the store's own ready
+are registers, so the FIFO's read logic never waits on the store's accept in the same cycle. The
+store's `frame_ready` is a register too, set by a commit and cleared by the `frame_done` of the
+last frame held. The host bus's transmitter (`tx_arbiter` and `frame_tx`) starts a frame one host
+cycle after it sees `frame_ready`. It sends each committed frame, reports before register
+responses, and gives `frame_done` after the inter-frame gap. Only then does the store tell the
+sender, which frees the report. A report can therefore be lost only by a reset of the DSP domain
+before it has crossed, and a frame on the pins is cut only by a reset of the host domain, which
+contains the MAC itself.
 
 ## Normal operation
 
@@ -85,17 +87,20 @@ starts come from the DSP domain through a pulse synchronizer.
 | Half-way through a slot period of the outage | A flagged report for every enabled occasion of that slot, from the committed copy. |
 | First slot start after the reset | The outage ends, and the slot counts of the new run follow those of the flagged reports until its first report commits. |
 
-While it forms a report, `lost_reports` drives the store's input in place of the crossing,
-which carries nothing then because the reset has cleared it. A flagged report has the DSP reset
-flag, antenna mask 0, lost mask 0xFF and, in each index entry, its index and root only. The
-store commits it like any other, and `flagged_count` counts the commits for
-`REPORT_FRAMES[31:24]`. The 32-bit compares and the sum that forms the slot count are
-registered a cycle ahead. So is the table entry at the cursor (its enable, generation and roots),
-and the unit waits one cycle after every move of the cursor, entry to a sending state, table
-commit and start of a DSP reset before it uses the entry again. A flagged report therefore
-takes one cycle more per occasion, and its words come only from registers. In simulation, every
-cycle in which a report uses the entry compares it with the table at the cursor and stops with
-an error if they differ.
+While it forms a report, `lost_reports` drives the store's input in place of the crossing, which
+carries nothing then because the reset has cleared it. A flagged report has the DSP reset flag,
+antenna mask 0, lost mask 0xFF and, in each index entry, its index and root only. The store
+commits it like any other, and `flagged_count` counts the commits for `REPORT_FRAMES[31:24]`. The
+32-bit compares and the sum that forms the slot count are registered a cycle ahead. So are the
+slot count and occasion that a real report moves the cursor to, because the store takes them from
+the second and third words and commits at the sixteenth. In simulation, a change of either in the
+cycle before a commit stops with an error. The slot start is registered once more after its
+synchronizer, which only adds a cycle to the synchronizer's latency. The table entry at the
+cursor (its enable, generation and roots) is registered a cycle ahead as well, and the unit waits
+one cycle after every move of the cursor, entry to a sending state, table commit and start of a
+DSP reset before it uses the entry again. A flagged report therefore takes one cycle more per
+occasion, and its words come only from registers. In simulation, every cycle in which a report
+uses the entry compares it with the table at the cursor and stops with an error if they differ.
 
 The table gives the 167 MHz out-of-context results on grade 8 (`make ooc UNIT=lost_reports
 FREQ=167` and `make ooc UNIT=host_port FREQ=167`, with seeds 2 and 3 by `nextpnr-ecp5` on the
@@ -114,3 +119,10 @@ LUT4 and 451 flip-flops before). Before it, the worst host path of every seed st
 the state machine of `lost_reports`. After it, the worst paths of seeds 1 and 3 run from the
 store's commit and from the host reset into that state machine, and that of seed 2 from the store's block RAM output,
 so `host_port` still misses 167 MHz on two of the three seeds.
+
+Commits 240c0d5 to fdacff2 register the store's `frame_ready`, the last word mark behind the commit, the
+cursor's next slot and occasion and the slot start, and reads the block RAM without a write
+bypass. Timed alone with `make ooc UNIT=host_port FREQ=125` (seed 1) and `nextpnr-ecp5 --seed 2`
+on the same netlist, the host clock reaches 165.1 and 172.2 MHz, against 147.7 and 153.8 MHz at
+commit e1783bd (`runs/ooc-06-host-clock-paths`). Seed 1 still misses 167 MHz, in the sending
+branch of `lost_reports`.
