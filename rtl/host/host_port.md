@@ -120,9 +120,9 @@ the state machine of `lost_reports`. After it, the worst paths of seeds 1 and 3 
 store's commit and from the host reset into that state machine, and that of seed 2 from the store's block RAM output,
 so `host_port` still misses 167 MHz on two of the three seeds.
 
-Commits 240c0d5 to fdacff2 register the store's `frame_ready`, the last word mark behind the commit, the
-cursor's next slot and occasion and the slot start, and reads the block RAM without a write
-bypass. Timed alone with `make ooc UNIT=host_port FREQ=125` (seed 1) and `nextpnr-ecp5 --seed 2`
-on the same netlist, the host clock reaches 165.1 and 172.2 MHz, against 147.7 and 153.8 MHz at
-commit e1783bd (`runs/ooc-06-host-clock-paths`). Seed 1 still misses 167 MHz, in the sending
-branch of `lost_reports`.
+Commits 240c0d5 to fdacff2 register the store's `frame_ready`, the last word mark behind the
+commit, the cursor's next slot and occasion and the slot start, and they read the block RAM
+without a write bypass. Timed alone with `make ooc UNIT=host_port FREQ=125` (seed 1) and
+`nextpnr-ecp5 --seed 2` on the same netlist, the host clock reaches 165.1 and 172.2 MHz, against
+147.7 and 153.8 MHz at commit e1783bd (`runs/ooc-06-host-clock-paths`). Seed 1 still misses 167
+MHz, in the sending branch of `lost_reports`.
