@@ -78,6 +78,7 @@ type
 
     -- MAC and output registers
     active: boolean;
+    start: boolean;
     index: MacIndex;
     frame_done: boolean;
     pin_delay: PinCount;
@@ -212,6 +213,7 @@ begin
   undefine host.read_data;
   host.sent := false;
   host.active := false;
+  host.start := false;
   host.index := 0;
   host.frame_done := false;
   host.pin_delay := 0;
@@ -481,12 +483,16 @@ begin
       cover "frame of an earlier DSP run sent" !old.acknowledge[old.read_frame % FRAMES];
     endif;
 
-    -- MAC
+    -- MAC, one cycle from the ready to the registered start
     host.frame_done := false;
+    host.start := false;
     if !old.active then
-      if frame_ready then
+      if old.start then
+        assert frame_ready "MAC starts with no frame";
         host.active := true;
         host.index := 0;
+      elsif frame_ready then
+        host.start := true;
       endif;
     else
       host.index := old.index + 1;
