@@ -23,9 +23,9 @@ is asserted, and release them at any later step.
    * - ``report_cycles.m``
      - One rule per DSP clock edge and one per host clock edge. The sender memory, issue and
        read pipeline, the Gray pointers and their two-stage synchronizers, the FIFO output
-       register, the store memory, its acknowledge table and its two-cycle read, the MAC frame
-       counter, the output registers up to TX_CTL, the acknowledge toggle and the three-stage
-       reset synchronizers. Every reset clears its registers at once and is released on the
+       register, the store memory, its acknowledge table and its two-cycle read, the MAC's
+       registered start and frame counter, the output registers up to TX_CTL, the acknowledge
+       toggle and the three-stage reset synchronizers. Every reset clears its registers at once and is released on the
        synchronizer edges.
 
 The first run of each model uses the smallest sizes at which requests collide, and the
@@ -85,16 +85,16 @@ ends with the line ``N passed, N failed``. ``MODEL_THREADS`` sets the threads of
      - under 0.1 s
    * - ``messages_large``
      - 71,622
-     - 1.1 s
+     - 1.4 s
    * - ``cycles``
-     - 73,160
-     - 2.1 s
+     - 81,160
+     - 3.5 s
    * - ``cycles_three_words``
-     - 290,304
-     - 10.7 s
+     - 327,548
+     - 16.7 s
 
-The times are from one run on 4 threads. The whole script takes about 100 s, most of it in the
-C compiler.
+The figures are from one run with ``MODEL_THREADS=1`` at commit 80f8ff8. The whole script takes
+about 100 s, most of it in the C compiler.
 
 What the models check
 ---------------------
@@ -119,6 +119,8 @@ a report in the sender that has been sent whole.
    * - ``report lost``
      - Every report accepted by the sender is sent, still held, or was lost to a DSP reset
        that came before its frame left the pins.
+   * - ``MAC starts with no frame``
+     - The store still offers a frame when the MAC's registered start arrives (cycle model).
    * - ``report freed before its frame left the pins``
      - The sender frees a report only after TX_CTL has fallen at the end of its frame
        (cycle model).
@@ -167,7 +169,7 @@ The frame has left the pins on the host edge at which TX_CTL falls, the third ed
 MAC selects the last FCS byte. The cycle model keeps this delay, the read latency of 2 and the
 order of ``frame_done``, ``sent`` and the toggle. It shortens the frame to a header of 2
 cycles, one cycle per word, one FCS cycle and a gap of 2, so acknowledges follow each other
-every 8 host cycles instead of every 102.
+every 9 host cycles instead of every 105.
 
 The clock edges come in any order with one or two host edges between two DSP edges (the real
 ratio is 1.36). A synchronizer samples the value of the other domain at its edge. Metastable
