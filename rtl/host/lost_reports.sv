@@ -113,8 +113,44 @@ module lost_reports #(
     end
   end
 
+  // Form the cursor after each real report a cycle ahead
+  // The store takes the slot count and occasion from the second and third words of a report and
+  // commits at the sixteenth, so both hold for many cycles before every commit, and the commit
+  // itself only selects these registers.
+  logic [31:0] next_slot;
+  logic [2:0]  next_occasion;
+
+  always_ff @(posedge clk) begin
+    next_slot     <= committed_slot + {31'd0, committed_occasion == 2'd3};
+    next_occasion <= committed_occasion == 2'd3 ? 3'd0 : {1'b0, committed_occasion + 2'd1};
+  end
+
+`ifndef SYNTHESIS
+  // Check that the slot count and occasion held before each commit
+  logic [31:0] last_slot;
+  logic [1:0]  last_occasion;
+
+  always @(posedge clk) begin
+    last_slot     <= committed_slot;
+    last_occasion <= committed_occasion;
+    if (!rst && committed && (committed_slot != last_slot || committed_occasion != last_occasion))
+      $error("lost_reports: slot count or occasion changed in the cycle before a commit");
+  end
+`endif
+
+  // Register the slot start
+  // The pulse comes from a synchronizer, so one more cycle only adds to its
+  // latency, and take_start and the selects that it drives then start from
+  // registers.
+  logic slot_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) slot_seen <= 1'b0;
+    else     slot_seen <= slot_started;
+  end
+
   assign reset_begins = dsp_in_reset && !dsp_was_reset;
-  assign take_start   = (slot_started || restart_pending)
+  assign take_start   = (slot_seen || restart_pending)
                         && (state == RUN || state == OUTAGE) && !reset_begins;
 
   assign last_word     = word == WORD_BITS'(REPORT_WORDS - 1);
@@ -203,14 +239,14 @@ module lost_reports #(
       settled       <= !table_changes;
 
       // Time slot periods from the last slot start, also through an outage
-      if (slot_started) begin
+      if (slot_seen) begin
         phase <= '0;
       end else if (timing_known) begin
         phase <= phase == PHASE_BITS'(SLOT_CYCLES - 1) ? '0 : phase + 1'b1;
         if (state == OUTAGE && phase == PHASE_BITS'(SLOT_CYCLES - 1)) due <= 1'b1;
       end
 
-      if (slot_started && !take_start) restart_pending <= 1'b1;
+      if (slot_seen && !take_start) restart_pending <= 1'b1;
 
       // Load each slot's copy at its start
       if (take_start) begin
@@ -237,13 +273,6 @@ module lost_reports #(
         end
       end
 
-      // Move the cursor past each real report
-      if (committed && !committed_flagged && state == RUN && !reset_begins) begin
-        offset          <= '0;
-        cursor_slot     <= committed_slot + {31'd0, committed_occasion == 2'd3};
-        cursor_occasion <= committed_occasion == 2'd3 ? 3'd0 : {1'b0, committed_occasion + 2'd1};
-      end
-
       // Report the slots that the reset takes, then each slot of the outage
       unique case (state)
         RUN: begin
@@ -260,7 +289,7 @@ module lost_reports #(
           end
         end
         OUTAGE: begin
-          if (due && phase == PHASE_BITS'(SLOT_CYCLES / 2) && !slot_started) begin
+          if (due && phase == PHASE_BITS'(SLOT_CYCLES / 2) && !slot_seen) begin
             state   <= SEND_OUTAGE;
             due     <= 1'b0;
             settled <= 1'b0;
@@ -294,6 +323,15 @@ module lost_reports #(
           end
         end
       endcase
+
+      // Move the cursor past each real report
+      // The move comes last, so that the commit only drives the final select. No case above
+      // assigns the cursor in RUN without the start of a DSP reset.
+      if (committed && !committed_flagged && state == RUN && !reset_begins) begin
+        offset          <= '0;
+        cursor_slot     <= next_slot;
+        cursor_occasion <= next_occasion;
+      end
     end
   end
 
