@@ -2044,16 +2044,17 @@ measured figure above it is a finding, and the derivation is never moved to fit 
      - 4.193 µs
    * - Wait behind one frame, then 4 reports
      - 1,538 byte times for a full-size frame, 3 x 102 for the first three reports and 90 for
-       the last, 8 host cycles of output registers and 4 in which the transmitter registers
-       the start of each report frame. The longest frame the port sends is a read-out frame
-       of 1,440 data bytes, 364 payload words, which with header, FCS, preamble and gap takes
-       1,494 byte times
-     - 15.568 µs
+       the last, 8 host cycles of output registers and 3 host cycles at each of the 4 frame
+       boundaries (the cycle that reports the frame done, the cycle that decides the start and
+       the registered start). The longest frame the port sends is a read-out frame of 1,440
+       data bytes, 364 payload words, which with header, FCS, preamble and gap takes 1,494
+       byte times
+     - 15.632 µs
    * - Total
      -
-     - 130.6 µs
+     - 130.7 µs
 
-The stages add up to 130.59 µs, and the bound is rounded up to 130.6 µs, which leaves 19.4 µs
+The stages add up to 130.654 µs, and the bound is rounded up to 130.7 µs, which leaves 19.3 µs
 of the 150 µs limit. The combining stage assumes the block order that the correlation scheduler
 produces. For any other order the combining unit needs up to 521 cycles, and the total would
 grow by 2.4 µs. The correlation stage is the full table, two roots in every occasion. With one

@@ -67,7 +67,7 @@ whole image misses two of its six clocks on the committed seed 2 (see the known 
 | Blanked edge windows, users at 0, 64, 128, 192 | delay within one sample | 100% with the coverage rule, 0 to 0.2% with the larger-set rule | `runs/stats-edges`, commit 088c9d4 |
 | Threshold by contributing antennas, four antennas lost | at most 1 in 1,000 per index | 9.8e-5 with the threshold of four, 2.7e-2 with the threshold of eight | `runs/stats-dropped`, commit 088c9d4 |
 | Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 23 short cases pass: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets, two DSP resets, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image | `make test`, commit 3c1b195 (clean-clone CI run); `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio`, `runs/capture-01-first-runs`, `runs/flash-01-controller` |
-| Report latency in the top-level bench | 130.6 us (derived), 150 us (required) | worst 109.7 us with capture and read-out running, 113.5 us with two roots | short set, commit 3f0b4cf (`runs/top-06-coverage`) |
+| Report latency in the top-level bench | 130.7 us (derived), 150 us (required) | worst 109.7 us with capture and read-out running, 113.5 us with two roots | short set, commit 3f0b4cf (`runs/top-06-coverage`) |
 | Loss of one antenna link | that antenna leaves from the next occasion, the others bit-exact, rejoin without reset | met for a corrupted lane, an early slot marker, an elastic FIFO underflow and overflow; fault slots compared on fields only | `runs/top-03-link-faults` |
 | Reset of each domain alone, access in the first cycle after | every report complete, one per occasion, no transfer accepted in reset | met for link left and right, DSP, host, RGMII receive and HyperRAM; each case has one access in cycle 1 at its port (OKAY in every domain) and bound checks that fail on an accepted transfer | `runs/top-04-resets`, short set of commit 2f4da4e |
 | Flagged reports for slots lost to a DSP reset | one complete report per occasion, flagged, then bit-exact | met in mid-slot and while reports leave; the mid-slot case runs past the restart | `runs/top-05-dsp-reset-mdio` |
