@@ -38,7 +38,8 @@ module mac_rx #(
   logic [1:0]  word_bytes;
   logic [7:0]  word_count;
   logic        match, writing, dropping, too_long, error_seen;
-  logic [7:0]  expected;
+  logic [7:0]  expected, expected_next;
+  logic        checked, checked_next;
   logic        fcs_ok, room;
 
   function automatic logic [31:0] crc32_byte(input logic [31:0] state_in, input logic [7:0] data);
@@ -51,16 +52,26 @@ module mac_rx #(
   endfunction
 
   // Compare the byte position without carry chains, they sit on the enables
-  logic in_address, in_payload;
+  logic in_payload;
 
-  assign in_address = frame_bytes[10:3] == '0 && frame_bytes[2:1] != 2'b11;
   assign in_payload = frame_bytes[10:4] != '0 || frame_bytes[3:1] == 3'b111;
 
-  // Expected header byte, the source address is not checked
+  // Look up the header byte after the current one
+  // The expected byte and its check flag are registered one byte ahead, so
+  // that the compare into the enable of match starts at flip-flops. The
+  // source address is not checked.
   always_comb begin
-    if (in_address)                 expected = own_mac[8 * (5 - int'(frame_bytes[2:0])) +: 8];
-    else if (frame_bytes == 11'd12) expected = ETHER_TYPE[15:8];
-    else                            expected = ETHER_TYPE[7:0];
+    expected_next = ETHER_TYPE[7:0];
+    checked_next  = 1'b0;
+    if (frame_bytes[10:3] == '0 && frame_bytes[2:0] <= 3'd4) begin
+      expected_next = own_mac[8 * (4 - int'(frame_bytes[2:0])) +: 8];
+      checked_next  = 1'b1;
+    end else if (frame_bytes == 11'd11) begin
+      expected_next = ETHER_TYPE[15:8];
+      checked_next  = 1'b1;
+    end else if (frame_bytes == 11'd12) begin
+      checked_next  = 1'b1;
+    end
   end
 
   assign fcs_ok = crc == CRC_RESIDUE && frame_bytes >= 11'd18;
@@ -93,6 +104,8 @@ module mac_rx #(
       word_bytes    <= '0;
       word_count    <= '0;
       match         <= 1'b0;
+      expected      <= '0;
+      checked       <= 1'b0;
       writing       <= 1'b0;
       dropping      <= 1'b0;
       too_long      <= 1'b0;
@@ -116,6 +129,8 @@ module mac_rx #(
           word_bytes    <= '0;
           word_count    <= '0;
           match         <= 1'b1;
+          expected      <= own_mac[47:40];
+          checked       <= 1'b1;
           writing       <= 1'b0;
           dropping      <= 1'b0;
           too_long      <= 1'b0;
@@ -134,9 +149,9 @@ module mac_rx #(
             if (frame_bytes != '1) frame_bytes <= frame_bytes + 1'b1;
 
             // Check the destination and type
-            if (in_address || frame_bytes == 11'd12 || frame_bytes == 11'd13) begin
-              if (rx_data != expected) match <= 1'b0;
-            end
+            if (checked && rx_data != expected) match <= 1'b0;
+            expected <= expected_next;
+            checked  <= checked_next;
 
             // Decide at the first payload byte whether the frame fits
             if (frame_bytes == 11'd14) begin

@@ -265,7 +265,8 @@ module hostrx_tb;
   // Build a frame around payload words and queue it with its gap
   task automatic send_words(input logic [31:0] words [$], input logic [47:0] dest = OWN_MAC,
                             input logic [15:0] ether_type = 16'h88b5, input bit bad_fcs = 0,
-                            input int error_byte = -1, input int gap = 12);
+                            input int error_byte = -1, input int gap = 12,
+                            input int flipped_byte = -1);
     logic [7:0] frame [$];
     logic [31:0] fcs;
     for (int i = 5; i >= 0; i--) frame.push_back(dest[8*i +: 8]);
@@ -274,6 +275,7 @@ module hostrx_tb;
     frame.push_back(ether_type[7:0]);
     foreach (words[w]) for (int i = 3; i >= 0; i--) frame.push_back(words[w][8*i +: 8]);
     while (frame.size() < 60) frame.push_back(8'h00);
+    if (flipped_byte >= 0) frame[flipped_byte] ^= 8'h01 << (flipped_byte % 8);
     fcs = crc32(frame);
     if (bad_fcs) fcs ^= 32'h0000_0100;
     for (int i = 0; i < 4; i++) frame.push_back(fcs[8*i +: 8]);
@@ -691,6 +693,40 @@ module hostrx_tb;
     check(answer.size() == 2 && answer[0] == 32'h0301_0002, "a request without accesses is answered");
   endtask
 
+  // Flip one header byte at a time, each one followed by a plain request
+  task automatic test_header_bytes();
+    logic [31:0] flipped_serial, plain_serial;
+    bit          source_byte, ignored;
+    $display("--- header bytes one at a time");
+    for (int position = 0; position < 14; position++) begin
+      source_byte    = position >= 6 && position < 12;
+      flipped_serial = 32'h540 + position;
+      plain_serial   = 32'h560 + position;
+      begin_request(flipped_serial);
+      add_read(16'h0000);
+      request[0][15:0] = 16'(request.size());
+      send_words(request, OWN_MAC, 16'h88b5, 0, -1, 12, position);
+      begin_request(plain_serial);
+      add_read(16'h0000);
+      send_request();
+      wait_sent();
+
+      // Take the changed frame's response if there is one, then the plain one
+      ignored = 1;
+      wait_response(source_byte ? flipped_serial : plain_serial, 20.0);
+      if (answer.size() >= 2 && answer[1] == flipped_serial) begin
+        ignored = 0;
+        wait_response(plain_serial, 20.0);
+      end
+      if (source_byte)
+        check(!ignored && answer.size() >= 2 && answer[1] == plain_serial,
+              $sformatf("header byte %0d changed, a source address byte, the request is answered", position));
+      else
+        check(ignored && answer.size() >= 2 && answer[1] == plain_serial,
+              $sformatf("header byte %0d changed, the frame is ignored", position));
+    end
+  endtask
+
   // Read-out requests, answered status 3 because no HyperRAM is connected here
   task automatic test_readout();
     logic [31:0] words [$];
@@ -1104,6 +1140,7 @@ module hostrx_tb;
     test_dsp_blocks();
     test_link_blocks();
     test_malformed();
+    test_header_bytes();
     test_readout();
     test_back_to_back();
     test_mac_addresses();
