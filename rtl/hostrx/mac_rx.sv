@@ -28,6 +28,9 @@ module mac_rx #(
   localparam logic [31:0] CRC_RESIDUE = 32'hdebb20e3;
   localparam int          ROOM        = DEPTH - MAX_WORDS - 1;
 
+  // Header bytes that must match, the source address is not checked
+  localparam logic [13:0] CHECKED_BYTES = 14'b11_1111_0000_0011;
+
   state_t      state;
   logic [10:0] frame_bytes;
   logic [10:0] payload_bytes;
@@ -38,8 +41,8 @@ module mac_rx #(
   logic [1:0]  word_bytes;
   logic [7:0]  word_count;
   logic        match, writing, dropping, too_long, error_seen;
-  logic [7:0]  expected, expected_next;
-  logic        checked, checked_next;
+  logic [63:0] expected;
+  logic [13:0] checked_bytes;
   logic        fcs_ok, room;
 
   function automatic logic [31:0] crc32_byte(input logic [31:0] state_in, input logic [7:0] data);
@@ -55,24 +58,6 @@ module mac_rx #(
   logic in_payload;
 
   assign in_payload = frame_bytes[10:4] != '0 || frame_bytes[3:1] == 3'b111;
-
-  // Look up the header byte after the current one
-  // The expected byte and its check flag are registered one byte ahead, so
-  // that the compare into the enable of match starts at flip-flops. The
-  // source address is not checked.
-  always_comb begin
-    expected_next = ETHER_TYPE[7:0];
-    checked_next  = 1'b0;
-    if (frame_bytes[10:3] == '0 && frame_bytes[2:0] <= 3'd4) begin
-      expected_next = own_mac[8 * (4 - int'(frame_bytes[2:0])) +: 8];
-      checked_next  = 1'b1;
-    end else if (frame_bytes == 11'd11) begin
-      expected_next = ETHER_TYPE[15:8];
-      checked_next  = 1'b1;
-    end else if (frame_bytes == 11'd12) begin
-      checked_next  = 1'b1;
-    end
-  end
 
   assign fcs_ok = crc == CRC_RESIDUE && frame_bytes >= 11'd18;
 
@@ -105,7 +90,7 @@ module mac_rx #(
       word_count    <= '0;
       match         <= 1'b0;
       expected      <= '0;
-      checked       <= 1'b0;
+      checked_bytes <= '0;
       writing       <= 1'b0;
       dropping      <= 1'b0;
       too_long      <= 1'b0;
@@ -129,8 +114,8 @@ module mac_rx #(
           word_bytes    <= '0;
           word_count    <= '0;
           match         <= 1'b1;
-          expected      <= own_mac[47:40];
-          checked       <= 1'b1;
+          expected      <= {own_mac, ETHER_TYPE};
+          checked_bytes <= CHECKED_BYTES;
           writing       <= 1'b0;
           dropping      <= 1'b0;
           too_long      <= 1'b0;
@@ -149,9 +134,14 @@ module mac_rx #(
             if (frame_bytes != '1) frame_bytes <= frame_bytes + 1'b1;
 
             // Check the destination and type
-            if (checked && rx_data != expected) match <= 1'b0;
-            expected <= expected_next;
-            checked  <= checked_next;
+            // The expected bytes leave a shift register loaded before the SFD,
+            // so that the compare into the enable of match starts at flip-flops
+            // and no byte select by position sits in front of it.
+            if (checked_bytes[13]) begin
+              if (rx_data != expected[63:56]) match <= 1'b0;
+              expected <= expected << 8;
+            end
+            checked_bytes <= checked_bytes << 1;
 
             // Decide at the first payload byte whether the frame fits
             if (frame_bytes == 11'd14) begin
