@@ -458,8 +458,8 @@ in TC-MOD-02.
    * - TC-HST-05
      - hostrx
      - Request parser and response builder. All message formats, the limits, dropped frames,
-       the order of answers, reports ahead of answers, and the later accesses of a request
-       that resets the host.
+       each header byte changed in turn, the order of answers, reports ahead of answers, and
+       the later accesses of a request that resets the host.
      - TOP-IF-01, HST-FN-04
    * - TC-HST-06
      - host, ``lost_reports_tb``

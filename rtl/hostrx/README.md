@@ -149,6 +149,7 @@ the target fails unless that run fails.
 | Host block | every host register at its reset value, RO writes, DECERR gaps, the flash port |
 | DSP, link, HyperRAM blocks | reset values through the scheduler, writes and commit, status words, DECERR gaps, a block without a ready port |
 | Malformed frames | bad FCS, RX_ER, unknown type and version, odd and wrong counts, 65 accesses, other address and EtherType |
+| Header bytes | each of the 14 header bytes changed in turn, answered only for the six source address bytes |
 | Back to back | two requests 12 bytes apart, the second seeing the first one's write |
 | MAC addresses | source and destination changes, acting on the low word |
 | Stopped clock | SLVERR after 1,024 to 1,032 host cycles, then OKAY again |
@@ -208,6 +209,29 @@ is limited by block RAM outputs of the request engine and the frame FIFO (6.0 ns
 the RAM's clock-to-output), which these changes do not touch, and misses 167 MHz by 0.1 to
 0.3 MHz. After 5d6ed79 `host_bus` takes 3,517 logic cells and 1,994 flip-flops, against 3,465
 and 1,711 in 69e2f10.
+
+In the routed image of commit 26356f0 (seed 1, 124.64 MHz) the receive clock ended in the
+destination and EtherType check of `mac_rx`. The expected byte was selected from the own address
+by the frame's byte count and compared with the received byte in the cycle that enables `match`,
+9 LUT levels in all. The expected bytes now leave a shift register that is loaded before the
+SFD, and a second shift register marks the bytes that are checked, so the compare starts at
+flip-flops (commit e17164c). The table shows `host_bus` synthesized with `make ooc UNIT=host_bus
+FREQ=125` (seed 1) and placed again with nextpnr's `--seed 2` and `--seed 3` on the same netlist.
+
+| Netlist | Seed | Host clock | Receive clock |
+|---|---|---|---|
+| e1783bd | 1 | 159.1 | 164.4 |
+| e1783bd | 2 | 168.8 | 163.3 |
+| e1783bd | 3 | 158.9 | 165.0 |
+| e17164c | 1 | 162.6 | 176.9 |
+| e17164c | 2 | 163.7 | 167.1 |
+| e17164c | 3 | 158.8 | 181.7 |
+
+Figures are in MHz, with a target of 125 MHz on every clock. After the change the receive clock
+is limited by the frame FIFO's full flag, from the synchronized read pointer into the write
+pointer and the block RAM's write enables. A registered write increment in `async_fifo` was
+also tried and gave 172.7, 154.6 and 171.2 MHz on seeds 1 to 3, so it was not kept. The whole
+image has not been placed and routed with this change.
 
 ## PHY management
 
