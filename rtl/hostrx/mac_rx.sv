@@ -28,6 +28,9 @@ module mac_rx #(
   localparam logic [31:0] CRC_RESIDUE = 32'hdebb20e3;
   localparam int          ROOM        = DEPTH - MAX_WORDS - 1;
 
+  // Header bytes that must match, the source address is not checked
+  localparam logic [13:0] CHECKED_BYTES = 14'b11_1111_0000_0011;
+
   state_t      state;
   logic [10:0] frame_bytes;
   logic [10:0] payload_bytes;
@@ -38,7 +41,8 @@ module mac_rx #(
   logic [1:0]  word_bytes;
   logic [7:0]  word_count;
   logic        match, writing, dropping, too_long, error_seen;
-  logic [7:0]  expected;
+  logic [63:0] expected;
+  logic [13:0] checked_bytes;
   logic        fcs_ok, room;
 
   function automatic logic [31:0] crc32_byte(input logic [31:0] state_in, input logic [7:0] data);
@@ -51,17 +55,9 @@ module mac_rx #(
   endfunction
 
   // Compare the byte position without carry chains, they sit on the enables
-  logic in_address, in_payload;
+  logic in_payload;
 
-  assign in_address = frame_bytes[10:3] == '0 && frame_bytes[2:1] != 2'b11;
   assign in_payload = frame_bytes[10:4] != '0 || frame_bytes[3:1] == 3'b111;
-
-  // Expected header byte, the source address is not checked
-  always_comb begin
-    if (in_address)                 expected = own_mac[8 * (5 - int'(frame_bytes[2:0])) +: 8];
-    else if (frame_bytes == 11'd12) expected = ETHER_TYPE[15:8];
-    else                            expected = ETHER_TYPE[7:0];
-  end
 
   assign fcs_ok = crc == CRC_RESIDUE && frame_bytes >= 11'd18;
 
@@ -93,6 +89,8 @@ module mac_rx #(
       word_bytes    <= '0;
       word_count    <= '0;
       match         <= 1'b0;
+      expected      <= '0;
+      checked_bytes <= '0;
       writing       <= 1'b0;
       dropping      <= 1'b0;
       too_long      <= 1'b0;
@@ -116,6 +114,8 @@ module mac_rx #(
           word_bytes    <= '0;
           word_count    <= '0;
           match         <= 1'b1;
+          expected      <= {own_mac, ETHER_TYPE};
+          checked_bytes <= CHECKED_BYTES;
           writing       <= 1'b0;
           dropping      <= 1'b0;
           too_long      <= 1'b0;
@@ -134,9 +134,14 @@ module mac_rx #(
             if (frame_bytes != '1) frame_bytes <= frame_bytes + 1'b1;
 
             // Check the destination and type
-            if (in_address || frame_bytes == 11'd12 || frame_bytes == 11'd13) begin
-              if (rx_data != expected) match <= 1'b0;
+            // The expected bytes leave a shift register loaded before the SFD,
+            // so that the compare into the enable of match starts at flip-flops
+            // and no byte select by position sits in front of it.
+            if (checked_bytes[13]) begin
+              if (rx_data != expected[63:56]) match <= 1'b0;
+              expected <= expected << 8;
             end
+            checked_bytes <= checked_bytes << 1;
 
             // Decide at the first payload byte whether the frame fits
             if (frame_bytes == 11'd14) begin
