@@ -39,8 +39,9 @@ PNR_DIR  := build/pnr/$(SYNTH_HASH)-$(call hash,$(LPF) flow/pnr.sh flow/timing_s
 test:
 	@bash flow/run_stages.sh $(CI_STAGES)
 
+# Routing a seed takes hours, so the full run gives each stage a day
 full:
-	@bash flow/run_stages.sh $(CI_STAGES) top-full pnr pnr-seeds
+	@STAGE_LIMIT=86400 bash flow/run_stages.sh $(CI_STAGES) top-full pnr pnr-seeds
 
 # Lint
 # Every domain reset is released synchronously, so a unit may use it as a

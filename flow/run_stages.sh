@@ -9,6 +9,9 @@ background=()
 log_dir=build/stages
 mkdir -p "$log_dir"
 
+# Stop a hung stage, so that a hang fails like any other fault
+stage_limit=${STAGE_LIMIT:-3600}
+
 # Count the outcome of one stage
 record() {
   local stage=$1 status=$2 seconds=$3
@@ -30,6 +33,7 @@ collect() {
     wait "$pid"
     local status=$?
     echo "=== output of background stage $stage"
+    (( status == 124 )) && echo "=== stage $stage stopped after $stage_limit s"
     cat "$log_dir/$stage.log"
     record "$stage" "$status" $((SECONDS - start))
   done
@@ -48,14 +52,16 @@ for stage in "$@"; do
   if [[ $stage == +* ]]; then
     stage=${stage#+}
     echo "=== stage $stage started in the background"
-    make --no-print-directory "$stage" > "$log_dir/$stage.log" 2>&1 &
+    timeout "$stage_limit" make --no-print-directory "$stage" > "$log_dir/$stage.log" 2>&1 &
     background+=("$stage $! $SECONDS")
     continue
   fi
   echo "=== stage $stage"
   start=$SECONDS
-  make --no-print-directory "$stage"
-  record "$stage" $? $((SECONDS - start))
+  timeout "$stage_limit" make --no-print-directory "$stage"
+  status=$?
+  (( status == 124 )) && echo "=== stage $stage stopped after $stage_limit s"
+  record "$stage" "$status" $((SECONDS - start))
 done
 collect
 
