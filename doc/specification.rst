@@ -1421,7 +1421,8 @@ word that unit writes, in set E when both sets are written in that cycle. A prof
 flips the lowest one or two code bits of the next sum that the chosen occasion's store writes.
 A table injection inverts the parity bit of one field in the active copy of the next slot, as
 SCH-ER-02 states, and leaves the shadow and the committed table alone. Each injection acts once
-and then disarms.
+and then disarms. The DSP core decodes the write of an accumulator or profile injection into a
+register, so the injection is armed one DSP cycle after the write reaches the core.
 
 Clocks and resets
 =================

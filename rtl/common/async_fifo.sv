@@ -31,6 +31,7 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] rd_bin, rd_gray, rd_gray_next, rd_bin_next;
   logic [DEPTH_LOG2:0] rd_gray_at_wr, wr_gray_at_rd;
   logic [DEPTH_LOG2:0] rd_bin_at_wr;
+  logic [DEPTH_LOG2:0] wr_bin_inc, wr_gray_inc, rd_bin_inc, rd_gray_inc;
 
   logic write, fetch, empty, full;
 
@@ -56,16 +57,24 @@ module async_fifo #(
   assign full         = wr_gray == {~rd_gray_at_wr[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_at_wr[DEPTH_LOG2-2:0]};
   assign wr_ready     = !full && !wr_clear;
   assign write        = wr_valid && wr_ready;
-  assign wr_bin_next  = wr_bin + (DEPTH_LOG2+1)'(write);
-  assign wr_gray_next = to_gray(wr_bin_next);
+  // The pointer plus one and its Gray code are held in registers, so that the
+  // write decision only selects between two registered values.
+  assign wr_bin_next  = write ? wr_bin_inc  : wr_bin;
+  assign wr_gray_next = write ? wr_gray_inc : wr_gray;
 
   always_ff @(posedge wr_clk or posedge wr_clear) begin
     if (wr_clear) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
+      wr_bin      <= '0;
+      wr_gray     <= '0;
+      wr_bin_inc  <= (DEPTH_LOG2+1)'(1);
+      wr_gray_inc <= to_gray((DEPTH_LOG2+1)'(1));
     end else begin
       wr_bin  <= wr_bin_next;
       wr_gray <= wr_gray_next;
+      if (write) begin
+        wr_bin_inc  <= wr_bin_inc + 1'b1;
+        wr_gray_inc <= to_gray(wr_bin_inc + 1'b1);
+      end
     end
   end
 
@@ -89,17 +98,23 @@ module async_fifo #(
   // Fetch the next word into the output register
   assign empty        = rd_gray == wr_gray_at_rd;
   assign fetch        = !empty && (!rd_valid || rd_ready) && !rd_clear;
-  assign rd_bin_next  = rd_bin + (DEPTH_LOG2+1)'(fetch);
-  assign rd_gray_next = to_gray(rd_bin_next);
+  assign rd_bin_next  = fetch ? rd_bin_inc  : rd_bin;
+  assign rd_gray_next = fetch ? rd_gray_inc : rd_gray;
 
   always_ff @(posedge rd_clk or posedge rd_clear) begin
     if (rd_clear) begin
-      rd_bin   <= '0;
-      rd_gray  <= '0;
-      rd_valid <= 1'b0;
+      rd_bin      <= '0;
+      rd_gray     <= '0;
+      rd_bin_inc  <= (DEPTH_LOG2+1)'(1);
+      rd_gray_inc <= to_gray((DEPTH_LOG2+1)'(1));
+      rd_valid    <= 1'b0;
     end else begin
       rd_bin  <= rd_bin_next;
       rd_gray <= rd_gray_next;
+      if (fetch) begin
+        rd_bin_inc  <= rd_bin_inc + 1'b1;
+        rd_gray_inc <= to_gray(rd_bin_inc + 1'b1);
+      end
       if (fetch)         rd_valid <= 1'b1;
       else if (rd_ready) rd_valid <= 1'b0;
     end

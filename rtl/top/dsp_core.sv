@@ -279,6 +279,18 @@ module dsp_core
 
   logic [1:0] status_sticky;
 
+  // Register the write decode, so that the bridge's address reaches the
+  // injection registers beside the accumulators and the combining engines
+  // from flip-flops. An injection is armed one cycle after its write.
+  logic       arm_acc, arm_profile;
+  logic [6:0] arm_data;
+
+  always_ff @(posedge clk) begin
+    arm_acc     <= !rst && reg_we && reg_addr == 8'h20;
+    arm_profile <= !rst && reg_we && reg_addr == 8'h21;
+    arm_data    <= {reg_wdata[8], reg_wdata[5:0]};
+  end
+
   always_ff @(posedge clk) begin
     acc_inject     <= '0;
     profile_inject <= 1'b0;
@@ -293,14 +305,14 @@ module dsp_core
                                         window_overrun};
 
       // Arm injections
-      if (reg_we && reg_addr == 8'h20) begin
-        acc_inject        <= reg_wdata[3:0];
-        acc_inject_double <= reg_wdata[8];
+      if (arm_acc) begin
+        acc_inject        <= arm_data[3:0];
+        acc_inject_double <= arm_data[6];
       end
-      if (reg_we && reg_addr == 8'h21) begin
-        profile_inject        <= reg_wdata[0];
-        profile_inject_occ    <= reg_wdata[5:4];
-        profile_inject_double <= reg_wdata[8];
+      if (arm_profile) begin
+        profile_inject        <= arm_data[0];
+        profile_inject_occ    <= arm_data[5:4];
+        profile_inject_double <= arm_data[6];
       end
 
       // Read back

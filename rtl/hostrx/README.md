@@ -236,6 +236,15 @@ pointer and the block RAM's write enables. A registered write increment in `asyn
 also tried and gave 172.7, 154.6 and 171.2 MHz on seeds 1 to 3, so it was not kept. The whole
 image has not been placed and routed with this change.
 
+The routed image of commit b0c370b (`runs/pnr-07-fourth-image`, seed 4) ended the host clock
+in the frame FIFO's read side: the fetch decision, then the read pointer's increment and its
+Gray code, 2.35 ns of logic and 6.31 ns of routing. `async_fifo` now holds each pointer plus one
+and its Gray code in registers on both sides, and the write or fetch decision only selects
+between the registered values. With that change `host_bus` alone (`make ooc UNIT=host_bus
+FREQ=125`, seed 1, and `--seed 2` on the same netlist) reaches 170.2 and 169.3 MHz on the host
+clock and 198.3 and 180.2 MHz on the receive clock. `host_port` alone reaches 187.6 MHz on the
+host clock (seed 1).
+
 ## PHY management
 
 `mdio_master` sends one clause 22 frame per write to `MDIO_COMMAND`: 32 ones, ST 01, the
