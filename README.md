@@ -57,8 +57,8 @@ content of their inputs changes.
 ## Status
 
 The figures below come from the commits named with each, and every run has its record under
-`runs/`. Release 1.0 is not reached: every unit is built and works at the top level, but the
-whole image misses two of its six clocks on the committed seed 2 (see the known issues).
+`runs/`. Release 1.0 is not reached: every unit is built and works at the top level, and the committed
+seed 2 of commit b0c370b meets all six clocks, but no second seed does (see the known issues).
 
 | Item | Target | Result | Source |
 |---|---|---|---|
@@ -66,26 +66,26 @@ whole image misses two of its six clocks on the committed seed 2 (see the known 
 | Detection of one user at -10 dB per antenna, delay within one sample, 10,752 occasions per delay set | 99% | all found at uniform delays and at 0, 64, 128 and 192, 95% lower bound 0.9997, met | `runs/stats-detection`, commit 088c9d4 |
 | Blanked edge windows, users at 0, 64, 128, 192 | delay within one sample | 100% with the coverage rule, 0 to 0.2% with the larger-set rule | `runs/stats-edges`, commit 088c9d4 |
 | Threshold by contributing antennas, four antennas lost | at most 1 in 1,000 per index | 9.8e-5 with the threshold of four, 2.7e-2 with the threshold of eight | `runs/stats-dropped`, commit 088c9d4 |
-| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 23 short cases pass: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets, two DSP resets, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image | `make test`, commit 3c1b195 (clean-clone CI run); `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio`, `runs/capture-01-first-runs`, `runs/flash-01-controller` |
+| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 23 short cases pass: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets, two DSP resets, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image | `make test`, commit 8ffa909 (clean-clone CI run); `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio`, `runs/capture-01-first-runs`, `runs/flash-01-controller` |
 | Report latency in the top-level bench | 130.7 us (derived), 150 us (required) | worst 109.7 us with capture and read-out running, 113.5 us with two roots | short set, commit 3f0b4cf (`runs/top-06-coverage`) |
 | Loss of one antenna link | that antenna leaves from the next occasion, the others bit-exact, rejoin without reset | met for a corrupted lane, an early slot marker, an elastic FIFO underflow and overflow; fault slots compared on fields only | `runs/top-03-link-faults` |
 | Reset of each domain alone, access in the first cycle after | every report complete, one per occasion, no transfer accepted in reset | met for link left and right, DSP, host, RGMII receive and HyperRAM; each case has one access in cycle 1 at its port (OKAY in every domain) and bound checks that fail on an accepted transfer | `runs/top-04-resets`, short set of commit 2f4da4e |
 | Flagged reports for slots lost to a DSP reset | one complete report per occasion, flagged, then bit-exact | met in mid-slot and while reports leave; the mid-slot case runs past the restart | `runs/top-05-dsp-reset-mdio` |
 | HyperRAM capture of one occasion on eight antennas | 92.16 MB/s, about 87 ms | two slots (92,160 bytes) read back byte for byte; the 174-slot full-set case (87.0 ms) passes with read-outs at both ends and across a slot boundary; write rate derived 188.2 MB/s with every latency doubled, 189.9 MB/s over eight bursts in the unit bench | `runs/capture-01-first-runs`, `runs/capture-02-full-capacity` (commit 3f0b4cf), `runs/hram-01-controller` |
 | Fallback image and update | start the working image only after a complete update | met in the flash bench (update interrupted after each step, five corrupted records) and at the top level (update through host frames, fallback region refused); no device boot run | `runs/flash-01-controller` |
-| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 2 and 3 of 26356f0, seeds 1 to 3 of 3265a3e and seeds 2 to 4 of an intermediate netlist route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-06-third-image`, `runs/pnr-05-full-image` |
+| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 1, 2 and 4 of b0c370b, seeds 2 and 3 of 26356f0, seeds 1 to 3 of 3265a3e and seeds 2 to 4 of an intermediate netlist route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-07-fourth-image`, `runs/pnr-06-third-image`, `runs/pnr-05-full-image` |
 | Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | 130.0, 136.0, 124.4 and 138.2 MHz on four seeds, met | `runs/ooc-01-combining-loop`, commit f2b2dd0 |
-| Other units alone, grade 8 | a third above their clock | met in the records, except the register bus's RGMII receive clock (148.1 MHz against 167) and the host port (150.9 and 163.0 MHz on two of three seeds against 167) | `runs/ooc-05-second-path-fixes`, `runs/ooc-02-units` to `runs/ooc-04-host-management`, `runs/hram-01-controller`, `runs/flash-01-controller` |
+| Other units alone, grade 8 | a third above their clock | met in the records; after commit 8ffa909 the register bus reaches 170.2 and 169.3 MHz on the host clock and 198.3 and 180.2 on the RGMII receive clock (seeds 1 and 2), and the host port 187.6 MHz (seed 1) | `rtl/hostrx/README.md`, `runs/ooc-06-host-clock-paths`, `runs/ooc-05-second-path-fixes`, `runs/ooc-02-units` to `runs/ooc-04-host-management`, `runs/hram-01-controller`, `runs/flash-01-controller` |
 | Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 66,846 LUTs, 200 RAMs, 134 multipliers (*PRACH receiver specification*, section Resources) | `utilization.md` of `make synth`, commit 3265a3e |
 | Line coverage of the RTL by the top-level bench | 90% | 93.5% on the short set of commit 3f0b4cf with every unit, four folders below 90% on their own | `runs/top-06-coverage` |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification | `make model`, `doc/report_protocol_check.rst`, commit 5d2ca69 |
-| Whole image, logic cells after packing | about 64% (estimate) | 82% (69,229 of 83,640), flip-flops 66%, block RAMs 96% (200 of 208), multipliers 85% | `runs/pnr-06-third-image`, commit 26356f0 |
-| Whole image placed and routed, grade 8, committed seed 2 | every clock and hold met on the committed seed and one other seed | seed 2: DSP 92.78 MHz (target 92.16), right link 120.57, RGMII receive 140.04 and HyperRAM 108.66 met, host 123.20 (125) and left link 116.97 (120) missed; seed 1: both links and HyperRAM met, DSP 81.18, host 103.19 and RGMII receive 124.64 missed; seed 3: both links, RGMII receive and HyperRAM met, DSP 83.17 and host 105.22 missed; hold met and every crossing inside its bound on all three (worst 7.72 ns against 8.00 ns); seed 4 unfinished when recorded; not met | `runs/pnr-06-third-image`, commit 26356f0 |
+| Whole image, logic cells after packing | about 64% (estimate) | 82% (69,302 of 83,640), flip-flops 67%, block RAMs 96% (200 of 208), multipliers 85% | `runs/pnr-07-fourth-image`, commit b0c370b |
+| Whole image placed and routed, grade 8, committed seed 2 | every clock and hold met on the committed seed and one other seed | seed 2: DSP 92.40 MHz (target 92.16), host 125.45 (125), left link 125.83, right link 130.43, RGMII receive 125.09 and HyperRAM 114.01, all met; seed 1 misses DSP (86.08) and host (117.59); seed 4 misses DSP (82.64), host (115.47) and HyperRAM (96.68); seed 3 did not finish routing (104,884 arcs open after 14,623 s); hold met and every crossing inside its bound on the three routed seeds (worst 7.01 ns against 8.00 ns); not met | `runs/pnr-07-fourth-image`, commit b0c370b |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
-image runs in the background beside the other stages. Runs from a clean clone of commits 3dc30d0 and
-3c1b195 with an empty HOME took 27 and 24 minutes on this machine while four to eight placement
-runs shared it (11 passed, 0 failed each), of which synthesis took 26 and 23 minutes. This is
+image runs in the background beside the other stages. Runs from a clean clone of commits b0c370b and
+8ffa909 with an empty HOME took about 28 and 29 minutes (1,726 s for 8ffa909) on this machine while three or four placement
+runs shared it (11 passed, 0 failed each), of which synthesis took 26 minutes. This is
 above the twenty minutes that CI aims at.
 
 ## Known issues
@@ -93,37 +93,38 @@ above the twenty minutes that CI aims at.
 Each item is open and has its reason. The specification lists the open items of the design in
 its section Open items, and the review table gives the state of every finding.
 
-1. **Clocks of the routed image miss their targets.** On the committed seed 2 of commit 26356f0
-   (`runs/pnr-06-third-image`) the host clock reaches 123.20 MHz against 125 and the left link
-   116.97 against 120, while the DSP clock (92.78 MHz), the right link (120.57), the RGMII
-   receive and the HyperRAM clocks are met. Seeds 1 and 3 meet both links and miss the DSP clock
-   (81.18 and 83.17 MHz) and the host clock (103.19 and 105.22), and seed 1 misses the RGMII
-   receive clock by 0.3% (124.64 MHz). The limiting paths are new: the two link sides' copies of
-   the scheduler timing, which Yosys merged into one set that drives the readers' marker window
-   compares and FIFO reads of both sides (DSP, every seed), the report idle level into the DSP
-   reset request (host, seeds 1 and 3), a path into the data input of the report store's slice
-   (host, seed 2), the lane lock states into the training sequencer (left link, seed 2) and the
-   receive frame FIFO's write (seed 1). Seed 4 had not finished routing when the record was
-   written, so the four-seed record is incomplete, and no seed meets every clock.
-2. **Fixes after the routed netlist.** Commit 3f0b4cf adds the correlation scheduler's registered
-   head (the correlation engine alone rises from 118.8 to 157.4 MHz) and the lost-slot reports'
-   registered table entry. Its netlist was placed and routed beside the one of 26356f0. Seed 2
-   meets both links and the I/O clocks and misses the DSP (82.48 MHz, the merged timing copy) and
-   host (117.01, the store's read frame into the transmitter, placed 75 columns away) clocks, and
-   its other seeds did not finish. The main line then adds `keep` on the process that
-   holds each side's copy of the timing, a register on the report idle level and registers for
-   the lane states at the training sequencer, for the merged copies, the report idle level and
-   the lane lock states of item 1. The receive frame FIFO's write and the store's read frame into
-   the transmitter are not changed. These changes pass the unit benches and the top-level short set (clean-clone CI run of 3c1b195),
-   and its netlist gives the two sides' copies their own flip-flops, but no netlist that holds
-   them has been placed and routed.
-3. **Units that miss their out-of-context margin.** The register bus's RGMII receive clock
-   reaches 148.1 MHz alone against 167, on the receive frame FIFO's write pointer, and the host
-   port 150.9 and 163.0 MHz on two of three seeds, on the store's commit into the lost-slot
-   cursor (`runs/ooc-05-second-path-fixes`). The link side cannot be timed alone, because
-   nextpnr's out-of-context mode refuses its DELAYF cells. Router1 needs 76 to more than 188
-   minutes per seed on this image, which limits the runs a session can finish, and router2 does
-   not converge on it.
+1. **Only one seed of the routed image meets every clock.** Seed 2 of commit b0c370b
+   (`runs/pnr-07-fourth-image`) meets all six clocks, hold and every crossing bound, with thin
+   margins (DSP 92.40 MHz against 92.16, host 125.45 against 125, RGMII receive 125.09 against
+   125). Seed 1 misses the DSP clock (86.08 MHz, FFT lane 2's butterfly output into its twiddle
+   product, 8.16 ns of routing on a crowded die) and the host clock (117.59, the request engine's
+   command address into the flash controller). Seed 4 misses the DSP clock (82.64, the DSP
+   register bridge's address through the injection write decode, 10.34 ns of routing across the
+   die), the host clock (115.47, the receive frame FIFO's fetch into its read pointer's Gray code)
+   and the HyperRAM clock (96.68, the controller's first-data count into the capture FIFO's fetch
+   and read pointer). Seed 3 did not finish routing (104,884 arcs open after 14,623 s) and counts
+   as failed. The requirement that a second seed meets every clock is not met.
+2. **Fixes after the routed netlist.** Commit 8ffa909 holds each FIFO pointer plus one and its
+   Gray code in registers, so the fetch or write decision only selects between registered
+   values, and registers the DSP core's injection write decode. Those are the causes of the
+   host and HyperRAM misses of seed 4 and of its DSP miss, and they also shorten the met DSP,
+   HyperRAM and RGMII receive paths of seed 2. The change passes the unit benches, the
+   top-level short set (27 passed) and a clean-clone CI run, but its netlist has not been placed
+   and routed, so its effect on the whole image is not known. The injection registers are not
+   written by any top-level case, so the one-cycle later arming is checked by lint and
+   synthesis only. Three candidates that remove logic from the accumulators and window
+   selection (about 840 LUTs over the units alone) are not merged: the accumulator one trades
+   470 LUTs for 952 flip-flops and lowers the accumulators alone from 143.5 to 131.8 MHz, and
+   none has run in the top-level bench.
+3. **Units that miss their out-of-context margin.** `runs/ooc-05-second-path-fixes` names the
+   receive frame FIFO's write pointer as the register bus's RGMII receive path; the path was the
+   receive header check of `mac_rx` in front of it, which a shift register now replaces
+   (`rtl/hostrx/README.md`, section on the receive header). The link side cannot be timed
+   alone, because nextpnr's out-of-context mode refuses its DELAYF cells. Router1 needs 136 to
+   more than 244 minutes per seed on this image, which limits the runs a session can finish,
+   and router2 does not converge on it. `flow/run_stages.sh` stops a stage after an hour in CI,
+   because `tb/hostrx` ran for more than 30 minutes once when its receive path failed and its
+   own simulation limit never ended the run; the cause of that limit not acting is not found.
 4. **The HyperRAM read capture has little margin.** The delay line covers 3.2 ns of the 5 ns
    beat. Where calibration finds the RWDS edge at taps 28 to 99, 0.25 ns remain at the nominal tap
    delay, and none if the taps are 20% off. A phase-shifted PLL output for capture would widen it.
