@@ -326,7 +326,7 @@ correlation lanes is the same pipeline on conjugated input.
      - Arch. 2
    * - FFT-FN-02
      - A block shall start with ``blk_tick`` (every 128 cycles from reset) and 128 consecutive
-       valid inputs. Its first output shall appear 151 cycles after that tick, followed by 127
+       valid inputs. Its first output shall appear 152 cycles after that tick, followed by 127
        more on consecutive cycles, each with its bin index (``sp_bin``) and the block's tag.
      - Arch. 3
    * - FFT-ER-01
@@ -2029,14 +2029,14 @@ measured figure above it is a finding, and the derivation is never moved to fit 
      - 3.624 µs
    * - Window ready, burst, FFT, blanking delay and accumulation of window 28
      - 11 cycles to the ready mark and between units, 128 to the round boundary, 1,280 to the
-       last round, 4 to read the ring, 151 of FFT latency and 128 outputs, 160 for window
-       selection, 12 for the accumulator, 1,874 in all
-     - 20.334 µs
+       last round, 4 to read the ring, 152 of FFT latency and 128 outputs, 160 for window
+       selection, 12 for the accumulator, 1,875 in all
+     - 20.345 µs
    * - Set L correlations
      - 128 to the next FFT block tick, 4 to issue, 16 of read lead (the accumulator read
-       latency of 5 and 11 more), 21 more blocks of 128, 151 of FFT latency, 127 more outputs,
-       3 of power and 1 for the strobe, 3,118 in all
-     - 33.833 µs
+       latency of 5 and 11 more), 21 more blocks of 128, 152 of FFT latency, 127 more outputs,
+       3 of power and 1 for the strobe, 3,119 in all
+     - 33.843 µs
    * - Combining, decision and report into the frame store
      - 301 from the last profile to the last report word in the order of the correlation
        scheduler, 81 for the report sender to pass four reports that leave the formatter back
@@ -2055,11 +2055,11 @@ measured figure above it is a finding, and the derivation is never moved to fit 
      -
      - 130.7 µs
 
-The stages add up to 130.654 µs, and the bound is rounded up to 130.7 µs, which leaves 19.3 µs
+The stages add up to 130.675 µs, and the bound is rounded up to 130.7 µs, which leaves 19.3 µs
 of the 150 µs limit. The combining stage assumes the block order that the correlation scheduler
 produces. For any other order the combining unit needs up to 521 cycles, and the total would
 grow by 2.4 µs. The correlation stage is the full table, two roots in every occasion. With one
-root per occasion it takes 1,710 cycles. The register stage that each link side keeps for the
+root per occasion it takes 1,711 cycles. The register stage that each link side keeps for the
 sample timing adds no cycle to the link stage, because the scheduler sends that timing one cycle
 ahead.
 

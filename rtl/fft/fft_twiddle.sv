@@ -1,8 +1,9 @@
 // SDF twiddle multiplier
 
 module fft_twiddle #(
-  parameter int       SIZE  = 128,
-  parameter bit [6:0] START = 7'd0
+  parameter int       SIZE   = 128,
+  parameter bit [6:0] START  = 7'd0,
+  parameter bit       IN_REG = 1'b0   // one more register in front of the multipliers
 ) (
   input  logic               clk,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -41,17 +42,26 @@ module fft_twiddle #(
   endfunction
 
   // Fill the coefficient table in phase order, read ahead by the cycles that the table
-  // takes to reach the multipliers. The data goes straight in from the register of the
-  // butterfly before.
-  localparam int AHEAD = (SIZE >= 128) ? 2 : 1;
+  // takes to reach the multipliers, less the data's own input register where there is one.
+  localparam int AHEAD = ((SIZE >= 128) ? 2 : 1) - (IN_REG ? 1 : 0);
 
   logic [33:0] table_rom [SIZE];
   initial begin
     for (int p = 0; p < SIZE; p++) table_rom[p] = twiddle((p + int'(START) + AHEAD) % SIZE);
   end
 
-  assign x_re = in_re;
-  assign x_im = in_im;
+  // Take the data from the butterfly before, or from a register of its own
+  // The register splits the route from the butterfly to the multipliers, which the crowded
+  // image spreads across several tiles. It adds one cycle to this unit's latency.
+  if (IN_REG) begin : g_in_reg
+    always_ff @(posedge clk) begin
+      x_re <= in_re;
+      x_im <= in_im;
+    end
+  end else begin : g_in_wire
+    assign x_re = in_re;
+    assign x_im = in_im;
+  end
 
   if (SIZE >= 128) begin : g_block
     logic [33:0] w_rom;

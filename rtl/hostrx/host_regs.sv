@@ -134,11 +134,29 @@ module host_regs
     words[12] = {16'd0, bridge_errors};
   end
 
-  // Pass flash words to the controller port, read data follows a cycle later
-  assign flash_addr  = access_address[8:2];
-  assign flash_wdata = access_wdata;
-  assign flash_we    = access_valid && access_write && flash_word && flash_ready;
-  assign flash_re    = access_valid && !access_write && flash_word;
+  // Pass flash words to the controller port from registers, read data follows a cycle later
+  // The controller lies by the flash pins, so the port starts at flip-flops here and the
+  // master's address does not run through the word decode to the far side of the die.
+  logic flash_sent;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      flash_we   <= 1'b0;
+      flash_re   <= 1'b0;
+      flash_sent <= 1'b0;
+    end else begin
+      flash_we   <= access_valid && access_write && flash_word && flash_ready;
+      flash_re   <= access_valid && !access_write && flash_word;
+      flash_sent <= access_valid && flash_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_valid && flash_word) begin
+      flash_addr  <= access_address[8:2];
+      flash_wdata <= access_wdata;
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -182,9 +200,9 @@ module host_regs
         access_resp <= RESP_OKAY;
       end
 
-      if (access_valid && flash_word) begin
-        flash_pending <= 1'b1;
-      end else if (access_valid) begin
+      if (flash_sent) flash_pending <= 1'b1;
+
+      if (access_valid && !flash_word) begin
         if (late_word) begin
           late_pending <= 1'b1;
         end else begin

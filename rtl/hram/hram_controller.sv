@@ -70,7 +70,9 @@ module hram_controller
   logic        register_write;
   logic        memory_write;
   logic [9:0]  data_end, read_limit, window_start;
+  logic [9:0]  data_phase_m1, data_end_m1;
   logic        burst_ends;
+  logic        write_window;
 
   assign register_write = burst_register && !burst_read;
   assign memory_write   = !burst_register && !burst_read;
@@ -131,12 +133,39 @@ module hram_controller
       if (memory_write && phase >= 10'd5) begin
         rwds_oe  = 1'b1;
         rwds_out = phase < 10'd6 || phase < data_phase;
-        if (phase >= 10'd6 && phase >= data_phase) begin
+        if (write_window) begin
           {dq_rise, dq_fall} = wr_data;
           wr_taken           = 1'b1;
         end
       end
     end
+  end
+
+  // Write data window from a register
+  // The window opens at data_phase and closes at data_end of a memory write. It is set and
+  // cleared a phase ahead, from copies of both bounds less one taken in phase 5, so that the
+  // data handshake towards the capture FIFO starts at a flip-flop instead of the phase compares.
+  // 3 + LATENCY is at least 7, so both bounds less one are at least 6 and the copies are
+  // in place before they are compared.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_window <= 1'b0;
+    end else if (state == BURST && memory_write && phase >= 10'd6 && phase == data_phase_m1) begin
+      write_window <= 1'b1;
+    end else if (state != BURST || phase == data_end_m1) begin
+      write_window <= 1'b0;
+    end
+  end
+
+  if (3 + LATENCY < 7) begin : g_latency_check
+    $error("the write window needs 3 + LATENCY of at least 7");
+  end
+
+  // The registered window equals the phase compares it replaces
+  always_ff @(posedge clk) begin
+    if (!rst) assert (write_window == (cs_active && memory_write && phase >= 10'd6 &&
+                                       phase >= data_phase))
+      else $error("write window %0b at phase %0d", write_window, phase);
   end
 
   // Stage 1
@@ -327,6 +356,8 @@ module hram_controller
       phase           <= '0;
       data_phase      <= 10'd7;
       data_end        <= 10'd8;
+      data_phase_m1   <= 10'd6;
+      data_end_m1     <= 10'd7;
       read_limit      <= 10'd8;
       window_start    <= 10'd9;
       burst_read      <= 1'b0;
@@ -439,8 +470,10 @@ module hram_controller
 
           // Take the latency from RWDS in the last command-address clock
           if (phase == 10'd5) begin
-            data_phase   <= first_data;
-            data_end     <= first_data + 10'(burst_last_word) + 10'd1;
+            data_phase    <= first_data;
+            data_end      <= first_data + 10'(burst_last_word) + 10'd1;
+            data_phase_m1 <= first_data - 10'd1;
+            data_end_m1   <= first_data + 10'(burst_last_word);
             read_limit   <= first_data + 10'(burst_last_word) + 10'(1 + READ_TAIL);
             window_start <= first_data + 10'd2;
           end

@@ -9,8 +9,12 @@ module link_reader #(
   input  logic        clk,
   input  logic        rst,
   input  logic        smp_stb,
-  input  logic [13:0] smp_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [13:0] smp_n,         // for the check of the marker flags in simulation
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        slot_start,
+  input  logic        marker_wait,   // smp_n at or past the start of the marker window
+  input  logic        marker_in,     // smp_n inside the marker window
 
   // Elastic FIFO read side
   input  logic        rd_valid,
@@ -43,8 +47,18 @@ module link_reader #(
   assign head_marker = head_valid && head[24];
   assign head_lost   = head_valid && head[25];
   assign head_sample = head_valid && !head[24] && !head[25];
-  assign in_window   = smp_n >= 14'(WINDOW_LO) && smp_n <= 14'(WINDOW_HI);
-  assign waiting     = smp_n >= 14'(WINDOW_LO);
+  // Take the window from the scheduler's flags rather than comparing the count here
+  // The flags come from registers beside the count, so the FIFO's fetch decision below waits
+  // for no 14-bit compare.
+  assign in_window   = marker_in;
+  assign waiting     = marker_wait;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst) assert (marker_wait == (smp_n >= 14'(WINDOW_LO)) &&
+                      marker_in == (smp_n >= 14'(WINDOW_LO) && smp_n <= 14'(WINDOW_HI)))
+      else $error("link_reader: marker flags %b %b with count %0d", marker_wait, marker_in, smp_n);
+`endif
 
   // Join at a slot start on a marker that came inside the window
   assign join_ok = head_marker && !head_lost && window == INSIDE && link_ready;

@@ -28,6 +28,8 @@ module link_side #(
   input  logic             smp_stb_next,
   input  logic [13:0]      smp_n_next,
   input  logic             slot_start_next,
+  input  logic             marker_wait_next,
+  input  logic             marker_in_next,
   output logic [3:0][11:0] ant_re,
   output logic [3:0][11:0] ant_im,
   output logic [3:0]       ant_lost,
@@ -65,7 +67,7 @@ module link_side #(
   logic [3:0][8:0]  level;
 
   logic [2:0]       activity;
-  logic             smp_stb, slot_start;
+  logic             smp_stb, slot_start, marker_wait, marker_in;
   logic [13:0]      smp_n;
 
   // Edge clock and divided system clock
@@ -129,10 +131,15 @@ module link_side #(
   // set that drives all eight readers across the die.
   (* keep *)
   always_ff @(posedge clk_dsp) begin
-    smp_stb    <= smp_stb_next;
-    smp_n      <= smp_n_next;
-    slot_start <= slot_start_next;
+    smp_stb     <= smp_stb_next;
+    slot_start  <= slot_start_next;
+    marker_wait <= marker_wait_next;
+    marker_in   <= marker_in_next;
   end
+
+  // The count itself serves only the readers' check of the marker flags in simulation, and
+  // synthesis removes it
+  always_ff @(posedge clk_dsp) smp_n <= smp_n_next;
 
   // Register the FIFO levels for the register block
   // A level is a Gray decode and a subtraction, too much to pass through the status select.
@@ -161,6 +168,7 @@ module link_side #(
 
     link_reader #(.RELEASE(RELEASE), .MARKER_LAG(MARKER_LAG), .WINDOW(WINDOW)) reader (
       .clk(clk_dsp), .rst(rst_dsp), .smp_stb(smp_stb), .smp_n(smp_n), .slot_start(slot_start),
+      .marker_wait(marker_wait), .marker_in(marker_in),
       .rd_valid(rd_valid[a]), .rd_data(rd_data[a]), .rd_ready(rd_ready[a]),
       .marker_seen(marker_seen[a]), .link_ready(link_ready[a]),
       .ant_re(ant_re[a]), .ant_im(ant_im[a]), .ant_lost(ant_lost[a]), .joined(ant_joined[a]),

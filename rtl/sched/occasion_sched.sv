@@ -6,7 +6,11 @@ module occasion_sched
   // Th[n] in bits 16n-16 to 16n-1
   parameter logic [16*THRESHOLDS-1:0] THRESHOLD_RESET = prach_tables_pkg::THRESHOLD_DEFAULT_FLAT,
   // Input samples from the frame-sync boundary to the first slot start
-  parameter int RELEASE_SAMPLES = 92
+  parameter int RELEASE_SAMPLES = 92,
+  // Link marker window: the marker of a slot reaches the readers MARKER_LAG samples after the
+  // release point, and is admitted within MARKER_WINDOW samples either side
+  parameter int MARKER_LAG      = 6,
+  parameter int MARKER_WINDOW   = 31
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -21,6 +25,8 @@ module occasion_sched
   output logic                smp_stb_next,
   output logic [13:0]         smp_n_next,
   output logic                slot_start_next,
+  output logic                marker_wait_next,
+  output logic                marker_in_next,
   output logic [31:0]         slot_count,
   output logic                slot_buf,
   output logic [4:0]          frame_slot,
@@ -50,6 +56,12 @@ module occasion_sched
   localparam int FRAME_CYCLES   = SLOT_CYCLES * FRAME_SLOTS;
   localparam int SYNC_TOLERANCE = 2;
   localparam int RELEASE_CYCLES = 3 * RELEASE_SAMPLES;
+  localparam int MARKER_LO      = SLOT_SAMPLES - RELEASE_SAMPLES + MARKER_LAG - MARKER_WINDOW;
+  localparam int MARKER_HI      = SLOT_SAMPLES - RELEASE_SAMPLES + MARKER_LAG + MARKER_WINDOW;
+
+  if (MARKER_LO < 1 || MARKER_HI >= SLOT_SAMPLES - 1) begin : g_marker_check
+    $error("the marker window must lie inside the slot, away from its first and last sample");
+  end
 
   // Fields as numbered in the register map: 3o enable and kf, 3o + 1 and
   // 3o + 2 the roots, 12 mask, 13 Bq, 13 + n Th[n]
@@ -70,6 +82,7 @@ module occasion_sched
   logic        running, sampling, relock_pending, seen_this_frame;
   logic [1:0]  phase;
   logic        smp_n_zero, smp_n_last, release_cycle;
+  logic        marker_wait, marker_in;
   logic [19:0] frame_cycle;
   logic [19:0] candidate;
   logic        candidate_valid;
@@ -110,6 +123,8 @@ module occasion_sched
     smp_n_next      = smp_n;
     smp_n_zero_next = smp_n_zero;
     smp_n_last_next = smp_n_last;
+    marker_wait_next = marker_wait;
+    marker_in_next   = marker_in;
     if (running) begin
       if (first_slot) begin
         sampling_next   = 1'b1;
@@ -117,12 +132,17 @@ module occasion_sched
         smp_n_next      = '0;
         smp_n_zero_next = 1'b1;
         smp_n_last_next = 1'b0;
+        marker_wait_next = 1'b0;
+        marker_in_next   = 1'b0;
       end else if (sampling) begin
         phase_next = phase == 2'd2 ? 2'd0 : phase + 2'd1;
         if (phase == 2'd2) begin
           smp_n_next      = smp_n_last ? '0 : smp_n + 14'd1;
           smp_n_zero_next = smp_n_last;
           smp_n_last_next = !smp_n_last && smp_n == 14'(SLOT_SAMPLES - 2);
+          marker_wait_next = !smp_n_last && (marker_wait || smp_n == 14'(MARKER_LO - 1));
+          marker_in_next   = !smp_n_last && (smp_n == 14'(MARKER_LO - 1) ||
+                                             (marker_in && smp_n != 14'(MARKER_HI)));
         end
       end
 
@@ -132,6 +152,8 @@ module occasion_sched
         smp_n_next      = '0;
         smp_n_zero_next = 1'b1;
         smp_n_last_next = 1'b0;
+        marker_wait_next = 1'b0;
+        marker_in_next   = 1'b0;
       end
     end
   end
@@ -146,6 +168,8 @@ module occasion_sched
       smp_n          <= '0;
       smp_n_zero     <= 1'b1;
       smp_n_last     <= 1'b0;
+      marker_wait    <= 1'b0;
+      marker_in      <= 1'b0;
       release_cycle  <= RELEASE_CYCLES == 1;
       frame_slot     <= '0;
       frame_cycle    <= '0;
@@ -156,6 +180,8 @@ module occasion_sched
       smp_n      <= smp_n_next;
       smp_n_zero <= smp_n_zero_next;
       smp_n_last <= smp_n_last_next;
+      marker_wait <= marker_wait_next;
+      marker_in   <= marker_in_next;
 
       if (!running) begin
         if (sync_pulse) begin
@@ -188,7 +214,9 @@ module occasion_sched
   // Decode the slot start from a flag kept beside the sample count
   // slot_start reaches every link reader and extractor across the die, so it must not wait for
   // a 14-bit compare in the same cycle. The zero and last flags follow every write of the count,
-  // and the release flag is set a cycle ahead of the frame cycle it marks.
+  // and the release flag is set a cycle ahead of the frame cycle it marks. The marker flags, from
+  // the start of the marker window on and inside it, follow the count in the same way, so that
+  // the link readers decide on their elastic FIFOs without comparing the count.
 
   assign smp_stb    = sampling && phase == 2'd0;
   assign slot_start = smp_stb && smp_n_zero;
@@ -219,6 +247,10 @@ module occasion_sched
         else $error("occasion_sched: sample count zero flag %b with count %0d", smp_n_zero, smp_n);
       assert (smp_n_last == (smp_n == 14'(SLOT_SAMPLES - 1)))
         else $error("occasion_sched: sample count last flag %b with count %0d", smp_n_last, smp_n);
+      assert (marker_wait == (smp_n >= 14'(MARKER_LO)) &&
+              marker_in == (smp_n >= 14'(MARKER_LO) && smp_n <= 14'(MARKER_HI)))
+        else $error("occasion_sched: marker flags %b %b with count %0d", marker_wait, marker_in,
+                    smp_n);
       assert (release_cycle == (frame_cycle == 20'(RELEASE_CYCLES - 1)))
         else $error("occasion_sched: release flag %b with frame cycle %0d", release_cycle,
                     frame_cycle);

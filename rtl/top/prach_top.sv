@@ -106,6 +106,7 @@ module prach_top
   logic [13:0]         smp_n;
   logic                smp_stb_next, slot_start_next;
   logic [13:0]         smp_n_next;
+  logic                marker_wait_next, marker_in_next;
   logic [31:0]         slot_count;
   logic                release_valid, release_buf;
   active_table_t [1:0] active_table;
@@ -117,7 +118,7 @@ module prach_top
   occasion_sched scheduler (
     .clk(clk_dsp), .rst(rst_dsp), .frame_sync,
     .smp_stb, .smp_n, .slot_start, .smp_stb_next, .smp_n_next, .slot_start_next,
-    .slot_count, .slot_buf, .frame_slot(), .locked(),
+    .marker_wait_next, .marker_in_next, .slot_count, .slot_buf, .frame_slot(), .locked(),
     .reg_addr(sched_addr), .reg_wdata(sched_wdata), .reg_we(sched_we),
     .reg_rdata(sched_rdata), .reg_ready(sched_ready),
     .release_valid, .release_buf,
@@ -146,6 +147,7 @@ module prach_top
     .clk_host, .rst_free(rst_power), .retrain(left_reset_request),
     .clock_ok(left_clock_ok), .drop_count(left_drops),
     .clk_dsp, .rst_dsp, .smp_stb_next, .smp_n_next, .slot_start_next,
+    .marker_wait_next, .marker_in_next,
     .ant_re(ant_re[3:0]), .ant_im(ant_im[3:0]), .ant_lost(ant_lost[3:0]),
     .ant_joined(ant_joined[3:0]),
     .underflow_count(link_underflow[3:0]), .window_count(link_marker[3:0]),
@@ -172,6 +174,7 @@ module prach_top
     .clk_host, .rst_free(rst_power), .retrain(right_reset_request),
     .clock_ok(right_clock_ok), .drop_count(right_drops),
     .clk_dsp, .rst_dsp, .smp_stb_next, .smp_n_next, .slot_start_next,
+    .marker_wait_next, .marker_in_next,
     .ant_re(ant_re[7:4]), .ant_im(ant_im[7:4]), .ant_lost(ant_lost[7:4]),
     .ant_joined(ant_joined[7:4]),
     .underflow_count(link_underflow[7:4]), .window_count(link_marker[7:4]),

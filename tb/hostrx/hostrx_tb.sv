@@ -96,6 +96,7 @@ module hostrx_tb;
   occasion_sched scheduler (
     .clk(clk_dsp), .rst(rst_dsp), .frame_sync(1'b0),
     .smp_stb(), .smp_n(), .slot_start(), .smp_stb_next(), .smp_n_next(), .slot_start_next(),
+    .marker_wait_next(), .marker_in_next(),
     .slot_count(), .slot_buf(), .frame_slot(), .locked(),
     .reg_addr(sched_addr), .reg_wdata(sched_wdata), .reg_we(sched_we),
     .reg_rdata(sched_rdata), .reg_ready(sched_ready),

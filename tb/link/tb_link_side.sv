@@ -69,6 +69,8 @@ module tb_link_side;
   logic             smp_stb_next = 1'b0;
   logic [13:0]      smp_n_next = '0;
   logic             slot_start_next = 1'b0;
+  logic             marker_wait_next = 1'b0;
+  logic             marker_in_next = 1'b0;
   logic             clock_ok, clk_link, rst_link;
   logic [15:0]      drop_count;
   logic [3:0][11:0] ant_re, ant_im;
@@ -85,7 +87,8 @@ module tb_link_side;
     .fwd_clk(fwd_clk), .lane_pad(lane_pad), .clk_host(clk_host), .rst_free(rst_free),
     .retrain(retrain), .clock_ok(clock_ok), .drop_count(drop_count), .clk_dsp(clk_dsp),
     .rst_dsp(rst_dsp), .smp_stb_next(smp_stb_next), .smp_n_next(smp_n_next),
-    .slot_start_next(slot_start_next),
+    .slot_start_next(slot_start_next), .marker_wait_next(marker_wait_next),
+    .marker_in_next(marker_in_next),
     .ant_re(ant_re), .ant_im(ant_im), .ant_lost(ant_lost), .ant_joined(ant_joined),
     .underflow_count(underflow_count), .window_count(window_count), .clk_link(clk_link),
     .rst_link(rst_link), .lane_trained(lane_trained), .lane_locked(lane_locked),
@@ -308,6 +311,13 @@ module tb_link_side;
       relative = ahead / 3 - LEAD_SAMPLES - RELEASE;
       smp_n_next <= 14'(((relative % SLOT_SAMPLES) + SLOT_SAMPLES) % SLOT_SAMPLES);
       slot_start_next <= ((relative % SLOT_SAMPLES) + SLOT_SAMPLES) % SLOT_SAMPLES == 0;
+      // The marker window as the scheduler flags it, from the defaults of the side
+      marker_wait_next <= ((relative % SLOT_SAMPLES) + SLOT_SAMPLES) % SLOT_SAMPLES >=
+                          SLOT_SAMPLES - RELEASE + 6 - 31;
+      marker_in_next <= ((relative % SLOT_SAMPLES) + SLOT_SAMPLES) % SLOT_SAMPLES >=
+                          SLOT_SAMPLES - RELEASE + 6 - 31 &&
+                        ((relative % SLOT_SAMPLES) + SLOT_SAMPLES) % SLOT_SAMPLES <=
+                          SLOT_SAMPLES - RELEASE + 6 + 31;
     end
   end
 

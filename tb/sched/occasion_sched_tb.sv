@@ -10,7 +10,8 @@ module occasion_sched_tb;
   logic clk = 0, rst = 1, frame_sync = 0;
   logic smp_stb, slot_start, slot_buf, locked, reg_ready;
   logic [13:0] smp_n;
-  logic smp_stb_next, slot_start_next;
+  logic smp_stb_next, slot_start_next, marker_wait_next, marker_in_next;
+  logic wait_copy, in_copy;
   logic [13:0] smp_n_next;
   logic [31:0] slot_count;
   logic [4:0]  frame_slot;
@@ -70,7 +71,9 @@ module occasion_sched_tb;
   int          ahead_errors = 0;
 
   always @(posedge clk) begin
-    if (!rst && (stb_copy != smp_stb || n_copy != smp_n || start_copy != slot_start)) begin
+    if (!rst && (stb_copy != smp_stb || n_copy != smp_n || start_copy != slot_start ||
+                 wait_copy != (smp_n >= 14'd15243) ||
+                 in_copy != (smp_n >= 14'd15243 && smp_n <= 14'd15305))) begin
       if (ahead_errors < 3)
         $display("cycle %0d: copy %b %0d %b, scheduler %b %0d %b", cycle, stb_copy, n_copy,
                  start_copy, smp_stb, smp_n, slot_start);
@@ -79,6 +82,8 @@ module occasion_sched_tb;
     stb_copy   <= smp_stb_next;
     n_copy     <= smp_n_next;
     start_copy <= slot_start_next;
+    wait_copy  <= marker_wait_next;
+    in_copy    <= marker_in_next;
   end
 
   task automatic pulse_at(input longint at_cycle);
