@@ -248,9 +248,16 @@ in TC-MOD-02.
        are handled as it states.
      - TOP-IF-01, HST-FN-04
    * - TC-TOP-17
-     - top, new case
+     - top, ``top_inject`` (single errors); new case for the rest
      - Single and double errors injected into each accumulator unit and each occasion's profile
        sums, and a parity error into each table field. Report flags and counters follow.
+       ``top_inject`` arms a single error in all four accumulator units and in the profile
+       store of occasion 0 by ``ACC_INJECT`` and ``PROFILE_INJECT`` during case slot 0. Every
+       report stays bit-exact, each ``ACC_CORRECTED`` counter and the corrected half of
+       ``PROFILE_ERRORS`` read 1 after that slot's reports, and the uncorrectable counters 0.
+       With the injection write decode mutated so that unit 0 and the profile store are not
+       armed, the case fails on both counters. Double errors, the other three occasions and
+       table parity are not run at the top level.
      - ACC-FN-02, COR-ER-01, CMB-FN-07, CMB-ER-01, SCH-ER-01, SCH-ER-02
    * - TC-TOP-18
      - top, ``top_capture``, ``top_capture_stall``, ``top_capture_reset``
