@@ -2030,8 +2030,8 @@ measured figure above it is a finding, and the derivation is never moved to fit 
    * - Window ready, burst, FFT, blanking delay and accumulation of window 28
      - 11 cycles to the ready mark and between units, 128 to the round boundary, 1,280 to the
        last round, 4 to read the ring, 152 of FFT latency and 128 outputs, 160 for window
-       selection, 12 for the accumulator, 1,875 in all
-     - 20.345 µs
+       selection, 13 for the accumulator, 1,876 in all
+     - 20.356 µs
    * - Set L correlations
      - 128 to the next FFT block tick, 4 to issue, 16 of read lead (the accumulator read
        latency of 5 and 11 more), 21 more blocks of 128, 152 of FFT latency, 127 more outputs,
@@ -2055,7 +2055,7 @@ measured figure above it is a finding, and the derivation is never moved to fit 
      -
      - 130.7 µs
 
-The stages add up to 130.675 µs, and the bound is rounded up to 130.7 µs, which leaves 19.3 µs
+The stages add up to 130.686 µs, and the bound is rounded up to 130.7 µs, which leaves 19.3 µs
 of the 150 µs limit. The combining stage assumes the block order that the correlation scheduler
 produces. For any other order the combining unit needs up to 521 cycles, and the total would
 grow by 2.4 µs. The correlation stage is the full table, two roots in every occasion. With one

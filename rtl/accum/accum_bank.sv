@@ -130,6 +130,8 @@ module accum_bank #(
   // choice and the clear each get a register stage because the marks of one set sit in all
   // four units.
   logic [31:0] finished [4];
+  logic [3:0]  mark_clear, mark_e, mark_l, mark_buf;
+  logic [3:0][2:0] mark_ant;
   logic [3:0]  full;
   logic [3:0]  clear;
   logic [3:0]  pending;
@@ -142,6 +144,19 @@ module accum_bank #(
     for (int index = 3; index >= 0; index--)
       if (pending[index])
         choice = 4'b1 << index;
+  end
+
+  // Decode each unit's window end into a register beside the unit first
+  // The marks of one set sit in all four units, spread over the die, so the decode does not
+  // share a cycle with the long route to the marks. It delays acc_done by one cycle.
+  always_ff @(posedge clk) begin
+    for (int unit = 0; unit < 4; unit++) begin
+      mark_clear[unit] <= !rst && win_done[unit] && win_done_win[unit] == 5'd0;
+      mark_e[unit]     <= !rst && win_done[unit] && win_done_win[unit] == 5'd25;
+      mark_l[unit]     <= !rst && win_done[unit] && win_done_win[unit] == 5'd28;
+      mark_buf[unit]   <= win_done_buf[unit];
+      mark_ant[unit]   <= win_done_ant[unit];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -164,17 +179,14 @@ module accum_bank #(
       acc_done_set <= choice[3] || choice[2];
       acc_done_buf <= choice[3] || choice[1];
 
-      for (int unit = 0; unit < 4; unit++)
-        if (win_done[unit]) begin
-          if (win_done_win[unit] == 5'd0) begin
-            finished[{1'b0, win_done_buf[unit]}][{2'(unit), win_done_ant[unit]}] <= 1'b0;
-            finished[{1'b1, win_done_buf[unit]}][{2'(unit), win_done_ant[unit]}] <= 1'b0;
-          end
-          if (win_done_win[unit] == 5'd25)
-            finished[{1'b0, win_done_buf[unit]}][{2'(unit), win_done_ant[unit]}] <= 1'b1;
-          if (win_done_win[unit] == 5'd28)
-            finished[{1'b1, win_done_buf[unit]}][{2'(unit), win_done_ant[unit]}] <= 1'b1;
+      for (int unit = 0; unit < 4; unit++) begin
+        if (mark_clear[unit]) begin
+          finished[{1'b0, mark_buf[unit]}][{2'(unit), mark_ant[unit]}] <= 1'b0;
+          finished[{1'b1, mark_buf[unit]}][{2'(unit), mark_ant[unit]}] <= 1'b0;
         end
+        if (mark_e[unit]) finished[{1'b0, mark_buf[unit]}][{2'(unit), mark_ant[unit]}] <= 1'b1;
+        if (mark_l[unit]) finished[{1'b1, mark_buf[unit]}][{2'(unit), mark_ant[unit]}] <= 1'b1;
+      end
     end
   end
 

@@ -1,6 +1,7 @@
 // DSP register blocks
 
 module dsp_regs (
+  input  logic             clk,
   input  logic             rst,
 
   // Bridge port
@@ -91,8 +92,9 @@ module dsp_regs (
   end
 
   // Select the local words
-  // The bridge takes the data two cycles after the address, so the local words
-  // need no register to line up with the blocks.
+  // The bridge takes the data two cycles after the address. The blocks register their read
+  // data once and this block registers the selected word again, so the address reaches no
+  // select of another block in the same cycle.
   logic [15:0] link_word;
 
   assign link_word = word[3] ? link_marker[word[2:0]] : link_underflow[word[2:0]];
@@ -111,12 +113,12 @@ module dsp_regs (
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     unique case (source)
-      FROM_SCHED:   reg_rdata = sched_rdata;
-      FROM_CORE:    reg_rdata = core_rdata;
-      FROM_CAPTURE: reg_rdata = capture_rdata;
-      default:      reg_rdata = local_rdata;
+      FROM_SCHED:   reg_rdata <= sched_rdata;
+      FROM_CORE:    reg_rdata <= core_rdata;
+      FROM_CAPTURE: reg_rdata <= capture_rdata;
+      default:      reg_rdata <= local_rdata;
     endcase
   end
 

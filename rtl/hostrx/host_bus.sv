@@ -420,7 +420,7 @@ module host_bus
 
   // Register blocks in their own domains
   dsp_regs dsp_block (
-    .rst(rst_dsp),
+    .clk(clk_dsp), .rst(rst_dsp),
     .reg_address(dsp_address), .reg_wdata(dsp_wdata), .reg_we(dsp_we),
     .reg_rdata(dsp_rdata), .reg_ready(dsp_ready),
     .sched_addr, .sched_wdata, .sched_we, .sched_rdata, .sched_ready,

@@ -137,19 +137,26 @@ module host_regs
   // Pass flash words to the controller port from registers, read data follows a cycle later
   // The controller lies by the flash pins, so the port starts at flip-flops here and the
   // master's address does not run through the word decode to the far side of the die.
-  logic flash_sent;
+  logic        flash_sent, flash_back;
+  logic [31:0] flash_rdata_q;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       flash_we   <= 1'b0;
       flash_re   <= 1'b0;
       flash_sent <= 1'b0;
+      flash_back <= 1'b0;
     end else begin
       flash_we   <= access_valid && access_write && flash_word && flash_ready;
       flash_re   <= access_valid && !access_write && flash_word;
       flash_sent <= access_valid && flash_word;
+      flash_back <= flash_sent;
     end
   end
+
+  // Register the controller's read data before the answer select
+  // The page buffer's output has no register of its own and lies by the flash pins.
+  always_ff @(posedge clk) flash_rdata_q <= flash_rdata;
 
   always_ff @(posedge clk) begin
     if (access_valid && flash_word) begin
@@ -200,7 +207,7 @@ module host_regs
         access_resp <= RESP_OKAY;
       end
 
-      if (flash_sent) flash_pending <= 1'b1;
+      if (flash_back) flash_pending <= 1'b1;
 
       if (access_valid && !flash_word) begin
         if (late_word) begin
@@ -259,7 +266,7 @@ module host_regs
   // Read a local word or the flash port, zero once the answer is taken
   always_ff @(posedge clk) begin
     if (rst || access_taken)              access_rdata <= '0;
-    else if (flash_pending)               access_rdata <= flash_rdata;
+    else if (flash_pending)               access_rdata <= flash_rdata_q;
     else if (late_pending)                access_rdata <= late_words[word[2:0]];
     else if (access_valid && !flash_word) access_rdata <= words[word[3:0]];
   end
