@@ -30,10 +30,12 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] wr_bin, wr_gray, wr_gray_next, wr_bin_next;
   logic [DEPTH_LOG2:0] rd_bin, rd_gray, rd_gray_next, rd_bin_next;
   logic [DEPTH_LOG2:0] rd_gray_at_wr, wr_gray_at_rd;
+  logic [DEPTH_LOG2:0] rd_gray_early, wr_gray_early;
   logic [DEPTH_LOG2:0] rd_bin_at_wr;
   logic [DEPTH_LOG2:0] wr_bin_inc, wr_gray_inc, rd_bin_inc, rd_gray_inc;
 
   logic write, fetch, empty, full;
+  logic full_next, empty_next;
 
   function automatic logic [DEPTH_LOG2:0] to_gray(input logic [DEPTH_LOG2:0] value);
     return value ^ (value >> 1);
@@ -53,8 +55,18 @@ module async_fifo #(
   reset_sync rd_reset (.clk(rd_clk), .rst_in(wr_rst | rd_rst), .rst_out(rd_clear));
   reset_sync wr_sees_rd (.clk(wr_clk), .rst_in(rd_rst), .rst_out(wr_far_reset));
 
+  function automatic logic [DEPTH_LOG2:0] wrapped(input logic [DEPTH_LOG2:0] gray);
+    return {~gray[DEPTH_LOG2:DEPTH_LOG2-1], gray[DEPTH_LOG2-2:0]};
+  endfunction
+
   // Advance the write pointer
-  assign full         = wr_gray == {~rd_gray_at_wr[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_at_wr[DEPTH_LOG2-2:0]};
+  // The full flag is a register. Both of its next values, for a held and for an
+  // advanced pointer, compare registers only (the pointer, the pointer plus one
+  // and the first synchronizer stage of the read pointer), and the write
+  // decision selects between them. It equals the compare of the pointer with
+  // the synchronized read pointer in every cycle (assertion below).
+  assign full_next    = write ? (wr_gray_inc == wrapped(rd_gray_early))
+                              : (wr_gray     == wrapped(rd_gray_early));
   assign wr_ready     = !full && !wr_clear;
   assign write        = wr_valid && wr_ready;
   // The pointer plus one and its Gray code are held in registers, so that the
@@ -64,11 +76,13 @@ module async_fifo #(
 
   always_ff @(posedge wr_clk or posedge wr_clear) begin
     if (wr_clear) begin
+      full        <= 1'b0;
       wr_bin      <= '0;
       wr_gray     <= '0;
       wr_bin_inc  <= (DEPTH_LOG2+1)'(1);
       wr_gray_inc <= to_gray((DEPTH_LOG2+1)'(1));
     end else begin
+      full    <= full_next;
       wr_bin  <= wr_bin_next;
       wr_gray <= wr_gray_next;
       if (write) begin
@@ -88,27 +102,35 @@ module async_fifo #(
     else        wr_error <= wr_valid && wr_far_reset;
   end
 
-  bit_sync #(.WIDTH(DEPTH_LOG2+1)) rd_to_wr (
-    .clk(wr_clk), .rst(wr_clear), .d(rd_gray), .q(rd_gray_at_wr)
+  // Two synchronizer stages, kept apart so that the flags can read the first
+  bit_sync #(.WIDTH(DEPTH_LOG2+1), .STAGES(1)) rd_to_wr (
+    .clk(wr_clk), .rst(wr_clear), .d(rd_gray), .q(rd_gray_early)
+  );
+  bit_sync #(.WIDTH(DEPTH_LOG2+1), .STAGES(1)) rd_to_wr_2 (
+    .clk(wr_clk), .rst(wr_clear), .d(rd_gray_early), .q(rd_gray_at_wr)
   );
 
   assign rd_bin_at_wr = from_gray(rd_gray_at_wr);
   assign wr_level     = wr_bin - rd_bin_at_wr;
 
   // Fetch the next word into the output register
-  assign empty        = rd_gray == wr_gray_at_rd;
+  // The empty flag is a register, made like the full flag.
+  assign empty_next   = fetch ? (rd_gray_inc == wr_gray_early)
+                              : (rd_gray     == wr_gray_early);
   assign fetch        = !empty && (!rd_valid || rd_ready) && !rd_clear;
   assign rd_bin_next  = fetch ? rd_bin_inc  : rd_bin;
   assign rd_gray_next = fetch ? rd_gray_inc : rd_gray;
 
   always_ff @(posedge rd_clk or posedge rd_clear) begin
     if (rd_clear) begin
+      empty       <= 1'b1;
       rd_bin      <= '0;
       rd_gray     <= '0;
       rd_bin_inc  <= (DEPTH_LOG2+1)'(1);
       rd_gray_inc <= to_gray((DEPTH_LOG2+1)'(1));
       rd_valid    <= 1'b0;
     end else begin
+      empty   <= empty_next;
       rd_bin  <= rd_bin_next;
       rd_gray <= rd_gray_next;
       if (fetch) begin
@@ -124,8 +146,23 @@ module async_fifo #(
     if (fetch) rd_data <= memory[rd_bin[DEPTH_LOG2-1:0]];
   end
 
-  bit_sync #(.WIDTH(DEPTH_LOG2+1)) wr_to_rd (
-    .clk(rd_clk), .rst(rd_clear), .d(wr_gray), .q(wr_gray_at_rd)
+  bit_sync #(.WIDTH(DEPTH_LOG2+1), .STAGES(1)) wr_to_rd (
+    .clk(rd_clk), .rst(rd_clear), .d(wr_gray), .q(wr_gray_early)
   );
+  bit_sync #(.WIDTH(DEPTH_LOG2+1), .STAGES(1)) wr_to_rd_2 (
+    .clk(rd_clk), .rst(rd_clear), .d(wr_gray_early), .q(wr_gray_at_rd)
+  );
+
+`ifndef SYNTHESIS
+  // The registered flags equal the compares that they replace
+  always_ff @(posedge wr_clk) begin
+    if (!wr_clear && full != (wr_gray == wrapped(rd_gray_at_wr)))
+      $error("async_fifo: full flag %0b differs from the pointer compare", full);
+  end
+  always_ff @(posedge rd_clk) begin
+    if (!rd_clear && empty != (rd_gray == wr_gray_at_rd))
+      $error("async_fifo: empty flag %0b differs from the pointer compare", empty);
+  end
+`endif
 
 endmodule
