@@ -183,35 +183,21 @@ module corr_lane (
 
   // Multiply by conjugate root
   // The multipliers take whatever sites are left in the columns, often far from the root
-  // generator and the adders, so the operands and the products each get one more register to
-  // sit beside them. LEAD in corr_engine counts both stages.
-  // Every multiplier has its own copy of both operands, because one register feeding two
-  // multipliers cannot be placed beside both. Yosys merges identical registers unless the
-  // process itself carries keep, which read_slang passes to the flip-flop cells. The same
-  // attribute on the variables is not enough.
-  logic signed [17:0] rr_acc, ii_acc, ir_acc, ri_acc;
-  logic signed [16:0] rr_root, ii_root, ir_root, ri_root;
+  // generator and the adders. Each product is formed in a block of its own with its operand and
+  // product registers inside the block (corr_mult), so that the operands and the product each
+  // have a whole cycle to cross the die, and each product gets one more register in the fabric.
+  // The operands pass the block's input registers and the product its output register, the two
+  // register stages that fabric copies beside the multiplier gave before, so LEAD in
+  // corr_engine is unchanged.
   logic signed [34:0] mult_rr, mult_ii, mult_ir, mult_ri;
   logic signed [34:0] prod_rr, prod_ii, prod_ir, prod_ri;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    rr_acc  <= acc_re;
-    rr_root <= root_re;
-    ii_acc  <= acc_im;
-    ii_root <= root_im;
-    ir_acc  <= acc_im;
-    ir_root <= root_re;
-    ri_acc  <= acc_re;
-    ri_root <= root_im;
-  end
+  corr_mult #(.P_WIDTH(35)) multiply_rr (.clk, .a(acc_re), .b(18'(root_re)), .p(mult_rr));
+  corr_mult #(.P_WIDTH(35)) multiply_ii (.clk, .a(acc_im), .b(18'(root_im)), .p(mult_ii));
+  corr_mult #(.P_WIDTH(35)) multiply_ir (.clk, .a(acc_im), .b(18'(root_re)), .p(mult_ir));
+  corr_mult #(.P_WIDTH(35)) multiply_ri (.clk, .a(acc_re), .b(18'(root_im)), .p(mult_ri));
 
   always_ff @(posedge clk) begin
-    mult_rr <= rr_acc * rr_root;
-    mult_ii <= ii_acc * ii_root;
-    mult_ir <= ir_acc * ir_root;
-    mult_ri <= ri_acc * ri_root;
-
     prod_rr <= mult_rr;
     prod_ii <= mult_ii;
     prod_ir <= mult_ir;
