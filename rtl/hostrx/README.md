@@ -245,6 +245,22 @@ FREQ=125`, seed 1, and `--seed 2` on the same netlist) reaches 170.2 and 169.3 M
 clock and 198.3 and 180.2 MHz on the receive clock. `host_port` alone reaches 187.6 MHz on the
 host clock (seed 1).
 
+The routed image of commit 9931cc2 still ended the host clock of seed 1 in the frame FIFO's
+read pointer, through the empty compare and the fetch into the pointer's enable (1.29 ns of
+logic, 7.57 ns of routing), and its RGMII receive clock in the write pointer through the full
+compare (8.12 ns of routing). Commit ada847b holds `empty` and `full` in registers. Each flag's
+two next values, for a held and for an advanced pointer, compare registers only: the pointer or
+the pointer plus one against the first synchronizer stage of the far pointer. The write or
+fetch decision then selects one of them. The flags equal the compares that they replace in
+every cycle, so the FIFO's latency does not change, and a simulation assertion on each side
+checks that equality. Both assertions were seen to fail once in `tb/host` on a mutant that
+takes the flag from the second synchronizer stage, a cycle late. Timed alone with `make ooc
+UNIT=host_bus FREQ=clk_host=167,clk_rx=167` (seed 1), `host_bus` reaches 158.38 MHz on the host
+clock and 188.15 MHz on the receive clock at commit 1d7e212, and 152.88 and 197.63 MHz at
+ada847b. In both runs the host clock is limited by the transmitter's frame word arithmetic
+into the read-out engine's write data, 6.54 ns at ada847b, not by the FIFO. That path leaves
+the unit 22% rather than a third above its clock.
+
 ## PHY management
 
 `mdio_master` sends one clause 22 frame per write to `MDIO_COMMAND`: 32 ones, ST 01, the
