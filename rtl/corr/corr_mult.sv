@@ -15,6 +15,8 @@ module corr_mult #(
   // operands and the product each have a whole cycle to reach or leave the block wherever the
   // placer puts it, and the product itself is timed inside the block. CE0 is held high and
   // RST0 low, like the fabric registers that the block replaces, which have no reset.
+  // SOURCEB_MODE keeps its default, B_SHIFT, under which SOURCEB low selects the B input;
+  // the bitstream database knows no other setting for these blocks.
   logic [17:0] a_in, b_in;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0] p_out;
@@ -28,7 +30,7 @@ module corr_mult #(
   MULT18X18D #(
     .REG_INPUTA_CLK("CLK0"), .REG_INPUTB_CLK("CLK0"),
     .REG_PIPELINE_CLK("NONE"), .REG_OUTPUT_CLK("CLK0"),
-    .RESETMODE("SYNC"), .SOURCEB_MODE("B_INPUT")
+    .RESETMODE("SYNC")
   ) multiplier (
     .A0(a_in[0]), .A1(a_in[1]), .A2(a_in[2]), .A3(a_in[3]), .A4(a_in[4]), .A5(a_in[5]),
     .A6(a_in[6]), .A7(a_in[7]), .A8(a_in[8]), .A9(a_in[9]), .A10(a_in[10]), .A11(a_in[11]),

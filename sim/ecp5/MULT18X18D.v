@@ -1,9 +1,9 @@
 // MULT18X18D simulation model
 // Covers the modes that the receiver uses: one 18 x 18 product, each of the input, pipeline
 // and output registers either absent ("NONE") or clocked by CLK0 with CE0 and a synchronous
-// RST0, both operands from the A and B inputs, and SIGNEDA and SIGNEDB selecting signed
-// operands. Any other setting stops the simulation, so that a mode the model does not cover
-// is never simulated silently.
+// RST0, both operands from the A and B inputs (SOURCEB_MODE at its default B_SHIFT, SOURCEA
+// and SOURCEB low), and SIGNEDA and SIGNEDB selecting signed operands. Any other setting
+// stops the simulation, so that a mode the model does not cover is never simulated silently.
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
 
@@ -53,7 +53,7 @@ module MULT18X18D #(
         REG_INPUTA_CE != "CE0" || REG_INPUTB_CE != "CE0" || REG_PIPELINE_CE != "CE0" ||
         REG_OUTPUT_CE != "CE0" || REG_INPUTA_RST != "RST0" || REG_INPUTB_RST != "RST0" ||
         REG_PIPELINE_RST != "RST0" || REG_OUTPUT_RST != "RST0" || RESETMODE != "SYNC" ||
-        MULT_BYPASS != "DISABLED") begin
+        MULT_BYPASS != "DISABLED" || SOURCEB_MODE != "B_SHIFT") begin
       $display("MULT18X18D model: a setting outside the modelled modes");
       $stop;
     end
