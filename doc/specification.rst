@@ -2133,12 +2133,12 @@ Open items
 The items below are known differences between this specification and the design as built, and
 parts that are not built yet.
 
-* The whole image with every unit is placed and routed on seeds 1 to 3 of the path fixes. On
-  seed 2 the host and left link clocks miss their targets (123.2 and 117.0 MHz) while the DSP
-  clock is met (92.8 MHz), and seeds 1 and 3 meet both links and miss the DSP and host clocks
-  (81.2 to 83.2 and 103.2 to 105.2 MHz). Hold and every clock crossing are met on all three.
-  After packing the image needs 82% of the logic cells, 96% of the block RAMs and 85% of the
-  multipliers.
+* The whole image with every unit is placed and routed on grade 8 on four seeds. Seeds 1 and 2
+  meet every clock, hold and every crossing bound, with 0.5% and 2.5% of margin on the DSP
+  clock; seed 4 misses the left link clock (116.6 MHz against 120) and seed 3 did not finish
+  routing. The DSP clock is limited by products whose operand registers and multipliers lie far
+  apart. After packing the image needs 83% of the logic cells, 96% of the block RAMs and 85% of
+  the multipliers. Grade 7 is not run.
 * The combining loop alone on grade 8 reaches 124 to 138 MHz on four seeds, above the 123 MHz
   target, and has not been run on grade 7.
 * The HyperRAM read capture has little margin. Its delay line covers 3.2 ns of the 5 ns beat, and

@@ -57,8 +57,11 @@ content of their inputs changes.
 ## Status
 
 The figures below come from the commits named with each, and every run has its record under
-`runs/`. Release 1.0 is not reached: every unit is built and works at the top level, and the committed
-seed 2 of commit b0c370b meets all six clocks, but no second seed does (see the known issues).
+`runs/`. The routed figures come from commit fc5ccd4, whose RTL is that of the head of this
+branch: its committed seed 2 and seed 1 meet all six clocks, hold and every crossing bound on
+speed grade 8. Release 1.0 is not reached, because the margins are thin (0.5% on the DSP clock
+of seed 1), seed 4 misses the left link clock and seed 3 did not finish, and because the items
+of the known issues stay open. Grade 7 is not started.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
@@ -66,65 +69,64 @@ seed 2 of commit b0c370b meets all six clocks, but no second seed does (see the 
 | Detection of one user at -10 dB per antenna, delay within one sample, 10,752 occasions per delay set | 99% | all found at uniform delays and at 0, 64, 128 and 192, 95% lower bound 0.9997, met | `runs/stats-detection`, commit 088c9d4 |
 | Blanked edge windows, users at 0, 64, 128, 192 | delay within one sample | 100% with the coverage rule, 0 to 0.2% with the larger-set rule | `runs/stats-edges`, commit 088c9d4 |
 | Threshold by contributing antennas, four antennas lost | at most 1 in 1,000 per index | 9.8e-5 with the threshold of four, 2.7e-2 with the threshold of eight | `runs/stats-dropped`, commit 088c9d4 |
-| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 23 short cases pass: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets, two DSP resets, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image | `make test`, commit 8ffa909 (clean-clone CI run); `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio`, `runs/capture-01-first-runs`, `runs/flash-01-controller` |
-| Report latency in the top-level bench | 130.7 us (derived), 150 us (required) | worst 109.7 us with capture and read-out running, 113.5 us with two roots | short set, commit 3f0b4cf (`runs/top-06-coverage`) |
+| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 24 short cases pass: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets, two DSP resets, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image, single errors injected into the accumulator and profile stores | `make test`, commit fc5ccd4 (clean-clone CI run); `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio`, `runs/capture-01-first-runs`, `runs/flash-01-controller` |
+| Report latency in the top-level bench | 130.7 us (derived, 130.686 us after the added register stages), 150 us (required) | worst 109.7 us with capture and read-out running, 113.5 us with two roots | short set, commit 3f0b4cf (`runs/top-06-coverage`); the same worst figures in the short set of commit 6bf6280 |
 | Loss of one antenna link | that antenna leaves from the next occasion, the others bit-exact, rejoin without reset | met for a corrupted lane, an early slot marker, an elastic FIFO underflow and overflow; fault slots compared on fields only | `runs/top-03-link-faults` |
 | Reset of each domain alone, access in the first cycle after | every report complete, one per occasion, no transfer accepted in reset | met for link left and right, DSP, host, RGMII receive and HyperRAM; each case has one access in cycle 1 at its port (OKAY in every domain) and bound checks that fail on an accepted transfer | `runs/top-04-resets`, short set of commit 2f4da4e |
 | Flagged reports for slots lost to a DSP reset | one complete report per occasion, flagged, then bit-exact | met in mid-slot and while reports leave; the mid-slot case runs past the restart | `runs/top-05-dsp-reset-mdio` |
 | HyperRAM capture of one occasion on eight antennas | 92.16 MB/s, about 87 ms | two slots (92,160 bytes) read back byte for byte; the 174-slot full-set case (87.0 ms) passes with read-outs at both ends and across a slot boundary; write rate derived 188.2 MB/s with every latency doubled, 189.9 MB/s over eight bursts in the unit bench | `runs/capture-01-first-runs`, `runs/capture-02-full-capacity` (commit 3f0b4cf), `runs/hram-01-controller` |
 | Fallback image and update | start the working image only after a complete update | met in the flash bench (update interrupted after each step, five corrupted records) and at the top level (update through host frames, fallback region refused); no device boot run | `runs/flash-01-controller` |
-| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 1, 2 and 4 of b0c370b, seeds 2 and 3 of 26356f0, seeds 1 to 3 of 3265a3e and seeds 2 to 4 of an intermediate netlist route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-07-fourth-image`, `runs/pnr-06-third-image`, `runs/pnr-05-full-image` |
+| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 1, 2 and 4 of fc5ccd4 and every routed seed of the five netlists before it route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-08-fifth-image`, `runs/pnr-07-fourth-image` |
 | Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | 130.0, 136.0, 124.4 and 138.2 MHz on four seeds, met | `runs/ooc-01-combining-loop`, commit f2b2dd0 |
-| Other units alone, grade 8 | a third above their clock | met in the records; after commit 8ffa909 the register bus reaches 170.2 and 169.3 MHz on the host clock and 198.3 and 180.2 on the RGMII receive clock (seeds 1 and 2), and the host port 187.6 MHz (seed 1) | `rtl/hostrx/README.md`, `runs/ooc-06-host-clock-paths`, `runs/ooc-05-second-path-fixes`, `runs/ooc-02-units` to `runs/ooc-04-host-management`, `runs/hram-01-controller`, `runs/flash-01-controller` |
+| Other units alone, grade 8 | a third above their clock | met in the records except the register bus: at commit ada847b it reaches 152.88 MHz on the host clock (22% above 125, short of 167) and 197.63 on the RGMII receive clock (seed 1); the correlation engine 157.51 MHz at commit 6bf6280 | `runs/ooc-07-routed-path-fixes`, `rtl/hostrx/README.md`, `runs/ooc-06-host-clock-paths`, `runs/ooc-05-second-path-fixes`, `runs/ooc-02-units` to `runs/ooc-04-host-management`, `runs/hram-01-controller`, `runs/flash-01-controller` |
 | Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 66,846 LUTs, 200 RAMs, 134 multipliers (*PRACH receiver specification*, section Resources) | `utilization.md` of `make synth`, commit 3265a3e |
 | Line coverage of the RTL by the top-level bench | 90% | 93.5% on the short set of commit 3f0b4cf with every unit, four folders below 90% on their own | `runs/top-06-coverage` |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification | `make model`, `doc/report_protocol_check.rst`, commit 5d2ca69 |
-| Whole image, logic cells after packing | about 64% (estimate) | 82% (69,302 of 83,640), flip-flops 67%, block RAMs 96% (200 of 208), multipliers 85% | `runs/pnr-07-fourth-image`, commit b0c370b |
-| Whole image placed and routed, grade 8, committed seed 2 | every clock and hold met on the committed seed and one other seed | seed 2: DSP 92.40 MHz (target 92.16), host 125.45 (125), left link 125.83, right link 130.43, RGMII receive 125.09 and HyperRAM 114.01, all met; seed 1 misses DSP (86.08) and host (117.59); seed 4 misses DSP (82.64), host (115.47) and HyperRAM (96.68); seed 3 did not finish routing (104,884 arcs open after 14,623 s); hold met and every crossing inside its bound on the three routed seeds (worst 7.01 ns against 8.00 ns); not met | `runs/pnr-07-fourth-image`, commit b0c370b |
+| Whole image, logic cells after packing | about 64% (estimate) | 83% (69,501 of 83,640), flip-flops 66%, block RAMs 96% (200 of 208), multipliers 85% | `runs/pnr-08-fifth-image`, commit fc5ccd4 |
+| Whole image placed and routed, grade 8, committed seed 2 | every clock and hold met on the committed seed and one other seed | seed 2: DSP 94.46 MHz (target 92.17), host 146.03 (125), left link 133.51 (120), right link 131.68 (120), RGMII receive 196.77 (125), HyperRAM 140.79 (100); seed 1: 92.64, 125.19, 125.75, 126.97, 157.95 and 137.01, all met; seed 4 misses the left link (116.55); seed 3 did not finish routing; hold met and every crossing inside its bound on the three routed seeds (worst 6.22 ns against 8.33 ns); met on seeds 2 and 1 | `runs/pnr-08-fifth-image`, commit fc5ccd4 |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
-image runs in the background beside the other stages. Runs from a clean clone of commits b0c370b and
-8ffa909 with an empty HOME took about 28 and 29 minutes (1,726 s for 8ffa909) on this machine while three or four placement
-runs shared it (11 passed, 0 failed each), of which synthesis took 26 minutes. This is
-above the twenty minutes that CI aims at.
+image runs in the background beside the other stages. Runs from a clean clone with an empty
+HOME took 934 s for commit 065d2c5, 21 minutes for ada847b and 17 minutes for fc5ccd4 (11
+passed, 0 failed each) on this machine while eight to fourteen placement runs shared it.
 
 ## Known issues
 
 Each item is open and has its reason. The specification lists the open items of the design in
 its section Open items, and the review table gives the state of every finding.
 
-1. **Only one seed of the routed image meets every clock.** Seed 2 of commit b0c370b
-   (`runs/pnr-07-fourth-image`) meets all six clocks, hold and every crossing bound, with thin
-   margins (DSP 92.40 MHz against 92.16, host 125.45 against 125, RGMII receive 125.09 against
-   125). Seed 1 misses the DSP clock (86.08 MHz, FFT lane 2's butterfly output into its twiddle
-   product, 8.16 ns of routing on a crowded die) and the host clock (117.59, the request engine's
-   command address into the flash controller). Seed 4 misses the DSP clock (82.64, the DSP
-   register bridge's address through the injection write decode, 10.34 ns of routing across the
-   die), the host clock (115.47, the receive frame FIFO's fetch into its read pointer's Gray code)
-   and the HyperRAM clock (96.68, the controller's first-data count into the capture FIFO's fetch
-   and read pointer). Seed 3 did not finish routing (104,884 arcs open after 14,623 s) and counts
-   as failed. The requirement that a second seed meets every clock is not met.
-2. **Fixes after the routed netlist.** Commit 8ffa909 holds each FIFO pointer plus one and its
-   Gray code in registers, so the fetch or write decision only selects between registered
-   values, and registers the DSP core's injection write decode. Those are the causes of the
-   host and HyperRAM misses of seed 4 and of its DSP miss, and they also shorten the met DSP,
-   HyperRAM and RGMII receive paths of seed 2. The change passes the unit benches, the
-   top-level short set (27 passed) and a clean-clone CI run, but its netlist has not been placed
-   and routed, so its effect on the whole image is not known. The injection registers are not
-   written by any top-level case, so the one-cycle later arming is checked by lint and
-   synthesis only. Three candidates that remove logic from the accumulators and window
-   selection (about 840 LUTs over the units alone) are not merged: the accumulator one trades
-   470 LUTs for 952 flip-flops and lowers the accumulators alone from 143.5 to 131.8 MHz, and
-   none has run in the top-level bench.
-3. **Units that miss their out-of-context margin.** `runs/ooc-05-second-path-fixes` names the
-   receive frame FIFO's write pointer as the register bus's RGMII receive path; the path was the
-   receive header check of `mac_rx` in front of it, which a shift register now replaces
-   (`rtl/hostrx/README.md`, section on the receive header). The link side cannot be timed
-   alone, because nextpnr's out-of-context mode refuses its DELAYF cells. Router1 needs 136 to
-   more than 244 minutes per seed on this image, which limits the runs a session can finish,
-   and router2 does not converge on it. `flow/run_stages.sh` stops a stage after an hour in CI,
-   because `tb/hostrx` ran for more than 30 minutes once when its receive path failed and its
-   own simulation limit never ended the run; the cause of that limit not acting is not found.
+1. **The routed image meets every clock on two of four seeds, with thin margins.** Seeds 2 and 1
+   of commit fc5ccd4 (`runs/pnr-08-fifth-image`) meet all six clocks, hold and every crossing
+   bound; seed 1 has 0.5% of margin on the DSP clock (92.64 MHz) and 0.2% on the host clock
+   (125.19). Seed 4 misses the left link clock (116.55 MHz against 120: antenna 2's deskew front
+   into its elastic FIFO's write enables, 6.57 of 8.59 ns in routing). Seed 3 did not finish
+   routing and counts as failed. The DSP clock of every seed of the netlist before (ada847b) and
+   the met DSP paths of fc5ccd4 end in the extractors' mixer and half-band products or the window
+   selection's squares: operand registers and multipliers placed far apart on a die whose 134
+   multipliers fill 85% of the sites. Forming those products in the blocks' own registers, as
+   commit 6bf6280 does for the correlation products, is the next change; it is not made here. A
+   trial of it on a branch that is not merged put the half-band pair-sum register into the block
+   too, which moved the DSP limit to the half-band stores' block RAM outputs through the pair-sum
+   adder into the block, and it missed the DSP clock on both of its seeds that finished; the
+   half-band stores need their output registers first. The
+   other met limits are block RAM outputs without a register (the half-band stores into the pair
+   sum, the read-out FIFO into the transmitter's frame word count, the capture FIFO into the
+   HyperRAM data) and the register bridges' address into the DSP register block's read data.
+2. **Router1 takes 37 to 127 minutes per seed, and some seeds do not finish.** Eight seeds of
+   the six netlists of `runs/pnr-08-fifth-image` were stopped or lost unfinished, with about
+   16,900 to 139,446 arcs still open; router2 does not converge on this image. The routed seeds of 8ffa909
+   and 9931cc2 ran on a machine that was then replaced, so their logs, reports and pictures are
+   lost and only the figures read at the time remain. The three candidates that removed about 840
+   LUTs from the accumulators and window selection were on a branch lost with that machine and
+   are not redone.
+3. **Units that miss their out-of-context margin.** The register bus alone reaches 152.88 MHz on
+   the host clock at commit ada847b (`runs/ooc-07-routed-path-fixes`), 22% above 125 and short of
+   the third: its limit is the read-out engine's frame word count, `4 + (carried + 3) / 4`,
+   formed in the cycle of the header write, which a register of its own would remove. The link
+   side cannot be timed alone, because nextpnr's out-of-context mode refuses its DELAYF cells.
+   `flow/run_stages.sh` stops a stage after an hour in CI, because `tb/hostrx` ran for more than
+   30 minutes once when its receive path failed and its own simulation limit never ended the
+   run; the cause of that limit not acting is not found.
 4. **The HyperRAM read capture has little margin.** The delay line covers 3.2 ns of the 5 ns
    beat. Where calibration finds the RWDS edge at taps 28 to 99, 0.25 ns remain at the nominal tap
    delay, and none if the taps are 20% off. A phase-shifted PLL output for capture would widen it.
@@ -184,7 +186,18 @@ its section Open items, and the review table gives the state of every finding.
     simulation check watches. No bench fills the frame store to eight frames while words are
     offered, so its registered ready's full case is not exercised, and no bench commits a table
     while a flagged report is formed. The Murphi cycle model of the report hand-off does not
-    contain the register slice. The lane operand copies stay apart only because read_slang passes
-    `keep` from a process to its flip-flops, and no check counts them.
+    contain the register slice. The FFT twiddle operand copies and each link side's copy of the
+    scheduler timing stay apart only because read_slang passes `keep` from a process to its
+    flip-flops, and no check counts them. The asynchronous FIFOs' registered full and empty
+    flags rest on a simulation assertion in every bench that runs a FIFO, not on a proof.
 21. **The ODDRX1F simulation model emits a zero-width pulse when its D0 falls.** The HyperRAM
     device model filters it on CK; other event-driven benches watching ODDR outputs could see it.
+22. **The MULT18X18D simulation model is the project's own.** It covers the modes that the
+    correlation products use (input and output registers on CLK0, default SOURCEB_MODE, signed
+    operands) and stops on any other setting, but it was written from the primitive's parameters
+    and not compared with a vendor model or a device. nextpnr does not time the product inside the
+    block between its input and output registers; the timing database gives 3.05 ns from the clock
+    to the product with the input registers alone at the slowest corner it lists, against the
+    10.85 ns period. `make pack`, which CI runs, does not run `ecppack`, so a block setting that
+    the bitstream database refuses is found only by a full placement run, as SOURCEB_MODE B_INPUT
+    was.
