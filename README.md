@@ -107,8 +107,8 @@ its section Open items, and the review table gives the state of every finding.
    commit 6bf6280 does for the correlation products, is the next change; it is not made here. A
    trial of it on a branch that is not merged put the half-band pair-sum register into the block
    too, which moved the DSP limit to the half-band stores' block RAM outputs through the pair-sum
-   adder into the block, and it missed the DSP clock on both of its seeds that finished; the
-   half-band stores need their output registers first. The
+   adder into the block: of its three seeds that finished, one met every clock and two missed
+   the DSP clock on that path. The half-band stores need their output registers first. The
    other met limits are block RAM outputs without a register (the half-band stores into the pair
    sum, the read-out FIFO into the transmitter's frame word count, the capture FIFO into the
    HyperRAM data) and the register bridges' address into the DSP register block's read data.
