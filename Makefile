@@ -31,9 +31,10 @@ NETLIST    := $(SYNTH_DIR)/$(TOP).json
 
 PACK_DIR := build/pack/$(SYNTH_HASH)-$(call hash,$(LPF) flow/check_lpf.py flow/check_pack.py flow/mutation/check_constraints.py)
 PNR_DIR  := build/pnr/$(SYNTH_HASH)-$(call hash,$(LPF) flow/pnr.sh flow/timing_summary.py)
+PNR7_DIR := build/pnr7/$(SYNTH_HASH)-$(call hash,$(LPF) flow/pnr.sh flow/timing_summary.py)
 
 .PHONY: synth-fallback pack-fallback images
-.PHONY: test full lint docs hold-probe mutation benches bench-check model-tests top-bench synth util netlist-verilog pack pnr pnr-seeds ooc pinplan clean-build
+.PHONY: test full lint docs hold-probe mutation benches bench-check model-tests top-bench synth util netlist-verilog pack pnr pnr-seeds pnr-grade7 ooc pinplan clean-build
 .PHONY: $(addprefix bench-,$(BENCHES))
 
 test:
@@ -88,7 +89,9 @@ mutation:
 # feeds the per-unit report and runs beside it.
 synth: $(SYNTH_DIR)/utilization.md
 
-$(SYNTH_DIR)/files.f: $(SYNTH_IN)
+# The folder name carries the content hash, so the sources are order-only and a
+# fresh checkout with new dates reuses the netlist.
+$(SYNTH_DIR)/files.f: | $(SYNTH_IN)
 	mkdir -p $(SYNTH_DIR)
 	printf '%s\n' $(CELLS_BB) $(abspath $(RTL_SRC)) > $@
 
@@ -160,8 +163,19 @@ SEEDS  := 1 2 3 4
 
 pnr: $(PNR_DIR)/seed$(SEED)/done
 
-$(PNR_DIR)/seed%/done: $(NETLIST) $(LPF)
+$(PNR_DIR)/seed%/done: $(NETLIST) | $(LPF)
 	PLACER=$(PLACER) bash flow/pnr.sh $(NETLIST) $(LPF) $(PNR_DIR)/seed$* $*
+
+# Grade-7 baseline on two seeds
+SEEDS7 := 1 2
+
+$(PNR7_DIR)/seed%/done: $(NETLIST) | $(LPF)
+	SPEED=7 PLACER=$(PLACER) bash flow/pnr.sh $(NETLIST) $(LPF) $(PNR7_DIR)/seed$* $*
+
+pnr-grade7: $(NETLIST)
+	$(MAKE) -k -j2 $(foreach s,$(SEEDS7),$(PNR7_DIR)/seed$(s)/done) || true
+	python3 flow/timing_summary.py --compare $(foreach s,$(SEEDS7),$(PNR7_DIR)/seed$(s)/pnr.log) --out $(PNR7_DIR)/seeds.md
+	cat $(PNR7_DIR)/seeds.md
 
 # Run the seeds side by side, since nextpnr uses one core, and report all
 pnr-seeds: $(NETLIST)

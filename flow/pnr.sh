@@ -8,6 +8,7 @@ out=$3
 seed=$4
 placer=${PLACER:-static}
 router=${ROUTER:-router1}
+speed=${SPEED:-8}
 
 mkdir -p "$out"
 rm -f "$out/done"
@@ -16,9 +17,9 @@ rm -f "$out/done"
 python3 flow/check_lpf.py --netlist "$netlist" --top prach_top --lpf "$lpf"
 
 # Place and route without any allow-fail option
-echo "placing and routing, seed $seed, placer $placer, router $router"
+echo "placing and routing, grade $speed, seed $seed, placer $placer, router $router"
 status=0
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$netlist" --lpf "$lpf" \
+nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --json "$netlist" --lpf "$lpf" \
   --seed "$seed" --placer "$placer" --router "$router" ${PNR_OPTIONS:-} \
   --report "$out/report.json" --placed-svg "$out/placed.svg" \
   --textcfg "$out/prach_top.config" --log "$out/pnr.log" > /dev/null 2>&1 || status=$?

@@ -184,7 +184,7 @@ module corr_lane (
   // Multiply by conjugate root
   // The multipliers take whatever sites are left in the columns, often far from the root
   // generator and the adders. Each product is formed in a block of its own with its operand and
-  // product registers inside the block (corr_mult), so that the operands and the product each
+  // product registers inside the block (dsp_mult), so that the operands and the product each
   // have a whole cycle to cross the die, and each product gets one more register in the fabric.
   // The operands pass the block's input registers and the product its output register, the two
   // register stages that fabric copies beside the multiplier gave before, so LEAD in
@@ -192,10 +192,10 @@ module corr_lane (
   logic signed [34:0] mult_rr, mult_ii, mult_ir, mult_ri;
   logic signed [34:0] prod_rr, prod_ii, prod_ir, prod_ri;
 
-  corr_mult #(.P_WIDTH(35)) multiply_rr (.clk, .a(acc_re), .b(18'(root_re)), .p(mult_rr));
-  corr_mult #(.P_WIDTH(35)) multiply_ii (.clk, .a(acc_im), .b(18'(root_im)), .p(mult_ii));
-  corr_mult #(.P_WIDTH(35)) multiply_ir (.clk, .a(acc_im), .b(18'(root_re)), .p(mult_ir));
-  corr_mult #(.P_WIDTH(35)) multiply_ri (.clk, .a(acc_re), .b(18'(root_im)), .p(mult_ri));
+  dsp_mult #(.P_WIDTH(35)) multiply_rr (.clk, .a(acc_re), .b(18'(root_re)), .p(mult_rr));
+  dsp_mult #(.P_WIDTH(35)) multiply_ii (.clk, .a(acc_im), .b(18'(root_im)), .p(mult_ii));
+  dsp_mult #(.P_WIDTH(35)) multiply_ir (.clk, .a(acc_im), .b(18'(root_re)), .p(mult_ir));
+  dsp_mult #(.P_WIDTH(35)) multiply_ri (.clk, .a(acc_re), .b(18'(root_im)), .p(mult_ri));
 
   always_ff @(posedge clk) begin
     prod_rr <= mult_rr;

@@ -6,7 +6,7 @@ BUILD := $(ROOT)/build/corr
 RTL := $(ROOT)/rtl/generated/prach_tables_pkg.sv \
        $(addprefix $(ROOT)/rtl/fft/,fft_delay.sv fft_butterfly.sv fft_twiddle.sv fft_w8.sv fft128_sdf.sv) \
        $(ROOT)/sim/ecp5/MULT18X18D.v \
-       $(addprefix $(ROOT)/rtl/corr/,corr_mult.sv corr_lane.sv corr_sched.sv corr_engine.sv)
+       $(ROOT)/rtl/common/dsp_mult.sv $(addprefix $(ROOT)/rtl/corr/,corr_lane.sv corr_sched.sv corr_engine.sv)
 
 PASS_LINE := '^[1-9][0-9]* passed, 0 failed$$'
 

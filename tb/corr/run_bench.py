@@ -20,7 +20,7 @@ VECTORS = ROOT / "build" / "vectors"
 RTL = [
     ROOT / "rtl/generated/prach_tables_pkg.sv",
     ROOT / "sim/ecp5/MULT18X18D.v",
-    ROOT / "rtl/corr/corr_mult.sv",
+    ROOT / "rtl/common/dsp_mult.sv",
     ROOT / "rtl/corr/corr_lane.sv",
     ROOT / "rtl/corr/corr_sched.sv",
     ROOT / "rtl/corr/corr_engine.sv",

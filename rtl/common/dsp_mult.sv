@@ -1,6 +1,6 @@
 // Signed 18 x 18 multiplier with its operand and product registers in the DSP block
 
-module corr_mult #(
+module dsp_mult #(
   parameter int P_WIDTH = 36
 ) (
   input  logic                       clk,
