@@ -65,7 +65,6 @@ module readout_engine #(
 
   assign in_ready    = state == IDLE || state == REQUEST || (state == COLLECT && !have_word);
   assign frame_ready = state == FRAME;
-  assign frame_words = 9'd4 + 9'((carried + 11'd3) >> 2);
 
   assign next_byte   = low_byte ? word[7:0] : word[15:8];
   assign packed_word = pack | (32'(next_byte) << {2'd3 - lane, 3'd0});
@@ -81,6 +80,7 @@ module readout_engine #(
       end_byte       <= '0;
       status         <= '0;
       carried        <= '0;
+      frame_words    <= 9'd4;
       bytes_left     <= '0;
       more_bytes     <= 1'b0;
       last_byte      <= 1'b0;
@@ -121,7 +121,8 @@ module readout_engine #(
 
         // Answer at once when the read cannot run
         CHECK: begin
-          carried <= '0;
+          carried     <= '0;
+          frame_words <= 9'd4;
           if (size_bad) begin
             drop  <= 1'b1;
             state <= IDLE;
@@ -183,12 +184,14 @@ module readout_engine #(
             end
           end
           if (!more_bytes && !read_request && !read_acknowledge) begin
-            carried <= asked;
-            state   <= HEADER;
+            carried     <= asked;
+            frame_words <= 9'd4 + 9'((asked + 11'd3) >> 2);
+            state       <= HEADER;
           end
           if (!hram_ready) begin
             read_request <= 1'b0;
             carried      <= '0;
+            frame_words  <= 9'd4;
             status       <= NOT_READY;
             state        <= HEADER;
           end
@@ -223,6 +226,14 @@ module readout_engine #(
   always_ff @(posedge clk) begin
     if (write_enable) buffer[write_address] <= write_data;
   end
+
+`ifndef SYNTHESIS
+  // Check the registered word count against the bytes carried
+  always @(posedge clk) begin
+    if (!rst && (state == HEADER || state == FRAME) && frame_words != 9'd4 + 9'((carried + 11'd3) >> 2))
+      $error("readout_engine: frame word count %0d for %0d bytes", frame_words, carried);
+  end
+`endif
 
   // Read a word of the frame
   logic [31:0] buffer_data;
