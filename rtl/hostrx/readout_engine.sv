@@ -52,6 +52,7 @@ module readout_engine #(
   logic        more_bytes, last_byte;
   logic        size_bad, high_address;
   logic [23:0] end_byte;
+  logic        accept;
 
   // Words of the frame, header first
   // Collection and sending never overlap, so the block RAM needs no collision logic. The
@@ -63,8 +64,25 @@ module readout_engine #(
   logic [8:0]  write_address;
   logic [31:0] write_data;
 
-  assign in_ready    = state == IDLE || state == REQUEST || (state == COLLECT && !have_word);
+  assign accept      = state == IDLE || state == REQUEST || (state == COLLECT && !have_word);
   assign frame_ready = state == FRAME;
+
+  // Register the read-out FIFO's words
+  // The FIFO's block RAM drives its output without a register, and the RAM can sit far from this
+  // engine, so every word passes one register that the placer can put beside the RAM.
+  logic        stage_valid;
+  logic [15:0] stage_data;
+
+  assign in_ready = !stage_valid || accept;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)           stage_valid <= 1'b0;
+    else if (in_ready) stage_valid <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_ready && in_valid) stage_data <= in_data;
+  end
 
   assign next_byte   = low_byte ? word[7:0] : word[15:8];
   assign packed_word = pack | (32'(next_byte) << {2'd3 - lane, 3'd0});
@@ -150,7 +168,7 @@ module readout_engine #(
           pack        <= '0;
           lane        <= '0;
           write_index <= 9'd4;
-          if (!read_acknowledge && !in_valid) begin
+          if (!read_acknowledge && !in_valid && !stage_valid) begin
             read_request <= 1'b1;
             read_address <= frame_address[22:0];
             read_bytes   <= asked;
@@ -162,8 +180,8 @@ module readout_engine #(
         COLLECT: begin
           if (read_acknowledge) read_request <= 1'b0;
           if (!have_word) begin
-            if (in_valid) begin
-              word       <= in_data;
+            if (stage_valid) begin
+              word       <= stage_data;
               have_word  <= 1'b1;
               low_byte   <= first_word && frame_address[0];
               first_word <= 1'b0;
