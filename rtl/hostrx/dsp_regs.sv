@@ -50,25 +50,32 @@ module dsp_regs (
   typedef enum logic [1:0] {FROM_SCHED, FROM_CORE, FROM_CAPTURE, FROM_LOCAL} source_t;
 
   source_t    source;
+  logic [9:2] address;
   logic [5:0] word;
   logic       local_word;
   logic [31:0] local_rdata;
 
-  assign word = reg_address[7:2];
+  // Copy the address beside the blocks
+  // The bridge's address register can be placed far from the status that it selects, so the
+  // decode starts from this copy. The bridge waits a cycle for it before it writes or samples
+  // the ready, and takes the read data three cycles after its address.
+  always_ff @(posedge clk) address <= reg_address[9:2];
+
+  assign word = address[7:2];
 
   // Decode the block of the address
   // The scheduler port has 16 words, so the words from 0x1040 and the
   // report path and link words of the status block are answered here.
   always_comb begin
     local_word = 1'b0;
-    unique case (reg_address[9:8])
+    unique case (address[9:8])
       2'd0:    local_word = word[4];
       2'd1:    local_word = word == 6'd9 || word[5:4] == 2'd1;
       default: local_word = 1'b0;
     endcase
     if (local_word)                   source = FROM_LOCAL;
-    else if (reg_address[9:8] == 2'd0) source = FROM_SCHED;
-    else if (reg_address[9:8] == 2'd1) source = FROM_CORE;
+    else if (address[9:8] == 2'd0)    source = FROM_SCHED;
+    else if (address[9:8] == 2'd1)    source = FROM_CORE;
     else                              source = FROM_CAPTURE;
   end
 
@@ -92,15 +99,14 @@ module dsp_regs (
   end
 
   // Select the local words
-  // The bridge takes the data two cycles after the address. The blocks register their read
-  // data once and this block registers the selected word again, so the address reaches no
-  // select of another block in the same cycle.
+  // The blocks register their read data once and this block registers the selected word again,
+  // so the address copy reaches no select of another block in the same cycle.
   logic [15:0] link_word;
 
   assign link_word = word[3] ? link_marker[word[2:0]] : link_underflow[word[2:0]];
 
   always_comb begin
-    if (reg_address[8]) begin
+    if (address[8]) begin
       local_rdata = word[4] ? {16'd0, link_word}
                             : {12'd0, reports_held, report_refused, report_malformed};
     end else begin

@@ -356,7 +356,7 @@ module host_bus
   logic [31:0] dsp_wdata, dsp_rdata, left_rdata, right_rdata;
   logic        dsp_we, dsp_ready;
 
-  reg_bridge dsp_bridge (
+  reg_bridge #(.READ_CYCLES(3), .ADDRESS_CYCLES(1)) dsp_bridge (
     .clk(clk_host), .rst(rst_host),
     .awvalid(s_awvalid[SLAVE_DSP]), .awready(s_awready[SLAVE_DSP]), .awaddr(s_awaddr),
     .wvalid(s_wvalid[SLAVE_DSP]), .wready(s_wready[SLAVE_DSP]), .wdata(s_wdata),

@@ -3,7 +3,8 @@
 module reg_bridge
   import register_map_pkg::*;
 #(
-  parameter int READ_CYCLES = 2
+  parameter int READ_CYCLES    = 2,
+  parameter int ADDRESS_CYCLES = 0
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -33,7 +34,8 @@ module reg_bridge
   output logic        busy,
   input  logic        expired,
 
-  // Register port in the target domain, read data READ_CYCLES cycles after the address
+  // Register port in the target domain, read data READ_CYCLES cycles after the address, write
+  // enable and ready ADDRESS_CYCLES cycles after it
   input  logic        target_clk,
   input  logic        target_rst,
   output logic [15:0] reg_address,
@@ -169,29 +171,38 @@ module reg_bridge
   typedef enum logic [2:0] {READY, PRESENT, SELECT, CAPTURE, ANSWERED} step_t;
 
   step_t step;
-  logic  request_seen, we_pending, ready_seen;
+  logic  request_seen, ready_seen;
   logic [1:0] select_count;
+  logic [ADDRESS_CYCLES:0] presented, write_presented;
 
   bit_sync #(.STAGES(2)) request_sync (
     .clk(target_clk), .rst(target_clear), .d(request), .q(request_seen)
   );
 
-  assign reg_we = we_pending && reg_ready;
+  // Write and sample the ready once the block holds the address
+  // A block that copies the address first (ADDRESS_CYCLES 1) decodes its write enables and its
+  // ready from the copy, so both wait as long as the copy.
+  assign reg_we = write_presented[ADDRESS_CYCLES] && reg_ready;
+
+  always_ff @(posedge target_clk or posedge target_clear) begin
+    if (target_clear) begin
+      presented       <= '0;
+      write_presented <= '0;
+    end else begin
+      presented       <= (ADDRESS_CYCLES+1)'({presented, step == READY && request_seen});
+      write_presented <= (ADDRESS_CYCLES+1)'({write_presented, step == READY && request_seen && access_write});
+    end
+  end
 
   always_ff @(posedge target_clk or posedge target_clear) begin
     if (target_clear) begin
       step         <= READY;
-      we_pending   <= 1'b0;
       answer       <= 1'b0;
       select_count <= '0;
     end else begin
-      we_pending <= 1'b0;
       unique case (step)
         READY: begin
-          if (request_seen) begin
-            we_pending <= access_write;
-            step       <= PRESENT;
-          end
+          if (request_seen) step <= PRESENT;
         end
 
         // Give the target READ_CYCLES cycles, so a status select can be pipelined
@@ -228,11 +239,19 @@ module reg_bridge
       reg_address <= access_address;
       reg_wdata   <= access_wdata;
     end
-    if (step == PRESENT) ready_seen <= reg_ready;
+    if (presented[ADDRESS_CYCLES]) ready_seen <= reg_ready;
     if (step == CAPTURE) begin
       answer_data  <= reg_rdata;
       answer_error <= !ready_seen;
     end
   end
+
+`ifndef SYNTHESIS
+  // The ready must be sampled before the read data is taken
+  initial begin
+    if (READ_CYCLES < ADDRESS_CYCLES + 2 || READ_CYCLES > 5)
+      $fatal(1, "reg_bridge: READ_CYCLES %0d does not suit ADDRESS_CYCLES %0d", READ_CYCLES, ADDRESS_CYCLES);
+  end
+`endif
 
 endmodule
