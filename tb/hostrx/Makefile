@@ -15,8 +15,8 @@ SOURCES := $(addprefix $(ROOT)/sim/ecp5/,DELAYG.v IDDRX1F.v ODDRX1F.v) \
            $(filter-out %_pkg.sv,$(wildcard $(ROOT)/rtl/hostrx/*.sv)) \
            hostrx_tb.sv
 
-.PHONY: all build run mutant
-all: run mutant
+.PHONY: all build run mutant limit
+all: run mutant limit
 
 build:
 	@echo "--- build $(BENCH)"
@@ -34,3 +34,10 @@ mutant: build
 	@echo "--- run $(BENCH) with a wrong expected value"
 	$(OUT)/$(BENCH)/V$(BENCH) +verilator+quiet +mutate | tee $(OUT)/mutant.log
 	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(OUT)/mutant.log | tail -n 1 | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$'
+
+# The time limit must end a run whose receive pins stay idle
+limit: build
+	@echo "--- run $(BENCH) with the receive pins stalled"
+	timeout 600 $(OUT)/$(BENCH)/V$(BENCH) +verilator+quiet +stall_receive > $(OUT)/limit.log; tail -n 3 $(OUT)/limit.log
+	grep -q '^FAIL time limit of' $(OUT)/limit.log
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(OUT)/limit.log | tail -n 1 | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$'

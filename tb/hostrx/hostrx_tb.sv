@@ -1,4 +1,5 @@
 // Host request path testbench
+`timescale 1ns / 1ps
 
 module hostrx_tb;
 
@@ -226,8 +227,14 @@ module hostrx_tb;
   );
 
   // Results
-  int  passed = 0, failed = 0;
-  bit  mutate = 0;
+  int    passed = 0, failed = 0;
+  bit    mutate = 0;
+  string group = "power-up";
+
+  task automatic start_group(input string name);
+    group = name;
+    $display("--- %s", name);
+  endtask
 
   task automatic check(input bit condition, input string name);
     if (condition) begin
@@ -252,9 +259,11 @@ module hostrx_tb;
   logic [9:0] phy_queue [$];
   logic [9:0] phy_byte = '0;
 
+  bit stall_receive = 0;
+
   always @(phy_clk) begin
     if (phy_clk) begin
-      phy_byte = phy_queue.size() > 0 ? phy_queue.pop_front() : 10'd0;
+      phy_byte = phy_queue.size() > 0 && !stall_receive ? phy_queue.pop_front() : 10'd0;
       rgmii_rxd    <= phy_byte[3:0];
       rgmii_rx_ctl <= phy_byte[8];
     end else begin
@@ -474,7 +483,7 @@ module hostrx_tb;
 
   task automatic test_host_block();
     logic [31:0] expected_ident = mutate ? 32'h5052_0101 : 32'h5052_0100;
-    $display("--- host block");
+    start_group("host block");
     sequence_number++;
     begin_request(sequence_number);
     add_read(16'h0000);
@@ -519,7 +528,7 @@ module hostrx_tb;
   // The line idles high on its pull-up, so a read of an absent PHY gives 0xFFFF
   task automatic test_phy_management();
     int edges;
-    $display("--- PHY management");
+    start_group("PHY management");
     write_register(16'h0050, 32'h1);
     read_register(16'h0050);
     check(last_resp == OKAY && last_data == 32'h0000_0001, $sformatf("PHY_CONTROL holds the PHY in reset, %08x", last_data));
@@ -548,7 +557,7 @@ module hostrx_tb;
   endtask
 
   task automatic test_dsp_blocks();
-    $display("--- DSP blocks");
+    start_group("DSP blocks");
     sequence_number++;
     begin_request(sequence_number);
     add_read(16'h1000);
@@ -595,7 +604,7 @@ module hostrx_tb;
   endtask
 
   task automatic test_link_blocks();
-    $display("--- link and HyperRAM blocks");
+    start_group("link and HyperRAM blocks");
     sequence_number++;
     begin_request(sequence_number);
     add_read(16'h2000);
@@ -634,7 +643,7 @@ module hostrx_tb;
   task automatic test_malformed();
     logic [31:0] words [$];
     logic [31:0] errors_before;
-    $display("--- malformed frames");
+    start_group("malformed frames");
     read_register(16'h002c);
     errors_before = last_data;
 
@@ -698,7 +707,7 @@ module hostrx_tb;
   task automatic test_header_bytes();
     logic [31:0] flipped_serial, plain_serial;
     bit          source_byte, ignored;
-    $display("--- header bytes one at a time");
+    start_group("header bytes one at a time");
     for (int position = 0; position < 14; position++) begin
       source_byte    = position >= 6 && position < 12;
       flipped_serial = 32'h540 + position;
@@ -732,7 +741,7 @@ module hostrx_tb;
   task automatic test_readout();
     logic [31:0] words [$];
     logic [31:0] errors_before;
-    $display("--- capture read-out requests");
+    start_group("capture read-out requests");
     read_register(16'h002c);
     errors_before = last_data;
     sequence_number++;
@@ -760,7 +769,7 @@ module hostrx_tb;
   endtask
 
   task automatic test_back_to_back();
-    $display("--- requests back to back");
+    start_group("requests back to back");
     begin_request(32'h601);
     add_write(16'h0004 + 16'h000c, 32'h0000_0203);
     add_read(16'h0010);
@@ -778,7 +787,7 @@ module hostrx_tb;
   endtask
 
   task automatic test_mac_addresses();
-    $display("--- MAC addresses");
+    start_group("MAC addresses");
 
     // A new source address acts when its low word is written
     write_register(16'h0018, 32'h0000_0a0b);
@@ -829,7 +838,7 @@ module hostrx_tb;
   endtask
 
   task automatic test_timeout();
-    $display("--- bridge into a stopped clock");
+    start_group("bridge into a stopped clock");
     left_on = 0;
     begin_request(32'h801);
     add_read(16'h2000);
@@ -849,7 +858,7 @@ module hostrx_tb;
   task automatic test_reports_first();
     int  kinds_before;
     bit  order_good;
-    $display("--- reports ahead of responses");
+    start_group("reports ahead of responses");
 
     // Four reports follow a request, whose answer is ready while the
     // second report is on the wire
@@ -871,7 +880,7 @@ module hostrx_tb;
 
   task automatic test_fifo_full();
     logic [31:0] errors_before;
-    $display("--- receive frame FIFO full");
+    start_group("receive frame FIFO full");
     read_register(16'h002c);
     errors_before = last_data;
     left_on = 0;
@@ -959,7 +968,7 @@ module hostrx_tb;
 
   task automatic test_domain_resets();
     int outcomes_okay = 0, outcomes_error = 0;
-    $display("--- resets of the target domains");
+    start_group("resets of the target domains");
     for (int domain = 0; domain < 4; domain++) begin
       for (int lag = 0; lag <= 30; lag += 2) begin
         reset_and_access(domain, lag, 32'hA00 + 16 * domain + lag);
@@ -980,7 +989,7 @@ module hostrx_tb;
   task automatic test_reset_register();
     realtime request_end;
     int held;
-    $display("--- RESET register");
+    start_group("RESET register");
 
     // A DSP reset waits for the report in flight
     report_idle = 0;
@@ -1013,7 +1022,7 @@ module hostrx_tb;
   endtask
 
   task automatic test_receive_reset();
-    $display("--- RGMII receive reset");
+    start_group("RGMII receive reset");
 
     // A frame during the receive reset is lost, one after it is answered
     sequence_number++;
@@ -1052,7 +1061,7 @@ module hostrx_tb;
 
   task automatic test_host_reset();
     int answered, frames_before;
-    $display("--- host reset and reconfiguration");
+    start_group("host reset and reconfiguration");
 
     // Later accesses of the request are not executed
     sequence_number++;
@@ -1123,7 +1132,8 @@ module hostrx_tb;
   endtask
 
   initial begin
-    mutate = $test$plusargs("mutate");
+    mutate        = $test$plusargs("mutate");
+    stall_receive = $test$plusargs("stall_receive");
     $display("hostrx_tb: start%s", mutate ? " (mutated expected value)" : "");
 
     repeat (20) @(posedge clk_host);
@@ -1155,15 +1165,18 @@ module hostrx_tb;
 
     check(bad_frames == 0, $sformatf("%0d bad frames on the transmit pins", bad_frames));
     check(short_gaps == 0, $sformatf("%0d gaps shorter than 12 bytes on the transmit pins", short_gaps));
-    $display("%0d report frames and %0d response frames seen", report_frames_seen, response_frames_seen);
+    $display("%0d report frames and %0d response frames seen in %.2f ms", report_frames_seen, response_frames_seen, $realtime / 1.0e6);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   // Stop a hung run
+  // The ECP5 models ahead of this file on the command line set a time unit of 1 ps, so this file
+  // sets its own unit. Under theirs the clocks ran a thousand times faster while this limit kept
+  // its length in ms, and a hung run went on for hours. A whole run takes about 0.55 ms.
   initial begin
-    #20ms;
-    $display("FAIL time limit reached");
+    #5ms;
+    $display("FAIL time limit of 5 ms reached in %s", group);
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
   end
