@@ -77,7 +77,7 @@ module frame_tx #(
       PREAMBLE: byte_select = remaining == '0 ? 8'hd5 : 8'h55;
       HEADER: begin
         if (remaining[3:1] == '0) byte_select = remaining[0] ? ETHER_TYPE[15:8] : ETHER_TYPE[7:0];
-        else                      byte_select = addresses[8 * (remaining[3:0] - 4'd2) +: 8];
+        else                      byte_select = addresses[95:88];
       end
       DATA: begin
         unique case (phase)
@@ -176,9 +176,12 @@ module frame_tx #(
     pad_zero    <= pad_bytes == '0;
   end
 
-  // Take the addresses at the start of each frame
+  // Take the addresses at the start of each frame, then shift them out
+  // The shift replaces a select by the byte count, which ran from the region counter through a
+  // 12-way multiplexer into the byte register.
   always_ff @(posedge clk) begin
-    if (start) addresses <= {dest_mac, source_mac};
+    if (start)                 addresses <= {dest_mac, source_mac};
+    else if (region == HEADER) addresses <= {addresses[87:0], 8'h00};
   end
 
   // Step the word address READ_LATENCY cycles ahead of its bytes
