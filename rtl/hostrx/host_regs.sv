@@ -100,26 +100,22 @@ module host_regs
 
   logic        mdio_refused;
   logic [7:0]  mdio_refused_count;
-  logic        late_word, late_pending;
-  logic [31:0] late_words [8];
+  logic        late_pending;
+  logic [4:0]  late_word;
 
-  // Answer words 0x10 to 0x17 a cycle late
-  // Their read select stays off the path from the bus address to the read data, which is the
-  // host clock's longest path in the register bus.
-  assign late_word = !flash_word && word[4];
-
-  always_comb begin
-    for (int w = 0; w < 8; w++) late_words[w] = '0;
-    late_words[2] = {5'd0, mdio_command};
-    late_words[3] = {mdio_refused_count, 6'd0, mdio_refused, mdio_busy, mdio_read_data};
-    late_words[4] = {23'd0, phy_reset_n, 7'd0, phy_reset_hold};
+  // Answer the local words a cycle late, from a copy of the word address
+  // The master's address is used in place, so a select from it ran from the request engine
+  // through the decode and the whole word multiplexer in one cycle, the host clock's longest
+  // path in the register bus.
+  always_ff @(posedge clk) begin
+    if (access_valid) late_word <= word[4:0];
   end
 
   // Lay the local registers out by word address
-  logic [31:0] words [16];
+  logic [31:0] words [32];
 
   always_comb begin
-    for (int w = 0; w < 16; w++) words[w] = '0;
+    for (int w = 0; w < 32; w++) words[w] = '0;
     words[0]  = IDENT;
     words[1]  = {27'd0, in_reset};
     words[2]  = {27'd0, rx_running, right_running, left_running, 1'b0, dsp_locked};
@@ -132,6 +128,9 @@ module host_regs
     words[10] = {16'd0, request_count};
     words[11] = {8'd0, full_count, malformed_count, bad_fcs_count};
     words[12] = {16'd0, bridge_errors};
+    words[18] = {5'd0, mdio_command};
+    words[19] = {mdio_refused_count, 6'd0, mdio_refused, mdio_busy, mdio_read_data};
+    words[20] = {23'd0, phy_reset_n, 7'd0, phy_reset_hold};
   end
 
   // Pass flash words to the controller port from registers, read data follows a cycle later
@@ -210,12 +209,7 @@ module host_regs
       if (flash_back) flash_pending <= 1'b1;
 
       if (access_valid && !flash_word) begin
-        if (late_word) begin
-          late_pending <= 1'b1;
-        end else begin
-          access_done <= 1'b1;
-          access_resp <= RESP_OKAY;
-        end
+        late_pending <= 1'b1;
 
         // Write the local registers
         if (access_write) begin
@@ -267,8 +261,7 @@ module host_regs
   always_ff @(posedge clk) begin
     if (rst || access_taken)              access_rdata <= '0;
     else if (flash_pending)               access_rdata <= flash_rdata_q;
-    else if (late_pending)                access_rdata <= late_words[word[2:0]];
-    else if (access_valid && !flash_word) access_rdata <= words[word[3:0]];
+    else if (late_pending)                access_rdata <= words[late_word];
   end
 
 endmodule
