@@ -3,8 +3,10 @@
 module flash_ctrl
   import flash_layout_pkg::*;
 #(
-  parameter bit FALLBACK = 1'b0,
-  parameter int GAP      = 16
+  parameter bit FALLBACK     = 1'b0,
+  parameter int GAP          = 16,
+  parameter int PROGRAM_LOG2 = 19,
+  parameter int ERASE_LOG2   = 26
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -66,8 +68,17 @@ module flash_ctrl
   step_t       step;
   logic [1:0]  op;
   logic        busy;
+  logic        timed_out, poll_first;
 
   assign busy = step != STEP_IDLE;
+
+  // Count the cycles of a status poll
+  // The limits lie above the part's longest page program and sector erase. The poll ahead of
+  // the write enable can meet an erase that a time-out left running, so it has the erase limit.
+  logic [ERASE_LOG2:0] poll_cycles;
+  logic                poll_expired;
+
+  assign poll_expired = op == 2'd2 && !poll_first ? poll_cycles[PROGRAM_LOG2] : poll_cycles[ERASE_LOG2];
 
   // Page buffer, one block RAM
   // The host port reads in the cycle it asks, so the engine's fetch waits for a free cycle.
@@ -97,7 +108,7 @@ module flash_ctrl
     unique case (reg_addr[5:0])
       6'h20:   read_word <= {30'd0, last_op};
       6'h21:   read_word <= {8'd0, address};
-      6'h22:   read_word <= {refused_count, 14'd0, refused_last, busy};
+      6'h22:   read_word <= {refused_count, 13'd0, timed_out, refused_last, busy};
       6'h23:   read_word <= {8'd0, FLASH_WORKING};
       6'h24:   read_word <= {8'd0, FLASH_RECORD};
       6'h25:   read_word <= {29'd0, boot_state};
@@ -139,12 +150,17 @@ module flash_ctrl
   logic [3:0] crc_bits;
 
   // Decode host writes
-  logic command_write, other_write, refuse, protected_op;
+  // After a time-out the record page stays closed until its sector has been erased again, so a
+  // failed update can never be made valid.
+  logic command_write, other_write, refuse, protected_op, record_closed, record_sector;
 
   assign command_write = reg_we && reg_addr == 7'h20;
   assign other_write   = reg_we && (reg_addr == 7'h21 || reg_addr[6]);
+  assign record_sector = address[23:12] == FLASH_RECORD[23:12];
   assign protected_op  = (reg_wdata[1:0] == 2'd2 || reg_wdata[1:0] == 2'd3) && address < FLASH_WORKING;
-  assign refuse        = (busy && (command_write || other_write)) || (!busy && command_write && protected_op);
+  assign record_closed = reg_wdata[1:0] == 2'd2 && record_sector && timed_out;
+  assign refuse        = (busy && (command_write || other_write))
+                         || (!busy && command_write && (protected_op || record_closed));
 
   // Check the record words
   logic record_valid;
@@ -160,6 +176,9 @@ module flash_ctrl
       address          <= '0;
       refused_last     <= 1'b0;
       refused_count    <= '0;
+      timed_out        <= 1'b0;
+      poll_first       <= 1'b0;
+      poll_cycles      <= '0;
       boot_state       <= FALLBACK ? BOOT_RECORD : BOOT_NONE;
       crc              <= '1;
       record           <= '0;
@@ -222,8 +241,9 @@ module flash_ctrl
             xfer_go   <= 1'b1;
           end
           2'd2, 2'd3: begin
-            step      <= STEP_ENABLE;
-            xfer_go   <= 1'b1;
+            step       <= STEP_POLL;
+            poll_first <= 1'b1;
+            xfer_go    <= 1'b1;
           end
           default: ;
         endcase
@@ -290,6 +310,10 @@ module flash_ctrl
           default: ;
         endcase
       end
+
+      // Time the status poll from its first read
+      if (step != STEP_POLL)             poll_cycles <= '0;
+      else if (!poll_cycles[ERASE_LOG2]) poll_cycles <= poll_cycles + 1'b1;
 
       // Fetch the next program word
       if (fetch_granted) fetch_pending <= 1'b0;
@@ -381,9 +405,22 @@ module flash_ctrl
               xfer_go <= 1'b1;
             end
           end
+          // Abandon the operation when the part stays busy past its limit
           STEP_POLL: begin
-            if (status_wip) xfer_go <= 1'b1;
-            else            step    <= STEP_IDLE;
+            if (status_wip && poll_expired) begin
+              step       <= STEP_IDLE;
+              timed_out  <= 1'b1;
+              poll_first <= 1'b0;
+            end else if (status_wip) begin
+              xfer_go <= 1'b1;
+            end else if (poll_first) begin
+              step       <= STEP_ENABLE;
+              poll_first <= 1'b0;
+              xfer_go    <= 1'b1;
+            end else begin
+              step <= STEP_IDLE;
+              if (op == 2'd3 && record_sector) timed_out <= 1'b0;
+            end
           end
           STEP_RECORD: begin
             if (record_valid) begin
