@@ -16,6 +16,10 @@ module flash_tb;
 
   localparam logic [2:0] BOOT_INVALID = 3'd3, BOOT_MISMATCH = 3'd4, BOOT_STARTED = 3'd5;
 
+  // Poll limits scaled to the model's shortened operation times (20 and 40 us)
+  localparam int PROGRAM_LOG2 = 12;
+  localparam int ERASE_LOG2   = 13;
+
   logic clk = 0;
   always #4.0 clk = ~clk;
 
@@ -32,14 +36,14 @@ module flash_tb;
   logic        sck_fallback, cs_fallback, mosi_fallback;
   logic        miso, miso_pin;
 
-  flash_ctrl #(.FALLBACK(1'b0)) working (
+  flash_ctrl #(.FALLBACK(1'b0), .PROGRAM_LOG2(PROGRAM_LOG2), .ERASE_LOG2(ERASE_LOG2)) working (
     .clk, .rst(rst_working),
     .reg_addr, .reg_wdata, .reg_we(reg_we && !target_fallback), .reg_re(reg_re && !target_fallback),
     .reg_rdata(rdata_working), .reconfigure(1'b0), .boot_start(start_working),
     .spi_clk(sck_working), .spi_cs_n(cs_working), .spi_mosi(mosi_working), .spi_miso(miso_pin)
   );
 
-  flash_ctrl #(.FALLBACK(1'b1)) fallback (
+  flash_ctrl #(.FALLBACK(1'b1), .PROGRAM_LOG2(PROGRAM_LOG2), .ERASE_LOG2(ERASE_LOG2)) fallback (
     .clk, .rst(rst_fallback),
     .reg_addr, .reg_wdata, .reg_we(reg_we && target_fallback), .reg_re(reg_re && target_fallback),
     .reg_rdata(rdata_fallback), .reconfigure, .boot_start(start_fallback),
@@ -102,6 +106,18 @@ module flash_tb;
       repeat (64) @(posedge clk);
       reg_read(to_fallback, STATUS, status);
     end while (status[0]);
+  endtask
+
+  // Wait for the controller to go idle, at most the given number of host cycles
+  task automatic wait_idle_within(input int cycles, output bit idle, output int waited);
+    logic [31:0] status;
+    waited = 0;
+    do begin
+      repeat (64) @(posedge clk);
+      waited += 68;
+      reg_read(0, STATUS, status);
+    end while (status[0] && waited < cycles);
+    idle = !status[0];
   endtask
 
   // CRC-32 with the polynomial and bit order of the Ethernet FCS
@@ -219,7 +235,8 @@ module flash_tb;
 
   initial begin
     logic [31:0] value, crc, refused_before;
-    int errors, faults_before, programs_before;
+    int errors, faults_before, programs_before, erases_before, waited;
+    bit idle;
     static int targets [4] = '{0, 4096, WORKING - 4096, WORKING - 1};
     static byte check_text [] = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
 
@@ -353,6 +370,50 @@ module flash_tb;
                || value[2:0] == BOOT_INVALID && !started_seen && $time < 80ms && fallback.busy);
     check(value[2:0] == BOOT_STARTED && started_seen,
           $sformatf("reconfiguration request after a valid record pulls PROGRAMN, state %0d", value[2:0]));
+
+    // A part that stays busy past the poll limits
+    $display("--- status poll time-out");
+    owner_fallback = 0;
+    faults_before  = flash.faults;
+    operation(0, 2'd3, RECORD);
+    reg_read(0, STATUS, value);
+    check(value[2:0] == 3'b000, $sformatf("record erased before the time-out, status 0x%08x", value));
+    flash.stuck = 1;
+    reg_write(0, ADDRESS, WORKING);
+    reg_write(0, COMMAND, 32'd3);
+    wait_idle_within(4 << ERASE_LOG2, idle, waited);
+    reg_read(0, STATUS, value);
+    check(idle && waited >= (1 << ERASE_LOG2) && waited < (1 << ERASE_LOG2) + 1024,
+          $sformatf("erase abandoned after %0d cycles, limit %0d", waited, 1 << ERASE_LOG2));
+    check(value[2] && !value[1] && flash.busy, $sformatf("time-out flagged while the part is busy, status 0x%08x", value));
+    refused_before = value;
+    programs_before = flash.programs;
+    write_record(RECORD_MAGIC, IMAGE_BYTES, crc, ~crc);
+    reg_read(0, STATUS, value);
+    check(value[1] && value[2] && value[31:16] == refused_before[31:16] + 1 && flash.programs == programs_before,
+          $sformatf("record program refused after the time-out, status 0x%08x", value));
+    erases_before = flash.erases;
+    reg_write(0, ADDRESS, WORKING + 4096);
+    reg_write(0, COMMAND, 32'd3);
+    wait_idle_within(4 << ERASE_LOG2, idle, waited);
+    reg_read(0, STATUS, value);
+    check(idle && waited >= (1 << ERASE_LOG2) && value[2] && flash.erases == erases_before && flash.faults == faults_before,
+          $sformatf("an erase behind the busy part polls it, sends it no command and is abandoned after %0d cycles", waited));
+    flash.stuck = 0;
+    wait (!flash.busy);
+    reg_write(0, ADDRESS, WORKING);
+    reg_write(0, COMMAND, 32'd2);
+    wait_idle_within(4 << ERASE_LOG2, idle, waited);
+    reg_read(0, STATUS, value);
+    check(idle && !value[1] && value[2], $sformatf("a program elsewhere is taken, the time-out stays, status 0x%08x", value));
+    operation(0, 2'd3, RECORD);
+    reg_read(0, STATUS, value);
+    check(!value[2], $sformatf("a record erase clears the time-out, status 0x%08x", value));
+    programs_before = flash.programs;
+    write_record(RECORD_MAGIC, IMAGE_BYTES, crc, ~crc);
+    reg_read(0, STATUS, value);
+    check(!value[1] && flash.programs == programs_before + 1, $sformatf("record program taken again, status 0x%08x", value));
+    model_faults("status poll time-out", faults_before);
 
     // Model checks on bad commands, with the controller bypassed
     check(flash.faults == 0, $sformatf("%0d flash model faults in all", flash.faults));

@@ -24,7 +24,7 @@ module spi_flash_model #(
   string fault_text [$];
   int    lowest_change = 32'h7fffffff;
 
-  bit    write_enable = 0, busy = 0;
+  bit    write_enable = 0, busy = 0, stuck = 0;
   int    bit_count, byte_count;
   byte   shift_in, command, out_byte;
   int    address, page_base, program_bytes;
@@ -162,11 +162,13 @@ module spi_flash_model #(
     miso <= #(T_VALID) 1'b0;
   end
 
+  // Hold the busy bit past the operation's own time while the bench sets stuck
   task automatic start_busy(input realtime duration);
     busy = 1;
     fork
       begin
         #(duration);
+        while (stuck) #1000;
         busy = 0;
         write_enable = 0;
       end
