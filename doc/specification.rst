@@ -1083,7 +1083,11 @@ Then status 3 is answered while the HyperRAM is in reset or not initialized, sta
 capture is armed or running, and status 2 for a range past the end of the part. Otherwise the
 engine raises the read command with the word address and byte count held still, takes the bytes
 from the read-out FIFO one per host cycle, packs them into the frame buffer behind the header
-and offers the frame to the transmit arbiter. A HyperRAM reset during the read ends the frame
+and offers the frame to the transmit arbiter. Every word passes a register at the engine's input
+before it is packed, because the FIFO's block RAM output has no register of its own. This
+delays the first byte, and so the frame, by one host cycle, while the rate stays one byte per
+host cycle. The frame word count is held in a register that is set with the byte count
+carried, so it adds no cycle. A HyperRAM reset during the read ends the frame
 with status 3 and no data. Before a new command the engine drops any words that a read cut
 short by a host reset left in the read-out FIFO. Requests are still executed one at a time, so
 a read-out frame leaves before the answer to any later request.
@@ -2061,7 +2065,10 @@ produces. For any other order the combining unit needs up to 521 cycles, and the
 grow by 2.4 µs. The correlation stage is the full table, two roots in every occasion. With one
 root per occasion it takes 1,711 cycles. The register stage that each link side keeps for the
 sample timing adds no cycle to the link stage, because the scheduler sends that timing one cycle
-ahead.
+ahead. The register at the read-out FIFO's output delays only the collection of a read-out
+frame, before the frame is offered to the transmit arbiter. A report waits at most behind a
+frame that is already on the pins, whose length does not change, so the wait stage keeps its
+figure.
 
 Decisions
 =========

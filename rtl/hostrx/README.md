@@ -59,13 +59,17 @@ address and byte count from the buffer and hands them to `readout_engine`, which
 count outside 1 to 1,440 as malformed and otherwise answers with one data frame (type 0x05).
 The engine waits until that frame has left before it takes the next request, so answers keep
 the order of the requests. The transmit arbiter sends reports first, then a response or a data
-frame, and frame lengths run up to 511 words.
+frame, and frame lengths run up to 511 words. `readout_engine` takes each word of the read-out
+FIFO into a register of its own before packing it, because the FIFO's block RAM output has no
+register and lies in `hram_capture`, and it holds the frame word count in a register that is
+set together with the byte count carried.
 
 ## Executing accesses
 
 Each access waits until the previous one has been answered. The interconnect decodes the
 address in two register stages, so an access reaches its block three cycles after the master
-offers it. The master holds the address and data until it has taken the answer, and the slaves
+offers it. The host block copies the word address when the access arrives and answers one cycle
+later from the copy, so its word select does not start at the master's address. The master holds the address and data until it has taken the answer, and the slaves
 use them in place. Every slave keeps its read data zero until it answers, so the interconnect
 ORs the slaves together. A bridge clears its read data one cycle after the master has taken it,
 which is safe because the next access reaches a block three cycles after it is offered. Every address that the register map does not name gets DECERR, the gaps inside a block
@@ -85,8 +89,10 @@ returns. The target side registers the address and data, presents them to its bl
 the read data two cycles later, so a block can select its data in two register stages. The link
 bridges wait three cycles. Their blocks first copy the address beside the side's status, then
 select by lane and by antenna and then by field, and take the FIFO levels from a register in the
-link side. The local words of the DSP block are selected without a register,
-and the bridge registers them. The four bridges share
+link side. The DSP bridge waits three cycles as well, because `dsp_regs` first copies the
+address beside the blocks that it selects from. That bridge raises the write enable and samples
+the block's ready one cycle after it presents the address (`ADDRESS_CYCLES` 1), when the copy
+holds the address that they decode. The four bridges share
 one time-out counter because only one access is on the bus at a time. A bridge keeps its write
 flag low between accesses, so a target that sees a stale request after a time-out performs a
 read.
@@ -111,7 +117,8 @@ At every frame boundary `tx_arbiter` takes a committed report before a waiting r
 the arbiter chooses the source in that start cycle. Every source holds its ready until its frame
 is done, so a source is still ready then.
 `frame_tx` pads a payload below 46 bytes with zero bytes, appends the FCS and keeps 12 idle
-bytes after each frame. It reports a frame done only after that gap, which is when the report
+bytes after each frame. It shifts the destination and source addresses out of a register that
+is loaded at the start, one byte per header cycle. It reports a frame done only after that gap, which is when the report
 store advances and when a pending host reset or reconfiguration may start. The destination and
 source addresses are taken at the start of each frame.
 
