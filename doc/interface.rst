@@ -534,7 +534,8 @@ Host block
      - ``FLASH_STATUS``
      - RO
      - 0
-     - [0] busy, [1] last operation refused, [31:16] refused writes
+     - [0] busy, [1] last operation refused, [2] status poll timed out, [31:16] refused
+       writes
    * - 0x008C
      - ``FLASH_WORKING``
      - RO
@@ -573,11 +574,21 @@ releases the PHY only after the power-up time of HST-FN-10 has passed.
 The flash controller refuses, and counts, a program or erase below ``FLASH_WORKING`` and any
 write to ``FLASH_COMMAND``, ``FLASH_ADDRESS`` or ``FLASH_BUFFER`` while it is busy. The region
 below ``FLASH_WORKING`` holds the fallback image, and the layout has no jump table. Reads are
-allowed everywhere. Writing 0 to ``FLASH_COMMAND`` starts nothing. A program or erase ends when
-the part's status register shows it idle, which ``FLASH_STATUS[0]`` follows. The operation
-times are those of the part, about 1 ms for a page and up to a few hundred ms for a sector on a
-typical 25-series part (assumed). A host reset ends an operation at once and leaves the page or
-sector in an unknown state.
+allowed everywhere. Writing 0 to ``FLASH_COMMAND`` starts nothing. A program or erase first
+reads the part's status until it shows the part idle, then sends the write enable and the
+command, and ends when the status shows the part idle again, which ``FLASH_STATUS[0]`` follows.
+The operation times are those of the part (*PRACH receiver specification*, section Status
+poll). A host reset ends an operation at once and leaves the page or sector in an unknown
+state.
+
+Each status poll is limited. A poll after a page program gives up once the part has shown busy
+for 2^19 host cycles (4.19 ms), and a poll after a sector erase or ahead of the write enable
+after 2^26 host cycles (536.9 ms). The controller then abandons the operation, goes idle and
+sets ``FLASH_STATUS[2]``, and the part may still be busy. An operation abandoned ahead of its
+write enable has sent the part no command. While bit 2 is set, a program at the validity
+record's sector is refused and counted like a program in the fallback region, so no record is
+written after a failed step. An erase of the record sector that ends with the part idle clears
+bit 2, and so does a host reset.
 The values that ``FLASH_WORKING`` and ``FLASH_RECORD`` read are fixed by the flash layout, which
 the build generates from committed files. The validity record is the first page of its sector.
 
@@ -611,7 +622,7 @@ Updating the working image
 
 You update the working image through the working image itself or through the fallback image,
 with the same register sequence. Every step polls ``FLASH_STATUS`` until bit 0 is clear and
-checks that bit 1 is clear.
+checks that bits 1 and 2 are clear.
 
 1. Erase the record sector (operation 3 at ``FLASH_RECORD``), so that any later interruption
    leaves a region that the fallback image will not start.
@@ -625,7 +636,9 @@ checks that bit 1 is clear.
    record and starts the new working image.
 
 An update interrupted after any step before 5, or during step 5, leaves no valid record, so
-the fallback image stays up and you repeat the update from step 1.
+the fallback image stays up and you repeat the update from step 1. A step that ends with bit 2
+set has failed in the same way, and its step 5 would be refused, so you repeat the update from
+step 1 as well.
 
 Occasion table block
 --------------------
@@ -1014,3 +1027,8 @@ free, your test must accept both outcomes and check that the result is one of th
    * - A host reset during a flash program or erase
      - The operation is cut where it stands, and the page or sector holds unknown data. The
        fallback image then checks the record again.
+   * - A flash part that stays busy past the poll limit
+     - The operation is abandoned and ``FLASH_STATUS[2]`` is set. The next program or erase
+       polls the part before it sends anything and is abandoned in the same way while the part
+       stays busy. A program of the record sector is refused until that sector has been
+       erased again.

@@ -892,7 +892,8 @@ every such part shares, each assumed.
      - One 4 KB sector
    * - 0x05
      - Read status
-     - Polled after every program and erase until bit 0 (write in progress) is clear
+     - Polled before every write enable and after every program and erase until bit 0
+       (write in progress) is clear, within the limits of section `Status poll`_
 
 Fast read (0x0B) is not needed, because the plain read runs at the controller's clock on every
 part of the class (at least 33 MHz, assumed).
@@ -992,6 +993,41 @@ that bit. Every register on these paths drives or takes its pin without logic in
 against 3 ns. ``flash_cs_n`` falls 3 host cycles (24 ns) before the first rising clock leaves the
 fabric, at least 17 ns at the pins against 5 ns, and stays high for 16 host cycles (128 ns)
 between commands against 50 ns.
+
+Status poll
+~~~~~~~~~~~
+
+The controller reads the part's status register before every write enable and after every
+program and erase, and it gives up on a part that stays busy. Each limit is the power of two of
+host cycles next above the part's longest operation time. *PRACH receiver interface*, section
+Host block, gives the answer to a poll that reaches its limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Figure
+     - Value
+     - Source
+   * - Page program time, 256 bytes
+     - at most 3 ms
+     - assumed, 25-series at 3.3 V
+   * - Sector erase time, 4 KB
+     - at most 400 ms
+     - assumed, 25-series at 3.3 V
+   * - Poll limit after a page program
+     - 2^19 host cycles, 4.19 ms
+     - derived
+   * - Poll limit after a sector erase and ahead of a write enable
+     - 2^26 host cycles, 536.9 ms
+     - derived
+
+A page program of 3 ms takes 375,000 host cycles, below 2^19 = 524,288, and a sector erase of
+400 ms takes 50,000,000, below 2^26 = 67,108,864, so the limits lie 40% and 34% above the
+assumed times. The poll ahead of the write enable has the erase limit, because it can meet an
+erase that an earlier time-out left running. The limits are the parameters ``PROGRAM_LOG2`` and
+``ERASE_LOG2`` of ``flash_ctrl``, and the unit testbench sets them to 2^12 and 2^13 cycles to
+match the shortened operation times of its flash model.
 
 HyperRAM capture
 ----------------

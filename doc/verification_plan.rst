@@ -448,7 +448,10 @@ in TC-MOD-02.
      - Flash controller and fallback check against a flash model, with an update interrupted
        after each of its steps and each protected address tried (DR-08). The bench also runs
        records with a wrong CRC, an inverted word that does not match, a wrong magic word, a
-       length beyond the working region and one byte short, and writes while busy. The top case
+       length beyond the working region and one byte short, and writes while busy. A part that
+       keeps its busy bit set past the poll limits must end the erase with ``FLASH_STATUS[2]``
+       between the limit and 1,024 cycles after it, refuse the record program, send a busy part
+       no command, and reopen the record page after a record erase. The top case
        runs the update through host frames in the fallback image and restarts the check with a
        host reset after each step. Its flash model flags a program or erase without write
        enable, a program across a page boundary, a command while busy, a read of a byte that
