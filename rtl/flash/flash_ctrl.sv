@@ -154,13 +154,23 @@ module flash_ctrl
   // failed update can never be made valid.
   logic command_write, other_write, refuse, protected_op, record_closed, record_sector;
 
+  logic protected_address;
+
   assign command_write = reg_we && reg_addr == 7'h20;
   assign other_write   = reg_we && (reg_addr == 7'h21 || reg_addr[6]);
-  assign record_sector = address[23:12] == FLASH_RECORD[23:12];
-  assign protected_op  = (reg_wdata[1:0] == 2'd2 || reg_wdata[1:0] == 2'd3) && address < FLASH_WORKING;
+  assign protected_op  = (reg_wdata[1:0] == 2'd2 || reg_wdata[1:0] == 2'd3) && protected_address;
   assign record_closed = reg_wdata[1:0] == 2'd2 && record_sector && timed_out;
   assign refuse        = (busy && (command_write || other_write))
                          || (!busy && command_write && (protected_op || record_closed));
+
+`ifndef SYNTHESIS
+  // Check the registered address compares
+  always @(posedge clk) begin
+    if (!rst && (protected_address != (address < FLASH_WORKING)
+                 || record_sector != (address[23:12] == FLASH_RECORD[23:12])))
+      $error("flash_ctrl: address flags %b %b differ from address 0x%06x", protected_address, record_sector, address);
+  end
+`endif
 
   // Check the record words
   logic record_valid;
@@ -174,6 +184,8 @@ module flash_ctrl
     if (rst) begin
       last_op          <= '0;
       address          <= '0;
+      protected_address <= 1'b1;
+      record_sector     <= 1'b0;
       refused_last     <= 1'b0;
       refused_count    <= '0;
       timed_out        <= 1'b0;
@@ -221,8 +233,14 @@ module flash_ctrl
       if (command_write) refused_last <= refuse;
 
       // Take host writes while idle
+      // The address compares are registered with the address, so the refusal decode does not
+      // carry them.
       if (!busy && reg_we) begin
-        if (reg_addr == 7'h21) address <= reg_wdata[23:0];
+        if (reg_addr == 7'h21) begin
+          address           <= reg_wdata[23:0];
+          protected_address <= reg_wdata[23:0] < FLASH_WORKING;
+          record_sector     <= reg_wdata[23:12] == FLASH_RECORD[23:12];
+        end
         if (reg_addr[6]) begin
           buffer_we    <= 1'b1;
           buffer_waddr <= reg_addr[5:0];
