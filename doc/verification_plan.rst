@@ -1059,6 +1059,11 @@ bad input for each check, and each is run when its check is written or changed.
      - A file with a broken table
    * - CI stage runner
      - A stage that fails, which must make the whole run fail
+   * - Time limit of the host request path bench
+     - Receive pins held idle (``+stall_receive``), which the limit must end with a failure
+   * - Flash status poll limit
+     - The controller with its poll limit removed, and with the record page left open after a
+       time-out
 
 Fault operators
 ===============

@@ -152,7 +152,10 @@ frames on the RGMII receive pins through the IDDRX1F model, decodes every frame 
 transmit pins and checks its FCS, addresses and gap. The occasion table block is the real
 `occasion_sched`, the report frames come from the real `report_store`, and the other blocks are
 stand-ins. The second run of the target passes `+mutate`, which changes one expected value, and
-the target fails unless that run fails.
+the target fails unless that run fails. A third run passes `+stall_receive`, which keeps the
+receive pins idle, and the target fails unless the bench's time limit of 5 ms ends that run
+with a failure. The bench sets its own time unit of 1 ns, because the ECP5 models that are
+compiled ahead of it set 1 ps.
 
 | Group | Content |
 |---|---|
@@ -267,6 +270,14 @@ clock and 188.15 MHz on the receive clock at commit 1d7e212, and 152.88 and 197.
 ada847b. In both runs the host clock is limited by the transmitter's frame word arithmetic
 into the read-out engine's write data, 6.54 ns at ada847b, not by the FIFO. That path leaves
 the unit 22% rather than a third above its clock.
+
+Commit 6d01ed8 holds that word count in a register, commit e070a83 shifts the frame addresses
+out of a register in `frame_tx`, and commit e66db73 answers the host block's words from a copy
+of the word address (`runs/ooc-08-host-bus-third`). At e66db73 `host_bus` reaches 173.85,
+168.0, 168.8 and 166.3 MHz on the host clock with seeds 1 to 4 and at least 189.4 MHz on the
+receive clock. Seed 4 misses 167 MHz by 0.4%. Every seed then ends at a block RAM output
+without an output register (4.26 ns from the clock) and about 1.7 ns of routing into the first
+flip-flop behind it, in the request engine's buffer or the receive frame FIFO.
 
 ## PHY management
 
