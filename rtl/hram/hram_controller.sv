@@ -25,6 +25,8 @@ module hram_controller
   output logic        initialized,
   output logic [15:0] identification,
   output logic        read_fault,
+  output logic        calibration_fault,
+  output logic [7:0]  calibration,
 
   output logic        hram_ck,
   output logic        hram_ck_n,
@@ -38,14 +40,12 @@ module hram_controller
   localparam int RESET_CYCLES    = 32;      // tRP 200 ns
   localparam int POWER_CYCLES    = 15_000;  // tVCS 150 us, also covers tRPH
   localparam int RECOVERY_CYCLES = 3;       // with the end and idle clocks, CS# high for 50 ns (tRWR 40 ns)
-  localparam int READ_TAIL       = 6;       // round trip through CK, tCKD and the input delay
+  localparam int READ_TAIL       = 7;       // round trip through CK, tCKD, the input delay and capture
 
-  // Delay taps of 25 ps, so half a beat is 100 taps
-  localparam int HALF_BEAT_TAPS = 100;
-  localparam int SWEEP_STEP     = 4;
+  localparam int SWEEP_STEP = 4;
 
   typedef enum logic [2:0] {RESET_LOW, POWER_WAIT, IDLE, BURST, RECOVER, MOVE_TAP} state_t;
-  typedef enum logic [2:0] {CONFIGURE, SWEEP, SETTLE, IDENTIFY, SERVE} step_t;
+  typedef enum logic [2:0] {CONFIGURE, SWEEP, SETTLE, VERIFY, IDENTIFY, SERVE, FAILED} step_t;
 
   state_t state;
   step_t  step;
@@ -103,7 +103,6 @@ module hram_controller
     rwds_out  = 1'b0;
     dq_rise   = '0;
     dq_fall   = '0;
-    wr_taken  = 1'b0;
 
     if (cs_active) begin
       // Command-address in three clocks
@@ -133,10 +132,7 @@ module hram_controller
       if (memory_write && phase >= 10'd5) begin
         rwds_oe  = 1'b1;
         rwds_out = phase < 10'd6 || phase < data_phase;
-        if (write_window) begin
-          {dq_rise, dq_fall} = wr_data;
-          wr_taken           = 1'b1;
-        end
+        if (write_window) {dq_rise, dq_fall} = wr_data;
       end
     end
   end
@@ -160,6 +156,10 @@ module hram_controller
   if (3 + LATENCY < 7) begin : g_latency_check
     $error("the write window needs 3 + LATENCY of at least 7");
   end
+
+  // The window register is the data handshake itself, since it implies cs_active, a memory
+  // write and phase 6 or later, as the assertion below shows
+  assign wr_taken = write_window;
 
   // The registered window equals the phase compares it replaces
   always_ff @(posedge clk) begin
@@ -223,9 +223,20 @@ module hram_controller
   // ---------------------------------------------------------------------
   // I/O registers
 
-  logic [7:0] dq_out, dq_delayed, dq_q0, dq_q1;
-  logic       rwds_pin_out, rwds_delayed, rwds_q0, rwds_q1;
+  logic [7:0] dq_out, dq_delayed, dq_sample0, dq_sample1, dq_q0, dq_q1;
+  logic       rwds_pin_out, rwds_delayed, rwds_sample0, rwds_sample1, rwds_q0, rwds_q1;
   logic       delay_loadn, delay_move;
+
+  // Select the capture clock, the HyperRAM clock or its 90 degree copy
+  // The two phases lie half a beat apart, so together with the delay line, which spans more
+  // than 2.5 ns, every position of the RWDS edge can be reached. The select changes only
+  // between calibration reads, while no read data is on its way.
+  logic capture_shifted, capture_clock;
+
+  DCSC #(.DCSMODE("POS")) capture_select (
+    .CLK0(clk), .CLK1(clk_shifted), .SEL0(!capture_shifted), .SEL1(capture_shifted),
+    .MODESEL(1'b0), .DCSOUT(capture_clock)
+  );
 
   ODDRX1F clock_true (
     .SCLK(clk_shifted), .RST(rst), .D0(ck_enable), .D1(1'b0), .Q(hram_ck)
@@ -249,7 +260,7 @@ module hram_controller
     /* verilator lint_on PINCONNECTEMPTY */
 
     IDDRX1F input_register (
-      .D(dq_delayed[i]), .SCLK(clk), .RST(rst), .Q0(dq_q0[i]), .Q1(dq_q1[i])
+      .D(dq_delayed[i]), .SCLK(capture_clock), .RST(1'b0), .Q0(dq_sample0[i]), .Q1(dq_sample1[i])
     );
   end
 
@@ -267,8 +278,18 @@ module hram_controller
   /* verilator lint_on PINCONNECTEMPTY */
 
   IDDRX1F strobe_input (
-    .D(rwds_delayed), .SCLK(clk), .RST(rst), .Q0(rwds_q0), .Q1(rwds_q1)
+    .D(rwds_delayed), .SCLK(capture_clock), .RST(1'b0), .Q0(rwds_sample0), .Q1(rwds_sample1)
   );
+
+  // Take the samples into the HyperRAM clock domain
+  // Launched on either phase, they have at least 7.5 ns to reach these registers. The input
+  // registers keep no reset, so that no path runs from the domain reset into the capture clock.
+  always_ff @(posedge clk) begin
+    dq_q0   <= dq_sample0;
+    dq_q1   <= dq_sample1;
+    rwds_q0 <= rwds_sample0;
+    rwds_q1 <= rwds_sample1;
+  end
 
   // ---------------------------------------------------------------------
   // Read capture
@@ -310,9 +331,10 @@ module hram_controller
   // Sequencer
 
   logic [13:0] wait_count;
-  logic [6:0]  tap, edge_tap, final_tap, steps_left;
-  logic        edge_found, base_taken;
-  logic [10:0] base_arrival;
+  logic [6:0]  tap, final_tap, steps_left;
+  logic        final_shifted;
+  logic        reference_taken, reference_first, zero_first, zero_missing;
+  logic [10:0] zero_arrival;
   logic [AGE_BITS-1:0] age;
   logic        stale;
   logic        fault_seen;
@@ -320,23 +342,16 @@ module hram_controller
   logic [1:0]  done_delay;
   logic        words_missing;
   logic        sweep_end;
+  logic        verify_failed;
 
-  assign cmd_ready    = state == IDLE && step == SERVE && !(stale && cmd_valid && !cmd_write);
-  assign take_command = cmd_valid && cmd_ready;
-  assign read_fault   = fault_seen;
+  assign cmd_ready         = state == IDLE && step == SERVE && !(stale && cmd_valid && !cmd_write);
+  assign take_command      = cmd_valid && cmd_ready;
+  assign read_fault        = fault_seen;
+  assign calibration       = {final_shifted, final_tap};
 
   // Refuse in simulation a burst longer than tCSM allows
   always_ff @(posedge clk) begin
     if (take_command) assert (cmd_words < 9'(MAX_WORDS)) else $error("burst of %0d words", cmd_words + 1);
-  end
-
-  // Pick the tap half a beat from the strobe edge, or the farther end
-  always_comb begin
-    if (!edge_found)                                final_tap = 7'd64;
-    else if (edge_tap >= 7'(HALF_BEAT_TAPS))        final_tap = edge_tap - 7'(HALF_BEAT_TAPS);
-    else if (edge_tap <= 7'(127 - HALF_BEAT_TAPS))  final_tap = edge_tap + 7'(HALF_BEAT_TAPS);
-    else if (edge_tap < 7'd64)                      final_tap = 7'd127;
-    else                                            final_tap = 7'd0;
   end
 
   logic [9:0] first_data;
@@ -345,48 +360,58 @@ module hram_controller
   assign sweep_end     = tap > 7'(127 - SWEEP_STEP);
   assign words_missing = burst_read && !read_complete &&
                          !(word_ready && words_in == burst_last_word);
+  assign verify_failed = arrival_missing || register_word != CR0_VALUE;
+
+  // Order the two reads of one tap by arrival
+  // Samples of the 90 degree copy lie a quarter clock after those of the HyperRAM clock in the
+  // same register, so the HyperRAM clock saw the word first when its arrival is not later.
+  assign zero_first = zero_arrival <= arrival;
 
   // Hold LOADN low in reset, so that the delays restart from tap 0 with the tap count
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state           <= RESET_LOW;
-      step            <= CONFIGURE;
-      hram_rst_n      <= 1'b0;
-      wait_count      <= '0;
-      phase           <= '0;
-      data_phase      <= 10'd7;
-      data_end        <= 10'd8;
-      data_phase_m1   <= 10'd6;
-      data_end_m1     <= 10'd7;
-      read_limit      <= 10'd8;
-      window_start    <= 10'd9;
-      burst_read      <= 1'b0;
-      burst_register  <= 1'b0;
-      burst_user      <= 1'b0;
-      burst_address   <= '0;
-      burst_last_word <= '0;
-      register_word   <= '0;
-      words_in        <= '0;
-      read_complete   <= 1'b0;
-      padding         <= 1'b0;
-      arrival         <= '0;
-      arrival_missing <= 1'b0;
-      rd_valid        <= 1'b0;
-      rd_data         <= '0;
-      done_delay      <= '0;
-      initialized     <= 1'b0;
-      identification  <= '0;
-      tap             <= '0;
-      edge_tap        <= '0;
-      edge_found      <= 1'b0;
-      base_taken      <= 1'b0;
-      base_arrival    <= '0;
-      steps_left      <= '0;
-      delay_loadn     <= 1'b0;
-      delay_move      <= 1'b0;
-      age             <= '0;
-      stale           <= 1'b0;
-      fault_seen      <= 1'b0;
+      state             <= RESET_LOW;
+      step              <= CONFIGURE;
+      hram_rst_n        <= 1'b0;
+      wait_count        <= '0;
+      phase             <= '0;
+      data_phase        <= 10'd7;
+      data_end          <= 10'd8;
+      data_phase_m1     <= 10'd6;
+      data_end_m1       <= 10'd7;
+      read_limit        <= 10'd8;
+      window_start      <= 10'd9;
+      burst_read        <= 1'b0;
+      burst_register    <= 1'b0;
+      burst_user        <= 1'b0;
+      burst_address     <= '0;
+      burst_last_word   <= '0;
+      register_word     <= '0;
+      words_in          <= '0;
+      read_complete     <= 1'b0;
+      padding           <= 1'b0;
+      arrival           <= '0;
+      arrival_missing   <= 1'b0;
+      rd_valid          <= 1'b0;
+      rd_data           <= '0;
+      done_delay        <= '0;
+      initialized       <= 1'b0;
+      identification    <= '0;
+      tap               <= '0;
+      final_tap         <= '0;
+      final_shifted     <= 1'b0;
+      capture_shifted   <= 1'b0;
+      reference_taken   <= 1'b0;
+      reference_first   <= 1'b0;
+      zero_arrival      <= '0;
+      zero_missing      <= 1'b0;
+      steps_left        <= '0;
+      delay_loadn       <= 1'b0;
+      delay_move        <= 1'b0;
+      age               <= '0;
+      stale             <= 1'b0;
+      fault_seen        <= 1'b0;
+      calibration_fault <= 1'b0;
     end else begin
       rd_valid    <= 1'b0;
       done_delay  <= {done_delay[0], 1'b0};
@@ -437,22 +462,36 @@ module hram_controller
               state           <= BURST;
             end
 
-            SETTLE: begin
-              delay_loadn <= 1'b0;
-              tap         <= '0;
-              steps_left  <= final_tap;
-              state       <= MOVE_TAP;
+            // Read back CR0 at the chosen setting
+            VERIFY: begin
+              burst_read      <= 1'b1;
+              burst_register  <= 1'b1;
+              burst_user      <= 1'b0;
+              burst_address   <= CR0_ADDRESS;
+              burst_last_word <= '0;
+              state           <= BURST;
             end
+
+            SETTLE: begin
+              delay_loadn     <= 1'b0;
+              tap             <= '0;
+              steps_left      <= final_tap;
+              capture_shifted <= final_shifted;
+              state           <= MOVE_TAP;
+            end
+
+            // Stay unused after a failed start-up calibration until the next reset
+            FAILED: ;
 
             default: begin
               if (stale && cmd_valid && !cmd_write) begin
-                delay_loadn <= 1'b0;
-                tap         <= '0;
-                edge_found  <= 1'b0;
-                base_taken  <= 1'b0;
-                steps_left  <= '0;
-                step        <= SWEEP;
-                state       <= MOVE_TAP;
+                delay_loadn     <= 1'b0;
+                tap             <= '0;
+                capture_shifted <= 1'b0;
+                reference_taken <= 1'b0;
+                steps_left      <= '0;
+                step            <= SWEEP;
+                state           <= MOVE_TAP;
               end else if (take_command) begin
                 burst_read      <= !cmd_write;
                 burst_register  <= 1'b0;
@@ -487,7 +526,7 @@ module hram_controller
               rd_data  <= word_value;
             end else begin
               register_word   <= word_value;
-              arrival         <= {phase - data_phase, word_from_q1 ? 1'b0 : 1'b1};
+              arrival         <= {phase - data_phase, word_from_q1};
               arrival_missing <= 1'b0;
             end
           end
@@ -523,22 +562,63 @@ module hram_controller
             state <= IDLE;
 
             unique case (step)
-              CONFIGURE: step <= SWEEP;
+              CONFIGURE: begin
+                capture_shifted <= 1'b0;
+                reference_taken <= 1'b0;
+                step            <= SWEEP;
+              end
 
-              // Step the delay until the strobe sample moves by one beat
+              // Read each tap on both phases, and step until the order of their arrivals changes
+              // The phase that sees the word first after the change samples half a beat from the
+              // RWDS edge just crossed. Without a change the edge lies at the ends of the sweep,
+              // and the phase that is first throughout samples the middle of the beat at tap 0.
+              // A phase whose samples straddle the single RWDS pulse of the register read loses
+              // the word, which marks the crossing as well, so the other phase is taken.
               SWEEP: begin
-                if (!base_taken) begin
-                  base_taken   <= 1'b1;
-                  base_arrival <= arrival;
-                end else if (arrival_missing || arrival != base_arrival) begin
-                  edge_found <= 1'b1;
-                  edge_tap   <= tap;
-                end
-                if ((base_taken && (arrival_missing || arrival != base_arrival)) || sweep_end) begin
-                  step <= SETTLE;
+                if (!capture_shifted) begin
+                  zero_arrival    <= arrival;
+                  zero_missing    <= arrival_missing;
+                  capture_shifted <= 1'b1;
+                end else if (zero_missing && arrival_missing) begin
+                  capture_shifted   <= 1'b0;
+                  calibration_fault <= 1'b1;
+                  step              <= initialized ? SERVE : FAILED;
+                  age               <= '0;
+                  stale             <= 1'b0;
+                end else if (zero_missing || arrival_missing) begin
+                  capture_shifted <= 1'b0;
+                  final_tap       <= tap < 7'd2 ? '0 : tap - 7'd2;
+                  final_shifted   <= zero_missing;
+                  step            <= SETTLE;
                 end else begin
-                  steps_left <= 7'(SWEEP_STEP);
-                  state      <= MOVE_TAP;
+                  capture_shifted <= 1'b0;
+                  if (!reference_taken) begin
+                    reference_taken <= 1'b1;
+                    reference_first <= zero_first;
+                  end
+                  if (reference_taken && zero_first != reference_first) begin
+                    final_tap     <= tap - 7'd2;
+                    final_shifted <= !zero_first;
+                    step          <= SETTLE;
+                  end else if (sweep_end) begin
+                    final_tap     <= '0;
+                    final_shifted <= !reference_first;
+                    step          <= SETTLE;
+                  end else begin
+                    steps_left <= 7'(SWEEP_STEP);
+                    state      <= MOVE_TAP;
+                  end
+                end
+              end
+
+              VERIFY: begin
+                if (verify_failed) begin
+                  calibration_fault <= 1'b1;
+                  step              <= initialized ? SERVE : FAILED;
+                  age               <= '0;
+                  stale             <= 1'b0;
+                end else begin
+                  step <= IDENTIFY;
                 end
               end
 
@@ -562,7 +642,7 @@ module hram_controller
             steps_left <= steps_left - 1'b1;
             tap        <= tap + 1'b1;
           end else if (!delay_move && delay_loadn) begin
-            if (step == SETTLE) step <= IDENTIFY;
+            if (step == SETTLE) step <= VERIFY;
             state <= IDLE;
           end
         end

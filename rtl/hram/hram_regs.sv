@@ -15,6 +15,8 @@ module hram_regs (
 
   input  logic        initialized,
   input  logic        read_fault,
+  input  logic        calibration_fault,
+  input  logic [7:0]  calibration,
   input  logic [15:0] identification
 );
 
@@ -25,7 +27,8 @@ module hram_regs (
       reg_ready <= 1'b0;
     end else begin
       reg_ready <= 1'b1;
-      reg_rdata <= reg_address ? {16'd0, identification} : {30'd0, read_fault, initialized};
+      reg_rdata <= reg_address ? {16'd0, identification}
+                               : {16'd0, calibration, 5'd0, calibration_fault, read_fault, initialized};
     end
   end
 

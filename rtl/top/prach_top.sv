@@ -72,7 +72,8 @@ module prach_top
 
   // Host clocks from the crystal, VCO 500 MHz
   // CLKOS is the 90 degree copy for the RGMII transmit clock, CLKOS2 and
-  // CLKOS3 are the HyperRAM clock and its 90 degree copy for read capture.
+  // CLKOS3 are the HyperRAM clock and its 90 degree copy for CK and the
+  // second read capture phase.
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH("CLKOP"),
     .CLKOP_ENABLE("ENABLED"),  .CLKOP_DIV(4),  .CLKOP_CPHASE(1),  .CLKOP_FPHASE(0),
@@ -357,6 +358,8 @@ module prach_top
   logic [8:0]  hram_cmd_words;
   logic [15:0] hram_wr_data, hram_rd_data, hram_identification;
   logic        hram_wr_taken, hram_rd_valid, hram_burst_done, hram_initialized, hram_read_fault;
+  logic        hram_calibration_fault;
+  logic [7:0]  hram_calibration;
 
   hram_capture capture (
     .clk_dsp, .rst_dsp, .slot_start, .slot_count,
@@ -381,7 +384,8 @@ module prach_top
     .wr_data(hram_wr_data), .wr_taken(hram_wr_taken),
     .rd_valid(hram_rd_valid), .rd_data(hram_rd_data), .burst_done(hram_burst_done),
     .initialized(hram_initialized), .identification(hram_identification),
-    .read_fault(hram_read_fault),
+    .read_fault(hram_read_fault), .calibration_fault(hram_calibration_fault),
+    .calibration(hram_calibration),
     .hram_ck, .hram_ck_n, .hram_cs_n, .hram_rst_n, .hram_rwds, .hram_dq
   );
 
@@ -390,6 +394,7 @@ module prach_top
     .reg_address(hram_addr), .reg_wdata(hram_wdata), .reg_we(hram_we),
     .reg_rdata(hram_rdata), .reg_ready(hram_ready_reg),
     .initialized(hram_initialized), .read_fault(hram_read_fault),
+    .calibration_fault(hram_calibration_fault), .calibration(hram_calibration),
     .identification(hram_identification)
   );
 

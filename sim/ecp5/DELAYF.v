@@ -17,11 +17,14 @@ module DELAYF #(
   output     CFLAG
 );
 
-  localparam integer TAP_PS = 25;
-
+  integer tap_ps;
   integer tap = DEL_VALUE;
 
-  initial Z = 1'b0;
+  // Take the nominal tap of 25 ps unless +delay_tap_ps sets another
+  initial begin
+    Z = 1'b0;
+    if (!$value$plusargs("delay_tap_ps=%d", tap_ps)) tap_ps = 25;
+  end
 
   // Load the initial value with LOADN low, step on the falling edge of MOVE
   always @(negedge LOADN or negedge MOVE) begin
@@ -40,7 +43,7 @@ module DELAYF #(
   event pushed;
 
   always @(A) begin
-    due.push_back($realtime + tap * TAP_PS);
+    due.push_back($realtime + tap * tap_ps);
     level.push_back(A);
     -> pushed;
   end

@@ -11,7 +11,7 @@ COMMON  := $(ROOT)/rtl/hram/hram_pkg.sv $(addprefix $(ROOT)/rtl/common/,reset_sy
 SOURCES := $(COMMON) hram_controller.sv capture_tb.sv
 
 # The same bench with the project's controller and the device model of tb/hram
-DEVICE_SOURCES := $(addprefix $(ROOT)/sim/ecp5/,ODDRX1F.v IDDRX1F.v DELAYF.v) $(COMMON) \
+DEVICE_SOURCES := $(addprefix $(ROOT)/sim/ecp5/,ODDRX1F.v IDDRX1F.v DELAYF.v DCSC.v) $(COMMON) \
                   $(ROOT)/rtl/hram/hram_controller.sv $(ROOT)/tb/hram/hram_model.sv capture_tb.sv
 
 .PHONY: all build run mutant device

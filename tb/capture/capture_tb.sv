@@ -155,6 +155,7 @@ module capture_tb;
     .clk(clk_hram), .clk_shifted(clk_hram_shifted), .rst(rst_hram),
     .cmd_valid, .cmd_ready(controller_ready), .cmd_write, .cmd_address, .cmd_words, .wr_data, .wr_taken,
     .rd_valid, .rd_data, .burst_done, .initialized, .identification(), .read_fault(),
+    .calibration_fault(), .calibration(),
     .hram_ck(ck), .hram_ck_n(ck_n), .hram_cs_n(cs_n), .hram_rst_n(reset_n), .hram_rwds(rwds), .hram_dq(dq)
   );
 

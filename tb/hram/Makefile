@@ -5,7 +5,7 @@ OUT     := $(ROOT)/build/tb/hram
 BENCH   := hram_controller_tb
 
 VFLAGS  := --binary --timing --timescale 1ns/1ps -Wno-INITIALDLY -Wno-SYNCASYNCNET -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-ZERODLY -j 4
-SRC     := $(addprefix $(ROOT)/sim/ecp5/,ODDRX1F.v IDDRX1F.v DELAYF.v) \
+SRC     := $(addprefix $(ROOT)/sim/ecp5/,ODDRX1F.v IDDRX1F.v DELAYF.v DCSC.v) \
            $(addprefix $(ROOT)/rtl/hram/,hram_pkg.sv hram_controller.sv hram_regs.sv) \
            hram_model.sv hram_controller_tb.sv
 
@@ -14,14 +14,14 @@ CORNERS := fast:1000:500 middle:4000:2850 slow:7000:5200
 NAMES   := $(foreach c,$(CORNERS),$(firstword $(subst :, ,$(c))))
 
 # The C++ device model of the top-level bench, on the controller alone
-PINS_SRC := $(addprefix $(ROOT)/sim/ecp5/,ODDRX1F.v IDDRX1F.v DELAYF.v) \
+PINS_SRC := $(addprefix $(ROOT)/sim/ecp5/,ODDRX1F.v IDDRX1F.v DELAYF.v DCSC.v) \
             $(addprefix $(ROOT)/rtl/hram/,hram_pkg.sv hram_controller.sv) \
             hram_pins_tb.sv hram_pins_harness.cpp
 PINS_FLAGS := --cc --exe --build --timing -O2 --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
               --pins-inout-enables -j 4
 
-.PHONY: all build pins $(addprefix corner-,$(NAMES)) $(addprefix pins-,$(NAMES))
-all: $(addprefix corner-,$(NAMES)) $(addprefix pins-,$(NAMES))
+.PHONY: all build pins calibration $(addprefix corner-,$(NAMES)) $(addprefix pins-,$(NAMES))
+all: $(addprefix corner-,$(NAMES)) $(addprefix pins-,$(NAMES)) calibration
 
 build:
 	@echo "--- $(BENCH)"
@@ -51,7 +51,17 @@ pins-$(1): pins
 endef
 $(foreach c,$(CORNERS),$(eval $(call pins_corner,$(word 1,$(subst :, ,$(c))),$(word 2,$(subst :, ,$(c))),$(word 3,$(subst :, ,$(c))))))
 
+# RWDS edge at both ends of the calibration sweep, with the tap delay nominal and 20% off
+calibration: build
+	@echo "--- $(BENCH), calibration cases of tests/cases/hram_calibration.json"
+	python3 calibration.py $(OUT)/$(BENCH)/V$(BENCH) $(ROOT)/tests/cases/hram_calibration.json $(OUT)/calibration | tee $(OUT)/calibration.log
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(OUT)/calibration.log | tail -n 1 | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'
+
 # Faults planted in copies of the controller, each to be reported by the device model
-.PHONY: mutants
+.PHONY: mutants calibration-mutants
 mutants:
 	bash mutants.sh
+
+# Faults planted in the calibration, each to fail at least one calibration case
+calibration-mutants:
+	bash calibration_mutants.sh

@@ -12,7 +12,8 @@ module hram_controller_tb;
   logic [21:0] cmd_address = '0;
   logic [8:0]  cmd_words = '0;
   logic [15:0] wr_data;
-  logic        wr_taken, rd_valid, burst_done, initialized, read_fault;
+  logic        wr_taken, rd_valid, burst_done, initialized, read_fault, calibration_fault;
+  logic [7:0]  calibration;
   logic [15:0] rd_data, identification;
   logic        hram_ck, hram_ck_n, hram_cs_n, hram_rst_n;
   wire         hram_rwds;
@@ -37,7 +38,7 @@ module hram_controller_tb;
 
   hram_regs registers (
     .clk, .rst, .reg_address, .reg_wdata(32'hFFFF_FFFF), .reg_we(1'b0), .reg_rdata, .reg_ready,
-    .initialized, .read_fault, .identification
+    .initialized, .read_fault, .calibration_fault, .calibration, .identification
   );
 
   // Read one register word, data a cycle after the address
@@ -128,6 +129,45 @@ module hram_controller_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Read capture placement
+
+  // Tap of the delay line model and the RWDS edge, set per run
+  int tap_ps = 25, strobe_edge_ps = -1, dq_lag_ps = 0;
+
+  // Put the RWDS rising edge at the given point after a rising clk edge
+  // The edge leaves the device (tCKDI + tCKD) / 2 after the CK edge that the 90 degree copy
+  // launches, and the model starts rising-edge beats 50 ps after that edge. DQ changes within
+  // 0.8 ns of RWDS on either side, the tDSS and tDSH of the budget.
+  task automatic place_strobe();
+    int launch_ps = (strobe_edge_ps - 2550) % 5000;
+    if (launch_ps < 0) launch_ps += 5000;
+    if (launch_ps < 1300) launch_ps += 5000;
+    device.tckdi = (launch_ps - 800) / 1000.0;
+    device.tckd  = (launch_ps + 800) / 1000.0;
+    $display("RWDS edge %0d ps after clk at the pin: tCKDI %.2f ns, tCKD %.2f ns, DQ %0d ps late",
+             strobe_edge_ps, device.tckdi, device.tckd, dq_lag_ps);
+  endtask
+
+  // Sampling instant after the RWDS rising edge that the calibration chose, in ps
+  function automatic int sample_offset_ps();
+    int edge_ps = 2550 + int'(1000.0 * (device.tckdi + device.tckd) / 2.0) + int'(dut.tap) * tap_ps;
+    int offset  = ((dut.capture_shifted ? 2500 : 0) - edge_ps) % 5000;
+    return offset < 0 ? offset + 5000 : offset;
+  endfunction
+
+  // The chosen instant lies half a beat after the RWDS edge, within half a sweep step
+  task automatic check_placement();
+    int offset = sample_offset_ps();
+    $display("calibrated to %s, tap %0d of %0d ps: sampling %0d ps after the RWDS edge",
+             dut.capture_shifted ? "the 90 degree copy" : "the HyperRAM clock", dut.tap, tap_ps, offset);
+    check(dut.tap == dut.final_tap && dut.capture_shifted == dut.final_shifted,
+          "delay and phase left at the calibration result");
+    check(offset >= 2500 - 2 * tap_ps && offset <= 2500 + 2 * tap_ps,
+          $sformatf("sampling instant %0d ps from the RWDS edge, %0d to %0d ps allowed", offset,
+                    2500 - 2 * tap_ps, 2500 + 2 * tap_ps));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Sequence
 
   initial begin : run
@@ -138,21 +178,52 @@ module hram_controller_tb;
     automatic int write_cycles;
     logic [31:0] register_value;
 
+    void'($value$plusargs("delay_tap_ps=%d", tap_ps));
+    void'($value$plusargs("strobe_edge_ps=%d", strobe_edge_ps));
+    void'($value$plusargs("dq_lag_ps=%d", dq_lag_ps));
+    device.dq_lag = dq_lag_ps / 1000.0;
+    if (strobe_edge_ps >= 0) place_strobe();
+    $display("delay line tap %0d ps", tap_ps);
+
     repeat (5) @(posedge clk);
     rst = 1'b0;
+
+    // A calibration beyond the budget must fail and be reported
+    if ($test$plusargs("expect_fault")) begin
+      $display("waiting for the calibration to fail");
+      while (!calibration_fault && !initialized) @(posedge clk);
+      repeat (20) @(posedge clk);
+      check(calibration_fault, "calibration fault reported");
+      check(!initialized, "HyperRAM left uninitialized");
+      read_register(1'b0, register_value);
+      check(register_value[2:0] == 3'b100, $sformatf("HRAM_STATUS reads %08h, fault bit alone", register_value));
+      cmd_valid = 1'b1;
+      cmd_write = 1'b1;
+      repeat (2000) begin
+        @(posedge clk);
+        if (cmd_ready) break;
+      end
+      check(!cmd_ready, "no command taken after the failed calibration");
+      cmd_valid = 1'b0;
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+      disable run;
+    end
 
     // Initialization
     check(reg_rdata == 32'h0, "HRAM_STATUS reads 0 before initialization");
     $display("waiting for initialization");
     wait (initialized);
-    $display("initialized at %.1f us, strobe edge %s at tap %0d, delay tap %0d", $realtime / 1000.0,
-             dut.edge_found ? "found" : "not found", dut.edge_tap, dut.tap);
+    $display("initialized at %.1f us", $realtime / 1000.0);
+    check_placement();
+    check(!calibration_fault, "no calibration fault");
     check($realtime > 150_000.0, "first access after tVCS");
     check(identification == 16'h0C81, $sformatf("identification register 0 read as %04h", identification));
     check(device.cr0 == CR0_VALUE, $sformatf("CR0 written as %04h", device.cr0));
     check(device.register_writes == 1, "one register write at start-up");
     read_register(1'b0, register_value);
-    check(register_value == 32'h1 && reg_ready, $sformatf("HRAM_STATUS reads %08h", register_value));
+    check(register_value == {16'd0, calibration, 8'h01} && reg_ready,
+          $sformatf("HRAM_STATUS reads %08h", register_value));
     read_register(1'b1, register_value);
     check(register_value == 32'h0C81, $sformatf("HRAM_ID reads %08h", register_value));
 
@@ -169,6 +240,15 @@ module hram_controller_tb;
       address += lengths[i] + 3;
     end
     read_back(22'h001013, 64, 5, 3, "unaligned bursts across a written range");
+
+    // A placement case ends with the read-back at its own setting
+    if (strobe_edge_ps >= 0) begin
+      check(!read_fault, "no read word missing");
+      check(device.errors == 0, $sformatf("device model found %0d protocol errors", device.errors));
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+      disable run;
+    end
 
     // Back-to-back bursts with refresh collisions among them
     $display("back-to-back bursts");
@@ -192,6 +272,7 @@ module hram_controller_tb;
     while (!dut.stale) @(posedge clk);
     read_back(22'h001009, 7, 7, 2, "read after recalibration");
     check(!dut.stale, "calibration renewed by the read");
+    check_placement();
 
     // HyperRAM reset in the middle of a write burst
     $display("reset in the middle of a write burst");
@@ -228,13 +309,13 @@ module hram_controller_tb;
       begin
         automatic int errors = read_words.size() == 64 ? 0 : 1;
         foreach (read_words[i]) if (read_words[i] !== pattern(22'h001013 + i, 3)) errors++;
-        if (errors) $display("  %0d words, first %04h, %0d differ, strobe edge %s at tap %0d, delay tap %0d",
-                             read_words.size(), read_words[0], errors, dut.edge_found ? "found" : "not found",
-                             dut.edge_tap, dut.tap);
+        if (errors) $display("  %0d words, first %04h, %0d differ, delay tap %0d, phase %0d",
+                             read_words.size(), read_words[0], errors, dut.tap, dut.capture_shifted);
         check(errors == 0, "data written before the reset read back");
       end
     end
     check(device.register_writes == 2 && device.resets == 1, "CR0 written again after the reset");
+    check_placement();
 
     check(!read_fault, "no read word missing");
     check(device.errors == 0, $sformatf("device model found %0d protocol errors", device.errors));

@@ -141,13 +141,16 @@ module hram_model (
   // Drive one read beat with its transition window
   // DQ goes invalid tCKDI after the edge and valid tCKD after it, and RWDS
   // switches in the middle of that window, as an edge-aligned strobe does.
+  // A DQ lag beyond the assumed tDSS moves DQ alone, for a part outside the budget.
+  real dq_lag = 0.0;
+
   task automatic drive_beat(input logic [7:0] value, input logic strobe);
-    real invalid_at = tckdi, strobe_at = (tckdi + tckd) / 2.0, valid_at = tckd;
+    real invalid_at = tckdi + dq_lag, strobe_at = (tckdi + tckd) / 2.0, valid_at = tckd + dq_lag;
     fork
+      #(strobe_at) rwds_value = strobe;
       begin
         #(invalid_at) dq_value = ~value ^ 8'h5A;
-        #(strobe_at - invalid_at) rwds_value = strobe;
-        #(valid_at - strobe_at) dq_value = value;
+        #(valid_at - invalid_at) dq_value = value;
       end
     join_none
   endtask

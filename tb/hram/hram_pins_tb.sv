@@ -20,7 +20,8 @@ module hram_pins_tb (
   logic [21:0] cmd_address = '0;
   logic [8:0]  cmd_words = '0;
   logic [15:0] wr_data, rd_data, identification;
-  logic        wr_taken, rd_valid, burst_done, initialized, read_fault;
+  logic        wr_taken, rd_valid, burst_done, initialized, read_fault, calibration_fault;
+  logic [7:0]  calibration;
 
   hram_controller controller (.*);
 

@@ -41,7 +41,7 @@ PY
 
   echo "mutant: $name"
   verilator $vflags --top-module hram_controller_tb -Mdir "$dir/obj" \
-    "$root"/sim/ecp5/{ODDRX1F,IDDRX1F,DELAYF}.v "$root"/rtl/hram/hram_pkg.sv "$dir/hram_controller.sv" \
+    "$root"/sim/ecp5/{ODDRX1F,IDDRX1F,DELAYF,DCSC}.v "$root"/rtl/hram/hram_pkg.sv "$dir/hram_controller.sv" \
     "$root"/rtl/hram/hram_regs.sv "$here"/hram_model.sv "$here"/hram_controller_tb.sv > "$dir/build.log" 2>&1 \
     || { echo "  does not build, see $dir/build.log"; missed=$((missed + 1)); continue; }
   "$dir/obj/Vhram_controller_tb" +verilator+quiet +tckd_ps=4000 +tckdi_ps=2850 > "$dir/run.log" 2>&1 || true
@@ -56,7 +56,7 @@ PY
   # Run the same fault against the C++ model of the top-level bench
   verilator --cc --exe --build --timing -O2 --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
     --pins-inout-enables -j 4 --top-module hram_pins_tb -Mdir "$dir/pins" \
-    "$root"/sim/ecp5/{ODDRX1F,IDDRX1F,DELAYF}.v "$root"/rtl/hram/hram_pkg.sv "$dir/hram_controller.sv" \
+    "$root"/sim/ecp5/{ODDRX1F,IDDRX1F,DELAYF,DCSC}.v "$root"/rtl/hram/hram_pkg.sv "$dir/hram_controller.sv" \
     "$here"/hram_pins_tb.sv "$here"/hram_pins_harness.cpp -o hram_pins > "$dir/pins.build.log" 2>&1 \
     || { echo "  harness does not build, see $dir/pins.build.log"; missed=$((missed + 1)); continue; }
   "$dir/pins/hram_pins" +tckd_ps=4000 +tckdi_ps=2850 > "$dir/pins.log" 2>&1 || true
