@@ -57,15 +57,36 @@ module capture_sequencer #(
 
   assign last_byte = first_byte + 23'(byte_count) - 1'b1;
 
-  assign wr_data    = fifo_data;
-  assign fifo_ready = state == WRITE_WAIT ? wr_taken : state == IDLE && !open;
   assign out_valid  = rd_valid && (state == READ || state == READ_WAIT);
   assign out_data   = rd_data;
+
+  // Hold the next write word in a register ahead of the controller
+  // The FIFO's block RAM output would otherwise run through the controller's DQ multiplexer in
+  // the same cycle. The register is refilled in the cycle of each take, so the next word is
+  // still present one cycle later, and it is emptied with the FIFO when the capture is closed.
+  logic        word_valid;
+  logic        drop, take;
+
+  assign drop       = state == IDLE && !open;
+  assign take       = state == WRITE_WAIT && wr_taken;
+  assign fifo_ready = drop || !word_valid || take;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      word_valid <= 1'b0;
+      wr_data    <= '0;
+    end else if (drop) begin
+      word_valid <= 1'b0;
+    end else if (!word_valid || take) begin
+      word_valid <= fifo_valid;
+      wr_data    <= fifo_data;
+    end
+  end
 
   // Register the busy level, it crosses into the DSP domain
   always_ff @(posedge clk or posedge rst) begin
     if (rst) busy <= 1'b0;
-    else     busy <= state != IDLE || pending != '0 || fifo_valid || read_request;
+    else     busy <= state != IDLE || pending != '0 || fifo_valid || word_valid || read_request;
   end
 
   // Count whole bursts waiting in the FIFO
