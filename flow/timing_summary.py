@@ -27,6 +27,8 @@ EXPECTED_CROSSINGS = {
     # Capture FIFO, burst marks and open level into the HyperRAM domain, busy level and reset
     # state back into the DSP domain
     ("clk_dsp", "clk_hram"), ("clk_hram", "clk_dsp"),
+    # HyperRAM I/O registers on the clocks of the two DCSCs
+    ("clk_hram", "hram.data_clock"), ("hram.data_clock", "clk_hram"), ("clk_hram", "hram.ck_clock"),
 }
 
 
@@ -77,8 +79,13 @@ def parse(log_path):
 
 
 # Pairs whose bound in the specification's crossing table is not a whole clock period. The
-# HyperRAM clock's falling edge reaches the edge of its 90 degree copy 7.5 ns later.
-SPECIFIED_BOUNDS = {("clk_hram", "clk_hram_shifted"): 7.5}
+# HyperRAM clock's falling edge reaches the edge of the CK clock 7.5 ns later, and the DQ and
+# RWDS I/O registers get half a period each way, which leaves room for the DCSC delay.
+SPECIFIED_BOUNDS = {
+    ("clk_hram", "hram.ck_clock"): 7.5,
+    ("clk_hram", "hram.data_clock"): 5.0,
+    ("hram.data_clock", "clk_hram"): 5.0,
+}
 
 
 def bound_ns(clocks, source, dest):

@@ -267,6 +267,8 @@ def write_lpf(plan, path):
         ("Host clock and its 90 degree copy", "NET", "clk_host", "125"),
         ("Host clock and its 90 degree copy", "NET", "clk_host_shifted", "125"),
         ("HyperRAM clock", "NET", "clk_hram", "100"),
+        ("HyperRAM DQ and RWDS I/O clock", "NET", "hram.data_clock", "100"),
+        ("HyperRAM CK clock", "NET", "hram.ck_clock", "100"),
         ("Link system clocks", "NET", "left.sclk", "120"),
         ("Link system clocks", "NET", "right.sclk", "120"),
     ]

@@ -221,33 +221,69 @@ module hram_controller
   end
 
   // ---------------------------------------------------------------------
+  // I/O clocks
+
+  // Clock the DQ and RWDS I/O registers from clk or from its 90 degree copy
+  // Each pin's input and output registers share one clock, so the copy is switched in only
+  // for the data of a read, after the command-address has left and before the first beat
+  // arrives, and never for a write. The two phases lie half a beat apart, and together with
+  // the delay line, which spans more than 2.5 ns, they reach every position of the RWDS edge.
+  logic capture_shifted, data_shifted, data_clock, ck_clock;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) data_shifted <= 1'b0;
+    else     data_shifted <= capture_shifted && state == BURST && burst_read && phase >= 10'd6;
+  end
+
+  DCSC #(.DCSMODE("POS")) data_clock_select (
+    .CLK0(clk), .CLK1(clk_shifted), .SEL0(!data_shifted), .SEL1(data_shifted),
+    .MODESEL(1'b0), .DCSOUT(data_clock)
+  );
+
+  // Pass the 90 degree copy for CK through the other DCSC
+  // CK then sees the same insertion delay as DQ and RWDS, which keeps the write timing.
+  DCSC #(.DCSMODE("POS")) ck_clock_select (
+    .CLK0(clk), .CLK1(clk_shifted), .SEL0(1'b0), .SEL1(1'b1),
+    .MODESEL(1'b0), .DCSOUT(ck_clock)
+  );
+
+  // Hand the output bits over on the falling edge
+  // They reach the output registers half a period before the edge of data_clock, whatever
+  // the insertion delay of the DCSC, and in the same cycle as from a rising-edge register.
+  logic [7:0] dq_rise_2, dq_fall_2;
+  logic       rwds_rise_2;
+
+  always_ff @(negedge clk or posedge rst) begin
+    if (rst) begin
+      dq_rise_2   <= '0;
+      dq_fall_2   <= '0;
+      rwds_rise_2 <= 1'b0;
+    end else begin
+      dq_rise_2   <= dq_rise_1;
+      dq_fall_2   <= dq_fall_1;
+      rwds_rise_2 <= rwds_rise_1;
+    end
+  end
+
+  // ---------------------------------------------------------------------
   // I/O registers
 
+  // The I/O registers keep no reset, since their inputs are held low in reset and a reset
+  // path would cross into the I/O clocks.
   logic [7:0] dq_out, dq_delayed, dq_sample0, dq_sample1, dq_q0, dq_q1;
   logic       rwds_pin_out, rwds_delayed, rwds_sample0, rwds_sample1, rwds_q0, rwds_q1;
   logic       delay_loadn, delay_move;
 
-  // Select the capture clock, the HyperRAM clock or its 90 degree copy
-  // The two phases lie half a beat apart, so together with the delay line, which spans more
-  // than 2.5 ns, every position of the RWDS edge can be reached. The select changes only
-  // between calibration reads, while no read data is on its way.
-  logic capture_shifted, capture_clock;
-
-  DCSC #(.DCSMODE("POS")) capture_select (
-    .CLK0(clk), .CLK1(clk_shifted), .SEL0(!capture_shifted), .SEL1(capture_shifted),
-    .MODESEL(1'b0), .DCSOUT(capture_clock)
-  );
-
   ODDRX1F clock_true (
-    .SCLK(clk_shifted), .RST(rst), .D0(ck_enable), .D1(1'b0), .Q(hram_ck)
+    .SCLK(ck_clock), .RST(1'b0), .D0(ck_enable), .D1(1'b0), .Q(hram_ck)
   );
   ODDRX1F clock_complement (
-    .SCLK(clk_shifted), .RST(rst), .D0(!ck_enable), .D1(1'b1), .Q(hram_ck_n)
+    .SCLK(ck_clock), .RST(1'b0), .D0(!ck_enable), .D1(1'b1), .Q(hram_ck_n)
   );
 
   for (genvar i = 0; i < 8; i++) begin : g_dq
     ODDRX1F output_register (
-      .SCLK(clk), .RST(rst), .D0(dq_rise_1[i]), .D1(dq_fall_1[i]), .Q(dq_out[i])
+      .SCLK(data_clock), .RST(1'b0), .D0(dq_rise_2[i]), .D1(dq_fall_2[i]), .Q(dq_out[i])
     );
 
     assign hram_dq[i] = dq_oe_2 ? dq_out[i] : 1'bz;
@@ -260,12 +296,12 @@ module hram_controller
     /* verilator lint_on PINCONNECTEMPTY */
 
     IDDRX1F input_register (
-      .D(dq_delayed[i]), .SCLK(capture_clock), .RST(1'b0), .Q0(dq_sample0[i]), .Q1(dq_sample1[i])
+      .D(dq_delayed[i]), .SCLK(data_clock), .RST(1'b0), .Q0(dq_sample0[i]), .Q1(dq_sample1[i])
     );
   end
 
   ODDRX1F strobe_output (
-    .SCLK(clk), .RST(rst), .D0(rwds_rise_1), .D1(rwds_rise_1), .Q(rwds_pin_out)
+    .SCLK(data_clock), .RST(1'b0), .D0(rwds_rise_2), .D1(rwds_rise_2), .Q(rwds_pin_out)
   );
 
   assign hram_rwds = rwds_oe_2 ? rwds_pin_out : 1'bz;
@@ -278,12 +314,11 @@ module hram_controller
   /* verilator lint_on PINCONNECTEMPTY */
 
   IDDRX1F strobe_input (
-    .D(rwds_delayed), .SCLK(capture_clock), .RST(1'b0), .Q0(rwds_sample0), .Q1(rwds_sample1)
+    .D(rwds_delayed), .SCLK(data_clock), .RST(1'b0), .Q0(rwds_sample0), .Q1(rwds_sample1)
   );
 
   // Take the samples into the HyperRAM clock domain
-  // Launched on either phase, they have at least 7.5 ns to reach these registers. The input
-  // registers keep no reset, so that no path runs from the domain reset into the capture clock.
+  // Launched on either phase, they have at least 7.5 ns less the DCSC delay to get here.
   always_ff @(posedge clk) begin
     dq_q0   <= dq_sample0;
     dq_q1   <= dq_sample1;

@@ -13,7 +13,8 @@ RESULT = re.compile(r"^calibrated to (the HyperRAM clock|the 90 degree copy), ta
 
 def run_case(binary, case, log_dir):
     arguments = [str(binary), "+verilator+quiet", f"+delay_tap_ps={case['tap_ps']}",
-                 f"+strobe_edge_ps={case['strobe_edge_ps']}", f"+dq_lag_ps={case['dq_lag_ps']}"]
+                 f"+strobe_edge_ps={case['strobe_edge_ps']}", f"+dq_lag_ps={case['dq_lag_ps']}",
+                 f"+rwds_late_ps={case.get('rwds_late_ps', 0)}"]
     if case["expect"] == "fault":
         arguments.append("+expect_fault")
     try:

@@ -12,6 +12,8 @@ mutants=(
   "phase of the crossing kept@final_shifted <= !zero_first;@final_shifted <= zero_first;"
   "second phase never used@capture_shifted <= final_shifted;@capture_shifted <= 1'b0;"
   "tap left at the change@final_tap     <= tap - 7'd2;@final_tap     <= tap;"
+  "sweep end on the wrong phase@final_shifted <= !reference_first;@final_shifted <= reference_first;"
+  "lost word blamed on the wrong phase@final_shifted   <= zero_missing;@final_shifted   <= !zero_missing;"
   "CR0 read-back ignored@assign verify_failed = arrival_missing || register_word != CR0_VALUE;@assign verify_failed = arrival_missing;"
 )
 

@@ -132,25 +132,25 @@ module hram_controller_tb;
   // Read capture placement
 
   // Tap of the delay line model and the RWDS edge, set per run
-  int tap_ps = 25, strobe_edge_ps = -1, dq_lag_ps = 0;
+  int tap_ps = 25, strobe_edge_ps = -1, dq_lag_ps = 0, rwds_late_ps = 0;
 
   // Put the RWDS rising edge at the given point after a rising clk edge
   // The edge leaves the device (tCKDI + tCKD) / 2 after the CK edge that the 90 degree copy
-  // launches, and the model starts rising-edge beats 50 ps after that edge. DQ changes within
-  // 0.8 ns of RWDS on either side, the tDSS and tDSH of the budget.
+  // launches. DQ changes within 0.8 ns of RWDS on either side, the tDSS and tDSH of the budget.
   task automatic place_strobe();
-    int launch_ps = (strobe_edge_ps - 2550) % 5000;
+    int launch_ps = (strobe_edge_ps - 2500 - rwds_late_ps) % 5000;
     if (launch_ps < 0) launch_ps += 5000;
     if (launch_ps < 1300) launch_ps += 5000;
     device.tckdi = (launch_ps - 800) / 1000.0;
     device.tckd  = (launch_ps + 800) / 1000.0;
-    $display("RWDS edge %0d ps after clk at the pin: tCKDI %.2f ns, tCKD %.2f ns, DQ %0d ps late",
-             strobe_edge_ps, device.tckdi, device.tckd, dq_lag_ps);
+    $display("RWDS edge %0d ps after clk at the pin: tCKDI %.2f ns, tCKD %.2f ns, DQ %0d ps late, RWDS rise %0d ps late",
+             strobe_edge_ps, device.tckdi, device.tckd, dq_lag_ps, rwds_late_ps);
   endtask
 
   // Sampling instant after the RWDS rising edge that the calibration chose, in ps
   function automatic int sample_offset_ps();
-    int edge_ps = 2550 + int'(1000.0 * (device.tckdi + device.tckd) / 2.0) + int'(dut.tap) * tap_ps;
+    int edge_ps = 2500 + int'(1000.0 * (device.tckdi + device.tckd) / 2.0) + rwds_late_ps +
+                  int'(dut.tap) * tap_ps;
     int offset  = ((dut.capture_shifted ? 2500 : 0) - edge_ps) % 5000;
     return offset < 0 ? offset + 5000 : offset;
   endfunction
@@ -181,7 +181,9 @@ module hram_controller_tb;
     void'($value$plusargs("delay_tap_ps=%d", tap_ps));
     void'($value$plusargs("strobe_edge_ps=%d", strobe_edge_ps));
     void'($value$plusargs("dq_lag_ps=%d", dq_lag_ps));
-    device.dq_lag = dq_lag_ps / 1000.0;
+    void'($value$plusargs("rwds_late_ps=%d", rwds_late_ps));
+    device.dq_lag    = dq_lag_ps / 1000.0;
+    device.rwds_late = rwds_late_ps / 1000.0;
     if (strobe_edge_ps >= 0) place_strobe();
     $display("delay line tap %0d ps", tap_ps);
 

@@ -141,11 +141,15 @@ module hram_model (
   // Drive one read beat with its transition window
   // DQ goes invalid tCKDI after the edge and valid tCKD after it, and RWDS
   // switches in the middle of that window, as an edge-aligned strobe does.
-  // A DQ lag beyond the assumed tDSS moves DQ alone, for a part outside the budget.
-  real dq_lag = 0.0;
+  // Every delay counts from the CK edge itself, which the rising-edge handler sees late.
+  // A DQ lag beyond the assumed tDSS moves DQ alone, for a part outside the budget, and a late
+  // RWDS rise shortens its high time, as duty-cycle distortion would.
+  real dq_lag = 0.0, rwds_late = 0.0, ck_edge_at = 0.0;
 
   task automatic drive_beat(input logic [7:0] value, input logic strobe);
-    real invalid_at = tckdi + dq_lag, strobe_at = (tckdi + tckd) / 2.0, valid_at = tckd + dq_lag;
+    real since_edge = $realtime - ck_edge_at;
+    real invalid_at = tckdi + dq_lag - since_edge, valid_at = tckd + dq_lag - since_edge;
+    real strobe_at = (tckdi + tckd) / 2.0 + (strobe ? rwds_late : 0.0) - since_edge;
     fork
       #(strobe_at) rwds_value = strobe;
       begin
@@ -239,6 +243,7 @@ module hram_model (
   logic       rise_rwds, rise_strobe, high_seen = 1'b0;
 
   always @(posedge ck) begin
+    ck_edge_at  = $realtime;
     rise_dq     = dq;
     rise_rwds   = rwds;
     rise_strobe = host_rwds_oe;
@@ -250,6 +255,7 @@ module hram_model (
   end
 
   always @(negedge ck) begin
+    ck_edge_at = $realtime;
     if (high_seen && !cs_n) clock_edge(1'b0, dq, rwds, host_rwds_oe);
     high_seen = 1'b0;
   end

@@ -50,16 +50,25 @@ PY
 } > hram.lpf
 
 # Place and route two seeds side by side
+pids=()
 for seed in 1 2; do
   echo "placing and routing with seed $seed at $freq MHz"
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json hram_controller.json --lpf hram.lpf \
     --seed "$seed" --report "report_seed$seed.json" --log "pnr_seed$seed.log" > /dev/null 2>&1 &
+  pids+=($!)
 done
 status=0
-wait || status=$?
+for pid in "${pids[@]}"; do
+  wait "$pid" || status=1
+done
 
+# A seed fails on any error, and on a log without the routed timing
 for seed in 1 2; do
   echo "seed $seed:"
-  grep -E "Max frequency for clock|ERROR" "pnr_seed$seed.log" | tail -n 4 || { echo "  no timing in pnr_seed$seed.log"; status=1; }
+  grep -E "Max frequency for clock|Max delay|ERROR" "pnr_seed$seed.log" | tail -n 12
+  if grep -q "^ERROR" "pnr_seed$seed.log" || ! grep -q "Max frequency for clock" "pnr_seed$seed.log"; then
+    echo "  seed $seed failed, see pnr_seed$seed.log"
+    status=1
+  fi
 done
 exit "$status"
