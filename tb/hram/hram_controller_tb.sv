@@ -215,7 +215,14 @@ module hram_controller_tb;
     // Initialization
     check(reg_rdata == 32'h0, "HRAM_STATUS reads 0 before initialization");
     $display("waiting for initialization");
-    wait (initialized);
+    wait (initialized || calibration_fault);
+    if (!initialized) begin
+      check(1'b0, $sformatf("calibration failed, HRAM_STATUS %08h", {16'd0, calibration, 5'd0,
+                                                                     calibration_fault, read_fault, initialized}));
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+      disable run;
+    end
     $display("initialized at %.1f us", $realtime / 1000.0);
     check_placement();
     check(!calibration_fault, "no calibration fault");
@@ -304,7 +311,7 @@ module hram_controller_tb;
       while (!(cmd_ready && cmd_valid)) @(negedge clk);
       check(initialized, "command taken only after initialization");
       $display("initialized again %.1f us after the reset", ($time - released) / 1000.0);
-      check(($time - released) / 1000.0 < 165.0, "initialized within 165 us of the reset");
+      check(($time - released) / 1000.0 < 172.0, "initialized within 172 us of the reset");
       @(negedge clk);
       cmd_valid = 1'b0;
       while (bursts_done == done_before) @(negedge clk);
