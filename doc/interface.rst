@@ -892,16 +892,20 @@ HyperRAM block
      - ``HRAM_STATUS``
      - RO
      - 0
-     - [0] initialized, [1] a read burst missed words since the last HyperRAM reset
+     - [0] initialized, [1] a read burst missed words since the last HyperRAM reset, [2] a
+       read calibration failed since the last HyperRAM reset, [14:8] delay tap and [15] capture
+       on the 90° copy as the last calibration set them
    * - 0x4004
      - ``HRAM_ID``
      - RO
      - 0
      - [15:0] identification register 0 of the part, read at initialization
 
-``HRAM_STATUS`` [0] rises at most 165 µs after the HyperRAM reset ends, once the part's power-up
+``HRAM_STATUS`` [0] rises at most 172 µs after the HyperRAM reset ends, once the part's power-up
 time, the write of its configuration and the read calibration are done. Until then a capture
-start and a read-out find the HyperRAM not ready.
+start and a read-out find the HyperRAM not ready. When the calibration at start-up fails, [2]
+rises instead and [0] stays low until the next HyperRAM reset. A failure in a later
+calibration sets [2] and leaves [0] high.
 
 Where requests meet
 ===================

@@ -1044,6 +1044,12 @@ FIFO before it reports itself idle. A HyperRAM reset clears the FIFO on both sid
 capture with bit 4 alone. A DSP reset clears the FIFO and the capture registers, and the capture
 ends without a status.
 
+The sequencer keeps the next write word in a register, which it refills from the FIFO in the
+cycle in which the controller takes a word, so the block RAM output reaches the controller's DQ
+multiplexer only through that register. Each word thus spends one more HyperRAM cycle on its way
+to the pins, the register is loaded long before a burst starts, and the bursts keep their timing.
+The FIFO and the register hold 1,025 words between them.
+
 A read command from the host side has priority over the writes, and all bursts of one command
 are issued before the next write burst, so a read-out always sees the data that was in the part
 when its command arrived. The sequencer reads in bursts of up to 256 words into the read-out
@@ -1067,8 +1073,8 @@ FIFO and raises its acknowledge 4 cycles after the last burst, when every word i
      - 1,024 words, one block RAM
      - 22.2 µs of samples against the 4 µs of CAP-FN-03. A burst waits for 256 words in the
        FIFO, and the longest wait for the part after that is one write burst in progress and
-       one read command of 721 words in 3 bursts, at most 1,058 clocks (10.6 µs), which adds
-       488 words, so the level stays below 750
+       one read command of 721 words in 3 bursts, at most 1,061 clocks (10.6 µs), which adds
+       489 words, so the level stays below 750
    * - Read-out FIFO
      - 1,024 words, one block RAM
      - A request of 1,440 bytes at an odd address covers 721 words, which fit whole, so reads
@@ -1134,6 +1140,13 @@ tCSM even with the doubled latency.
    * - ``read_fault``
      - out
      - A read burst ended with words missing since the last HyperRAM reset (see below)
+   * - ``calibration_fault``
+     - out
+     - A read calibration failed since the last HyperRAM reset (section `Read capture and
+       calibration`_)
+   * - ``calibration``
+     - out
+     - Result of the last calibration, [7] capture on the 90° copy, [6:0] delay tap
 
 After a HyperRAM reset the controller holds RESET# low for 320 ns and then waits 150 µs (tVCS),
 so that every reset also covers the power-up time. It then writes configuration register 0 with
@@ -1145,14 +1158,14 @@ Latency 4 is the lowest setting of the part class that is specified at 100 MHz. 
 count starts with the third command-address clock (assumed), so the first data beat of a burst lies on
 CK rising edge 2 + 4 or, when RWDS is high during the command-address because of a refresh
 collision, on edge 2 + 8, counting the first command-address edge as 0.
-The controller samples RWDS 30 ns after CS# falls, in the last command-address clock. During the
+The controller samples RWDS 20 ns after CS# falls, during the command-address. During the
 latency of a write it drives RWDS high, so that no latency clock can write the array whatever
 the count, and it drives RWDS low with the data.
 
 A read word is recognized by RWDS rather than by counting clocks. A byte sampled with RWDS high
 after a low sample is the even byte of a word, and the next sample is its odd byte, so the words
 are assembled correctly for any round trip from CK to the input registers. When the words of a
-read are not all in six clocks after the last CK edge, CS# rises, the missing words are
+read are not all in seven clocks after the last CK edge, CS# rises, the missing words are
 delivered as zero, ``read_fault`` is set and the next read calibrates again first.
 
 The device figures that the controller relies on are those of a 1.8 V 64 Mbit HyperRAM of the
@@ -1205,22 +1218,39 @@ S27KS0641 class. None has been measured in this project, so every one is assumed
 Read capture and calibration
 ----------------------------
 
-Every DQ input and RWDS pass a ``DELAYF`` and an ``IDDRX1F`` on the HyperRAM clock. The nine
-delays share one setting, which a calibration chooses from the RWDS edge. The budget in section
-`HyperRAM read and write`_ explains why a fixed setting cannot work.
+Every DQ input and RWDS pass a ``DELAYF`` and an ``IDDRX1F``. The nine delays share one setting.
+The input and output registers of a pin share one clock, the data clock, which a ``DCSC``
+selects. It is the HyperRAM clock for the command-address and for writes, and for the data of a
+read it is the phase that the calibration chose, the HyperRAM clock or its 90° copy. The select
+changes in the sixth clock of a read, after the last command-address beat has left and before
+the first data beat can arrive, and it returns when CS# rises. The samples are taken into the
+HyperRAM clock domain by one register each. CK leaves through ``ODDRX1F`` on the 90° copy, which
+passes the second ``DCSC``, so that CK and DQ see the same insertion delay.
 
-The calibration reads identification register 0 with the delay at 0, 4, 8 and so on up to
-124 taps. The read word's arrival, counted in half clocks from the first data clock, moves by
-one at the tap at which the sampling instant crosses the RWDS edge. The delay is then set 100
-taps (2.5 ns, half a beat) away from that edge, or to the end of the range farther from it
-when neither point lies inside 0 to 127. When no edge is found in the range, the delay is set
-to 64 taps. The sampling instant therefore lies at least 1.5 ns from every RWDS edge.
+Between them the two phases take a sample every 2.5 ns, and the delay moves the data against
+these samples. When the RWDS edge crosses a sample of one phase, the other phase samples half a
+beat after the edge. The calibration looks for that crossing. It reads identification register
+0 on both phases at taps 0, 4, 8 and so on up to 124, and at each tap it notes which phase saw
+the word first. Where that order changes, the delay is set 2 taps back and the phase that is
+first after the change is used. A phase whose samples straddle the single RWDS pulse of the
+register read loses the word, which marks the same crossing. When the order never changes, the
+crossing lies beyond the last step, which happens only with taps below 20.2 ps, and the phase
+that was first throughout is used at tap 0. The half beat comes from the PLL, so the tap delay
+only sets the resolution of the sweep. The crossings lie 2.5 ns apart, so the first one is found
+at tap 100 or below at 25 ps, at tap 84 or below at 30 ps and at tap 124 or below at 20 ps.
+
+The calibration then reads configuration register 0 back at the chosen setting. A word that
+does not arrive or differs from the value written fails the calibration, and so does a tap at
+which neither phase sees the word. A failure sets ``calibration_fault``. At start-up the
+controller then stays uninitialized until the next HyperRAM reset, so a capture start and a
+read-out find the HyperRAM not ready. A later calibration that fails keeps ``initialized`` and
+serves the following bursts with its result.
 
 The calibration runs at start-up and again before a read once the last one is more than
 2^22 clocks (41.9 ms) old, or after a read with missing words. It never runs between write
-bursts, so a capture is never delayed by it. It takes at most 14 µs (32 reads, the delay
-steps and the identification read), and the unit testbench measures 5.2 to 10.2 µs. A read-out
-pays it at most once per 41.9 ms.
+bursts, so a capture is never delayed by it. It takes at most 21.2 µs (64 reads, the delay
+steps, the read-back and the identification read), and the unit testbench measures 0.8 to
+18.1 µs after the power-up wait. A read-out pays it at most once per 41.9 ms.
 
 Write rate
 ----------
@@ -1266,8 +1296,8 @@ and it exceeds the 140 MB/s usable that the requirements give. CS# stays low for
 back-to-back bursts with three doubled latencies (189.9 MB/s at tCKD 1.0 ns).
 
 A read burst of 256 words takes the same steps and keeps CS# low until its last word has arrived,
-at most six clocks after the last CK edge, so it lasts at most 278 clocks (184.2 MB/s). The
-read-out of one data frame of 1,440 bytes needs three bursts, at most 786 clocks or 7.9 µs, while
+at most seven clocks after the last CK edge, so it lasts at most 279 clocks (183.5 MB/s). The
+read-out of one data frame of 1,440 bytes needs three bursts, at most 789 clocks or 7.9 µs, while
 the frame itself takes about 12 µs on the 1 Gb/s link. The read-out is therefore paced by Ethernet,
 and reads only run while no capture is armed or running.
 
@@ -1453,11 +1483,11 @@ Clocks and resets
      - MAC receive up to the receive frame FIFO
    * - HyperRAM
      - 100 MHz and a 90° copy
-     - Same PLL as the host clock
+     - Same PLL as the host clock, and two ``DCSC`` for the data clock and the CK clock
      - HyperRAM controller, read capture
 
-The link ports take the CLKDIVF output itself and the HyperRAM port takes the PLL outputs, so no
-port sees a clock derived again in logic. Frame sync is sampled in the DSP domain, whose PLL is
+The link ports take the CLKDIVF output itself and the HyperRAM port takes the PLL outputs through
+the two ``DCSC`` clock selects, so no port sees a clock derived again in logic. Frame sync is sampled in the DSP domain, whose PLL is
 locked to the same reference.
 
 Every domain has its own reset, asserted asynchronously and released on three clean edges of
@@ -1599,9 +1629,20 @@ receiving clock.
        held still
      - 10.00 ns into HyperRAM, 8.00 ns into host
    * - CK enable of the HyperRAM clock registers
-     - HyperRAM falling edge, its 90° copy
+     - HyperRAM falling edge, CK clock
      - Phase-related clocks of one PLL, one register on each side
      - 7.50 ns
+   * - DQ and RWDS output bits, delay load and step
+     - HyperRAM, data clock
+     - Phase-related clocks of one PLL. The bits leave falling-edge registers half a period
+       ahead, and the delay changes only while no burst runs and the data clock is the
+       HyperRAM clock.
+     - 5.00 ns
+   * - DQ and RWDS samples
+     - data clock, HyperRAM
+     - Phase-related clocks of one PLL, one register on each side, launched 0 or 2.5 ns after
+       the HyperRAM clock edge
+     - 5.00 ns
    * - Read-out FIFO, 1,024 x 16
      - HyperRAM, host
      - Gray pointers, 2 stages
@@ -1756,47 +1797,83 @@ with DQ. A capture clock at a fixed phase would need a window that holds for eve
 voltage and temperature, but over the assumed range it is 5.0 + 0.5 - 7.0 = -1.5 ns wide, so no
 such window exists. Within one part at one temperature, DQ changes within ±0.8 ns of the RWDS
 edge (tDSS and tDSH), which leaves an eye of 3.4 ns around each beat's centre. The controller
-therefore calibrates one input delay for DQ and RWDS against the RWDS edge, as section
-`Read capture and calibration`_ describes, and samples with the HyperRAM clock.
+therefore calibrates the delay and the capture phase against the RWDS edge, as section
+`Read capture and calibration`_ describes.
 
-The delay spans 127 taps of 25 ps (a), 3.2 ns, which is less than a beat. The sampling instant
-lies 2.5 ns from the RWDS edges when the edge is found at tap 27 or below or at tap 100 or above,
-and at least 1.5 ns from them otherwise. Both cases are listed, each for one side of the beat.
+The calibration puts the sampling instant half a beat after the RWDS edge, 2.5 ns from both
+edges of the beat, because the two capture phases are 2.5 ns apart. The delay is set 2 taps
+behind the crossing, which lies within the last step of 4 taps, so the placement error is at
+most 2 taps. The table gives the margin on the worse side of the beat at both ends of the
+calibration range at 25 ps, and at the last step with the taps 20% short and 20% long. The first
+step is the same for any tap delay apart from the placement error. The delay lines of the nine
+inputs are assumed to match within 5% of their delay.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 15 15 15 15
 
    * - Item
-     - Centred
-     - Edge of the delay range
+     - First step, tap 2 of 25 ps
+     - Last step, tap 98 of 25 ps
+     - Last step, tap 122 of 20 ps
+     - Last step, tap 82 of 30 ps
    * - Sampling instant to the nearer RWDS edge
      - 2.50 ns
-     - 1.50 ns
-   * - Sweep step of 4 taps
-     - 0.10 ns
-     - 0.10 ns
+     - 2.50 ns
+     - 2.50 ns
+     - 2.50 ns
+   * - Placement, 2 taps
+     - 0.05 ns
+     - 0.05 ns
+     - 0.04 ns
+     - 0.06 ns
    * - DQ against RWDS, tDSS or tDSH (a)
      - 0.80 ns
      - 0.80 ns
-   * - Skew of the nine inputs and their delay taps (a)
-     - 0.20 ns
-     - 0.20 ns
+     - 0.80 ns
+     - 0.80 ns
+   * - Phase error between the HyperRAM clock and its 90° copy (a)
+     - 0.15 ns
+     - 0.15 ns
+     - 0.15 ns
+     - 0.15 ns
+   * - Duty-cycle distortion of CK and RWDS (a)
+     - 0.25 ns
+     - 0.25 ns
+     - 0.25 ns
+     - 0.25 ns
+   * - Skew of the nine inputs (a)
+     - 0.10 ns
+     - 0.10 ns
+     - 0.10 ns
+     - 0.10 ns
+   * - Mismatch of the nine delay lines, 5% of the delay (a)
+     - 0.00 ns
+     - 0.12 ns
+     - 0.12 ns
+     - 0.12 ns
    * - Input register set-up or hold (a)
      - 0.15 ns
      - 0.15 ns
+     - 0.15 ns
+     - 0.15 ns
    * - Margin
-     - 1.25 ns
-     - 0.25 ns
+     - 1.00 ns
+     - 0.88 ns
+     - 0.89 ns
+     - 0.87 ns
 
-The calibration is repeated before reads every 41.9 ms, so drift with temperature after it is
-neglected. The tap delay of 25 ps is nominal. If it is 20% off, the centred point moves by
-0.5 ns and the edge case loses 0.3 ns, which the edge case cannot absorb. The read path is
-therefore only safe by this budget for edges found in the centred range.
+With taps of 20 ps the sweep may end without a change, when the crossing lies between taps 124
+and 125. The instant at tap 0 is then at most 2.5 - 124 x 0.020 = 0.02 ns from the middle,
+inside the placement error of the table. The calibration is repeated before reads every
+41.9 ms, so drift with temperature after it is neglected. A part whose DQ moves beyond the
+margin fails the read-back of CR0 and is reported, as the unit testbench shows with DQ 2.0 ns
+behind RWDS.
 
-On the write side, DQ and RWDS leave through ``ODDRX1F`` on the HyperRAM clock and CK and CK#
-through ``ODDRX1F`` on its 90° copy, so every CK edge lies in the middle of a data beat at the
-pins.
+On the write side, DQ and RWDS leave through ``ODDRX1F`` on the data clock, which is then the
+HyperRAM clock, and CK and CK# through ``ODDRX1F`` on the 90° copy, so every CK edge lies in the
+middle of a data beat at the pins. Both clocks pass a ``DCSC``, so only the difference of the two
+insertion delays enters the budget.
 
 .. list-table::
    :header-rows: 1
@@ -1811,6 +1888,9 @@ pins.
    * - PLL phase error and output skew between the pins of bank 0 (a)
      - 0.30 ns
      - 0.30 ns
+   * - Insertion delays of the two ``DCSC`` paths against each other (a)
+     - 0.10 ns
+     - 0.10 ns
    * - Board skew between CK and DQ or RWDS (a)
      - 0.20 ns
      - 0.20 ns
@@ -1818,14 +1898,15 @@ pins.
      - 1.00 ns
      - 1.00 ns
    * - Margin
-     - 1.00 ns
-     - 1.00 ns
+     - 0.90 ns
+     - 0.90 ns
 
 CS# comes from a register on the HyperRAM clock. It falls 12.5 ns before the first CK edge and
 rises 2.5 ns after the last one, against tCSS of 3 ns and tCSH of 0 ns (a). The clock enable of
 the CK registers is launched on the falling edge of the HyperRAM clock and taken by the rising
-edge of the 90° copy 7.5 ns later (section `Clock crossings`_). The controller's own placement
-routes this path in 1.69 ns at most (``runs/ooc-02-units``, commit e63c4be).
+edge of the CK clock 7.5 ns later (section `Clock crossings`_). The controller's own placement
+routes this path in 1.69 ns at most, and the output bits reach the data clock in 1.92 ns
+(``runs/hram-02-read-capture``).
 
 PHY management
 --------------
@@ -2141,9 +2222,11 @@ parts that are not built yet.
   the multipliers. Grade 7 is not run.
 * The combining loop alone on grade 8 reaches 124 to 138 MHz on four seeds, above the 123 MHz
   target, and has not been run on grade 7.
-* The HyperRAM read capture has little margin. Its delay line covers 3.2 ns of the 5 ns beat, and
-  where the calibration finds the RWDS edge at taps 28 to 99 the window left is 0.25 ns at the
-  nominal tap delay and negative if the taps are 20% off (section HyperRAM capture).
+* The HyperRAM read capture rests on assumed figures of the part, the PLL's 90° phase and the
+  ``DCSC``, whose simulation model is the project's own and covers DCSMODE POS alone. The
+  calibration cannot tell a delay line that is too short: with taps below 20.2 ps and no change
+  in the sweep, the sampling instant lies up to 2.5 ns less the span of 124 taps from the
+  middle of the beat, and only the read-back of CR0 catches a setting that fails.
 * The host domain finds the slots lost during a DSP reset from its own slot timer, which
   assumes that frame sync keeps its slot grid through the outage. A grid that moves by about
   half a slot while the DSP domain is down makes one slot of the outage flagged or not flagged
@@ -2152,7 +2235,7 @@ parts that are not built yet.
 * A capture start that arrives within a few cycles of a read-out request can let both run. The
   read-out then returns the old data, because read commands go ahead of the writes, and the
   capture begins at the next slot start after the read, or at the current one when the busy
-  level has not yet crossed. When that read also needs a calibration of the controller (up to 14 µs),
+  level has not yet crossed. When that read also needs a calibration of the controller (up to 21.2 µs),
   the FIFO can overflow, and the capture ends with bit 3 of ``CAPTURE_STATUS``.
 * The multi-boot start is built but not run on a device. The figures of section `SPI timing`_,
   the part's command set and every step of section `Start-up`_ that concerns the configuration

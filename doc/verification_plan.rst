@@ -497,6 +497,22 @@ in TC-MOD-02.
        report: CS# low beyond tCSM, a command before tVCS, a command during reset, three wrong
        latency counts, a read past the written range, a short CS# high time and DQ contention.
      -
+   * - TC-HRM-03
+     - hram, ``calibration.py``
+     - The cases of ``tests/cases/hram_calibration.json``: the RWDS edge crossed at the first
+       and at the last step of the sweep on either phase, with taps of 20, 25 and 30 ps, in the
+       middle, beyond the last step of a 20 ps delay line, and with RWDS high for 4.9 ns. Each
+       must end at the case's phase and tap, sample within 2 taps of 2.5 ns after the RWDS edge
+       and read its bursts back. With DQ 2.0 ns behind RWDS the calibration must fail, set
+       ``HRAM_STATUS`` [2] alone and take no command.
+     -
+   * - TC-HRM-04
+     - hram, ``calibration_mutants.sh``, outside CI
+     - Six faults planted in the calibration, each of which must fail at least one case of
+       TC-HRM-03: the crossed phase kept, the 90° copy never used, the tap left at the change,
+       the wrong phase at the end of the sweep, a lost word blamed on the wrong phase and the
+       read-back of CR0 ignored.
+     -
    * - TC-MOD-02
      - model check, outside CI
      - The two Murphi models of the report hand-off with their cover points and planted faults,
