@@ -1222,8 +1222,8 @@ Every DQ input and RWDS pass a ``DELAYF`` and an ``IDDRX1F``. The nine delays sh
 The input and output registers of a pin share one clock, the data clock, which a ``DCSC``
 selects. It is the HyperRAM clock for the command-address and for writes, and for the data of a
 read it is the phase that the calibration chose, the HyperRAM clock or its 90° copy. The select
-changes in the sixth clock of a read, after the last command-address beat has left and before
-the first data beat can arrive, and it returns when CS# rises. The samples are taken into the
+changes two clocks after the latency sample, once the last command-address beat has left and
+before the first data beat can arrive, and it returns when CS# rises. The samples are taken into the
 HyperRAM clock domain by one register each. CK leaves through ``ODDRX1F`` on the 90° copy, which
 passes the second ``DCSC``, so that CK and DQ see the same insertion delay.
 

@@ -68,7 +68,11 @@ module hram_pins_tb (
     done = 1'b0;
     repeat (4) @(posedge clk);
     rst = 1'b0;
-    wait (initialized);
+    wait (initialized || calibration_fault);
+    if (!initialized) begin
+      $display("calibration failed");
+      $finish;
+    end
     $display("controller initialized, identification %04h", identification);
     if (identification != 16'h0C81) mismatches = mismatches + 1;
 
@@ -80,6 +84,13 @@ module hram_pins_tb (
     $display("bursts done, %0d read words differ", mismatches);
     done = 1'b1;
     #100000;
+    $finish;
+  end
+
+  // Stop a run that hangs, so that the harness reports it
+  initial begin
+    #20_000_000_000;
+    $display("time-out");
     $finish;
   end
 

@@ -9,7 +9,7 @@ mkdir -p "$out"
 
 # Each line: name, text in hram_controller.sv, replacement, message the model must print
 mutants=(
-  "long CS#@data_end     <= first_data + 10'(burst_last_word) + 10'd1;@data_end     <= first_data + 10'(burst_last_word) + 10'd160;@(above|longer than) tCSM"
+  "long CS#@burst_last_word <= cmd_words;@burst_last_word <= cmd_words + 9'd160;@(above|longer than) tCSM"
   "early command@POWER_CYCLES    = 15_000;@POWER_CYCLES    = 1_000;@before tVCS"
   "command in reset@            hram_rst_n <= 1'b1;@            hram_rst_n <= 1'b0;@while RESET# is low"
   "single latency only@assign first_data    = rwds_q0 ?@assign first_data    = 1'b0 ?@wrong latency count"
