@@ -20,7 +20,8 @@ module hram_pins_tb (
   logic [21:0] cmd_address = '0;
   logic [8:0]  cmd_words = '0;
   logic [15:0] wr_data, rd_data, identification;
-  logic        wr_taken, rd_valid, burst_done, initialized, read_fault;
+  logic        wr_taken, rd_valid, burst_done, initialized, read_fault, calibration_fault;
+  logic [7:0]  calibration;
 
   hram_controller controller (.*);
 
@@ -67,7 +68,11 @@ module hram_pins_tb (
     done = 1'b0;
     repeat (4) @(posedge clk);
     rst = 1'b0;
-    wait (initialized);
+    wait (initialized || calibration_fault);
+    if (!initialized) begin
+      $display("calibration failed");
+      $finish;
+    end
     $display("controller initialized, identification %04h", identification);
     if (identification != 16'h0C81) mismatches = mismatches + 1;
 
@@ -79,6 +84,13 @@ module hram_pins_tb (
     $display("bursts done, %0d read words differ", mismatches);
     done = 1'b1;
     #100000;
+    $finish;
+  end
+
+  // Stop a run that hangs, so that the harness reports it
+  initial begin
+    #20_000_000_000;
+    $display("time-out");
     $finish;
   end
 
