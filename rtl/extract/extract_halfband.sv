@@ -93,16 +93,20 @@ module extract_halfband (
   // Keep the outer taps hb[22 - 2k] of the twelve pairs
   logic signed [17:0] taps [12];
   logic signed [17:0] tap;
+  logic [3:0]         tap_pair;
 
   initial begin
     for (int k = 0; k < 12; k++) taps[k] = hb_taps(22 - 2 * k);
   end
 
-  always_ff @(posedge clk) tap <= taps[pair];
+  always_ff @(posedge clk) begin
+    tap_pair <= pair;
+    tap      <= taps[tap_pair];
+  end
 
   // Time the multiply, accumulate and output steps
-  logic [2:0] on_pipe, last_pipe, im_pipe;
-  logic [1:0] first_pipe;
+  logic [3:0] on_pipe, last_pipe, im_pipe;
+  logic [2:0] first_pipe;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -111,16 +115,16 @@ module extract_halfband (
       last_pipe  <= '0;
       im_pipe    <= '0;
     end else begin
-      on_pipe    <= {on_pipe[1:0], pair_on};
-      first_pipe <= {first_pipe[0], pair_first};
-      last_pipe  <= {last_pipe[1:0], pair_last};
-      im_pipe    <= {im_pipe[1:0], part_im};
+      on_pipe    <= {on_pipe[2:0], pair_on};
+      first_pipe <= {first_pipe[1:0], pair_first};
+      last_pipe  <= {last_pipe[2:0], pair_last};
+      im_pipe    <= {im_pipe[2:0], part_im};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) out_valid <= 1'b0;
-    else     out_valid <= on_pipe[2] && last_pipe[2] && im_pipe[2];
+    else     out_valid <= on_pipe[3] && last_pipe[3] && im_pipe[3];
   end
 
   // Keep the even inputs of the four occasions in block RAM, occasions 0 and 1 in one word and
@@ -193,15 +197,19 @@ module extract_halfband (
       else if (load_on && load_occ == 2'(o)) centre <= $signed(odd_read);
     end
 
+    // Register the block RAM outputs. The stores are placed apart from the adder, and the
+    // block RAM clock-to-out leaves too little of the cycle for routing and the pair sum.
+    logic signed [14:0] front_part, back_part;
+
+    always_ff @(posedge clk) begin
+      front_part <= $signed(front_word[o / 2][18 * (o % 2) +: 15]);
+      back_part  <= $signed(back_word[o / 2][18 * (o % 2) +: 15]);
+    end
+
     // Add each pair
     logic signed [15:0] pair_sum;
 
-    always_ff @(posedge clk) begin
-      logic signed [14:0] front_part, back_part;
-      front_part = $signed(front_word[o / 2][18 * (o % 2) +: 15]);
-      back_part  = $signed(back_word[o / 2][18 * (o % 2) +: 15]);
-      pair_sum <= 16'(front_part) + 16'(back_part);
-    end
+    always_ff @(posedge clk) pair_sum <= 16'(front_part) + 16'(back_part);
 
     // Multiply. The filter sum stays below 2^32 in magnitude, so products and sums are
     // kept modulo 2^33.
@@ -219,16 +227,16 @@ module extract_halfband (
     always_ff @(posedge clk) begin
       logic [32:0] sum;
       logic [32:16] base_high;
-      base_high = first_pipe[1] ? 17'(centre) : acc_high;
-      sum = {base_high, acc_low} + product + 33'(first_pipe[1]);
-      if (on_pipe[1]) acc_high <= sum[32:16];
-      if (rst || (on_pipe[1] && last_pipe[1])) acc_low <= '1;
-      else if (on_pipe[1])                     acc_low <= sum[15:0];
+      base_high = first_pipe[2] ? 17'(centre) : acc_high;
+      sum = {base_high, acc_low} + product + 33'(first_pipe[2]);
+      if (on_pipe[2]) acc_high <= sum[32:16];
+      if (rst || (on_pipe[2] && last_pipe[2])) acc_low <= '1;
+      else if (on_pipe[2])                     acc_low <= sum[15:0];
     end
 
     always_ff @(posedge clk) begin
-      if (on_pipe[2] && last_pipe[2] && !im_pipe[2]) out_re[o] <= acc_high[32:17];
-      if (on_pipe[2] && last_pipe[2] && im_pipe[2])  out_im[o] <= acc_high[32:17];
+      if (on_pipe[3] && last_pipe[3] && !im_pipe[3]) out_re[o] <= acc_high[32:17];
+      if (on_pipe[3] && last_pipe[3] && im_pipe[3])  out_im[o] <= acc_high[32:17];
     end
   end
 
