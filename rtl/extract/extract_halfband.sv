@@ -105,8 +105,8 @@ module extract_halfband (
   end
 
   // Time the multiply, accumulate and output steps
-  logic [3:0] on_pipe, last_pipe, im_pipe;
-  logic [2:0] first_pipe;
+  logic [4:0] on_pipe, last_pipe, im_pipe;
+  logic [3:0] first_pipe;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -115,16 +115,16 @@ module extract_halfband (
       last_pipe  <= '0;
       im_pipe    <= '0;
     end else begin
-      on_pipe    <= {on_pipe[2:0], pair_on};
-      first_pipe <= {first_pipe[1:0], pair_first};
-      last_pipe  <= {last_pipe[2:0], pair_last};
-      im_pipe    <= {im_pipe[2:0], part_im};
+      on_pipe    <= {on_pipe[3:0], pair_on};
+      first_pipe <= {first_pipe[2:0], pair_first};
+      last_pipe  <= {last_pipe[3:0], pair_last};
+      im_pipe    <= {im_pipe[3:0], part_im};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) out_valid <= 1'b0;
-    else     out_valid <= on_pipe[3] && last_pipe[3] && im_pipe[3];
+    else     out_valid <= on_pipe[4] && last_pipe[4] && im_pipe[4];
   end
 
   // Keep the even inputs of the four occasions in block RAM, occasions 0 and 1 in one word and
@@ -211,11 +211,11 @@ module extract_halfband (
 
     always_ff @(posedge clk) pair_sum <= 16'(front_part) + 16'(back_part);
 
-    // Multiply. The filter sum stays below 2^32 in magnitude, so products and sums are
-    // kept modulo 2^33.
+    // Multiply in a DSP block, whose input registers take the pair sum and the tap. The
+    // filter sum stays below 2^32 in magnitude, so products and sums are kept modulo 2^33.
     logic [32:0] product;
 
-    always_ff @(posedge clk) product <= 33'(pair_sum * tap);
+    dsp_mult #(.P_WIDTH(33)) multiply (.clk, .a(18'(pair_sum)), .b(tap), .p(product));
 
     // Accumulate from the centre tap. The low half starts all ones and the first step carries
     // in one, which adds the 2^16 of rounding half up, so the result is bits 32:17 as they
@@ -227,16 +227,16 @@ module extract_halfband (
     always_ff @(posedge clk) begin
       logic [32:0] sum;
       logic [32:16] base_high;
-      base_high = first_pipe[2] ? 17'(centre) : acc_high;
-      sum = {base_high, acc_low} + product + 33'(first_pipe[2]);
-      if (on_pipe[2]) acc_high <= sum[32:16];
-      if (rst || (on_pipe[2] && last_pipe[2])) acc_low <= '1;
-      else if (on_pipe[2])                     acc_low <= sum[15:0];
+      base_high = first_pipe[3] ? 17'(centre) : acc_high;
+      sum = {base_high, acc_low} + product + 33'(first_pipe[3]);
+      if (on_pipe[3]) acc_high <= sum[32:16];
+      if (rst || (on_pipe[3] && last_pipe[3])) acc_low <= '1;
+      else if (on_pipe[3])                     acc_low <= sum[15:0];
     end
 
     always_ff @(posedge clk) begin
-      if (on_pipe[3] && last_pipe[3] && !im_pipe[3]) out_re[o] <= acc_high[32:17];
-      if (on_pipe[3] && last_pipe[3] && im_pipe[3])  out_im[o] <= acc_high[32:17];
+      if (on_pipe[4] && last_pipe[4] && !im_pipe[4]) out_re[o] <= acc_high[32:17];
+      if (on_pipe[4] && last_pipe[4] && im_pipe[4])  out_im[o] <= acc_high[32:17];
     end
   end
 

@@ -15,14 +15,14 @@ module extract_mixer (
   import prach_tables_pkg::*;
 
   // Strobe history, bit k set in the k-th cycle after the strobe
-  logic [6:1] step;
+  logic [7:1] step;
 
   always_ff @(posedge clk) begin
     if (rst) step <= '0;
-    else     step <= {step[5:1], smp_stb};
+    else     step <= {step[6:1], smp_stb};
   end
 
-  assign mix_valid = step[6];
+  assign mix_valid = step[7];
 
   // Advance the phase of each occasion. The slot's first sample has phase zero whatever kf
   // is, because the active copy of a new slot is loaded only on the edge of that first
@@ -106,16 +106,17 @@ module extract_mixer (
     data_late <= data[0];
   end
 
-  // Multiply, one product per cycle per occasion. The mixed sums stay below 2^25, so
-  // every product and sum is kept modulo 2^26.
+  // Multiply in the DSP blocks, one product per cycle per occasion, two cycles after the
+  // operands. The mixed sums stay below 2^25, so every product and sum is kept modulo 2^26.
   logic [25:0] product [4];
 
-  always_ff @(posedge clk) begin
-    for (int o = 0; o < 4; o++) begin
-      logic signed [12:0] operand;
-      operand = (o < 2) ? data[0] : data_late;
-      product[o] <= 26'(coef[o][0] * operand);
-    end
+  for (genvar o = 0; o < 4; o++) begin : g_multiply
+    logic signed [12:0] operand;
+
+    assign operand = (o < 2) ? data[0] : data_late;
+
+    dsp_mult #(.P_WIDTH(26)) multiply (
+      .clk, .a(18'(coef[o][0])), .b(18'(operand)), .p(product[o]));
   end
 
   // Combine k1 + k2, then k1 + k3
@@ -124,7 +125,7 @@ module extract_mixer (
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < 4; o++) begin
-      if ((o < 2 && step[4]) || (o >= 2 && step[5])) first[o] <= product[o];
+      if ((o < 2 && step[5]) || (o >= 2 && step[6])) first[o] <= product[o];
       sum[o] <= first[o] + product[o];
     end
   end

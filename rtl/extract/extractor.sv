@@ -42,16 +42,23 @@ module extractor (
     .clk(clk), .rst(rst), .in_valid(mix_valid), .in_sum(mix_sum),
     .out_ready(sums_ready), .out_re(sums_re), .out_im(sums_im));
 
-  // Comb all four occasions on one set of subtractors. The sums of input n are ready with
-  // the strobe of input n + 4, twelve cycles on, so that strobe's own index gives the
-  // decimation phase. This holds because the strobe comes exactly every third cycle.
+  // Comb all four occasions on one set of subtractors. The sums of input n are ready one
+  // cycle after the strobe of input n + 4, thirteen cycles on, so that strobe's own index,
+  // held for one cycle, gives the decimation phase. This holds because the strobe comes
+  // exactly every third cycle.
+  logic             decimate_phase, decimate_even;
   logic             cic_valid, cic_even, cic_part_valid;
   logic [3:0]       cic_part_index;
   logic [14:0]      cic_part_value;
 
+  always_ff @(posedge clk) begin
+    decimate_phase <= smp_stb && smp_n[1:0] == 2'd2;
+    decimate_even  <= smp_n[2];
+  end
+
   extract_comb comb (
     .clk(clk), .rst(rst),
-    .in_decimate(sums_ready && smp_stb && smp_n[1:0] == 2'd2), .in_even(smp_n[2]),
+    .in_decimate(sums_ready && decimate_phase), .in_even(decimate_even),
     .in_re(sums_re), .in_im(sums_im),
     .out_valid(cic_valid), .out_even(cic_even),
     .part_valid(cic_part_valid), .part_index(cic_part_index), .part_value(cic_part_value));

@@ -7,6 +7,7 @@ MODEL  := $(wildcard $(ROOT)/model/prach/*.py) $(ROOT)/tools/gen_vectors.py
 
 VFLAGS := --binary --timing --timescale 1ns/1ps -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -j 4
 SRC    := $(ROOT)/rtl/generated/prach_tables_pkg.sv \
+          $(ROOT)/sim/ecp5/MULT18X18D.v $(ROOT)/rtl/common/dsp_mult.sv \
           $(addprefix $(ROOT)/rtl/extract/,extract_mixer.sv extract_integrator.sv extract_comb.sv extract_halfband.sv extractor.sv)
 
 PASS_LINE := '^[1-9][0-9]* passed, 0 failed$$'
@@ -59,7 +60,7 @@ corrupted: $(OUT)/extractor_tb/Vextractor_tb $(OUT)/vectors/unit_basic/extractor
 # The bench must reject an output one cycle off its timing
 latency: $(OUT)/extractor_tb/Vextractor_tb $(OUT)/vectors/unit_basic/extractor_out.hex
 	@echo "--- $@"
-	$< +verilator+quiet +vectors=$(OUT)/vectors/unit_basic +latency=63 | tee $(OUT)/$@.log
+	$< +verilator+quiet +vectors=$(OUT)/vectors/unit_basic +latency=65 | tee $(OUT)/$@.log
 	$(call LAST_LINE,$(OUT)/$@.log) | grep -Eq $(FAIL_LINE)
 	@echo "wrong latency caught"
 

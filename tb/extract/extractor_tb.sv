@@ -31,8 +31,8 @@ module extractor_tb;
   always #5 clk = ~clk;
 
   // Count cycles and note the cycle of each input strobe. The window engine relies on
-  // occasion o of output j leaving 62 + o cycles after the strobe of input 8j + 98.
-  int latency_expected = 62;
+  // occasion o of output j leaving 64 + o cycles after the strobe of input 8j + 98.
+  int latency_expected = 64;
   int unsigned cycle = 0;
   int unsigned strobe_cycle [SLOT_INPUT];
 
