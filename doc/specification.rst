@@ -268,6 +268,32 @@ Each extractor keeps the even inputs of its half-band history twice in block RAM
 copy, so that both inputs of a symmetric pair are read in one cycle. The odd inputs take a fifth
 block and the NCO tables two more, seven blocks in all.
 
+Every product of the mixer and the half-band filter is formed in a MULT18X18D whose input and
+output registers are both used, so the product appears two cycles after its operands. The
+operands come from fabric registers, and the half-band pair sum is added in fabric between a
+register on the block RAM outputs and the pair-sum register. Occasion ``o`` of channel sample
+``j`` leaves the extractor ``64 + o`` cycles after the strobe of input ``8j + 98``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Cycles
+   * - Mixer, from the input strobe to the first mixed sums
+     - 7
+   * - CIC integrators
+     - 6
+   * - CIC combs, to the last part of the decimated sample
+     - 18
+   * - Half-band filter, 24 pair steps, block RAM output register, pair sum, product and
+       accumulation
+     - 31
+   * - Occasion select and output register
+     - 2
+   * - Occasion 0
+     - 64
+
 Window buffer and FFT lanes
 ---------------------------
 
@@ -2025,8 +2051,9 @@ measured figure above it is a finding, and the derivation is never moved to fit 
      - 92 input samples and 4 cycles
      - 3.038 µs
    * - Extractor, last channel sample
-     - 90 input samples into the next slot (input ``8 x 1919 + 98``) and 64 cycles of pipeline
-     - 3.624 µs
+     - 90 input samples into the next slot (input ``8 x 1919 + 98``) and 67 cycles of pipeline
+       for occasion 3
+     - 3.657 µs
    * - Window ready, burst, FFT, blanking delay and accumulation of window 28
      - 11 cycles to the ready mark and between units, 128 to the round boundary, 1,280 to the
        last round, 4 to read the ring, 152 of FFT latency and 128 outputs, 160 for window
@@ -2053,9 +2080,9 @@ measured figure above it is a finding, and the derivation is never moved to fit 
      - 15.632 µs
    * - Total
      -
-     - 130.7 µs
+     - 130.8 µs
 
-The stages add up to 130.686 µs, and the bound is rounded up to 130.7 µs, which leaves 19.3 µs
+The stages add up to 130.719 µs, and the bound is rounded up to 130.8 µs, which leaves 19.2 µs
 of the 150 µs limit. The combining stage assumes the block order that the correlation scheduler
 produces. For any other order the combining unit needs up to 521 cycles, and the total would
 grow by 2.4 µs. The correlation stage is the full table, two roots in every occasion. With one
