@@ -167,7 +167,9 @@ module extract_halfband (
   // after the current output has read its imaginary centre, and the imaginary parts at steps
   // 4 to 7 of the next output after it has read its real centre. This holds only because the
   // odd input comes exactly twelve cycles after the even one, so the odd count stays the same
-  // between the two fetches.
+  // between the two fetches. The first accumulation step of each part reads its centre at the
+  // edge that loads the other part's centre of occasion 0, so a cycle added between the pair
+  // steps and the accumulation must move the fetch with it.
   logic       fetch_on, fetch_keep, load_on;
   logic [1:0] load_occ;
 
