@@ -70,5 +70,7 @@ PASS case dspreset_slot: 206 passed, 0 failed, 1079 s, 10.8 us/s, worst latency 
 
 The worst report latency is 113.502 µs (`roots`), and 98.222 µs in the one-root cases. The
 internal product path of the block is not timed by nextpnr, as in
-`runs/ooc-07-routed-path-fixes`. The whole image was not synthesized, placed or routed with this
-change, and `make test` was not run.
+`runs/ooc-07-routed-path-fixes`. `make synth` and `make pack` pass on e3efaeb: the flat netlist
+takes 65,142 LUTs, 200 DP16KD and 134 MULT18X18D, the eight extractors 64 multipliers, and
+packing gives 69,433 logic cells and 55,111 flip-flops. The whole image was not placed or routed
+with this change, and `make test` was not run as one command.
