@@ -42,6 +42,16 @@ class Step:
 
 
 @dataclass
+class Tone:
+    kf: int
+    level_db: float
+    slot: int = 0
+    start: int = 0
+    length: int = SLOT_SAMPLES
+    antennas: list = None
+
+
+@dataclass
 class SquareWave:
     kf: int = 0
     slot: int = 0
@@ -58,6 +68,7 @@ class Scene:
     pulses: list = field(default_factory=list)
     steps: list = field(default_factory=list)
     squares: list = field(default_factory=list)
+    tones: list = field(default_factory=list)
 
 
 def band_noise_power(sigma):
@@ -140,6 +151,15 @@ def generate(scene, before=0, after=0):
             burst = rng.standard_normal(pulse.length) + 1j * rng.standard_normal(pulse.length)
             signal[a, begin:begin + pulse.length] += pulse_sigma * burst
 
+    # Add continuous-wave interferers, their level against the noise of one occasion band. A
+    # tone draws nothing from the generator, so it leaves every other draw of the scene as it was.
+    for tone in scene.tones:
+        begin = before + tone.slot * SLOT_SAMPLES + tone.start
+        amplitude = np.sqrt(10.0 ** (tone.level_db / 10.0) * band_noise_power(reference))
+        wave = amplitude * carrier(tone.kf, tone.slot * SLOT_SAMPLES + tone.start, tone.length)
+        for a in _selected(tone.antennas, scene.antennas):
+            signal[a, begin:begin + tone.length] += wave
+
     # Replace the slot by a square wave where one is asked for
     for square in scene.squares:
         begin = before + square.slot * SLOT_SAMPLES
@@ -161,4 +181,5 @@ def scene_from_dict(description):
     scene.pulses = [Pulse(**p) for p in description.get("pulses", [])]
     scene.steps = [Step(**s) for s in description.get("steps", [])]
     scene.squares = [SquareWave(**s) for s in description.get("squares", [])]
+    scene.tones = [Tone(**t) for t in description.get("tones", [])]
     return scene
