@@ -16,6 +16,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from prach import emulator, link, receiver, report, table  # noqa: E402
 from prach import preamble as pre  # noqa: E402
 from prach.fixed import rnd, sat  # noqa: E402
+import top_expect  # noqa: E402
 
 ANTENNAS = 8
 CODES_PER_LINE = 25
@@ -52,7 +53,7 @@ def shifted_scene(case, lead):
     """Scene over the whole stream, the case's slots placed after the lead slots."""
     description = dict(case)
     description["slots"] = lead + case["slots"] + TRAIL_SLOTS
-    for key in ("users", "pulses", "steps", "squares"):
+    for key in ("users", "pulses", "steps", "squares", "tones"):
         description[key] = [dict(item, slot=item.get("slot", 0) + lead) for item in case.get(key, [])]
     return emulator.scene_from_dict(description)
 
@@ -738,6 +739,7 @@ def main():
     print(f"  lanes: {ANTENNAS * link.LANES} files, {len(streams[0][0].codes)} codes each")
 
     write_requests(args.outdir / "requests.txt", relative, case.get("requests", []))
+    top_expect.write_frame_order(args.outdir / "frame_order.txt", relative, case)
     if "phy" in case:
         write_phy(args.outdir / "phy.txt", relative, case["phy"])
     else:
@@ -808,6 +810,7 @@ def main():
         if wrong:
             write_expected(args.outdir / "expected_outside.hex", relative, wrong)
         print(f"  outcomes: {len(frames)} inside the bound, {len(wrong)} outside")
+    top_expect.check(case, frames, lead)
     marked = sorted({slot for _, listed in frames for slot, _, fields_only, *_ in listed if fields_only})
     print(f"  expected: {len(frames[0][1])} report frames, fields-only slots: "
           f"{' '.join(str(s) for s in marked) or 'none'}")

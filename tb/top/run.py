@@ -93,7 +93,7 @@ def short_case(case, slots):
     """The case cut to its first slots, with every event of the later slots dropped."""
     short = dict(case)
     short["slots"] = min(case["slots"], case.get("short_slots", slots))
-    for key in ("users", "pulses", "steps", "squares", "faults", "commits"):
+    for key in ("users", "pulses", "steps", "squares", "tones", "faults", "commits", "expect"):
         if key in case:
             short[key] = [item for item in case[key] if item.get("slot", 0) < short["slots"]]
     if "requests" in case:
