@@ -739,7 +739,7 @@ def main():
     print(f"  lanes: {ANTENNAS * link.LANES} files, {len(streams[0][0].codes)} codes each")
 
     write_requests(args.outdir / "requests.txt", relative, case.get("requests", []))
-    top_expect.write_frame_order(args.outdir / "frame_order.txt", relative, case)
+    top_expect.write_readout_ahead(args.outdir / "readout_ahead.txt", relative, case, lead)
     if "phy" in case:
         write_phy(args.outdir / "phy.txt", relative, case["phy"])
     else:

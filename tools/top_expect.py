@@ -73,13 +73,17 @@ def check(case, outcomes, lead):
     print(f"  expect: {len(items)} statements hold for {len(outcomes)} outcome(s)")
 
 
-def write_frame_order(path, relative, case):
-    """Read-outs whose data frame must hold back a report at the next frame boundary."""
-    watched = [read for read in case.get("readouts", []) if read.get("holds_back_report")]
-    if not watched:
+def write_readout_ahead(path, relative, case, lead):
+    """Read-outs that the bench times ahead of chosen reports, from a reference slot and a probe."""
+    ahead = case.get("readout_ahead")
+    if not ahead:
         path.unlink(missing_ok=True)
         return
-    lines = [f"# Frame order of {relative}, written by tools/gen_top_stimulus.py"]
-    lines += [f"behind {read['address']}" for read in watched]
+    size = ahead.get("bytes", 1440)
+    lines = [f"# Read-outs ahead of reports of {relative}, written by tools/gen_top_stimulus.py",
+             "capture capture.bin", f"reference {ahead['reference_slot'] + lead}",
+             f"probe {ahead['probe']['at_us']:.3f} {ahead['probe']['address']} {size}"]
+    lines += [f"ahead {read['slot'] + lead} {read['occasion']} {read['address']} {size} {ahead['lead_us']:.3f}"
+              for read in ahead["reads"]]
     path.write_text("\n".join(lines) + "\n")
-    print(f"  frame order: {len(watched)} read-out frames must hold back a report")
+    print(f"  read-outs ahead of reports: {len(ahead['reads'])}, reference slot {ahead['reference_slot'] + lead}")

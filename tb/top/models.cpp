@@ -1,7 +1,7 @@
 // Pin models of the top-level bench
 
 #include "pin_model.h"
-#include "frame_order_model.h"
+#include "readout_ahead_model.h"
 #include "readout_model.h"
 #include "reset_model.h"
 #include "flash_model.h"
@@ -66,7 +66,7 @@ std::vector<uint8_t> register_request_wire(uint32_t sequence, const std::vector<
 // Create every model whose configuration file the case folder holds
 std::vector<std::unique_ptr<PinModel>> make_models(const BenchLink& link) {
   std::vector<std::unique_ptr<PinModel>> models;
-  if (file_exists(link.case_dir + "/frame_order.txt")) models.push_back(std::make_unique<FrameOrderModel>(link));
+  if (file_exists(link.case_dir + "/readout_ahead.txt")) models.push_back(std::make_unique<ReadoutAheadModel>(link));
   if (file_exists(link.case_dir + "/phy.txt")) models.push_back(std::make_unique<MdioModel>(link.case_dir + "/phy.txt"));
   if (file_exists(link.case_dir + "/hyperram.txt")) models.push_back(std::make_unique<HyperRamModel>(link));
   if (file_exists(link.case_dir + "/readout.txt")) models.push_back(std::make_unique<ReadoutModel>(link));

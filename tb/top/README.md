@@ -62,6 +62,37 @@ frames of `frame_bytes` with two requests in flight, and compares every data fra
 `length_us` after `after_bursts` write bursts. A case with `"full_only": true` runs in the full
 set only.
 
+A case with `readout_ahead` gets `readout_ahead.txt`, and the pin model
+`tb/top/readout_ahead_model.h` then times full-size read-outs of the capture so that each data
+frame starts `lead_us` before a chosen report would start. It takes that start from the same
+occasion in `reference_slot`, a slot without read-outs, and the time from a request to its data
+frame from a `probe` read-out sent while no report is due. Because both are measured in the run,
+the timing follows any change of the design's latency. The model compares each data frame with
+the capture and fails the run unless the chosen report is the next frame, starts within 20 byte
+times of the data frame's end and waits behind the whole frame, less `lead_us` and 0.75 µs.
+
+## Interferers and statements
+
+Besides users, a case may list `pulses` (wideband noise bursts), `steps` (a lasting change of
+the noise level from an input sample on), `squares` and `tones`. A tone is a continuous wave at
+`kf` (in units of 30 kHz, like an occasion's `kf`) with `level_db` against the noise power of one
+occasion band, from input sample `start` for `length` samples of its slot. Put a tone in the
+guard band of an occasion to blank every window of that channel. Tones draw nothing from the
+noise generator, so a tone leaves the other samples of the case unchanged.
+
+A case may state under `expect` what its reports must show, so that a case whose stimulus no
+longer does what its title says fails at generation instead of passing on equal frames. The
+generator checks each statement against the model's reports and stops with the differences.
+
+| Key | Meaning |
+|---|---|
+| `slot`, `occasion` | Case slot and occasion, or a list of occasions (all four by default) |
+| `mask`, `n_used` | Antenna mask and contributing antennas of the report |
+| `blanked` | Blanked windows per antenna, as a count or a range `[low, high]` |
+| `blanked_others_max` | Most blanked windows of each antenna that `blanked` does not list |
+| `detected`, `delay` | Per root slot, the detection flag and the delay within one sample (`null` for either) |
+| `ratio` | Per root slot, a range `[low, high]` for `256 x power / floor`, which places the peak between two thresholds of the table |
+
 ## Link faults
 
 A case lists the faults of its links under `faults`, each with its case slot and the frame of
@@ -168,6 +199,11 @@ The latency of each report runs from the end of a zero-delay preamble of its slo
 (450 µs after the slot start) to the falling edge of `rgmii_txc` that carries the last FCS
 nibble. The bound is the total of *PRACH receiver specification*, section Latency, which is
 written once in `top_bench.cpp`. The runner fails when the two differ.
+
+`tb/top/latency_checks.sv` prints the stages of every slot in lines that begin with
+`latency stages:`. They give the DSP slot start, the `acc_done` and `prof_done` strobes of set L,
+`release_valid` and the moment each report leaves the DSP side, in µs after the same reference
+as the latency, so that you can set them beside the stages of the derivation.
 
 ## Flash model
 
