@@ -2,7 +2,7 @@
 
 ROOT   := $(abspath ../..)
 OUT    := $(ROOT)/build/tb/extract
-CASES  := unit_basic unit_fullscale unit_delays unit_control unit_kfchange
+CASES  := unit_basic unit_fullscale unit_delays unit_control unit_kfchange unit_alias
 MODEL  := $(wildcard $(ROOT)/model/prach/*.py) $(ROOT)/tools/gen_vectors.py
 
 VFLAGS := --binary --timing --timescale 1ns/1ps -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -j 4
