@@ -53,9 +53,13 @@ them, request resets and read counters through host frames.
      - *PRACH receiver specification*, section Latency, and TC-TOP-07
      - Derivation updated to the built stages (130.7 µs), and the top-level bench checks every
        report against it. The read-out frame of 1,440 bytes takes 1,494 byte times, inside the
-       1,538 of the derivation. Case ``capture`` reads out during reports and stays inside the
-       bound (worst 109.7 µs), but TC-TOP-07, a read-out frame timed to start just before the
-       reports of a slot, is not written.
+       1,538 of the derivation. Case ``readout_latency`` (TC-TOP-07) holds the first report of
+       one slot and the last report of the next behind a full-size read-out frame, and its worst
+       report leaves at 125.318 µs, 5.37 µs below the derived 130.686 µs. The wait stage gives
+       3.07 µs of that, because the derivation queues all four reports behind the frame while the
+       formatter passes them about 1 µs apart, so only the last one waits. The case is in the short
+       set, which CI runs. It fails with the reports delayed by 1,000 DSP cycles, which case
+       ``roots``, the slowest of the others, passes at 124.350 µs.
    * - DR-04
      - At exactly one false alarm in 1,000, a run of 1,000 noise-only occasions shows two or
        more 26% of the time, and a design three times worse passes 20% of the time.
@@ -88,7 +92,14 @@ them, request resets and read counters through host frames.
        reset, a rejoin and a fully blanked slot.
      - TC-TOP-09, TC-STA-04, TC-WSL-01
      - Run ``stats-step`` recorded, detection recovered in the slot of the step. Window
-       selection bench written. Top-level case TC-TOP-09 not written.
+       selection bench written. Top-level cases ``noise_step_one`` and ``noise_step_all``
+       (TC-TOP-09) raise the noise of one and of all eight antennas by 8 dB in mid-slot, blank at
+       most 3 windows per stepped channel and find every -10 dB user, in the short set. With the
+       floor fed only by accepted windows they blank up to 15 windows per channel. The full-set
+       case ``noise_step_reset`` raises the noise while a DSP reset waits for frame sync and
+       blanks no window after the restart. With the floor store's record of written channels kept
+       through the reset, it blanks up to 4 windows per channel in slot 1 of the new run, which
+       case ``dspreset_slot`` does not see. It runs outside CI because it simulates 11.5 ms.
    * - DR-07
      - A DSP reset during report 2 of 4 reset the FIFO pointer under the MAC. Report 2 left cut
        or with a bad FCS, and reports 3 and 4 never left.
@@ -129,7 +140,10 @@ them, request resets and read counters through host frames.
      - The alias rejection is set from the model, and each extractor gets 8 multipliers.
      - TC-STA-03, TC-EXT-03
      - Run ``stats-alias`` recorded, clean up to 26 dB per antenna. Extractor bench case
-       TC-EXT-03 not written.
+       ``unit_alias`` (TC-EXT-03) runs users at 25 dB per antenna in occasions 0 and 3 on the
+       roots of -10 dB users in occasions 1 and 2 and matches the model bit for bit, in the bench
+       that CI runs. A half-band without its outermost pair of taps fails it, as it fails every other
+       extractor case.
    * - DR-11
      - A window can be last in one burst and the channel's next window first in the next, so
        an address returns after 256 cycles, and the planned assertion would have fired on a
@@ -166,7 +180,10 @@ them, request resets and read counters through host frames.
        both delays, with an uncertain flag when they nearly agree.
      - TC-TOP-13, TC-STA-06, TC-CMB-01
      - Run ``stats-edges`` recorded, every user found with the coverage rule. Combining bench
-       case written. Top-level case TC-TOP-13 not written.
+       case written. Top-level case ``edge_windows`` (TC-TOP-13) blanks windows 0 to 2 and then
+       26 to 28 on every antenna and reports each user within one sample, in the short set. With
+       the coverage taken from all windows instead of the accepted ones, it reports the users at
+       0 and 64 a symbol late and those at 128 and 192 a symbol early.
    * - REV-15
      - A host reset during a report frame cut the frame, and the DSP side had already let
        the report go. Words left in the crossing then started the next frame in the middle of
@@ -187,8 +204,10 @@ them, request resets and read counters through host frames.
      - TC-TOP-12, TC-STA-07, TC-CMB-01
      - Run ``stats-dropped`` recorded with 10,176 occasions per index, at most 2 false alarms
        of one index with the threshold of ``n_used``. Combining bench case written. Top-level case
-       ``fifo_slip`` reports with six contributing antennas and ``Th[6]`` bit-exactly. The case of
-       TC-TOP-12 with every window of an antenna blanked is not written.
+       ``fifo_slip`` reports with six contributing antennas and ``Th[6]`` bit-exactly. Top-level
+       case ``blanked_antenna`` (TC-TOP-12) blanks every window of antenna 2 for a slot with mask
+       0x7F and reports ``n_used`` 6, in the short set. It fails when ``n_used`` counts the mask,
+       on ``n_used`` and on a peak that the case places between ``Th[7]`` and ``Th[6]``.
    * - REV-17
      - A DSP reset while the frame store holds committed reports, then a host reset before they
        leave, loses those reports with no copy left and no flagged report in their place. The

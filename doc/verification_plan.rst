@@ -175,9 +175,14 @@ in TC-MOD-02.
      - Left forwarded clock at +100 ppm and right at -100 ppm for the whole run.
      - LNK-FN-03, LNK-FN-04
    * - TC-TOP-07
-     - top, new case
-     - Read-out requests timed so that a full-size read-out frame starts just before the reports
-       of a slot are ready. Each report meets the latency bound (DR-03).
+     - top, ``top_readout_latency``
+     - Two roots in every occasion and eight users with peaks at lag 64 or less, so every
+       decision takes its longest time and all eight indices are detected. The pin model
+       ``tb/top/readout_ahead_model.h`` reads the capture of case slot 0 back in frames of 1,440
+       bytes, timed from the reports of case slot 0 and a probe read-out so that one data frame
+       starts 0.25 µs before the first report of case slot 1 and one before the last report of
+       case slot 2. Each of those reports must follow its data frame at the next frame boundary
+       after waiting behind the whole frame, and each report meets the latency bound (DR-03).
      - TOP-PF-01, HST-FN-04
    * - TC-TOP-08
      - top, ``top_clockstop``
@@ -187,11 +192,16 @@ in TC-MOD-02.
        5, the bound after retraining (DR-05).
      - TOP-ER-02, LNK-ER-02, SCH-FN-05, HST-FN-07
    * - TC-TOP-09
-     - top, new case
-     - A lasting 8 dB rise of the noise on one antenna and, in a second run, on all eight, with
-       users at -10 dB. Detection recovers within the slot after the step. After a DSP reset the
-       floors restart from their first window, whatever they held before, and no window of that
-       slot is blanked (DR-06).
+     - top, ``top_noise_step_one``, ``top_noise_step_all``, ``top_noise_step_reset`` (full set)
+     - The noise of antenna 3, and in the second case of all eight antennas, rises by 8 dB from
+       input sample 7680 of case slot 1 and stays there. Users sit in every occasion at -10 dB
+       against the noise after the step. In the slot of the step every stepped channel blanks at
+       most 5 windows and every user is reported within one sample, and the full set adds the
+       slot after it with no blanked window. ``top_noise_step_reset`` writes a DSP reset in case
+       slot 2 and raises the noise of all eight antennas by 8 dB during the outage. In slot 1 of
+       the new run, whose antennas are not yet in ``M``, no window is blanked, and in slot 2 the
+       users are detected with no blanked window. That case runs past the next frame sync, so
+       it is in the full set only (DR-06).
      - WSL-FN-02, WSL-FN-03, WSL-FN-04
    * - TC-TOP-10
      - top, ``dspreset_slot``, ``dspreset_report``
@@ -213,15 +223,21 @@ in TC-MOD-02.
        a report is repeated only when its acknowledgement was lost (REV-15).
      - TOP-ER-01, HST-FN-02, HST-FN-03
    * - TC-TOP-12
-     - top, new case
-     - Antennas stay in the mask but contribute no accepted window, because their links are lost
-       for a whole slot or every window is blanked. The threshold follows ``n_used``, also with
-       mask 0x7F (REV-16).
+     - top, ``top_blanked_antenna``, and ``top_fifo_slip`` for a lost link
+     - With mask 0x7F, a tone 33 dB above the band noise in the guard band of occasion 0 blanks
+       all 29 windows of antenna 2 in case slot 1. The noise of antenna 2 is 6 dB lower than on
+       the others, so that its floor cannot climb out of the blanking within the slot. Occasion
+       0 reports ``n_used`` 6, and a user on root 15 whose peak lies between ``Th[7]`` and
+       ``Th[6]`` is not detected, which a threshold chosen by the mask count would detect. The
+       other occasions report ``n_used`` 7. A link lost for a whole slot is run in
+       ``top_fifo_slip`` (TC-TOP-22) (REV-16).
      - CMB-FN-01, CMB-FN-04
    * - TC-TOP-13
-     - top, new case
-     - Wideband pulses blank windows 0 to 2 or 26 to 28 on all antennas while users sit at
-       delays 0, 64, 128 and 192 (REV-14).
+     - top, ``top_edge_windows``
+     - Wideband pulses 20 dB above the noise on all antennas blank windows 0 to 2 in case slot 1
+       and windows 26 to 28 in case slot 2, while users at -10 dB sit at delays 0, 64, 128 and
+       192, one in each occasion. Every channel reports 3 blanked windows, and every user is
+       reported within one sample (REV-14).
      - WSL-FN-06, CMB-FN-06
    * - TC-TOP-14
      - top, ``top_lane_corrupt``
@@ -373,9 +389,11 @@ in TC-MOD-02.
        value, so that the zero history comes from the design and not from the simulator.
      - EXT-FN-06
    * - TC-EXT-03
-     - extract, new case
-     - A user at the level of TOP-FN-05 in the adjacent occasion on the same root as a -10 dB
-       user (DR-10).
+     - extract, ``unit_alias``
+     - Users at 25 dB per antenna, the level of TOP-FN-05, in occasions 0 and 3 on roots 30 and
+       59, the roots of the -10 dB users in the adjacent occasions 1 and 2, over two slots. The
+       channel samples equal the model's bit for bit, so the alias rejection that run
+       ``stats-alias`` measures in the model holds for the RTL (DR-10).
      - EXT-PF-01, TOP-FN-05
    * - TC-FFT-01
      - fft, core
