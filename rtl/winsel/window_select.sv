@@ -278,7 +278,10 @@ module window_select
   logic signed [17:0] operand;
   logic               operand_valid;
   logic               operand_end;
+  logic signed [35:0] block_square;
   logic [35:0]        square;
+  logic [2:0]         product_valid;
+  logic [2:0]         product_end;
   logic               square_valid;
   logic               square_end;
   logic [GUARD_W-1:0] guard_sum;
@@ -314,16 +317,26 @@ module window_select
     end
   end
 
+  // Form square in DSP block
+  // The operand and product registers sit inside the block, and the product gets one more
+  // register in the fabric, so the block can be placed anywhere in the multiplier columns.
+  // The square arrives three cycles after its operand, and the valid and window-end marks
+  // follow it through the same three stages.
+  dsp_mult square_multiply (.clk, .a(operand), .b(operand), .p(block_square));
+
   always_ff @(posedge clk) begin
-    square <= 36'(operand * operand);
+    square <= block_square;
     if (rst) begin
-      square_valid <= 1'b0;
-      square_end   <= 1'b0;
+      product_valid <= '0;
+      product_end   <= '0;
     end else begin
-      square_valid <= operand_valid;
-      square_end   <= operand_end;
+      product_valid <= {product_valid[1:0], operand_valid};
+      product_end   <= {product_end[1:0], operand_end};
     end
   end
+
+  assign square_valid = product_valid[2];
+  assign square_end   = product_end[2];
 
   // Sum guard power
   assign guard_total = guard_sum + (square_valid ? GUARD_W'(square) : '0);

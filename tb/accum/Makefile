@@ -73,7 +73,9 @@ mutants: $(BUILD)/bank/accum_tb
 	done
 
 # Four-state run in Icarus: no unknown control output after reset
-WINSEL := $(ROOT)/rtl/winsel/winsel_pkg.sv \
+WINSEL := $(ROOT)/sim/ecp5/MULT18X18D.v \
+          $(ROOT)/rtl/common/dsp_mult.sv \
+          $(ROOT)/rtl/winsel/winsel_pkg.sv \
           $(ROOT)/rtl/winsel/window_select.sv \
           $(ROOT)/rtl/winsel/window_select_bank.sv
 

@@ -5,12 +5,14 @@ BUILD  := $(ROOT)/build/loop/winsel
 CASES  ?= unit_basic unit_control
 VECTORS := $(ROOT)/build/vectors
 
-SOURCES := $(ROOT)/rtl/winsel/winsel_pkg.sv \
+SOURCES := $(ROOT)/sim/ecp5/MULT18X18D.v \
+           $(ROOT)/rtl/common/dsp_mult.sv \
+           $(ROOT)/rtl/winsel/winsel_pkg.sv \
            $(ROOT)/rtl/winsel/window_select.sv \
            $(ROOT)/rtl/winsel/window_select_bank.sv \
            winsel_tb.sv
 
-RTL := $(filter $(ROOT)/rtl/%,$(SOURCES))
+RTL := $(filter-out winsel_tb.sv,$(SOURCES))
 
 VERILATOR_FLAGS := --binary --timing --assert -j 4 -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -O2 \
                    --x-assign unique --x-initial unique
