@@ -51,7 +51,7 @@ them, request resets and read counters through host frames.
      - All stages taken from cycle counts, and the link arrival window fixed with the
        elastic FIFOs sized to it.
      - *PRACH receiver specification*, section Latency, and TC-TOP-07
-     - Derivation updated to the built stages (130.7 µs), and the top-level bench checks every
+     - Derivation updated to the built stages (130.8 µs), and the top-level bench checks every
        report against it. The read-out frame of 1,440 bytes takes 1,494 byte times, inside the
        1,538 of the derivation. Case ``capture`` reads out during reports and stays inside the
        bound (worst 109.7 µs), but TC-TOP-07, a read-out frame timed to start just before the

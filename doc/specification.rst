@@ -394,6 +394,40 @@ bin order with the even windows rotated.
 Windows of antennas outside the slot's mask are processed like any other, so their floors stay
 current, and only combining ignores them.
 
+Each lane squares the guard bins in a DSP block with its operand and product registers inside
+the block, followed by one fabric register, so a square arrives three cycles after its operand.
+The decision of a window (``dec_valid``) then follows the window's last FFT output by 11 cycles,
+and its last bin leaves 143 cycles after that output. A lane reads a window out in 129 cycles
+while its FFT lane delivers one every 128, so the window of the last round of a burst leaves
+after 153 cycles.
+
+The decision must meet three deadlines, each counted from the window's last FFT output. The
+first two close the combining loop. The slack is the number of cycles by which the decision
+could come later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Deadline
+     - Limit
+     - Slack
+   * - The lane releases the held state of the window before its next window ends
+     - 128 cycles
+     - 116 cycles
+   * - The channel state is in the state store before the channel's next window reads it, 2
+       to 4 cycles after that window's first output
+     - 1,409 cycles (129 when a channel is last in one burst and first in the next, as the
+       unit testbench runs it)
+     - 1,396 cycles (116)
+   * - The window's last bin is read from the delay store before the window three later
+       writes the same slot
+     - 257 cycles
+     - 106 cycles
+
+The state write reaches the store at most 14 cycles after the last FFT output, because the
+rotating port ownership can hold it for 2 cycles.
+
 Spectrum accumulators
 ---------------------
 
@@ -2029,9 +2063,9 @@ measured figure above it is a finding, and the derivation is never moved to fit 
      - 3.624 µs
    * - Window ready, burst, FFT, blanking delay and accumulation of window 28
      - 11 cycles to the ready mark and between units, 128 to the round boundary, 1,280 to the
-       last round, 4 to read the ring, 152 of FFT latency and 128 outputs, 160 for window
-       selection, 13 for the accumulator, 1,876 in all
-     - 20.356 µs
+       last round, 4 to read the ring, 152 of FFT latency and 128 outputs, 162 for window
+       selection, 13 for the accumulator, 1,878 in all
+     - 20.378 µs
    * - Set L correlations
      - 128 to the next FFT block tick, 4 to issue, 16 of read lead (the accumulator read
        latency of 5 and 11 more), 21 more blocks of 128, 152 of FFT latency, 127 more outputs,
@@ -2053,9 +2087,9 @@ measured figure above it is a finding, and the derivation is never moved to fit 
      - 15.632 µs
    * - Total
      -
-     - 130.7 µs
+     - 130.8 µs
 
-The stages add up to 130.686 µs, and the bound is rounded up to 130.7 µs, which leaves 19.3 µs
+The stages add up to 130.708 µs, and the bound is rounded up to 130.8 µs, which leaves 19.2 µs
 of the 150 µs limit. The combining stage assumes the block order that the correlation scheduler
 produces. For any other order the combining unit needs up to 521 cycles, and the total would
 grow by 2.4 µs. The correlation stage is the full table, two roots in every occasion. With one

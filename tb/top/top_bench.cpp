@@ -34,7 +34,7 @@ constexpr uint64_t SLOT_FS = 500 * FS_PER_US;
 constexpr uint64_t FRAME_SYNC_FS = 10000 * FS_PER_US;
 
 // Latency bound of the specification, section Latency
-constexpr double LATENCY_BOUND_US = 130.7;
+constexpr double LATENCY_BOUND_US = 130.8;
 
 // Zero-delay preamble end, 13,824 input samples after the slot start at the pins
 constexpr uint64_t PREAMBLE_END_FS = 450 * FS_PER_US;
