@@ -394,7 +394,9 @@ in TC-MOD-02.
    * - TC-WSL-01
      - winsel
      - Window selection vectors of the unit cases. Guard power, blanking, floor, restart, lost
-       windows, set membership, rotation and the per-buffer outputs.
+       windows, set membership, rotation and the per-buffer outputs. A copy of the lane that
+       takes the guard squares from the DSP block without their fabric register must fail
+       (``make -C tb/winsel mutant``, outside CI).
      - WSL-FN-01, WSL-FN-02, WSL-FN-03, WSL-FN-04, WSL-FN-05, WSL-FN-06, WSL-FN-07, WSL-FN-08
    * - TC-ACC-01
      - accum

@@ -17,7 +17,7 @@ RTL := $(filter-out winsel_tb.sv,$(SOURCES))
 VERILATOR_FLAGS := --binary --timing --assert -j 4 -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -O2 \
                    --x-assign unique --x-initial unique
 
-.PHONY: all lint run corrupt clean
+.PHONY: all lint run corrupt mutant clean
 
 all: lint run
 
@@ -57,6 +57,25 @@ corrupt: $(BUILD)/winsel_tb
 	grep FAIL $(BUILD)/corrupt.log | head -n 1
 	tail -n 1 $(BUILD)/corrupt.log
 	tail -n 1 $(BUILD)/corrupt.log | grep -q $(FAIL_LINE)
+
+# The square taken from the block without its fabric register must be caught
+MUTANT := $(BUILD)/mutant
+
+mutant:
+	$(call vectors,unit_basic)
+	mkdir -p $(MUTANT)
+	sed -e 's/^    square <= block_square;$$//' \
+	    -e 's/^  assign square_valid = /  assign square = block_square;\n&/' \
+	    $(ROOT)/rtl/winsel/window_select.sv > $(MUTANT)/window_select.sv
+	grep -q '^  assign square = block_square;$$' $(MUTANT)/window_select.sv
+	! grep -q 'square <= block_square' $(MUTANT)/window_select.sv
+	verilator $(VERILATOR_FLAGS) --top-module winsel_tb -Mdir $(MUTANT) -o winsel_tb \
+	  $(subst $(ROOT)/rtl/winsel/window_select.sv,$(MUTANT)/window_select.sv,$(SOURCES))
+	$(MUTANT)/winsel_tb $(SIM_ARGS) +vectors=$(VECTORS)/unit_basic 2>&1 \
+	  | grep -v '^- ' > $(MUTANT)/run.log
+	grep FAIL $(MUTANT)/run.log | head -n 1
+	tail -n 1 $(MUTANT)/run.log
+	tail -n 1 $(MUTANT)/run.log | grep -q $(FAIL_LINE)
 
 clean:
 	rm -rf $(BUILD)
