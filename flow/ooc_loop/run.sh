@@ -10,8 +10,10 @@ out=$root/build/ooc_loop/$top
 mkdir -p "$out"
 cd "$root"
 
-sources="rtl/generated/prach_tables_pkg.sv
+sources="$(yosys-config --datdir)/ecp5/cells_bb.v
+         rtl/generated/prach_tables_pkg.sv
          rtl/common/secded_pkg.sv rtl/common/secded_enc.sv rtl/common/secded_dec.sv
+         rtl/common/dsp_mult.sv
          rtl/winsel/winsel_pkg.sv rtl/winsel/window_select.sv rtl/winsel/window_select_bank.sv
          rtl/accum/accum_unit.sv rtl/accum/accum_bank.sv
          flow/ooc_loop/loop_ooc.sv"

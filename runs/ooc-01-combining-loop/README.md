@@ -193,3 +193,26 @@ two LUTs and a distributed RAM cell as six, as in the utilization report.
 The SECDED encoders and decoders of the profile sums take 1,312 of the 3,484 store LUTs. No
 block was found to hold logic that its function does not need, so the gap to the 5,200 LUTs of
 the estimate stays open.
+
+## Window selection squares in DSP blocks
+
+Commit 017baf8 forms the window selection's guard squares in `dsp_mult`
+(`runs/ooc-08-window-select-squares`), so the script now reads `rtl/common/dsp_mult.sv` and the
+ECP5 cell library that declares MULT18X18D. `SEEDS="1 2" flow/ooc_loop/run.sh` (`loop_ooc`,
+123 MHz) on that commit:
+
+| Seed | 1 | 2 |
+|---|---|---|
+| Fmax (MHz) | 138.87 | 134.86 |
+
+Both limits lie in the accumulators, not in window selection:
+
+```
+Source accumulate.g_unit[1].accum...store.0.0.DOB17  ->  Sink accum.store_q2   7.20 ns (seed 1)
+Info: 4.26 ns logic, 2.94 ns routing
+Source accumulate.g_unit[0].accum.p0_enable  ->  Sink ...store.0.1.ADB13       7.42 ns (seed 2)
+Info: 1.11 ns logic, 6.31 ns routing
+```
+
+The loop needs 10,449 TRELLIS_COMB, 8,531 TRELLIS_FF, 68 DP16KD and 3 MULT18X18D. Seeds 3 and
+4, `loop_full_ooc` and the parent commit were not run with this script.
