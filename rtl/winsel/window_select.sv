@@ -318,10 +318,8 @@ module window_select
   end
 
   // Form square in DSP block
-  // The operand and product registers sit inside the block, and the product gets one more
-  // register in the fabric, so the block can be placed anywhere in the multiplier columns.
-  // The square arrives three cycles after its operand, and the valid and window-end marks
-  // follow it through the same three stages.
+  // The block holds the operand and product registers, and one more fabric register lets it
+  // sit anywhere in the multiplier columns. The marks therefore take three stages.
   dsp_mult square_multiply (.clk, .a(operand), .b(operand), .p(block_square));
 
   always_ff @(posedge clk) begin
