@@ -397,9 +397,9 @@ current, and only combining ignores them.
 Each lane squares the guard bins in a DSP block with its operand and product registers inside
 the block, followed by one fabric register, so a square arrives three cycles after its operand.
 The decision of a window (``dec_valid``) then follows the window's last FFT output by 11 cycles,
-and its last bin leaves 143 cycles after that output. A lane reads a window out in 129 cycles
-while its FFT lane delivers one every 128, so the window of the last round of a burst leaves
-after 153 cycles.
+and its last bin leaves 143 cycles after that output. A lane needs 129 cycles to read a window
+out while its FFT lane delivers one every 128, so each round of a burst adds one cycle, and the
+window of the last round leaves 153 cycles after its last FFT output.
 
 The decision must meet three deadlines, each counted from the window's last FFT output. The
 first two close the combining loop. The slack is the number of cycles by which the decision
@@ -417,8 +417,9 @@ could come later.
      - 116 cycles
    * - The channel state is in the state store before the channel's next window reads it, 2
        to 4 cycles after that window's first output
-     - 1,409 cycles (129 when a channel is last in one burst and first in the next, as the
-       unit testbench runs it)
+     - 1,409 cycles, since the channel's next window comes one burst (1,536 cycles) later,
+       and 129 when a channel is last in one burst and first in the next, as the unit
+       testbench runs it
      - 1,396 cycles (116)
    * - The window's last bin is read from the delay store before the window three later
        writes the same slot
