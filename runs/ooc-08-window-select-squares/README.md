@@ -84,7 +84,10 @@ unknown output.
 
 The top-level cases `noise delays roots square` pass on 017baf8 (`python3 tb/top/run.py short
 --jobs 2 --cases noise delays roots square`), with worst latencies of 98.222, 98.222, 113.502
-and 98.222 µs.
+and 98.222 µs. The whole short set (`python3 tb/top/run.py short --jobs 2`, the RTL of 017baf8
+with the bound of 130.8 µs) then gave 28 passed, 0 failed: all 24 cases bit for bit, the bound
+check and the three checker mutants. The worst report latency was 113.502 µs (`roots`), and
+109.726 µs with capture and read-out running (`capture`).
 
 The whole image was not synthesized, placed or routed with this change, so the effect on the
 routed DSP paths is not shown here.
