@@ -214,5 +214,16 @@ Source accumulate.g_unit[0].accum.p0_enable  ->  Sink ...store.0.1.ADB13       7
 Info: 1.11 ns logic, 6.31 ns routing
 ```
 
-The loop needs 10,449 TRELLIS_COMB, 8,531 TRELLIS_FF, 68 DP16KD and 3 MULT18X18D. Seeds 3 and
-4, `loop_full_ooc` and the parent commit were not run with this script.
+The loop needs 10,449 TRELLIS_COMB, 8,531 TRELLIS_FF, 68 DP16KD and 3 MULT18X18D. The whole
+loop with the combining unit (`SEEDS="1 2" flow/ooc_loop/run.sh loop_full_ooc`) on the same
+commit:
+
+| Run | Seed 1 | Seed 2 |
+|---|---|---|
+| Compare as a borrow (f2b2dd0) | 130.04 | 135.98 |
+| Squares in DSP blocks (017baf8) | 130.46 | 132.84 |
+
+Both paths lie in the combining unit, from a profile store's sum into another store's read
+compare (seed 1, 7.66 ns with 5.23 ns of routing) and inside the decision's compare chain
+(seed 2, 7.53 ns). The whole loop needs 18,207 TRELLIS_COMB, 13,639 TRELLIS_FF, 84 DP16KD and
+4 MULT18X18D. Seeds 3 and 4 and the parent commit d4193c1 were not run with this script.

@@ -54,8 +54,9 @@ inferred block had none.
 ## Combining loop
 
 `flow/ooc_loop/run.sh` now reads `dsp_mult` and the cell library. Seeds 1 and 2 of `loop_ooc`
-on 017baf8 reach 138.87 and 134.86 MHz against 123, both limited in the accumulators
-(`runs/ooc-01-combining-loop`, section Window selection squares in DSP blocks).
+on 017baf8 reach 138.87 and 134.86 MHz against 123, both limited in the accumulators, and
+seeds 1 and 2 of `loop_full_ooc` reach 130.46 and 132.84 MHz, both limited in the combining
+unit (`runs/ooc-01-combining-loop`, section Window selection squares in DSP blocks).
 
 ## Latency and the loop deadlines
 
