@@ -420,6 +420,41 @@ bin order with the even windows rotated.
 Windows of antennas outside the slot's mask are processed like any other, so their floors stay
 current, and only combining ignores them.
 
+Each lane squares the guard bins in a DSP block with its operand and product registers inside
+the block, followed by one fabric register, so a square arrives three cycles after its operand.
+The decision of a window (``dec_valid``) then follows the window's last FFT output by 11 cycles,
+and its last bin leaves 143 cycles after that output. A lane needs 129 cycles to read a window
+out while its FFT lane delivers one every 128, so each round of a burst adds one cycle, and the
+window of the last round leaves 153 cycles after its last FFT output.
+
+The decision must meet three deadlines, each counted from the window's last FFT output. The
+first two close the combining loop. The slack is the number of cycles by which the decision
+could come later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Deadline
+     - Limit
+     - Slack
+   * - The lane releases the held state of the window before its next window ends
+     - 128 cycles
+     - 116 cycles
+   * - The channel state is in the state store before the channel's next window reads it, 2
+       to 4 cycles after that window's first output
+     - 1,409 cycles, since the channel's next window comes one burst (1,536 cycles) later,
+       and 129 when a channel is last in one burst and first in the next, as the unit
+       testbench runs it
+     - 1,396 cycles (116)
+   * - The window's last bin is read from the delay store before the window three later
+       writes the same slot
+     - 257 cycles
+     - 106 cycles
+
+The state write reaches the store at most 14 cycles after the last FFT output, because the
+rotating port ownership can hold it for 2 cycles.
+
 Spectrum accumulators
 ---------------------
 
@@ -2177,9 +2212,9 @@ measured figure above it is a finding, and the derivation is never moved to fit 
      - 3.657 µs
    * - Window ready, burst, FFT, blanking delay and accumulation of window 28
      - 11 cycles to the ready mark and between units, 128 to the round boundary, 1,280 to the
-       last round, 4 to read the ring, 152 of FFT latency and 128 outputs, 160 for window
-       selection, 13 for the accumulator, 1,876 in all
-     - 20.356 µs
+       last round, 4 to read the ring, 152 of FFT latency and 128 outputs, 162 for window
+       selection, 13 for the accumulator, 1,878 in all
+     - 20.378 µs
    * - Set L correlations
      - 128 to the next FFT block tick, 4 to issue, 16 of read lead (the accumulator read
        latency of 5 and 11 more), 21 more blocks of 128, 152 of FFT latency, 127 more outputs,
@@ -2203,7 +2238,7 @@ measured figure above it is a finding, and the derivation is never moved to fit 
      -
      - 130.8 µs
 
-The stages add up to 130.719 µs, and the bound is rounded up to 130.8 µs, which leaves 19.2 µs
+The stages add up to 130.741 µs, and the bound is rounded up to 130.8 µs, which leaves 19.2 µs
 of the 150 µs limit. The combining stage assumes the block order that the correlation scheduler
 produces. For any other order the combining unit needs up to 521 cycles, and the total would
 grow by 2.4 µs. The correlation stage is the full table, two roots in every occasion. With one
