@@ -11,6 +11,7 @@ if [[ -z "$unit" || -z "$freq" ]]; then
   exit 1
 fi
 
+flow=$PWD/flow
 mkdir -p "$out"
 {
   echo "$(yosys-config --datdir)/ecp5/cells_bb.v"
@@ -34,10 +35,21 @@ else
 fi
 
 echo "placing and routing $unit at $freq MHz"
+export PLACEMENT_CELLS=$PWD/cells.csv
+rm -f "$PLACEMENT_CELLS"
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$unit.json" --out-of-context \
-  "${targets[@]}" --seed 1 --report report.json --log pnr.log > /dev/null 2>&1 || status=$?
+  "${targets[@]}" --seed 1 --pre-route "$flow/placement_cells.py" --report report.json \
+  --log pnr.log > /dev/null 2>&1 || status=$?
 
 grep -E "Max frequency for clock|ERROR" pnr.log | tail -n 8
+
+# Draw the placement by instance
+if [[ -s "$PLACEMENT_CELLS" ]]; then
+  python3 "$flow/placement_map.py" "$PLACEMENT_CELLS" placed.png --title "$unit at $freq MHz" || status=1
+else
+  echo "no placement written to $PLACEMENT_CELLS"
+  status=1
+fi
 echo "log in $out/pnr.log"
 exit "$status"

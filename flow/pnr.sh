@@ -18,15 +18,21 @@ python3 flow/check_lpf.py --netlist "$netlist" --top prach_top --lpf "$lpf"
 
 # Place and route without any allow-fail option
 echo "placing and routing, grade $speed, seed $seed, placer $placer, router $router"
+export PLACEMENT_CELLS=$out/cells.csv
+rm -f "$PLACEMENT_CELLS"
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --json "$netlist" --lpf "$lpf" \
   --seed "$seed" --placer "$placer" --router "$router" ${PNR_OPTIONS:-} \
-  --report "$out/report.json" --placed-svg "$out/placed.svg" \
+  --pre-route flow/placement_cells.py --report "$out/report.json" \
   --textcfg "$out/prach_top.config" --log "$out/pnr.log" > /dev/null 2>&1 || status=$?
 
-# Map the placement density, also when routing failed
-if [[ -s "$out/placed.svg" ]]; then
-  python3 flow/placement_map.py "$out/placed.svg" "$out/placed.png" || status=1
+# Draw the placement by unit, also when routing failed
+if [[ -s "$PLACEMENT_CELLS" ]]; then
+  python3 flow/placement_map.py "$PLACEMENT_CELLS" "$out/placed.png" \
+    --title "grade $speed, seed $seed" || status=1
+else
+  echo "no placement written to $PLACEMENT_CELLS"
+  status=1
 fi
 
 # Summarize clocks and crossings, also after a failure
