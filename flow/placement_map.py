@@ -41,6 +41,7 @@ PALETTE = [
 BLACK = (0, 0, 0)
 WHITE = (255, 255, 255)
 OTHER = (60, 60, 60)
+NO_SITE = (110, 110, 110)
 
 # Free sites by kind, in order of precedence within a tile
 SITES = [
@@ -68,10 +69,14 @@ GLYPHS = bytes.fromhex("""
 """.replace(" ", "").replace("\n", ""))
 
 
-def unit_of(name):
+def unit_of(name, path=""):
     for label, prefixes in UNITS:
         if name.startswith(prefixes):
             return label
+
+    # Take the unit of the net or neighbour named for a cell without a path
+    if path and "." not in name:
+        return unit_of(path)
 
     # Group a cell outside the table by its first instance, which names the units of a
     # module placed out of context
@@ -125,7 +130,7 @@ def main():
                 site_types.setdefault(key, set()).add(row["type"])
             elif row["kind"] == "cell":
                 counts = tile_units.setdefault(key, {})
-                unit = unit_of(row["name"])
+                unit = unit_of(row["name"], row["path"])
                 counts[unit] = counts.get(unit, 0) + 1
             else:
                 sys.exit(f"unknown row kind {row['kind']!r} in {args.cells}")
@@ -140,9 +145,9 @@ def main():
     order = [label for label, _ in UNITS if label in totals]
     order += sorted((unit for unit in totals if unit not in order), key=lambda unit: -totals[unit])
     shown = order[:len(PALETTE)]
-    colours = [WHITE, BLACK, OTHER, CLOCK_SITE] + [colour for _, _, colour in SITES] + PALETTE[:len(shown)]
-    site_index = {label: 4 + number for number, (label, _, _) in enumerate(SITES)}
-    unit_index = {unit: 4 + len(SITES) + number for number, unit in enumerate(shown)}
+    colours = [NO_SITE, BLACK, OTHER, CLOCK_SITE, WHITE] + [colour for _, _, colour in SITES] + PALETTE[:len(shown)]
+    site_index = {label: 5 + number for number, (label, _, _) in enumerate(SITES)}
+    unit_index = {unit: 5 + len(SITES) + number for number, unit in enumerate(shown)}
 
     # Colour each tile by its largest unit, and a free tile by its kind of site
     rows = 1 + max(key[0] for key in site_types)
@@ -166,7 +171,7 @@ def main():
     entries += [(site_index[label], label) for label, _, _ in SITES]
     legend_width = 24 + 6 * max(len(text) for _, text in entries)
     height = max(rows * scale, 12 * len(entries) + 20) + 24
-    image = np.zeros((height, columns * scale + legend_width + 20), dtype=np.uint8)
+    image = np.full((height, columns * scale + legend_width + 20), 4, dtype=np.uint8)
     image[20:20 + rows * scale, 4:4 + columns * scale] = die.repeat(scale, axis=0).repeat(scale, axis=1)
     draw_text(image, 6, 4, args.title or Path(args.cells).stem, 1)
     left = columns * scale + 16
