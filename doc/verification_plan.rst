@@ -1064,7 +1064,9 @@ CI plants bugs in copies of the design and fails unless the check named for each
 it. The bugs are the rows of the committed table ``flow/mutation/table.csv``, at least three of
 them, one at least in the constraints. ``tools/mutate.py`` draws each row from the fixed
 operators below, picking the line by a seeded draw, and the table is committed before any run
-uses it. A row records its file, the whole text of its line, the part that is replaced, the
+uses it. A draw can also be aimed at an area (clock crossings, resets, latency stages or
+constraint settings), which fixes its files, its lines, its operators from the list below and
+its check. A row records its file, the whole text of its line, the part that is replaced, the
 replacement and its check, so the same fault follows its line when the line is renamed, moved
 or rewritten. Later draws only add rows. A row leaves the table only when its fault no longer
 builds or its logic is deleted. A fault that is shown to be equivalent stays listed with its

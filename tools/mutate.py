@@ -31,6 +31,19 @@ UNIT_CASES = ["unit_basic", "unit_control", "unit_delays", "unit_fullscale"]
 RESET_UNITS = ("sched", "host")
 TABLE_UNITS = ("extract", "fft", "corr")
 
+# Areas drawn by name: the file and check of each part, the operators and the lines that qualify
+FIFO_CHECK = "make -C tb/host async_fifo_tb"
+AREAS = {
+    "crossing": ({"rtl/common/async_fifo.sv": FIFO_CHECK, "rtl/common/bit_sync.sv": FIFO_CHECK},
+                 ("MUT-01", "MUT-02", "MUT-03", "MUT-05", "MUT-06"), r"gray|sync|chain|STAGES"),
+    "reset": ({"rtl/common/reset_sync.sv": FIFO_CHECK, "rtl/sched/occasion_sched.sv": "make -C tb/sched"},
+              ("MUT-01", "MUT-02", "MUT-04", "MUT-05"), r"rst|reset|ready|STAGES"),
+    "latency": ({"rtl/fft/fft128_sdf.sv": "make -C tb/fft fft128_sdf_tb",
+                 "rtl/fft/fft_delay.sv": "make -C tb/fft fft128_sdf_tb"},
+                ("MUT-02", "MUT-05"), r"\bLAT_|\bAT_|DELAY|LENGTH|valid"),
+    "constraint": ({LPF: CONSTRAINT_CHECK}, ("MUT-08", "MUT-10", "MUT-11"), r"^(IOBUF|FREQUENCY)"),
+}
+
 LINT_FLAGS = ["--lint-only", "--timing", "-Wno-fatal", "-Wno-MULTITOP", "-Wno-PINCONNECTEMPTY",
               "-Wno-WIDTHEXPAND", "-Wno-WIDTHTRUNC", "-Wno-INITIALDLY", "-Wno-SYNCASYNCNET"]
 
@@ -189,6 +202,7 @@ def neighbour_kind(tokens, index):
 # Line classes
 
 COMMENT = re.compile(r"//.*$|/\*.*?\*/")
+STRING = re.compile(r'"(?:[^"\\]|\\.)*"')
 DECLARATION = re.compile(r"^\s*(\(\*.*?\*\)\s*)?(input|output|inout|logic|wire|reg|bit|byte|int|integer|genvar|typedef|"
                          r"parameter|localparam|struct|enum|module|package|import|function|task|"
                          r"\w+_t)\b")
@@ -197,10 +211,15 @@ STATEMENT = re.compile(r"([A-Za-z_][\w.]*(?:\[[^\]]*\])*)\s*<=\s*[^;]+;")
 ENABLE_NAME = re.compile(r"(valid|stb|ready|enable)$|(^|_)(we|en|wen|ena)$")
 
 
-def code_lines(lines):
-    """Lines with comments blanked, so positions still match the source"""
+def code_lines(lines, verilog=False):
+    """Lines with comments blanked, so positions still match the source
+
+    In Verilog, string literals and the simulation-only blocks are blanked as well, since a
+    fault in a message or an assertion is no fault of the design.
+    """
     result = []
     in_block = False
+    simulation_depth = 0
     for line in lines:
         code = line
         if in_block:
@@ -215,6 +234,18 @@ def code_lines(lines):
         if start >= 0:
             code = code[:start] + " " * (len(code) - start)
             in_block = True
+        if verilog:
+            code = STRING.sub(lambda match: '"' + " " * (len(match.group()) - 2) + '"', code)
+            directive = code.strip()
+            if simulation_depth:
+                if directive.startswith(("`ifdef", "`ifndef")):
+                    simulation_depth += 1
+                elif directive.startswith("`endif"):
+                    simulation_depth -= 1
+                code = " " * len(code)
+            elif re.match(r"`ifndef\s+SYNTHESIS\b", directive):
+                simulation_depth = 1
+                code = " " * len(code)
         result.append(code)
     return result
 
@@ -546,7 +577,7 @@ def table_users(tree):
 
 def file_context(tree, path, unit, extra):
     lines = (tree / path).read_text().splitlines()
-    codes = code_lines(lines)
+    codes = code_lines(lines, verilog=path.endswith((".sv", ".v")))
     context = {"file": path, "unit": unit, "resets": reset_statements(codes), **extra}
     return lines, codes, context
 
@@ -558,7 +589,7 @@ def check_command(row_file, unit):
 
 
 def unit_of_check(check):
-    match = re.fullmatch(r"make -C tb/(\w+)", check)
+    match = re.fullmatch(r"make -C tb/(\w+)(?: [\w.-]+)*", check)
     return match[1] if match else None
 
 
@@ -679,7 +710,15 @@ def draw(args):
     table_path = Path(args.table)
     rows = read_table(table_path)
     rng = random.Random(args.seed)
-    say(f"draw with seed {args.seed}, {args.rtl} RTL rows and {args.constraints} constraint rows")
+    areas = args.area or []
+    if areas:
+        args.rtl = args.rtl or 0
+        args.constraints = args.constraints or 0
+    else:
+        args.rtl = 2 if args.rtl is None else args.rtl
+        args.constraints = 1 if args.constraints is None else args.constraints
+    say(f"draw with seed {args.seed}, {args.rtl} RTL rows, {args.constraints} constraint rows"
+        + (f" and one row in each of {' '.join(areas)}" if areas else ""))
 
     scratch = WORK / "draw"
     if scratch.exists():
@@ -715,13 +754,13 @@ def draw(args):
     number = max([int(row["id"][1:]) for row in rows] + [0])
     added = []
 
-    def pick(candidates, with_lint):
+    def pick(candidates, with_lint, area=False):
         nonlocal number
         paths = sorted({candidate[0] for candidate in candidates})
         for _ in range(200):
             # Draw a file first, so a long constant table weighs as one file
             chosen = rng.choice(paths)
-            path, index, sites_by_operator, unit = rng.choice([c for c in candidates if c[0] == chosen])
+            path, index, sites_by_operator, owner = rng.choice([c for c in candidates if c[0] == chosen])
             operator = rng.choice(sorted(sites_by_operator))
             site = rng.choice(sites_by_operator[operator])
             choice = rng.choice(site.choices)
@@ -730,9 +769,9 @@ def draw(args):
             anchor = source[index].strip()
             if (path, anchor, operator, target) in taken:
                 continue
+            check = owner if area else check_command(path, owner)
             row = {"id": f"M{number + 1:03d}", "operator": operator, "file": path, "anchor": anchor,
-                   "target": target, "planted": planted, "check": check_command(path, unit),
-                   "status": "live", "note": ""}
+                   "target": target, "planted": planted, "check": check, "status": "live", "note": ""}
             if with_lint:
                 original = (scratch / path).read_text()
                 plant(scratch, row)
@@ -754,6 +793,22 @@ def draw(args):
         added.append(pick(pool[unit], True))
     for _ in range(args.constraints):
         added.append(pick(lpf_pool, False))
+
+    # Draw one row in each named area, from its own files, lines and operators
+    for area in areas:
+        parts, operators, pattern = AREAS[area]
+        candidates = []
+        for path, check in parts.items():
+            extra = constraint_context(scratch) if path == LPF else {}
+            lines, codes, context = file_context(scratch, path, unit_of_check(check), extra)
+            found = []
+            add_lines(found, path, lines, codes, context, {name: OPERATORS[name] for name in operators})
+            candidates += [(path, index, sites, check) for path, index, sites, _ in found
+                           if re.search(pattern, codes[index].strip())]
+        say(f"  area {area}: {len(candidates)} lines with sites")
+        if not candidates:
+            raise MutationError(f"area {area} offers no line")
+        added.append(pick(candidates, not parts.keys() == {LPF}, area=True))
 
     write_table(table_path, rows + added)
     say(f"added {len(added)} rows to {table_path}, {len(rows) + len(added)} in all")
@@ -979,8 +1034,10 @@ def main():
 
     draw_parser = commands.add_parser("draw", help="add rows to the table")
     draw_parser.add_argument("--seed", type=int, required=True)
-    draw_parser.add_argument("--rtl", type=int, default=2)
-    draw_parser.add_argument("--constraints", type=int, default=1)
+    draw_parser.add_argument("--rtl", type=int, help="RTL rows, 2 unless an area is named")
+    draw_parser.add_argument("--constraints", type=int, help="constraint rows, 1 unless an area is named")
+    draw_parser.add_argument("--area", action="append", choices=sorted(AREAS),
+                             help="draw one row in this area, repeatable")
     draw_parser.add_argument("--units", help="comma-separated units, by default every bench of the Makefile")
 
     apply_parser = commands.add_parser("apply", help="copy the tree and plant one row")

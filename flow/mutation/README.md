@@ -37,6 +37,25 @@ line. Lines of the constant tables in `rtl/generated/` belong to the unit that r
 and only take MUT-07. MUT-04 is drawn only in the scheduler and host units, whose benches hold
 the reset tests. Constraint rows are drawn from `constraints/prach.lpf` with MUT-08 to MUT-11.
 
+A draw can also be aimed at an area of the design, with one row drawn in each area named:
+
+```
+python3 tools/mutate.py draw --seed 8 --area crossing --area reset --area latency --area constraint
+```
+
+Each area has its own files, operators, line pattern and check (`AREAS` in `tools/mutate.py`):
+
+| Area | Files | Operators | Lines | Check |
+|---|---|---|---|---|
+| `crossing` | `rtl/common/async_fifo.sv`, `rtl/common/bit_sync.sv` | MUT-01, MUT-02, MUT-03, MUT-05, MUT-06 | Gray pointers, synchronizer chains and stage counts | `make -C tb/host async_fifo_tb` |
+| `reset` | `rtl/common/reset_sync.sv`, `rtl/sched/occasion_sched.sv` | MUT-01, MUT-02, MUT-04, MUT-05 | Reset terms, stage counts and ready flags | `make -C tb/host async_fifo_tb`, `make -C tb/sched` |
+| `latency` | `rtl/fft/fft128_sdf.sv`, `rtl/fft/fft_delay.sv` | MUT-02, MUT-05 | Stage latencies, delay lengths and valid flags | `make -C tb/fft fft128_sdf_tb` |
+| `constraint` | `constraints/prach.lpf` | MUT-08, MUT-10, MUT-11 | `IOBUF` and `FREQUENCY` statements | the constraint check |
+
+The FFT bench checks the core's latency of 152 cycles, which *PRACH receiver specification*,
+section Latency, counts twice. String literals and `ifndef SYNTHESIS` blocks offer no site in
+any draw, because a fault in a message or an assertion is no fault of the design.
+
 Every RTL candidate is linted with Verilator under the bench warning set before it is added.
 One that gives an error or a new warning is skipped and the draw goes on, so a row that reaches
 the table builds. The draw prints the seed, each skipped candidate and each added row.
