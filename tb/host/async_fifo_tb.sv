@@ -21,6 +21,7 @@ module async_fifo_tb;
   logic [7:0]  rd_epoch = 0;
   logic [15:0] expected = 0;
   bit          reader_stopped = 0;
+  int          release_edges;
 
   always #4.0  wr_clk = ~wr_clk;
   always #5.43 rd_clk = ~rd_clk;
@@ -108,6 +109,24 @@ module async_fifo_tb;
     check(!wr_ready, "first cycle after write-side reset accepts nothing");
     repeat (2000) @(posedge wr_clk);
     check(bad_data == 0 && rd_epoch == epoch, "stream resumes after write-side reset");
+
+    // Count the edges from a write-side reset release to ready
+    // The release falls between edges, so that no edge races it.
+    @(negedge wr_clk);
+    wr_rst = 1;
+    start_epoch();
+    repeat (4) @(negedge wr_clk);
+    wr_rst = 0;
+    release_edges = 0;
+    do begin
+      @(posedge wr_clk);
+      #0.1;
+      release_edges++;
+    end while (!wr_ready && release_edges < 10);
+    check(release_edges == 3, $sformatf("write side ready on the third edge after its reset, edge %0d",
+                                        release_edges));
+    repeat (2000) @(posedge wr_clk);
+    check(bad_data == 0 && rd_epoch == epoch, "stream resumes after the counted reset");
 
     // Fill with the reader stopped
     reader_stopped = 1;
