@@ -34,7 +34,7 @@ TABLE_UNITS = ("extract", "fft", "corr")
 # Areas drawn by name: the file and check of each part, the operators and the lines that qualify
 FIFO_CHECK = "make -C tb/host async_fifo_tb"
 AREAS = {
-    "crossing": ({"rtl/common/async_fifo.sv": FIFO_CHECK, "rtl/common/bit_sync.sv": FIFO_CHECK},
+    "crossing": ({"rtl/common/async_fifo.sv": FIFO_CHECK, "rtl/common/bit_sync.sv": "make -C tb/host bit_sync_tb"},
                  ("MUT-01", "MUT-02", "MUT-03", "MUT-05", "MUT-06"), r"gray|sync|chain|STAGES"),
     "reset": ({"rtl/common/reset_sync.sv": FIFO_CHECK, "rtl/sched/occasion_sched.sv": "make -C tb/sched"},
               ("MUT-01", "MUT-02", "MUT-04", "MUT-05"), r"rst|reset|ready|STAGES"),

@@ -2,12 +2,13 @@
 
 ROOT    := $(abspath ../..)
 OUT     := $(ROOT)/build/tb/host
-BENCHES := async_fifo_tb skid_buffer_tb report_store_tb host_port_tb pll_model_tb lost_reports_tb
+BENCHES := async_fifo_tb bit_sync_tb skid_buffer_tb report_store_tb host_port_tb pll_model_tb lost_reports_tb
 
 COMMON  := $(addprefix $(ROOT)/rtl/common/,reset_sync.sv bit_sync.sv pulse_sync.sv async_fifo.sv skid_buffer.sv)
 VFLAGS  := --binary --timing --timescale 1ns/1ps -Wno-INITIALDLY -Wno-SYNCASYNCNET -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -j 4
 
 async_fifo_tb_SRC := $(COMMON) async_fifo_tb.sv
+bit_sync_tb_SRC   := $(ROOT)/rtl/common/bit_sync.sv bit_sync_tb.sv
 skid_buffer_tb_SRC := $(ROOT)/rtl/common/skid_buffer.sv skid_buffer_tb.sv
 host_port_tb_SRC  := $(ROOT)/sim/ecp5/ODDRX1F.v $(COMMON) $(ROOT)/rtl/host/lost_reports.sv \
                      $(addprefix $(ROOT)/rtl/host/,report_sender.sv report_store.sv rgmii_tx.sv host_port.sv) \
@@ -19,7 +20,7 @@ report_store_tb_SRC := $(ROOT)/rtl/host/report_store.sv report_store_tb.sv
 lost_reports_tb_SRC := $(ROOT)/rtl/host/lost_reports.sv lost_reports_tb.sv
 
 .PHONY: all $(BENCHES) host_port_frames lost_reports_mutant
-all: async_fifo_tb skid_buffer_tb report_store_tb host_port_frames pll_model_tb lost_reports_tb lost_reports_mutant
+all: async_fifo_tb bit_sync_tb skid_buffer_tb report_store_tb host_port_frames pll_model_tb lost_reports_tb lost_reports_mutant
 
 # The bench must fail when one expected slot count is wrong
 lost_reports_mutant: lost_reports_tb

@@ -47,7 +47,7 @@ Each area has its own files, operators, line pattern and check (`AREAS` in `tool
 
 | Area | Files | Operators | Lines | Check |
 |---|---|---|---|---|
-| `crossing` | `rtl/common/async_fifo.sv`, `rtl/common/bit_sync.sv` | MUT-01, MUT-02, MUT-03, MUT-05, MUT-06 | Gray pointers, synchronizer chains and stage counts | `make -C tb/host async_fifo_tb` |
+| `crossing` | `rtl/common/async_fifo.sv`, `rtl/common/bit_sync.sv` | MUT-01, MUT-02, MUT-03, MUT-05, MUT-06 | Gray pointers, synchronizer chains and stage counts | `make -C tb/host async_fifo_tb`, `make -C tb/host bit_sync_tb` |
 | `reset` | `rtl/common/reset_sync.sv`, `rtl/sched/occasion_sched.sv` | MUT-01, MUT-02, MUT-04, MUT-05 | Reset terms, stage counts and ready flags | `make -C tb/host async_fifo_tb`, `make -C tb/sched` |
 | `latency` | `rtl/fft/fft128_sdf.sv`, `rtl/fft/fft_delay.sv` | MUT-02, MUT-05 | Stage latencies, delay lengths and valid flags | `make -C tb/fft fft128_sdf_tb` |
 | `constraint` | `constraints/prach.lpf` | MUT-08, MUT-10, MUT-11 | `IOBUF` and `FREQUENCY` statements | the constraint check |
