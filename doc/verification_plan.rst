@@ -440,8 +440,10 @@ in TC-MOD-02.
      - TOP-ER-01, HST-FN-01, HST-FN-02, HST-FN-03
    * - TC-HST-02
      - host, FIFO
-     - The Gray-coded FIFO across unrelated clocks, and its refusal of writes while the far side
-       is in reset.
+     - The Gray-coded FIFO across unrelated clocks, its refusal of writes while the far side
+       is in reset, and exactly three write-side edges from a reset release to ready. The bit
+       synchronizer alone (``bit_sync_tb``) with one, two and three stages, five bits at once,
+       random inputs and its clear without a clock edge.
      - TOP-ER-03
    * - TC-HST-03
      - flash, and top case ``flash``

@@ -18,6 +18,11 @@ except ImportError:
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 WARNING = docutils.utils.Reporter.WARNING_LEVEL
 
+# The document set, every one of which must exist
+DOCUMENTS = ["specification.rst", "preamble.rst", "link.rst", "interface.rst", "verification_plan.rst",
+             "design_review.rst", "report_protocol_check.rst", "pinplan_table.rst", "floorplan.rst",
+             "handoff.rst"]
+
 
 def build(path):
     """Render one file to HTML and return the messages at warning level or above."""
@@ -54,6 +59,11 @@ def main():
 
     print(f"docutils {docutils.__version__}")
     passed = failed = 0
+    if not args.files:
+        for name in DOCUMENTS:
+            if not (ROOT / "doc" / name).exists():
+                failed += 1
+                print(f"FAIL {name} is missing from the document set")
     for path in files:
         print(f"checking {path}")
         try:
