@@ -1,0 +1,255 @@
+==========================
+PRACH receiver floorplan
+==========================
+
+The receiver fills 83% of the logic cells, 96% of the block RAMs and 85% of the multipliers of
+the LFE5U-85F, so where each unit lands decides most of its routed paths. nextpnr places the
+whole image without a floorplan of its own. The placement below is that of the committed
+seed 2, and the figures come from the placement-only runs of the record
+``runs/pnr-09-floorplan`` and from the routed record ``runs/pnr-08-fifth-image``.
+
+Coordinates are those of nextpnr, which also names them in its timing paths (for example
+``(108,59) -> (27,58)``): ``x`` runs from 0 at the left edge to 126 at the right edge and ``y``
+from 0 at the top to 95 at the bottom.
+
+Die
+===
+
+Logic tiles fill the die inside the I/O ring, apart from seven rows of hard blocks that run
+across its whole width. Each block RAM row holds 52 DP16KD and each multiplier row 52
+MULT18X18D with 26 ALU54B. The four PLLs sit in the corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Sites
+     - Rows (``y``)
+     - Count
+   * - Multipliers
+     - 10, 34, 58
+     - 156 MULT18X18D, 78 ALU54B
+   * - Block RAMs
+     - 22, 46, 70, 82
+     - 208 DP16KD
+   * - PLLs
+     - 4 and 94, at ``x`` 1 and 125
+     - 4 EHXPLLL
+   * - Logic
+     - every other row, ``x`` 2 to 124
+     - 83,640 LUT4 and flip-flops
+
+Block RAM rows 70 and 82 are the only pair of hard-block rows with no multiplier row between
+them, so a unit that needs many block RAMs close together is best placed across them.
+
+Pins
+====
+
+Each interface has its own bank (*PRACH receiver specification*, section Pins and banks). The
+pins of one bank sit on one edge, so the table gives the stretch of that edge that they use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 22 54
+
+   * - Bank
+     - Edge
+     - Tiles used
+     - Interface
+   * - 6
+     - left
+     - ``y`` 47 to 56, 83 to 92
+     - Left link: clock and antennas 0 and 1 at the top of the stretch, antennas 2 and 3 at
+       the bottom
+   * - 3
+     - right
+     - ``y`` 47 to 56, 83 to 92
+     - Right link, the mirror image of the left
+   * - 7
+     - left
+     - ``y`` 11
+     - Reference clock into the DSP PLL at (1,4), frame sync
+   * - 0
+     - top
+     - ``x`` 6 to 20
+     - HyperRAM
+   * - 1
+     - top
+     - ``x`` 69 to 121
+     - RGMII (``x`` 69 to 103), PHY management and ``prog_n`` (``x`` 105 and 107), crystal
+       into the host PLL at (125,4)
+   * - 8
+     - bottom
+     - ``x`` 9 to 15
+     - Configuration flash
+
+Placement by unit
+=================
+
+The table gives the middle 80% of each unit's logic cells on both axes and the hard blocks it
+uses in each row, for the placement of seed 2. The picture ``placement_seed2.png`` of the
+record shows every tile coloured by the unit that holds most of its cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 12 12 20 20
+
+   * - Unit
+     - Cells
+     - ``x``
+     - ``y``
+     - Block RAMs in rows 22, 46, 70, 82
+     - Multipliers in rows 10, 34, 58
+   * - Link, left side
+     - 8,213
+     - 4 to 28
+     - 53 to 88
+     - 0, 3, 3, 0
+     - none
+   * - Link, right side
+     - 8,361
+     - 92 to 122
+     - 68 to 91
+     - 0, 0, 1, 5
+     - none
+   * - Occasion scheduler
+     - 990
+     - 39 to 90
+     - 11 to 28
+     - none
+     - none
+   * - Extractors
+     - 31,847
+     - 7 to 100
+     - 13 to 74
+     - 27, 19, 5, 5
+     - 21, 25, 18
+   * - FFT lanes
+     - 13,479
+     - 27 to 77
+     - 27 to 76
+     - 11, 8, 3, 3
+     - 0, 10, 14
+   * - Window selection
+     - 6,782
+     - 50 to 85
+     - 31 to 71
+     - 1, 2, 1, 0
+     - 0, 1, 2
+   * - Accumulators
+     - 12,092
+     - 18 to 77
+     - 69 to 92
+     - 1, 4, 29, 30
+     - none
+   * - Correlation
+     - 16,091
+     - 45 to 121
+     - 35 to 85
+     - 0, 5, 5, 5
+     - 8, 16, 18
+   * - Combining
+     - 13,096
+     - 85 to 121
+     - 5 to 31
+     - 4, 11, 1, 0
+     - 1, 0, 0
+   * - Host port, RGMII transmit
+     - 4,033
+     - 72 to 93
+     - 4 to 60
+     - 2, 0, 0, 0
+     - none
+   * - Register bus, RGMII receive
+     - 6,029
+     - 37 to 82
+     - 3 to 39
+     - 3, 0, 0, 0
+     - none
+   * - Flash
+     - 852
+     - 27 to 74
+     - 3 to 18
+     - 1, 0, 0, 0
+     - none
+   * - HyperRAM capture
+     - 2,210
+     - 6 to 68
+     - 6 to 33
+     - 2, 0, 0, 0
+     - none
+   * - HyperRAM controller
+     - 1,016
+     - 3 to 18
+     - 2 to 14
+     - none
+     - none
+
+The units follow their pins where they have any. Each link side sits against its bank in the
+lower left or lower right corner, with its elastic FIFOs in the block RAM rows 46 and 70 beside
+the pins. The HyperRAM controller sits under bank 0, and the register bus, the RGMII receive
+path, the host port and the transmitter sit under bank 1, where their I/O registers are.
+
+The DSP units have no pins and go where their hard blocks are. The accumulators take 59 of
+their 64 block RAMs from rows 70 and 82 along the bottom edge, the extractors take 46 of theirs
+from rows 22 and 46 in the upper half, and the combining engines share the top right with the
+host port, which takes their reports. The multipliers are the tightest resource. The extractors
+hold 64 of the 134 multipliers in use and spread over all three rows, so a product register can
+land far from its block, as on the met DSP path of seed 2, which runs from the mixer operand of
+extractor 4 at (108,59) to its multiplier at (27,58). A region would not shorten that path,
+because no row has room for all eight extractors' blocks together. Forming the products inside
+the blocks' own registers does.
+
+The flash controller sits with the register bus at the top of the die, while its pins are on
+bank 8 at the bottom. Its SPI data registers at (49,17) and (45,17) are more than 100 tiles from
+the pins at (11,95), which the routed run does not time. *PRACH receiver specification*, section
+SPI timing, assumes 2 to 6 ns from the output register to the pin and 3 ns from the pin to the
+input register. The read data keeps 10 ns of margin, so a pin path of up to 13 ns still meets
+it, but the assumed figures are not shown by any run.
+
+Left link side on seed 4
+========================
+
+Seed 4 misses the left link clock (116.55 MHz against 120) on the path from the deskew front
+of antenna 2 into the write enables of its elastic FIFO, with 2.02 ns of logic and 6.57 ns of
+routing. The placement of seed 4 shows why. The accumulators take the lower left corner with 55
+block RAMs in rows 70 and 82, so the left link side is pushed up to ``y`` 38 to 67, away from
+the pins of antennas 2 and 3 at ``y`` 83 to 92. Antenna 2's lane logic stays by its pins, while
+its deskew and framing stretch over ``y`` 41 to 69 and its elastic FIFO ends up at (29,53).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Antenna 2 of the left side
+     - Seed 2
+     - Seed 4
+   * - Lane alignment, lanes 4 and 5
+     - ``x`` 3 to 10, ``y`` 84 to 90
+     - ``x`` 2 to 6, ``y`` 62 to 85
+   * - Deskew, framing and writer
+     - ``x`` 7 to 19, ``y`` 65 to 81
+     - ``x`` 21 to 29, ``y`` 41 to 69
+   * - Elastic FIFO, middle
+     - (15,75)
+     - (29,53)
+
+Region constraints
+==================
+
+nextpnr-ecp5 takes regions through a Python script run before placement
+(``ctx.createRectangularRegion`` and ``ctx.constrainCellToRegion``). ``constraints/regions.py``
+holds the one region that a routed path justifies. It keeps the link logic of the left side
+(``left.core`` and the four elastic FIFOs, 8,000 cells with their carry chains) in the rectangle
+``x`` 2 to 32, ``y`` 44 to 93, which holds the bank 6 pins and block RAM rows 46, 70 and 82. The
+link side's readers and synchronizers in the DSP domain stay free, so that the DSP paths out of
+them are not stretched. No region is set for the right side or the DSP units, because no routed
+path of theirs points at a spread that a rectangle would cure.
+
+The region is not part of the committed flow. ``flow/pnr.sh`` reads it only when you pass it:
+
+::
+
+   PNR_OPTIONS="--pre-place constraints/regions.py" bash flow/pnr.sh <netlist> constraints/prach.lpf <folder> 4
+
+The record ``runs/pnr-09-floorplan`` gives the routed result of seed 4 with the region.
