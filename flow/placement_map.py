@@ -27,7 +27,7 @@ UNITS = [
     ("register bus, RGMII receive", ("bus.", "receive.", "rgmii_rx", "mdc", "mdio", "phy_r")),
     ("flash", ("flash.", "flash_", "prog_n")),
     ("HyperRAM capture", ("capture.",)),
-    ("HyperRAM controller", ("hram.", "hram_block.", "hram_")),
+    ("HyperRAM controller", ("hram.", "hram_block.", "hram_ck", "hram_cs", "hram_rst", "hram_rwds", "hram_dq")),
     ("clocks and resets", ("dsp_pll", "host_pll", "dsp_reset.", "power_reset.", "host_reset.",
                            "hram_reset.", "$glbnet$", "ref_clk", "clk25", "frame_sync")),
 ]
