@@ -175,9 +175,11 @@ them, request resets and read counters through host frames.
      - First and last word marks, a store that waits for a first word, and reports kept on
        the DSP side until sent and sent again after a host reset.
      - TC-TOP-11, TC-HST-01
-     - Report path bench and the model check of the hand-off written. Case ``reset_host``
-       resets the host domain 24 times while reports run and passes, but it does not place a
-       reset while a report frame is on the pins, so TC-TOP-11 is not covered.
+     - Report path bench and the model check of the hand-off written. Case ``hostreset_report``
+       places host resets at byte 50 of a report frame on the pins, in the middle of a report
+       in the report FIFO and at a commit with three frames held, and passes in the short set.
+       Each cut frame is sent again whole and every report arrives exactly once. With the
+       sender's rewind removed, the case fails on the cut reports that never arrive.
    * - REV-16
      - Antennas in the mask without a usable window add nothing, so the threshold for the
        mask count is too low. With four of eight antennas dropped, the eight-antenna threshold

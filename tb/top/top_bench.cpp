@@ -4,6 +4,7 @@
 
 #include "Vprach_top.h"
 #include "pin_model.h"
+#include "report_resets.h"
 
 #if VM_TRACE
 #include <verilated_fst_c.h>
@@ -254,6 +255,8 @@ struct Outcome {
   size_t next = 0;
   int passed = 0;
   std::vector<std::string> failures;
+  size_t resets_seen = 0;
+  uint64_t last_end = 0;
 };
 
 // Frames of one or more outcomes, each begun by an outcome comment when there are several
@@ -733,6 +736,11 @@ struct Checker {
       }
     }
     const bool length_ok = response || taken || body.size() == FRAME_BYTES;
+    const uint64_t first_byte = frame.end_time - (raw.size() - 1) * BYTE_FS;
+    if (!taken && !(preamble_ok && fcs_ok && body.size() == FRAME_BYTES) && reset_cutting(first_byte, frame.end_time) >= 0) {
+      cut(body, name);
+      return;
+    }
     tally.check(preamble_ok && length_ok && fcs_ok && !frame.error,
                 name + ": " + (preamble_ok ? "" : "bad preamble or SFD, ") +
                 (length_ok ? "" : std::to_string(body.size()) + " bytes, ") + (fcs_ok ? "" : "bad FCS, ") +
@@ -757,7 +765,7 @@ struct Checker {
     for (Outcome& outcome : outcomes) {
       const size_t before = outcome.failures.size();
       const Expected* found = nullptr;
-      placed |= compare(outcome, body, slot, occasion, label, name, verdict, found);
+      placed |= compare(outcome, body, slot, occasion, label, name, verdict, found, frame.end_time);
       const bool equal = outcome.failures.size() == before;
       if (found && (!matched || (equal && !matched_equal))) {
         matched = found;
@@ -797,23 +805,72 @@ struct Checker {
     tally.check(latency_us >= 0.0 && latency_us <= bound_us, std::string(text) + ", outside the bound");
   }
 
+  // Take a frame cut by a host reset, which must be the start of the next expected report
+  void cut(const std::vector<uint8_t>& body, const std::string& name) {
+    std::printf("%s: cut by a host reset after %zu bytes\n", name.c_str(), body.size());
+    for (Outcome& outcome : outcomes) {
+      const bool start = outcome.next < outcome.frames.size() && body.size() <= FRAME_BYTES &&
+                         std::equal(body.begin(), body.end(), outcome.frames[outcome.next].bytes.begin());
+      const std::string text = name + ": the frame cut by a host reset is not the start of the next expected report";
+      if (named()) {
+        if (!start) outcome.failures.push_back(text);
+      } else {
+        tally.check(start, text);
+      }
+    }
+  }
+
   // Compare a report with an outcome's next frame of its slot and occasion, which must be found
   static bool compare(Outcome& outcome, const std::vector<uint8_t>& body, int slot, int occasion,
                       const std::string& label, const std::string& name, std::string& verdict,
-                      const Expected*& found) {
+                      const Expected*& found, uint64_t end_time) {
     size_t match = outcome.next;
     const std::vector<Expected>& expected = outcome.frames;
+
+    // Accept the copy of a report whose acknowledgement a host reset took (HST-FN-03)
+    if (match > 0 && expected[match - 1].slot == slot && expected[match - 1].occasion == occasion &&
+        std::equal(body.begin(), body.end(), expected[match - 1].bytes.begin()) &&
+        acknowledgement_lost(outcome.last_end, end_time)) {
+      found = &expected[match - 1];
+      outcome.last_end = end_time;
+      verdict = "equal, sent again because a host reset took its acknowledgement";
+      return true;
+    }
+
     while (match < expected.size() && !(expected[match].slot == slot && expected[match].occasion == occasion)) match++;
     if (match == expected.size()) {
       outcome.failures.push_back(label + " is not expected here (extra, repeated or out of order)");
       return false;
     }
-    for (size_t skipped = outcome.next; skipped < match; skipped++)
-      outcome.failures.push_back("slot " + std::to_string(expected[skipped].slot) + " occasion " +
-                                 std::to_string(expected[skipped].occasion) + " is missing before " + name);
+
+    // Skip exactly the held frames that host resets since the last report lost
+    // Only those committed before a DSP reset are the exception of TOP-ER-01. A flagged report
+    // lost leaves its occasion without a report, against HST-FN-05.
+    int lost = 0, flagged_lost = 0;
+    for (; outcome.resets_seen < host_resets().size() && host_resets()[outcome.resets_seen].time < end_time;
+         outcome.resets_seen++) {
+      lost += host_resets()[outcome.resets_seen].lost;
+      flagged_lost += host_resets()[outcome.resets_seen].flagged_lost;
+    }
+    const size_t skips = match - outcome.next;
+    if (flagged_lost > 0)
+      outcome.failures.push_back("host resets before " + name + " lose " + std::to_string(flagged_lost) +
+                                 " flagged reports held in the store, which no report replaces");
+    if (lost + flagged_lost > 0 && skips == static_cast<size_t>(lost + flagged_lost)) {
+      std::printf("%s: %d held reports committed before a DSP reset and %d flagged ones lost in a host reset\n",
+                  name.c_str(), lost, flagged_lost);
+    } else {
+      if (lost + flagged_lost > 0)
+        outcome.failures.push_back("host resets before " + name + " lose " + std::to_string(lost + flagged_lost) +
+                                   " held reports, but " + std::to_string(skips) + " are missing");
+      for (size_t skipped = outcome.next; skipped < match; skipped++)
+        outcome.failures.push_back("slot " + std::to_string(expected[skipped].slot) + " occasion " +
+                                   std::to_string(expected[skipped].occasion) + " is missing before " + name);
+    }
     const Expected& want = expected[match];
     found = &want;
     outcome.next = match + 1;
+    outcome.last_end = end_time;
 
     // Compare the whole frame or only the fields of a fault slot
     std::vector<std::string> differences;
@@ -842,6 +899,16 @@ struct Checker {
       if (!request.settled) tally.check(false, request.label + " was never answered");
     for (Outcome& outcome : outcomes) {
       const size_t before = outcome.failures.size();
+      int lost = 0;
+      for (; outcome.resets_seen < host_resets().size(); outcome.resets_seen++) {
+        lost += host_resets()[outcome.resets_seen].lost + host_resets()[outcome.resets_seen].flagged_lost;
+        if (host_resets()[outcome.resets_seen].flagged_lost > 0)
+          outcome.failures.push_back("a host reset at the end of the run loses flagged reports held in the store");
+      }
+      if (lost > 0 && outcome.next + lost <= outcome.frames.size()) {
+        std::printf("the last %d held reports were lost in a host reset after a DSP reset\n", lost);
+        outcome.next += lost;
+      }
       for (size_t i = outcome.next; i < outcome.frames.size(); i++)
         outcome.failures.push_back("slot " + std::to_string(outcome.frames[i].slot) + " occasion " +
                                    std::to_string(outcome.frames[i].occasion) + " never arrived");
@@ -1236,6 +1303,10 @@ int main(int argc, char** argv) {
   }
 
   checker.finish(monitor.in_frame);
+  const int resets_listed = report_resets_listed(options.case_dir);
+  if (resets_listed > 0)
+    checker.tally.check(report_resets_placed() == resets_listed, std::to_string(report_resets_placed()) + " of " +
+                        std::to_string(resets_listed) + " report path resets were placed");
   for (const auto& model : models) {
     model->finish(*top, now);
     checker.tally.passed += model->passed;

@@ -126,6 +126,31 @@ then. No FIFO (the elastic FIFOs, the report FIFO and the receive frame FIFO) ma
 or a read while either of its sides is in reset, and the DSP side of the report path must keep
 `rep_ready` low during a DSP reset. A failed assertion stops the run.
 
+## Report path resets
+
+A case with `report_resets` places resets at points of the report path that
+`report_reset_checks.sv` finds in the design, so they follow the reports wherever a change of the
+pipeline moves them. Each entry names a report by its case slot and occasion.
+
+| Key | Meaning |
+|---|---|
+| `reset` | `host` holds the host domain's reset request for 256 host cycles, as a write to `RESET` does. `dsp_lock` forces the DSP PLL's `LOCK` low for `length_ns`, with its clock running. |
+| `at`, `offset` | `pins`: byte `offset` of the report's frame at the transmitter, from the first preamble byte. `crossing`: word `offset` of the report written into the report FIFO. `commit`: the commit of the report in the frame store, which must then hold at least `offset` frames. |
+
+A host reset is forced on the request line because one written to `RESET` starts only after its
+own response has left, so it never meets a report frame on the pins, and a loss of the host PLL
+lock also resets the link sides and the lost-slot reports. The generator treats a `dsp_lock` entry
+as a DSP reset where the reports of its slot leave, with the outcomes of `dsp_reset`,
+`reports_before`.
+
+The module tells the bench when each host reset begins and how many frames of the store it
+loses: those committed before a DSP reset and the flagged ones, unless the frame has already left
+the pins. The checker then takes a frame cut by a host reset when it is the start of the next
+expected report, and a second copy of the last report when the host reset began after its last
+byte and before its gap had left (HST-FN-03). It requires exactly the lost frames to be missing,
+and it fails the run for each flagged report lost, because no report replaces it. A placement
+whose event never comes fails the run.
+
 ## Checks
 
 The RGMII monitor samples the low nibble and TX_EN on the rising edge of `rgmii_txc` and the
