@@ -199,11 +199,15 @@ them, request resets and read counters through host frames.
      - A DSP reset requested by register waits until the DSP side holds no report. The case
        that remains, a loss of the DSP PLL lock followed by a host reset, is stated as the one
        exception to TOP-ER-01.
-     - TC-MOD-02, TC-HST-01, TC-HST-04
+     - TC-MOD-02, TC-HST-01, TC-HST-04, TC-TOP-24
      - Model check written with the exception as its loss rule. The waiting reset is
        connected at the top level, and ``dspreset_report`` shows it waiting for the reports of the
-       slot before with a bound check that fails when the reset begins while a report is held. The
-       PLL-lock case of the exception is not simulated.
+       slot before with a bound check that fails when the reset begins while a report is held.
+       Case ``dsplock_report`` loses the DSP PLL lock while a report crosses and passes, with
+       every occasion reported once. Case ``dsplock_hostreset`` follows the lock loss with a host
+       reset while the committed report is on the pins. That report is lost as the exception
+       states, but so are the flagged reports of occasions 2 and 3 that the store held behind
+       it, so the case is a listed miss.
    * - REV-18
      - The plan sent the host domain its copy of each slot's table through a register bridge
        at every slot start. A DSP reset in slot 4 stops the scheduler until the next frame

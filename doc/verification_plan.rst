@@ -219,6 +219,19 @@ in TC-MOD-02.
        expected report, and every report arrives once and bit for bit. A second copy passes only
        when the reset began after the first copy's last byte and before its gap had left.
      - TOP-ER-01, HST-FN-02, HST-FN-03
+   * - TC-TOP-24
+     - top, ``top_dsplock_report``, ``top_dsplock_hostreset``
+     - The DSP PLL's ``LOCK`` is forced low for 2 µs, with its clock running, at word 8 of case
+       slot 0, occasion 1 in the report FIFO. The committed report of occasion 0 leaves, the cut
+       one is dropped by the store, every other occasion of that slot and of the slot in
+       progress gets a flagged report, and ``REPORT_FRAMES`` counts one dropped report and seven
+       flagged. In the second case the lock is lost at the commit of case slot 0, occasion 1,
+       and a host reset follows at byte 40 of that report's frame. The bench requires that
+       exactly the frames that the store held are missing, the committed report being the
+       exception of TOP-ER-01, and it fails every flagged report lost, because no report stands in
+       for it. The second case loses the flagged reports of occasions 2 and 3 and is a listed
+       miss (REV-17).
+     - TOP-ER-01, HST-FN-03, HST-FN-05
    * - TC-TOP-12
      - top, new case
      - Antennas stay in the mask but contribute no accepted window, because their links are lost
@@ -740,7 +753,7 @@ only together with the tests that show the RTL equal to the model.
      - TC-TOP-03
      - Test
    * - TOP-ER-01
-     - TC-TOP-10, TC-TOP-11, TC-HST-01, TC-MOD-02
+     - TC-TOP-10, TC-TOP-11, TC-TOP-24, TC-HST-01, TC-MOD-02
      - Test, model check
    * - TOP-ER-02
      - TC-TOP-08, TC-TOP-14, TC-TOP-21, TC-TOP-22
