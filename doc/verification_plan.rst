@@ -257,8 +257,9 @@ in TC-MOD-02.
      - top, ``top_reset_left``, ``top_reset_right``, ``top_reset_dsp``, ``top_reset_host``,
        ``top_reset_receive``, ``top_reset_hyperram``
      - Each of the link left, link right, DSP, host, RGMII receive and HyperRAM domains is reset
-       alone by ``RESET`` in mid-traffic, and accesses swept over the end of each reset land at
-       the domain's port in the first cycle after it, as section `Resets alone`_ describes.
+       alone by ``RESET`` in mid-traffic, and writes swept over the end of each reset land at
+       the domain's port in the first cycle after it, with their effect read back, as section
+       `Resets alone`_ describes.
      - TOP-ER-03, HST-FN-05, HST-FN-07, SCH-FN-05
    * - TC-TOP-16
      - top, new case
@@ -618,10 +619,41 @@ Resets alone
 
 Each case ``top_reset_*`` resets one domain through ``RESET`` in a series of pairs, while the
 links deliver samples, reports leave and the other domains are read. A pair writes the domain's
-bit and then sends one access. From pair to pair the access is sent one RGMII byte time (8 ns)
-later against its reset, so the accesses arrive at the domain's port in successive cycles on
-both sides of the reset's end. A third request of each pair, sent once the reset is over, reads
+bit and then sends one write. A third request of each pair, sent once the reset is over, reads
 the domain and the domains around it and must be answered OKAY with the expected values.
+
+The writes are placed from the reset's own end as the port sees it. The first is sent at a
+fixed time after its reset request, and each later one at the median of the earlier pairs'
+send times for cycle 0 plus its target cycle, one RGMII byte time (8 ns) per cycle. The targets
+repeat 1, 0, 1, 2, 1, -1, 1, 3, so half the pairs aim at cycle 1 wherever a design change moves
+the end of the reset. The median is needed because the release moves by a cycle or two from
+pair to pair with the phase of the domain's clock, and a DSP reset can wait for the report path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Case
+     - Register written
+     - Effect read back
+   * - ``top_reset_left``, ``top_reset_right``
+     - ``LANE_STATUS`` of lane 0, 1
+     - None, the register is read only and reads 0 (lane untrained)
+   * - ``top_reset_dsp``
+     - ``OCCASION3``, a root 1 of its own in every pair
+     - The pair's value after OKAY, the reset value after SLVERR
+   * - ``top_reset_hyperram``
+     - ``HRAM_STATUS``, 1
+     - None, the register is read only and reads 0 (not initialized) for 150 µs
+   * - ``top_reset_receive``
+     - ``FLASH_ADDRESS``, a value of its own in every pair
+     - The pair's value after an answer, the value before when the frame was dropped
+   * - ``top_reset_host``
+     - ``FLASH_ADDRESS``, a value of its own in every pair
+     - The pair's value after an answer, 0 when the frame was dropped
+
+The link and HyperRAM blocks hold no writable register, so their writes show only that a write
+in cycle 1 is answered as the table below allows and changes nothing.
 
 ``tb/top/reset_checks.sv`` is bound into the design. At each port it counts the cycles of the
 port's clock from the release of the reset that the port sees, and reports every access that
@@ -649,7 +681,7 @@ them.
    * - ``top_reset_hyperram``
      - HyperRAM
      - Host side of ``hram_bridge``, host clock
-     - 24, 6 µs apart
+     - 40, 6 µs apart
    * - ``top_reset_receive``
      - RGMII receive
      - RGMII receive pins, at the rising edge of ``rgmii_rxc`` that samples the low nibble of
@@ -686,14 +718,14 @@ host block.
      - Bridge answer
      - Request frame
    * - In reset (cycle 0 or below)
-     - SLVERR
-     - No answer
+     - SLVERR, no effect
+     - No answer, no effect
    * - In cycle 1
-     - OKAY with its read data, or SLVERR
-     - OKAY with its read data
+     - OKAY with its effect, or SLVERR without it
+     - OKAY with its effect
    * - In cycle 2 or later
-     - OKAY with its read data
-     - OKAY with its read data
+     - OKAY with its effect
+     - OKAY with its effect
 
 A case passes when every pair has exactly one access at the port, at least one of them in cycle
 1, every answer follows the table, every third request is answered OKAY and every report equals

@@ -43,6 +43,9 @@ RESET_PORTS = {"dsp": "dsp_bridge", "left": "left_bridge", "right": "right_bridg
                "hyperram": "hram_bridge", "receive": "receive", "host": "frame_checks"}
 RESET_US = 256 / 125.0
 
+# Cycles of the swept accesses around cycle 1, repeated over the pairs
+SWEEP_CYCLES = (0, -1, 0, 1, 0, -2, 0, 2)
+
 # Allow for the request frame and its execution before a register reset starts
 RESET_START_US = 1.0
 RESET_END_MARGIN_US = 1.0
@@ -373,7 +376,19 @@ def write_sweep(path, relative, case, pairs):
              access_line("reset", {"op": "write", "address": RESET_ADDRESS, "data": 1 << RESET_BITS[domain]}),
              access_line("access", sweep["access"])]
     lines += [access_line("later", item) for item in sweep["later"]]
-    lines += [f"pair {k} {reset:.6f} {access:.6f} {later:.6f}" for k, (reset, access, later) in enumerate(pairs)]
+    if "readback" in sweep:
+        readback = sweep["readback"]
+        lines.append(f"readback 0x{sweep['access']['address']:04x} 0x{readback['mask']:08x} 0x{readback['reset']:08x} "
+                     f"{'cleared' if readback['cleared'] else 'kept'}")
+    lines.append(f"step_ns {sweep['step_ns']}")
+
+    # Aim half the pairs at cycle 1 and the others at the cycles beside it, and give every write
+    # its own value
+    mask = sweep["access"].get("step_mask", 0)
+    for k, (reset, access, later) in enumerate(pairs):
+        target = 1 + SWEEP_CYCLES[k % len(SWEEP_CYCLES)]
+        data = (sweep["access"].get("data", 0) & ~mask) | (((k + 1) * (mask & -mask)) & mask)
+        lines.append(f"pair {k} {reset:.6f} {access:.6f} {later:.6f} {target} 0x{data:08x}")
     path.write_text("\n".join(lines) + "\n")
 
 

@@ -4,6 +4,7 @@
 
 #include <verilated.h>
 
+#include <algorithm>
 #include <cinttypes>
 #include <cstdio>
 #include <fstream>
@@ -42,23 +43,21 @@ extern "C" void reset_release(const char* port) {
 
 class ResetSweep : public PinModel {
  public:
-  explicit ResetSweep(const BenchLink& link) : origin_(link.stream_origin) {
+  explicit ResetSweep(const BenchLink& link) : origin_(link.stream_origin), send_(link.send) {
     read(link.case_dir + "/reset_sweep.txt");
     std::printf("reset sweep: %s domain, port %s, %zu pairs\n", domain_.c_str(), port_.c_str(), pairs_.size());
-
-    // Queue every pair's reset, swept access and later request
-    for (size_t k = 0; k < pairs_.size(); k++) {
-      const Pair& pair = pairs_[k];
-      link.send(at(pair.reset_us), register_request_wire(sequence(k, 0), {reset_}));
-      link.send(at(pair.access_us), register_request_wire(sequence(k, 1), {access_.access}));
-      std::vector<RegisterAccess> later;
-      for (const Checked& item : later_) later.push_back(item.access);
-      link.send(at(pair.later_us), register_request_wire(sequence(k, 2), later));
-      last_ = std::max(last_, at(pair.later_us));
-    }
+    for (const Pair& pair : pairs_) last_ = std::max(last_, at(pair.later_us));
+    queue(0);
   }
 
   const char* name() const override { return "reset sweep"; }
+
+  // Queue each later pair shortly before its reset, once the pairs before it have landed
+  uint64_t next() const override {
+    return queued_ < pairs_.size() ? at(pairs_[queued_].reset_us) - QUEUE_LEAD_FS : UINT64_MAX;
+  }
+
+  void fire(Vprach_top&, uint64_t) override { queue(queued_); }
 
   uint64_t run_until() const override { return last_ + 50 * 1000000000ULL; }
 
@@ -77,16 +76,7 @@ class ResetSweep : public PinModel {
   }
 
   void finish(Vprach_top&, uint64_t) override {
-    // Give each landing at the port to the pair whose access window holds it
-    std::vector<std::vector<int>> landed(pairs_.size());
-    for (const ResetLanding& landing : reset_landings()) {
-      if (!names_port(landing.port)) continue;
-      for (size_t k = 0; k < pairs_.size(); k++) {
-        if (landing.time >= at(pairs_[k].access_us) && landing.time < at(pairs_[k].later_us)) {
-          landed[k].push_back(landing.cycle);
-        }
-      }
-    }
+    std::vector<std::vector<int>> landed = landings(UINT64_MAX);
 
     // Note when the port saw each reset end
     std::vector<std::string> ends(pairs_.size());
@@ -104,6 +94,7 @@ class ResetSweep : public PinModel {
     }
 
     int first_cycle = 0;
+    uint32_t stored = readback_reset_ & readback_mask_;
     for (size_t k = 0; k < pairs_.size(); k++) {
       const std::string pair = "pair " + std::to_string(k);
       const Answer* reset = answer(k, 0);
@@ -146,10 +137,21 @@ class ResetSweep : public PinModel {
       }
 
       // Require OKAY and the right values of the later request
-      bool later_ok = later != nullptr && later->codes.size() == later_.size();
+      bool later_ok = later != nullptr && later->codes.size() == later_.size() + (readback_ ? 1 : 0);
       for (size_t i = 0; later_ok && i < later_.size(); i++)
         later_ok = later->codes[i] == 0 && value_ok(later_[i], later->data[i]);
       check(later_ok, pair + ": later request not answered OKAY with the expected values");
+
+      // Read back the swept write, which takes effect exactly when it is answered OKAY
+      if (readback_ && later_ok) {
+        const bool effect = swept && swept->codes.at(0) == 0;
+        if (effect) stored = pairs_[k].data & readback_mask_;
+        else if (readback_cleared_) stored = readback_reset_ & readback_mask_;
+        const uint32_t seen = later->data.back() & readback_mask_;
+        std::printf("reset sweep %s: read back %s after the write %s\n", pair.c_str(), hex(seen).c_str(),
+                    effect ? "took effect" : "was refused");
+        check(seen == stored, pair + ": read back " + hex(seen) + ", expected " + hex(stored));
+      }
     }
     std::printf("reset sweep: %d accesses landed in the first cycle after the reset\n", first_cycle);
     check(first_cycle > 0, "no access landed in the first cycle after the reset at port " + port_);
@@ -158,6 +160,8 @@ class ResetSweep : public PinModel {
  private:
   struct Pair {
     double reset_us, access_us, later_us;
+    int target;
+    uint32_t data;
   };
   struct Checked {
     RegisterAccess access;
@@ -168,8 +172,16 @@ class ResetSweep : public PinModel {
     std::vector<uint32_t> codes, data;
   };
 
+  // Queue a pair this long before its reset request is due, so that it is sent as if queued at the start
+  static constexpr uint64_t QUEUE_LEAD_FS = 100000000ULL;
+
   uint64_t origin_;
   uint64_t last_ = 0;
+  size_t queued_ = 0;
+  double step_ns_ = 8.0;
+  bool readback_ = false, readback_cleared_ = false;
+  uint16_t readback_address_ = 0;
+  uint32_t readback_mask_ = 0, readback_reset_ = 0;
   std::string domain_, port_;
   bool frames_ = false;
   RegisterAccess reset_{true, 0, 0};
@@ -177,6 +189,51 @@ class ResetSweep : public PinModel {
   std::vector<Checked> later_;
   std::vector<Pair> pairs_;
   std::map<uint32_t, Answer> answers_;
+  std::function<void(uint64_t, const std::vector<uint8_t>&)> send_;
+
+  // Landings at the port, given to the pair whose access window holds them, up to a time
+  std::vector<std::vector<int>> landings(uint64_t until) const {
+    std::vector<std::vector<int>> landed(pairs_.size());
+    for (const ResetLanding& landing : reset_landings()) {
+      if (!names_port(landing.port) || landing.time >= until) continue;
+      for (size_t k = 0; k < queued_; k++)
+        if (landing.time >= at(pairs_[k].access_us) && landing.time < at(pairs_[k].later_us)) landed[k].push_back(landing.cycle);
+    }
+    return landed;
+  }
+
+  // Place the swept access from the cycles at which the pairs before it landed, counted from the
+  // release that the port saw, so the sweep follows the end of the reset wherever it moves. The
+  // release moves by a cycle or two from pair to pair with the phase of the domain's clock, and
+  // further when a reset waits, so the median of the pairs' offsets for cycle 0 is taken.
+  void queue(size_t k) {
+    Pair& pair = pairs_[k];
+    const uint64_t now = k ? at(pair.reset_us) - QUEUE_LEAD_FS : 0;
+    const std::vector<std::vector<int>> landed = landings(now);
+    std::vector<double> zero_us;
+    for (size_t j = 0; j < k; j++)
+      if (landed[j].size() == 1)
+        zero_us.push_back(pairs_[j].access_us - pairs_[j].reset_us - landed[j][0] * step_ns_ * 1e-3);
+    if (!zero_us.empty()) {
+      std::sort(zero_us.begin(), zero_us.end());
+      const double zero = zero_us[(zero_us.size() - 1) / 2];
+      pair.access_us = pair.reset_us + zero + pair.target * step_ns_ * 1e-3;
+      std::printf("reset sweep pair %zu: access placed %.3f us after its reset for cycle %d, from %zu pairs landed\n",
+                  k, pair.access_us - pair.reset_us, pair.target, zero_us.size());
+    }
+    if (pair.access_us <= pair.reset_us || pair.access_us >= pair.later_us)
+      check(false, "pair " + std::to_string(k) + ": the swept access falls outside its pair");
+
+    RegisterAccess swept = access_.access;
+    if (std::get<0>(swept)) std::get<2>(swept) = pair.data;
+    std::vector<RegisterAccess> later;
+    for (const Checked& item : later_) later.push_back(item.access);
+    if (readback_) later.push_back({false, readback_address_, 0});
+    send_(at(pair.reset_us), register_request_wire(sequence(k, 0), {reset_}));
+    send_(at(pair.access_us), register_request_wire(sequence(k, 1), {swept}));
+    send_(at(pair.later_us), register_request_wire(sequence(k, 2), later));
+    queued_ = k + 1;
+  }
 
   uint64_t at(double stream_us) const {
     return origin_ + static_cast<uint64_t>(std::llround(stream_us * 1000000000.0));
@@ -245,9 +302,22 @@ class ResetSweep : public PinModel {
       } else if (word == "pair") {
         size_t k;
         Pair pair;
-        if (!(fields >> k >> pair.reset_us >> pair.access_us >> pair.later_us) || k != pairs_.size())
+        std::string data;
+        if (!(fields >> k >> pair.reset_us >> pair.access_us >> pair.later_us >> pair.target >> data) || k != pairs_.size())
           throw std::runtime_error(where + "cannot parse '" + line + "'");
+        pair.data = static_cast<uint32_t>(std::stoul(data, nullptr, 0));
         pairs_.push_back(pair);
+      } else if (word == "step_ns") {
+        if (!(fields >> step_ns_) || step_ns_ <= 0.0) throw std::runtime_error(where + "cannot parse '" + line + "'");
+      } else if (word == "readback") {
+        std::string address, mask, reset, cleared;
+        if (!(fields >> address >> mask >> reset >> cleared) || (cleared != "cleared" && cleared != "kept"))
+          throw std::runtime_error(where + "cannot parse '" + line + "'");
+        readback_ = true;
+        readback_address_ = static_cast<uint16_t>(std::stoul(address, nullptr, 0));
+        readback_mask_ = static_cast<uint32_t>(std::stoul(mask, nullptr, 0));
+        readback_reset_ = static_cast<uint32_t>(std::stoul(reset, nullptr, 0));
+        readback_cleared_ = cleared == "cleared";
       } else {
         throw std::runtime_error(where + "unknown line '" + line + "'");
       }

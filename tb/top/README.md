@@ -98,17 +98,31 @@ each such range (20 to 26 is checked as 16 to 31, for example).
 
 A case with a `reset_sweep` entry resets one domain through `RESET` in a series of pairs. The
 generator writes the schedule into `reset_sweep.txt`, and the pin model `reset_model.h` sends
-it. Each pair is a write of the domain's bit, one swept access, sent `step_ns` later against its
-reset than in the pair before, and a later request that must be answered OKAY with its values.
+it. Each pair is a write of the domain's bit, one swept access, and a later request that must be
+answered OKAY with its values.
+
+Only the first swept access is sent at `access_us`. The model places every later one from the
+cycles at which the pairs before it landed, counted from the release that the port saw: it takes
+the median of their send times for cycle 0 and adds the pair's target cycle, one `step_ns` (8 ns,
+one host or RGMII byte time) per cycle. The targets repeat 1, 0, 1, 2, 1, -1, 1, 3, so half the
+pairs aim at cycle 1 and the sweep follows the end of the reset when a design change moves it.
+The median is taken because the release moves by a cycle or two with the phase of the domain's
+clock, and by much more when a DSP reset waits for the report path.
+
+A swept write gets its own value in every pair (`step_mask` selects the field that counts the
+pairs). With `readback`, the later request also reads the written register, which must hold the
+pair's value when the write was answered OKAY, and otherwise the reset value when the reset clears
+it (`"cleared": true`) or the value before.
 
 | Key | Meaning |
 |---|---|
 | `domain` | `left`, `right`, `dsp`, `hyperram`, `receive` or `host` |
 | `slot`, `offset_us` | Case slot and offset of the first reset request |
 | `pairs`, `period_us` | Number of pairs and their spacing |
-| `access_us`, `step_ns` | Send time of the first swept access after its reset request, and the step |
+| `access_us`, `step_ns` | Send time of the first swept access after its reset request, and the cycle length |
 | `later_us` | Send time of the later request after its reset request |
 | `access`, `later` | The swept access and the accesses of the later request, as in `requests` |
+| `readback` | `mask`, `reset` and `cleared` of the register that a swept write sets |
 
 `reset_checks.sv` is bound into the design. It counts the cycles at the domain's port from the
 release of the reset that the port sees, and reports to the model every access that arrives in
