@@ -177,9 +177,10 @@ them, request resets and read counters through host frames.
      - TC-TOP-11, TC-HST-01
      - Report path bench and the model check of the hand-off written. Case ``hostreset_report``
        places host resets at byte 50 of a report frame on the pins, in the middle of a report
-       in the report FIFO and at a commit with three frames held, and passes in the short set.
-       Each cut frame is sent again whole and every report arrives exactly once. With the
-       sender's rewind removed, the case fails on the cut reports that never arrive.
+       in the report FIFO, at a commit with three frames held and in the gap after a frame, and
+       passes in the short set. Each cut frame is sent again whole, the report whose gap the
+       reset cut is sent twice, and every other report arrives exactly once. With the sender's
+       rewind removed, the case fails on the cut reports that never arrive.
    * - REV-16
      - Antennas in the mask without a usable window add nothing, so the threshold for the
        mask count is too low. With four of eight antennas dropped, the eight-antenna threshold

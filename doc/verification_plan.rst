@@ -212,12 +212,14 @@ in TC-MOD-02.
        and while the frame store holds committed frames. The cut frame is sent again whole, and
        a report is repeated only when its acknowledgement was lost (REV-15). The resets are
        placed by ``tb/top/report_reset_checks.sv`` at byte 50 of the frame of case slot 0,
-       occasion 1, at word 8 of case slot 1, occasion 1 in the report FIFO, and at the commit of
-       case slot 1, occasion 3 with three frames held. Each holds the host reset request for
+       occasion 1, at word 8 of case slot 1, occasion 1 in the report FIFO, at the commit of
+       case slot 1, occasion 3 with three frames held, and in the gap after the frame of case
+       slot 2, occasion 1, 6 byte times after its last byte. Each holds the host reset request for
        256 host cycles, because a reset written to ``RESET`` starts only after its response has
        left and so never meets a report frame. Every cut frame must be the start of the next
        expected report, and every report arrives once and bit for bit. A second copy passes only
-       when the reset began after the first copy's last byte and before its gap had left.
+       when the reset began after the first copy's last byte and before its gap had left, as
+       the report of case slot 2, occasion 1 does.
      - TOP-ER-01, HST-FN-02, HST-FN-03
    * - TC-TOP-24
      - top, ``top_dsplock_report``, ``top_dsplock_hostreset``

@@ -87,33 +87,37 @@ module report_reset_checks #(
     return -1;
   endfunction
 
-  // Follow each frame at the transmitter's input, byte by byte
+  // Follow each frame at the transmitter's input, byte by byte, and the gap after a report
   // Byte 22 is the message type and bytes 26 to 30 hold the slot count and occasion of a report.
+  // Bytes 90 to 101 are the gap that follows the 90 bytes of a report frame.
   int        tx_byte = 0;
+  bit        tx_sending = 1'b0;
   bit        tx_report = 1'b0;
   bit [31:0] tx_slot;
   int        tx_occasion = -1;
 
   always @(posedge clk_host) begin
     int index;
-    if (!tx_en) begin
+    if (tx_en && !tx_sending) begin
       tx_byte     = 0;
       tx_report   = 1'b0;
       tx_occasion = -1;
-    end else begin
+    end
+    tx_sending = tx_en;
+    if (tx_en) begin
       if (tx_byte == 22) tx_report = txd == 8'h02;
       if (tx_byte >= 26 && tx_byte <= 29) tx_slot = {tx_slot[23:0], txd};
       if (tx_byte == 30) tx_occasion = int'(txd[7:6]);
-      if (tx_report && tx_occasion >= 0) begin
-        index = armed(PINS, int'(tx_slot), tx_occasion, tx_byte);
-        if (index >= 0) begin
-          $display("[%0t] report resets: report of slot %0d occasion %0d at byte %0d on the pins", $time,
-                   tx_slot, tx_occasion, tx_byte);
-          fork apply(index); join_none
-        end
-      end
-      tx_byte++;
     end
+    if (tx_report && tx_occasion >= 0) begin
+      index = armed(PINS, int'(tx_slot), tx_occasion, tx_byte);
+      if (index >= 0) begin
+        $display("[%0t] report resets: report of slot %0d occasion %0d at byte %0d on the pins", $time,
+                 tx_slot, tx_occasion, tx_byte);
+        fork apply(index); join_none
+      end
+    end
+    if (tx_byte < 1000) tx_byte++;
   end
 
   // Follow each report through the crossing, word by word

@@ -149,7 +149,7 @@ pipeline moves them. Each entry names a report by its case slot and occasion.
 | Key | Meaning |
 |---|---|
 | `reset` | `host` holds the host domain's reset request for 256 host cycles, as a write to `RESET` does. `dsp_lock` forces the DSP PLL's `LOCK` low for `length_ns`, with its clock running. |
-| `at`, `offset` | `pins`: byte `offset` of the report's frame at the transmitter, from the first preamble byte. `crossing`: word `offset` of the report written into the report FIFO. `commit`: the commit of the report in the frame store, which must then hold at least `offset` frames. |
+| `at`, `offset` | `pins`: byte `offset` of the report's frame at the transmitter, from the first preamble byte, where 90 to 101 are the gap after the frame. `crossing`: word `offset` of the report written into the report FIFO. `commit`: the commit of the report in the frame store, which must then hold at least `offset` frames. |
 
 A host reset is forced on the request line because one written to `RESET` starts only after its
 own response has left, so it never meets a report frame on the pins, and a loss of the host PLL
