@@ -24,7 +24,10 @@ fourth reset, in the gap after a frame, ran alone afterwards.
 | `reset_receive` | 251 | 0 | 93 | 98.222 |
 | `reset_host` | 251 | 0 | 112 | 98.222 |
 
-The longest case of the set is still `dspreset_slot` (716 s).
+The longest case of the set is still `dspreset_slot` (716 s). On commit 9d11392, with the fourth
+reset, the same command ended with `30 passed, 0 failed` and the same listed miss in 14.2
+minutes, on a machine with less other work: `hostreset_report` took 106 s, `dsplock_report` 87 s,
+`dsplock_hostreset` 91 s, the six reset sweeps 71 to 76 s each and `dspreset_slot` 423 s.
 
 ## Host resets during reports
 
