@@ -192,9 +192,12 @@ them, request resets and read counters through host frames.
      - First and last word marks, a store that waits for a first word, and reports kept on
        the DSP side until sent and sent again after a host reset.
      - TC-TOP-11, TC-HST-01
-     - Report path bench and the model check of the hand-off written. Case ``reset_host``
-       resets the host domain 24 times while reports run and passes, but it does not place a
-       reset while a report frame is on the pins, so TC-TOP-11 is not covered.
+     - Report path bench and the model check of the hand-off written. Case ``hostreset_report``
+       places host resets at byte 50 of a report frame on the pins, in the middle of a report
+       in the report FIFO, at a commit with three frames held and in the gap after a frame, and
+       passes in the short set. Each cut frame is sent again whole, the report whose gap the
+       reset cut is sent twice, and every other report arrives exactly once. With the sender's
+       rewind removed, the case fails on the cut reports that never arrive.
    * - REV-16
      - Antennas in the mask without a usable window add nothing, so the threshold for the
        mask count is too low. With four of eight antennas dropped, the eight-antenna threshold
@@ -216,11 +219,15 @@ them, request resets and read counters through host frames.
      - A DSP reset requested by register waits until the DSP side holds no report. The case
        that remains, a loss of the DSP PLL lock followed by a host reset, is stated as the one
        exception to TOP-ER-01.
-     - TC-MOD-02, TC-HST-01, TC-HST-04
+     - TC-MOD-02, TC-HST-01, TC-HST-04, TC-TOP-24
      - Model check written with the exception as its loss rule. The waiting reset is
        connected at the top level, and ``dspreset_report`` shows it waiting for the reports of the
-       slot before with a bound check that fails when the reset begins while a report is held. The
-       PLL-lock case of the exception is not simulated.
+       slot before with a bound check that fails when the reset begins while a report is held.
+       Case ``dsplock_report`` loses the DSP PLL lock while a report crosses and passes, with
+       every occasion reported once. Case ``dsplock_hostreset`` follows the lock loss with a host
+       reset while the committed report is on the pins. That report is lost as the exception
+       states, but so are the flagged reports of occasions 2 and 3 that the store held behind
+       it, so the case is a listed miss.
    * - REV-18
      - The plan sent the host domain its copy of each slot's table through a register bridge
        at every slot start. A DSP reset in slot 4 stops the scheduler until the next frame

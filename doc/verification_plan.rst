@@ -217,11 +217,33 @@ in TC-MOD-02.
        are not tested (DR-07, REV-18).
      - TOP-ER-01, TOP-ER-03, EXT-FN-06, HST-FN-05, HST-FN-06
    * - TC-TOP-11
-     - top, new case
+     - top, ``top_hostreset_report``
      - Host resets while a report frame is on the pins, while reports cross into the host domain
        and while the frame store holds committed frames. The cut frame is sent again whole, and
-       a report is repeated only when its acknowledgement was lost (REV-15).
+       a report is repeated only when its acknowledgement was lost (REV-15). The resets are
+       placed by ``tb/top/report_reset_checks.sv`` at byte 50 of the frame of case slot 0,
+       occasion 1, at word 8 of case slot 1, occasion 1 in the report FIFO, at the commit of
+       case slot 1, occasion 3 with three frames held, and in the gap after the frame of case
+       slot 2, occasion 1, 6 byte times after its last byte. Each holds the host reset request for
+       256 host cycles, because a reset written to ``RESET`` starts only after its response has
+       left and so never meets a report frame. Every cut frame must be the start of the next
+       expected report, and every report arrives once and bit for bit. A second copy passes only
+       when the reset began after the first copy's last byte and before its gap had left, as
+       the report of case slot 2, occasion 1 does.
      - TOP-ER-01, HST-FN-02, HST-FN-03
+   * - TC-TOP-24
+     - top, ``top_dsplock_report``, ``top_dsplock_hostreset``
+     - The DSP PLL's ``LOCK`` is forced low for 2 µs, with its clock running, at word 8 of case
+       slot 0, occasion 1 in the report FIFO. The committed report of occasion 0 leaves, the cut
+       one is dropped by the store, every other occasion of that slot and of the slot in
+       progress gets a flagged report, and ``REPORT_FRAMES`` counts one dropped report and seven
+       flagged. In the second case the lock is lost at the commit of case slot 0, occasion 1,
+       and a host reset follows at byte 40 of that report's frame. The bench requires that
+       exactly the frames that the store held are missing, the committed report being the
+       exception of TOP-ER-01, and it fails every flagged report lost, because no report stands in
+       for it. The second case loses the flagged reports of occasions 2 and 3 and is a listed
+       miss (REV-17).
+     - TOP-ER-01, HST-FN-03, HST-FN-05
    * - TC-TOP-12
      - top, ``top_blanked_antenna``, and ``top_fifo_slip`` for a lost link
      - With mask 0x7F, a tone 33 dB above the band noise in the guard band of occasion 0 blanks
@@ -253,8 +275,9 @@ in TC-MOD-02.
      - top, ``top_reset_left``, ``top_reset_right``, ``top_reset_dsp``, ``top_reset_host``,
        ``top_reset_receive``, ``top_reset_hyperram``
      - Each of the link left, link right, DSP, host, RGMII receive and HyperRAM domains is reset
-       alone by ``RESET`` in mid-traffic, and accesses swept over the end of each reset land at
-       the domain's port in the first cycle after it, as section `Resets alone`_ describes.
+       alone by ``RESET`` in mid-traffic, and writes swept over the end of each reset land at
+       the domain's port in the first cycle after it, with their effect read back, as section
+       `Resets alone`_ describes.
      - TOP-ER-03, HST-FN-05, HST-FN-07, SCH-FN-05
    * - TC-TOP-16
      - top, new case
@@ -639,10 +662,41 @@ Resets alone
 
 Each case ``top_reset_*`` resets one domain through ``RESET`` in a series of pairs, while the
 links deliver samples, reports leave and the other domains are read. A pair writes the domain's
-bit and then sends one access. From pair to pair the access is sent one RGMII byte time (8 ns)
-later against its reset, so the accesses arrive at the domain's port in successive cycles on
-both sides of the reset's end. A third request of each pair, sent once the reset is over, reads
+bit and then sends one write. A third request of each pair, sent once the reset is over, reads
 the domain and the domains around it and must be answered OKAY with the expected values.
+
+The writes are placed from the reset's own end as the port sees it. The first is sent at a
+fixed time after its reset request, and each later one at the median of the earlier pairs'
+send times for cycle 0 plus its target cycle, one RGMII byte time (8 ns) per cycle. The targets
+repeat 1, 0, 1, 2, 1, -1, 1, 3, so half the pairs aim at cycle 1 wherever a design change moves
+the end of the reset. The median is needed because the release moves by a cycle or two from
+pair to pair with the phase of the domain's clock, and a DSP reset can wait for the report path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Case
+     - Register written
+     - Effect read back
+   * - ``top_reset_left``, ``top_reset_right``
+     - ``LANE_STATUS`` of lane 0, 1
+     - None, the register is read only and reads 0 (lane untrained)
+   * - ``top_reset_dsp``
+     - ``OCCASION3``, a root 1 of its own in every pair
+     - The pair's value after OKAY, the reset value after SLVERR
+   * - ``top_reset_hyperram``
+     - ``HRAM_STATUS``, 1
+     - None, the register is read only and reads 0 (not initialized) for 150 µs
+   * - ``top_reset_receive``
+     - ``FLASH_ADDRESS``, a value of its own in every pair
+     - The pair's value after an answer, the value before when the frame was dropped
+   * - ``top_reset_host``
+     - ``FLASH_ADDRESS``, a value of its own in every pair
+     - The pair's value after an answer, 0 when the frame was dropped
+
+The link and HyperRAM blocks hold no writable register, so their writes show only that a write
+in cycle 1 is answered as the table below allows and changes nothing.
 
 ``tb/top/reset_checks.sv`` is bound into the design. At each port it counts the cycles of the
 port's clock from the release of the reset that the port sees, and reports every access that
@@ -670,7 +724,7 @@ them.
    * - ``top_reset_hyperram``
      - HyperRAM
      - Host side of ``hram_bridge``, host clock
-     - 24, 6 µs apart
+     - 40, 6 µs apart
    * - ``top_reset_receive``
      - RGMII receive
      - RGMII receive pins, at the rising edge of ``rgmii_rxc`` that samples the low nibble of
@@ -707,14 +761,14 @@ host block.
      - Bridge answer
      - Request frame
    * - In reset (cycle 0 or below)
-     - SLVERR
-     - No answer
+     - SLVERR, no effect
+     - No answer, no effect
    * - In cycle 1
-     - OKAY with its read data, or SLVERR
-     - OKAY with its read data
+     - OKAY with its effect, or SLVERR without it
+     - OKAY with its effect
    * - In cycle 2 or later
-     - OKAY with its read data
-     - OKAY with its read data
+     - OKAY with its effect
+     - OKAY with its effect
 
 A case passes when every pair has exactly one access at the port, at least one of them in cycle
 1, every answer follows the table, every third request is answered OKAY and every report equals
@@ -774,7 +828,7 @@ only together with the tests that show the RTL equal to the model.
      - TC-TOP-03
      - Test
    * - TOP-ER-01
-     - TC-TOP-10, TC-TOP-11, TC-HST-01, TC-MOD-02
+     - TC-TOP-10, TC-TOP-11, TC-TOP-24, TC-HST-01, TC-MOD-02
      - Test, model check
    * - TOP-ER-02
      - TC-TOP-08, TC-TOP-14, TC-TOP-21, TC-TOP-22

@@ -129,17 +129,31 @@ each such range (20 to 26 is checked as 16 to 31, for example).
 
 A case with a `reset_sweep` entry resets one domain through `RESET` in a series of pairs. The
 generator writes the schedule into `reset_sweep.txt`, and the pin model `reset_model.h` sends
-it. Each pair is a write of the domain's bit, one swept access, sent `step_ns` later against its
-reset than in the pair before, and a later request that must be answered OKAY with its values.
+it. Each pair is a write of the domain's bit, one swept access, and a later request that must be
+answered OKAY with its values.
+
+Only the first swept access is sent at `access_us`. The model places every later one from the
+cycles at which the pairs before it landed, counted from the release that the port saw: it takes
+the median of their send times for cycle 0 and adds the pair's target cycle, one `step_ns` (8 ns,
+one host or RGMII byte time) per cycle. The targets repeat 1, 0, 1, 2, 1, -1, 1, 3, so half the
+pairs aim at cycle 1 and the sweep follows the end of the reset when a design change moves it.
+The median is taken because the release moves by a cycle or two with the phase of the domain's
+clock, and by much more when a DSP reset waits for the report path.
+
+A swept write gets its own value in every pair (`step_mask` selects the field that counts the
+pairs). With `readback`, the later request also reads the written register, which must hold the
+pair's value when the write was answered OKAY, and otherwise the reset value when the reset clears
+it (`"cleared": true`) or the value before.
 
 | Key | Meaning |
 |---|---|
 | `domain` | `left`, `right`, `dsp`, `hyperram`, `receive` or `host` |
 | `slot`, `offset_us` | Case slot and offset of the first reset request |
 | `pairs`, `period_us` | Number of pairs and their spacing |
-| `access_us`, `step_ns` | Send time of the first swept access after its reset request, and the step |
+| `access_us`, `step_ns` | Send time of the first swept access after its reset request, and the cycle length |
 | `later_us` | Send time of the later request after its reset request |
 | `access`, `later` | The swept access and the accesses of the later request, as in `requests` |
+| `readback` | `mask`, `reset` and `cleared` of the register that a swept write sets |
 
 `reset_checks.sv` is bound into the design. It counts the cycles at the domain's port from the
 release of the reset that the port sees, and reports to the model every access that arrives in
@@ -156,6 +170,31 @@ or raise its request while its target domain is in reset, nor use the target's r
 then. No FIFO (the elastic FIFOs, the report FIFO and the receive frame FIFO) may accept a write
 or a read while either of its sides is in reset, and the DSP side of the report path must keep
 `rep_ready` low during a DSP reset. A failed assertion stops the run.
+
+## Report path resets
+
+A case with `report_resets` places resets at points of the report path that
+`report_reset_checks.sv` finds in the design, so they follow the reports wherever a change of the
+pipeline moves them. Each entry names a report by its case slot and occasion.
+
+| Key | Meaning |
+|---|---|
+| `reset` | `host` holds the host domain's reset request for 256 host cycles, as a write to `RESET` does. `dsp_lock` forces the DSP PLL's `LOCK` low for `length_ns`, with its clock running. |
+| `at`, `offset` | `pins`: byte `offset` of the report's frame at the transmitter, from the first preamble byte, where 90 to 101 are the gap after the frame. `crossing`: word `offset` of the report written into the report FIFO. `commit`: the commit of the report in the frame store, which must then hold at least `offset` frames. |
+
+A host reset is forced on the request line because one written to `RESET` starts only after its
+own response has left, so it never meets a report frame on the pins, and a loss of the host PLL
+lock also resets the link sides and the lost-slot reports. The generator treats a `dsp_lock` entry
+as a DSP reset where the reports of its slot leave, with the outcomes of `dsp_reset`,
+`reports_before`.
+
+The module tells the bench when each host reset begins and how many frames of the store it
+loses: those committed before a DSP reset and the flagged ones, unless the frame has already left
+the pins. The checker then takes a frame cut by a host reset when it is the start of the next
+expected report, and a second copy of the last report when the host reset began after its last
+byte and before its gap had left (HST-FN-03). It requires exactly the lost frames to be missing,
+and it fails the run for each flagged report lost, because no report replaces it. A placement
+whose event never comes fails the run.
 
 ## Checks
 
