@@ -39,3 +39,7 @@ def constrain(region, pattern, x0, y0, x1, y1):
 # 6.57 ns of routing. The rectangle holds the bank 6 pins (rows 47 to 92) and block RAM rows 46, 70
 # and 82, and leaves the DSP-side readers and synchronizers free.
 constrain("link_left", r"left\.(core\.|g_antenna\[\d\]\.elastic\.)", 2, 44, 32, 93)
+
+# Keep the right side beside its pins too
+# With the left region alone, seed 4 moved the right side from its pins to the middle of the die.
+constrain("link_right", r"right\.(core\.|g_antenna\[\d\]\.elastic\.)", 94, 44, 124, 93)

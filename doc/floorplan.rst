@@ -86,8 +86,8 @@ pins of one bank sit on one edge, so the table gives the stretch of that edge th
 Placement by unit
 =================
 
-The table gives the middle 80% of each unit's logic cells on both axes and the hard blocks it
-uses in each row, for the placement of seed 2. The picture ``placement_seed2.png`` of the
+The table counts each unit's LUT and flip-flop cells, gives the middle 80% of them on both axes
+and counts the hard blocks that it uses in each row, for the placement of seed 2. The picture ``placement_seed2.png`` of the
 record shows every tile coloured by the unit that holds most of its cells.
 
 .. list-table::
@@ -179,15 +179,15 @@ record shows every tile coloured by the unit that holds most of its cells.
      - 2, 0, 0, 0
      - none
    * - HyperRAM controller
-     - 1,016
-     - 3 to 18
+     - 979
+     - 3 to 17
      - 2 to 14
      - none
      - none
 
 The units follow their pins where they have any. Each link side sits against its bank in the
-lower left or lower right corner, with its elastic FIFOs in the block RAM rows 46 and 70 beside
-the pins. The HyperRAM controller sits under bank 0, and the register bus, the RGMII receive
+lower left or lower right corner, with its elastic FIFOs and decoder tables in the block RAM rows
+beside its pins (46 and 70 on the left, 70 and 82 on the right). The HyperRAM controller sits under bank 0, and the register bus, the RGMII receive
 path, the host port and the transmitter sit under bank 1, where their I/O registers are.
 
 The DSP units have no pins and go where their hard blocks are. The accumulators take 59 of
@@ -196,9 +196,10 @@ from rows 22 and 46 in the upper half, and the combining engines share the top r
 host port, which takes their reports. The multipliers are the tightest resource. The extractors
 hold 64 of the 134 multipliers in use and spread over all three rows, so a product register can
 land far from its block, as on the met DSP path of seed 2, which runs from the mixer operand of
-extractor 4 at (108,59) to its multiplier at (27,58). A region would not shorten that path,
-because no row has room for all eight extractors' blocks together. Forming the products inside
-the blocks' own registers does.
+extractor 4 at (108,59) to its multiplier at (27,58). The 64 extractor multipliers do not fit
+in one row of 52, so no rectangle keeps every extractor beside its blocks. The routed records
+point instead at forming the products in the blocks' own registers, as commit 6bf6280 does for
+the correlation products. No region was tried for the extractors.
 
 The flash controller sits with the register bus at the top of the die, while its pins are on
 bank 8 at the bottom. Its SPI data registers at (49,17) and (45,17) are more than 100 tiles from
@@ -239,17 +240,57 @@ Region constraints
 
 nextpnr-ecp5 takes regions through a Python script run before placement
 (``ctx.createRectangularRegion`` and ``ctx.constrainCellToRegion``). ``constraints/regions.py``
-holds the one region that a routed path justifies. It keeps the link logic of the left side
-(``left.core`` and the four elastic FIFOs, 8,000 cells with their carry chains) in the rectangle
-``x`` 2 to 32, ``y`` 44 to 93, which holds the bank 6 pins and block RAM rows 46, 70 and 82. The
-link side's readers and synchronizers in the DSP domain stay free, so that the DSP paths out of
-them are not stretched. No region is set for the right side or the DSP units, because no routed
-path of theirs points at a spread that a rectangle would cure.
+holds the regions that the routed miss of seed 4 points at. Each keeps the link logic of one
+side (``left.core`` or ``right.core`` and the four elastic FIFOs, about 7,200 cells with their
+carry chains) in a rectangle that holds the side's pins and block RAM rows 46, 70 and 82:
+``x`` 2 to 32 on the left and 94 to 124 on the right, ``y`` 44 to 93 on both. The readers and
+synchronizers of the DSP domain stay free, so that the DSP paths out of them are not stretched.
 
-The region is not part of the committed flow. ``flow/pnr.sh`` reads it only when you pass it:
+The regions are a proposal and not part of the committed flow, because no seed has met every
+clock with them. ``flow/pnr.sh`` reads them only when you pass them:
 
 ::
 
    PNR_OPTIONS="--pre-place constraints/regions.py" bash flow/pnr.sh <netlist> constraints/prach.lpf <folder> 4
 
-The record ``runs/pnr-09-floorplan`` gives the routed result of seed 4 with the region.
+Seed 4 was routed twice with them (``runs/pnr-09-floorplan``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Seed 4
+     - Without regions
+     - Left side only
+     - Both sides
+   * - ``clk_left`` (MHz)
+     - 116.55, missed
+     - not finished
+     - 133.46
+   * - ``clk_right`` (MHz)
+     - 124.60
+     - not finished
+     - 130.46
+   * - ``clk_dsp`` (MHz)
+     - 103.30
+     - not finished
+     - 78.51, missed
+   * - ``clk_hram`` (MHz)
+     - 120.63
+     - not finished
+     - 92.49, missed
+
+With the left region alone the placer moved the right side from its pins to ``x`` 56 to 87, and
+router1 had not finished after more than 5,800 s. With both regions both link clocks meet, but
+the rest of the placement moves. The occasion scheduler lands at the bottom edge, and the DSP
+clock is then limited by a path from the scheduler at (52,90) through its slot start into the
+capture writer, which crosses the die three times between rows 33 and 90 and ends at (66,11),
+with 11.44 ns of routing. The register bus moves to the right end of the
+top edge, so the HyperRAM reset from its bridge at (122,4) reaches the controller at (6,2)
+through 4.72 ns of routing in the half cycle to the falling edge. No region is set for the
+DSP units, because the paths that limit them run from fabric registers into multipliers, which
+the change of section `Placement by unit`_ addresses.
+
+A region that keeps the scheduler and the register bus where seed 2 places them would answer
+both new paths, but it has not been tried, and every region moves the rest of the placement,
+so it must be shown on routed seeds before it joins the flow.

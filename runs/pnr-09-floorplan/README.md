@@ -37,26 +37,63 @@ stays beside its pins at rows 83 to 86, while its deskew, framing and writer spr
 to 69 and its elastic FIFO sits at (29,53). That is the path on which seed 4 misses the left
 link clock in `runs/pnr-08-fifth-image` (2.02 ns logic, 6.57 ns routing, 116.55 MHz).
 
-## Left link region, seed 4
+## Link regions, seed 4
 
 ```
-PNR_OPTIONS="--pre-place constraints/regions.py" bash flow/pnr.sh prach_top.json constraints/prach.lpf <folder> 4
+PNR_OPTIONS="--pre-place <script>" bash flow/pnr.sh prach_top.json constraints/prach.lpf <folder> 4
 ```
 
-`constraints/regions.py` keeps `left.core` and the four elastic FIFOs of the left side, 7,166
-cells with their carry chains, in `x` 2 to 32, `y` 44 to 93. The left side then lands at rows 59
-to 91, but the placement as a whole changes: the right link side moves from its pins to `x` 56
-to 87, the combining engines take the lower right corner and the register bus moves to the
-middle of the die (`placement_seed4_left_region.png`). The estimates after placement:
+The first run kept `left.core` and the four elastic FIFOs of the left side, 7,166 cells with
+their carry chains, in `x` 2 to 32, `y` 44 to 93 (the first region of `constraints/regions.py`).
+The left side then lands at rows 59 to 91, but the placement as a whole changes: the right link
+side moves from its pins to `x` 56 to 87, the combining engines take the lower right corner
+and the register bus moves to the middle of the die (`placement_seed4_left_region.png`). Router1
+had 12,000 arcs open after 5,900 s, with batches of 80 to 170 s and no progress in the last
+1,300 s, and the run was stopped, so it counts as failed.
 
-| Clock | Seed 4 | Seed 4, left region |
-|---|---|---|
-| `clk_dsp` | 81.92 | 63.10 |
-| `clk_host` | 101.51 | 80.68 |
-| `clk_left` | 95.72 | 130.17 |
-| `clk_right` | 101.83 | 99.62 |
-| `rgmii_rxc` | 116.65 | 127.02 |
-| `clk_hram` | 94.88 | 64.52 |
+The second run added the mirror region for the right side, 7,202 cells in `x` 94 to 124, `y` 44
+to 93, which is `constraints/regions.py` as committed (`placement_seed4_link_regions.png`).
+Router1 finished in 3,965 s, with no hold violation and every crossing inside its bound, and
+`flow/pnr.sh` drew the picture and then failed the stage on the two missed clocks.
 
-The estimates of seed 2 (67.72 MHz on the DSP clock, 108.12 on the host clock) are as low as
-these, and seed 2 routes to 94.46 and 146.03 MHz, so they do not decide the outcome.
+| Clock | Target | Seed 4 (`runs/pnr-08-fifth-image`) | Seed 4, both link regions |
+|---|---|---|---|
+| `clk_dsp` | 92.17 | 103.30 | 78.51 miss |
+| `clk_host` | 125 | 133.48 | 131.11 |
+| `clk_left` | 120 | 116.55 miss | 133.46 |
+| `clk_right` | 120 | 124.60 | 130.46 |
+| `rgmii_rxc` | 125 | 167.34 | 193.84 |
+| `clk_hram` | 100 | 120.63 | 92.49 miss |
+
+Both link clocks now meet, and the left link's limit is a lane aligner's realign decision,
+which stays inside the region. The two misses come from units that the regions pushed away:
+
+```
+Info: Critical path report for clock '$glbnet$clk_dsp' (posedge -> posedge):
+Info:   clk-to-q  0.40  0.40 Source scheduler.sampling_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.Q
+Info:    routing  2.89  5.56 Net slot_start (67,89) -> (68,33)
+Info:    routing  2.72  8.46 Net capture.writer.reg_rdata_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_A_D[1] (68,33) -> (68,81)
+Info:    routing  3.63  12.27 Net capture.writer.state_TRELLIS_FF_Q_DI_LUT4_Z_2_C_LUT4_D_Z[1] (68,81) -> (66,11)
+Info: 1.29 ns logic, 11.44 ns routing
+Info: Critical path report for clock '$glbnet$clk_hram' (posedge -> negedge):
+Info:   clk-to-q  0.40  0.40 Source bus.hram_bridge.target_rst_TRELLIS_FF_Q.Q
+Info:    routing  4.72  5.12 Net rst_hram (122,4) -> (6,2)
+Info: 0.68 ns logic, 4.72 ns routing
+```
+
+The scheduler moved from the top of the die (rows 11 to 28 on seed 2) to the bottom edge, so
+its slot start crosses the die on its way to the capture writer. The register bus moved to the
+right end of the top edge, so the HyperRAM reset from its bridge reaches the controller under
+bank 0 only after 4.72 ns, in the half cycle to the falling edge of the HyperRAM clock.
+
+The regions stay a proposal and out of the committed flow. A region for the scheduler and the
+register bus would answer both paths, but it was not run. Seeds 1, 2 and 3 were not run with
+the regions.
+
+## Not checked
+
+- nextpnr does not time the pin paths, so the flash SPI registers at (49,17) and (45,17), more
+  than 100 tiles from their pins at (11,95) on seed 2, are checked only against the assumed
+  figures of the SPI budget (floorplan, section Placement by unit).
+- The placement-only runs give post-placement estimates only. The routed figures of seeds 2 and
+  4 without regions are those of `runs/pnr-08-fifth-image`.
