@@ -36,8 +36,8 @@ MULT18X18D with 26 ALU54B. The four PLLs sit in the corners.
      - 4 and 94, at ``x`` 1 and 125
      - 4 EHXPLLL
    * - Logic
-     - every other row, ``x`` 2 to 124
-     - 83,640 LUT4 and flip-flops
+     - all other rows, ``x`` 2 to 124
+     - 83,640 LUT4 and 83,640 flip-flops
 
 Block RAM rows 70 and 82 are the only pair of hard-block rows with no multiplier row between
 them, so a unit that needs many block RAMs close together is best placed across them.
@@ -186,9 +186,10 @@ record shows every tile coloured by the unit that holds most of its cells.
      - none
 
 The units follow their pins where they have any. Each link side sits against its bank in the
-lower left or lower right corner, with its elastic FIFOs and decoder tables in the block RAM rows
-beside its pins (46 and 70 on the left, 70 and 82 on the right). The HyperRAM controller sits under bank 0, and the register bus, the RGMII receive
-path, the host port and the transmitter sit under bank 1, where their I/O registers are.
+lower left or lower right corner, with its elastic FIFOs and decoder tables in the block RAM
+rows beside its pins (46 and 70 on the left, 70 and 82 on the right). The HyperRAM controller
+sits under bank 0, and the register bus, the RGMII receive path, the host port and the
+transmitter sit under bank 1, where their I/O registers are.
 
 The DSP units have no pins and go where their hard blocks are. The accumulators take 59 of
 their 64 block RAMs from rows 70 and 82 along the bottom edge, the extractors take 46 of theirs
@@ -203,7 +204,7 @@ the correlation products. No region was tried for the extractors.
 
 The flash controller sits with the register bus at the top of the die, while its pins are on
 bank 8 at the bottom. Its SPI data registers at (49,17) and (45,17) are more than 100 tiles from
-the pins at (11,95), which the routed run does not time. *PRACH receiver specification*, section
+the pins at (11,95), and no run times that distance. *PRACH receiver specification*, section
 SPI timing, assumes 2 to 6 ns from the output register to the pin and 3 ns from the pin to the
 input register. The read data keeps 10 ns of margin, so a pin path of up to 13 ns still meets
 it, but the assumed figures are not shown by any run.
@@ -215,8 +216,9 @@ Seed 4 misses the left link clock (116.55 MHz against 120) on the path from the 
 of antenna 2 into the write enables of its elastic FIFO, with 2.02 ns of logic and 6.57 ns of
 routing. The placement of seed 4 shows why. The accumulators take the lower left corner with 55
 block RAMs in rows 70 and 82, so the left link side is pushed up to ``y`` 38 to 67, away from
-the pins of antennas 2 and 3 at ``y`` 83 to 92. Antenna 2's lane logic stays by its pins, while
-its deskew and framing stretch over ``y`` 41 to 69 and its elastic FIFO ends up at (29,53).
+the pins of antennas 2 and 3 at ``y`` 83 to 92. Antenna 2's lane aligners reach from its pins
+up to row 62, its deskew and framing stretch over ``y`` 41 to 69 and its elastic FIFO ends up
+at (29,53).
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +233,7 @@ its deskew and framing stretch over ``y`` 41 to 69 and its elastic FIFO ends up 
    * - Deskew, framing and writer
      - ``x`` 7 to 19, ``y`` 65 to 81
      - ``x`` 21 to 29, ``y`` 41 to 69
-   * - Elastic FIFO, middle
+   * - Elastic FIFO, median position
      - (15,75)
      - (29,53)
 
@@ -285,9 +287,9 @@ router1 had not finished after more than 5,800 s. With both regions both link cl
 the rest of the placement moves. The occasion scheduler lands at the bottom edge, and the DSP
 clock is then limited by a path from the scheduler at (52,90) through its slot start into the
 capture writer, which crosses the die three times between rows 33 and 90 and ends at (66,11),
-with 11.44 ns of routing. The register bus moves to the right end of the
-top edge, so the HyperRAM reset from its bridge at (122,4) reaches the controller at (6,2)
-through 4.72 ns of routing in the half cycle to the falling edge. No region is set for the
+with 11.44 ns of routing. The register bus moves to the right end of the top edge, so the
+HyperRAM reset from its bridge at (122,4) reaches the controller at (6,2) through 4.72 ns of
+routing in the half cycle to the falling edge. No region is set for the
 DSP units, because the paths that limit them run from fabric registers into multipliers, which
 the change of section `Placement by unit`_ addresses.
 
