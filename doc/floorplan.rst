@@ -36,8 +36,8 @@ MULT18X18D with 26 ALU54B. The four PLLs sit in the corners.
      - 4 and 94, at ``x`` 1 and 125
      - 4 EHXPLLL
    * - Logic
-     - every other row, ``x`` 2 to 124
-     - 83,640 LUT4 and flip-flops
+     - all other rows, ``x`` 2 to 124
+     - 83,640 LUT4 and 83,640 flip-flops
 
 Block RAM rows 70 and 82 are the only pair of hard-block rows with no multiplier row between
 them, so a unit that needs many block RAMs close together is best placed across them.
@@ -86,8 +86,8 @@ pins of one bank sit on one edge, so the table gives the stretch of that edge th
 Placement by unit
 =================
 
-The table gives the middle 80% of each unit's logic cells on both axes and the hard blocks it
-uses in each row, for the placement of seed 2. The picture ``placement_seed2.png`` of the
+The table counts each unit's LUT and flip-flop cells, gives the middle 80% of them on both axes
+and counts the hard blocks that it uses in each row, for the placement of seed 2. The picture ``placement_seed2.png`` of the
 record shows every tile coloured by the unit that holds most of its cells.
 
 .. list-table::
@@ -179,16 +179,17 @@ record shows every tile coloured by the unit that holds most of its cells.
      - 2, 0, 0, 0
      - none
    * - HyperRAM controller
-     - 1,016
-     - 3 to 18
+     - 979
+     - 3 to 17
      - 2 to 14
      - none
      - none
 
 The units follow their pins where they have any. Each link side sits against its bank in the
-lower left or lower right corner, with its elastic FIFOs in the block RAM rows 46 and 70 beside
-the pins. The HyperRAM controller sits under bank 0, and the register bus, the RGMII receive
-path, the host port and the transmitter sit under bank 1, where their I/O registers are.
+lower left or lower right corner, with its elastic FIFOs and decoder tables in the block RAM
+rows beside its pins (46 and 70 on the left, 70 and 82 on the right). The HyperRAM controller
+sits under bank 0, and the register bus, the RGMII receive path, the host port and the
+transmitter sit under bank 1, where their I/O registers are.
 
 The DSP units have no pins and go where their hard blocks are. The accumulators take 59 of
 their 64 block RAMs from rows 70 and 82 along the bottom edge, the extractors take 46 of theirs
@@ -196,13 +197,14 @@ from rows 22 and 46 in the upper half, and the combining engines share the top r
 host port, which takes their reports. The multipliers are the tightest resource. The extractors
 hold 64 of the 134 multipliers in use and spread over all three rows, so a product register can
 land far from its block, as on the met DSP path of seed 2, which runs from the mixer operand of
-extractor 4 at (108,59) to its multiplier at (27,58). A region would not shorten that path,
-because no row has room for all eight extractors' blocks together. Forming the products inside
-the blocks' own registers does.
+extractor 4 at (108,59) to its multiplier at (27,58). The 64 extractor multipliers do not fit
+in one row of 52, so no rectangle keeps every extractor beside its blocks. The routed records
+point instead at forming the products in the blocks' own registers, as commit 6bf6280 does for
+the correlation products. No region was tried for the extractors.
 
 The flash controller sits with the register bus at the top of the die, while its pins are on
 bank 8 at the bottom. Its SPI data registers at (49,17) and (45,17) are more than 100 tiles from
-the pins at (11,95), which the routed run does not time. *PRACH receiver specification*, section
+the pins at (11,95), and no run times that distance. *PRACH receiver specification*, section
 SPI timing, assumes 2 to 6 ns from the output register to the pin and 3 ns from the pin to the
 input register. The read data keeps 10 ns of margin, so a pin path of up to 13 ns still meets
 it, but the assumed figures are not shown by any run.
@@ -214,8 +216,9 @@ Seed 4 misses the left link clock (116.55 MHz against 120) on the path from the 
 of antenna 2 into the write enables of its elastic FIFO, with 2.02 ns of logic and 6.57 ns of
 routing. The placement of seed 4 shows why. The accumulators take the lower left corner with 55
 block RAMs in rows 70 and 82, so the left link side is pushed up to ``y`` 38 to 67, away from
-the pins of antennas 2 and 3 at ``y`` 83 to 92. Antenna 2's lane logic stays by its pins, while
-its deskew and framing stretch over ``y`` 41 to 69 and its elastic FIFO ends up at (29,53).
+the pins of antennas 2 and 3 at ``y`` 83 to 92. Antenna 2's lane aligners reach from its pins
+up to row 62, its deskew and framing stretch over ``y`` 41 to 69 and its elastic FIFO ends up
+at (29,53).
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +233,7 @@ its deskew and framing stretch over ``y`` 41 to 69 and its elastic FIFO ends up 
    * - Deskew, framing and writer
      - ``x`` 7 to 19, ``y`` 65 to 81
      - ``x`` 21 to 29, ``y`` 41 to 69
-   * - Elastic FIFO, middle
+   * - Elastic FIFO, median position
      - (15,75)
      - (29,53)
 
@@ -239,17 +242,57 @@ Region constraints
 
 nextpnr-ecp5 takes regions through a Python script run before placement
 (``ctx.createRectangularRegion`` and ``ctx.constrainCellToRegion``). ``constraints/regions.py``
-holds the one region that a routed path justifies. It keeps the link logic of the left side
-(``left.core`` and the four elastic FIFOs, 8,000 cells with their carry chains) in the rectangle
-``x`` 2 to 32, ``y`` 44 to 93, which holds the bank 6 pins and block RAM rows 46, 70 and 82. The
-link side's readers and synchronizers in the DSP domain stay free, so that the DSP paths out of
-them are not stretched. No region is set for the right side or the DSP units, because no routed
-path of theirs points at a spread that a rectangle would cure.
+holds the regions that the routed miss of seed 4 points at. Each keeps the link logic of one
+side (``left.core`` or ``right.core`` and the four elastic FIFOs, about 7,200 cells with their
+carry chains) in a rectangle that holds the side's pins and block RAM rows 46, 70 and 82:
+``x`` 2 to 32 on the left and 94 to 124 on the right, ``y`` 44 to 93 on both. The readers and
+synchronizers of the DSP domain stay free, so that the DSP paths out of them are not stretched.
 
-The region is not part of the committed flow. ``flow/pnr.sh`` reads it only when you pass it:
+The regions are a proposal and not part of the committed flow, because no seed has met every
+clock with them. ``flow/pnr.sh`` reads them only when you pass them:
 
 ::
 
    PNR_OPTIONS="--pre-place constraints/regions.py" bash flow/pnr.sh <netlist> constraints/prach.lpf <folder> 4
 
-The record ``runs/pnr-09-floorplan`` gives the routed result of seed 4 with the region.
+Seed 4 was routed twice with them (``runs/pnr-09-floorplan``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Seed 4
+     - Without regions
+     - Left side only
+     - Both sides
+   * - ``clk_left`` (MHz)
+     - 116.55, missed
+     - not finished
+     - 133.46
+   * - ``clk_right`` (MHz)
+     - 124.60
+     - not finished
+     - 130.46
+   * - ``clk_dsp`` (MHz)
+     - 103.30
+     - not finished
+     - 78.51, missed
+   * - ``clk_hram`` (MHz)
+     - 120.63
+     - not finished
+     - 92.49, missed
+
+With the left region alone the placer moved the right side from its pins to ``x`` 56 to 87, and
+router1 had not finished after more than 5,800 s. With both regions both link clocks meet, but
+the rest of the placement moves. The occasion scheduler lands at the bottom edge, and the DSP
+clock is then limited by a path from the scheduler at (52,90) through its slot start into the
+capture writer, which crosses the die three times between rows 33 and 90 and ends at (66,11),
+with 11.44 ns of routing. The register bus moves to the right end of the top edge, so the
+HyperRAM reset from its bridge at (122,4) reaches the controller at (6,2) through 4.72 ns of
+routing in the half cycle to the falling edge. No region is set for the
+DSP units, because the paths that limit them run from fabric registers into multipliers, which
+the change of section `Placement by unit`_ addresses.
+
+A region that keeps the scheduler and the register bus where seed 2 places them would answer
+both new paths, but it has not been tried, and every region moves the rest of the placement,
+so it must be shown on routed seeds before it joins the flow.
