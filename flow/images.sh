@@ -15,15 +15,26 @@ python3 flow/flash_layout.py --check --json "$out/layout.json"
 working=$(python3 -c "import json, sys; print(hex(json.load(open(sys.argv[1]))['working']))" "$out/layout.json")
 
 # Place and route both images side by side
-echo "placing and routing the working and fallback images, seed $seed"
+# The folder name carries the netlist hash, so an image routed before is taken again.
 status=0
-bash flow/pnr.sh "$working_netlist" "$lpf" "$out/working" "$seed" > "$out/working.log" 2>&1 &
-working_job=$!
-bash flow/pnr.sh "$fallback_netlist" "$lpf" "$out/fallback" "$seed" > "$out/fallback.log" 2>&1 &
-fallback_job=$!
-wait "$working_job" || status=1
-wait "$fallback_job" || status=1
-tail -n 20 "$out/working.log" "$out/fallback.log"
+jobs=()
+for image in working fallback; do
+  if [[ -f "$out/$image/done" ]]; then
+    echo "the $image image is routed already in $out/$image"
+    continue
+  fi
+  netlist=$working_netlist
+  [[ $image == fallback ]] && netlist=$fallback_netlist
+  echo "placing and routing the $image image, seed $seed"
+  bash flow/pnr.sh "$netlist" "$lpf" "$out/$image" "$seed" > "$out/$image.log" 2>&1 &
+  jobs+=("$!")
+done
+for job in "${jobs[@]}"; do
+  wait "$job" || status=1
+done
+for image in working fallback; do
+  [[ -f "$out/$image.log" ]] && tail -n 20 "$out/$image.log"
+done
 if (( status != 0 )); then
   echo "an image failed placement, routing or timing, see $out/working.log and $out/fallback.log"
   exit 1
@@ -36,3 +47,12 @@ ecppack --compress --bootaddr "$working" "$out/fallback/prach_top.config" "$out/
 # Assemble the flash image with its validity record
 python3 flow/flash_layout.py --check --fallback-bit "$out/fallback.bit" --working-bit "$out/working.bit" \
   --image "$out/flash.bin"
+
+# Read the boot address and the record back and write the summary
+python3 flow/check_images.py --layout "$out/layout.json" --working-bit "$out/working.bit" \
+  --fallback-bit "$out/fallback.bit" --image "$out/flash.bin" --out "$out/images.md"
+for image in working fallback; do
+  echo "$image image timing"
+  cat "$out/$image/summary.md"
+done >> "$out/images.md"
+echo "summary in $out/images.md"
