@@ -29,6 +29,7 @@ for variant in four_state mutant; do
   [[ $variant == mutant ]] && netlist=$out/mutant_netlist.v
   {
     echo "+timescale+1ps/1fs"
+    echo "+define+NETLIST_CELLS"
     echo "+incdir+$datdir/ecp5"
     echo "+incdir+$out"
     echo "$netlist"
