@@ -33,7 +33,7 @@ PACK_DIR := build/pack/$(SYNTH_HASH)-$(call hash,$(LPF) flow/check_lpf.py flow/c
 PNR_DIR  := build/pnr/$(SYNTH_HASH)-$(call hash,$(LPF) flow/pnr.sh flow/timing_summary.py)
 PNR7_DIR := build/pnr7/$(SYNTH_HASH)-$(call hash,$(LPF) flow/pnr.sh flow/timing_summary.py)
 
-.PHONY: synth-fallback pack-fallback images four-state
+.PHONY: synth-fallback pack-fallback images four-state netlist-smoke
 .PHONY: test full lint docs hold-probe mutation benches bench-check model-tests top-bench synth util netlist-verilog pack pnr pnr-seeds pnr-grade7 ooc pinplan clean-build
 .PHONY: $(addprefix bench-,$(BENCHES))
 
@@ -116,13 +116,16 @@ netlist-verilog: $(SYNTH_DIR)/$(TOP)_netlist.v
 $(SYNTH_DIR)/$(TOP)_netlist.v: $(NETLIST)
 	yosys -q -p "read_json $(NETLIST); write_verilog -noattr $@"
 
-# Four-state run of the netlist, outside CI
+# Release runs on the netlist, outside CI
 # Icarus needs the generated packages ahead of the packages that import them.
 ICARUS_RTL := $(filter rtl/generated/%,$(RTL_PKG)) $(filter-out rtl/generated/%,$(RTL_PKG)) \
               $(filter-out $(RTL_PKG),$(RTL_SRC)) $(SIM_ECP5)
 
 four-state: $(SYNTH_DIR)/$(TOP)_netlist.v
 	bash tb/netlist/four_state.sh $(NETLIST) $< build/four-state/$(SYNTH_HASH) $(ICARUS_RTL)
+
+netlist-smoke: $(SYNTH_DIR)/$(TOP)_netlist.v
+	python3 tb/top/run.py short --netlist $< --jobs 1 --timeout 14400 --cases $$(python3 tb/netlist/shortest_case.py)
 
 # Fallback image
 # The same sources and script with FALLBACK=1, which read_slang takes from files.f as a

@@ -3,11 +3,15 @@
 #include "pin_model.h"
 #include "readout_model.h"
 #include "reset_model.h"
+#ifndef NETLIST_MODEL
 #include "flash_model.h"
+#endif
 
 #include "mdio_model.h"
 #include "hyperram_model.h"
 
+#include <cstdio>
+#include <cstdlib>
 #include <sys/stat.h>
 
 namespace {
@@ -69,6 +73,13 @@ std::vector<std::unique_ptr<PinModel>> make_models(const BenchLink& link) {
   if (file_exists(link.case_dir + "/hyperram.txt")) models.push_back(std::make_unique<HyperRamModel>(link));
   if (file_exists(link.case_dir + "/readout.txt")) models.push_back(std::make_unique<ReadoutModel>(link));
   if (file_exists(link.case_dir + "/reset_sweep.txt")) models.push_back(std::make_unique<ResetSweep>(link));
+#ifndef NETLIST_MODEL
   if (file_exists(link.case_dir + "/flash.txt")) models.push_back(std::make_unique<FlashModel>(link));
+#else
+  if (file_exists(link.case_dir + "/flash.txt")) {
+    std::fprintf(stderr, "FAIL the flash model needs the RTL and cannot run on a netlist\n");
+    std::exit(1);
+  }
+#endif
   return models;
 }

@@ -45,8 +45,23 @@ def digest(paths, extra=""):
     return sha.hexdigest()[:16]
 
 
-def sources(extra):
+def yosys_datdir():
+    return Path(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True, check=True).stdout.strip())
+
+
+def netlist_sources(netlist):
+    """A synthesized netlist with the installed cell models, read where they lie, and the project's
+    models of the cells that those leave out."""
+    datdir = yosys_datdir()
+    cells = [datdir / "ecp5" / "common_sim.vh", datdir / "ecp5" / "ccu2c_sim.vh", datdir / "simcells.v"]
+    models = sorted(ROOT.glob("sim/ecp5/*.v")) + sorted(ROOT.glob("sim/netlist/*.v"))
+    return [Path(netlist).resolve()] + cells + models
+
+
+def sources(extra, netlist=None):
     """RTL with the generated package first, then the other packages, the modules and the models."""
+    if netlist:
+        return netlist_sources(netlist) + [Path(p).resolve() for p in extra]
     generated = sorted((ROOT / "rtl" / "generated").glob("*_pkg.sv"))
     packages = [p for p in sorted(ROOT.glob("rtl/*/*_pkg.sv")) if p not in generated]
     modules = [p for p in sorted(ROOT.glob("rtl/*/*.sv")) if not p.name.endswith("_pkg.sv")]
@@ -55,9 +70,12 @@ def sources(extra):
     return generated + packages + modules + models + checks + [Path(p).resolve() for p in extra]
 
 
-def build(extra, threads, trace, coverage, parameters=None):
-    files = sources(extra)
+def build(extra, threads, trace, coverage, parameters=None, netlist=None):
+    files = sources(extra, netlist)
     flags = list(VERILATOR)
+    if netlist:
+        # The flash model reads internal nets that a flat netlist does not keep
+        flags += ["-CFLAGS", "-DNETLIST_MODEL", "+define+NETLIST_CELLS", f"-I{yosys_datdir() / 'ecp5'}"]
     for name, value in sorted((parameters or {}).items()):
         flags += [f"-G{name}={int(value)}"]
     if threads > 1:
@@ -235,6 +253,7 @@ def main():
     parser.add_argument("--trace", action="store_true", help="build with FST tracing (+trace=FILE to dump)")
     parser.add_argument("--coverage", action="store_true", help="build with line coverage and report it for rtl/")
     parser.add_argument("--extra-source", action="append", default=[], help="one more source file for the model")
+    parser.add_argument("--netlist", type=Path, help="synthesized Verilog netlist to run in place of the RTL")
     parser.add_argument("--plusarg", action="append", default=[], help="plusarg passed to every run")
     parser.add_argument("--timeout", type=int, default=5400, help="seconds per run")
     args = parser.parse_args()
@@ -266,7 +285,7 @@ def main():
     log(f"{args.set} set, {len(paths)} cases, {len(variants)} model variants, generating stimulus")
     with ThreadPoolExecutor(max_workers=len(paths) + len(variants)) as pool:
         model_jobs = {key: pool.submit(build, args.extra_source, args.threads, args.trace, args.coverage,
-                                       json.loads(key)) for key in variants}
+                                       json.loads(key), args.netlist) for key in variants}
         stimulus_jobs = [pool.submit(stimulus, path, args.set) for path in paths]
         binaries = {key: job.result() for key, job in model_jobs.items()}
         binary = None if None in binaries.values() else binaries["{}"]

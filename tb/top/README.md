@@ -228,6 +228,7 @@ those checks.
 | `--threads N` | Verilator threads per run |
 | `--trace` | Build with FST tracing |
 | `--coverage` | Build with line coverage, merge the runs and print the share of `rtl/` lines hit |
+| `--netlist FILE` | Build the synthesized Verilog netlist in place of the RTL, without the bound checks and the flash model (`make netlist-smoke`) |
 | `--plusarg +NAME=VALUE` | Pass a plusarg to every run |
 
 | Plusarg | Meaning |
