@@ -33,7 +33,7 @@ PACK_DIR := build/pack/$(SYNTH_HASH)-$(call hash,$(LPF) flow/check_lpf.py flow/c
 PNR_DIR  := build/pnr/$(SYNTH_HASH)-$(call hash,$(LPF) flow/pnr.sh flow/timing_summary.py)
 PNR7_DIR := build/pnr7/$(SYNTH_HASH)-$(call hash,$(LPF) flow/pnr.sh flow/timing_summary.py)
 
-.PHONY: synth-fallback pack-fallback images four-state netlist-smoke
+.PHONY: synth-fallback pack-fallback images four-state netlist-smoke coverage
 .PHONY: test full lint docs hold-probe mutation benches bench-check model-tests top-bench synth util netlist-verilog pack pnr pnr-seeds pnr-grade7 ooc pinplan clean-build
 .PHONY: $(addprefix bench-,$(BENCHES))
 
@@ -126,6 +126,11 @@ four-state: $(SYNTH_DIR)/$(TOP)_netlist.v
 
 netlist-smoke: $(SYNTH_DIR)/$(TOP)_netlist.v
 	python3 tb/top/run.py short --netlist $< --jobs 1 --timeout 14400 --cases $$(python3 tb/netlist/shortest_case.py)
+
+# Line coverage of the RTL by the short set, outside CI
+coverage:
+	python3 tb/top/run.py short --coverage --jobs 4
+	python3 tools/coverage_report.py build/tb_top/runs/short/coverage.info --out build/coverage/coverage.md
 
 # Fallback image
 # The same sources and script with FALLBACK=1, which read_slang takes from files.f as a
