@@ -277,8 +277,10 @@ in TC-MOD-02.
      - top, ``top_capture_full``, full set only
      - A capture of all 174 slots that a capture holds, which shows that the writes keep up
        with 92.16 MB/s for 87 ms without an overflow, then read-outs of the first and last
-       frames and of a range across a slot boundary in the middle. A Verilator run takes about
-       70 minutes and has not been run yet.
+       frames and of a range across a slot boundary in the middle, and a sweep of the whole
+       capture in 5,568 frames of 1,440 bytes, each compared byte for byte. The case runs 524
+       slots, so that the sweep ends inside it, and reads every link counter of the eight
+       antennas at its end, each of which must be 0.
      - CAP-FN-02, CAP-FN-03
    * - TC-CAP-01
      - capture
@@ -582,16 +584,123 @@ in TC-MOD-02.
      - Every live row of the planted-bug table, as section `Fault operators`_ describes.
      - none
    * - TC-FLW-09
-     - four-state run, outside CI
-     - A short Icarus run of the synthesized netlist with the cell models of the device, because
-       Icarus cannot compile the packed structures and streaming operators of the RTL. No
-       control output is unknown after reset.
+     - ``make four-state``, outside CI
+     - A short Icarus run of the synthesized netlist from power-up, as section `Release runs`_
+       describes. No control output is unknown after reset.
      - none
    * - TC-FLW-10
-     - top, coverage, at release
-     - The top-level bench with line coverage covers at least 90% of the RTL's lines, and its
+     - ``make coverage``, ``make netlist-smoke``, at release
+     - The short set with line coverage covers at least 90% of the RTL's lines, and the
        shortest case passes on the synthesized netlist.
      - none
+
+Release runs
+============
+
+A release needs five runs that CI does not make, because each takes from minutes to hours. Each
+is one make target that rebuilds its result from the committed files and the installed tools,
+takes the RTL from ``RTL_SRC`` and the cases from ``tests/cases``, and writes a short summary
+under ``build/`` for the run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Target
+     - Run
+     - Passes when
+   * - ``make top-full``
+     - Every case of the top-level bench at its full length, ``top_capture_full`` included
+     - Every case passes, or fails as ``tb/top/known_misses.txt`` lists it
+   * - ``make coverage``
+     - The short set with Verilator line coverage, merged over the cases and both model
+       variants, reported per folder of ``rtl/`` with the lines not reached in each folder
+       below the target (``build/coverage/coverage.md``)
+     - At least 90% of the lines of ``rtl/`` are hit
+   * - ``make netlist-smoke``
+     - The shortest short-set case that needs no RTL hierarchy (``top_delays`` today) on the flat
+       netlist that Yosys writes, built by Verilator with the cell models of the installed
+       Yosys where they lie and the project's models in ``sim/ecp5`` and ``sim/netlist``
+     - Every report frame equals the model's, as in the RTL run
+   * - ``make four-state``
+     - The four-state run of the netlist in Icarus described below (``summary.md``)
+     - No control output is unknown after reset, and the planted fault is found
+   * - ``make images``
+     - Both bitstreams routed on the committed seed, the flash image, and the checks of
+       ``flow/check_images.py`` (``images.md``)
+     - Both images meet timing, the fallback image boots the working region and the validity
+       record matches the working bitstream
+
+The netlist runs leave out the checks that are bound into the RTL hierarchy
+(``tb/top/*_checks.sv``) and the flash model, which reads internal nets, so a case that needs
+them cannot be the smoke case.
+
+Four-state run
+--------------
+
+Icarus 13 does not elaborate the RTL, so the run uses the synthesized netlist. The constructs
+that stop it are listed in the table below, each found after the one before it had been
+rewritten in a scratch copy. The run goes from power-up to 50 µs with the clocks of the board
+at their nominal rates, the lanes held at 0, the RGMII receive pins idle, ``flash_miso`` low,
+pull-ups on ``mdio`` and ``prog_n``, pull-downs on ``hram_rwds`` and ``hram_dq`` and one frame
+sync at 40 µs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Source
+     - Construct
+     - Icarus 13
+   * - ``rtl/top/dsp_core.sv``, line 319
+     - ``case (reg_addr) inside`` with value ranges
+     - Syntax error
+   * - ``rtl/link/link_decode.sv``, lines 171 to 183 and 193
+     - A function that returns an unpacked array type (``table_t``), called to set a
+       localparam
+     - Cannot evaluate the parameter
+   * - ``rtl/sched/occasion_sched.sv``, lines 309 to 330
+     - Member selects of an element of an array of packed structures with a loop index
+       (``result.occasion[o].enable``, ``data.threshold[n]``)
+     - Index must be constant, then an internal assertion ends elaboration
+
+Because elaboration ends at the third, the modules that Icarus would elaborate after
+``occasion_sched`` were not examined. The same loop-indexed member selects appear in
+``rtl/top/dsp_core.sv`` (lines 111 to 141).
+
+Every flip-flop must start unknown. The installed TRELLIS_FF model sets its output to the reset
+value at time 0, so the run replaces each TRELLIS_FF instance of the netlist by
+``FOUR_STATE_FF`` (``tb/netlist/four_state_ff.v``), which behaves the same but has no start
+value. The bench counts the unknown flip-flops 1 ps after power-up and fails unless all are
+unknown. The block and distributed RAMs that the design writes are set unknown at that time
+too, and so are the registers of the I/O register models. A RAM whose write port is tied off
+in the netlist is a ROM and keeps its contents, as the device does after configuration. The
+clock models (PLL, dividers, edge clock synchronizers, delay lines) keep their own start
+values.
+
+From 40 µs, by which time the top-level bench expects every domain out of reset, each control
+output below must be 0 or 1 at every change until the run ends. Data outputs are not checked,
+because their value is free while the control beside them is inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Interface
+     - Control outputs
+   * - RGMII transmit
+     - ``rgmii_txc``, ``rgmii_tx_ctl``
+   * - PHY management
+     - ``mdc``, the output enable of ``mdio``, ``phy_rst_n``
+   * - HyperRAM
+     - ``hram_ck``, ``hram_ck_n``, ``hram_cs_n``, ``hram_rst_n``, the output enables of
+       ``hram_rwds`` and of each bit of ``hram_dq``
+   * - Configuration flash
+     - ``flash_cs_n``, the flash clock at ``USRMCLKI``, ``flash_wp_n``, ``flash_hold_n``, the
+       output enable of the open-drain ``prog_n``
+
+The target also runs a mutant of the netlist in which the flip-flop that drives ``flash_cs_n``
+holds its own value and has no reset. The mutant must fail on ``flash_cs_n``.
 
 Resets alone
 ============
