@@ -76,6 +76,10 @@ def build(extra, threads, trace, coverage, parameters=None, netlist=None):
     if netlist:
         # The flash model reads internal nets that a flat netlist does not keep
         flags += ["-CFLAGS", "-DNETLIST_MODEL", "+define+NETLIST_CELLS", f"-I{yosys_datdir() / 'ecp5'}"]
+
+        # Compile the netlist model without optimization, which still takes about 100 minutes of
+        # CPU for its 240 MB of C++
+        flags[flags.index("-MAKEFLAGS") + 1] = "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
     for name, value in sorted((parameters or {}).items()):
         flags += [f"-G{name}={int(value)}"]
     if threads > 1:
