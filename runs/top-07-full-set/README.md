@@ -38,13 +38,34 @@ t = 101400.0 us, slot 202, 1259 frames, 21.2 us/s
 At that speed the sweep ends at about 253 ms and the case at 263 ms, about 3.5 hours of
 Verilator time after the 25 minutes of stimulus.
 
+## The cases that the full set runs longer
+
+The six cases whose full length exceeds their short length were run at full length at commit
+06b5934 (the same RTL), on two cores:
+
+```
+python3 tb/top/run.py full --cases delays drift noise roots square dspreset_report --jobs 2
+```
+
+| Case | Slots | Checks | Time | Worst latency |
+|---|---|---|---|---|
+| `delays` | 3 | 60 passed, 0 failed | 81 s | 98.222 µs |
+| `drift` | 3 | 60 passed, 0 failed | 97 s | 98.222 µs |
+| `noise` | 3 | 60 passed, 0 failed | 90 s | 98.222 µs |
+| `roots` | 3 | 62 passed, 0 failed | 90 s | 113.502 µs |
+| `square` | 3 | 60 passed, 0 failed | 88 s | 98.222 µs |
+| `dspreset_report` | 21 | 217 passed, 0 failed | 399 s | 98.446 µs |
+
+The model took 189 s to build, and the two checker mutants failed as they must (`9 passed, 0
+failed`). The other 18 cases run the same slots in the full set as in the short set, and all 18
+passed in the short set of `runs/top-08-coverage` at the same RTL. Their times there (four cases
+sharing one core, with coverage) are not those of a full-set run.
+
 ## Not shown
 
-- The sweep beyond 645,120 bytes, and the link counter reads at the end of the case, so CRC
-  and alignment errors are shown only through the bit-exact reports, not through the counters.
-- The other 24 cases of the full set were not run at full length here. Eighteen of them run the
-  same slots in the short set as in the full set. The five cases of three slots (`delays`,
-  `drift`, `noise`, `roots`, `square`) and `dspreset_report` (21 slots, four in the short set)
-  run longer in the full set.
+- The sweep beyond 645,120 bytes, and the link counter reads at the end of the capture case, so
+  CRC and alignment errors are shown only through the bit-exact reports, not through the
+  counters.
+- `make top-full` as one run. The capture case alone needs about four hours.
 - The bench does not read a sample count from the links, so the 30.72 Msps of each antenna is
   shown by the reports only.
