@@ -41,7 +41,7 @@ Verilator time after the 25 minutes of stimulus.
 ## The cases that the full set runs longer
 
 The six cases whose full length exceeds their short length were run at full length at commit
-06b5934 (the same RTL), on two cores:
+dcd352e (the same RTL), on two cores:
 
 ```
 python3 tb/top/run.py full --cases delays drift noise roots square dspreset_report --jobs 2

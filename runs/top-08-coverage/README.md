@@ -1,6 +1,7 @@
 # Line coverage of the short set, with the lines not reached
 
-`make coverage` was run at commit 3c620d9, whose RTL is that of d4193c1. It runs the short set
+`make coverage` was run from the files of commit ef158b4 with the target and the report script
+that commit 3c620d9 then added, on the RTL of d4193c1. It runs the short set
 of the top-level bench with Verilator line coverage and then `tools/coverage_report.py`, which
 fails below 90% of the lines of `rtl/` and lists the lines not reached in every folder below
 90%. The run was held to one core (`taskset -c 11 make coverage`, four cases side by side on
