@@ -1,14 +1,19 @@
 # Four-state run of the synthesized netlist
 
-The four-state run of the verification plan (TC-FLW-09) was made with `make four-state` from
-the files of commit 348acff, on netlist a42086f093efaa9e (the RTL of d4193c1), in Icarus Verilog
-13.0 with the cell models of Yosys 0.69 read from the installed data folder. The bench runs from
-power-up to 50 µs and checks every control output of the plan's table from 40 µs on. The target
-reported a failure at first, because it judged each run by its last line, which is the
-`$finish` message of Icarus. Commit ef158b4 judges the count line instead, and its judging was
-applied to the logs of this run. The same commit puts the C inputs of the MULT18X18D model
-under a define that the script sets, which leaves the simulated netlist as it was. The target
-was not run again at ef158b4.
+The four-state run of the verification plan (TC-FLW-09) was made with `make four-state` on
+netlist a42086f093efaa9e (the RTL of d4193c1), in Icarus Verilog 13.0 with the cell models of
+Yosys 0.69 read from the installed data folder. The bench runs from power-up to 50 µs and checks
+every control output of the plan's table from 40 µs on. The first run, from the files of commit
+348acff, reported a failure although both runs behaved as they must, because the target judged
+each run by its last line, which is the `$finish` message of Icarus. Commit ef158b4 judges the
+count line instead and keeps the C inputs of the MULT18X18D model under a define that the
+script sets. The target was then run again at commit 3a99003 and passed, with the same figures
+as the first run:
+
+```
+PASS mutant with a flash_cs_n flip-flop that holds its own value: FAIL flash_cs_n is x at 40.000 us
+| Run | 24 passed, 0 failed |
+```
 
 ## Why the netlist
 
