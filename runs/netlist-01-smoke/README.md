@@ -30,7 +30,7 @@ simulated 2140.7 us in 217.2 s, 9.9 us/s, 21378064 time steps
 ```
 
 All 16 report frames of slots 0 to 3 were equal to the model's byte for byte, with the same
-worst latency as the RTL (98.222 µs in the short set of `runs/top-08-coverage`). The runner then
+worst latency as the RTL (98.222 µs in the short set of `runs/top-10-coverage`). The runner then
 replayed the recorded frames against a corrupted expected frame and against a bound of 50 µs,
 and both failed as they must:
 

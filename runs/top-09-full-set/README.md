@@ -58,7 +58,7 @@ python3 tb/top/run.py full --cases delays drift noise roots square dspreset_repo
 
 The model took 189 s to build, and the two checker mutants failed as they must (`9 passed, 0
 failed`). The other 18 cases run the same slots in the full set as in the short set, and all 18
-passed in the short set of `runs/top-08-coverage` at the same RTL. Their times there (four cases
+passed in the short set of `runs/top-10-coverage` at the same RTL. Their times there (four cases
 sharing one core, with coverage) are not those of a full-set run.
 
 ## Not shown
