@@ -6,7 +6,7 @@ SHELL       := /bin/bash
 
 TOP    := prach_top
 DEVICE := --85k --package CABGA381 --speed 8
-SEED   := 2
+SEED   := 4
 LPF    := constraints/prach.lpf
 IODB   := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 

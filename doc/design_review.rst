@@ -131,7 +131,10 @@ them, request resets and read counters through host frames.
      - The fold is ruled out. Grade 7 starts from deeper pipelining and placement, under its
        own review.
      - TC-FLW-06
-     - Due at release 2.0.
+     - The release 1.0 netlist is routed on grade 7 as the starting point
+       (``runs/pnr-11-grade7-baseline``), and *PRACH receiver specification*, section Grade-7
+       release, plans the changes without the fold, each with its growth against a tenth. The
+       per-unit counts against release 1.0 are due at release 2.0.
    * - DR-10
      - Six multipliers per extractor leave a half-band of about 26 dB. The adjacent occasion
        folds onto the same bins, so a strong user there leaks into a weak occasion on the same

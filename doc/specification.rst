@@ -2070,9 +2070,10 @@ Resources
 =========
 
 The estimates are those of the requirements. The synthesized column comes from the synthesis of
-commit 3265a3e with ``synth_ecp5 -nowidelut`` and every instance kept as its own module. It
+the release 1.0 RTL (netlist c88b6b2da8c12b85, commit 3294208) with ``synth_ecp5 -nowidelut``
+and every instance kept as its own module. The top level's clocks and resets add 269 LUTs. It
 counts a LUT4 once, a carry cell twice and a LUT RAM cell six times, the logic cells each takes
-once packed. The flat netlist of the same commit holds 65,043 LUTs (78% of 83,640), 55,466
+once packed. The flat netlist of the same commit holds 65,498 LUTs (78% of 83,640), 55,250
 flip-flops (66%), 200 of the 208 blocks and 134 of the 156 multipliers. The units hold 52 more
 blocks than estimated because the extractors, the FFT cores and the link decoders keep tables and
 histories in block RAM that would otherwise cost logic cells. DR-10 gives every extractor 8
@@ -2098,61 +2099,61 @@ that needs more than that must trade logic for RAM elsewhere.
      - 5,600
      - 8
      - 0
-     - 9,818 LUTs, 12 RAMs, 0 multipliers
+     - 10,142 LUTs, 12 RAMs, 0 multipliers
    * - Occasion extractor
      - 8
      - 14,400
      - 8
      - 48
-     - 13,264 LUTs, 56 RAMs, 64 multipliers
+     - 13,256 LUTs, 56 RAMs, 64 multipliers
    * - Window buffer and FFT lane
      - 3
      - 8,400
      - 28
      - 24
-     - 7,564 LUTs, 25 RAMs, 24 multipliers
+     - 7,584 LUTs, 25 RAMs, 24 multipliers
    * - Spectrum accumulator
      - 4
      - 3,600
      - 64
      - 0
-     - 6,841 LUTs, 64 RAMs, 0 multipliers
+     - 6,864 LUTs, 64 RAMs, 0 multipliers
    * - Correlation lane
      - 3
      - 10,200
      - 12
      - 36
-     - 8,699 LUTs, 15 RAMs, 42 multipliers
+     - 8,769 LUTs, 15 RAMs, 42 multipliers
    * - Window-selection and combining engine
      - 2
      - 5,200
      - 16
      - 4
-     - 11,259 LUTs, 20 RAMs, 4 multipliers
+     - 11,215 LUTs, 20 RAMs, 4 multipliers
    * - Host port
      - 1
      - 2,600
      - 6
      - 0
-     - 6,168 LUTs, 6 RAMs, 0 multipliers
+     - 6,308 LUTs, 6 RAMs, 0 multipliers
    * - HyperRAM capture
      - 1
      - 2,200
      - 4
      - 0
-     - 1,847 LUTs, 2 RAMs, 0 multipliers
+     - 1,972 LUTs, 2 RAMs, 0 multipliers
    * - Occasion scheduler and tables
      - 1
      - 1,200
      - 2
      - 0
-     - 1,118 LUTs, 0 RAMs, 0 multipliers
+     - 1,107 LUTs, 0 RAMs, 0 multipliers
    * - Total
      -
      - 53,400
      - 148
      - 112
-     - 66,846 LUTs, 200 RAMs, 134 multipliers
+     - 67,486 LUTs, 200 RAMs, 134 multipliers
 
 Throughput
 ==========
@@ -2249,6 +2250,135 @@ frame, before the frame is offered to the transmit arbiter. A report waits at mo
 frame that is already on the pins, whose length does not change, so the wait stage keeps its
 figure.
 
+Grade-7 release
+===============
+
+Release 2.0 closes the same image on speed grade 7. It keeps every external rate, the pinout and
+the 150 µs limit, may change internal clocks and pipelining, grows no unit by more than a tenth
+and does not fold the accumulators (DR-09). This section is the plan for that work, to be
+reviewed before any of it is built. Its starting point is the release 1.0 netlist placed and
+routed with ``--speed 7`` (``make pnr-grade7``), recorded in ``runs/pnr-11-grade7-baseline``.
+
+Starting point
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 12 52
+
+   * - Clock
+     - Target (MHz)
+     - Grade 7, release netlist, seed 2
+     - Grade 7, fc5ccd4, seed 1
+     - Limiting path of the release netlist
+   * - DSP
+     - 92.17
+     - 80.89
+     - 73.51
+     - A half-band store of an extractor, its read address register to the register behind
+       the block RAM output, 9.47 ns of routing
+   * - Host
+     - 125
+     - 113.68
+     - 128.57
+     - The host block's flash address register into the flash controller's read word
+   * - Left link
+     - 120
+     - 108.17
+     - 114.22
+     - An antenna's deskew front into its elastic FIFO read enable, 7.12 ns of routing
+   * - Right link
+     - 120
+     - 123.27
+     - 112.17
+     - Met
+   * - RGMII receive
+     - 125
+     - 136.69
+     - 165.81
+     - Met
+   * - HyperRAM
+     - 100
+     - 122.14
+     - 106.89
+     - Met
+
+Seed 2 also exceeds one crossing bound. The host reset reaches the asynchronous clear of the
+left register bridge's reset synchronizer after 10.76 ns against the bound of 8.00 ns. Seed 1
+of the release netlist did not finish routing. Hold is met on both finished seeds.
+
+On the same seed the DSP clock of fc5ccd4 falls by about a fifth from grade 8 to grade 7, so
+every path that met grade 8 with less margin than that fails. The DSP-block products of this
+release raise the grade-7 DSP figure by 10% (release seed 2 against fc5ccd4 seed 1), and the DSP clock still needs 14% more, the left
+link clock 11% and the host clock 10%. Routing makes three quarters or more of every limiting
+path.
+
+Changes
+-------
+
+The DSP clock stays at 92.16 MHz. The three FFT lanes use 86% of it (section `Throughput`_), so
+a slower internal clock would need a fourth lane, which the growth limit rules out, and a faster
+one would make every path harder. The changes are pipelining and placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 18 20
+
+   * - Clock
+     - Change
+     - Latency
+     - Growth
+   * - DSP
+     - Form the FFT twiddle products of the window and correlation lanes in DSP-block registers
+       (``dsp_mult``), as release 1.0 does for the correlation, extractor and window-selection
+       products. The block's input register takes the place of the fabric operand register, so
+       the FFT latency can stay at 152 cycles; two cycles per twiddle stage are counted here in
+       case it cannot.
+     - up to 8 cycles (4 in the window FFT, 4 in the correlation IFFT), 0.087 µs
+     - none in LUTs, about 1,500 fewer fabric flip-flops
+   * - DSP
+     - Register every block RAM output that feeds logic in the DSP domain (the extractor's NCO
+       tables, the window selection's delay store, the accumulator and profile reads), and
+       place each half-band store's address register beside its block RAM.
+     - 1 cycle in the extractor, 1 in window selection, 1 in the accumulator read (5 to 6,
+       ACC-FN-04), 3 cycles, 0.033 µs
+     - no LUTs, about 1,100 flip-flops over four units
+   * - DSP
+     - Pipeline the accumulator read-modify-write and the noise-floor update by two stages each.
+       An address is revisited no sooner than 256 cycles later (DR-11), so no forwarding is
+       needed.
+     - 2 cycles at the accumulator, 2 in window selection, 0.043 µs
+     - accumulators about 300 LUTs against their limit of 686, window selection and combining
+       about 100 against 1,121
+   * - DSP
+     - Place each accumulator beside its block RAM row and each extractor beside its multipliers
+       with region constraints (*PRACH receiver floorplan*), shown to route before they are
+       taken.
+     - none
+     - none
+   * - Left and right link
+     - Register the deskew front into the elastic FIFO write (a register stage after each
+       antenna's deskew), and hold each link side in a region beside its pins. The trial of
+       *PRACH receiver floorplan* met both link clocks on grade 8 with regions, and the scheduler
+       and register bus must then get regions of their own.
+     - 1 link cycle, 0.008 µs
+     - link receivers about 0 LUTs and 300 flip-flops against their limit of 1,014 LUTs
+   * - Host
+     - Register the flash address in the flash controller before its read word select, and
+       the lost-report unit's cursor compare (the grade-7 limit of fc5ccd4).
+     - none in the report path
+     - about 40 LUTs against 631
+   * - Host to link
+     - Copy the host reset in the host domain beside each register bridge, so that the clear
+       of the bridge's reset synchronizer no longer crosses the die.
+     - none
+     - a few flip-flops
+
+The changes add at most 14 DSP cycles and one link cycle, 0.17 µs, so the latency bound rises
+from 130.741 µs to about 130.9 µs, 19 µs inside the 150 µs limit. Each unit stays well inside
+the tenth of its release 1.0 count (section `Resources`_). The accumulator fold of DR-09 is
+not needed for any of it.
+
 Decisions
 =========
 
@@ -2326,7 +2456,8 @@ parts that are not built yet.
   apart. After packing the image needs 83% of the logic cells, 96% of the block RAMs and 85% of
   the multipliers. Grade 7 is not run.
 * The combining loop alone on grade 8 reaches 124 to 138 MHz on four seeds, above the 123 MHz
-  target, and has not been run on grade 7.
+  target, and has not been run alone on grade 7. The whole image on grade 7 is the starting point
+  of section `Grade-7 release`_.
 * The HyperRAM read capture rests on assumed figures of the part, the PLL's 90° phase and the
   ``DCSC``, whose simulation model is the project's own and covers DCSMODE POS alone. The
   calibration cannot tell a delay line that is too short: with taps below 20.2 ps and no change
@@ -2335,8 +2466,12 @@ parts that are not built yet.
 * The host domain finds the slots lost during a DSP reset from its own slot timer, which
   assumes that frame sync keeps its slot grid through the outage. A grid that moves by about
   half a slot while the DSP domain is down makes one slot of the outage flagged or not flagged
-  at random. A DSP reset from a loss of the DSP PLL lock was not simulated at the top level,
-  only the register-requested one.
+  at random.
+* A loss of the DSP PLL lock followed by a host reset before the store's frames have left loses
+  the flagged reports held behind the committed report as well as that report, so the occasions
+  of those flagged reports get no report. TOP-ER-01 names only the committed report, so the
+  design misses it in this case (TC-TOP-24). Moving the lost-report cursor back over the flagged
+  frames that a host reset clears would close it, and it is not built.
 * A capture start that arrives within a few cycles of a read-out request can let both run. The
   read-out then returns the old data, because read commands go ahead of the writes, and the
   capture begins at the next slot start after the read, or at the current one when the busy

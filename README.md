@@ -22,6 +22,8 @@ bus on the RGMII receive side reaches every clock domain.
 | `doc/interface.rst` | Ports, host frames, the register map and the outcome where requests meet |
 | `doc/verification_plan.rst` | Tests, requirement coverage, bounds, negative tests and the fault operators |
 | `doc/design_review.rst` | The review table, with the test that covers each finding |
+| `doc/floorplan.rst` | Where each unit is placed against its pins and the block RAM and multiplier rows, and the link regions proposed with their routed trial |
+| `doc/handoff.rst` | The hand-off guide: pin and bank plan, clocks and resets, floorplan, interface budgets with their assumed figures, routed crossing delays |
 | `doc/report_protocol_check.rst` | The model check of the report hand-off |
 | `doc/pinplan_table.rst` | The pin plan, generated from the Trellis database |
 
@@ -42,10 +44,14 @@ working and the fallback image and packing of both for the device, and ends with
 
 | Target | What it does |
 |---|---|
-| `make pnr` | Full placement and routing on the committed seed, with timing summary, crossings, hold and placement picture |
+| `make pnr` | Full placement and routing on the committed seed, with timing summary, crossings, hold and a placement picture coloured by unit |
 | `make pnr-seeds` | Seeds 1 to 4 side by side |
+| `make pnr-grade7` | The same netlist with `--speed 7` on seeds 1 and 2, the starting point of the grade-7 release |
 | `make full` | Every stage of `make test`, then the top-level full set, `pnr` and `pnr-seeds` (outside CI) |
-| `make images` | Both bitstreams (working image, and fallback image packed with the working image's boot address) and the flash layout in `build/` (outside CI) |
+| `make images` | Both bitstreams (working image, and fallback image packed with the working image's boot address) and the flash image, with the boot address and the validity record read back against the layout into `images.md` (outside CI) |
+| `make four-state` | Icarus run of the synthesized netlist with every flip-flop, written block RAM and I/O register starting unknown, and the control outputs checked from 40 µs (outside CI, about 20 minutes) |
+| `make netlist-smoke` | The shortest netlist-safe top-level case in Verilator on the synthesized netlist, frames compared with the model (outside CI, about 100 CPU minutes to build) |
+| `make coverage` | The short set with line coverage and a report per folder of `rtl/` of the lines not reached |
 | `make hold-probe` | The design that must fail hold, checked against nextpnr and the timing summary (also in CI) |
 | `make ooc UNIT=name FREQ=mhz` | Out-of-context timing of one module |
 | `make model` | The Rumur model checks of the report hand-off (needs the Debian package rumur) |
@@ -57,11 +63,12 @@ content of their inputs changes.
 ## Status
 
 The figures below come from the commits named with each, and every run has its record under
-`runs/`. The routed figures come from commit fc5ccd4, whose RTL is that of the head of this
-branch: its committed seed 2 and seed 1 meet all six clocks, hold and every crossing bound on
-speed grade 8. Release 1.0 is not reached, because the margins are thin (0.5% on the DSP clock
-of seed 1), seed 4 misses the left link clock and seed 3 did not finish, and because the items
-of the known issues stay open. Grade 7 is not started.
+`runs/`. Release 1.0 is not reached. The release netlist (c88b6b2da8c12b85, the RTL of commit
+3294208 and of the head) meets every clock, hold and every crossing bound on seed 4 of grade
+8, which is now the committed seed, with its bitstream packed; seeds 1, 2 and 3 did not finish
+routing, so the bar of a second met seed is not shown. The fallback image of the release RTL
+was not routed, the full set's capture sweep did not finish, and the items of the known issues
+stay open. Grade 7 has its starting point routed and its plan written, nothing of it built.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
@@ -69,71 +76,82 @@ of the known issues stay open. Grade 7 is not started.
 | Detection of one user at -10 dB per antenna, delay within one sample, 10,752 occasions per delay set | 99% | all found at uniform delays and at 0, 64, 128 and 192, 95% lower bound 0.9997, met | `runs/stats-detection`, commit 088c9d4 |
 | Blanked edge windows, users at 0, 64, 128, 192 | delay within one sample | 100% with the coverage rule, 0 to 0.2% with the larger-set rule | `runs/stats-edges`, commit 088c9d4 |
 | Threshold by contributing antennas, four antennas lost | at most 1 in 1,000 per index | 9.8e-5 with the threshold of four, 2.7e-2 with the threshold of eight | `runs/stats-dropped`, commit 088c9d4 |
-| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 24 short cases pass: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets, two DSP resets, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image, single errors injected into the accumulator and profile stores | `make test`, commit fc5ccd4 (clean-clone CI run); `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio`, `runs/capture-01-first-runs`, `runs/flash-01-controller` |
-| Report latency in the top-level bench | 130.7 us (derived, 130.686 us after the added register stages), 150 us (required) | worst 109.7 us with capture and read-out running, 113.5 us with two roots | short set, commit 3f0b4cf (`runs/top-06-coverage`); the same worst figures in the short set of commit 6bf6280 |
+| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 31 of 32 short cases pass and one is a listed miss (`dsplock_hostreset`, known issue 8): noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets with a write in cycle 1, two DSP resets, two DSP PLL lock losses, host resets on the pins, in the gap, while a report crosses and with three frames held, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image, single errors injected, 8 dB noise steps on one and on all antennas, blanked edge windows, an antenna blanked for a slot with mask 0x7F, full-size read-out frames ahead of the reports | `make test`, clean-clone CI run of commit 3294208 (11 passed, 0 failed, 17.5 minutes); `runs/top-07-review-cases`, `runs/top-08-report-resets`, `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio` |
+| Report latency in the top-level bench | 130.8 us (derived, 130.741 us after the register stages of the extractor and window selection), 150 us (required) | worst 125.3 us with a 1,440-byte read-out frame timed just ahead of the reports of a slot with eight detections (TC-TOP-07), 5.4 us below the sum of the stages, mostly in the wait stage; 113.5 us with two roots, 109.7 us with capture running | `runs/top-07-review-cases`, commit c50a7c3; short set of commit 3294208 (clean-clone CI run) |
 | Loss of one antenna link | that antenna leaves from the next occasion, the others bit-exact, rejoin without reset | met for a corrupted lane, an early slot marker, an elastic FIFO underflow and overflow; fault slots compared on fields only | `runs/top-03-link-faults` |
-| Reset of each domain alone, access in the first cycle after | every report complete, one per occasion, no transfer accepted in reset | met for link left and right, DSP, host, RGMII receive and HyperRAM; each case has one access in cycle 1 at its port (OKAY in every domain) and bound checks that fail on an accepted transfer | `runs/top-04-resets`, short set of commit 2f4da4e |
+| Reset of each domain alone, access in the first cycle after | every report complete, one per occasion, no transfer accepted in reset | met for link left and right, DSP, host, RGMII receive and HyperRAM; each sweep writes into cycle 1 at its port (5 to 15 writes per case land there), placed from the release that the port sees, and reads the effect back in the DSP, host and RGMII receive blocks (the link and HyperRAM blocks hold read-only registers, so there the read shows that nothing changed) | `runs/top-08-report-resets`, commit b1ddd1d |
+| Host reset during reports (TC-TOP-11) | the cut frame sent again whole, every other report once | met for resets on the pins, in the gap after a frame, while a report crosses into the host domain and with three frames held | `runs/top-08-report-resets`, commits f933926, 9d11392 |
+| Loss of the DSP PLL lock (REV-17) | every report complete except the one exception of TOP-ER-01 | met alone (`dsplock_report`); followed by a host reset the two flagged reports held behind the lost report are lost too, a listed miss | `runs/top-08-report-resets`, commit 7b0e771 |
 | Flagged reports for slots lost to a DSP reset | one complete report per occasion, flagged, then bit-exact | met in mid-slot and while reports leave; the mid-slot case runs past the restart | `runs/top-05-dsp-reset-mdio` |
 | HyperRAM capture of one occasion on eight antennas | 92.16 MB/s, about 87 ms | two slots (92,160 bytes) read back byte for byte; the 174-slot full-set case (87.0 ms) passes with read-outs at both ends and across a slot boundary; write rate derived 188.2 MB/s with every latency doubled, 189.9 MB/s over eight bursts in the unit bench | `runs/capture-01-first-runs`, `runs/capture-02-full-capacity` (commit 3f0b4cf), `runs/hram-01-controller` |
+| HyperRAM read capture | read data sampled half a beat from RWDS at every edge position that calibration finds, with the taps 20% off | reads on the HyperRAM clock or its 90 degree copy through a DCSC; budget margin 0.87 to 1.00 ns with the device figures assumed; 17 calibration cases pass, DQ 2.0 ns late fails calibration and sets HRAM_STATUS bit 2 | `runs/hram-02-read-capture`, commits e8cd024, abcecb7 |
 | Fallback image and update | start the working image only after a complete update | met in the flash bench (update interrupted after each step, five corrupted records) and at the top level (update through host frames, fallback region refused); no device boot run | `runs/flash-01-controller` |
-| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 1, 2 and 4 of fc5ccd4 and every routed seed of the five netlists before it route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-08-fifth-image`, `runs/pnr-07-fourth-image` |
-| Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | 130.0, 136.0, 124.4 and 138.2 MHz on four seeds, met | `runs/ooc-01-combining-loop`, commit f2b2dd0 |
-| Other units alone, grade 8 | a third above their clock | met in the records except the register bus: at commit ada847b it reaches 152.88 MHz on the host clock (22% above 125, short of 167) and 197.63 on the RGMII receive clock (seed 1); the correlation engine 157.51 MHz at commit 6bf6280 | `runs/ooc-07-routed-path-fixes`, `rtl/hostrx/README.md`, `runs/ooc-06-host-clock-paths`, `runs/ooc-05-second-path-fixes`, `runs/ooc-02-units` to `runs/ooc-04-host-management`, `runs/hram-01-controller`, `runs/flash-01-controller` |
-| Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 66,846 LUTs, 200 RAMs, 134 multipliers (*PRACH receiver specification*, section Resources) | `utilization.md` of `make synth`, commit 3265a3e |
-| Line coverage of the RTL by the top-level bench | 90% | 93.5% on the short set of commit 3f0b4cf with every unit, four folders below 90% on their own | `runs/top-06-coverage` |
+| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seed 4 of the release netlist routes with no hold violation, as do seed 2 on grade 7 and every routed seed of the netlists before it; seeds 1 to 3 of the release netlist did not finish; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-10-release-grade8` |
+| Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | 130.0, 136.0, 124.4 and 138.2 MHz on four seeds (f2b2dd0); with the window selection's squares in DSP blocks the whole loop reaches 130.46 and 132.84 MHz on seeds 1 and 2 (017baf8), met | `runs/ooc-01-combining-loop` |
+| Other units alone, grade 8 | a third above their clock | met in the records except the register bus on one seed: at commit e66db73 it reaches 173.85, 168.0, 168.8 and 166.3 MHz on the host clock on seeds 1 to 4 (seed 4 0.4% short of 167) and at least 189.4 on the RGMII receive clock; the extractor 135.37 MHz (d608e55, 127.28 before), window selection 182.02 (017baf8, 171.56 before), the flash controller 179.66 (75dc092), the HyperRAM controller with its pins 147.84 and 158.88 (abcecb7), the correlation engine 157.51 (6bf6280) | `runs/ooc-08-host-bus-third`, `runs/ooc-08-extractor-dsp-blocks`, `runs/ooc-08-window-select-squares`, `runs/flash-02-poll-limit`, `runs/hram-02-read-capture`, `runs/ooc-07-routed-path-fixes` and earlier `runs/ooc-*` |
+| Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 67,486 LUTs, 200 RAMs, 134 multipliers; flat netlist 65,498 LUTs (78%) | `utilization.md` of `make synth`, netlist c88b6b2da8c12b85 of the release RTL (commit 3294208) |
+| Line coverage of the RTL by the top-level bench | 90% | 93.9% (4,823 of 5,135 lines) on the short set of commit d4193c1, every folder at 90% or above except `rtl/host` (85.6%, its 42 lines not reached listed with their reasons); not measured again on the release RTL | `runs/top-10-coverage` |
+| Four-state run after reset | no unknown control output | all 23 control outputs known from 40 to 50 us on the synthesized netlist with 45,987 of 55,940 flip-flops starting unknown; the RTL is refused by Icarus (known issue 11) | `runs/four-state-01-netlist`, commit b6e643f, netlist of d4193c1 |
+| Netlist smoke test | the shortest case passes on the synthesized netlist | `delays`: 16 of 16 report frames equal, worst latency 98.222 us as in the RTL | `runs/netlist-01-smoke`, commit 3a99003, netlist of d4193c1 |
+| Both bitstreams and the flash image | both images pack, fallback boots the working image | not met on the release RTL: on d4193c1 the working image met every clock and the fallback image missed the DSP clock (82.14 MHz on an extractor mixer product, the path that the release's DSP-block products change), so `make images` failed; both routed configurations packed by hand, the fallback boots 0x290000, the record's CRC matches and four mutants are caught; the release RTL's fallback image was not routed | `runs/images-01-both-images` |
+| Full set at full length | the stated rates | the six cases that run longer in the full set pass at full length; the 174-slot capture case with its sweep of the whole capture was stopped at 101.4 ms with the capture done, its three read-outs equal and 448 of 5,568 sweep frames equal (about 3.5 hours needed) | `runs/top-09-full-set`, commit 420f28f |
+| Planted bugs | at least three, one in constraints or flow settings, each caught | 7 live rows caught, among them a clock crossing (M008), a reset (M005), a latency stage (M009) and an I/O setting (M007); M004 and M006 shown equivalent and kept listed | `runs/mutation-01-area-rows`, clean-clone CI run of commit 3294208 (11 passed, 0 failed, 17.5 minutes) |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification | `make model`, `doc/report_protocol_check.rst`, commit 5d2ca69 |
-| Whole image, logic cells after packing | about 64% (estimate) | 83% (69,501 of 83,640), flip-flops 66%, block RAMs 96% (200 of 208), multipliers 85% | `runs/pnr-08-fifth-image`, commit fc5ccd4 |
-| Whole image placed and routed, grade 8, committed seed 2 | every clock and hold met on the committed seed and one other seed | seed 2: DSP 94.46 MHz (target 92.17), host 146.03 (125), left link 133.51 (120), right link 131.68 (120), RGMII receive 196.77 (125), HyperRAM 140.79 (100); seed 1: 92.64, 125.19, 125.75, 126.97, 157.95 and 137.01, all met; seed 4 misses the left link (116.55); seed 3 did not finish routing; hold met and every crossing inside its bound on the three routed seeds (worst 6.22 ns against 8.33 ns); met on seeds 2 and 1 | `runs/pnr-08-fifth-image`, commit fc5ccd4 |
+| Whole image, logic cells after packing | about 64% (estimate) | 83% (69,801 of 83,640), flip-flops 66% (55,250), block RAMs 96% (200 of 208), multipliers 85% (134 of 156), both DCSCs | `runs/pnr-10-release-grade8` |
+| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | release netlist, seed 4: DSP 98.61 MHz (target 92.17), host 133.60 (125), left link 124.39 (120), right link 138.01 (120), RGMII receive 174.79 (125), HyperRAM 106.32 (100), hold met, every crossing inside its bound (worst 6.81 ns against 8.33 ns), bitstream packed; seeds 1, 2 and 3 unfinished (37,496, 1,955 and 13,290 arcs open after about 9,500 s), so no second seed is shown; not met | `runs/pnr-10-release-grade8`, netlist c88b6b2da8c12b85 |
+| Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | release netlist, seed 2: DSP 80.89 MHz, host 113.68, left link 108.17 missed; right link 123.27, RGMII receive 136.69, HyperRAM 122.14 met; hold met; the host reset into the left bridge's reset synchronizer clear exceeds its crossing bound (10.76 ns against 8.00); seed 1 stopped unfinished; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-11-grade7-baseline`, netlist c88b6b2da8c12b85 |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
-image runs in the background beside the other stages. Runs from a clean clone with an empty
-HOME took 934 s for commit 065d2c5, 21 minutes for ada847b and 17 minutes for fc5ccd4 (11
-passed, 0 failed each) on this machine while eight to fourteen placement runs shared it.
+image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208 (11 passed, 0 failed each) on this machine while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
 
 ## Known issues
 
 Each item is open and has its reason. The specification lists the open items of the design in
 its section Open items, and the review table gives the state of every finding.
 
-1. **The routed image meets every clock on two of four seeds, with thin margins.** Seeds 2 and 1
-   of commit fc5ccd4 (`runs/pnr-08-fifth-image`) meet all six clocks, hold and every crossing
-   bound; seed 1 has 0.5% of margin on the DSP clock (92.64 MHz) and 0.2% on the host clock
-   (125.19). Seed 4 misses the left link clock (116.55 MHz against 120: antenna 2's deskew front
-   into its elastic FIFO's write enables, 6.57 of 8.59 ns in routing). Seed 3 did not finish
-   routing and counts as failed. The DSP clock of every seed of the netlist before (ada847b) and
-   the met DSP paths of fc5ccd4 end in the extractors' mixer and half-band products or the window
-   selection's squares: operand registers and multipliers placed far apart on a die whose 134
-   multipliers fill 85% of the sites. Forming those products in the blocks' own registers, as
-   commit 6bf6280 does for the correlation products, is the next change; it is not made here. A
-   trial of it on a branch that is not merged put the half-band pair-sum register into the block
-   too, which moved the DSP limit to the half-band stores' block RAM outputs through the pair-sum
-   adder into the block: of its three seeds that finished, one met every clock and two missed
-   the DSP clock on that path. The half-band stores need their output registers first. The
-   other met limits are block RAM outputs without a register (the half-band stores into the pair
-   sum, the read-out FIFO into the transmitter's frame word count, the capture FIFO into the
-   HyperRAM data) and the register bridges' address into the DSP register block's read data.
-2. **Router1 takes 37 to 127 minutes per seed, and some seeds do not finish.** Eight seeds of
-   the six netlists of `runs/pnr-08-fifth-image` were stopped or lost unfinished, with about
-   16,900 to 139,446 arcs still open; router2 does not converge on this image. The routed seeds of 8ffa909
-   and 9931cc2 ran on a machine that was then replaced, so their logs, reports and pictures are
-   lost and only the figures read at the time remain. The three candidates that removed about 840
-   LUTs from the accumulators and window selection were on a branch lost with that machine and
-   are not redone.
-3. **Units that miss their out-of-context margin.** The register bus alone reaches 152.88 MHz on
-   the host clock at commit ada847b (`runs/ooc-07-routed-path-fixes`), 22% above 125 and short of
-   the third: its limit is the read-out engine's frame word count, `4 + (carried + 3) / 4`,
-   formed in the cycle of the header write, which a register of its own would remove. The link
-   side cannot be timed alone, because nextpnr's out-of-context mode refuses its DELAYF cells.
-   `flow/run_stages.sh` stops a stage after an hour in CI, because `tb/hostrx` ran for more than
-   30 minutes once when its receive path failed and its own simulation limit never ended the
-   run; the cause of that limit not acting is not found.
-4. **The HyperRAM read capture has little margin.** The delay line covers 3.2 ns of the 5 ns
-   beat. Where calibration finds the RWDS edge at taps 28 to 99, 0.25 ns remain at the nominal tap
-   delay, and none if the taps are 20% off. A phase-shifted PLL output for capture would widen it.
-5. **Not run:** the full set of the top-level bench beyond the 174-slot capture case, `make
-   images` (both bitstreams and the flash layout) and a DSP reset from a loss of the PLL lock.
-   The capture case compares only three read-outs with the model.
-6. **Capture length.** CAP-FN-02 now limits a capture to 174 slots (87.0 ms, 8,017,920 bytes), the
+1. **The release netlist meets every clock on one routed seed only.** Seed 4 of netlist
+   c88b6b2da8c12b85 meets every clock, hold and every crossing bound (`runs/pnr-10-release-grade8`),
+   and seeds 1, 2 and 3 did not finish routing, so the release bar of a second met seed is not
+   shown. The DSP clock of seed 4 (98.61 MHz, 7% margin) is limited by the extractor's NCO table
+   outputs into the mixer's coefficient subtractor, which a register would remove at the cost of
+   one mixer cycle. The HyperRAM clock fell to 106.32 MHz on seed 4 (120.63 on seed 4 of
+   fc5ccd4), because the DQ registers and their clears now sit behind the DCSC clock selects.
+   The mixer, half-band and window-selection products, the read-out FIFO output, the frame word
+   count, the DSP bridge address and the capture FIFO output are now registered; the fc5ccd4
+   limits that they removed are no longer the limiting paths of seed 4.
+2. **Router1 takes one to two hours per seed, and some seeds do not finish.** The release netlist's seeds needed 8,979 s (seed 4) and more:
+   seeds 1, 2 and 3 were still routing at 37,496, 1,955 and 13,290 arcs open after 9,585, 9,445 and 9,445 s when the record was written, and seed 1 of
+   grade 7 was stopped with 62,362 arcs open. Router2 does not converge on this image. The
+   routed seeds of 8ffa909 and 9931cc2 ran on a machine that was then replaced, so only the
+   figures read at the time remain. The three candidates that removed about 840 LUTs from the
+   accumulators and window selection were lost with that machine and are not redone.
+3. **Units that miss their out-of-context margin.** The register bus alone reaches 166.3 MHz on
+   the host clock on seed 4 of commit e66db73, 0.4% short of 167 (173.85 on seed 1), at block RAM
+   outputs of the receive frame FIFO and the request buffer that Yosys maps without the block's
+   output register (`runs/ooc-08-host-bus-third`). The link side cannot be timed alone, because
+   nextpnr's out-of-context mode refuses its DELAYF cells. The time limit of `tb/hostrx` never
+   acted before 498d9a4, because the 1 ps time unit of the ECP5 models carried into the bench;
+   the bench now has its own unit and a `limit` target that shows the limit ending a stalled run
+   (`runs/hostrx-01-time-limit`).
+4. **The HyperRAM read capture rests on assumed figures and models of the project's own.** Reads
+   are sampled on the HyperRAM clock or its 90 degree copy through a DCSC (e8cd024, abcecb7), and
+   the budget leaves 0.87 to 1.00 ns with every device figure assumed, among them four new ones
+   (0.15 ns PLL phase error, 0.25 ns duty-cycle distortion, 5% between the nine delay lines and
+   0.10 ns between the two DCSC paths). The DCSC simulation model is the project's own and covers
+   one mode, the simulation samples without a set-up or hold window, the calibration cannot tell
+   a delay line shorter than 2.5 ns (only the CR0 read-back catches a setting that fails), and a
+   recalibration that fails after start-up keeps serving reads with bit 2 of `HRAM_STATUS` set.
+   Both DCSCs of the device are now used.
+5. **The full set and the images are not complete on the release RTL.** The 174-slot capture
+   case with its sweep of the whole capture needs about 3.5 hours and was stopped at 101.4 ms
+   with 448 of 5,568 sweep frames compared (`runs/top-09-full-set`); the link rates are shown
+   by the framing and CRC counters of the full-set cases, but the link counter reads at the end of
+   the capture case were not reached. `make images` ran on d4193c1 only, where the fallback image missed the DSP
+   clock (82.14 MHz) on an extractor mixer product, so it failed; the fallback image of the
+   release RTL was not routed, and no `make images` result exists for it. The four-state run, the netlist smoke test and
+   line coverage ran on the netlist or RTL of d4193c1, before the register stages of the
+   extractor, window selection, register bus and HyperRAM capture.
+6. **Capture length.** CAP-FN-02 limits a capture to 174 slots (87.0 ms, 8,017,920 bytes), the
    requirements' figure, although the part holds 182 slots (91.0 ms). The specification records
    both and the arithmetic. Read-out packs one byte per host cycle, about 30 µs per 1,440-byte
    frame. A capture start within a few cycles of a read-out request lets both run, and the
@@ -141,37 +159,56 @@ its section Open items, and the review table gives the state of every finding.
 7. **Flash and multi-boot are unproven on a device.** Every step of the configuration logic is
    assumed. A working bitstream with a valid record that the device refuses would make the
    fallback image reload it in a loop. The controller does not enforce the update order of
-   HST-FN-08 (the documented host sequence does), `RECONFIGURE` repeats the check once per
-   power-up, and status polling has no time-out. The top-level flash case enables no occasion,
-   because the bench cannot follow reports sent again after the host resets it uses.
+   HST-FN-08 (the documented host sequence does), and `RECONFIGURE` repeats the check once per
+   power-up. The status poll limits (bd8077a) rest on assumed part times of 3 ms for a page
+   program and 400 ms for a sector erase, and their bench case was written with the RTL it
+   checks. The top-level flash case enables no occasion, because the bench cannot follow reports
+   sent again after the host resets it uses.
 8. **Flagged reports** rely on frame sync keeping its slot grid through the outage, and flagged
-   reports still in the store are lost in a host reset. The lost-slot copy uses 32-bit counters
-   (about 900 LUTs in the host port).
+   reports still in the store are lost in a host reset. A DSP PLL lock loss followed by a host
+   reset before the store's frames have left therefore loses the flagged reports held behind the
+   committed report as well, so those occasions get no report (`top_dsplock_hostreset`, a listed
+   miss). TOP-ER-01 names only the committed report as its exception, so the design misses it
+   here; moving the lost-report cursor back over the flagged frames that a host reset clears is
+   the fix, and it is not made. The lost-slot copy uses 32-bit counters (about 900 LUTs).
 9. **A DSP reset followed by a host reset before a committed frame has left loses that report.**
    The Rumur models found it; the specification states it as the one exception to complete
    reports.
-10. **Reset and link-fault cases have limits.** The reset sweeps are placed around the measured
-    reset ends, so a design change that moves the end by more than about 7 to 12 cycles moves the
-    sweep off cycle 1 and fails the case. Only reads are swept, so the effect of a write in cycle
-    1 is not checked. A link side's register reset lasts 19.8 µs with its bring-up. The link-fault
-    cases compare the fault slots on fields only, some counter reads are checked as ranges, and
-    a realignment is seen only through the framing count. TC-TOP-07, TC-TOP-09, TC-TOP-11,
-    TC-TOP-12 (all windows blanked) and TC-TOP-13 are not written.
-11. **The four-state run is not done on the RTL, and coverage is measured on the short set
-    only.** Icarus does not elaborate the packed struct and array code of several units, so the
-    four-state check runs on the synthesized netlist only (`make netlist-verilog`, outside CI).
-    Line coverage (93.5%) comes from the short set, and the unit benches are not counted.
-12. **Grade 7 is not started.**
+10. **Reset and link-fault cases have limits.** The host resets of TC-TOP-11 are forced on the
+    reset request line, and a host PLL lock loss is not simulated, because it also resets the
+    link sides and the lost-report unit. The copy rule of TC-TOP-11 is timed from the 12-byte gap
+    of the specification. Writes into cycle 1 of the link and HyperRAM blocks can show only that
+    nothing changed, because their registers are read-only. A link side's register reset lasts
+    19.8 µs with its bring-up. The link-fault cases compare the fault slots on fields only, some
+    counter reads are checked as ranges, and a realignment is seen only through the framing count.
+    TC-TOP-07 covers one traffic pattern (eight slow decisions), and the DSP-reset part of
+    TC-TOP-09 (`noise_step_reset`) runs in the full set only. The power-on reset `rst_power` is
+    never asserted in the Verilator top-level bench, so registers start at zero there rather than
+    at their reset values.
+11. **The four-state run is not done on the RTL, and coverage counts the short set only.** Icarus
+    13 refuses three constructs: `case ... inside` (`rtl/top/dsp_core.sv`), a function returning
+    an unpacked array as a localparam (`rtl/link/link_decode.sv`) and loop-indexed member selects
+    of packed-struct arrays (`rtl/sched/occasion_sched.sv`, which ends elaboration with an
+    internal Icarus assertion, so later modules were not examined). The four-state run therefore
+    uses the synthesized netlist with a flip-flop model that has no start value
+    (`runs/four-state-01-netlist`). The unit benches do not write coverage, and `rtl/host` is at
+    85.6%. The netlist model takes about 100 CPU minutes to compile, so the smoke test stays
+    outside CI.
+12. **Grade 7 is planned, not built.** The release netlist routed on grade 7 misses the DSP (80.89 MHz), host
+   (113.68) and left link (108.17) clocks and one crossing bound on seed 2, and seed 1 did not
+   finish (`runs/pnr-11-grade7-baseline`). *PRACH receiver specification*, section Grade-7
+   release, plans the changes with their latency and growth; none is built.
 13. **Assumptions not checked on hardware:** the bit order of IDDRX2F and IDDRX1F outputs, the
     eye centre found by lane training without jitter, bank 8 at 3.3 V, the RGMII receive clock
-    insertion delay (2.2 ns) that the receive input delay cancels, and every device figure of the
-    HyperRAM, flash and PHY management budgets.
+    insertion delay (2.2 ns) that the receive input delay cancels, the DCSC switching and
+    insertion delay, and every device figure of the HyperRAM, flash and PHY management budgets.
 14. **Model margins:** detection at -10 dB has about 9 dB of margin, so the 99% figure does not
     show small losses. A user in the adjacent occasion is tolerated up to 26 dB per antenna.
 15. **Accumulator saturation never acts** for legal inputs (largest sum 270,936), so the
     saturating add is kept for the requirement but not exercised by any bench.
-16. **The planted-bug table holds three rows**, and its rows run every time; CI time grows with
-    the table.
+16. **The planted-bug table holds nine rows, seven live**, and every live row runs in each CI run,
+    so CI time grows with the table. The area draw can pick module parameter defaults, which gave
+    one equivalent row (M006).
 17. **The link bench trains with 64 characters per tap**, while the design uses 128, so the
     bench does not show the device's training time; a full sweep can take up to 1.46 ms when
     lanes lose lock between taps.
@@ -189,15 +226,34 @@ its section Open items, and the review table gives the state of every finding.
     contain the register slice. The FFT twiddle operand copies and each link side's copy of the
     scheduler timing stay apart only because read_slang passes `keep` from a process to its
     flip-flops, and no check counts them. The asynchronous FIFOs' registered full and empty
-    flags rest on a simulation assertion in every bench that runs a FIFO, not on a proof.
+    flags rest on a simulation assertion in every bench that runs a FIFO, not on a proof. The
+    extractor's half-band centre fetch has no slack left, so any further cycle between its pair
+    steps and the accumulation must move the fetch with it.
 21. **The ODDRX1F simulation model emits a zero-width pulse when its D0 falls.** The HyperRAM
     device model filters it on CK; other event-driven benches watching ODDR outputs could see it.
 22. **The MULT18X18D simulation model is the project's own.** It covers the modes that the
-    correlation products use (input and output registers on CLK0, default SOURCEB_MODE, signed
-    operands) and stops on any other setting, but it was written from the primitive's parameters
-    and not compared with a vendor model or a device. nextpnr does not time the product inside the
-    block between its input and output registers; the timing database gives 3.05 ns from the clock
-    to the product with the input registers alone at the slowest corner it lists, against the
-    10.85 ns period. `make pack`, which CI runs, does not run `ecppack`, so a block setting that
-    the bitstream database refuses is found only by a full placement run, as SOURCEB_MODE B_INPUT
-    was.
+    correlation, extractor and window-selection products use (input and output registers on
+    CLK0, default SOURCEB_MODE, signed operands) and stops on any other setting, but it was
+    written from the primitive's parameters and not compared with a vendor model or a device.
+    nextpnr does not time the product inside the block between its input and output registers;
+    the timing database gives 3.05 ns from the clock to the product with the input registers
+    alone at the slowest corner it lists, against the 10.85 ns period. `make pack`, which CI runs,
+    does not run `ecppack`, so a block setting that the bitstream database refuses is found only
+    by a full placement run. The DP16KD model used by the netlist runs is checked only by those
+    runs.
+23. **The link regions are a proposal.** On seed 4 of fc5ccd4 both link clocks met with a region
+    for each side (133.46 and 130.46 MHz), but the DSP clock (78.51 MHz) and the HyperRAM clock
+    (92.49 MHz) missed because the scheduler and register bus moved away, and a region for the
+    left side alone did not finish routing (`runs/pnr-09-floorplan`). They are not in the
+    committed flow.
+24. **Placement against the pins.** The flash SPI registers are placed more than 100 tiles from
+    bank 8, and no run times that distance against the SPI budget (the read side has about 10 ns
+    of margin). `hram_cs_n` passes an inverter after its register, although the specification
+    says that it comes straight from a register. The `mdc` and `mdio` flip-flops sit about 24
+    tiles from their pins, harmless at their timing.
+25. **Block RAM outputs still feed logic in the same cycle.** The extractor's NCO tables feed the
+    mixer's coefficient subtractor (the extractor's own limit alone), and the window selection's
+    delay store and the register bus FIFOs feed their next register directly. The derivation's
+    window-selection figure is 9 cycles above what the RTL takes (162 against 153), and a lane
+    needs 129 cycles to read a window out while the FFT lane delivers one every 128, so each
+    round of a burst adds one cycle, up to 10.
