@@ -2449,12 +2449,12 @@ Open items
 The items below are known differences between this specification and the design as built, and
 parts that are not built yet.
 
-* The whole image with every unit is placed and routed on grade 8 on four seeds. Seeds 1 and 2
-  meet every clock, hold and every crossing bound, with 0.5% and 2.5% of margin on the DSP
-  clock; seed 4 misses the left link clock (116.6 MHz against 120) and seed 3 did not finish
-  routing. The DSP clock is limited by products whose operand registers and multipliers lie far
-  apart. After packing the image needs 83% of the logic cells, 96% of the block RAMs and 85% of
-  the multipliers. Grade 7 is not run.
+* The release 1.0 netlist is placed and routed on grade 8 on four seeds. Seed 4 meets every
+  clock, hold and every crossing bound (DSP 98.61 MHz), seed 3 misses the DSP clock by 2% on an
+  FFT twiddle product of a correlation lane, whose multiplier has no registers of its own, and
+  seeds 1 and 2 did not finish routing. After packing the image needs 83% of the logic cells,
+  96% of the block RAMs and 86% of the multipliers. On grade 7 it misses three clocks (section
+  `Grade-7 release`_).
 * The combining loop alone on grade 8 reaches 124 to 138 MHz on four seeds, above the 123 MHz
   target, and has not been run alone on grade 7. The whole image on grade 7 is the starting point
   of section `Grade-7 release`_.

@@ -65,8 +65,9 @@ content of their inputs changes.
 The figures below come from the commits named with each, and every run has its record under
 `runs/`. Release 1.0 is not reached. The release netlist (c88b6b2da8c12b85, the RTL of commit
 3294208 and of the head) meets every clock, hold and every crossing bound on seed 4 of grade
-8, which is now the committed seed, with its bitstream packed; seeds 1, 2 and 3 did not finish
-routing, so the bar of a second met seed is not shown. The fallback image of the release RTL
+8, which is now the committed seed, with its bitstream packed; seed 3 misses the DSP clock by
+2% (90.17 MHz) and seeds 1 and 2 did not finish routing, so the bar of a second met seed is
+not met. The fallback image of the release RTL
 was not routed, the full set's capture sweep did not finish, and the items of the known issues
 stay open. Grade 7 has its starting point routed and its plan written, nothing of it built.
 
@@ -86,7 +87,7 @@ stay open. Grade 7 has its starting point routed and its plan written, nothing o
 | HyperRAM capture of one occasion on eight antennas | 92.16 MB/s, about 87 ms | two slots (92,160 bytes) read back byte for byte; the 174-slot full-set case (87.0 ms) passes with read-outs at both ends and across a slot boundary; write rate derived 188.2 MB/s with every latency doubled, 189.9 MB/s over eight bursts in the unit bench | `runs/capture-01-first-runs`, `runs/capture-02-full-capacity` (commit 3f0b4cf), `runs/hram-01-controller` |
 | HyperRAM read capture | read data sampled half a beat from RWDS at every edge position that calibration finds, with the taps 20% off | reads on the HyperRAM clock or its 90 degree copy through a DCSC; budget margin 0.87 to 1.00 ns with the device figures assumed; 17 calibration cases pass, DQ 2.0 ns late fails calibration and sets HRAM_STATUS bit 2 | `runs/hram-02-read-capture`, commits e8cd024, abcecb7 |
 | Fallback image and update | start the working image only after a complete update | met in the flash bench (update interrupted after each step, five corrupted records) and at the top level (update through host frames, fallback region refused); no device boot run | `runs/flash-01-controller` |
-| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seed 4 of the release netlist routes with no hold violation, as do seed 2 on grade 7 and every routed seed of the netlists before it; seeds 1 to 3 of the release netlist did not finish; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-10-release-grade8` |
+| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seed 4 of the release netlist routes with no hold violation, as do seed 2 on grade 7 and every routed seed of the netlists before it; seed 3 routes with no hold violation too; seeds 1 and 2 of the release netlist did not finish; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-10-release-grade8` |
 | Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | 130.0, 136.0, 124.4 and 138.2 MHz on four seeds (f2b2dd0); with the window selection's squares in DSP blocks the whole loop reaches 130.46 and 132.84 MHz on seeds 1 and 2 (017baf8), met | `runs/ooc-01-combining-loop` |
 | Other units alone, grade 8 | a third above their clock | met in the records except the register bus on one seed: at commit e66db73 it reaches 173.85, 168.0, 168.8 and 166.3 MHz on the host clock on seeds 1 to 4 (seed 4 0.4% short of 167) and at least 189.4 on the RGMII receive clock; the extractor 135.37 MHz (d608e55, 127.28 before), window selection 182.02 (017baf8, 171.56 before), the flash controller 179.66 (75dc092), the HyperRAM controller with its pins 147.84 and 158.88 (abcecb7), the correlation engine 157.51 (6bf6280) | `runs/ooc-08-host-bus-third`, `runs/ooc-08-extractor-dsp-blocks`, `runs/ooc-08-window-select-squares`, `runs/flash-02-poll-limit`, `runs/hram-02-read-capture`, `runs/ooc-07-routed-path-fixes` and earlier `runs/ooc-*` |
 | Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 67,486 LUTs, 200 RAMs, 134 multipliers; flat netlist 65,498 LUTs (78%) | `utilization.md` of `make synth`, netlist c88b6b2da8c12b85 of the release RTL (commit 3294208) |
@@ -98,11 +99,11 @@ stay open. Grade 7 has its starting point routed and its plan written, nothing o
 | Planted bugs | at least three, one in constraints or flow settings, each caught | 7 live rows caught, among them a clock crossing (M008), a reset (M005), a latency stage (M009) and an I/O setting (M007); M004 and M006 shown equivalent and kept listed | `runs/mutation-01-area-rows`, clean-clone CI run of commit 3294208 (11 passed, 0 failed, 17.5 minutes) |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification | `make model`, `doc/report_protocol_check.rst`, commit 5d2ca69 |
 | Whole image, logic cells after packing | about 64% (estimate) | 83% (69,801 of 83,640), flip-flops 66% (55,250), block RAMs 96% (200 of 208), multipliers 85% (134 of 156), both DCSCs | `runs/pnr-10-release-grade8` |
-| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | release netlist, seed 4: DSP 98.61 MHz (target 92.17), host 133.60 (125), left link 124.39 (120), right link 138.01 (120), RGMII receive 174.79 (125), HyperRAM 106.32 (100), hold met, every crossing inside its bound (worst 6.81 ns against 8.33 ns), bitstream packed; seeds 1, 2 and 3 unfinished (37,496, 1,955 and 13,290 arcs open after about 9,500 s), so no second seed is shown; not met | `runs/pnr-10-release-grade8`, netlist c88b6b2da8c12b85 |
+| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | release netlist, seed 4: DSP 98.61 MHz (target 92.17), host 133.60 (125), left link 124.39 (120), right link 138.01 (120), RGMII receive 174.79 (125), HyperRAM 106.32 (100), hold met, every crossing inside its bound (worst 6.81 ns against 8.33 ns), bitstream packed; seed 3 misses the DSP clock (90.17 MHz, a correlation IFFT twiddle product) and meets the others (host 127.03, left 132.15, right 145.16, RGMII receive 132.26, HyperRAM 121.39) and hold; seeds 1 and 2 unfinished (32,356 and 1,617 arcs open after about 10,000 s); not met | `runs/pnr-10-release-grade8`, netlist c88b6b2da8c12b85 |
 | Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | release netlist, seed 2: DSP 80.89 MHz, host 113.68, left link 108.17 missed; right link 123.27, RGMII receive 136.69, HyperRAM 122.14 met; hold met; the host reset into the left bridge's reset synchronizer clear exceeds its crossing bound (10.76 ns against 8.00); seed 1 stopped unfinished; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-11-grade7-baseline`, netlist c88b6b2da8c12b85 |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
-image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208 (11 passed, 0 failed each) on this machine while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
+image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208 and 15.5 minutes for 717b77b (11 passed, 0 failed each) on this machine while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
 
 ## Known issues
 
@@ -110,9 +111,11 @@ Each item is open and has its reason. The specification lists the open items of 
 its section Open items, and the review table gives the state of every finding.
 
 1. **The release netlist meets every clock on one routed seed only.** Seed 4 of netlist
-   c88b6b2da8c12b85 meets every clock, hold and every crossing bound (`runs/pnr-10-release-grade8`),
-   and seeds 1, 2 and 3 did not finish routing, so the release bar of a second met seed is not
-   shown. The DSP clock of seed 4 (98.61 MHz, 7% margin) is limited by the extractor's NCO table
+   c88b6b2da8c12b85 meets every clock, hold and every crossing bound (`runs/pnr-10-release-grade8`).
+   Seed 3 misses the DSP clock by 2% (90.17 MHz) on a correlation IFFT twiddle product, whose
+   operand register, multiplier and product register lie far apart, the one group of products
+   still outside the DSP-block registers. Seeds 1 and 2 did not finish routing. The release bar
+   of a second met seed is therefore not met. The DSP clock of seed 4 (98.61 MHz, 7% margin) is limited by the extractor's NCO table
    outputs into the mixer's coefficient subtractor, which a register would remove at the cost of
    one mixer cycle. The HyperRAM clock fell to 106.32 MHz on seed 4 (120.63 on seed 4 of
    fc5ccd4), because the DQ registers and their clears now sit behind the DCSC clock selects.
@@ -120,7 +123,7 @@ its section Open items, and the review table gives the state of every finding.
    count, the DSP bridge address and the capture FIFO output are now registered; the fc5ccd4
    limits that they removed are no longer the limiting paths of seed 4.
 2. **Router1 takes one to two hours per seed, and some seeds do not finish.** The release netlist's seeds needed 8,979 s (seed 4) and more:
-   seeds 1, 2 and 3 were still routing at 37,496, 1,955 and 13,290 arcs open after 9,585, 9,445 and 9,445 s when the record was written, and seed 1 of
+   seed 3 needed 11,125 s, and seeds 1 and 2 were still routing with 32,356 and 1,617 arcs open after 10,194 and 11,122 s when the record was written, and seed 1 of
    grade 7 was stopped with 62,362 arcs open. Router2 does not converge on this image. The
    routed seeds of 8ffa909 and 9931cc2 ran on a machine that was then replaced, so only the
    figures read at the time remain. The three candidates that removed about 840 LUTs from the

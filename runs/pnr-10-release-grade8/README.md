@@ -29,24 +29,40 @@ Info: Max frequency for clock                '$glbnet$clk_host': 133.60 MHz (PAS
 Routing completed and the final timing analysis reports no hold violation.
 ```
 
-Seeds 1, 2 and 3 had not finished routing when the record was written and count as failed:
-seed 1 with 37,496 arcs still open after 9,585 s,
-seed 2 with 1,955 after 9,445 s and seed 3 with 13,290 after 9,445 s. Router1 reports counts only,
-not where the overused wires lie, so the congested region is not given; seed 2 had stayed
-between 1,950 and 4,200 open arcs for the last 1,700 s. Their placement estimates before
-routing were DSP 74.43, 68.98 and 64.31 MHz against 68.29 for seed 4, so on this netlist the
-estimate does not tell which seed will close. The release bar asks for every clock and hold met on the committed seed and on at
-least one of three others, so it is not met. The committed seed (`SEED` in the Makefile) is
-now 4, the one seed of this netlist that routed.
+Seed 3 routed in 11,125 s with no hold violation and every crossing inside its bound, and
+misses the DSP clock by 2%:
 
-| Clock | Target (MHz) | fc5ccd4 seed 1 | fc5ccd4 seed 2 | fc5ccd4 seed 4 | Release seed 4 |
-|---|---|---|---|---|---|
-| DSP | 92.17 | 92.64 | 94.46 | 103.30 | 98.61 |
-| host | 125 | 125.19 | 146.03 | 133.48 | 133.60 |
-| left link | 120 | 125.75 | 133.51 | 116.55 | 124.39 |
-| right link | 120 | 126.97 | 131.68 | 124.60 | 138.01 |
-| RGMII receive | 125 | 157.95 | 196.77 | 167.34 | 174.79 |
-| HyperRAM | 100 | 137.01 | 140.79 | 120.63 | 106.32 |
+```
+Info: Max frequency for clock               '$glbnet$clk_right': 145.16 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock                '$glbnet$clk_left': 132.15 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock                '$glbnet$clk_hram': 121.39 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 132.26 MHz (PASS at 125.00 MHz)
+ERROR: Max frequency for clock                 '$glbnet$clk_dsp': 90.17 MHz (FAIL at 92.17 MHz)
+Info: Max frequency for clock                '$glbnet$clk_host': 127.03 MHz (PASS at 125.00 MHz)
+```
+
+Its DSP limit is the second twiddle stage of correlation lane 1's IFFT: the fabric operand
+register at (112,49), the multiplier without registers at (63,10) and the product register at
+(83,40), 3.46 ns of logic and 7.63 ns of routing. The FFT twiddle products are the one group of
+products that this release leaves outside the DSP-block registers, and seed 3 shows that they
+now limit grade 8 as well as grade 7 (*PRACH receiver specification*, section Grade-7 release).
+
+Seeds 1 and 2 had not finished routing when the record was written and count as failed: seed 1
+with 32,356 arcs still open after 10,194 s and seed 2 with 1,617 after 11,122 s, where it had
+stayed between 1,400 and 4,200 open arcs for the last 3,000 s. Router1 reports counts only, not
+where the overused wires lie, so the congested region is not given. The release bar asks for
+every clock and hold met on the committed seed and on at least one of three others, so it is
+not met. The committed seed (`SEED` in the Makefile) is now 4, the one seed of this netlist
+that meets every clock.
+
+| Clock | Target (MHz) | fc5ccd4 seed 1 | fc5ccd4 seed 2 | fc5ccd4 seed 4 | Release seed 3 | Release seed 4 |
+|---|---|---|---|---|---|---|
+| DSP | 92.17 | 92.64 | 94.46 | 103.30 | 90.17 miss | 98.61 |
+| host | 125 | 125.19 | 146.03 | 133.48 | 127.03 | 133.60 |
+| left link | 120 | 125.75 | 133.51 | 116.55 miss | 132.15 | 124.39 |
+| right link | 120 | 126.97 | 131.68 | 124.60 | 145.16 | 138.01 |
+| RGMII receive | 125 | 157.95 | 196.77 | 167.34 | 132.26 | 174.79 |
+| HyperRAM | 100 | 137.01 | 140.79 | 120.63 | 121.39 | 106.32 |
 
 ## Limiting paths of seed 4
 
@@ -72,4 +88,4 @@ shows seed 4 coloured by unit.
 ## Not run
 
 The fallback image of this netlist was not routed, so `make images` has not run on it
-(`runs/images-01-both-images` ran on d4193c1). Seeds 1 to 3 did not finish.
+(`runs/images-01-both-images` ran on d4193c1). Seeds 1 and 2 did not finish.
