@@ -352,7 +352,7 @@ correlation lanes is the same pipeline on conjugated input.
      - Arch. 2
    * - FFT-FN-02
      - A block shall start with ``blk_tick`` (every 128 cycles from reset) and 128 consecutive
-       valid inputs. Its first output shall appear 152 cycles after that tick, followed by 127
+       valid inputs. Its first output shall appear 153 cycles after that tick, followed by 127
        more on consecutive cycles, each with its bin index (``sp_bin``) and the block's tag.
      - Arch. 3
    * - FFT-ER-01
@@ -2208,19 +2208,19 @@ measured figure above it is a finding, and the derivation is never moved to fit 
      - 92 input samples and 4 cycles
      - 3.038 µs
    * - Extractor, last channel sample
-     - 90 input samples into the next slot (input ``8 x 1919 + 98``) and 67 cycles of pipeline
+     - 90 input samples into the next slot (input ``8 x 1919 + 98``) and 68 cycles of pipeline
        for occasion 3
-     - 3.657 µs
+     - 3.668 µs
    * - Window ready, burst, FFT, blanking delay and accumulation of window 28
      - 11 cycles to the ready mark and between units, 128 to the round boundary, 1,280 to the
-       last round, 4 to read the ring, 152 of FFT latency and 128 outputs, 162 for window
-       selection, 13 for the accumulator, 1,878 in all
-     - 20.378 µs
+       last round, 4 to read the ring, 153 of FFT latency and 128 outputs, 162 for window
+       selection, 13 for the accumulator, 1,879 in all
+     - 20.389 µs
    * - Set L correlations
      - 128 to the next FFT block tick, 4 to issue, 16 of read lead (the accumulator read
-       latency of 5 and 11 more), 21 more blocks of 128, 152 of FFT latency, 127 more outputs,
-       3 of power and 1 for the strobe, 3,119 in all
-     - 33.843 µs
+       latency of 5 and 11 more), 21 more blocks of 128, 153 of FFT latency, 127 more outputs,
+       3 of power and 1 for the strobe, 3,120 in all
+     - 33.854 µs
    * - Combining, decision and report into the frame store
      - 301 from the last profile to the last report word in the order of the correlation
        scheduler, 81 for the report sender to pass four reports that leave the formatter back
@@ -2239,11 +2239,11 @@ measured figure above it is a finding, and the derivation is never moved to fit 
      -
      - 130.8 µs
 
-The stages add up to 130.741 µs, and the bound is rounded up to 130.8 µs, which leaves 19.2 µs
+The stages add up to 130.774 µs, and the bound is rounded up to 130.8 µs, which leaves 19.2 µs
 of the 150 µs limit. The combining stage assumes the block order that the correlation scheduler
 produces. For any other order the combining unit needs up to 521 cycles, and the total would
 grow by 2.4 µs. The correlation stage is the full table, two roots in every occasion. With one
-root per occasion it takes 1,711 cycles. The register stage that each link side keeps for the
+root per occasion it takes 1,712 cycles. The register stage that each link side keeps for the
 sample timing adds no cycle to the link stage, because the scheduler sends that timing one cycle
 ahead. The register at the read-out FIFO's output delays only the collection of a read-out
 frame, before the frame is offered to the transmit arbiter. A report waits at most behind a
@@ -2316,6 +2316,12 @@ path.
 Changes
 -------
 
+Two changes of the first plan were taken into release 1.0 after this starting point was routed.
+The FFT twiddle products are formed in DSP-block registers, at one more cycle in each FFT's
+second twiddle stage (FFT-FN-02), and the extractor's NCO table outputs are registered ahead of
+the coefficient subtractor, at one more extractor cycle. Both are counted in section
+`Latency`_ and are left out of the table below.
+
 The DSP clock stays at 92.16 MHz. The three FFT lanes use 86% of it (section `Throughput`_), so
 a slower internal clock would need a fourth lane, which the growth limit rules out, and a faster
 one would make every path harder. The changes are pipelining and placement.
@@ -2329,20 +2335,12 @@ one would make every path harder. The changes are pipelining and placement.
      - Latency
      - Growth
    * - DSP
-     - Form the FFT twiddle products of the window and correlation lanes in DSP-block registers
-       (``dsp_mult``), as release 1.0 does for the correlation, extractor and window-selection
-       products. The block's input register takes the place of the fabric operand register, so
-       the FFT latency can stay at 152 cycles; two cycles per twiddle stage are counted here in
-       case it cannot.
-     - up to 8 cycles (4 in the window FFT, 4 in the correlation IFFT), 0.087 µs
-     - none in LUTs, about 1,500 fewer fabric flip-flops
-   * - DSP
-     - Register every block RAM output that feeds logic in the DSP domain (the extractor's NCO
-       tables, the window selection's delay store, the accumulator and profile reads), and
-       place each half-band store's address register beside its block RAM.
-     - 1 cycle in the extractor, 1 in window selection, 1 in the accumulator read (5 to 6,
-       ACC-FN-04), 3 cycles, 0.033 µs
-     - no LUTs, about 1,100 flip-flops over four units
+     - Register every block RAM output that still feeds logic in the DSP domain (the window
+       selection's delay store, the accumulator and profile reads), and place each half-band
+       store's address register beside its block RAM.
+     - 1 cycle in window selection, 1 in the accumulator read (5 to 6, ACC-FN-04), 2 cycles,
+       0.022 µs
+     - no LUTs, about 700 flip-flops over three units
    * - DSP
      - Pipeline the accumulator read-modify-write and the noise-floor update by two stages each.
        An address is revisited no sooner than 256 cycles later (DR-11), so no forwarding is
@@ -2374,8 +2372,8 @@ one would make every path harder. The changes are pipelining and placement.
      - none
      - a few flip-flops
 
-The changes add at most 14 DSP cycles and one link cycle, 0.17 µs, so the latency bound rises
-from 130.741 µs to about 130.9 µs, 19 µs inside the 150 µs limit. Each unit stays well inside
+The changes add 6 DSP cycles and one link cycle, 0.073 µs, so the stage sum rises from
+130.774 µs to about 130.85 µs and the bound stays 19 µs inside the 150 µs limit. Each unit stays well inside
 the tenth of its release 1.0 count (section `Resources`_). The accumulator fold of DR-09 is
 not needed for any of it.
 

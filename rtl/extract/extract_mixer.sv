@@ -15,14 +15,14 @@ module extract_mixer (
   import prach_tables_pkg::*;
 
   // Strobe history, bit k set in the k-th cycle after the strobe
-  logic [7:1] step;
+  logic [8:1] step;
 
   always_ff @(posedge clk) begin
     if (rst) step <= '0;
-    else     step <= {step[6:1], smp_stb};
+    else     step <= {step[7:1], smp_stb};
   end
 
-  assign mix_valid = step[7];
+  assign mix_valid = step[8];
 
   // Advance the phase of each occasion. The slot's first sample has phase zero whatever kf
   // is, because the active copy of a new slot is loaded only on the edge of that first
@@ -48,6 +48,7 @@ module extract_mixer (
   logic signed [13:0] cos_rom [1024];
   logic signed [13:0] sin_rom [1024];
   logic [9:0] addr_a, addr_b;
+  logic signed [13:0] cos_read_a, cos_read_b, sin_read_a, sin_read_b;
   logic signed [13:0] cos_a, cos_b, sin_a, sin_b;
 
   initial begin
@@ -61,10 +62,19 @@ module extract_mixer (
   assign addr_b = step[1] ? phase[1] : phase[3];
 
   always_ff @(posedge clk) begin
-    cos_a <= cos_rom[addr_a];
-    cos_b <= cos_rom[addr_b];
-    sin_a <= sin_rom[addr_a];
-    sin_b <= sin_rom[addr_b];
+    cos_read_a <= cos_rom[addr_a];
+    cos_read_b <= cos_rom[addr_b];
+    sin_read_a <= sin_rom[addr_a];
+    sin_read_b <= sin_rom[addr_b];
+  end
+
+  // Register the table outputs, because the block RAM clock-to-out leaves too little of the
+  // cycle for the coefficient subtractor behind it
+  always_ff @(posedge clk) begin
+    cos_a <= cos_read_a;
+    cos_b <= cos_read_b;
+    sin_a <= sin_read_a;
+    sin_b <= sin_read_b;
   end
 
   // Queue the coefficients c - s, s and c of each occasion for its multiplier. With
@@ -77,7 +87,7 @@ module extract_mixer (
       logic signed [13:0] c, s;
       c = o[0] ? cos_b : cos_a;
       s = o[0] ? sin_b : sin_a;
-      if ((o < 2 && step[2]) || (o >= 2 && step[3])) begin
+      if ((o < 2 && step[3]) || (o >= 2 && step[4])) begin
         coef[o][0] <= 15'(c) - 15'(s);
         coef[o][1] <= 15'(s);
         coef[o][2] <= 15'(c);
@@ -95,7 +105,7 @@ module extract_mixer (
 
   always_ff @(posedge clk) begin
     data[0] <= data[1];
-    if (step[1]) begin
+    if (step[2]) begin
       data[1] <= 13'(x_re);
       data[2] <= 13'(x_re) + 13'(x_im);
       data[3] <= 13'(x_im) - 13'(x_re);
@@ -125,7 +135,7 @@ module extract_mixer (
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < 4; o++) begin
-      if ((o < 2 && step[5]) || (o >= 2 && step[6])) first[o] <= product[o];
+      if ((o < 2 && step[6]) || (o >= 2 && step[7])) first[o] <= product[o];
       sum[o] <= first[o] + product[o];
     end
   end

@@ -42,18 +42,20 @@ module extractor (
     .clk(clk), .rst(rst), .in_valid(mix_valid), .in_sum(mix_sum),
     .out_ready(sums_ready), .out_re(sums_re), .out_im(sums_im));
 
-  // Comb all four occasions on one set of subtractors. The sums of input n are ready one
-  // cycle after the strobe of input n + 4, thirteen cycles on, so that strobe's own index,
-  // held for one cycle, gives the decimation phase. This holds because the strobe comes
+  // Comb all four occasions on one set of subtractors. The sums of input n are ready two
+  // cycles after the strobe of input n + 4, fourteen cycles on, so that strobe's own index,
+  // held for two cycles, gives the decimation phase. This holds because the strobe comes
   // exactly every third cycle.
-  logic             decimate_phase, decimate_even;
+  logic             strobe_phase, strobe_even, decimate_phase, decimate_even;
   logic             cic_valid, cic_even, cic_part_valid;
   logic [3:0]       cic_part_index;
   logic [14:0]      cic_part_value;
 
   always_ff @(posedge clk) begin
-    decimate_phase <= smp_stb && smp_n[1:0] == 2'd2;
-    decimate_even  <= smp_n[2];
+    strobe_phase   <= smp_stb && smp_n[1:0] == 2'd2;
+    strobe_even    <= smp_n[2];
+    decimate_phase <= strobe_phase;
+    decimate_even  <= strobe_even;
   end
 
   extract_comb comb (

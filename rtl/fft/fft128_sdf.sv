@@ -21,8 +21,8 @@ module fft128_sdf #(
 
   // Stage latencies
   localparam int LAT_IN  = 1;
-  localparam int LAT_TW1 = 4;   // with the input register of twiddle1
-  localparam int LAT_TW2 = 3;
+  localparam int LAT_TW1 = 4;
+  localparam int LAT_TW2 = 4;
   localparam int W8_DELAY = 4;
   localparam int LAT_W8  = 6 + W8_DELAY;
   localparam int AT_S1   = LAT_IN;
@@ -94,7 +94,7 @@ module fft128_sdf #(
     .clk(clk), .phase(phase), .in_re(s0_re), .in_im(s0_im), .out_re(s1_re), .out_im(s1_im));
   fft_butterfly #(.LENGTH(32), .ROTATE_NEXT(1'b0), .START(start_of(AT_S2))) stage2 (
     .clk(clk), .phase(phase), .in_re(s1_re), .in_im(s1_im), .out_re(s2_re), .out_im(s2_im));
-  fft_twiddle #(.SIZE(128), .START(start_of(AT_T1)), .IN_REG(1'b1)) twiddle1 (
+  fft_twiddle #(.SIZE(128), .START(start_of(AT_T1))) twiddle1 (
     .clk(clk), .phase(phase), .in_re(s2_re), .in_im(s2_im), .out_re(t1_re), .out_im(t1_im));
 
   // Second stage pair, N = 32

@@ -1,9 +1,8 @@
 // SDF twiddle multiplier
 
 module fft_twiddle #(
-  parameter int       SIZE   = 128,
-  parameter bit [6:0] START  = 7'd0,
-  parameter bit       IN_REG = 1'b0   // one more register in front of the multipliers
+  parameter int       SIZE  = 128,
+  parameter bit [6:0] START = 7'd0
 ) (
   input  logic               clk,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -19,7 +18,7 @@ module fft_twiddle #(
 
   localparam int BITS = $clog2(SIZE);
 
-  logic signed [17:0] x_re, x_im, w_re, w_im;
+  logic signed [17:0] w_re, w_im;
   logic signed [35:0] prod_rr, prod_ii, prod_ri, prod_ir;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [36:0] acc_re, acc_im;
@@ -41,33 +40,19 @@ module fft_twiddle #(
     return {wr, wi};
   endfunction
 
-  // Fill the coefficient table in phase order, read ahead by the cycles that the table
-  // takes to reach the multipliers, less the data's own input register where there is one.
-  localparam int AHEAD = ((SIZE >= 128) ? 2 : 1) - (IN_REG ? 1 : 0);
+  // Fill the coefficient table in phase order, read ahead by the cycles that the coefficient
+  // spends in its own registers before it meets the data in the multiplier input registers.
+  localparam int AHEAD = (SIZE >= 128) ? 2 : 1;
 
   logic [33:0] table_rom [SIZE];
   initial begin
     for (int p = 0; p < SIZE; p++) table_rom[p] = twiddle((p + int'(START) + AHEAD) % SIZE);
   end
 
-  // Take the data from the butterfly before, or from a register of its own
-  // The register splits the route from the butterfly to the multipliers, which the crowded
-  // image spreads across several tiles. It adds one cycle to this unit's latency.
-  if (IN_REG) begin : g_in_reg
-    always_ff @(posedge clk) begin
-      x_re <= in_re;
-      x_im <= in_im;
-    end
-  end else begin : g_in_wire
-    assign x_re = in_re;
-    assign x_im = in_im;
-  end
-
   if (SIZE >= 128) begin : g_block
     logic [33:0] w_rom;
 
-    // Register the coefficient twice, because a block RAM output is slow to reach a
-    // multiplier
+    // Register the block RAM output once more, because its clock-to-out is slow
     always_ff @(posedge clk) begin
       w_rom <= table_rom[phase[BITS-1:0]];
       w_re  <= 18'($signed(w_rom[33:17]));
@@ -76,7 +61,7 @@ module fft_twiddle #(
   end else begin : g_lut
     logic [33:0] w_rom;
 
-    // Read the small table from LUTs straight into the multiplier register
+    // Read the small table from LUTs
     assign w_rom = table_rom[phase[BITS-1:0]];
 
     always_ff @(posedge clk) begin
@@ -85,13 +70,13 @@ module fft_twiddle #(
     end
   end
 
-  // Multiply
-  always_ff @(posedge clk) begin
-    prod_rr <= x_re * w_re;
-    prod_ii <= x_im * w_im;
-    prod_ri <= x_re * w_im;
-    prod_ir <= x_im * w_re;
-  end
+  // Multiply in the DSP blocks, two cycles after the data
+  // The data goes straight into the block's input register, which takes the place of a fabric
+  // register and so keeps the long route from the butterfly inside one whole cycle.
+  dsp_mult multiply_rr (.clk, .a(in_re), .b(w_re), .p(prod_rr));
+  dsp_mult multiply_ii (.clk, .a(in_im), .b(w_im), .p(prod_ii));
+  dsp_mult multiply_ri (.clk, .a(in_re), .b(w_im), .p(prod_ri));
+  dsp_mult multiply_ir (.clk, .a(in_im), .b(w_re), .p(prod_ir));
 
   // Add the products
   always_ff @(posedge clk) begin

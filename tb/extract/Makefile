@@ -60,7 +60,7 @@ corrupted: $(OUT)/extractor_tb/Vextractor_tb $(OUT)/vectors/unit_basic/extractor
 # The bench must reject an output one cycle off its timing
 latency: $(OUT)/extractor_tb/Vextractor_tb $(OUT)/vectors/unit_basic/extractor_out.hex
 	@echo "--- $@"
-	$< +verilator+quiet +vectors=$(OUT)/vectors/unit_basic +latency=65 | tee $(OUT)/$@.log
+	$< +verilator+quiet +vectors=$(OUT)/vectors/unit_basic +latency=64 | tee $(OUT)/$@.log
 	$(call LAST_LINE,$(OUT)/$@.log) | grep -Eq $(FAIL_LINE)
 	@echo "wrong latency caught"
 

@@ -31,8 +31,8 @@ module extractor_tb;
   always #5 clk = ~clk;
 
   // Count cycles and note the cycle of each input strobe. Occasion o of output j must leave
-  // 64 + o cycles after the strobe of input 8j + 98, the figure of the latency derivation.
-  int latency_expected = 64;
+  // 65 + o cycles after the strobe of input 8j + 98, the figure of the latency derivation.
+  int latency_expected = 65;
   int unsigned cycle = 0;
   int unsigned strobe_cycle [SLOT_INPUT];
 

@@ -7,7 +7,8 @@ MODEL  := $(wildcard $(ROOT)/model/prach/*.py) $(ROOT)/tools/gen_vectors.py
 
 VFLAGS := --binary --timing --timescale 1ns/1ps -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -j 4
 PKG    := $(ROOT)/rtl/generated/prach_tables_pkg.sv
-FFT    := $(addprefix $(ROOT)/rtl/fft/,fft_delay.sv fft_butterfly.sv fft_twiddle.sv fft_w8.sv fft128_sdf.sv)
+FFT    := $(ROOT)/sim/ecp5/MULT18X18D.v $(ROOT)/rtl/common/dsp_mult.sv \
+          $(addprefix $(ROOT)/rtl/fft/,fft_delay.sv fft_butterfly.sv fft_twiddle.sv fft_w8.sv fft128_sdf.sv)
 ENGINE := $(ROOT)/rtl/fft/window_engine.sv
 
 PASS_LINE := '^[1-9][0-9]* passed, 0 failed$$'

@@ -5,7 +5,7 @@ module fft128_sdf_tb;
   import prach_tables_pkg::*;
 
   localparam int MAX_WINDOWS = 512;
-  localparam int LATENCY = 152;
+  localparam int LATENCY = 153;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
