@@ -34,7 +34,8 @@ module host_port #(
   output logic        frame_ready,
   input  logic [$clog2(REPORT_WORDS)-1:0] read_word,
   output logic [31:0] read_data,
-  input  logic        frame_done
+  input  logic        frame_done,
+  input  logic        frame_left
 );
 
   logic        host_in_reset, dsp_in_reset;
@@ -48,7 +49,7 @@ module host_port #(
   logic        sender_idle, sender_idle_host;
   logic        fifo_valid, fifo_ready;
   logic [33:0] fifo_data;
-  logic        flagging, flag_valid;
+  logic        flagging, flag_valid, flagged_left;
   logic [33:0] flag_data;
   logic        committed, committed_flagged, slot_started;
   logic [31:0] committed_slot;
@@ -84,7 +85,7 @@ module host_port #(
     .clk(clk_host), .rst(rst_host),
     .in_valid(store_valid), .in_data(store_data), .in_ready(store_ready),
     .dsp_in_reset, .flagged(store_flagged),
-    .frame_ready, .read_word, .read_data, .frame_done, .sent(sent_host),
+    .frame_ready, .read_word, .read_data, .frame_done, .frame_left, .sent(sent_host), .flagged_left,
     .writing(store_writing), .discarded_count,
     .committed, .committed_slot, .committed_occasion
   );
@@ -122,7 +123,7 @@ module host_port #(
     .dsp_in_reset, .slot_started,
     .table_write, .table_word, .table_data,
     .committed, .committed_flagged, .committed_slot, .committed_occasion,
-    .store_reset(rst_host), .active(flagging),
+    .store_reset(rst_host), .flagged_left, .active(flagging),
     .out_valid(flag_valid), .out_data(flag_data), .out_ready(offer_ready)
   );
 

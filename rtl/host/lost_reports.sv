@@ -26,6 +26,7 @@ module lost_reports #(
 
   // Flagged report words towards the frame store
   input  logic        store_reset,
+  input  logic        flagged_left,
   output logic        active,
   output logic        out_valid,
   output logic [33:0] out_data,
@@ -94,22 +95,27 @@ module lost_reports #(
   logic                  last_word, slot_done, take_start;
   logic                  cursor_behind, cursor_ahead, cursor_at_run;
   logic [31:0]           flag_count;
+  logic                  redoing, cursor_before_redo, outage_slot_due;
+  logic [31:0]           redo_last;
 
   // Compare and add the 32-bit counts a cycle ahead
-  // The results are used at a slot start, at the start of a DSP reset and from the second word
-  // of a flagged report on. Reports commit about 100 us after a slot start, so the cursor does
-  // not move in the cycle before a use, and the host clock reaches 192 MHz alone.
+  // The results are used at a slot start, at the start of a DSP reset, at the end of a flagged
+  // slot and from the second word of a flagged report on. Reports commit about 100 us after a
+  // slot start, and a flagged slot ends only in a settled cycle, so the cursor does not move in
+  // the cycle before a use, and the host clock reaches 192 MHz alone.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       cursor_behind <= 1'b0;
       cursor_ahead  <= 1'b0;
       cursor_at_run <= 1'b0;
       flag_count    <= '0;
+      cursor_before_redo <= 1'b0;
     end else begin
       cursor_behind <= cursor_slot < run_slot;
       cursor_ahead  <= cursor_slot > run_slot;
       cursor_at_run <= cursor_slot == run_slot;
       flag_count    <= cursor_slot + offset;
+      cursor_before_redo <= cursor_slot < redo_last;
     end
   end
 
@@ -138,6 +144,65 @@ module lost_reports #(
   end
 `endif
 
+  // Keep the position of every flagged report until its frame has left
+  // A host reset clears the store and the register slice, so the flagged reports held there
+  // are formed again from the oldest position kept. Up to nine can be held, eight frames in
+  // the store and one in the slice, so sixteen entries never fill.
+  localparam int HELD_LOG2 = 4;
+
+  typedef struct packed {
+    logic        lost;
+    logic [31:0] slot;
+    logic [1:0]  occasion;
+  } position_t;
+
+  position_t          held_position [1 << HELD_LOG2];
+  position_t          held_head;
+  logic [HELD_LOG2:0] held_first, held_next;
+  logic               held_any, frame_left, store_released, store_was_reset, formed;
+
+  assign formed         = out_valid && out_ready && last_word;
+  assign store_released = store_was_reset && !store_reset;
+
+  always_ff @(posedge clk) begin
+    if (formed)
+      held_position[held_next[HELD_LOG2-1:0]] <= {state == SEND_LOST, cursor_slot, cursor_occasion[1:0]};
+  end
+
+  // Read the oldest position a cycle ahead
+  // A host reset lasts at least the three cycles of its synchronizer, and only its first cycle
+  // can still see a frame leave, so the head and held_any have settled at its release.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      held_first      <= '0;
+      held_next       <= '0;
+      held_any        <= 1'b0;
+      held_head       <= '0;
+      frame_left      <= 1'b0;
+      store_was_reset <= 1'b0;
+    end else begin
+      frame_left      <= flagged_left;
+      store_was_reset <= store_reset;
+      held_any        <= held_first != held_next;
+      held_head       <= held_position[held_first[HELD_LOG2-1:0]];
+      if (frame_left) held_first <= held_first + 1'b1;
+      if (store_released) held_next <= held_first;
+      else if (formed)    held_next <= held_next + 1'b1;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check the held positions against the frames
+  always @(posedge clk) begin
+    if (!rst && formed && held_next - held_first == (HELD_LOG2+1)'(1 << HELD_LOG2))
+      $error("lost_reports: more than %0d flagged reports held", 1 << HELD_LOG2);
+    if (!rst && frame_left && held_first == held_next)
+      $error("lost_reports: a flagged frame left that was not held");
+    if (!rst && held_any && state == RUN)
+      $error("lost_reports: flagged reports held while a run reports");
+  end
+`endif
+
   // Register the slot start
   // The pulse comes from a synchronizer, so one more cycle only adds to its
   // latency, and take_start and the selects that it drives then start from
@@ -151,7 +216,9 @@ module lost_reports #(
 
   assign reset_begins = dsp_in_reset && !dsp_was_reset;
   assign take_start   = (slot_seen || restart_pending)
-                        && (state == RUN || state == OUTAGE) && !reset_begins;
+                        && (state == RUN || state == OUTAGE) && !reset_begins && !held_any;
+
+  assign outage_slot_due = due && phase == PHASE_BITS'(SLOT_CYCLES / 2) && !slot_seen;
 
   assign last_word     = word == WORD_BITS'(REPORT_WORDS - 1);
   assign slot_done     = cursor_occasion[2];
@@ -234,6 +301,8 @@ module lost_reports #(
       settled         <= 1'b0;
       word            <= '0;
       slot_table      <= {reset_table(), reset_table()};
+      redoing         <= 1'b0;
+      redo_last       <= '0;
     end else begin
       dsp_was_reset <= dsp_in_reset;
       settled       <= !table_changes;
@@ -243,7 +312,7 @@ module lost_reports #(
         phase <= '0;
       end else if (timing_known) begin
         phase <= phase == PHASE_BITS'(SLOT_CYCLES - 1) ? '0 : phase + 1'b1;
-        if (state == OUTAGE && phase == PHASE_BITS'(SLOT_CYCLES - 1)) due <= 1'b1;
+        if (state != RUN && phase == PHASE_BITS'(SLOT_CYCLES - 1)) due <= 1'b1;
       end
 
       if (slot_seen && !take_start) restart_pending <= 1'b1;
@@ -289,7 +358,7 @@ module lost_reports #(
           end
         end
         OUTAGE: begin
-          if (due && phase == PHASE_BITS'(SLOT_CYCLES / 2) && !slot_seen) begin
+          if (outage_slot_due) begin
             state   <= SEND_OUTAGE;
             due     <= 1'b0;
             settled <= 1'b0;
@@ -303,11 +372,10 @@ module lost_reports #(
             if (slot_done) begin
               settled         <= 1'b0;
               cursor_occasion <= '0;
-              if (state == SEND_LOST && !cursor_at_run) begin
-                cursor_slot <= cursor_slot + 1'b1;
-              end else begin
-                cursor_slot <= cursor_slot + 1'b1;
-                state       <= OUTAGE;
+              cursor_slot     <= cursor_slot + 1'b1;
+              if (state != SEND_LOST || cursor_at_run) begin
+                state   <= redoing && cursor_before_redo ? SEND_OUTAGE : OUTAGE;
+                redoing <= redoing && cursor_before_redo;
               end
             end else if (!selected_enabled) begin
               settled         <= 1'b0;
@@ -323,6 +391,20 @@ module lost_reports #(
           end
         end
       endcase
+
+      // Form the flagged reports that a host reset cleared again
+      // Lost slots come from their own copies, outage slots up to redo_last from the committed
+      // copy as it stands now. SEND_LOST itself runs on to the slot in progress. A cursor in
+      // OUTAGE with reports held has flagged at least one slot, so it is never zero here.
+      if (store_released && held_any) begin
+        state           <= held_head.lost ? SEND_LOST : SEND_OUTAGE;
+        cursor_slot     <= held_head.slot;
+        cursor_occasion <= {1'b0, held_head.occasion};
+        redoing         <= state != SEND_LOST;
+        redo_last       <= state == SEND_OUTAGE || outage_slot_due ? cursor_slot : cursor_slot - 1'b1;
+        settled         <= 1'b0;
+        word            <= '0;
+      end
 
       // Move the cursor past each real report
       // The move comes last, so that the commit only drives the final select. No case above

@@ -19,7 +19,9 @@ module report_store #(
   input  logic [$clog2(REPORT_WORDS)-1:0] read_word,
   output logic [31:0] read_data,
   input  logic        frame_done,
+  input  logic        frame_left,
   output logic        sent,
+  output logic        flagged_left,
 
   output logic        writing,
   output logic [7:0]  discarded_count,
@@ -37,7 +39,7 @@ module report_store #(
   // A word is never written at the address being read while a frame is
   // sent, because that needs all frames held and a full store takes no word.
   (* no_rw_check *) logic [31:0] memory [FRAMES * REPORT_WORDS];
-  logic [FRAMES-1:0] acknowledge;
+  logic [FRAMES-1:0] acknowledge, flagged_frame;
 
   logic [FRAMES_LOG2:0]  write_frame, read_frame;
   logic [WORD_BITS-1:0]  write_word;
@@ -147,6 +149,16 @@ module report_store #(
       acknowledge[write_frame[FRAMES_LOG2-1:0]] <= !flagged;
     end
   end
+
+  // Tell lost_reports when the last byte of a flagged frame is on the pins
+  // This comes before frame_done, which waits for the gap, because a host reset in the gap
+  // must not make lost_reports form that report again.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)         flagged_frame <= '0;
+    else if (commit) flagged_frame[write_frame[FRAMES_LOG2-1:0]] <= flagged;
+  end
+
+  assign flagged_left = frame_left && frame_ready && flagged_frame[read_frame[FRAMES_LOG2-1:0]];
 
   // Read committed frames
   // Reads take two cycles. The second register is in the fabric and keeps

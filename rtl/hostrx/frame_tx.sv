@@ -17,6 +17,7 @@ module frame_tx #(
   output logic [8:0]  read_word,
   input  logic [31:0] read_data,
   output logic        frame_done,
+  output logic        frame_left,
 
   // Byte stream at 125 MHz
   output logic        tx_en,
@@ -109,8 +110,10 @@ module frame_tx #(
       byte_data   <= '0;
       fcs_byte    <= '0;
       frame_done  <= 1'b0;
+      frame_left  <= 1'b0;
     end else begin
       frame_done  <= 1'b0;
+      frame_left  <= tx_en && !byte_valid;
       byte_valid  <= region != IDLE && region != GAP;
       byte_in_crc <= region == HEADER || region == DATA || region == PAD;
       byte_is_fcs <= region == FCS;

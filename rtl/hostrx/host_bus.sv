@@ -26,6 +26,7 @@ module host_bus
   output logic [3:0]       report_word,
   input  logic [31:0]      report_data,
   output logic             report_done,
+  output logic             report_left,
   input  logic [7:0]       report_discarded,
   input  logic [7:0]       report_flagged,
   input  logic             report_idle,
@@ -461,7 +462,7 @@ module host_bus
   );
 
   // Transmit side
-  logic        frame_start, frame_done, tx_ready;
+  logic        frame_start, frame_done, frame_left, tx_ready;
   logic [8:0]  frame_words, read_word;
   logic [31:0] read_data;
 
@@ -472,14 +473,14 @@ module host_bus
     .readout_ready(readout_frame_ready), .readout_words, .readout_word,
     .readout_data(readout_frame_data), .readout_done,
     .frame_ready(tx_ready), .frame_words, .start(frame_start), .read_word, .read_data,
-    .frame_done, .report_frames
+    .frame_done, .frame_left, .report_left, .report_frames
   );
 
   frame_tx transmitter (
     .clk(clk_host), .rst(rst_host),
     .dest_mac, .source_mac,
     .frame_ready(tx_ready), .frame_words, .start(frame_start), .read_word, .read_data,
-    .frame_done, .tx_en, .txd
+    .frame_done, .frame_left, .tx_en, .txd
   );
 
 endmodule

@@ -33,6 +33,8 @@ module tx_arbiter #(
   input  logic [8:0]  read_word,
   output logic [31:0] read_data,
   input  logic        frame_done,
+  input  logic        frame_left,
+  output logic        report_left,
 
   output logic [15:0] report_frames
 );
@@ -65,6 +67,7 @@ module tx_arbiter #(
   assign readout_word  = read_word;
   assign read_data     = sending_response ? response_data : sending_readout ? readout_data : report_data;
   assign report_done   = frame_done && !sending_response && !sending_readout;
+  assign report_left   = frame_left && !sending_response && !sending_readout;
   assign response_done = frame_done && sending_response;
   assign readout_done  = frame_done && sending_readout;
 

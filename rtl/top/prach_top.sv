@@ -220,7 +220,7 @@ module prach_top
   logic        table_write;
   logic [3:0]  table_word;
   logic [31:0] table_data;
-  logic        report_ready, report_done, report_idle;
+  logic        report_ready, report_done, report_left, report_idle;
   logic [3:0]  report_word;
   logic [31:0] report_data;
 
@@ -236,7 +236,7 @@ module prach_top
     .discarded_count(report_discarded), .flagged_count(report_flagged), .report_idle,
     .table_write, .table_word, .table_data,
     .frame_ready(report_ready), .read_word(report_word), .read_data(report_data),
-    .frame_done(report_done)
+    .frame_done(report_done), .frame_left(report_left)
   );
 
   logic       rx_dv, rx_er;
@@ -270,7 +270,7 @@ module prach_top
   host_bus #(.FALLBACK(FALLBACK)) bus (
     .clk_host, .rst_power, .rst_host,
     .clk_rx(rgmii_rxc), .rst_rx, .rx_dv, .rx_er, .rx_data,
-    .report_ready, .report_word, .report_data, .report_done,
+    .report_ready, .report_word, .report_data, .report_done, .report_left,
     .report_discarded, .report_flagged, .report_idle,
     .table_write, .table_word, .table_data,
     .tx_en, .txd,

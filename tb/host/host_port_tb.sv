@@ -18,7 +18,7 @@ module host_port_tb;
 
   logic        tx_en;
   logic [7:0]  txd;
-  logic        frame_ready, frame_done, frame_start;
+  logic        frame_ready, frame_done, frame_left, frame_start;
   logic [8:0]  read_word;
   logic [31:0] read_data;
   int          frame_count = 0;
@@ -28,13 +28,13 @@ module host_port_tb;
     .reports_held, .malformed_count, .refused_count, .slot_start(1'b0),
     .clk_host, .rst_host, .rst_power(rst_power), .discarded_count, .flagged_count(), .report_idle,
     .table_write(1'b0), .table_word(4'd0), .table_data(32'd0),
-    .frame_ready, .read_word(read_word[3:0]), .read_data, .frame_done
+    .frame_ready, .read_word(read_word[3:0]), .read_data, .frame_done, .frame_left
   );
 
   frame_tx transmitter (
     .clk(clk_host), .rst(rst_host), .dest_mac, .source_mac,
     .frame_ready, .frame_words(9'd16), .start(frame_start), .read_word, .read_data, .frame_done,
-    .tx_en, .txd
+    .frame_left, .tx_en, .txd
   );
 
   always @(posedge clk_host) if (frame_done) frame_count++;

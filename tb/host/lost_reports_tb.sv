@@ -12,7 +12,7 @@ module lost_reports_tb;
   logic        committed = 0, committed_flagged = 0;
   logic [31:0] committed_slot = '0;
   logic [1:0]  committed_occasion = '0;
-  logic        store_reset = 0, active, out_valid, out_ready;
+  logic        store_reset = 0, flagged_left = 0, active, out_valid, out_ready;
   logic [33:0] out_data;
   logic        stall = 0;
   bit          mutate;
@@ -21,7 +21,7 @@ module lost_reports_tb;
     .clk, .rst, .dsp_in_reset, .slot_started,
     .table_write, .table_word, .table_data,
     .committed, .committed_flagged, .committed_slot, .committed_occasion,
-    .store_reset, .active, .out_valid, .out_data, .out_ready
+    .store_reset, .flagged_left, .active, .out_valid, .out_data, .out_ready
   );
 
   always #4 clk = ~clk;
@@ -42,7 +42,7 @@ module lost_reports_tb;
   always @(posedge clk) stall <= $urandom_range(0, 3) == 0;
   assign out_ready = !stall && !store_reset;
 
-  // Collect flagged reports as the store would commit them
+  // Collect flagged reports as the store would commit them, each frame leaving at once
   typedef struct {
     logic [31:0] words [16];
   } report_t;
@@ -52,7 +52,8 @@ module lost_reports_tb;
   int      word_index = 0;
 
   always @(posedge clk) begin
-    committed <= 1'b0;
+    committed    <= 1'b0;
+    flagged_left <= committed && committed_flagged;
     if (out_valid && out_ready) begin
       if (out_data[33]) word_index = 0;
       building.words[word_index] = out_data[31:0];

@@ -5,7 +5,7 @@ module report_store_tb;
   logic        clk = 0, rst = 1;
   logic        in_valid = 0, in_ready, dsp_in_reset = 0, flagged = 0;
   logic [33:0] in_data = '0;
-  logic        frame_ready, frame_done = 0, sent;
+  logic        frame_ready, frame_done = 0, frame_left = 0, sent, flagged_left;
   logic [3:0]  read_word = '0;
   logic [31:0] read_data;
   logic [7:0]  discarded_count;

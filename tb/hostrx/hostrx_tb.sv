@@ -66,7 +66,7 @@ module hostrx_tb;
   );
 
   // Report frame store
-  logic        store_valid = 0, store_ready, report_ready, report_done, report_sent;
+  logic        store_valid = 0, store_ready, report_ready, report_done, report_left, report_sent;
   logic [33:0] store_data = '0;
   logic [3:0]  report_word;
   logic [31:0] report_data;
@@ -78,7 +78,8 @@ module hostrx_tb;
     .in_valid(store_valid), .in_data(store_data), .in_ready(store_ready), .dsp_in_reset(1'b0),
     .flagged(1'b0),
     .frame_ready(report_ready), .read_word(report_word), .read_data(report_data),
-    .frame_done(report_done), .sent(report_sent), .writing(), .discarded_count(report_discarded),
+    .frame_done(report_done), .frame_left(report_left), .sent(report_sent), .flagged_left(),
+    .writing(), .discarded_count(report_discarded),
     .committed(), .committed_slot(), .committed_occasion()
   );
 
@@ -179,7 +180,7 @@ module hostrx_tb;
   host_bus #(.TIMEOUT(TIMEOUT)) dut (
     .clk_host, .rst_power, .rst_host,
     .clk_rx(rgmii_rxc), .rst_rx, .rx_dv, .rx_er, .rx_data,
-    .report_ready, .report_word, .report_data, .report_done,
+    .report_ready, .report_word, .report_data, .report_done, .report_left,
     .report_discarded, .report_flagged(8'd0), .report_idle,
     .table_write(), .table_word(), .table_data(),
     .tx_en, .txd,

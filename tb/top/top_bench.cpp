@@ -828,7 +828,9 @@ struct Checker {
     const std::vector<Expected>& expected = outcome.frames;
 
     // Accept the copy of a report whose acknowledgement a host reset took (HST-FN-03)
-    if (match > 0 && expected[match - 1].slot == slot && expected[match - 1].occasion == occasion &&
+    // A flagged report has no acknowledgement, so it is never sent again once it has left.
+    if (match > 0 && !expected[match - 1].flagged && expected[match - 1].slot == slot &&
+        expected[match - 1].occasion == occasion &&
         std::equal(body.begin(), body.end(), expected[match - 1].bytes.begin()) &&
         acknowledgement_lost(outcome.last_end, end_time)) {
       found = &expected[match - 1];
@@ -844,8 +846,8 @@ struct Checker {
     }
 
     // Skip exactly the held frames that host resets since the last report lost
-    // Only those committed before a DSP reset are the exception of TOP-ER-01. A flagged report
-    // lost leaves its occasion without a report, against HST-FN-05.
+    // Only those committed before a DSP reset are the exception of TOP-ER-01. The flagged ones
+    // that the store held must be formed again (HST-FN-05), so none of them is skipped.
     int lost = 0, flagged_lost = 0;
     for (; outcome.resets_seen < host_resets().size() && host_resets()[outcome.resets_seen].time < end_time;
          outcome.resets_seen++) {
@@ -854,14 +856,13 @@ struct Checker {
     }
     const size_t skips = match - outcome.next;
     if (flagged_lost > 0)
-      outcome.failures.push_back("host resets before " + name + " lose " + std::to_string(flagged_lost) +
-                                 " flagged reports held in the store, which no report replaces");
-    if (lost + flagged_lost > 0 && skips == static_cast<size_t>(lost + flagged_lost)) {
-      std::printf("%s: %d held reports committed before a DSP reset and %d flagged ones lost in a host reset\n",
-                  name.c_str(), lost, flagged_lost);
+      std::printf("%s: %d flagged reports held in the store at a host reset, expected again\n", name.c_str(),
+                  flagged_lost);
+    if (lost > 0 && skips == static_cast<size_t>(lost)) {
+      std::printf("%s: %d held reports committed before a DSP reset lost in a host reset\n", name.c_str(), lost);
     } else {
-      if (lost + flagged_lost > 0)
-        outcome.failures.push_back("host resets before " + name + " lose " + std::to_string(lost + flagged_lost) +
+      if (lost > 0)
+        outcome.failures.push_back("host resets before " + name + " lose " + std::to_string(lost) +
                                    " held reports, but " + std::to_string(skips) + " are missing");
       for (size_t skipped = outcome.next; skipped < match; skipped++)
         outcome.failures.push_back("slot " + std::to_string(expected[skipped].slot) + " occasion " +
@@ -900,11 +901,8 @@ struct Checker {
     for (Outcome& outcome : outcomes) {
       const size_t before = outcome.failures.size();
       int lost = 0;
-      for (; outcome.resets_seen < host_resets().size(); outcome.resets_seen++) {
-        lost += host_resets()[outcome.resets_seen].lost + host_resets()[outcome.resets_seen].flagged_lost;
-        if (host_resets()[outcome.resets_seen].flagged_lost > 0)
-          outcome.failures.push_back("a host reset at the end of the run loses flagged reports held in the store");
-      }
+      for (; outcome.resets_seen < host_resets().size(); outcome.resets_seen++)
+        lost += host_resets()[outcome.resets_seen].lost;
       if (lost > 0 && outcome.next + lost <= outcome.frames.size()) {
         std::printf("the last %d held reports were lost in a host reset after a DSP reset\n", lost);
         outcome.next += lost;
