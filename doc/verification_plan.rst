@@ -232,17 +232,20 @@ in TC-MOD-02.
        the report of case slot 2, occasion 1 does.
      - TOP-ER-01, HST-FN-02, HST-FN-03
    * - TC-TOP-24
-     - top, ``top_dsplock_report``, ``top_dsplock_hostreset``
+     - top, ``top_dsplock_report``, ``top_dsplock_hostreset``, ``top_dsplock_flagged_resets``
      - The DSP PLL's ``LOCK`` is forced low for 2 µs, with its clock running, at word 8 of case
        slot 0, occasion 1 in the report FIFO. The committed report of occasion 0 leaves, the cut
        one is dropped by the store, every other occasion of that slot and of the slot in
        progress gets a flagged report, and ``REPORT_FRAMES`` counts one dropped report and seven
        flagged. In the second case the lock is lost at the commit of case slot 0, occasion 1,
        and a host reset follows at byte 40 of that report's frame. The bench requires that
-       exactly the frames that the store held are missing, the committed report being the
-       exception of TOP-ER-01, and it fails every flagged report lost, because no report stands in
-       for it. The second case loses the flagged reports of occasions 2 and 3 and is a listed
-       miss (REV-17).
+       exactly the committed frames that the store held are missing, the exception of TOP-ER-01,
+       and that every flagged report that the store held arrives after the reset. The third case
+       loses the lock at the same commit and then places host resets at byte 40 of the flagged
+       report of case slot 0, occasion 3, 5 byte times into the gap after the flagged report of
+       case slot 1, occasion 3, and at byte 40 of the outage report of case slot 2, occasion 1.
+       Every flagged report must arrive exactly once, and a flagged report is never accepted as
+       a copy, because it has no acknowledgement to lose (REV-17).
      - TOP-ER-01, HST-FN-03, HST-FN-05
    * - TC-TOP-12
      - top, ``top_blanked_antenna``, and ``top_fifo_slip`` for a lost link

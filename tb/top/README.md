@@ -192,9 +192,10 @@ The module tells the bench when each host reset begins and how many frames of th
 loses: those committed before a DSP reset and the flagged ones, unless the frame has already left
 the pins. The checker then takes a frame cut by a host reset when it is the start of the next
 expected report, and a second copy of the last report when the host reset began after its last
-byte and before its gap had left (HST-FN-03). It requires exactly the lost frames to be missing,
-and it fails the run for each flagged report lost, because no report replaces it. A placement
-whose event never comes fails the run.
+byte and before its gap had left (HST-FN-03), except for a flagged report, which has no
+acknowledgement. It requires exactly the lost frames committed before a DSP reset to be missing.
+The flagged ones must be formed again and arrive in their place. A placement whose event never
+comes fails the run.
 
 ## Checks
 
