@@ -229,8 +229,11 @@ them, request resets and read counters through host frames.
        Case ``dsplock_report`` loses the DSP PLL lock while a report crosses and passes, with
        every occasion reported once. Case ``dsplock_hostreset`` follows the lock loss with a host
        reset while the committed report is on the pins. That report is lost as the exception
-       states, but so are the flagged reports of occasions 2 and 3 that the store held behind
-       it, so the case is a listed miss.
+       states, and the flagged reports of occasions 2 and 3 that the store held behind it are
+       formed again after the reset, because the host domain keeps the position of every flagged
+       report until its last byte has left. Case ``dsplock_flagged_resets`` resets the host on a
+       flagged report, in the gap after one and on an outage report, and every occasion is
+       reported once.
    * - REV-18
      - The plan sent the host domain its copy of each slot's table through a register bridge
        at every slot start. A DSP reset in slot 4 stops the scheduler until the next frame

@@ -1001,8 +1001,10 @@ free, your test must accept both outcomes and check that the result is one of th
        whole.
    * - A DSP reset from a loss of the DSP PLL lock, then a host reset before the frame store
        has sent its frames
-     - The reports whose frames the store had committed and not yet sent are lost, and a frame
-       cut on the pins is not sent again (TOP-ER-01).
+     - The reports whose frames the store had committed before the DSP reset and not yet sent
+       are lost, and a frame of theirs cut on the pins is not sent again (TOP-ER-01). The
+       flagged reports that the store held are sent again in slot and occasion order, except
+       one whose last byte had left the pins, which is never repeated.
    * - A host reset written to ``RESET``, or a write to ``RECONFIGURE``
      - The later accesses of the same request are answered SLVERR and not executed. The
        response leaves first, and the reset or the pull of ``prog_n`` starts after its gap.

@@ -913,8 +913,23 @@ between two reports of one slot, because the sender frees each report once its f
 The later occasions of that slot are then flagged, so each occasion still gets exactly one
 report. A commit whose answer reaches the host domain within a few host cycles of a slot start
 can be counted in the copy of either slot, so the generation of a flagged report can then
-differ from the one the DSP domain would have used. Flagged reports still in the frame store
-when a host reset begins are lost, like the frames of TOP-ER-01.
+differ from the one the DSP domain would have used.
+
+A host reset clears the frame store and the register slice, and with them every flagged report
+held there. The host domain therefore keeps the position (slot, occasion and whether the slot
+was lost or one of the outage) of each flagged report that it has formed, until the
+transmitter reports that the last byte of its frame is on the pins. That happens about ten
+byte times before the frame is done, because ``frame_done`` waits for the gap. Up to nine
+positions are held, eight frames in the store and one report in the slice, and 16 are kept.
+When the host reset ends, the cursor returns to the oldest position held and the reports from
+there are formed again, lost slots from their own copies and outage slots from the committed
+copy as it stands then. The outage slots that had been flagged before the reset follow at
+once, and the slot timer continues as before. A flagged report whose last byte left before
+the reset is not sent again, and one that the reset cut is sent again whole, so each occasion
+still gets exactly one report. A new run does not take its first slot start until no flagged
+report is held, which delays it by a few microseconds at most and keeps the lost slots' copies
+until every flagged report has left. A table committed between the first and the second
+forming of an outage slot changes the generation and roots of its second forming.
 
 The flash controller and the fallback check are tested against a flash model with an update
 interrupted after each step. A boot from a real flash cannot be run in this project.
@@ -2467,11 +2482,6 @@ parts that are not built yet.
   assumes that frame sync keeps its slot grid through the outage. A grid that moves by about
   half a slot while the DSP domain is down makes one slot of the outage flagged or not flagged
   at random.
-* A loss of the DSP PLL lock followed by a host reset before the store's frames have left loses
-  the flagged reports held behind the committed report as well as that report, so the occasions
-  of those flagged reports get no report. TOP-ER-01 names only the committed report, so the
-  design misses it in this case (TC-TOP-24). Moving the lost-report cursor back over the flagged
-  frames that a host reset clears would close it, and it is not built.
 * A capture start that arrives within a few cycles of a read-out request can let both run. The
   read-out then returns the old data, because read commands go ahead of the writes, and the
   capture begins at the next slot start after the read, or at the current one when the busy

@@ -85,7 +85,13 @@ starts come from the DSP domain through a pulse synchronizer.
 | Slot start | The buffer's copy is loaded from the committed copy. A cursor two slots behind moves to the slot before. |
 | DSP domain enters reset | A flagged report for every enabled occasion from the cursor to the slot in progress, each with its slot's copy, then the outage begins. The copies of the shadow and committed table return to their reset values. |
 | Half-way through a slot period of the outage | A flagged report for every enabled occasion of that slot, from the committed copy. |
-| First slot start after the reset | The outage ends, and the slot counts of the new run follow those of the flagged reports until its first report commits. |
+| First slot start after the reset | The outage ends, and the slot counts of the new run follow those of the flagged reports until its first report commits. It waits while a flagged report is held. |
+| Host reset ends | The cursor returns to the oldest flagged report whose last byte had not left the pins, and every flagged report from there to the cursor at the reset is formed again. |
+
+`lost_reports` keeps the slot, occasion and kind of each flagged report it has formed in a
+16-entry distributed RAM, until the store reports with `flagged_left` that the frame's last byte
+is on the pins. The store takes that from `frame_left` of the transmitter, which comes about ten
+byte times ahead of `frame_done`, so a host reset in the gap does not repeat the report.
 
 While it forms a report, `lost_reports` drives the store's input in place of the crossing, which
 carries nothing then because the reset has cleared it. A flagged report has the DSP reset flag,
