@@ -74,6 +74,11 @@ module EHXPLLL #(
   // never accumulates and the outputs stay locked to the reference.
   localparam integer LOCK_EDGES = 16;
 
+  // Raise LOCK 8 reference periods after the outputs start, as the device
+  // runs its outputs before it reports lock. The reset synchronizers fed
+  // from LOCK then see clock edges while their input is still high.
+  localparam integer RUN_EDGES = 8;
+
   realtime last_edge;
   realtime period;
   realtime align_time;
@@ -81,6 +86,7 @@ module EHXPLLL #(
   integer  align_count;
   integer  divider_count;
   integer  stable_edges;
+  integer  run_edges;
   reg      running;
 
   initial begin
@@ -94,6 +100,7 @@ module EHXPLLL #(
     align_count = 0;
     divider_count = 0;
     stable_edges = 0;
+    run_edges = 0;
     if (FEEDBK_PATH != "CLKOP") $fatal(1, "EHXPLLL model supports FEEDBK_PATH \"CLKOP\" only");
   end
 
@@ -125,7 +132,10 @@ module EHXPLLL #(
       end
       if (stable_edges == LOCK_EDGES && !running && divider_count == 0) begin
         running = 1'b1;
-        LOCK = 1'b1;
+        run_edges = 0;
+      end else if (running && !LOCK) begin
+        run_edges = run_edges + 1;
+        if (run_edges == RUN_EDGES) LOCK = 1'b1;
       end
     end
   end

@@ -57,6 +57,15 @@ module pll_model_tb;
   int dsp_edges = 0;
   bit counting = 0;
 
+  // Count output edges while LOCK is low
+  // Eight reference periods of outputs come before LOCK. An edge in the time step of LOCK may
+  // fall on either side of it, so one edge more is accepted.
+  int dsp_unlocked = 0, host_unlocked = 0, hram_unlocked = 0;
+
+  always @(posedge clk_dsp)  if (!dsp_lock)  dsp_unlocked++;
+  always @(posedge clk_host) if (!host_lock) host_unlocked++;
+  always @(posedge clk_hram) if (!host_lock) hram_unlocked++;
+
   always @(posedge clk_dsp) if (counting) dsp_edges++;
 
   realtime period, rise_host, rise_shifted, rise_hram, rise_hram_shifted;
@@ -66,6 +75,9 @@ module pll_model_tb;
     check(!dsp_lock && !host_lock, "no lock before the reference runs");
     wait (dsp_lock && host_lock);
     check(1, $sformatf("both lock, at %0t", $realtime));
+    check(dsp_unlocked inside {[24:25]}, $sformatf("%0d DSP clock edges before lock, 24 expected", dsp_unlocked));
+    check(host_unlocked inside {[40:41]}, $sformatf("%0d host clock edges before lock, 40 expected", host_unlocked));
+    check(hram_unlocked inside {[32:33]}, $sformatf("%0d HyperRAM clock edges before lock, 32 expected", hram_unlocked));
 
     period_of(clk_dsp, period);
     check(period > 10.850 && period < 10.852, $sformatf("DSP clock period %.4f ns (92.16 MHz)", period));
@@ -94,9 +106,11 @@ module pll_model_tb;
     ref_running = 0;
     #1000;
     check(!dsp_lock && host_lock, "DSP lock falls when the reference stops");
+    dsp_unlocked = 0;
     ref_running = 1;
     #3000;
     check(dsp_lock, "DSP lock returns with the reference");
+    check(dsp_unlocked inside {[24:25]}, $sformatf("%0d DSP clock edges before lock returns, 24 expected", dsp_unlocked));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
