@@ -227,6 +227,14 @@ latency bound. `tb/top/dsp_reset_checks.sv` fails the run when a DSP reset begin
 held on the DSP side while the DSP PLL is locked, and prints how long each register-requested
 reset waited.
 
+`tb/top/power_up_checks.sv` follows each domain reset at the edges of its own clock from
+power-up: the power-on, host, DSP, HyperRAM and RGMII receive resets and, on each link side,
+the side reset, the counter reset and the side's copy of the DSP reset. The run fails when the
+domain's clock has an edge at which the reset and its synchronizer input are both low before the
+reset was ever high, when a reset fed by a PLL lock or a clock watch finds its input already low
+at the first edge, and when one of the first five is still held at the first frame sync. Each
+reset prints how many edges it was held.
+
 A case with a `phy` entry gets a `phy.txt` and with it the PHY management model of
 `tb/top/mdio_model.h`. It answers at its PHY address from its register file, applies writes,
 drives read data 300 ns after each rising edge of `mdc` unless `delay_ns` says otherwise, and
@@ -263,7 +271,9 @@ boundary, a command other than read status while busy, a read of a byte that is 
 nor programmed, a program or erase below the working region, a command cut inside a byte, a
 pull of `prog_n` while its own content holds no valid record, and a pull that does not match the
 `start` line. It sees the pull through the probe of `tb/top/flash_checks.sv`, because `prog_n`
-is an open-drain output that the model reads as a plain value.
+is an open-drain output that the model reads as a plain value. The probe watches from the first
+power-on reset, because until then the flop behind `prog_n` holds the simulator's zero, which
+reads as a pull.
 
 A case JSON may name parameters of `prach_top` under `parameters` (for example
 `{"FALLBACK": 1}`), and the runner builds one model for each parameter set that the cases name.
