@@ -67,7 +67,9 @@ Configurations
      - ``link_*``
 
 The inputs are white noise of 64 LSB per component with users, square waves, pulses and lost
-stretches as each case file states, and each case file carries its seed. A top-level run
+stretches as each case file states, and each case file carries its seed. At power-up the PLL
+model runs its outputs for 8 reference periods before it raises ``LOCK``, so every domain reset
+is asserted on its own clock before it is released. A top-level run
 begins with two lead-in slots. The links train and align in the first and deliver a clean second,
 so all antennas join at the first slot of the case. One trailing slot of noise completes the
 extraction of the last case slot. The bench compares the reports of all slots, the lead-in slots
@@ -120,6 +122,11 @@ Checks in every test
      - Each unit's FN requirements
    * - No register bridge, FIFO or report port accepts a transfer while the logic behind it
        is in reset (``tb/top/reset_checks.sv``, section `Resets alone`_).
+     - Top-level bench
+     - TOP-ER-03
+   * - Each domain reset is high at an edge of its own clock before the domain runs, and the
+       power-on, host, DSP, HyperRAM and RGMII receive resets are released before the first
+       frame sync (``tb/top/power_up_checks.sv``).
      - Top-level bench
      - TOP-ER-03
    * - The assertions of WIN-FN-02, ACC-FN-03, ACC-FN-07 and COR-FN-05 never fire.
