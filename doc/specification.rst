@@ -2085,11 +2085,11 @@ Resources
 =========
 
 The estimates are those of the requirements. The synthesized column comes from the synthesis of
-the release 1.0 RTL (netlist c88b6b2da8c12b85, commit 3294208) with ``synth_ecp5 -nowidelut``
+the release 1.0 RTL (netlist b23737dd735c8f24, the RTL of commit 2695d7b) with ``synth_ecp5 -nowidelut``
 and every instance kept as its own module. The top level's clocks and resets add 269 LUTs. It
 counts a LUT4 once, a carry cell twice and a LUT RAM cell six times, the logic cells each takes
-once packed. The flat netlist of the same commit holds 65,498 LUTs (78% of 83,640), 55,250
-flip-flops (66%), 200 of the 208 blocks and 134 of the 156 multipliers. The units hold 52 more
+once packed. The flat netlist of the same commit holds 65,797 LUTs (79% of 83,640), 53,997
+flip-flops (65%), 200 of the 208 blocks and 134 of the 156 multipliers. The units hold 52 more
 blocks than estimated because the extractors, the FFT cores and the link decoders keep tables and
 histories in block RAM that would otherwise cost logic cells. DR-10 gives every extractor 8
 multipliers, so the extractor row is expected 16 multipliers above its estimate. The host port
@@ -2126,7 +2126,7 @@ that needs more than that must trade logic for RAM elsewhere.
      - 8,400
      - 28
      - 24
-     - 7,584 LUTs, 25 RAMs, 24 multipliers
+     - 7,563 LUTs, 25 RAMs, 24 multipliers
    * - Spectrum accumulator
      - 4
      - 3,600
@@ -2138,7 +2138,7 @@ that needs more than that must trade logic for RAM elsewhere.
      - 10,200
      - 12
      - 36
-     - 8,769 LUTs, 15 RAMs, 42 multipliers
+     - 8,754 LUTs, 15 RAMs, 42 multipliers
    * - Window-selection and combining engine
      - 2
      - 5,200
@@ -2150,7 +2150,7 @@ that needs more than that must trade logic for RAM elsewhere.
      - 2,600
      - 6
      - 0
-     - 6,308 LUTs, 6 RAMs, 0 multipliers
+     - 6,568 LUTs, 6 RAMs, 0 multipliers
    * - HyperRAM capture
      - 1
      - 2,200
@@ -2168,7 +2168,7 @@ that needs more than that must trade logic for RAM elsewhere.
      - 53,400
      - 148
      - 112
-     - 67,486 LUTs, 200 RAMs, 134 multipliers
+     - 67,710 LUTs, 200 RAMs, 134 multipliers
 
 Throughput
 ==========
@@ -2462,12 +2462,12 @@ Open items
 The items below are known differences between this specification and the design as built, and
 parts that are not built yet.
 
-* The release 1.0 netlist is placed and routed on grade 8 on four seeds. Seed 4 meets every
-  clock, hold and every crossing bound (DSP 98.61 MHz), seed 3 misses the DSP clock by 2% on an
-  FFT twiddle product of a correlation lane, whose multiplier has no registers of its own, and
-  seeds 1 and 2 did not finish routing. After packing the image needs 83% of the logic cells,
-  96% of the block RAMs and 86% of the multipliers. On grade 7 it misses three clocks (section
-  `Grade-7 release`_).
+* The release 1.0 netlist (b23737dd735c8f24) is placed and routed on grade 8 on four seeds.
+  Seed 4 meets every clock, hold and every crossing bound (DSP 101.53 MHz). Seeds 1 and 2 miss a
+  link clock or the host clock on paths of the register bus, and seed 3 did not finish. The
+  netlist before the flagged-report fix met every clock on seeds 1 and 4. After packing the image
+  needs 83% of the logic cells, 96% of the block RAMs and 86% of the multipliers. On grade 7 the
+  earlier release netlist misses three clocks (section `Grade-7 release`_).
 * The combining loop alone on grade 8 reaches 124 to 138 MHz on four seeds, above the 123 MHz
   target, and has not been run alone on grade 7. The whole image on grade 7 is the starting point
   of section `Grade-7 release`_.

@@ -63,13 +63,15 @@ content of their inputs changes.
 ## Status
 
 The figures below come from the commits named with each, and every run has its record under
-`runs/`. Release 1.0 is not reached. The release netlist (c88b6b2da8c12b85, the RTL of commit
-3294208 and of the head) meets every clock, hold and every crossing bound on seed 4 of grade
-8, which is now the committed seed, with its bitstream packed; seed 3 misses the DSP clock by
-2% (90.17 MHz) and seeds 1 and 2 did not finish routing, so the bar of a second met seed is
-not met. The fallback image of the release RTL
-was not routed, the full set's capture sweep did not finish, and the items of the known issues
-stay open. Grade 7 has its starting point routed and its plan written, nothing of it built.
+`runs/`. Release 1.0 is not reached on the head. Netlist 708f36270b8921c8 (the RTL of commit
+ea75198, FFT twiddle products and NCO table outputs in registers) meets every clock, hold and
+every crossing bound on seeds 1 and 4 of grade 8, which is the release bar, but it lacks the
+flagged-report fix. The head's netlist b23737dd735c8f24 (the RTL of commit 2695d7b, with that fix)
+meets everything on the committed seed 4 with both images packed and checked, misses register-bus
+paths of the link and host clocks on seeds 1 and 2, and seed 3 was stopped unfinished, so the
+head does not meet the bar of a second seed. The short set, the 174-slot capture sweep, the
+netlist smoke test, the four-state run and coverage pass on the release RTL or the commits named.
+Grade 7 has its starting point routed and its plan written, nothing of it built.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
@@ -77,29 +79,29 @@ stay open. Grade 7 has its starting point routed and its plan written, nothing o
 | Detection of one user at -10 dB per antenna, delay within one sample, 10,752 occasions per delay set | 99% | all found at uniform delays and at 0, 64, 128 and 192, 95% lower bound 0.9997, met | `runs/stats-detection`, commit 088c9d4 |
 | Blanked edge windows, users at 0, 64, 128, 192 | delay within one sample | 100% with the coverage rule, 0 to 0.2% with the larger-set rule | `runs/stats-edges`, commit 088c9d4 |
 | Threshold by contributing antennas, four antennas lost | at most 1 in 1,000 per index | 9.8e-5 with the threshold of four, 2.7e-2 with the threshold of eight | `runs/stats-dropped`, commit 088c9d4 |
-| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 31 of 32 short cases pass and one is a listed miss (`dsplock_hostreset`, known issue 8): noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets with a write in cycle 1, two DSP resets, two DSP PLL lock losses, host resets on the pins, in the gap, while a report crosses and with three frames held, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image, single errors injected, 8 dB noise steps on one and on all antennas, blanked edge windows, an antenna blanked for a slot with mask 0x7F, full-size read-out frames ahead of the reports | `make test`, clean-clone CI run of commit 3294208 (11 passed, 0 failed, 17.5 minutes); `runs/top-07-review-cases`, `runs/top-08-report-resets`, `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio` |
-| Report latency in the top-level bench | 130.8 us (derived, 130.741 us after the register stages of the extractor and window selection), 150 us (required) | worst 125.3 us with a 1,440-byte read-out frame timed just ahead of the reports of a slot with eight detections (TC-TOP-07), 5.4 us below the sum of the stages, mostly in the wait stage; 113.5 us with two roots, 109.7 us with capture running | `runs/top-07-review-cases`, commit c50a7c3; short set of commit 3294208 (clean-clone CI run) |
+| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 33 of 33 short cases pass, no listed miss: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets with a write in cycle 1, two DSP resets, two DSP PLL lock losses, host resets on the pins, in the gap, while a report crosses and with three frames held, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image, single errors injected, host resets on flagged reports after a DSP PLL lock loss, 8 dB noise steps on one and on all antennas, blanked edge windows, an antenna blanked for a slot with mask 0x7F, full-size read-out frames ahead of the reports | short set of commit 2695d7b with the bench of 7133bfe (37 passed, 0 failed); `runs/top-11-flagged-host-resets`, `runs/top-07-review-cases`, `runs/top-08-report-resets`, `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio` |
+| Report latency in the top-level bench | 130.8 us (derived, 130.774 us with the FFT twiddle and NCO register cycles), 150 us (required) | worst 125.3 us with a 1,440-byte read-out frame timed just ahead of the reports of a slot with eight detections (TC-TOP-07), 5.4 us below the sum of the stages, mostly in the wait stage; 113.5 us with two roots, 109.7 us with capture running | `runs/top-07-review-cases`, commit c50a7c3; short set of commit 3294208 (clean-clone CI run) |
 | Loss of one antenna link | that antenna leaves from the next occasion, the others bit-exact, rejoin without reset | met for a corrupted lane, an early slot marker, an elastic FIFO underflow and overflow; fault slots compared on fields only | `runs/top-03-link-faults` |
 | Reset of each domain alone, access in the first cycle after | every report complete, one per occasion, no transfer accepted in reset | met for link left and right, DSP, host, RGMII receive and HyperRAM; each sweep writes into cycle 1 at its port (5 to 15 writes per case land there), placed from the release that the port sees, and reads the effect back in the DSP, host and RGMII receive blocks (the link and HyperRAM blocks hold read-only registers, so there the read shows that nothing changed) | `runs/top-08-report-resets`, commit b1ddd1d |
 | Host reset during reports (TC-TOP-11) | the cut frame sent again whole, every other report once | met for resets on the pins, in the gap after a frame, while a report crosses into the host domain and with three frames held | `runs/top-08-report-resets`, commits f933926, 9d11392 |
-| Loss of the DSP PLL lock (REV-17) | every report complete except the one exception of TOP-ER-01 | met alone (`dsplock_report`); followed by a host reset the two flagged reports held behind the lost report are lost too, a listed miss | `runs/top-08-report-resets`, commit 7b0e771 |
+| Loss of the DSP PLL lock (REV-17) | every report complete except the one exception of TOP-ER-01 | met alone (`dsplock_report`), with a host reset on the committed report (`dsplock_hostreset`), and with host resets on a flagged report, in the gap after one and on an outage report (`dsplock_flagged_resets`) | `runs/top-11-flagged-host-resets`, commit 8295cec |
 | Flagged reports for slots lost to a DSP reset | one complete report per occasion, flagged, then bit-exact | met in mid-slot and while reports leave; the mid-slot case runs past the restart | `runs/top-05-dsp-reset-mdio` |
 | HyperRAM capture of one occasion on eight antennas | 92.16 MB/s, about 87 ms | two slots (92,160 bytes) read back byte for byte; the 174-slot full-set case (87.0 ms) passes with read-outs at both ends and across a slot boundary; write rate derived 188.2 MB/s with every latency doubled, 189.9 MB/s over eight bursts in the unit bench | `runs/capture-01-first-runs`, `runs/capture-02-full-capacity` (commit 3f0b4cf), `runs/hram-01-controller` |
 | HyperRAM read capture | read data sampled half a beat from RWDS at every edge position that calibration finds, with the taps 20% off | reads on the HyperRAM clock or its 90 degree copy through a DCSC; budget margin 0.87 to 1.00 ns with the device figures assumed; 17 calibration cases pass, DQ 2.0 ns late fails calibration and sets HRAM_STATUS bit 2 | `runs/hram-02-read-capture`, commits e8cd024, abcecb7 |
 | Fallback image and update | start the working image only after a complete update | met in the flash bench (update interrupted after each step, five corrupted records) and at the top level (update through host frames, fallback region refused); no device boot run | `runs/flash-01-controller` |
-| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seed 4 of the release netlist routes with no hold violation, as do seed 2 on grade 7 and every routed seed of the netlists before it; seed 3 routes with no hold violation too; seeds 1 and 2 of the release netlist did not finish; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-10-release-grade8` |
+| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 1, 2 and 4 of netlist b23737dd735c8f24, the fallback image and seeds 1, 2 and 4 of 708f36270b8921c8 route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-13-release-grade8`, `runs/pnr-12-fft-twiddle-products` |
 | Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | 130.0, 136.0, 124.4 and 138.2 MHz on four seeds (f2b2dd0); with the window selection's squares in DSP blocks the whole loop reaches 130.46 and 132.84 MHz on seeds 1 and 2 (017baf8), met | `runs/ooc-01-combining-loop` |
 | Other units alone, grade 8 | a third above their clock | met in the records except the register bus on one seed: at commit e66db73 it reaches 173.85, 168.0, 168.8 and 166.3 MHz on the host clock on seeds 1 to 4 (seed 4 0.4% short of 167) and at least 189.4 on the RGMII receive clock; the extractor 135.37 MHz (d608e55, 127.28 before), window selection 182.02 (017baf8, 171.56 before), the flash controller 179.66 (75dc092), the HyperRAM controller with its pins 147.84 and 158.88 (abcecb7), the correlation engine 157.51 (6bf6280) | `runs/ooc-08-host-bus-third`, `runs/ooc-08-extractor-dsp-blocks`, `runs/ooc-08-window-select-squares`, `runs/flash-02-poll-limit`, `runs/hram-02-read-capture`, `runs/ooc-07-routed-path-fixes` and earlier `runs/ooc-*` |
-| Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 67,486 LUTs, 200 RAMs, 134 multipliers; flat netlist 65,498 LUTs (78%) | `utilization.md` of `make synth`, netlist c88b6b2da8c12b85 of the release RTL (commit 3294208) |
-| Line coverage of the RTL by the top-level bench | 90% | 93.9% (4,823 of 5,135 lines) on the short set of commit d4193c1, every folder at 90% or above except `rtl/host` (85.6%, its 42 lines not reached listed with their reasons); not measured again on the release RTL | `runs/top-10-coverage` |
-| Four-state run after reset | no unknown control output | all 23 control outputs known from 40 to 50 us on the synthesized netlist with 45,987 of 55,940 flip-flops starting unknown; the RTL is refused by Icarus (known issue 11) | `runs/four-state-01-netlist`, commit b6e643f, netlist of d4193c1 |
-| Netlist smoke test | the shortest case passes on the synthesized netlist | `delays`: 16 of 16 report frames equal, worst latency 98.222 us as in the RTL | `runs/netlist-01-smoke`, commit 3a99003, netlist of d4193c1 |
-| Both bitstreams and the flash image | both images pack, fallback boots the working image | not met on the release RTL: on d4193c1 the working image met every clock and the fallback image missed the DSP clock (82.14 MHz on an extractor mixer product, the path that the release's DSP-block products change), so `make images` failed; both routed configurations packed by hand, the fallback boots 0x290000, the record's CRC matches and four mutants are caught; the release RTL's fallback image was not routed | `runs/images-01-both-images` |
-| Full set at full length | the stated rates | the six cases that run longer in the full set pass at full length; the 174-slot capture case with its sweep of the whole capture was stopped at 101.4 ms with the capture done, its three read-outs equal and 448 of 5,568 sweep frames equal (about 3.5 hours needed) | `runs/top-09-full-set`, commit 420f28f |
+| Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 67,710 LUTs, 200 RAMs, 134 multipliers; flat netlist 65,797 LUTs (79%) | `utilization.md` of `make synth`, netlist b23737dd735c8f24 (RTL of commit 2695d7b) |
+| Line coverage of the RTL by the top-level bench | 90% | 94.9% (5,002 of 5,271 lines) on the short set of the RTL of 2695d7b, every folder at 90% or above (`rtl/host` 96.4%) | `runs/top-12-coverage` |
+| Four-state run after reset | no unknown control output | all 23 control outputs known from 40 to 50 us on the synthesized release netlist with 43,872 of 53,997 flip-flops starting unknown; the RTL is refused by Icarus (known issue 11) | `runs/four-state-02-release`, netlist b23737dd735c8f24 |
+| Netlist smoke test | the shortest case passes on the synthesized netlist | `blanked_antenna`: 16 of 16 report frames equal, worst latency 106.406 us as in the RTL | `runs/netlist-02-release`, netlist b23737dd735c8f24 |
+| Both bitstreams and the flash image | both images pack, fallback boots the working image | met on the release netlist: both images meet every clock on seed 4, the fallback boots 0x290000, the record's CRC matches, four mutants caught, `make images` 5 passed, 0 failed | `runs/images-02-release`, netlist b23737dd735c8f24 |
+| Full set at full length | the stated rates | the 174-slot capture case passes at full length on ea75198: 8,017,920 sweep bytes equal at the read-out, every link counter of the eight antennas 0 at the end, one report per occasion over 524 slots; the six longer cases pass at full length on d4193c1 and were not run again | `runs/top-13-capture-sweep`, `runs/top-09-full-set` |
 | Planted bugs | at least three, one in constraints or flow settings, each caught | 7 live rows caught, among them a clock crossing (M008), a reset (M005), a latency stage (M009) and an I/O setting (M007); M004 and M006 shown equivalent and kept listed | `runs/mutation-01-area-rows`, clean-clone CI run of commit 3294208 (11 passed, 0 failed, 17.5 minutes) |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification | `make model`, `doc/report_protocol_check.rst`, commit 5d2ca69 |
-| Whole image, logic cells after packing | about 64% (estimate) | 83% (69,801 of 83,640), flip-flops 66% (55,250), block RAMs 96% (200 of 208), multipliers 85% (134 of 156), both DCSCs | `runs/pnr-10-release-grade8` |
-| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | release netlist, seed 4: DSP 98.61 MHz (target 92.17), host 133.60 (125), left link 124.39 (120), right link 138.01 (120), RGMII receive 174.79 (125), HyperRAM 106.32 (100), hold met, every crossing inside its bound (worst 6.81 ns against 8.33 ns), bitstream packed; seed 3 misses the DSP clock (90.17 MHz, a correlation IFFT twiddle product) and meets the others (host 127.03, left 132.15, right 145.16, RGMII receive 132.26, HyperRAM 121.39) and hold; seeds 1 and 2 unfinished (32,356 and 1,617 arcs open after about 10,000 s); not met | `runs/pnr-10-release-grade8`, netlist c88b6b2da8c12b85 |
+| Whole image, logic cells after packing | about 64% (estimate) | 83% (70,112 of 83,640), flip-flops 64% (53,997), block RAMs 96% (200 of 208), multipliers 86% (134 of 156), both DCSCs | `runs/pnr-13-release-grade8` |
+| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | head netlist b23737dd735c8f24, seed 4: DSP 101.53 MHz (target 92.17), host 129.57 (125), left link 140.85 (120), right link 140.49 (120), RGMII receive 166.11 (125), HyperRAM 112.23 (100), hold met, worst crossing 5.74 ns against 8.00, bitstream packed; seed 1 misses the left link (117.66), seed 2 the right link (117.44) and host (117.74), both on register-bus paths, hold met; seed 3 stopped with 18,841 arcs open; not met. Netlist 708f36270b8921c8 (ea75198, without the flagged-report fix) meets everything on seeds 1 and 4 (DSP 97.51 and 98.84) and misses the DSP clock on seed 2 (89.24) | `runs/pnr-13-release-grade8`, `runs/pnr-12-fft-twiddle-products` |
 | Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | release netlist, seed 2: DSP 80.89 MHz, host 113.68, left link 108.17 missed; right link 123.27, RGMII receive 136.69, HyperRAM 122.14 met; hold met; the host reset into the left bridge's reset synchronizer clear exceeds its crossing bound (10.76 ns against 8.00); seed 1 stopped unfinished; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-11-grade7-baseline`, netlist c88b6b2da8c12b85 |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
@@ -110,18 +112,17 @@ image runs in the background beside the other stages. Runs from a clean clone wi
 Each item is open and has its reason. The specification lists the open items of the design in
 its section Open items, and the review table gives the state of every finding.
 
-1. **The release netlist meets every clock on one routed seed only.** Seed 4 of netlist
-   c88b6b2da8c12b85 meets every clock, hold and every crossing bound (`runs/pnr-10-release-grade8`).
-   Seed 3 misses the DSP clock by 2% (90.17 MHz) on a correlation IFFT twiddle product, whose
-   operand register, multiplier and product register lie far apart, the one group of products
-   still outside the DSP-block registers. Seeds 1 and 2 did not finish routing. The release bar
-   of a second met seed is therefore not met. The DSP clock of seed 4 (98.61 MHz, 7% margin) is limited by the extractor's NCO table
-   outputs into the mixer's coefficient subtractor, which a register would remove at the cost of
-   one mixer cycle. The HyperRAM clock fell to 106.32 MHz on seed 4 (120.63 on seed 4 of
-   fc5ccd4), because the DQ registers and their clears now sit behind the DCSC clock selects.
-   The mixer, half-band and window-selection products, the read-out FIFO output, the frame word
-   count, the DSP bridge address and the capture FIFO output are now registered; the fc5ccd4
-   limits that they removed are no longer the limiting paths of seed 4.
+1. **The head's netlist meets every clock on one routed seed only.** Netlist b23737dd735c8f24
+   (2695d7b) meets everything on seed 4. Seed 1 misses the left link clock (117.66 MHz) and seed 2
+   the right link (117.44) and the host clock (117.74), on the link register blocks' lane selects
+   (address copy into `lane_word`, about 7 ns of routing) and on the host reset copy into the
+   clear of the left bridge's answer synchronizer; seed 3 was stopped unfinished
+   (`runs/pnr-13-release-grade8`). Netlist 708f36270b8921c8 (ea75198) meets the bar on seeds 1 and 4
+   but lacks the flagged-report fix (`runs/pnr-12-fft-twiddle-products`). Its DSP limit on every
+   seed is the DSP register block's address copy into `reg_rdata` (8.4 to 9.6 ns of routing),
+   which a local copy of the status inputs or a fourth read cycle of the DSP bridge would cut.
+   None of these register-bus fixes is built. The HyperRAM clock ranges from 112 to 148 MHz over
+   the routed seeds, behind the DCSC clock selects.
 2. **Router1 takes one to two hours per seed, and some seeds do not finish.** The release netlist's seeds needed 8,979 s (seed 4) and more:
    seed 3 needed 11,125 s, and seeds 1 and 2 were still routing with 32,356 and 1,617 arcs open after 10,194 and 11,122 s when the record was written, and seed 1 of
    grade 7 was stopped with 62,362 arcs open. Router2 does not converge on this image. The
@@ -145,15 +146,10 @@ its section Open items, and the review table gives the state of every finding.
    a delay line shorter than 2.5 ns (only the CR0 read-back catches a setting that fails), and a
    recalibration that fails after start-up keeps serving reads with bit 2 of `HRAM_STATUS` set.
    Both DCSCs of the device are now used.
-5. **The full set and the images are not complete on the release RTL.** The 174-slot capture
-   case with its sweep of the whole capture needs about 3.5 hours and was stopped at 101.4 ms
-   with 448 of 5,568 sweep frames compared (`runs/top-09-full-set`); the link rates are shown
-   by the framing and CRC counters of the full-set cases, but the link counter reads at the end of
-   the capture case were not reached. `make images` ran on d4193c1 only, where the fallback image missed the DSP
-   clock (82.14 MHz) on an extractor mixer product, so it failed; the fallback image of the
-   release RTL was not routed, and no `make images` result exists for it. The four-state run, the netlist smoke test and
-   line coverage ran on the netlist or RTL of d4193c1, before the register stages of the
-   extractor, window selection, register bus and HyperRAM capture.
+5. **Full-set and netlist runs are spread over two commits.** The capture sweep ran on ea75198
+   (`runs/top-13-capture-sweep`), the six longer full-set cases on d4193c1 only, and the images,
+   four-state run, netlist smoke test and coverage on the head's RTL (2695d7b). The images were
+   packed from seed 4, which meets every clock on this netlist, while seeds 1 and 2 do not.
 6. **Capture length.** CAP-FN-02 limits a capture to 174 slots (87.0 ms, 8,017,920 bytes), the
    requirements' figure, although the part holds 182 slots (91.0 ms). The specification records
    both and the arithmetic. Read-out packs one byte per host cycle, about 30 µs per 1,440-byte
@@ -167,13 +163,13 @@ its section Open items, and the review table gives the state of every finding.
    program and 400 ms for a sector erase, and their bench case was written with the RTL it
    checks. The top-level flash case enables no occasion, because the bench cannot follow reports
    sent again after the host resets it uses.
-8. **Flagged reports** rely on frame sync keeping its slot grid through the outage, and flagged
-   reports still in the store are lost in a host reset. A DSP PLL lock loss followed by a host
-   reset before the store's frames have left therefore loses the flagged reports held behind the
-   committed report as well, so those occasions get no report (`top_dsplock_hostreset`, a listed
-   miss). TOP-ER-01 names only the committed report as its exception, so the design misses it
-   here; moving the lost-report cursor back over the flagged frames that a host reset clears is
-   the fix, and it is not made. The lost-slot copy uses 32-bit counters (about 900 LUTs).
+8. **Flagged reports** rely on frame sync keeping its slot grid through the outage. A host reset
+   that clears flagged reports from the frame store makes the host domain form them again from the
+   positions it keeps until each frame's last byte has left the pins (`dsplock_hostreset`,
+   `dsplock_flagged_resets`). An outage slot formed again takes the committed table as it stands
+   then, and a new run waits for its first slot start until no flagged report is held. A host
+   reset lasting past a slot boundary while reports are formed, and a table commit between the two
+   formings, are not simulated. The lost-slot copy uses 32-bit counters (about 900 LUTs).
 9. **A DSP reset followed by a host reset before a committed frame has left loses that report.**
    The Rumur models found it; the specification states it as the one exception to complete
    reports.
@@ -185,17 +181,19 @@ its section Open items, and the review table gives the state of every finding.
     19.8 µs with its bring-up. The link-fault cases compare the fault slots on fields only, some
     counter reads are checked as ranges, and a realignment is seen only through the framing count.
     TC-TOP-07 covers one traffic pattern (eight slow decisions), and the DSP-reset part of
-    TC-TOP-09 (`noise_step_reset`) runs in the full set only. The power-on reset `rst_power` is
-    never asserted in the Verilator top-level bench, so registers start at zero there rather than
-    at their reset values.
+    TC-TOP-09 (`noise_step_reset`) runs in the full set only. The top-level bench does not model the device's
+    global set/reset, so flip-flops hold Verilator's zero until the first edge of their domain's
+    clock. The PLL model raises `LOCK` 8 reference periods after its outputs start (the device
+    takes much longer), so every domain reset, `rst_power` included, is asserted on its own clock
+    before its release, and `tb/top/power_up_checks.sv` fails a run in which one is not (7133bfe).
+    That change moved the bench's worst latencies by about 0.26 us (98.494 us in `delays`).
 11. **The four-state run is not done on the RTL, and coverage counts the short set only.** Icarus
     13 refuses three constructs: `case ... inside` (`rtl/top/dsp_core.sv`), a function returning
     an unpacked array as a localparam (`rtl/link/link_decode.sv`) and loop-indexed member selects
     of packed-struct arrays (`rtl/sched/occasion_sched.sv`, which ends elaboration with an
     internal Icarus assertion, so later modules were not examined). The four-state run therefore
     uses the synthesized netlist with a flip-flop model that has no start value
-    (`runs/four-state-01-netlist`). The unit benches do not write coverage, and `rtl/host` is at
-    85.6%. The netlist model takes about 100 CPU minutes to compile, so the smoke test stays
+    (`runs/four-state-01-netlist`). The unit benches do not write coverage. The netlist model takes about 100 CPU minutes to compile, so the smoke test stays
     outside CI.
 12. **Grade 7 is planned, not built.** The release netlist routed on grade 7 misses the DSP (80.89 MHz), host
    (113.68) and left link (108.17) clocks and one crossing bound on seed 2, and seed 1 did not
@@ -254,8 +252,7 @@ its section Open items, and the review table gives the state of every finding.
     of margin). `hram_cs_n` passes an inverter after its register, although the specification
     says that it comes straight from a register. The `mdc` and `mdio` flip-flops sit about 24
     tiles from their pins, harmless at their timing.
-25. **Block RAM outputs still feed logic in the same cycle.** The extractor's NCO tables feed the
-    mixer's coefficient subtractor (the extractor's own limit alone), and the window selection's
+25. **Block RAM outputs still feed logic in the same cycle.** The window selection's
     delay store and the register bus FIFOs feed their next register directly. The derivation's
     window-selection figure is 9 cycles above what the RTL takes (162 against 153), and a lane
     needs 129 cycles to read a window out while the FFT lane delivers one every 128, so each
