@@ -105,7 +105,7 @@ Grade 7 has its starting point routed and its plan written, nothing of it built.
 | Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | release netlist, seed 2: DSP 80.89 MHz, host 113.68, left link 108.17 missed; right link 123.27, RGMII receive 136.69, HyperRAM 122.14 met; hold met; the host reset into the left bridge's reset synchronizer clear exceeds its crossing bound (10.76 ns against 8.00); seed 1 stopped unfinished; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-11-grade7-baseline`, netlist c88b6b2da8c12b85 |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
-image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208 and 15.5 minutes for 717b77b (11 passed, 0 failed each) on this machine while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
+image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208 15.5 minutes for 717b77b and 21.5 minutes for 7185895 (11 passed, 0 failed each) on this machine while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
 
 ## Known issues
 
