@@ -58,7 +58,8 @@ module dsp_regs (
   // Copy the address beside the blocks
   // The bridge's address register can be placed far from the status that it selects, so the
   // decode starts from this copy. The bridge waits a cycle for it before it writes or samples
-  // the ready, and takes the read data three cycles after its address.
+  // the ready, and takes the read data three cycles after its address: the copy, the blocks'
+  // read data and the local words, and the selected word.
   always_ff @(posedge clk) address <= reg_address[9:2];
 
   assign word = address[7:2];
@@ -99,9 +100,13 @@ module dsp_regs (
   end
 
   // Select the local words
-  // The blocks register their read data once and this block registers the selected word again,
-  // so the address copy reaches no select of another block in the same cycle.
+  // The blocks register their read data once, and the local words are registered here in the
+  // same cycle, with the block that the address selects. The word taken by the bridge is
+  // registered from these, so the address copy reaches no select of another block, and no wide
+  // select of the status inputs, in the cycle that ends at the bridge's read data.
   logic [15:0] link_word;
+  logic [31:0] local_held;
+  source_t     source_held;
 
   assign link_word = word[3] ? link_marker[word[2:0]] : link_underflow[word[2:0]];
 
@@ -120,11 +125,16 @@ module dsp_regs (
   end
 
   always_ff @(posedge clk) begin
-    unique case (source)
+    local_held  <= local_rdata;
+    source_held <= source;
+  end
+
+  always_ff @(posedge clk) begin
+    unique case (source_held)
       FROM_SCHED:   reg_rdata <= sched_rdata;
       FROM_CORE:    reg_rdata <= core_rdata;
       FROM_CAPTURE: reg_rdata <= capture_rdata;
-      default:      reg_rdata <= local_rdata;
+      default:      reg_rdata <= local_held;
     endcase
   end
 

@@ -372,7 +372,7 @@ module host_bus
     .reg_rdata(dsp_rdata), .reg_ready(dsp_ready)
   );
 
-  reg_bridge #(.READ_CYCLES(3)) left_bridge (
+  reg_bridge #(.READ_CYCLES(4)) left_bridge (
     .clk(clk_host), .rst(rst_host),
     .awvalid(s_awvalid[SLAVE_LEFT]), .awready(s_awready[SLAVE_LEFT]), .awaddr(s_awaddr),
     .wvalid(s_wvalid[SLAVE_LEFT]), .wready(s_wready[SLAVE_LEFT]), .wdata(s_wdata),
@@ -387,7 +387,7 @@ module host_bus
     .reg_rdata(left_rdata), .reg_ready(!rst_left)
   );
 
-  reg_bridge #(.READ_CYCLES(3)) right_bridge (
+  reg_bridge #(.READ_CYCLES(4)) right_bridge (
     .clk(clk_host), .rst(rst_host),
     .awvalid(s_awvalid[SLAVE_RIGHT]), .awready(s_awready[SLAVE_RIGHT]), .awaddr(s_awaddr),
     .wvalid(s_wvalid[SLAVE_RIGHT]), .wready(s_wready[SLAVE_RIGHT]), .wdata(s_wdata),

@@ -62,12 +62,18 @@ module reg_bridge
   );
 
   // Clear both sides when either is reset
-  logic host_clear, host_cleared, target_clear;
+  // The target side is cleared by either reset and the host side by its own reset or by the
+  // target side's clear, so the host side accepts nothing until the target side has left its
+  // clear. The host reset is already released on a host clock edge, so it clears the host side
+  // directly; a synchronizer there would carry the host reset across the die into its clear.
+  logic host_clear, host_cleared, target_clear, target_cleared;
 
-  reset_sync host_side   (.clk(clk),        .rst_in(rst | target_rst), .rst_out(host_clear));
-  reset_sync host_state  (.clk(clk),        .rst_in(rst | target_rst), .rst_out(host_cleared));
   reset_sync target_side (.clk(target_clk), .rst_in(rst | target_rst), .rst_out(target_clear));
+  reset_sync host_side   (.clk(clk),        .rst_in(target_clear),     .rst_out(target_cleared));
   reset_sync target_seen (.clk(clk),        .rst_in(target_rst),       .rst_out(target_down));
+
+  assign host_clear   = rst | target_cleared;
+  assign host_cleared = target_cleared;
 
   // Host side
   // The request is a level that stays high until the answer is seen, and
