@@ -2331,11 +2331,14 @@ path.
 Changes
 -------
 
-Two changes of the first plan were taken into release 1.0 after this starting point was routed.
-The FFT twiddle products are formed in DSP-block registers, at one more cycle in each FFT's
-second twiddle stage (FFT-FN-02), and the extractor's NCO table outputs are registered ahead of
-the coefficient subtractor, at one more extractor cycle. Both are counted in section
-`Latency`_ and are left out of the table below.
+Three changes of the first plan were taken into release 1.0 after this starting point was
+routed. The FFT twiddle products are formed in DSP-block registers, at one more cycle in each
+FFT's second twiddle stage (FFT-FN-02), and the extractor's NCO table outputs are registered
+ahead of the coefficient subtractor, at one more extractor cycle. Both are counted in section
+`Latency`_. The host reset now clears the host side of each register bridge directly, since it
+is already released on a host clock edge, and the host side's synchronizer follows the target
+side's clear, so no synchronizer clear carries the host reset across the die; it adds nothing to
+the report path. The three are left out of the table below.
 
 The DSP clock stays at 92.16 MHz. The three FFT lanes use 86% of it (section `Throughput`_), so
 a slower internal clock would need a fourth lane, which the growth limit rules out, and a faster
@@ -2381,11 +2384,6 @@ one would make every path harder. The changes are pipelining and placement.
        the lost-report unit's cursor compare (the grade-7 limit of fc5ccd4).
      - none in the report path
      - about 40 LUTs against 631
-   * - Host to link
-     - Copy the host reset in the host domain beside each register bridge, so that the clear
-       of the bridge's reset synchronizer no longer crosses the die.
-     - none
-     - a few flip-flops
 
 The changes add 6 DSP cycles and one link cycle, 0.073 µs, so the stage sum rises from
 130.774 µs to about 130.85 µs and the bound stays 19 µs inside the 150 µs limit. Each unit stays well inside

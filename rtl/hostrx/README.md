@@ -87,10 +87,13 @@ flip-flops, while the address, data and answer are held still. A level is used i
 toggle so that a request dropped at a time-out cannot be executed later, when a stopped clock
 returns. The target side registers the address and data, presents them to its block, and takes
 the read data two cycles later, so a block can select its data in two register stages. The link
-bridges wait three cycles. Their blocks first copy the address beside the side's status, then
-select by lane and by antenna and then by field, and take the FIFO levels from a register in the
-link side. The DSP bridge waits three cycles as well, because `dsp_regs` first copies the
-address beside the blocks that it selects from. That bridge raises the write enable and samples
+bridges wait four cycles. Their blocks first copy the address beside the side's status, then
+pick one lane of each pair and one antenna of each pair, then the pair, and then the field, and
+take the FIFO levels from a register in the link side. The DSP bridge waits three cycles,
+because `dsp_regs` first copies the address beside the blocks that it selects from; in the
+second cycle the blocks register their read data while `dsp_regs` registers its own status word
+and the selected source, and in the third it registers the word that the bridge takes. That
+bridge raises the write enable and samples
 the block's ready one cycle after it presents the address (`ADDRESS_CYCLES` 1), when the copy
 holds the address that they decode. The four bridges share
 one time-out counter because only one access is on the bus at a time. A bridge keeps its write
@@ -103,7 +106,12 @@ read.
 | In reset when the access starts, as seen through a three-stage synchronizer | SLVERR at once |
 | Clock stopped without a reset | SLVERR after 1,024 host cycles |
 
-Both sides of a bridge are cleared while either domain is in reset. An access in the first cycle
+Both sides of a bridge are cleared while either domain is in reset. The target side's clear
+follows either reset through a synchronizer on the target clock. The host side is cleared by
+the host reset itself, which is already released on a host clock edge, and by the target side's
+clear through a synchronizer on the host clock, so the host side accepts nothing until the target
+side has left its clear, and the host reset does not pass through a synchronizer placed beside
+the target side. An access in the first cycle
 after a target reset ends is answered OKAY with its effect or SLVERR without it, and later
 accesses are answered OKAY. Note that a target clock that stops and returns within a few cycles
 of the time-out can still apply the access that was answered SLVERR. The link and DSP domains
