@@ -57,7 +57,12 @@ module host_port #(
 
   // See each side's reset from the other
   reset_sync host_seen_by_dsp (.clk(clk_dsp),  .rst_in(rst_host), .rst_out(host_in_reset));
-  reset_sync dsp_seen_by_host (.clk(clk_host), .rst_in(rst_dsp),  .rst_out(dsp_in_reset));
+
+  // Synthesis merges the first three stages with the DSP bridge's own copy, placed beside the
+  // bridge, so a fourth stage gives the store and the lost-report unit a copy beside them.
+  reset_sync #(.STAGES(4)) dsp_seen_by_host (
+    .clk(clk_host), .rst_in(rst_dsp), .rst_out(dsp_in_reset)
+  );
 
   report_sender #(.REPORT_WORDS(REPORT_WORDS)) sender (
     .clk(clk_dsp), .rst(rst_dsp),
