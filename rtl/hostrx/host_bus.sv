@@ -476,7 +476,7 @@ module host_bus
     .frame_done, .frame_left, .report_left, .report_frames
   );
 
-  frame_tx transmitter (
+  frame_tx #(.READ_LATENCY(3)) transmitter (
     .clk(clk_host), .rst(rst_host),
     .dest_mac, .source_mac,
     .frame_ready(tx_ready), .frame_words, .start(frame_start), .read_word, .read_data,

@@ -65,11 +65,17 @@ module tx_arbiter #(
   assign report_word   = read_word[$clog2(REPORT_WORDS)-1:0];
   assign response_word = read_word[7:0];
   assign readout_word  = read_word;
-  assign read_data     = sending_response ? response_data : sending_readout ? readout_data : report_data;
   assign report_done   = frame_done && !sending_response && !sending_readout;
   assign report_left   = frame_left && !sending_response && !sending_readout;
   assign response_done = frame_done && sending_response;
   assign readout_done  = frame_done && sending_readout;
+
+  // Register the word of the source being sent
+  // The three sources lie apart on the die, so their select gets a cycle of its own, and the
+  // transmitter fetches each word a cycle earlier to keep its frame timing.
+  always_ff @(posedge clk) begin
+    read_data <= sending_response ? response_data : sending_readout ? readout_data : report_data;
+  end
 
   // Count report frames sent
   always_ff @(posedge clk or posedge rst) begin
