@@ -19,14 +19,39 @@ pll_model_tb_SRC  := $(ROOT)/sim/ecp5/EHXPLLL.v pll_model_tb.sv
 report_store_tb_SRC := $(ROOT)/rtl/host/report_store.sv report_store_tb.sv
 lost_reports_tb_SRC := $(ROOT)/rtl/host/lost_reports.sv lost_reports_tb.sv
 
-.PHONY: all $(BENCHES) host_port_frames lost_reports_mutant
-all: async_fifo_tb bit_sync_tb skid_buffer_tb report_store_tb host_port_frames pll_model_tb lost_reports_tb lost_reports_mutant
+.PHONY: all $(BENCHES) host_port_frames lost_reports_mutant lost_reports_host_mutants
+all: async_fifo_tb bit_sync_tb skid_buffer_tb report_store_tb host_port_frames pll_model_tb lost_reports_tb lost_reports_mutant \
+     lost_reports_host_mutants
 
 # The bench must fail when one expected slot count is wrong
 lost_reports_mutant: lost_reports_tb
 	@echo "--- lost_reports_tb with a wrong expected slot count"
 	$(OUT)/lost_reports_tb/Vlost_reports_tb +verilator+quiet +mutate | tee $(OUT)/lost_reports_mutant.log
 	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(OUT)/lost_reports_mutant.log | tail -n 1 | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$'
+	grep -qxF 'FAIL slots 3 and 4 flagged with their own table' $(OUT)/lost_reports_mutant.log
+
+# The host reset groups must fail on each copy of lost_reports below, with the check named
+# The unit's own assertions would stop the run first, so their limit is raised.
+HOST_MUTANTS := not_kept left_in_reset
+
+not_kept_SED       := s/assign store_released = store_was_reset && !store_reset;/assign store_released = rst;/
+not_kept_FAIL      := FAIL first report after the host reset formed again from the oldest position
+left_in_reset_SED  := s/frame_left\( *\)<= flagged_left;/frame_left\1<= flagged_left \&\& !store_reset;/
+left_in_reset_FAIL := FAIL frame left in the cycle of the host reset not repeated
+
+lost_reports_host_mutants: $(addprefix lost_reports_host_mutant_,$(HOST_MUTANTS))
+
+lost_reports_host_mutant_%:
+	@echo "--- lost_reports_tb with the $* mutant of lost_reports"
+	mkdir -p $(OUT)/mutant_$*
+	rm -rf $(OUT)/mutant_$*/obj
+	sed -e '$($*_SED)' $(ROOT)/rtl/host/lost_reports.sv >$(OUT)/mutant_$*/lost_reports.sv
+	! cmp -s $(ROOT)/rtl/host/lost_reports.sv $(OUT)/mutant_$*/lost_reports.sv
+	verilator $(VFLAGS) --top-module lost_reports_tb -Mdir $(OUT)/mutant_$*/obj $(OUT)/mutant_$*/lost_reports.sv \
+	  lost_reports_tb.sv >$(OUT)/mutant_$*.build.log 2>&1 || { cat $(OUT)/mutant_$*.build.log; exit 1; }
+	$(OUT)/mutant_$*/obj/Vlost_reports_tb +verilator+quiet +verilator+error+limit+1000000 | tee $(OUT)/mutant_$*.log
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(OUT)/mutant_$*.log | tail -n 1 | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$'
+	grep -qxF '$($*_FAIL)' $(OUT)/mutant_$*.log
 
 $(BENCHES):
 	@echo "--- $@"
