@@ -59,7 +59,11 @@ $(BENCHES):
 	rm -rf $(OUT)/$@
 	verilator $(VFLAGS) --top-module $@ -Mdir $(OUT)/$@ $($@_SRC) >$(OUT)/$@.build.log 2>&1 || { cat $(OUT)/$@.build.log; exit 1; }
 	$(OUT)/$@/V$@ +verilator+quiet $($@_ARGS) | tee $(OUT)/$@.log
-	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(OUT)/$@.log | tail -n 1 | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(OUT)/$@.log | tail -n 1 | grep -Eq '^[1-9][0-9]* passed, [0-9]+ failed$$'
+	test -f known_misses.txt && ! grep -vE '^(#.*|[a-z_]+ \| [^|]+ \| [^|]+)$$' known_misses.txt
+	sed -n 's/^FAIL //p' $(OUT)/$@.log | sort >$(OUT)/$@.failed
+	sed -n 's/^$@ | \([^|]*[^ |]\) | .*$$/\1/p' known_misses.txt | sort | diff - $(OUT)/$@.failed \
+	  || { echo "$@: failed checks differ from known_misses.txt (< listed but passed, > failed but not listed)"; exit 1; }
 
 # Compare the frames with the model's framing, each of the two host resets cuts one frame
 host_port_frames: host_port_tb

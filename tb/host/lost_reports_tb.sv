@@ -368,7 +368,7 @@ module lost_reports_tb;
 
   initial begin
     int held, left, formed, first_run_slot;
-    bit found, partial, on_pins;
+    bit found, partial, on_pins, ok, all_ok;
 
     mutate = $test$plusargs("mutate");
     repeat (5) @(posedge clk);
@@ -564,6 +564,27 @@ module lost_reports_tb;
     drain_and_restart(first_run_slot);
     expect_outage(3, first_run_slot - 1, 0, reset_roots0, zero_roots);
     compare_left("report cut in the slice formed again", found && formed == 2);
+
+    // Release a host reset on each cycle around the half-way point of outage slot 3
+    // The reset lasts 60 cycles and finds three frames left and three held.
+    $display("--- host reset released around the half-way point of an outage slot");
+    all_ok = 1;
+    for (int release_phase = SLOT / 2 - 6; release_phase <= SLOT / 2 + 6; release_phase++) begin
+      lose_two_slots(1);
+      send_limit = 3;
+      wait_slot_phase(0);
+      wait_slot_phase(release_phase - 61);
+      held = frames_held;
+      left = left_count;
+      host_reset(60);
+      send_limit = NO_LIMIT;
+      drain_and_restart(first_run_slot);
+      expect_outage(3, first_run_slot - 1, 0, reset_roots0, zero_roots);
+      match_reports(delivered, $sformatf("released at phase %0d, %0d frames held, %0d left",
+                                         release_phase, held, left), ok);
+      all_ok &= ok && held == 3 && left == 3;
+    end
+    check(all_ok, "outage slot due near a host reset release sent once");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
