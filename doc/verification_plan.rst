@@ -534,7 +534,13 @@ in TC-MOD-02.
        a slot, between two reports of one slot and in the first slot of a run, outage slots with
        the reset table and with a table committed during the outage, restarts a few cycles
        early and late and on the next boundary, with a stalling frame store. Every word of each
-       flagged report is compared.
+       flagged report is compared. The host-reset groups hold the frames in a store model and
+       apply the unit's host reset before any frame has left (once with the store full), after
+       some have left with one on the pins, in the cycle of a frame's ``flagged_left`` and in the
+       cycles before and after it, with a report in the slice, after a table commit between the
+       two formings of an outage slot, and released on each cycle within 6 of an outage slot's
+       half-way point. Every frame that leaves must be the expected one, once and in slot and
+       occasion order.
      - HST-FN-05
    * - TC-HST-07
      - ``mdio``
