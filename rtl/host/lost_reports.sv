@@ -218,7 +218,19 @@ module lost_reports #(
   assign take_start   = (slot_seen || restart_pending)
                         && (state == RUN || state == OUTAGE) && !reset_begins && !held_any;
 
-  assign outage_slot_due = due && phase == PHASE_BITS'(SLOT_CYCLES / 2) && !slot_seen;
+  // Keep the half-way point of a due outage slot
+  // After a host reset the held reports are formed again, and that can run across the half-way
+  // point, so the slot is flagged as soon as the unit is back in OUTAGE.
+  logic half_way, half_passed;
+
+  assign half_way        = due && phase == PHASE_BITS'(SLOT_CYCLES / 2) && !slot_seen;
+  assign outage_slot_due = (half_way || (due && half_passed)) && !slot_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                                          half_passed <= 1'b0;
+    else if (take_start || (state == OUTAGE && outage_slot_due)) half_passed <= 1'b0;
+    else if (half_way && state != OUTAGE)             half_passed <= 1'b1;
+  end
 
   assign last_word     = word == WORD_BITS'(REPORT_WORDS - 1);
   assign slot_done     = cursor_occasion[2];
