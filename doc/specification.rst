@@ -924,7 +924,9 @@ positions are held, eight frames in the store and one report in the slice, and 1
 When the host reset ends, the cursor returns to the oldest position held and the reports from
 there are formed again, lost slots from their own copies and outage slots from the committed
 copy as it stands then. The outage slots that had been flagged before the reset follow at
-once, and the slot timer continues as before. A flagged report whose last byte left before
+once, and the slot timer continues as before. An outage slot whose half-way point passes
+while the held reports are formed again is flagged as soon as they are done, with the committed
+copy as it stands then. A flagged report whose last byte left before
 the reset is not sent again, and one that the reset cut is sent again whole, so each occasion
 still gets exactly one report. A new run does not take its first slot start until no flagged
 report is held, which delays it by a few microseconds at most and keeps the lost slots' copies
@@ -2085,10 +2087,10 @@ Resources
 =========
 
 The estimates are those of the requirements. The synthesized column comes from the synthesis of
-the release 1.0 RTL (netlist b23737dd735c8f24, the RTL of commit 2695d7b) with ``synth_ecp5 -nowidelut``
+the release 1.0 RTL (netlist aa416aeb4a20ea63, the RTL of commit a5c9402) with ``synth_ecp5 -nowidelut``
 and every instance kept as its own module. The top level's clocks and resets add 269 LUTs. It
 counts a LUT4 once, a carry cell twice and a LUT RAM cell six times, the logic cells each takes
-once packed. The flat netlist of the same commit holds 65,797 LUTs (79% of 83,640), 53,997
+once packed. The flat netlist of the same commit holds 65,795 LUTs (79% of 83,640), 54,560
 flip-flops (65%), 200 of the 208 blocks and 134 of the 156 multipliers. The units hold 52 more
 blocks than estimated because the extractors, the FFT cores and the link decoders keep tables and
 histories in block RAM that would otherwise cost logic cells. DR-10 gives every extractor 8
@@ -2150,7 +2152,7 @@ that needs more than that must trade logic for RAM elsewhere.
      - 2,600
      - 6
      - 0
-     - 6,568 LUTs, 6 RAMs, 0 multipliers
+     - 6,618 LUTs, 6 RAMs, 0 multipliers
    * - HyperRAM capture
      - 1
      - 2,200
@@ -2168,7 +2170,7 @@ that needs more than that must trade logic for RAM elsewhere.
      - 53,400
      - 148
      - 112
-     - 67,710 LUTs, 200 RAMs, 134 multipliers
+     - 67,760 LUTs, 200 RAMs, 134 multipliers
 
 Throughput
 ==========

@@ -123,7 +123,10 @@ that window.
 At every frame boundary `tx_arbiter` takes a committed report before a waiting response.
 `frame_tx` registers its start, so a frame begins one host cycle after a source shows ready, and
 the arbiter chooses the source in that start cycle. Every source holds its ready until its frame
-is done, so a source is still ready then.
+is done, so a source is still ready then. The arbiter registers the word of the source being
+sent, because the report store, the response buffer and the read-out buffer lie apart on the
+die, so the transmitter fetches each word three cycles ahead of its bytes (`READ_LATENCY` 3)
+and the frame timing is that of a two-cycle source.
 `frame_tx` pads a payload below 46 bytes with zero bytes, appends the FCS and keeps 12 idle
 bytes after each frame. It shifts the destination and source addresses out of a register that
 is loaded at the start, one byte per header cycle. It reports a frame done only after that gap, which is when the report

@@ -1,4 +1,4 @@
-# Four-state run of the netlist with the register-bus pipeline
+# Four-state runs of the netlists with the register-bus pipeline
 
 `make four-state` ran on netlist f5ba5c79b045fa9f, the RTL of commit 6796e6a (the link blocks'
 lane and antenna selects over two cycles, the DSP block's local words registered, and the
@@ -18,3 +18,8 @@ with every flip-flop, written block RAM and I/O register starting unknown.
 The netlist has 529 flip-flops more than b23737dd735c8f24 of `runs/four-state-02-release`, the
 registers of the two-step selects. The flip-flops still unknown at the end are data registers
 that no reset clears and that no input has written by 50 µs.
+
+The same run on netlist aa416aeb4a20ea63 (the RTL of commit a5c9402, which adds the host clock
+fixes of `runs/pnr-15-host-clock` and the lost-report fix) gave 24 passed, 0 failed, all 23
+control outputs known from 40 to 50 µs, 44,427 of 54,560 flip-flops unknown at the start and
+12,533 still unknown at 50 µs, and the mutant failed as it must.
