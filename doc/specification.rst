@@ -2273,8 +2273,10 @@ Grade-7 release
 Release 2.0 closes the same image on speed grade 7. It keeps every external rate, the pinout and
 the 150 µs limit, may change internal clocks and pipelining, grows no unit by more than a tenth
 and does not fold the accumulators (DR-09). This section is the plan for that work, to be
-reviewed before any of it is built. Its starting point is the release 1.0 netlist placed and
-routed with ``--speed 7`` (``make pnr-grade7``), recorded in ``runs/pnr-11-grade7-baseline``.
+reviewed before any of it is built. Its starting point is the register-bus netlist
+f5ba5c79b045fa9f placed and routed with ``--speed 7`` (``make pnr-grade7``), recorded in
+``runs/pnr-16-grade7-register-bus``, against the earlier release netlist c88b6b2da8c12b85 of
+``runs/pnr-11-grade7-baseline``.
 
 Starting point
 --------------
@@ -2285,50 +2287,51 @@ Starting point
 
    * - Clock
      - Target (MHz)
-     - Grade 7, release netlist, seed 2
-     - Grade 7, fc5ccd4, seed 1
-     - Limiting path of the release netlist
+     - Grade 7, f5ba5c7, seed 2
+     - Grade 7, c88b6b2, seed 2
+     - Limiting path of f5ba5c7
    * - DSP
      - 92.17
+     - 93.55
      - 80.89
-     - 73.51
-     - A half-band store of an extractor, its read address register to the register behind
-       the block RAM output, 9.47 ns of routing
+     - Met. The scheduler's frame cycle count into its sampling enable, 7.22 ns of routing
    * - Host
      - 125
+     - 101.20
      - 113.68
-     - 128.57
-     - The host block's flash address register into the flash controller's read word
+     - The DSP bridge's copy of the DSP reset into the lost-report unit's cursor, 7.76 ns of
+       routing
    * - Left link
      - 120
+     - 116.59
      - 108.17
-     - 114.22
-     - An antenna's deskew front into its elastic FIFO read enable, 7.12 ns of routing
+     - An antenna's deskew front into its elastic FIFO write data, 6.45 ns of routing
    * - Right link
      - 120
+     - 118.06
      - 123.27
-     - 112.17
-     - Met
+     - An antenna's deskew front into its elastic FIFO read enable, 6.35 ns of routing
    * - RGMII receive
      - 125
+     - 128.83
      - 136.69
-     - 165.81
      - Met
    * - HyperRAM
      - 100
+     - 135.45
      - 122.14
-     - 106.89
      - Met
 
-Seed 2 also exceeds one crossing bound. The host reset reaches the asynchronous clear of the
-left register bridge's reset synchronizer after 10.76 ns against the bound of 8.00 ns. Seed 1
-of the release netlist did not finish routing. Hold is met on both finished seeds.
+Every crossing of f5ba5c7 is inside its bound (worst 7.14 ns against 8.00) and hold is met. Seed 1
+did not finish routing. The host reset into the left bridge's synchronizer clear, which exceeded
+its bound on c88b6b2, no longer crosses the die.
 
-On the same seed the DSP clock of fc5ccd4 falls by about a fifth from grade 8 to grade 7, so
-every path that met grade 8 with less margin than that fails. The DSP-block products of this
-release raise the grade-7 DSP figure by 10% (release seed 2 against fc5ccd4 seed 1), and the DSP clock still needs 14% more, the left
-link clock 11% and the host clock 10%. Routing makes three quarters or more of every limiting
-path.
+The DSP-block products of the FFT twiddles and the registered NCO outputs lift the grade-7 DSP
+clock by 16% over c88b6b2, so it now meets its target on this seed with 1.5% to spare, which a
+second seed may not give. The host limit is the synchronizer of the DSP reset that synthesis
+shared with the DSP bridge, and a5c9402 gives the report units their own last stage, so the next
+host limit is not known. Both link clocks need 3% more, at the deskew front. Routing makes
+three quarters or more of every limiting path.
 
 Changes
 -------

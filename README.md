@@ -129,10 +129,12 @@ its section Open items, and the review table gives the state of every finding.
    routed seeds of 8ffa909 and 9931cc2 ran on a machine that was then replaced, so only the
    figures read at the time remain. The three candidates that removed about 840 LUTs from the
    accumulators and window selection were lost with that machine and are not redone.
-3. **Units that miss their out-of-context margin.** The register bus alone reaches 166.3 MHz on
-   the host clock on seed 4 of commit e66db73, 0.4% short of 167 (173.85 on seed 1), at block RAM
-   outputs of the receive frame FIFO and the request buffer that Yosys maps without the block's
-   output register (`runs/ooc-08-host-bus-third`). The link side cannot be timed alone, because
+3. **Out-of-context margins rest on few seeds, and the link side cannot be timed alone.** The
+   register bus alone reaches 168.9 to 171.4 MHz on the host clock on seeds 1 to 4 of commit
+   6796e6a (`runs/ooc-09-host-bus-register-pipeline`), above 167 but with 0.07 ns left on seed 4,
+   at block RAM outputs of the request and read-out buffers that Yosys maps without the block's
+   output register; at e66db73 seed 4 had missed at 166.3 (`runs/ooc-08-host-bus-third`). The
+   transmit arbiter's registered word of a5c9402 was not timed alone. The link side cannot be timed alone, because
    nextpnr's out-of-context mode refuses its DELAYF cells. The time limit of `tb/hostrx` never
    acted before 498d9a4, because the 1 ps time unit of the ECP5 models carried into the bench;
    the bench now has its own unit and a `limit` target that shows the limit ending a stalled run
@@ -167,9 +169,17 @@ its section Open items, and the review table gives the state of every finding.
    that clears flagged reports from the frame store makes the host domain form them again from the
    positions it keeps until each frame's last byte has left the pins (`dsplock_hostreset`,
    `dsplock_flagged_resets`). An outage slot formed again takes the committed table as it stands
-   then, and a new run waits for its first slot start until no flagged report is held. A host
-   reset lasting past a slot boundary while reports are formed, and a table commit between the two
-   formings, are not simulated. The lost-slot copy uses 32-bit counters (about 900 LUTs).
+   then, and a new run waits for its first slot start until no flagged report is held. The unit
+   bench of `lost_reports` releases host resets before, in and after the cycle in which a flagged
+   frame's last byte leaves, with the store full, with a report in the register slice, after a
+   table commit between two formings, and on each cycle within 6 of an outage slot's half-way
+   point. That last group found that an outage slot whose half-way point passed while held reports
+   were formed again was never flagged (8 of 13 releases lost its four reports); a5c9402 flags it
+   once the re-forming is done, with the committed table as it stands then, and the group passes.
+   The bench's store and transmitter are its own models with 30-cycle frames. A host reset lasting
+   past a slot boundary while reports are formed is not simulated, and the half-way case is not
+   run at the top level, where it needs positions held until a few µs before a half-way point. The
+   lost-slot copy uses 32-bit counters (about 900 LUTs).
 9. **A DSP reset followed by a host reset before a committed frame has left loses that report.**
    The Rumur models found it; the specification states it as the one exception to complete
    reports.
@@ -195,10 +205,13 @@ its section Open items, and the review table gives the state of every finding.
     uses the synthesized netlist with a flip-flop model that has no start value
     (`runs/four-state-01-netlist`). The unit benches do not write coverage. The netlist model takes about 100 CPU minutes to compile, so the smoke test stays
     outside CI.
-12. **Grade 7 is planned, not built.** The release netlist routed on grade 7 misses the DSP (80.89 MHz), host
-   (113.68) and left link (108.17) clocks and one crossing bound on seed 2, and seed 1 did not
-   finish (`runs/pnr-11-grade7-baseline`). *PRACH receiver specification*, section Grade-7
-   release, plans the changes with their latency and growth; none is built.
+12. **Grade 7 is planned, not built.** The register-bus netlist f5ba5c79b045fa9f (6796e6a) routed
+    on grade 7 meets the DSP clock on seed 2 (93.55 MHz, 1.5% to spare) and misses the host
+    (101.20), left link (116.59) and right link (118.06) clocks; hold and every crossing are met,
+    and seed 1 was stopped unfinished (`runs/pnr-16-grade7-register-bus`). The host limit is the
+    shared DSP reset synchronizer that a5c9402 splits, and the link limits are the deskew front
+    into the elastic FIFO. *PRACH receiver specification*, section Grade-7 release, plans the
+    changes with their latency and growth; none is built.
 13. **Assumptions not checked on hardware:** the bit order of IDDRX2F and IDDRX1F outputs, the
     eye centre found by lane training without jitter, bank 8 at 3.3 V, the RGMII receive clock
     insertion delay (2.2 ns) that the receive input delay cancels, the DCSC switching and
