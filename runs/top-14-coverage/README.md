@@ -1,4 +1,4 @@
-# Line coverage of the RTL with the register-bus pipeline
+# Line coverage of the RTL with the register-bus pipeline and the host clock fixes
 
 `make coverage` ran the short set with Verilator line coverage on the RTL of commit 6796e6a (the
 link blocks' two-step selects, the DSP block's registered local words and the bridges' host-side
@@ -28,3 +28,11 @@ Every folder is at 90% or above. Only `rtl/hostrx` changed against `runs/top-12-
 (971 of 1,031 lines there): the folder has 11 lines more and 10 more lines hit. The lines were
 not compared one by one, so which line is not reached was not traced. The unit benches do not write
 coverage.
+
+## Release RTL, commit a5c9402
+
+The same run on the RTL of commit a5c9402 (the DSP reset's own last stage in the host port, the
+transmit arbiter's registered word and the late flag of an outage slot in `lost_reports`), also
+in a clean worktree, passed every case (`37 passed, 0 failed`) with 5,017 of 5,287 lines, 94.9%.
+Against the table above only `rtl/host` (321 of 333 lines, 96.4%) and `rtl/hostrx` (982 of
+1,043, 94.2%) changed, and every folder stays at 90% or above.
