@@ -2465,12 +2465,13 @@ Open items
 The items below are known differences between this specification and the design as built, and
 parts that are not built yet.
 
-* The release 1.0 netlist (b23737dd735c8f24) is placed and routed on grade 8 on four seeds.
-  Seed 4 meets every clock, hold and every crossing bound (DSP 101.53 MHz). Seeds 1 and 2 miss a
-  link clock or the host clock on paths of the register bus, and seed 3 did not finish. The
-  netlist before the flagged-report fix met every clock on seeds 1 and 4. After packing the image
-  needs 83% of the logic cells, 96% of the block RAMs and 86% of the multipliers. On grade 7 the
-  earlier release netlist misses three clocks (section `Grade-7 release`_).
+* The release 1.0 netlist (aa416aeb4a20ea63, commit a5c9402) is placed and routed on grade 8
+  on four seeds. Seed 1 meets every clock, hold and every crossing bound (host 125.83 MHz).
+  Seed 4, the committed seed, misses the host clock (118.29 MHz) on the lost-report unit's cursor
+  logic after the start of a DSP reset, and seeds 2 and 3 were stopped unfinished. So no
+  netlist meets the release bar of two met seeds yet. After packing the image needs 83% of the
+  logic cells, 96% of the block RAMs and 86% of the multipliers. On grade 7 the register-bus
+  netlist misses three clocks (section `Grade-7 release`_).
 * The combining loop alone on grade 8 reaches 124 to 138 MHz on four seeds, above the 123 MHz
   target, and has not been run alone on grade 7. The whole image on grade 7 is the starting point
   of section `Grade-7 release`_.

@@ -63,15 +63,16 @@ content of their inputs changes.
 ## Status
 
 The figures below come from the commits named with each, and every run has its record under
-`runs/`. Release 1.0 is not reached on the head. Netlist 708f36270b8921c8 (the RTL of commit
-ea75198, FFT twiddle products and NCO table outputs in registers) meets every clock, hold and
-every crossing bound on seeds 1 and 4 of grade 8, which is the release bar, but it lacks the
-flagged-report fix. The head's netlist b23737dd735c8f24 (the RTL of commit 2695d7b, with that fix)
-meets everything on the committed seed 4 with both images packed and checked, misses register-bus
-paths of the link and host clocks on seeds 1 and 2, and seed 3 was stopped unfinished, so the
-head does not meet the bar of a second seed. The short set, the 174-slot capture sweep, the
-netlist smoke test, the four-state run and coverage pass on the release RTL or the commits named.
-Grade 7 has its starting point routed and its plan written, nothing of it built.
+`runs/`. Release 1.0 is not reached on the head (a5c9402 for the RTL). Its netlist
+aa416aeb4a20ea63 meets every clock, hold and every crossing bound on seed 1 of grade 8, and the
+committed seed 4 misses the host clock (118.29 MHz) on the lost-report unit's cursor logic, while
+seeds 2 and 3 were stopped unfinished. The register-bus netlist before it (6796e6a) also met
+everything on one seed only. The register-bus fixes removed every register-bus path from the
+limits. The short set, the unit benches, the netlist smoke test, the four-state run and
+coverage pass on a5c9402, and the full set at full length on 6796e6a. Both bitstreams were last
+built and checked on b23737dd735c8f24 (2695d7b), because the fallback route of aa416aeb4a20ea63
+did not finish in time. Grade 7 has its starting point routed and its plan written, nothing of it
+built.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
@@ -79,30 +80,30 @@ Grade 7 has its starting point routed and its plan written, nothing of it built.
 | Detection of one user at -10 dB per antenna, delay within one sample, 10,752 occasions per delay set | 99% | all found at uniform delays and at 0, 64, 128 and 192, 95% lower bound 0.9997, met | `runs/stats-detection`, commit 088c9d4 |
 | Blanked edge windows, users at 0, 64, 128, 192 | delay within one sample | 100% with the coverage rule, 0 to 0.2% with the larger-set rule | `runs/stats-edges`, commit 088c9d4 |
 | Threshold by contributing antennas, four antennas lost | at most 1 in 1,000 per index | 9.8e-5 with the threshold of four, 2.7e-2 with the threshold of eight | `runs/stats-dropped`, commit 088c9d4 |
-| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 33 of 33 short cases pass, no listed miss: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets with a write in cycle 1, two DSP resets, two DSP PLL lock losses, host resets on the pins, in the gap, while a report crosses and with three frames held, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image, single errors injected, host resets on flagged reports after a DSP PLL lock loss, 8 dB noise steps on one and on all antennas, blanked edge windows, an antenna blanked for a slot with mask 0x7F, full-size read-out frames ahead of the reports | short set of commit 2695d7b with the bench of 7133bfe (37 passed, 0 failed); `runs/top-11-flagged-host-resets`, `runs/top-07-review-cases`, `runs/top-08-report-resets`, `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio` |
+| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 33 of 33 short cases pass, no listed miss: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets with a write in cycle 1, two DSP resets, two DSP PLL lock losses, host resets on the pins, in the gap, while a report crosses and with three frames held, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image, single errors injected, host resets on flagged reports after a DSP PLL lock loss, 8 dB noise steps on one and on all antennas, blanked edge windows, an antenna blanked for a slot with mask 0x7F, full-size read-out frames ahead of the reports | short set of commit a5c9402 (37 passed, 0 failed); `runs/top-11-flagged-host-resets`, `runs/top-07-review-cases`, `runs/top-08-report-resets`, `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio` |
 | Report latency in the top-level bench | 130.8 us (derived, 130.774 us with the FFT twiddle and NCO register cycles), 150 us (required) | worst 125.3 us with a 1,440-byte read-out frame timed just ahead of the reports of a slot with eight detections (TC-TOP-07), 5.4 us below the sum of the stages, mostly in the wait stage; 113.5 us with two roots, 109.7 us with capture running | `runs/top-07-review-cases`, commit c50a7c3; short set of commit 3294208 (clean-clone CI run) |
 | Loss of one antenna link | that antenna leaves from the next occasion, the others bit-exact, rejoin without reset | met for a corrupted lane, an early slot marker, an elastic FIFO underflow and overflow; fault slots compared on fields only | `runs/top-03-link-faults` |
 | Reset of each domain alone, access in the first cycle after | every report complete, one per occasion, no transfer accepted in reset | met for link left and right, DSP, host, RGMII receive and HyperRAM; each sweep writes into cycle 1 at its port (5 to 15 writes per case land there), placed from the release that the port sees, and reads the effect back in the DSP, host and RGMII receive blocks (the link and HyperRAM blocks hold read-only registers, so there the read shows that nothing changed) | `runs/top-08-report-resets`, commit b1ddd1d |
 | Host reset during reports (TC-TOP-11) | the cut frame sent again whole, every other report once | met for resets on the pins, in the gap after a frame, while a report crosses into the host domain and with three frames held | `runs/top-08-report-resets`, commits f933926, 9d11392 |
 | Loss of the DSP PLL lock (REV-17) | every report complete except the one exception of TOP-ER-01 | met alone (`dsplock_report`), with a host reset on the committed report (`dsplock_hostreset`), and with host resets on a flagged report, in the gap after one and on an outage report (`dsplock_flagged_resets`) | `runs/top-11-flagged-host-resets`, commit 8295cec |
-| Flagged reports for slots lost to a DSP reset | one complete report per occasion, flagged, then bit-exact | met in mid-slot and while reports leave; the mid-slot case runs past the restart | `runs/top-05-dsp-reset-mdio` |
+| Flagged reports for slots lost to a DSP reset | one complete report per occasion, flagged, then bit-exact | met in mid-slot and while reports leave; the mid-slot case runs past the restart; the `lost_reports` unit bench passes host resets before, in and after a flagged frame's last byte and around an outage slot's half-way point (16 passed, 0 failed), which found the late-flag defect fixed in a5c9402 | `runs/top-05-dsp-reset-mdio`, `tb/host`, commits b0defb7, 8512483, a5c9402 |
 | HyperRAM capture of one occasion on eight antennas | 92.16 MB/s, about 87 ms | two slots (92,160 bytes) read back byte for byte; the 174-slot full-set case (87.0 ms) passes with read-outs at both ends and across a slot boundary; write rate derived 188.2 MB/s with every latency doubled, 189.9 MB/s over eight bursts in the unit bench | `runs/capture-01-first-runs`, `runs/capture-02-full-capacity` (commit 3f0b4cf), `runs/hram-01-controller` |
 | HyperRAM read capture | read data sampled half a beat from RWDS at every edge position that calibration finds, with the taps 20% off | reads on the HyperRAM clock or its 90 degree copy through a DCSC; budget margin 0.87 to 1.00 ns with the device figures assumed; 17 calibration cases pass, DQ 2.0 ns late fails calibration and sets HRAM_STATUS bit 2 | `runs/hram-02-read-capture`, commits e8cd024, abcecb7 |
 | Fallback image and update | start the working image only after a complete update | met in the flash bench (update interrupted after each step, five corrupted records) and at the top level (update through host frames, fallback region refused); no device boot run | `runs/flash-01-controller` |
-| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 1, 2 and 4 of netlist b23737dd735c8f24, the fallback image and seeds 1, 2 and 4 of 708f36270b8921c8 route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-13-release-grade8`, `runs/pnr-12-fft-twiddle-products` |
+| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 1 and 4 of netlist aa416aeb4a20ea63 and seeds 1 to 4 of f5ba5c79b045fa9f route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus` |
 | Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | 130.0, 136.0, 124.4 and 138.2 MHz on four seeds (f2b2dd0); with the window selection's squares in DSP blocks the whole loop reaches 130.46 and 132.84 MHz on seeds 1 and 2 (017baf8), met | `runs/ooc-01-combining-loop` |
-| Other units alone, grade 8 | a third above their clock | met in the records except the register bus on one seed: at commit e66db73 it reaches 173.85, 168.0, 168.8 and 166.3 MHz on the host clock on seeds 1 to 4 (seed 4 0.4% short of 167) and at least 189.4 on the RGMII receive clock; the extractor 135.37 MHz (d608e55, 127.28 before), window selection 182.02 (017baf8, 171.56 before), the flash controller 179.66 (75dc092), the HyperRAM controller with its pins 147.84 and 158.88 (abcecb7), the correlation engine 157.51 (6bf6280) | `runs/ooc-08-host-bus-third`, `runs/ooc-08-extractor-dsp-blocks`, `runs/ooc-08-window-select-squares`, `runs/flash-02-poll-limit`, `runs/hram-02-read-capture`, `runs/ooc-07-routed-path-fixes` and earlier `runs/ooc-*` |
-| Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 67,710 LUTs, 200 RAMs, 134 multipliers; flat netlist 65,797 LUTs (79%) | `utilization.md` of `make synth`, netlist b23737dd735c8f24 (RTL of commit 2695d7b) |
-| Line coverage of the RTL by the top-level bench | 90% | 94.9% (5,002 of 5,271 lines) on the short set of the RTL of 2695d7b, every folder at 90% or above (`rtl/host` 96.4%) | `runs/top-12-coverage` |
-| Four-state run after reset | no unknown control output | all 23 control outputs known from 40 to 50 us on the synthesized release netlist with 43,872 of 53,997 flip-flops starting unknown; the RTL is refused by Icarus (known issue 11) | `runs/four-state-02-release`, netlist b23737dd735c8f24 |
-| Netlist smoke test | the shortest case passes on the synthesized netlist | `blanked_antenna`: 16 of 16 report frames equal, worst latency 106.406 us as in the RTL | `runs/netlist-02-release`, netlist b23737dd735c8f24 |
-| Both bitstreams and the flash image | both images pack, fallback boots the working image | met on the release netlist: both images meet every clock on seed 4, the fallback boots 0x290000, the record's CRC matches, four mutants caught, `make images` 5 passed, 0 failed | `runs/images-02-release`, netlist b23737dd735c8f24 |
-| Full set at full length | the stated rates | the 174-slot capture case passes at full length on ea75198: 8,017,920 sweep bytes equal at the read-out, every link counter of the eight antennas 0 at the end, one report per occasion over 524 slots; the six longer cases pass at full length on d4193c1 and were not run again | `runs/top-13-capture-sweep`, `runs/top-09-full-set` |
+| Other units alone, grade 8 | a third above their clock | met in the records: the register bus at commit 6796e6a reaches 171.4, 170.2, 168.9 and 168.9 MHz on the host clock on seeds 1 to 4 and at least 178.9 on the RGMII receive clock (166.3 on seed 4 at e66db73); the extractor 135.37 MHz (d608e55, 127.28 before), window selection 182.02 (017baf8, 171.56 before), the flash controller 179.66 (75dc092), the HyperRAM controller with its pins 147.84 and 158.88 (abcecb7), the correlation engine 157.51 (6bf6280) | `runs/ooc-09-host-bus-register-pipeline`, `runs/ooc-08-host-bus-third`, `runs/ooc-08-extractor-dsp-blocks`, `runs/ooc-08-window-select-squares`, `runs/flash-02-poll-limit`, `runs/hram-02-read-capture`, `runs/ooc-07-routed-path-fixes` and earlier `runs/ooc-*` |
+| Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 67,760 LUTs, 200 RAMs, 134 multipliers; flat netlist 65,795 LUTs (79%) | `utilization.md` of `make synth`, netlist aa416aeb4a20ea63 (RTL of commit a5c9402) |
+| Line coverage of the RTL by the top-level bench | 90% | 94.9% (5,017 of 5,287 lines) on the short set of the RTL of a5c9402, every folder at 90% or above | `runs/top-14-coverage` |
+| Four-state run after reset | no unknown control output | all 23 control outputs known from 40 to 50 us on the synthesized netlist with 44,427 of 54,560 flip-flops starting unknown, 24 passed, the mutant fails; the RTL is refused by Icarus (known issue 11) | `runs/four-state-03-register-bus`, netlist aa416aeb4a20ea63 |
+| Netlist smoke test | the shortest case passes on the synthesized netlist | `blanked_antenna`: 16 of 16 report frames equal, worst latency 106.406 us as in the RTL | `runs/netlist-03-host-clock`, netlist aa416aeb4a20ea63 |
+| Both bitstreams and the flash image | both images pack, fallback boots the working image | met on netlist b23737dd735c8f24 (2695d7b): both images meet every clock on seed 4, the fallback boots 0x290000, the record's CRC matches, four mutants caught, `make images` 5 passed, 0 failed; not run on aa416aeb4a20ea63, whose fallback route did not finish, and seed 1's working image packs (1,923,321 bytes) | `runs/images-02-release`, `runs/pnr-15-host-clock` |
+| Full set at full length | the stated rates | the 174-slot capture case and the six longer cases pass at full length on 6796e6a: 8,017,920 sweep bytes equal at the read-out, every link counter of the eight antennas 0 at the end, one report per occasion over 524 slots (17,476 checks, 11,011 s); not run again on a5c9402 | `runs/top-15-full-set`, `runs/top-13-capture-sweep` |
 | Planted bugs | at least three, one in constraints or flow settings, each caught | 7 live rows caught, among them a clock crossing (M008), a reset (M005), a latency stage (M009) and an I/O setting (M007); M004 and M006 shown equivalent and kept listed | `runs/mutation-01-area-rows`, clean-clone CI run of commit 3294208 (11 passed, 0 failed, 17.5 minutes) |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification | `make model`, `doc/report_protocol_check.rst`, commit 5d2ca69 |
-| Whole image, logic cells after packing | about 64% (estimate) | 83% (70,112 of 83,640), flip-flops 64% (53,997), block RAMs 96% (200 of 208), multipliers 86% (134 of 156), both DCSCs | `runs/pnr-13-release-grade8` |
-| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | head netlist b23737dd735c8f24, seed 4: DSP 101.53 MHz (target 92.17), host 129.57 (125), left link 140.85 (120), right link 140.49 (120), RGMII receive 166.11 (125), HyperRAM 112.23 (100), hold met, worst crossing 5.74 ns against 8.00, bitstream packed; seed 1 misses the left link (117.66), seed 2 the right link (117.44) and host (117.74), both on register-bus paths, hold met; seed 3 stopped with 18,841 arcs open; not met. Netlist 708f36270b8921c8 (ea75198, without the flagged-report fix) meets everything on seeds 1 and 4 (DSP 97.51 and 98.84) and misses the DSP clock on seed 2 (89.24) | `runs/pnr-13-release-grade8`, `runs/pnr-12-fft-twiddle-products` |
-| Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | release netlist, seed 2: DSP 80.89 MHz, host 113.68, left link 108.17 missed; right link 123.27, RGMII receive 136.69, HyperRAM 122.14 met; hold met; the host reset into the left bridge's reset synchronizer clear exceeds its crossing bound (10.76 ns against 8.00); seed 1 stopped unfinished; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-11-grade7-baseline`, netlist c88b6b2da8c12b85 |
+| Whole image, logic cells after packing | about 64% (estimate) | 83% (70,106 of 83,640), flip-flops 65% (54,560), block RAMs 96% (200 of 208), multipliers 86% (134 of 156), both DCSCs | `runs/pnr-15-host-clock`, seed 1 |
+| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | head netlist aa416aeb4a20ea63 (a5c9402): seed 1 meets everything, DSP 95.02 MHz (target 92.17), host 125.83 (125), left link 140.73 (120), right link 143.70 (120), RGMII receive 168.29 (125), HyperRAM 148.41 (100), hold met, worst crossing 5.75 ns against 8.33, configuration packed; seed 4 misses the host clock (118.29) on the lost-report cursor, hold met; seeds 2 and 3 unfinished; not met. Netlist f5ba5c79b045fa9f (6796e6a): seed 1 meets everything, seeds 2 and 4 miss the host clock (124.07, 116.48), seed 3 misses the DSP clock (89.38) | `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus` |
+| Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | register-bus netlist f5ba5c79b045fa9f, seed 2: DSP 93.55 MHz met, host 101.20, left link 116.59 and right link 118.06 missed; RGMII receive 128.83, HyperRAM 135.45 met; hold and every crossing met; aa416aeb4a20ea63 seed 2: DSP 96.68, host 106.38, left 115.30, right 112.89; seed 1 of each unfinished; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-16-grade7-register-bus` |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
 image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208 15.5 minutes for 717b77b and 21.5 minutes for 7185895 (11 passed, 0 failed each) on this machine while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
@@ -112,23 +113,26 @@ image runs in the background beside the other stages. Runs from a clean clone wi
 Each item is open and has its reason. The specification lists the open items of the design in
 its section Open items, and the review table gives the state of every finding.
 
-1. **The head's netlist meets every clock on one routed seed only.** Netlist b23737dd735c8f24
-   (2695d7b) meets everything on seed 4. Seed 1 misses the left link clock (117.66 MHz) and seed 2
-   the right link (117.44) and the host clock (117.74), on the link register blocks' lane selects
-   (address copy into `lane_word`, about 7 ns of routing) and on the host reset copy into the
-   clear of the left bridge's answer synchronizer; seed 3 was stopped unfinished
-   (`runs/pnr-13-release-grade8`). Netlist 708f36270b8921c8 (ea75198) meets the bar on seeds 1 and 4
-   but lacks the flagged-report fix (`runs/pnr-12-fft-twiddle-products`). Its DSP limit on every
-   seed is the DSP register block's address copy into `reg_rdata` (8.4 to 9.6 ns of routing),
-   which a local copy of the status inputs or a fourth read cycle of the DSP bridge would cut.
-   None of these register-bus fixes is built. The HyperRAM clock ranges from 112 to 148 MHz over
-   the routed seeds, behind the DCSC clock selects.
-2. **Router1 takes one to two hours per seed, and some seeds do not finish.** The release netlist's seeds needed 8,979 s (seed 4) and more:
-   seed 3 needed 11,125 s, and seeds 1 and 2 were still routing with 32,356 and 1,617 arcs open after 10,194 and 11,122 s when the record was written, and seed 1 of
-   grade 7 was stopped with 62,362 arcs open. Router2 does not converge on this image. The
-   routed seeds of 8ffa909 and 9931cc2 ran on a machine that was then replaced, so only the
-   figures read at the time remain. The three candidates that removed about 840 LUTs from the
-   accumulators and window selection were lost with that machine and are not redone.
+1. **The head's netlist meets every clock on one routed seed only.** Netlist aa416aeb4a20ea63
+   (a5c9402) meets everything on seed 1 (host 125.83 MHz, 0.7% to spare). The committed seed 4
+   misses the host clock (118.29 MHz) from the report units' copy of the DSP reset through the
+   lost-report unit's start-of-reset term and cursor logic (8 LUT levels, 6.62 ns of routing), and
+   seeds 2 and 3 were stopped unfinished (`runs/pnr-15-host-clock`).
+   Netlist f5ba5c79b045fa9f (6796e6a) met everything on seed 1 only; seed 2 missed the host clock
+   on the same cursor path from the merged DSP reset synchronizer, seed 4 on the transmitter's
+   source select (both fixed in a5c9402) and seed 3 the DSP clock at 89.38
+   (`runs/pnr-14-register-bus`). The register-bus paths of b23737dd735c8f24 (link lane selects,
+   DSP block read select, host reset into the bridges' synchronizer clear) limit no seed since
+   6796e6a. Registering the start of a DSP reset inside `lost_reports` is the next change, not
+   built. The HyperRAM clock ranges from 112 to 148 MHz over the routed seeds.
+2. **Router1 takes one to three hours per seed, and some seeds do not finish in a session.** On
+   aa416aeb4a20ea63 seeds 1 and 4 needed 4,998 and 6,531 s, and seeds 2 and 3 were stopped with
+   37,003 and 23,887 arcs open after about 7,200 s; on f5ba5c79b045fa9f seed
+   3 needed 11,243 s, and grade-7 seed 1 was stopped with 14,696 arcs open. Eight to ten
+   placement runs shared the machine. Router2 does not converge on this image. The routed seeds
+   of 8ffa909 and 9931cc2 ran on a machine that was then replaced, so only the figures read at the
+   time remain. The three candidates that removed about 840 LUTs from the accumulators and window
+   selection were lost with that machine and are not redone.
 3. **Out-of-context margins rest on few seeds, and the link side cannot be timed alone.** The
    register bus alone reaches 168.9 to 171.4 MHz on the host clock on seeds 1 to 4 of commit
    6796e6a (`runs/ooc-09-host-bus-register-pipeline`), above 167 but with 0.07 ns left on seed 4,
@@ -148,10 +152,11 @@ its section Open items, and the review table gives the state of every finding.
    a delay line shorter than 2.5 ns (only the CR0 read-back catches a setting that fails), and a
    recalibration that fails after start-up keeps serving reads with bit 2 of `HRAM_STATUS` set.
    Both DCSCs of the device are now used.
-5. **Full-set and netlist runs are spread over two commits.** The capture sweep ran on ea75198
-   (`runs/top-13-capture-sweep`), the six longer full-set cases on d4193c1 only, and the images,
-   four-state run, netlist smoke test and coverage on the head's RTL (2695d7b). The images were
-   packed from seed 4, which meets every clock on this netlist, while seeds 1 and 2 do not.
+5. **Full-set runs and the images are on earlier commits than the head.** The capture sweep and
+   the six longer full-set cases ran on 6796e6a (`runs/top-15-full-set`), before a5c9402 changed
+   the transmit arbiter, the host port's DSP reset copy and the lost-report unit; the short set
+   passes on a5c9402. Both images were last packed and checked on b23737dd735c8f24 (2695d7b,
+   `runs/images-02-release`), because the fallback route of aa416aeb4a20ea63 did not finish.
 6. **Capture length.** CAP-FN-02 limits a capture to 174 slots (87.0 ms, 8,017,920 bytes), the
    requirements' figure, although the part holds 182 slots (91.0 ms). The specification records
    both and the arithmetic. Read-out packs one byte per host cycle, about 30 µs per 1,440-byte

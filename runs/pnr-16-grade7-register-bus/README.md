@@ -34,3 +34,31 @@ clocks. The host reset into the left bridge's synchronizer clear, which exceeded
 bound on c88b6b2, is gone with the new clear of the bridges' host side.
 
 The picture (`placement_f5ba_seed2.png`) shows seed 2 coloured by unit.
+
+## Netlist aa416aeb4a20ea63
+
+The netlist of commit a5c9402 (the host clock fixes of `runs/pnr-15-host-clock`) was routed on
+grade 7 on the same two seeds. Seed 2 finished, and seed 1 was stopped with 43,009 arcs open
+after 7,320 s.
+
+```
+seed 2, Router1 time 4031.61s
+    ERROR: Max frequency for clock                '$glbnet$clk_host': 106.38 MHz (FAIL at 125.00 MHz)
+    ERROR: Max frequency for clock                '$glbnet$clk_left': 115.30 MHz (FAIL at 120.00 MHz)
+    ERROR: Max frequency for clock               '$glbnet$clk_right': 112.89 MHz (FAIL at 120.00 MHz)
+```
+
+| Clock | Target (MHz) | aa416ae seed 2 | Limiting path | Logic, routing (ns) |
+|---|---|---|---|---|
+| DSP | 92.17 | 96.68 | a correlation lane's ECC flag into a combining store's write data | 1.92, 8.43 |
+| host | 125 | 106.38 miss | the report units' own copy of the DSP reset into the lost-report cursor, 7 LUT levels | 2.12, 7.28 |
+| left link | 120 | 115.30 miss | an antenna's deskew front into its elastic FIFO | 2.12, 6.55 |
+| right link | 120 | 112.89 miss | the right link block's address copy into its read data | 1.29, 7.57 |
+| RGMII receive | 125 | 144.15 | | |
+| HyperRAM | 100 | 123.37 | | |
+
+Hold is met and every crossing is inside its bound (worst 7.12 ns against 8.00). The copy of the
+DSP reset now starts beside the lost-report unit, and the path is the unit's own cursor logic
+spread over the host area, so the grade-7 host clock needs the cursor compare registered, as the
+plan names. The right link ends in the last field select of the link block, which grade 8 meets
+on every routed seed of both register-bus netlists.
