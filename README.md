@@ -106,7 +106,7 @@ built.
 | Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | register-bus netlist f5ba5c79b045fa9f, seed 2: DSP 93.55 MHz met, host 101.20, left link 116.59 and right link 118.06 missed; RGMII receive 128.83, HyperRAM 135.45 met; hold and every crossing met; aa416aeb4a20ea63 seed 2: DSP 96.68, host 106.38, left 115.30, right 112.89; seed 1 of each unfinished; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-16-grade7-register-bus` |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
-image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208 15.5 minutes for 717b77b and 21.5 minutes for 7185895 (11 passed, 0 failed each) on this machine while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
+image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208, 15.5 minutes for 717b77b, 21.5 minutes for 7185895 and 18.4 minutes for d3744ce (11 passed, 0 failed each) on this machine while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
 
 ## Known issues
 

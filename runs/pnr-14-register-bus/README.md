@@ -47,7 +47,9 @@ Synthesis merged the host port's synchronizer of the DSP reset with the DSP brid
 one, so the lost-report unit and the frame store took the copy placed beside the bridge, 1.87 ns
 of routing away. The transmitter's byte select takes the word of the source being sent from the
 report store, the response buffer or the read-out buffer in the same cycle, and those lie apart
-on the die. Both are fixed in the RTL of the next record (`runs/pnr-15-host-clock`). On seed 1
+on the die. The RTL of the next record (`runs/pnr-15-host-clock`) registers the arbiter's word
+and gives the report units their own copy of the DSP reset. There the source select limits no
+seed, but the cursor path still limits the host clock on seed 4, from the new copy. On seed 1
 the limits are a half-band store of an extractor (DSP), the left side's clock-watch reset into
 the host block's read data (host) and the deskew front of an antenna (left link).
 
