@@ -53,6 +53,26 @@ module lost_reports #(
     return t;
   endfunction
 
+  // Register the DSP reset and its start
+  // The copy of the DSP reset comes from a synchronizer, so one more stage only adds a cycle to
+  // its latency, and the unit sees it uniformly through dsp_reset. The start of a reset is a
+  // register of its own, so the slot-start take and the cursor logic that it blocks start from
+  // flip-flops placed beside them. An occasion table write answered OKAY needs the DSP register
+  // bridge out of its clear and a request and an answer across the two clocks after the DSP
+  // reset ends, which takes longer than the five host cycles that dsp_reset trails the DSP
+  // reset's release, so no such write meets the mirror while dsp_reset is still high.
+  logic dsp_reset, reset_begins;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      dsp_reset    <= 1'b0;
+      reset_begins <= 1'b0;
+    end else begin
+      dsp_reset    <= dsp_in_reset;
+      reset_begins <= dsp_in_reset && !dsp_reset;
+    end
+  end
+
   // Mirror the shadow and committed table
   // Only the fields that a flagged report carries are kept. The DSP reset
   // returns both copies to their reset values, as it does in the scheduler.
@@ -63,7 +83,7 @@ module lost_reports #(
     if (rst) begin
       shadow          <= reset_table();
       committed_table <= reset_table();
-    end else if (dsp_in_reset) begin
+    end else if (dsp_reset) begin
       shadow          <= reset_table();
       committed_table <= reset_table();
     end else if (table_write) begin
@@ -90,7 +110,6 @@ module lost_reports #(
   logic [31:0]           run_slot, offset, cursor_slot;
   logic [2:0]            cursor_occasion;
   logic [PHASE_BITS-1:0] phase;
-  logic                  dsp_was_reset, reset_begins;
   logic [WORD_BITS-1:0]  word;
   logic                  last_word, slot_done, take_start;
   logic                  cursor_behind, cursor_ahead, cursor_at_run;
@@ -214,7 +233,6 @@ module lost_reports #(
     else     slot_seen <= slot_started;
   end
 
-  assign reset_begins = dsp_in_reset && !dsp_was_reset;
   assign take_start   = (slot_seen || restart_pending)
                         && (state == RUN || state == OUTAGE) && !reset_begins && !held_any;
 
@@ -309,14 +327,12 @@ module lost_reports #(
       cursor_slot     <= '0;
       cursor_occasion <= '0;
       phase           <= '0;
-      dsp_was_reset   <= 1'b0;
       settled         <= 1'b0;
       word            <= '0;
       slot_table      <= {reset_table(), reset_table()};
       redoing         <= 1'b0;
       redo_last       <= '0;
     end else begin
-      dsp_was_reset <= dsp_in_reset;
       settled       <= !table_changes;
 
       // Time slot periods from the last slot start, also through an outage

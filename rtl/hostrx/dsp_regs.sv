@@ -104,22 +104,48 @@ module dsp_regs (
   // same cycle, with the block that the address selects. The word taken by the bridge is
   // registered from these, so the address copy reaches no select of another block, and no wide
   // select of the status inputs, in the cycle that ends at the bridge's read data.
+  //
+  // The status inputs come from units all over the die, so each is copied here first, and the
+  // select into local_held starts from these copies and the address copy, both beside it. A
+  // status word is read one cycle older than before; each is a count or a flag that the host
+  // reads at a time of its own, and no two of them are taken as one value.
   logic [15:0] link_word;
   logic [31:0] local_held;
   source_t     source_held;
 
-  assign link_word = word[3] ? link_marker[word[2:0]] : link_underflow[word[2:0]];
+  logic [31:0]      slot_count_q;
+  logic [15:0]      generation_buffer0_q, generation_buffer1_q;
+  logic [7:0]       joined_q;
+  logic [21:0]      field_errors_q;
+  logic [7:0]       report_malformed_q, report_refused_q;
+  logic [3:0]       reports_held_q;
+  logic [7:0][15:0] link_underflow_q, link_marker_q;
+
+  always_ff @(posedge clk) begin
+    slot_count_q         <= slot_count;
+    generation_buffer0_q <= generation_buffer0;
+    generation_buffer1_q <= generation_buffer1;
+    joined_q             <= joined;
+    field_errors_q       <= field_errors;
+    report_malformed_q   <= report_malformed;
+    report_refused_q     <= report_refused;
+    reports_held_q       <= reports_held;
+    link_underflow_q     <= link_underflow;
+    link_marker_q        <= link_marker;
+  end
+
+  assign link_word = word[3] ? link_marker_q[word[2:0]] : link_underflow_q[word[2:0]];
 
   always_comb begin
     if (address[8]) begin
       local_rdata = word[4] ? {16'd0, link_word}
-                            : {12'd0, reports_held, report_refused, report_malformed};
+                            : {12'd0, reports_held_q, report_refused_q, report_malformed_q};
     end else begin
       unique case (word[1:0])
-        2'd0:    local_rdata = slot_count;
-        2'd1:    local_rdata = {generation_buffer1, generation_buffer0};
-        2'd2:    local_rdata = {24'd0, joined};
-        default: local_rdata = {10'd0, field_errors};
+        2'd0:    local_rdata = slot_count_q;
+        2'd1:    local_rdata = {generation_buffer1_q, generation_buffer0_q};
+        2'd2:    local_rdata = {24'd0, joined_q};
+        default: local_rdata = {10'd0, field_errors_q};
       endcase
     end
   end
