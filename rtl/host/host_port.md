@@ -101,7 +101,11 @@ commits it like any other, and `flagged_count` counts the commits for `REPORT_FR
 slot count and occasion that a real report moves the cursor to, because the store takes them from
 the second and third words and commits at the sixteenth. In simulation, a change of either in the
 cycle before a commit stops with an error. The slot start is registered once more after its
-synchronizer, which only adds a cycle to the synchronizer's latency. The table entry at the
+synchronizer, which only adds a cycle to the synchronizer's latency. So is the DSP reset, and the
+start of a reset is a register of its own, so the slot-start take and the cursor logic that the
+start blocks begin at flip-flops inside the unit. An occasion table write answered OKAY needs the
+DSP bridge out of its clear and a request and answer across both clocks after the DSP reset
+ends, which takes longer than the five host cycles by which the unit's copy trails the release. The table entry at the
 cursor (its enable, generation and roots) is registered a cycle ahead as well, and the unit waits
 one cycle after every move of the cursor, entry to a sending state, table commit and start of a
 DSP reset before it uses the entry again. A flagged report therefore takes one cycle more per

@@ -92,7 +92,8 @@ pick one lane of each pair and one antenna of each pair, then the pair, and then
 take the FIFO levels from a register in the link side. The DSP bridge waits three cycles,
 because `dsp_regs` first copies the address beside the blocks that it selects from; in the
 second cycle the blocks register their read data while `dsp_regs` registers its own status word
-and the selected source, and in the third it registers the word that the bridge takes. That
+(selected from copies of its status inputs, registered beside it every cycle, so a status word
+is one DSP cycle older than its source) and the selected source, and in the third it registers the word that the bridge takes. That
 bridge raises the write enable and samples
 the block's ready one cycle after it presents the address (`ADDRESS_CYCLES` 1), when the copy
 holds the address that they decode. The four bridges share
