@@ -2087,11 +2087,11 @@ Resources
 =========
 
 The estimates are those of the requirements. The synthesized column comes from the synthesis of
-the release 1.0 RTL (netlist aa416aeb4a20ea63, the RTL of commit a5c9402) with ``synth_ecp5 -nowidelut``
+the release 1.0 RTL (netlist 2fa509c49ef8271f, the RTL of commit a0358a5) with ``synth_ecp5 -nowidelut``
 and every instance kept as its own module. The top level's clocks and resets add 269 LUTs. It
 counts a LUT4 once, a carry cell twice and a LUT RAM cell six times, the logic cells each takes
-once packed. The flat netlist of the same commit holds 65,795 LUTs (79% of 83,640), 54,560
-flip-flops (65%), 200 of the 208 blocks and 134 of the 156 multipliers. The units hold 52 more
+once packed. The flat netlist of the same commit holds 65,817 LUTs (79% of 83,640), 54,931
+flip-flops (66%), 200 of the 208 blocks and 134 of the 156 multipliers. The units hold 52 more
 blocks than estimated because the extractors, the FFT cores and the link decoders keep tables and
 histories in block RAM that would otherwise cost logic cells. DR-10 gives every extractor 8
 multipliers, so the extractor row is expected 16 multipliers above its estimate. The host port
@@ -2152,7 +2152,7 @@ that needs more than that must trade logic for RAM elsewhere.
      - 2,600
      - 6
      - 0
-     - 6,618 LUTs, 6 RAMs, 0 multipliers
+     - 6,624 LUTs, 6 RAMs, 0 multipliers
    * - HyperRAM capture
      - 1
      - 2,200
@@ -2170,7 +2170,7 @@ that needs more than that must trade logic for RAM elsewhere.
      - 53,400
      - 148
      - 112
-     - 67,760 LUTs, 200 RAMs, 134 multipliers
+     - 67,766 LUTs, 200 RAMs, 134 multipliers
 
 Throughput
 ==========
