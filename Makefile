@@ -175,7 +175,8 @@ $(PACK_DIR)/pack.log: $(NETLIST) $(LPF)
 
 # Placement and routing
 PLACER ?= static
-SEEDS  := 1 2 3 4
+# The committed seed comes first, as the comparison takes the first log as the committed one.
+SEEDS  := $(SEED) $(filter-out $(SEED),1 2 3 4)
 
 pnr: $(PNR_DIR)/seed$(SEED)/done
 
