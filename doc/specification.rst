@@ -2465,11 +2465,12 @@ Open items
 The items below are known differences between this specification and the design as built, and
 parts that are not built yet.
 
-* The release 1.0 netlist (aa416aeb4a20ea63, commit a5c9402) is placed and routed on grade 8
-  on four seeds. Seed 1 meets every clock, hold and every crossing bound (host 125.83 MHz).
-  Seed 4, the committed seed, misses the host clock (118.29 MHz) on the lost-report unit's cursor
-  logic after the start of a DSP reset, and seeds 2 and 3 were stopped unfinished. So no
-  netlist meets the release bar of two met seeds yet. After packing the image needs 83% of the
+* The release 1.0 netlist (2fa509c49ef8271f, commit a0358a5) registers the start of a DSP
+  reset inside the lost-report unit, on which seed 4 of the netlist before it (aa416aeb4a20ea63,
+  commit a5c9402) missed the host clock (118.29 MHz) while its seed 1 met every clock, hold and
+  crossing bound. None of the four grade-8 seeds of 2fa509c49ef8271f finished routing, and its
+  fallback image misses the host clock on seed 4 (120.37 MHz) on the register bus's frame FIFO.
+  So no netlist meets the release bar of two met seeds yet. After packing the image needs 83% of the
   logic cells, 96% of the block RAMs and 86% of the multipliers. On grade 7 the register-bus
   netlist misses three clocks (section `Grade-7 release`_).
 * The combining loop alone on grade 8 reaches 124 to 138 MHz on four seeds, above the 123 MHz

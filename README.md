@@ -63,16 +63,18 @@ content of their inputs changes.
 ## Status
 
 The figures below come from the commits named with each, and every run has its record under
-`runs/`. Release 1.0 is not reached on the head (a5c9402 for the RTL). Its netlist
-aa416aeb4a20ea63 meets every clock, hold and every crossing bound on seed 1 of grade 8, and the
-committed seed 4 misses the host clock (118.29 MHz) on the lost-report unit's cursor logic, while
-seeds 2 and 3 were stopped unfinished. The register-bus netlist before it (6796e6a) also met
-everything on one seed only. The register-bus fixes removed every register-bus path from the
-limits. The short set, the unit benches, the netlist smoke test, the four-state run and
-coverage pass on a5c9402, and the full set at full length on 6796e6a. Both bitstreams were last
-built and checked on b23737dd735c8f24 (2695d7b), because the fallback route of aa416aeb4a20ea63
-did not finish in time. Grade 7 has its starting point routed and its plan written, nothing of it
-built.
+`runs/`. Release 1.0 is not reached on the head (a0358a5 for the RTL). Its netlist
+2fa509c49ef8271f registers the start of a DSP reset inside the lost-report unit and copies the
+DSP register block's status inputs, the two limits of netlist aa416aeb4a20ea63 (a5c9402), but
+none of its four grade-8 seeds finished routing in the session: they were stopped with 5,786,
+135, 49 and 808 arcs open after about 17,000 s (`runs/pnr-17-reset-start`). Its fallback image
+routed on seed 4 and misses the host clock (120.37 MHz) on the frame FIFO's read-side clear.
+Netlist aa416aeb4a20ea63 met every clock, hold and crossing bound on seed 1 only, and its
+committed seed 4 missed the host clock (118.29 MHz) on the path that a0358a5 registers. The
+short set, the unit benches, the netlist smoke test, the four-state run, coverage and the full
+set at full length pass on a0358a5. Both bitstreams were last built and checked on
+b23737dd735c8f24 (2695d7b). Grade 7 has its starting point routed and its plan written, nothing
+of it built.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
@@ -102,19 +104,26 @@ built.
 | Planted bugs | at least three, one in constraints or flow settings, each caught | 7 live rows caught, among them a clock crossing (M008), a reset (M005), a latency stage (M009) and an I/O setting (M007); M004 and M006 shown equivalent and kept listed | `runs/mutation-01-area-rows`, clean-clone CI run of commit 3294208 (11 passed, 0 failed, 17.5 minutes) |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification | `make model`, `doc/report_protocol_check.rst`, commit 5d2ca69 |
 | Whole image, logic cells after packing | about 64% (estimate) | 83% (70,106 of 83,640), flip-flops 65% (54,560), block RAMs 96% (200 of 208), multipliers 86% (134 of 156), both DCSCs | `runs/pnr-15-host-clock`, seed 1 |
-| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | head netlist aa416aeb4a20ea63 (a5c9402): seed 1 meets everything, DSP 95.02 MHz (target 92.17), host 125.83 (125), left link 140.73 (120), right link 143.70 (120), RGMII receive 168.29 (125), HyperRAM 148.41 (100), hold met, worst crossing 5.75 ns against 8.33, configuration packed; seed 4 misses the host clock (118.29) on the lost-report cursor, hold met; seeds 2 and 3 unfinished; not met. Netlist f5ba5c79b045fa9f (6796e6a): seed 1 meets everything, seeds 2 and 4 miss the host clock (124.07, 116.48), seed 3 misses the DSP clock (89.38) | `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus` |
+| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | netlist aa416aeb4a20ea63 (a5c9402): seed 1 meets everything, DSP 95.02 MHz (target 92.17), host 125.83 (125), left link 140.73 (120), right link 143.70 (120), RGMII receive 168.29 (125), HyperRAM 148.41 (100), hold met, worst crossing 5.75 ns against 8.33, configuration packed; seed 4 misses the host clock (118.29) on the lost-report cursor, hold met; seeds 2 and 3 unfinished; not met. Netlist f5ba5c79b045fa9f (6796e6a): seed 1 meets everything, seeds 2 and 4 miss the host clock (124.07, 116.48), seed 3 misses the DSP clock (89.38) | `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus`; head netlist 2fa509c49ef8271f (a0358a5): no seed finished routing, stopped with 5,786, 135, 49 and 808 arcs open on seeds 1 to 4, `runs/pnr-17-reset-start` |
 | Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | register-bus netlist f5ba5c79b045fa9f, seed 2: DSP 93.55 MHz met, host 101.20, left link 116.59 and right link 118.06 missed; RGMII receive 128.83, HyperRAM 135.45 met; hold and every crossing met; aa416aeb4a20ea63 seed 2: DSP 96.68, host 106.38, left 115.30, right 112.89; seed 1 of each unfinished; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-16-grade7-register-bus` |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
-image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208, 15.5 minutes for 717b77b, 21.5 minutes for 7185895 and 18.4 minutes for d3744ce (11 passed, 0 failed each) on this machine while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
+image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208, 15.5 minutes for 717b77b, 21.5 minutes for 7185895, 18.4 minutes for d3744ce and about 20 minutes for 7a4d34d (11 passed, 0 failed each) on this machine while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
 
 ## Known issues
 
 Each item is open and has its reason. The specification lists the open items of the design in
 its section Open items, and the review table gives the state of every finding.
 
-1. **The head's netlist meets every clock on one routed seed only.** Netlist aa416aeb4a20ea63
-   (a5c9402) meets everything on seed 1 (host 125.83 MHz, 0.7% to spare). The committed seed 4
+1. **No netlist meets every clock on two routed seeds.** The head's netlist 2fa509c49ef8271f
+   (a0358a5) registers the DSP reset start in `lost_reports` and copies the DSP register block's
+   status inputs, but none of its four seeds finished routing (`runs/pnr-17-reset-start`), so
+   whether the two changes close the committed seed is not known. Its fallback image on seed 4
+   misses the host clock at 120.37 MHz from the register bus's frame FIFO read-side clear through
+   its `fetch` term into the read pointer's clock enable (0.57 ns logic, 7.73 ns routing); dropping
+   the clear from `fetch`, where the pointers are held by the same clear, is reasoned, not built.
+   Netlist aa416aeb4a20ea63
+   (a5c9402) met everything on seed 1 (host 125.83 MHz, 0.7% to spare). The committed seed 4
    misses the host clock (118.29 MHz) from the report units' copy of the DSP reset through the
    lost-report unit's start-of-reset term and cursor logic (8 LUT levels, 6.62 ns of routing), and
    seeds 2 and 3 were stopped unfinished (`runs/pnr-15-host-clock`).
@@ -123,9 +132,10 @@ its section Open items, and the review table gives the state of every finding.
    source select (both fixed in a5c9402) and seed 3 the DSP clock at 89.38
    (`runs/pnr-14-register-bus`). The register-bus paths of b23737dd735c8f24 (link lane selects,
    DSP block read select, host reset into the bridges' synchronizer clear) limit no seed since
-   6796e6a. Registering the start of a DSP reset inside `lost_reports` is the next change, not
-   built. The HyperRAM clock ranges from 112 to 148 MHz over the routed seeds.
-2. **Router1 takes one to three hours per seed, and some seeds do not finish in a session.** On
+   6796e6a. The HyperRAM clock ranges from 112 to 148 MHz over the routed seeds.
+2. **Router1 takes one to five hours per seed, and some seeds do not finish in a session.** On
+   2fa509c49ef8271f all four seeds ran past 16,800 s and stopped in congestion tails of 49 to
+   5,786 arcs, which router1 does not place on the die, so the congested region is not known. On
    aa416aeb4a20ea63 seeds 1 and 4 needed 4,998 and 6,531 s, and seeds 2 and 3 were stopped with
    37,003 and 23,887 arcs open after about 7,200 s; on f5ba5c79b045fa9f seed
    3 needed 11,243 s, and grade-7 seed 1 was stopped with 14,696 arcs open. Eight to ten
@@ -152,11 +162,11 @@ its section Open items, and the review table gives the state of every finding.
    a delay line shorter than 2.5 ns (only the CR0 read-back catches a setting that fails), and a
    recalibration that fails after start-up keeps serving reads with bit 2 of `HRAM_STATUS` set.
    Both DCSCs of the device are now used.
-5. **Full-set runs and the images are on earlier commits than the head.** The capture sweep and
-   the six longer full-set cases ran on 6796e6a (`runs/top-15-full-set`), before a5c9402 changed
-   the transmit arbiter, the host port's DSP reset copy and the lost-report unit; the short set
-   passes on a5c9402. Both images were last packed and checked on b23737dd735c8f24 (2695d7b,
-   `runs/images-02-release`), because the fallback route of aa416aeb4a20ea63 did not finish.
+5. **The images are on an earlier commit than the head.** Both images were last packed and
+   checked on b23737dd735c8f24 (2695d7b, `runs/images-02-release`). `make images` was not run on
+   aa416aeb4a20ea63, whose fallback route did not finish, nor on 2fa509c49ef8271f, whose working
+   image did not finish routing and whose fallback image misses the host clock on seed 4
+   (`runs/pnr-17-reset-start`).
 6. **Capture length.** CAP-FN-02 limits a capture to 174 slots (87.0 ms, 8,017,920 bytes), the
    requirements' figure, although the part holds 182 slots (91.0 ms). The specification records
    both and the arithmetic. Read-out packs one byte per host cycle, about 30 µs per 1,440-byte
@@ -215,7 +225,8 @@ its section Open items, and the review table gives the state of every finding.
     (101.20), left link (116.59) and right link (118.06) clocks; hold and every crossing are met,
     and seed 1 was stopped unfinished (`runs/pnr-16-grade7-register-bus`). The host limit is the
     shared DSP reset synchronizer that a5c9402 splits, and the link limits are the deskew front
-    into the elastic FIFO. *PRACH receiver specification*, section Grade-7 release, plans the
+    into the elastic FIFO. On 2fa509c49ef8271f grade-7 seed 2 was stopped with 405 arcs open and
+    seed 1 with 49,717 (`runs/pnr-17-reset-start`). *PRACH receiver specification*, section Grade-7 release, plans the
     changes with their latency and growth; none is built.
 13. **Assumptions not checked on hardware:** the bit order of IDDRX2F and IDDRX1F outputs, the
     eye centre found by lane training without jitter, bank 8 at 3.3 V, the RGMII receive clock
