@@ -2468,9 +2468,10 @@ parts that are not built yet.
 * The release 1.0 netlist (2fa509c49ef8271f, commit a0358a5) registers the start of a DSP
   reset inside the lost-report unit, on which seed 4 of the netlist before it (aa416aeb4a20ea63,
   commit a5c9402) missed the host clock (118.29 MHz) while its seed 1 met every clock, hold and
-  crossing bound. None of the four grade-8 seeds of 2fa509c49ef8271f finished routing, and its
-  fallback image misses the host clock on seed 4 (120.37 MHz) on the register bus's frame FIFO.
-  So no netlist meets the release bar of two met seeds yet. After packing the image needs 83% of the
+  crossing bound. Seed 3 of 2fa509c49ef8271f meets every clock, hold and crossing bound (host
+  128.63 MHz), and the committed seed 4 and seeds 1 and 2 did not finish routing; its fallback
+  image misses the host clock on seed 4 (120.37 MHz) on the register bus's frame FIFO and meets
+  everything on seed 2. So no netlist meets the release bar of two met seeds yet. After packing the image needs 83% of the
   logic cells, 96% of the block RAMs and 86% of the multipliers. On grade 7 the register-bus
   netlist misses three clocks (section `Grade-7 release`_).
 * The combining loop alone on grade 8 reaches 124 to 138 MHz on four seeds, above the 123 MHz

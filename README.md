@@ -65,15 +65,15 @@ content of their inputs changes.
 The figures below come from the commits named with each, and every run has its record under
 `runs/`. Release 1.0 is not reached on the head (a0358a5 for the RTL). Its netlist
 2fa509c49ef8271f registers the start of a DSP reset inside the lost-report unit and copies the
-DSP register block's status inputs, the two limits of netlist aa416aeb4a20ea63 (a5c9402), but
-none of its four grade-8 seeds finished routing in the session: they were stopped with 5,786,
-135, 49 and 808 arcs open after about 17,000 s (`runs/pnr-17-reset-start`). Its fallback image
-routed on seed 4 and misses the host clock (120.37 MHz) on the frame FIFO's read-side clear.
-Netlist aa416aeb4a20ea63 met every clock, hold and crossing bound on seed 1 only, and its
-committed seed 4 missed the host clock (118.29 MHz) on the path that a0358a5 registers. The
-short set, the unit benches, the netlist smoke test, the four-state run, coverage and the full
-set at full length pass on a0358a5. Both bitstreams were last built and checked on
-b23737dd735c8f24 (2695d7b). Grade 7 has its starting point routed and its plan written, nothing
+DSP register block's status inputs, the two limits of netlist aa416aeb4a20ea63 (a5c9402). Its
+seed 3 meets every clock, hold and crossing bound on grade 8 (host 128.63 MHz, DSP 103.49), but
+the committed seed 4 and seeds 1 and 2 were stopped unfinished with 636, 3,712 and 186 arcs open
+after about 18,000 s (`runs/pnr-17-reset-start`), so the bar of the committed seed and one other
+is open. Both images are built and checked on this netlist from seed 3's working image and seed
+2's fallback image (`runs/images-03-reset-start`); the fallback's seed 4 misses the host clock
+(120.37 MHz) on the frame FIFO's read-side clear. The short set, the unit benches, the netlist
+smoke test, the four-state run, coverage and the full set at full length pass on a0358a5.
+Grade 7 has its starting point routed and its plan written, nothing
 of it built.
 
 | Item | Target | Result | Source |
@@ -92,19 +92,19 @@ of it built.
 | HyperRAM capture of one occasion on eight antennas | 92.16 MB/s, about 87 ms | two slots (92,160 bytes) read back byte for byte; the 174-slot full-set case (87.0 ms) passes with read-outs at both ends and across a slot boundary; write rate derived 188.2 MB/s with every latency doubled, 189.9 MB/s over eight bursts in the unit bench | `runs/capture-01-first-runs`, `runs/capture-02-full-capacity` (commit 3f0b4cf), `runs/hram-01-controller` |
 | HyperRAM read capture | read data sampled half a beat from RWDS at every edge position that calibration finds, with the taps 20% off | reads on the HyperRAM clock or its 90 degree copy through a DCSC; budget margin 0.87 to 1.00 ns with the device figures assumed; 17 calibration cases pass, DQ 2.0 ns late fails calibration and sets HRAM_STATUS bit 2 | `runs/hram-02-read-capture`, commits e8cd024, abcecb7 |
 | Fallback image and update | start the working image only after a complete update | met in the flash bench (update interrupted after each step, five corrupted records) and at the top level (update through host frames, fallback region refused); no device boot run | `runs/flash-01-controller` |
-| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 1 and 4 of netlist aa416aeb4a20ea63 and seeds 1 to 4 of f5ba5c79b045fa9f route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus` |
+| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seed 3 of netlist 2fa509c49ef8271f, seeds 1 and 4 of aa416aeb4a20ea63 and seeds 1 to 4 of f5ba5c79b045fa9f route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-17-reset-start`, `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus` |
 | Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | 130.0, 136.0, 124.4 and 138.2 MHz on four seeds (f2b2dd0); with the window selection's squares in DSP blocks the whole loop reaches 130.46 and 132.84 MHz on seeds 1 and 2 (017baf8), met | `runs/ooc-01-combining-loop` |
 | Other units alone, grade 8 | a third above their clock | met in the records: the register bus at commit 6796e6a reaches 171.4, 170.2, 168.9 and 168.9 MHz on the host clock on seeds 1 to 4 and at least 178.9 on the RGMII receive clock (166.3 on seed 4 at e66db73); the extractor 135.37 MHz (d608e55, 127.28 before), window selection 182.02 (017baf8, 171.56 before), the flash controller 179.66 (75dc092), the HyperRAM controller with its pins 147.84 and 158.88 (abcecb7), the correlation engine 157.51 (6bf6280) | `runs/ooc-09-host-bus-register-pipeline`, `runs/ooc-08-host-bus-third`, `runs/ooc-08-extractor-dsp-blocks`, `runs/ooc-08-window-select-squares`, `runs/flash-02-poll-limit`, `runs/hram-02-read-capture`, `runs/ooc-07-routed-path-fixes` and earlier `runs/ooc-*` |
 | Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 67,766 LUTs, 200 RAMs, 134 multipliers; flat netlist 65,817 LUTs (79%) | `utilization.md` of `make synth`, netlist 2fa509c49ef8271f (RTL of commit a0358a5) |
 | Line coverage of the RTL by the top-level bench | 90% | 94.9% (5,032 of 5,303 lines) on the short set of the RTL of a0358a5, every folder at 90% or above | `runs/top-16-coverage` |
 | Four-state run after reset | no unknown control output | all 23 control outputs known from 40 to 50 us on the synthesized netlist with 44,797 of 54,931 flip-flops starting unknown, 24 passed, the mutant fails; the RTL is refused by Icarus (known issue 11) | `runs/four-state-04-reset-start`, netlist 2fa509c49ef8271f |
 | Netlist smoke test | the shortest case passes on the synthesized netlist | `blanked_antenna`: 16 of 16 report frames equal, worst latency 106.406 us as in the RTL | `runs/netlist-04-reset-start`, netlist 2fa509c49ef8271f |
-| Both bitstreams and the flash image | both images pack, fallback boots the working image | met on netlist b23737dd735c8f24 (2695d7b): both images meet every clock on seed 4, the fallback boots 0x290000, the record's CRC matches, four mutants caught, `make images` 5 passed, 0 failed; not run on aa416aeb4a20ea63, whose fallback route did not finish, and seed 1's working image packs (1,923,321 bytes) | `runs/images-02-release`, `runs/pnr-15-host-clock` |
+| Both bitstreams and the flash image | both images pack, fallback boots the working image | met on netlist 2fa509c49ef8271f (a0358a5) with the working image of seed 3 and the fallback image of seed 2, since the committed seed 4 did not finish (working) or missed the host clock (fallback): both meet every clock, the fallback boots 0x290000, the record's CRC matches, four mutants caught, 5 passed, 0 failed; on b23737dd735c8f24 (2695d7b) both on seed 4 | `runs/images-03-reset-start`, `runs/images-02-release` |
 | Full set at full length | the stated rates | the 174-slot capture case and the six longer cases pass at full length on a0358a5: 8,017,920 sweep bytes equal at the read-out, every link counter of the eight antennas 0 at the end, one report per occasion over 524 slots (17,476 checks, 10,979 s) | `runs/top-17-full-set`, `runs/top-13-capture-sweep` |
 | Planted bugs | at least three, one in constraints or flow settings, each caught | 7 live rows caught, among them a clock crossing (M008), a reset (M005), a latency stage (M009) and an I/O setting (M007); M004 and M006 shown equivalent and kept listed | `runs/mutation-01-area-rows`, clean-clone CI run of commit 3294208 (11 passed, 0 failed, 17.5 minutes) |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification | `make model`, `doc/report_protocol_check.rst`, commit 5d2ca69 |
 | Whole image, logic cells after packing | about 64% (estimate) | 83% (70,106 of 83,640), flip-flops 65% (54,560), block RAMs 96% (200 of 208), multipliers 86% (134 of 156), both DCSCs | `runs/pnr-15-host-clock`, seed 1 |
-| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | netlist aa416aeb4a20ea63 (a5c9402): seed 1 meets everything, DSP 95.02 MHz (target 92.17), host 125.83 (125), left link 140.73 (120), right link 143.70 (120), RGMII receive 168.29 (125), HyperRAM 148.41 (100), hold met, worst crossing 5.75 ns against 8.33, configuration packed; seed 4 misses the host clock (118.29) on the lost-report cursor, hold met; seeds 2 and 3 unfinished; not met. Netlist f5ba5c79b045fa9f (6796e6a): seed 1 meets everything, seeds 2 and 4 miss the host clock (124.07, 116.48), seed 3 misses the DSP clock (89.38) | `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus`; head netlist 2fa509c49ef8271f (a0358a5): no seed finished routing, stopped with 5,786, 135, 49 and 808 arcs open on seeds 1 to 4, `runs/pnr-17-reset-start` |
+| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | netlist aa416aeb4a20ea63 (a5c9402): seed 1 meets everything, DSP 95.02 MHz (target 92.17), host 125.83 (125), left link 140.73 (120), right link 143.70 (120), RGMII receive 168.29 (125), HyperRAM 148.41 (100), hold met, worst crossing 5.75 ns against 8.33, configuration packed; seed 4 misses the host clock (118.29) on the lost-report cursor, hold met; seeds 2 and 3 unfinished; not met. Netlist f5ba5c79b045fa9f (6796e6a): seed 1 meets everything, seeds 2 and 4 miss the host clock (124.07, 116.48), seed 3 misses the DSP clock (89.38) | `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus`; head netlist 2fa509c49ef8271f (a0358a5): seed 3 meets every clock, hold and crossing bound (DSP 103.49, host 128.63, left 127.18, right 141.52, RGMII receive 163.48, HyperRAM 152.77 MHz), seeds 4, 1 and 2 stopped with 636, 3,712 and 186 arcs open, not met; `runs/pnr-17-reset-start` |
 | Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | register-bus netlist f5ba5c79b045fa9f, seed 2: DSP 93.55 MHz met, host 101.20, left link 116.59 and right link 118.06 missed; RGMII receive 128.83, HyperRAM 135.45 met; hold and every crossing met; aa416aeb4a20ea63 seed 2: DSP 96.68, host 106.38, left 115.30, right 112.89; seed 1 of each unfinished; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-16-grade7-register-bus` |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
@@ -117,8 +117,10 @@ its section Open items, and the review table gives the state of every finding.
 
 1. **No netlist meets every clock on two routed seeds.** The head's netlist 2fa509c49ef8271f
    (a0358a5) registers the DSP reset start in `lost_reports` and copies the DSP register block's
-   status inputs, but none of its four seeds finished routing (`runs/pnr-17-reset-start`), so
-   whether the two changes close the committed seed is not known. Its fallback image on seed 4
+   status inputs. Its seed 3 meets everything (host 128.63 MHz, now limited by the registered slot
+   start into the cursor occasion, 6.12 ns of routing), but the committed seed 4 and seeds 1 and 2
+   did not finish routing (`runs/pnr-17-reset-start`), so whether the committed seed closes is
+   not known. Its fallback image on seed 4
    misses the host clock at 120.37 MHz from the register bus's frame FIFO read-side clear through
    its `fetch` term into the read pointer's clock enable (0.57 ns logic, 7.73 ns routing); dropping
    the clear from `fetch`, where the pointers are held by the same clear, is reasoned, not built.
@@ -134,8 +136,9 @@ its section Open items, and the review table gives the state of every finding.
    DSP block read select, host reset into the bridges' synchronizer clear) limit no seed since
    6796e6a. The HyperRAM clock ranges from 112 to 148 MHz over the routed seeds.
 2. **Router1 takes one to five hours per seed, and some seeds do not finish in a session.** On
-   2fa509c49ef8271f all four seeds ran past 16,800 s and stopped in congestion tails of 49 to
-   5,786 arcs, which router1 does not place on the die, so the congested region is not known. On
+   2fa509c49ef8271f seed 3 needed 17,389 s, and seeds 1, 2 and 4 were stopped after about
+   18,000 s in congestion tails of 186 to 3,712 arcs, which router1 does not place on the die, so
+   the congested region is not known. On
    aa416aeb4a20ea63 seeds 1 and 4 needed 4,998 and 6,531 s, and seeds 2 and 3 were stopped with
    37,003 and 23,887 arcs open after about 7,200 s; on f5ba5c79b045fa9f seed
    3 needed 11,243 s, and grade-7 seed 1 was stopped with 14,696 arcs open. Eight to ten
@@ -162,11 +165,11 @@ its section Open items, and the review table gives the state of every finding.
    a delay line shorter than 2.5 ns (only the CR0 read-back catches a setting that fails), and a
    recalibration that fails after start-up keeps serving reads with bit 2 of `HRAM_STATUS` set.
    Both DCSCs of the device are now used.
-5. **The images are on an earlier commit than the head.** Both images were last packed and
-   checked on b23737dd735c8f24 (2695d7b, `runs/images-02-release`). `make images` was not run on
-   aa416aeb4a20ea63, whose fallback route did not finish, nor on 2fa509c49ef8271f, whose working
-   image did not finish routing and whose fallback image misses the host clock on seed 4
-   (`runs/pnr-17-reset-start`).
+5. **The head's images come from seeds other than the committed one.** On 2fa509c49ef8271f the
+   working image is seed 3 and the fallback image seed 2, packed and checked by `flow/images.sh`
+   (`runs/images-03-reset-start`), because the working image's seed 4 did not finish routing and
+   the fallback image's seed 4 misses the host clock (120.37 MHz). `make images` alone routes
+   both on seed 4 and was not run as such.
 6. **Capture length.** CAP-FN-02 limits a capture to 174 slots (87.0 ms, 8,017,920 bytes), the
    requirements' figure, although the part holds 182 slots (91.0 ms). The specification records
    both and the arithmetic. Read-out packs one byte per host cycle, about 30 µs per 1,440-byte
