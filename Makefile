@@ -159,8 +159,9 @@ $(FALLBACK_PACK)/pack.log: $(FALLBACK_NETLIST) $(LPF)
 	mv $(FALLBACK_PACK)/pack.tmp $@
 
 # Both bitstreams and the flash image, outside CI
+# The working image's route on the committed seed is taken from make pnr or make pnr-seeds when it is done.
 images: $(NETLIST) $(FALLBACK_NETLIST)
-	bash flow/images.sh $(NETLIST) $(FALLBACK_NETLIST) $(LPF) build/images/$(SYNTH_HASH) $(SEED)
+	bash flow/images.sh $(NETLIST) $(FALLBACK_NETLIST) $(LPF) build/images/$(SYNTH_HASH) $(SEED) $(PNR_DIR)/seed$(SEED)
 
 # Packing for the device
 pack: $(PACK_DIR)/pack.log

@@ -7,8 +7,16 @@ fallback_netlist=$2
 lpf=$3
 out=$4
 seed=$5
+# Optional: a folder in which `make pnr` or `make pnr-seeds` routed the working image's netlist
+# on the same seed with the same constraints and flow; a finished route there is taken again.
+routed=${6:-}
 
 mkdir -p "$out"
+if [[ -n $routed && -f $routed/done && ! -f $out/working/done ]]; then
+  echo "taking the working image routed in $routed"
+  rm -rf "$out/working"
+  cp -r "$routed" "$out/working"
+fi
 
 # Check the layout package and write the layout
 python3 flow/flash_layout.py --check --json "$out/layout.json"

@@ -117,7 +117,10 @@ module async_fifo #(
   // The empty flag is a register, made like the full flag.
   assign empty_next   = fetch ? (rd_gray_inc == wr_gray_early)
                               : (rd_gray     == wr_gray_early);
-  assign fetch        = !empty && (!rd_valid || rd_ready) && !rd_clear;
+  // The read-side clear holds the empty flag set, so the flag alone keeps
+  // fetch low while the clear lasts and in the first cycle after it; the clear
+  // itself does not enter fetch, which drives every read-side clock enable.
+  assign fetch        = !empty && (!rd_valid || rd_ready);
   assign rd_bin_next  = fetch ? rd_bin_inc  : rd_bin;
   assign rd_gray_next = fetch ? rd_gray_inc : rd_gray;
 
@@ -162,6 +165,11 @@ module async_fifo #(
   always_ff @(posedge rd_clk) begin
     if (!rd_clear && empty != (rd_gray == wr_gray_at_rd))
       $error("async_fifo: empty flag %0b differs from the pointer compare", empty);
+  end
+  // No word is fetched while the read side is cleared
+  always_ff @(posedge rd_clk) begin
+    if (rd_clear && fetch)
+      $error("async_fifo: fetch while the read side is cleared");
   end
 `endif
 
