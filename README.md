@@ -261,7 +261,10 @@ its section Open items, and the review table gives the state of every finding.
     flip-flops, and no check counts them. The asynchronous FIFOs' registered full and empty
     flags rest on a simulation assertion in every bench that runs a FIFO, not on a proof. The
     extractor's half-band centre fetch has no slack left, so any further cycle between its pair
-    steps and the accumulation must move the fetch with it.
+    steps and the accumulation must move the fetch with it. Two branches of `lost_reports` are reached by neither the
+    short set nor the unit bench (line coverage of f99385d, `runs/top-18-coverage`): the cursor's
+    move at a slot start when it lies behind the run, and the start of a DSP reset with the cursor
+    ahead of the run. Whether either state can arise was not established.
 21. **The ODDRX1F simulation model emits a zero-width pulse when its D0 falls.** The HyperRAM
     device model filters it on CK; other event-driven benches watching ODDR outputs could see it.
 22. **The MULT18X18D simulation model is the project's own.** It covers the modes that the

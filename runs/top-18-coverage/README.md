@@ -29,3 +29,9 @@ lines there, 89 of 98 here): the two lines of the new assertion in `async_fifo.s
 and both are reached. The `lost_reports.sv` lines that the short set does not reach (367 and 368,
 378, 380 and 381) are as in that run; the other folders' figures are equal, and their lines were
 not compared one by one.
+
+A line-coverage build of the `lost_reports` unit bench alone (`tb/host/lost_reports_tb.sv` with
+`rtl/host/lost_reports.sv` and its packages, Verilator `--coverage-line`, 16 passed) reaches line
+378 but not lines 367, 368, 380 and 381 either: neither bench moves the cursor at a slot start
+when it is behind the run, nor starts a DSP reset with the cursor ahead of the run. Known issue 20
+of the README lists this.
