@@ -2087,10 +2087,10 @@ Resources
 =========
 
 The estimates are those of the requirements. The synthesized column comes from the synthesis of
-the release 1.0 RTL (netlist 2fa509c49ef8271f, the RTL of commit a0358a5) with ``synth_ecp5 -nowidelut``
+the release 1.0 RTL (netlist 0dcfa6dbb58d27e5, the RTL of commit f99385d) with ``synth_ecp5 -nowidelut``
 and every instance kept as its own module. The top level's clocks and resets add 269 LUTs. It
 counts a LUT4 once, a carry cell twice and a LUT RAM cell six times, the logic cells each takes
-once packed. The flat netlist of the same commit holds 65,817 LUTs (79% of 83,640), 54,931
+once packed. The flat netlist of the same commit holds 65,811 LUTs (79% of 83,640), 54,931
 flip-flops (66%), 200 of the 208 blocks and 134 of the 156 multipliers. The units hold 52 more
 blocks than estimated because the extractors, the FFT cores and the link decoders keep tables and
 histories in block RAM that would otherwise cost logic cells. DR-10 gives every extractor 8
@@ -2116,7 +2116,7 @@ that needs more than that must trade logic for RAM elsewhere.
      - 5,600
      - 8
      - 0
-     - 10,142 LUTs, 12 RAMs, 0 multipliers
+     - 10,182 LUTs, 12 RAMs, 0 multipliers
    * - Occasion extractor
      - 8
      - 14,400
@@ -2158,7 +2158,7 @@ that needs more than that must trade logic for RAM elsewhere.
      - 2,200
      - 4
      - 0
-     - 1,972 LUTs, 2 RAMs, 0 multipliers
+     - 1,966 LUTs, 2 RAMs, 0 multipliers
    * - Occasion scheduler and tables
      - 1
      - 1,200
@@ -2170,7 +2170,7 @@ that needs more than that must trade logic for RAM elsewhere.
      - 53,400
      - 148
      - 112
-     - 67,766 LUTs, 200 RAMs, 134 multipliers
+     - 67,800 LUTs, 200 RAMs, 134 multipliers
 
 Throughput
 ==========
@@ -2273,10 +2273,10 @@ Grade-7 release
 Release 2.0 closes the same image on speed grade 7. It keeps every external rate, the pinout and
 the 150 µs limit, may change internal clocks and pipelining, grows no unit by more than a tenth
 and does not fold the accumulators (DR-09). This section is the plan for that work, to be
-reviewed before any of it is built. Its starting point is the register-bus netlist
-f5ba5c79b045fa9f placed and routed with ``--speed 7`` (``make pnr-grade7``), recorded in
-``runs/pnr-16-grade7-register-bus``, against the earlier release netlist c88b6b2da8c12b85 of
-``runs/pnr-11-grade7-baseline``.
+reviewed before any of it is built. Its starting point is netlist 0dcfa6dbb58d27e5 (commit
+f99385d) placed and routed with ``--speed 7`` (``make pnr-grade7``), recorded in
+``runs/pnr-19-grade7-fifo-fetch``, against the register-bus netlist f5ba5c79b045fa9f of
+``runs/pnr-16-grade7-register-bus``.
 
 Starting point
 --------------
@@ -2287,51 +2287,55 @@ Starting point
 
    * - Clock
      - Target (MHz)
+     - Grade 7, 0dcfa6d, seed 2
      - Grade 7, f5ba5c7, seed 2
-     - Grade 7, c88b6b2, seed 2
-     - Limiting path of f5ba5c7
+     - Limiting path of 0dcfa6d, seed 2
    * - DSP
      - 92.17
+     - 81.87
      - 93.55
-     - 80.89
-     - Met. The scheduler's frame cycle count into its sampling enable, 7.22 ns of routing
+     - The scheduler's sampling state into the left link side's copy of the slot start, through
+       the next-value logic of the sample timing, 10.09 ns of routing
    * - Host
      - 125
+     - 129.82
      - 101.20
-     - 113.68
-     - The DSP bridge's copy of the DSP reset into the lost-report unit's cursor, 7.76 ns of
-       routing
+     - Met. The host block's registered write take into the transmitter's frame word count,
+       5.99 ns of routing
    * - Left link
      - 120
+     - 120.88
      - 116.59
-     - 108.17
-     - An antenna's deskew front into its elastic FIFO write data, 6.45 ns of routing
+     - Met. An antenna's deskew front into its elastic FIFO's full flag, 6.15 ns of routing
    * - Right link
      - 120
+     - 122.61
      - 118.06
-     - 123.27
-     - An antenna's deskew front into its elastic FIFO read enable, 6.35 ns of routing
+     - Met. A lane's input register into its aligner's realign flag, 6.41 ns of routing
    * - RGMII receive
      - 125
+     - 156.03
      - 128.83
-     - 136.69
      - Met
    * - HyperRAM
      - 100
+     - 124.88
      - 135.45
-     - 122.14
      - Met
 
-Every crossing of f5ba5c7 is inside its bound (worst 7.14 ns against 8.00) and hold is met. Seed 1
-did not finish routing. The host reset into the left bridge's synchronizer clear, which exceeded
-its bound on c88b6b2, no longer crosses the die.
+Every crossing of 0dcfa6d seed 2 is inside its bound (worst 7.65 ns against 8.00) and hold is
+met. Its seed 1 misses the DSP (81.43 MHz, the same scheduler path), host (112.41), left link
+(115.29) and right link (113.92) clocks, and its host reset into the RGMII receive side's reset
+synchronizer takes 8.21 ns against the bound of 8.00.
 
-The DSP-block products of the FFT twiddles and the registered NCO outputs lift the grade-7 DSP
-clock by 16% over c88b6b2, so it now meets its target on this seed with 1.5% to spare, which a
-second seed may not give. The host limit is the synchronizer of the DSP reset that synthesis
-shared with the DSP bridge, and a5c9402 gives the report units their own last stage, so the next
-host limit is not known. Both link clocks need 3% more, at the deskew front. Routing makes
-three quarters or more of every limiting path.
+On seed 2 only the DSP clock misses. The link sides register the scheduler's next timing values,
+which the scheduler forms in the same cycle from its own registers, so the path from the
+scheduler to each side's copy carries the next-value logic and a crossing of the die. The same
+path limits the grade-8 DSP clock on seed 1 of the same netlist (89.91 MHz) and on the fallback
+image's seed 2 (90.99 MHz). The host limit of f5ba5c7 (the DSP reset copy into the lost-report
+cursor) is gone since a5c9402 and a0358a5, and the link clocks meet with 0.7% and 2.2% to spare,
+which a second seed does not give (seed 1). Routing makes three quarters or more of every
+limiting path.
 
 Changes
 -------
@@ -2344,6 +2348,13 @@ ahead of the coefficient subtractor, at one more extractor cycle. Both are count
 is already released on a host clock edge, and the host side's synchronizer follows the target
 side's clear, so no synchronizer clear carries the host reset across the die; it adds nothing to
 the report path. The three are left out of the table below.
+
+The first change for both grades is the scheduler's timing: form the sample timing a second cycle
+ahead, register it once beside the scheduler and once at each link side, and keep the link
+side's copy equal to the scheduler's own in every cycle, as now. Formed exactly from the slot
+counters, it moves no sample and adds no cycle to section `Latency`_, about 20 flip-flops and
+30 LUTs in the scheduler against its limit of 111 LUTs. It is not in the table below, whose
+changes follow the limits of f5ba5c7.
 
 The DSP clock stays at 92.16 MHz. The three FFT lanes use 86% of it (section `Throughput`_), so
 a slower internal clock would need a fourth lane, which the growth limit rules out, and a faster
@@ -2465,15 +2476,17 @@ Open items
 The items below are known differences between this specification and the design as built, and
 parts that are not built yet.
 
-* The release 1.0 netlist (2fa509c49ef8271f, commit a0358a5) registers the start of a DSP
-  reset inside the lost-report unit, on which seed 4 of the netlist before it (aa416aeb4a20ea63,
-  commit a5c9402) missed the host clock (118.29 MHz) while its seed 1 met every clock, hold and
-  crossing bound. Seed 3 of 2fa509c49ef8271f meets every clock, hold and crossing bound (host
-  128.63 MHz), and the committed seed 4 and seeds 1 and 2 did not finish routing; its fallback
-  image misses the host clock on seed 4 (120.37 MHz) on the register bus's frame FIFO and meets
-  everything on seed 2. So no netlist meets the release bar of two met seeds yet. After packing the image needs 83% of the
-  logic cells, 96% of the block RAMs and 86% of the multipliers. On grade 7 the register-bus
-  netlist misses three clocks (section `Grade-7 release`_).
+* The release 1.0 netlist (0dcfa6dbb58d27e5, commit f99385d) finished routing on all four
+  seeds. Seed 2 meets every clock, hold and crossing bound (DSP 100.22, host 131.96 MHz); the
+  committed seed 4 misses the RGMII receive clock (93.30 MHz), where one LUT of the frame
+  receiver's state decode lies at the far edge of the die; seed 1 misses the DSP clock (89.91 MHz)
+  on the scheduler's timing into a link side's copy, and seed 3 the host (119.65) and left link
+  (109.65) clocks. The fallback image misses the DSP clock on seed 2 (90.99 MHz, the same
+  scheduler path) and did not finish on seed 4. So no netlist meets the release bar of the
+  committed seed and one other yet. The netlist before it (2fa509c49ef8271f) met everything on
+  seed 3 only. After packing the image needs 83% of the logic cells, 96% of the block RAMs and
+  86% of the multipliers. On grade 7 the same netlist misses only the DSP clock on seed 2
+  (section `Grade-7 release`_).
 * The combining loop alone on grade 8 reaches 124 to 138 MHz on four seeds, above the 123 MHz
   target, and has not been run alone on grade 7. The whole image on grade 7 is the starting point
   of section `Grade-7 release`_.

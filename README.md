@@ -63,18 +63,18 @@ content of their inputs changes.
 ## Status
 
 The figures below come from the commits named with each, and every run has its record under
-`runs/`. Release 1.0 is not reached on the head (a0358a5 for the RTL). Its netlist
-2fa509c49ef8271f registers the start of a DSP reset inside the lost-report unit and copies the
-DSP register block's status inputs, the two limits of netlist aa416aeb4a20ea63 (a5c9402). Its
-seed 3 meets every clock, hold and crossing bound on grade 8 (host 128.63 MHz, DSP 103.49), but
-the committed seed 4 and seeds 1 and 2 were stopped unfinished with 636, 3,712 and 186 arcs open
-after about 18,000 s (`runs/pnr-17-reset-start`), so the bar of the committed seed and one other
-is open. Both images are built and checked on this netlist from seed 3's working image and seed
-2's fallback image (`runs/images-03-reset-start`); the fallback's seed 4 misses the host clock
-(120.37 MHz) on the frame FIFO's read-side clear. The short set, the unit benches, the netlist
-smoke test, the four-state run, coverage and the full set at full length pass on a0358a5.
-Grade 7 has its starting point routed and its plan written, nothing
-of it built.
+`runs/`. Release 1.0 is not reached on the head (f99385d for the RTL). Its netlist
+0dcfa6dbb58d27e5 takes the read-side clear out of the asynchronous FIFO's `fetch` term, the
+fallback image's host limit of 2fa509c49ef8271f. All four grade-8 seeds finished routing
+(`runs/pnr-18-fifo-fetch`): seed 2 meets every clock, hold and crossing bound (DSP 100.22, host
+131.96 MHz), but the committed seed 4 misses the RGMII receive clock (93.30 MHz), seed 1 the DSP
+clock (89.91) and seed 3 the host and left link clocks (119.65, 109.65), so the bar of the
+committed seed and one other is open. No fallback seed of this netlist meets every clock (seed 2
+misses the DSP clock at 90.99, seed 4 was stopped unfinished), so its images are not built; the
+images of `runs/images-03-reset-start` come from the netlist before (2fa509c49ef8271f). The
+short set, the unit benches, the netlist smoke test, the four-state run, coverage and the full
+set at full length pass on f99385d. On grade 7 seed 2 misses only the DSP clock (81.87 MHz);
+the grade-7 plan is written, nothing of it built.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
@@ -82,7 +82,7 @@ of it built.
 | Detection of one user at -10 dB per antenna, delay within one sample, 10,752 occasions per delay set | 99% | all found at uniform delays and at 0, 64, 128 and 192, 95% lower bound 0.9997, met | `runs/stats-detection`, commit 088c9d4 |
 | Blanked edge windows, users at 0, 64, 128, 192 | delay within one sample | 100% with the coverage rule, 0 to 0.2% with the larger-set rule | `runs/stats-edges`, commit 088c9d4 |
 | Threshold by contributing antennas, four antennas lost | at most 1 in 1,000 per index | 9.8e-5 with the threshold of four, 2.7e-2 with the threshold of eight | `runs/stats-dropped`, commit 088c9d4 |
-| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 33 of 33 short cases pass, no listed miss: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets with a write in cycle 1, two DSP resets, two DSP PLL lock losses, host resets on the pins, in the gap, while a report crosses and with three frames held, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image, single errors injected, host resets on flagged reports after a DSP PLL lock loss, 8 dB noise steps on one and on all antennas, blanked edge windows, an antenna blanked for a slot with mask 0x7F, full-size read-out frames ahead of the reports | short set of commit a0358a5 (37 passed, 0 failed); `runs/top-11-flagged-host-resets`, `runs/top-07-review-cases`, `runs/top-08-report-resets`, `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio` |
+| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 33 of 33 short cases pass, no listed miss: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets with a write in cycle 1, two DSP resets, two DSP PLL lock losses, host resets on the pins, in the gap, while a report crosses and with three frames held, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image, single errors injected, host resets on flagged reports after a DSP PLL lock loss, 8 dB noise steps on one and on all antennas, blanked edge windows, an antenna blanked for a slot with mask 0x7F, full-size read-out frames ahead of the reports | short set of commit f99385d (37 passed, 0 failed); `runs/top-11-flagged-host-resets`, `runs/top-07-review-cases`, `runs/top-08-report-resets`, `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio` |
 | Report latency in the top-level bench | 130.8 us (derived, 130.774 us with the FFT twiddle and NCO register cycles), 150 us (required) | worst 125.3 us with a 1,440-byte read-out frame timed just ahead of the reports of a slot with eight detections (TC-TOP-07), 5.4 us below the sum of the stages, mostly in the wait stage; 113.5 us with two roots, 109.7 us with capture running | `runs/top-07-review-cases`, commit c50a7c3; short set of commit 3294208 (clean-clone CI run) |
 | Loss of one antenna link | that antenna leaves from the next occasion, the others bit-exact, rejoin without reset | met for a corrupted lane, an early slot marker, an elastic FIFO underflow and overflow; fault slots compared on fields only | `runs/top-03-link-faults` |
 | Reset of each domain alone, access in the first cycle after | every report complete, one per occasion, no transfer accepted in reset | met for link left and right, DSP, host, RGMII receive and HyperRAM; each sweep writes into cycle 1 at its port (5 to 15 writes per case land there), placed from the release that the port sees, and reads the effect back in the DSP, host and RGMII receive blocks (the link and HyperRAM blocks hold read-only registers, so there the read shows that nothing changed) | `runs/top-08-report-resets`, commit b1ddd1d |
@@ -92,20 +92,20 @@ of it built.
 | HyperRAM capture of one occasion on eight antennas | 92.16 MB/s, about 87 ms | two slots (92,160 bytes) read back byte for byte; the 174-slot full-set case (87.0 ms) passes with read-outs at both ends and across a slot boundary; write rate derived 188.2 MB/s with every latency doubled, 189.9 MB/s over eight bursts in the unit bench | `runs/capture-01-first-runs`, `runs/capture-02-full-capacity` (commit 3f0b4cf), `runs/hram-01-controller` |
 | HyperRAM read capture | read data sampled half a beat from RWDS at every edge position that calibration finds, with the taps 20% off | reads on the HyperRAM clock or its 90 degree copy through a DCSC; budget margin 0.87 to 1.00 ns with the device figures assumed; 17 calibration cases pass, DQ 2.0 ns late fails calibration and sets HRAM_STATUS bit 2 | `runs/hram-02-read-capture`, commits e8cd024, abcecb7 |
 | Fallback image and update | start the working image only after a complete update | met in the flash bench (update interrupted after each step, five corrupted records) and at the top level (update through host frames, fallback region refused); no device boot run | `runs/flash-01-controller` |
-| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seed 3 of netlist 2fa509c49ef8271f, seeds 1 and 4 of aa416aeb4a20ea63 and seeds 1 to 4 of f5ba5c79b045fa9f route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-17-reset-start`, `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus` |
+| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 1 to 4 of netlist 0dcfa6dbb58d27e5, seed 3 of netlist 2fa509c49ef8271f, seeds 1 and 4 of aa416aeb4a20ea63 and seeds 1 to 4 of f5ba5c79b045fa9f route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-18-fifo-fetch`, `runs/pnr-17-reset-start`, `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus` |
 | Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | 130.0, 136.0, 124.4 and 138.2 MHz on four seeds (f2b2dd0); with the window selection's squares in DSP blocks the whole loop reaches 130.46 and 132.84 MHz on seeds 1 and 2 (017baf8), met | `runs/ooc-01-combining-loop` |
 | Other units alone, grade 8 | a third above their clock | met in the records: the register bus at commit 6796e6a reaches 171.4, 170.2, 168.9 and 168.9 MHz on the host clock on seeds 1 to 4 and at least 178.9 on the RGMII receive clock (166.3 on seed 4 at e66db73); the extractor 135.37 MHz (d608e55, 127.28 before), window selection 182.02 (017baf8, 171.56 before), the flash controller 179.66 (75dc092), the HyperRAM controller with its pins 147.84 and 158.88 (abcecb7), the correlation engine 157.51 (6bf6280) | `runs/ooc-09-host-bus-register-pipeline`, `runs/ooc-08-host-bus-third`, `runs/ooc-08-extractor-dsp-blocks`, `runs/ooc-08-window-select-squares`, `runs/flash-02-poll-limit`, `runs/hram-02-read-capture`, `runs/ooc-07-routed-path-fixes` and earlier `runs/ooc-*` |
-| Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 67,766 LUTs, 200 RAMs, 134 multipliers; flat netlist 65,817 LUTs (79%) | `utilization.md` of `make synth`, netlist 2fa509c49ef8271f (RTL of commit a0358a5) |
-| Line coverage of the RTL by the top-level bench | 90% | 94.9% (5,032 of 5,303 lines) on the short set of the RTL of a0358a5, every folder at 90% or above | `runs/top-16-coverage` |
-| Four-state run after reset | no unknown control output | all 23 control outputs known from 40 to 50 us on the synthesized netlist with 44,797 of 54,931 flip-flops starting unknown, 24 passed, the mutant fails; the RTL is refused by Icarus (known issue 11) | `runs/four-state-04-reset-start`, netlist 2fa509c49ef8271f |
-| Netlist smoke test | the shortest case passes on the synthesized netlist | `blanked_antenna`: 16 of 16 report frames equal, worst latency 106.406 us as in the RTL | `runs/netlist-04-reset-start`, netlist 2fa509c49ef8271f |
-| Both bitstreams and the flash image | both images pack, fallback boots the working image | met on netlist 2fa509c49ef8271f (a0358a5) with the working image of seed 3 and the fallback image of seed 2, since the committed seed 4 did not finish (working) or missed the host clock (fallback): both meet every clock, the fallback boots 0x290000, the record's CRC matches, four mutants caught, 5 passed, 0 failed; on b23737dd735c8f24 (2695d7b) both on seed 4 | `runs/images-03-reset-start`, `runs/images-02-release` |
-| Full set at full length | the stated rates | the 174-slot capture case and the six longer cases pass at full length on a0358a5: 8,017,920 sweep bytes equal at the read-out, every link counter of the eight antennas 0 at the end, one report per occasion over 524 slots (17,476 checks, 10,979 s) | `runs/top-17-full-set`, `runs/top-13-capture-sweep` |
+| Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 67,800 LUTs, 200 RAMs, 134 multipliers; flat netlist 65,811 LUTs (79%) | `utilization.md` of `make synth`, netlist 0dcfa6dbb58d27e5 (RTL of commit f99385d) |
+| Line coverage of the RTL by the top-level bench | 90% | 94.9% (5,034 of 5,305 lines) on the short set of the RTL of f99385d, every folder at 90% or above | `runs/top-18-coverage` |
+| Four-state run after reset | no unknown control output | all 23 control outputs known from 40 to 50 us on the synthesized netlist with 44,797 of 54,931 flip-flops starting unknown, 24 passed, the mutant fails; the RTL is refused by Icarus (known issue 11) | `runs/four-state-05-fifo-fetch`, netlist 0dcfa6dbb58d27e5 |
+| Netlist smoke test | the shortest case passes on the synthesized netlist | `blanked_antenna`: 16 of 16 report frames equal, worst latency 106.406 us as in the RTL | `runs/netlist-05-fifo-fetch`, netlist 0dcfa6dbb58d27e5 |
+| Both bitstreams and the flash image | both images pack, fallback boots the working image | not built on the head's netlist 0dcfa6dbb58d27e5 (f99385d), whose committed seed misses the RGMII receive clock and whose fallback seeds 2 and 4 miss the DSP clock or did not finish (`runs/pnr-18-fifo-fetch`); met on netlist 2fa509c49ef8271f (a0358a5) with the working image of seed 3 and the fallback image of seed 2, since the committed seed 4 did not finish (working) or missed the host clock (fallback): both meet every clock, the fallback boots 0x290000, the record's CRC matches, four mutants caught, 5 passed, 0 failed; on b23737dd735c8f24 (2695d7b) both on seed 4 | `runs/images-03-reset-start`, `runs/images-02-release` |
+| Full set at full length | the stated rates | the 174-slot capture case and the six longer cases pass at full length on f99385d: 8,017,920 sweep bytes equal at the read-out, every link counter of the eight antennas 0 at the end, one report per occasion over 524 slots (17,476 checks, 11,159 s) | `runs/top-19-full-set`, `runs/top-13-capture-sweep` |
 | Planted bugs | at least three, one in constraints or flow settings, each caught | 7 live rows caught, among them a clock crossing (M008), a reset (M005), a latency stage (M009) and an I/O setting (M007); M004 and M006 shown equivalent and kept listed | `runs/mutation-01-area-rows`, clean-clone CI run of commit 3294208 (11 passed, 0 failed, 17.5 minutes) |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification | `make model`, `doc/report_protocol_check.rst`, commit 5d2ca69 |
-| Whole image, logic cells after packing | about 64% (estimate) | 83% (70,106 of 83,640), flip-flops 65% (54,560), block RAMs 96% (200 of 208), multipliers 86% (134 of 156), both DCSCs | `runs/pnr-15-host-clock`, seed 1 |
-| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | netlist aa416aeb4a20ea63 (a5c9402): seed 1 meets everything, DSP 95.02 MHz (target 92.17), host 125.83 (125), left link 140.73 (120), right link 143.70 (120), RGMII receive 168.29 (125), HyperRAM 148.41 (100), hold met, worst crossing 5.75 ns against 8.33, configuration packed; seed 4 misses the host clock (118.29) on the lost-report cursor, hold met; seeds 2 and 3 unfinished; not met. Netlist f5ba5c79b045fa9f (6796e6a): seed 1 meets everything, seeds 2 and 4 miss the host clock (124.07, 116.48), seed 3 misses the DSP clock (89.38) | `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus`; head netlist 2fa509c49ef8271f (a0358a5): seed 3 meets every clock, hold and crossing bound (DSP 103.49, host 128.63, left 127.18, right 141.52, RGMII receive 163.48, HyperRAM 152.77 MHz), seeds 4, 1 and 2 stopped with 636, 3,712 and 186 arcs open, not met; `runs/pnr-17-reset-start` |
-| Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | register-bus netlist f5ba5c79b045fa9f, seed 2: DSP 93.55 MHz met, host 101.20, left link 116.59 and right link 118.06 missed; RGMII receive 128.83, HyperRAM 135.45 met; hold and every crossing met; aa416aeb4a20ea63 seed 2: DSP 96.68, host 106.38, left 115.30, right 112.89; seed 1 of each unfinished; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-16-grade7-register-bus` |
+| Whole image, logic cells after packing | about 64% (estimate) | 83% (70,122 of 83,640), flip-flops 65% (54,931), block RAMs 96% (200 of 208), multipliers 86% (134 of 156), both DCSCs | `runs/pnr-18-fifo-fetch`, seed 4 |
+| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | netlist 0dcfa6dbb58d27e5 (f99385d), all four seeds routed, hold and every crossing met on each: seed 2 meets everything, DSP 100.22 MHz (target 92.17), host 131.96 (125), left link 142.31 (120), right link 143.31 (120), RGMII receive 171.41 (125), HyperRAM 150.63 (100), configuration packed; committed seed 4 misses the RGMII receive clock (93.30) on one far-placed LUT of the frame receiver, seed 1 the DSP clock (89.91) on the scheduler's timing into the left side's copy, seed 3 the host (119.65) and left link (109.65) clocks; not met. Netlist 2fa509c49ef8271f (a0358a5): seed 3 meets everything, seeds 4, 1 and 2 stopped unfinished. Netlist aa416aeb4a20ea63 (a5c9402): seed 1 meets everything, seed 4 misses the host clock (118.29) | `runs/pnr-18-fifo-fetch`, `runs/pnr-17-reset-start`, `runs/pnr-15-host-clock` |
+| Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | netlist 0dcfa6dbb58d27e5 (f99385d), seed 2: DSP 81.87 MHz missed on the scheduler's timing into the left side's copy; host 129.82, left link 120.88, right link 122.61, RGMII receive 156.03, HyperRAM 124.88 met; hold and every crossing met. Seed 1 misses DSP (81.43), host (112.41), left (115.29) and right (113.92), and its host reset into the RGMII receive side's reset synchronizer takes 8.21 ns against 8.00. Register-bus netlist f5ba5c79b045fa9f seed 2: DSP 93.55 met, host 101.20, left 116.59, right 118.06 missed; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-19-grade7-fifo-fetch`, `runs/pnr-16-grade7-register-bus` |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
 image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208, 15.5 minutes for 717b77b, 21.5 minutes for 7185895, 18.4 minutes for d3744ce and about 20 minutes for 7a4d34d (11 passed, 0 failed each) on this machine while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
@@ -115,37 +115,38 @@ image runs in the background beside the other stages. Runs from a clean clone wi
 Each item is open and has its reason. The specification lists the open items of the design in
 its section Open items, and the review table gives the state of every finding.
 
-1. **No netlist meets every clock on two routed seeds.** The head's netlist 2fa509c49ef8271f
-   (a0358a5) registers the DSP reset start in `lost_reports` and copies the DSP register block's
-   status inputs. Its seed 3 meets everything (host 128.63 MHz, now limited by the registered slot
-   start into the cursor occasion, 6.12 ns of routing), but the committed seed 4 and seeds 1 and 2
-   did not finish routing (`runs/pnr-17-reset-start`), so whether the committed seed closes is
-   not known. Its fallback image on seed 4
-   misses the host clock at 120.37 MHz from the register bus's frame FIFO read-side clear through
-   its `fetch` term into the read pointer's clock enable (0.57 ns logic, 7.73 ns routing); dropping
-   the clear from `fetch`, where the pointers are held by the same clear, is reasoned, not built.
-   Netlist aa416aeb4a20ea63
-   (a5c9402) met everything on seed 1 (host 125.83 MHz, 0.7% to spare). The committed seed 4
-   misses the host clock (118.29 MHz) from the report units' copy of the DSP reset through the
-   lost-report unit's start-of-reset term and cursor logic (8 LUT levels, 6.62 ns of routing), and
-   seeds 2 and 3 were stopped unfinished (`runs/pnr-15-host-clock`).
-   Netlist f5ba5c79b045fa9f (6796e6a) met everything on seed 1 only; seed 2 missed the host clock
-   on the same cursor path from the merged DSP reset synchronizer, seed 4 on the transmitter's
-   source select (both fixed in a5c9402) and seed 3 the DSP clock at 89.38
-   (`runs/pnr-14-register-bus`). The register-bus paths of b23737dd735c8f24 (link lane selects,
-   DSP block read select, host reset into the bridges' synchronizer clear) limit no seed since
-   6796e6a. The HyperRAM clock ranges from 112 to 148 MHz over the routed seeds.
-2. **Router1 takes one to five hours per seed, and some seeds do not finish in a session.** On
-   2fa509c49ef8271f seed 3 needed 17,389 s, and seeds 1, 2 and 4 were stopped after about
-   18,000 s in congestion tails of 186 to 3,712 arcs, which router1 does not place on the die, so
-   the congested region is not known. On
-   aa416aeb4a20ea63 seeds 1 and 4 needed 4,998 and 6,531 s, and seeds 2 and 3 were stopped with
-   37,003 and 23,887 arcs open after about 7,200 s; on f5ba5c79b045fa9f seed
-   3 needed 11,243 s, and grade-7 seed 1 was stopped with 14,696 arcs open. Eight to ten
-   placement runs shared the machine. Router2 does not converge on this image. The routed seeds
-   of 8ffa909 and 9931cc2 ran on a machine that was then replaced, so only the figures read at the
-   time remain. The three candidates that removed about 840 LUTs from the accumulators and window
-   selection were lost with that machine and are not redone.
+1. **No netlist meets every clock on the committed seed and one other.** The head's netlist
+   0dcfa6dbb58d27e5 (f99385d) routed on all four seeds (`runs/pnr-18-fifo-fetch`). Seed 2 meets
+   everything (DSP 100.22, host 131.96 MHz). The committed seed 4 misses the RGMII receive clock
+   at 93.30 MHz: the frame receiver's state decode reaches the clock enable of its FIFO data
+   register through six LUTs, one of which lies at tile (4,43) while the others sit near (42,8),
+   so the path crosses the die twice (1.29 ns logic, 9.42 ns routing). Seed 1 misses the DSP clock
+   (89.91 MHz) from the scheduler's sampling state through its next-value logic into the left link
+   side's copy of the slot start (1.65, 9.47 ns); the same path limited seed 3 of
+   2fa509c49ef8271f (into the right side), the fallback image's seed 2 (90.99 MHz) and grade-7
+   seed 2 (81.87 MHz). Seed 3 misses the host clock (119.65 MHz, the capture's synchronized ready
+   flag into the transmitter's frame word count, 0.94, 7.42 ns) and the left link clock (109.65
+   MHz, deskew front into the elastic FIFO write, 1.65, 7.47 ns). The changes that follow from
+   these paths are reasoned, not built: form the scheduler's timing a second cycle ahead so that
+   each side's copy starts from a register beside the scheduler; register the receiver's FIFO data
+   enable; and a region for the frame receiver near its pins. Netlist 2fa509c49ef8271f (a0358a5)
+   met everything on seed 3 only, with the other three seeds unfinished
+   (`runs/pnr-17-reset-start`); aa416aeb4a20ea63 (a5c9402) met everything on seed 1 and missed
+   the host clock on seed 4 (`runs/pnr-15-host-clock`); f5ba5c79b045fa9f (6796e6a) met
+   everything on seed 1 only (`runs/pnr-14-register-bus`). The HyperRAM clock ranges from 112 to
+   155 MHz over the routed seeds.
+2. **Router1 takes one and a half to five hours per seed.** On 0dcfa6dbb58d27e5 the four seeds
+   needed 5,248 to 13,283 s with up to eight placement runs and the simulations on the machine.
+   On 2fa509c49ef8271f seed 3 needed 17,389 s, and seeds 1, 2 and 4 were stopped after about
+   18,000 s in congestion tails of 186 to 3,712 arcs; router1 does not say where its open arcs
+   lie. A router2 run of seed 4 of 0dcfa6dbb58d27e5 was stopped after six iterations with 29,398
+   wires overused; its congestion map puts 58% of its counts in the central third of the die, and
+   57% of them on nets of the extractors, FFT lanes and accumulators (`runs/pnr-18-fifo-fetch`).
+   That is router2's picture, not the region that held router1's tails. Router2 does not converge
+   on this image. The routed seeds of 8ffa909 and 9931cc2 ran on a machine that was then
+   replaced, so only the figures read at the time remain. The three candidates that removed about
+   840 LUTs from the accumulators and window selection were lost with that machine and are not
+   redone.
 3. **Out-of-context margins rest on few seeds, and the link side cannot be timed alone.** The
    register bus alone reaches 168.9 to 171.4 MHz on the host clock on seeds 1 to 4 of commit
    6796e6a (`runs/ooc-09-host-bus-register-pipeline`), above 167 but with 0.07 ns left on seed 4,
@@ -165,11 +166,14 @@ its section Open items, and the review table gives the state of every finding.
    a delay line shorter than 2.5 ns (only the CR0 read-back catches a setting that fails), and a
    recalibration that fails after start-up keeps serving reads with bit 2 of `HRAM_STATUS` set.
    Both DCSCs of the device are now used.
-5. **The head's images come from seeds other than the committed one.** On 2fa509c49ef8271f the
-   working image is seed 3 and the fallback image seed 2, packed and checked by `flow/images.sh`
-   (`runs/images-03-reset-start`), because the working image's seed 4 did not finish routing and
-   the fallback image's seed 4 misses the host clock (120.37 MHz). `make images` alone routes
-   both on seed 4 and was not run as such.
+5. **No images of the head's netlist.** On 0dcfa6dbb58d27e5 the committed seed 4 misses the
+   RGMII receive clock, the fallback image misses the DSP clock on seed 2 (90.99 MHz) and was
+   stopped unfinished on seed 4 with 55,728 arcs open after 13,688 s, so `make images` was not
+   run. The images of `runs/images-03-reset-start` are those of 2fa509c49ef8271f, from its seed
+   3 (working) and seed 2 (fallback), since its seed 4 did not finish (working) or missed the host
+   clock (fallback). `make images` now takes the working image from the committed seed's route
+   of `make pnr-seeds` when that route is done; this was not run, since no such route meets
+   every clock.
 6. **Capture length.** CAP-FN-02 limits a capture to 174 slots (87.0 ms, 8,017,920 bytes), the
    requirements' figure, although the part holds 182 slots (91.0 ms). The specification records
    both and the arithmetic. Read-out packs one byte per host cycle, about 30 µs per 1,440-byte
@@ -223,14 +227,16 @@ its section Open items, and the review table gives the state of every finding.
     uses the synthesized netlist with a flip-flop model that has no start value
     (`runs/four-state-01-netlist`). The unit benches do not write coverage. The netlist model takes about 100 CPU minutes to compile, so the smoke test stays
     outside CI.
-12. **Grade 7 is planned, not built.** The register-bus netlist f5ba5c79b045fa9f (6796e6a) routed
-    on grade 7 meets the DSP clock on seed 2 (93.55 MHz, 1.5% to spare) and misses the host
-    (101.20), left link (116.59) and right link (118.06) clocks; hold and every crossing are met,
-    and seed 1 was stopped unfinished (`runs/pnr-16-grade7-register-bus`). The host limit is the
-    shared DSP reset synchronizer that a5c9402 splits, and the link limits are the deskew front
-    into the elastic FIFO. On 2fa509c49ef8271f grade-7 seed 2 was stopped with 405 arcs open and
-    seed 1 with 49,717 (`runs/pnr-17-reset-start`). *PRACH receiver specification*, section Grade-7 release, plans the
-    changes with their latency and growth; none is built.
+12. **Grade 7 is planned, not built.** Netlist 0dcfa6dbb58d27e5 (f99385d) routed on grade 7 misses
+    only the DSP clock on seed 2 (81.87 MHz, the scheduler's timing into the left side's copy,
+    2.12 ns logic and 10.09 ns routing), with the host (129.82), link (120.88, 122.61), RGMII
+    receive and HyperRAM clocks met, hold and every crossing met; the link clocks have 0.7% and
+    2.2% to spare. Seed 1 misses the DSP (81.43), host (112.41), left (115.29) and right (113.92)
+    clocks, and its host reset reaches the RGMII receive side's reset synchronizer in 8.21 ns
+    against the bound of 8.00 (`runs/pnr-19-grade7-fifo-fetch`). The register-bus netlist
+    f5ba5c79b045fa9f met the DSP clock on seed 2 (93.55 MHz) and missed host and both links
+    (`runs/pnr-16-grade7-register-bus`). *PRACH receiver specification*, section Grade-7 release,
+    plans the changes with their latency and growth; none is built.
 13. **Assumptions not checked on hardware:** the bit order of IDDRX2F and IDDRX1F outputs, the
     eye centre found by lane training without jitter, bank 8 at 3.3 V, the RGMII receive clock
     insertion delay (2.2 ns) that the receive input delay cancels, the DCSC switching and
