@@ -108,7 +108,7 @@ the grade-7 plan is written, nothing of it built.
 | Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | netlist 0dcfa6dbb58d27e5 (f99385d), seed 2: DSP 81.87 MHz missed on the scheduler's timing into the left side's copy; host 129.82, left link 120.88, right link 122.61, RGMII receive 156.03, HyperRAM 124.88 met; hold and every crossing met. Seed 1 misses DSP (81.43), host (112.41), left (115.29) and right (113.92), and its host reset into the RGMII receive side's reset synchronizer takes 8.21 ns against 8.00. Register-bus netlist f5ba5c79b045fa9f seed 2: DSP 93.55 met, host 101.20, left 116.59, right 118.06 missed; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-19-grade7-fifo-fetch`, `runs/pnr-16-grade7-register-bus` |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
-image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208, 15.5 minutes for 717b77b, 21.5 minutes for 7185895, 18.4 minutes for d3744ce and about 20 minutes for 7a4d34d (11 passed, 0 failed each) on this machine while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
+image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208, 15.5 minutes for 717b77b, 21.5 minutes for 7185895, 18.4 minutes for d3744ce, about 20 minutes for 7a4d34d and 16.8 minutes for 61faa2a (11 passed, 0 failed each) on this machine while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
 
 ## Known issues
 
