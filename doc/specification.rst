@@ -1767,7 +1767,7 @@ receiving clock.
      - 8.00 ns
    * - Capture armed or running, HyperRAM initialized
      - DSP, host and HyperRAM, host
-     - Level, 2 stages
+     - Level, 2 stages and a third stage that may sit beside the read-out engine
      - 8.00 ns
    * - Receive frame FIFO
      - RGMII receive, host
@@ -2349,12 +2349,13 @@ is already released on a host clock edge, and the host side's synchronizer follo
 side's clear, so no synchronizer clear carries the host reset across the die; it adds nothing to
 the report path. The three are left out of the table below.
 
-The first change for both grades is the scheduler's timing: form the sample timing a second cycle
-ahead, register it once beside the scheduler and once at each link side, and keep the link
-side's copy equal to the scheduler's own in every cycle, as now. Formed exactly from the slot
-counters, it moves no sample and adds no cycle to section `Latency`_, about 20 flip-flops and
-30 LUTs in the scheduler against its limit of 111 LUTs. It is not in the table below, whose
-changes follow the limits of f5ba5c7.
+The first change for both grades, the scheduler's timing, was then also taken into release 1.0
+(rtl/sched/occasion_sched.sv): the sample timing is formed a second cycle ahead, registered once
+beside the scheduler and once at each link side, and the link side's copy equals the scheduler's
+own in every cycle, as before. It moves no sample and adds no cycle to section `Latency`_; the
+scheduler grew from 1,107 to 1,188 LUTs (synthesis 5f6faa0173a496b2 against 0dcfa6dbb58d27e5),
+inside its limit of 111 LUTs. It is not in the table below, whose changes follow the limits of
+f5ba5c7.
 
 The DSP clock stays at 92.16 MHz. The three FFT lanes use 86% of it (section `Throughput`_), so
 a slower internal clock would need a fourth lane, which the growth limit rules out, and a faster

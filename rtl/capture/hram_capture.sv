@@ -144,8 +144,12 @@ module hram_capture #(
     else          ready_at_hram <= initialized;
   end
 
+  // The busy and ready levels take a third stage, which may sit beside the read-out engine: the
+  // synchronizer lies near the capture, and its output reached the engine's request decision
+  // across the die (0dcfa6dbb58d27e5 seed 3, 5.77 ns of routing on the host clock). Both are
+  // levels that the engine samples before a read-out, so the cycle more changes no decision.
   bit_sync acknowledge_to_host (.clk(clk_host), .rst(rst_host), .d(acknowledge),   .q(read_acknowledge));
-  bit_sync busy_to_host        (.clk(clk_host), .rst(rst_host), .d(busy_at_dsp),   .q(capture_busy));
-  bit_sync ready_to_host       (.clk(clk_host), .rst(rst_host), .d(ready_at_hram), .q(hram_ready));
+  bit_sync #(.STAGES(3)) busy_to_host  (.clk(clk_host), .rst(rst_host), .d(busy_at_dsp),   .q(capture_busy));
+  bit_sync #(.STAGES(3)) ready_to_host (.clk(clk_host), .rst(rst_host), .d(ready_at_hram), .q(hram_ready));
 
 endmodule

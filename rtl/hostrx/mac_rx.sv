@@ -96,7 +96,6 @@ module mac_rx #(
       too_long      <= 1'b0;
       error_seen    <= 1'b0;
       fifo_valid    <= 1'b0;
-      fifo_data     <= '0;
       full_drop     <= 1'b0;
     end else begin
       fifo_valid <= 1'b0;
@@ -166,7 +165,6 @@ module mac_rx #(
                 end else begin
                   word_count <= word_count + 1'b1;
                   fifo_valid <= writing;
-                  fifo_data  <= {word_count == '0, 1'b0, word, tail[31:24]};
                 end
               end
             end
@@ -183,11 +181,6 @@ module mac_rx #(
             end else begin
               word_count <= word_count + 1'b1;
               fifo_valid <= writing;
-              unique case (word_bytes)
-                2'd1:    fifo_data <= {word_count == '0, 1'b0, word[7:0], 24'd0};
-                2'd2:    fifo_data <= {word_count == '0, 1'b0, word[15:0], 16'd0};
-                default: fifo_data <= {word_count == '0, 1'b0, word, 8'd0};
-              endcase
             end
           end
           state <= STATUS;
@@ -196,7 +189,6 @@ module mac_rx #(
         // Close the frame with its status word
         STATUS: begin
           fifo_valid <= writing;
-          fifo_data  <= {word_count == '0, 1'b1, fcs_ok, error_seen, too_long, 18'd0, payload_bytes};
           full_drop  <= dropping;
           state      <= IDLE;
         end
@@ -205,6 +197,26 @@ module mac_rx #(
 
         default: state <= WAIT_IDLE;
       endcase
+    end
+  end
+
+  // Form the FIFO word in every cycle
+  // The word is read only with fifo_valid, so it needs no enable. An enable would be the decode
+  // of the state, the byte counts and the word limit, with all 34 flip-flops behind it. In the
+  // cycles that write, the state selects the same word that the state machine would store.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fifo_data <= '0;
+    end else if (state == STATUS) begin
+      fifo_data <= {word_count == '0, 1'b1, fcs_ok, error_seen, too_long, 18'd0, payload_bytes};
+    end else if (state == FLUSH) begin
+      unique case (word_bytes)
+        2'd1:    fifo_data <= {word_count == '0, 1'b0, word[7:0], 24'd0};
+        2'd2:    fifo_data <= {word_count == '0, 1'b0, word[15:0], 16'd0};
+        default: fifo_data <= {word_count == '0, 1'b0, word, 8'd0};
+      endcase
+    end else begin
+      fifo_data <= {word_count == '0, 1'b0, word, tail[31:24]};
     end
   end
 

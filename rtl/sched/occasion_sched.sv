@@ -21,7 +21,7 @@ module occasion_sched
   output logic [13:0]         smp_n,
   output logic                slot_start,
 
-  // The same timing a cycle ahead, for a register stage at each link side
+  // The same timing a cycle ahead, from flip-flops, for a register stage at each link side
   output logic                smp_stb_next,
   output logic [13:0]         smp_n_next,
   output logic                slot_start_next,
@@ -87,8 +87,8 @@ module occasion_sched
   logic [19:0] candidate;
   logic        candidate_valid;
   logic        on_time, near_candidate, slot_last_cycle, first_slot, load;
-  logic        relock_done, sampling_next, smp_n_zero_next, smp_n_last_next;
-  logic [1:0]  phase_next;
+  logic        relock_done;
+  logic        running_next, relock_pending_next, release_cycle_next;
   logic [7:0]  missing_count, misplaced_count;
 
   bit_sync #(.STAGES(2)) frame_sync_in (.clk, .rst, .d(frame_sync), .q(sync_level));
@@ -113,48 +113,108 @@ module occasion_sched
   assign load            = first_slot || (slot_last_cycle && !relock_pending);
 
   // Step the sample timing
-  // The next values are formed here rather than in the register below, because each link side
-  // registers them again to have its own copy of the timing in the same cycle.
-  assign relock_done = relock_pending && (slot_last_cycle || !sampling);
+  // The step is a function, because the timing sent to the link sides is formed a second cycle
+  // ahead with the same step applied to the next state.
+  typedef struct packed {
+    logic        sampling;
+    logic [1:0]  phase;
+    logic [13:0] smp_n;
+    logic        smp_n_zero;
+    logic        smp_n_last;
+    logic        marker_wait;
+    logic        marker_in;
+  } timing_t;
 
-  always_comb begin
-    sampling_next   = sampling;
-    phase_next      = phase;
-    smp_n_next      = smp_n;
-    smp_n_zero_next = smp_n_zero;
-    smp_n_last_next = smp_n_last;
-    marker_wait_next = marker_wait;
-    marker_in_next   = marker_in;
-    if (running) begin
-      if (first_slot) begin
-        sampling_next   = 1'b1;
-        phase_next      = '0;
-        smp_n_next      = '0;
-        smp_n_zero_next = 1'b1;
-        smp_n_last_next = 1'b0;
-        marker_wait_next = 1'b0;
-        marker_in_next   = 1'b0;
-      end else if (sampling) begin
-        phase_next = phase == 2'd2 ? 2'd0 : phase + 2'd1;
-        if (phase == 2'd2) begin
-          smp_n_next      = smp_n_last ? '0 : smp_n + 14'd1;
-          smp_n_zero_next = smp_n_last;
-          smp_n_last_next = !smp_n_last && smp_n == 14'(SLOT_SAMPLES - 2);
-          marker_wait_next = !smp_n_last && (marker_wait || smp_n == 14'(MARKER_LO - 1));
-          marker_in_next   = !smp_n_last && (smp_n == 14'(MARKER_LO - 1) ||
-                                             (marker_in && smp_n != 14'(MARKER_HI)));
+  localparam timing_t TIMING_START = '{sampling: 1'b1, phase: 2'd0, smp_n: 14'd0, smp_n_zero: 1'b1,
+                                       smp_n_last: 1'b0, marker_wait: 1'b0, marker_in: 1'b0};
+  localparam timing_t TIMING_IDLE  = '{sampling: 1'b0, phase: 2'd0, smp_n: 14'd0, smp_n_zero: 1'b1,
+                                       smp_n_last: 1'b0, marker_wait: 1'b0, marker_in: 1'b0};
+
+  function automatic timing_t timing_step(input timing_t now, input logic run, input logic first,
+                                          input logic done);
+    timing_t result;
+    result = now;
+    if (run) begin
+      if (first) begin
+        result = TIMING_START;
+      end else if (now.sampling) begin
+        result.phase = now.phase == 2'd2 ? 2'd0 : now.phase + 2'd1;
+        if (now.phase == 2'd2) begin
+          result.smp_n       = now.smp_n_last ? '0 : now.smp_n + 14'd1;
+          result.smp_n_zero  = now.smp_n_last;
+          result.smp_n_last  = !now.smp_n_last && now.smp_n == 14'(SLOT_SAMPLES - 2);
+          result.marker_wait = !now.smp_n_last &&
+                               (now.marker_wait || now.smp_n == 14'(MARKER_LO - 1));
+          result.marker_in   = !now.smp_n_last && (now.smp_n == 14'(MARKER_LO - 1) ||
+                                                   (now.marker_in && now.smp_n != 14'(MARKER_HI)));
         end
       end
+      if (done) result = TIMING_IDLE;
+    end
+    return result;
+  endfunction
 
-      if (relock_done) begin
-        sampling_next   = 1'b0;
-        phase_next      = '0;
-        smp_n_next      = '0;
-        smp_n_zero_next = 1'b1;
-        smp_n_last_next = 1'b0;
-        marker_wait_next = 1'b0;
-        marker_in_next   = 1'b0;
+  timing_t timing_now, timing_next;
+  // The last-sample flag of the state two cycles ahead decides nothing here
+  /* verilator lint_off UNUSEDSIGNAL */
+  timing_t timing_ahead;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic    first_slot_next, slot_last_next, relock_done_next;
+
+  assign relock_done = relock_pending && (slot_last_cycle || !sampling);
+
+  assign timing_now = '{sampling: sampling, phase: phase, smp_n: smp_n, smp_n_zero: smp_n_zero,
+                        smp_n_last: smp_n_last, marker_wait: marker_wait, marker_in: marker_in};
+  assign timing_next = timing_step(timing_now, running, first_slot, relock_done);
+
+  // Next values of the frame state, which the register below takes
+  always_comb begin
+    running_next        = running;
+    relock_pending_next = relock_pending;
+    release_cycle_next  = release_cycle;
+    if (!running) begin
+      if (sync_pulse) begin
+        running_next       = 1'b1;
+        release_cycle_next = RELEASE_CYCLES == 1;
       end
+    end else begin
+      release_cycle_next = RELEASE_CYCLES == 1 ? frame_cycle == 20'(FRAME_CYCLES - 1)
+                                               : frame_cycle == 20'(RELEASE_CYCLES - 2);
+      // Finish the current slot, then wait for the next pulse
+      if (sync_pulse && !on_time && candidate_valid && near_candidate) relock_pending_next = 1'b1;
+      if (relock_done) begin
+        running_next        = 1'b0;
+        relock_pending_next = 1'b0;
+      end
+    end
+  end
+
+  // Form the timing a second cycle ahead
+  // The decisions of the next cycle are taken from the next state exactly as they are taken from
+  // the state itself, so the registered result equals timing_next one cycle later. The link
+  // sides register it again and start from flip-flops, with only a route between the two.
+  assign first_slot_next  = running_next && !timing_next.sampling && !relock_pending_next &&
+                            release_cycle_next;
+  assign slot_last_next   = timing_next.sampling && timing_next.phase == 2'd2 &&
+                            timing_next.smp_n_last;
+  assign relock_done_next = relock_pending_next && (slot_last_next || !timing_next.sampling);
+  assign timing_ahead     = timing_step(timing_next, running_next, first_slot_next,
+                                        relock_done_next);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      smp_stb_next     <= 1'b0;
+      slot_start_next  <= 1'b0;
+      marker_wait_next <= 1'b0;
+      marker_in_next   <= 1'b0;
+      smp_n_next       <= '0;
+    end else begin
+      smp_stb_next     <= timing_ahead.sampling && timing_ahead.phase == 2'd0;
+      slot_start_next  <= timing_ahead.sampling && timing_ahead.phase == 2'd0 &&
+                          timing_ahead.smp_n_zero;
+      marker_wait_next <= timing_ahead.marker_wait;
+      marker_in_next   <= timing_ahead.marker_in;
+      smp_n_next       <= timing_ahead.smp_n;
     end
   end
 
@@ -175,37 +235,27 @@ module occasion_sched
       frame_cycle    <= '0;
       slot_count     <= '0;
     end else begin
-      sampling   <= sampling_next;
-      phase      <= phase_next;
-      smp_n      <= smp_n_next;
-      smp_n_zero <= smp_n_zero_next;
-      smp_n_last <= smp_n_last_next;
-      marker_wait <= marker_wait_next;
-      marker_in   <= marker_in_next;
+      sampling       <= timing_next.sampling;
+      phase          <= timing_next.phase;
+      smp_n          <= timing_next.smp_n;
+      smp_n_zero     <= timing_next.smp_n_zero;
+      smp_n_last     <= timing_next.smp_n_last;
+      marker_wait    <= timing_next.marker_wait;
+      marker_in      <= timing_next.marker_in;
+      running        <= running_next;
+      relock_pending <= relock_pending_next;
+      release_cycle  <= release_cycle_next;
 
       if (!running) begin
-        if (sync_pulse) begin
-          running       <= 1'b1;
-          frame_cycle   <= '0;
-          release_cycle <= RELEASE_CYCLES == 1;
-        end
+        if (sync_pulse) frame_cycle <= '0;
       end else begin
-        frame_cycle   <= frame_cycle == 20'(FRAME_CYCLES - 1) ? '0 : frame_cycle + 20'd1;
-        release_cycle <= RELEASE_CYCLES == 1 ? frame_cycle == 20'(FRAME_CYCLES - 1)
-                                             : frame_cycle == 20'(RELEASE_CYCLES - 2);
+        frame_cycle <= frame_cycle == 20'(FRAME_CYCLES - 1) ? '0 : frame_cycle + 20'd1;
 
         if (first_slot) frame_slot <= '0;
 
         if (slot_last_cycle) begin
           slot_count <= slot_count + 32'd1;
           frame_slot <= frame_slot == 5'(FRAME_SLOTS - 1) ? '0 : frame_slot + 5'd1;
-        end
-
-        // Finish the current slot, then wait for the next pulse
-        if (sync_pulse && !on_time && candidate_valid && near_candidate) relock_pending <= 1'b1;
-        if (relock_done) begin
-          running        <= 1'b0;
-          relock_pending <= 1'b0;
         end
       end
     end
@@ -221,12 +271,10 @@ module occasion_sched
   assign smp_stb    = sampling && phase == 2'd0;
   assign slot_start = smp_stb && smp_n_zero;
 
-  assign smp_stb_next    = sampling_next && phase_next == 2'd0;
-  assign slot_start_next = smp_stb_next && smp_n_zero_next;
 
 `ifndef SYNTHESIS
   logic        reset_seen;
-  logic        smp_stb_ahead, slot_start_ahead;
+  logic        smp_stb_ahead, slot_start_ahead, marker_wait_ahead, marker_in_ahead;
   logic [13:0] smp_n_ahead;
 
   initial reset_seen = 1'b0;
@@ -238,6 +286,8 @@ module occasion_sched
     smp_stb_ahead    <= smp_stb_next;
     smp_n_ahead      <= smp_n_next;
     slot_start_ahead <= slot_start_next;
+    marker_wait_ahead <= marker_wait_next;
+    marker_in_ahead   <= marker_in_next;
   end
 
   // Check the count flags and the timing sent ahead
@@ -257,6 +307,9 @@ module occasion_sched
       assert (smp_stb_ahead == smp_stb && smp_n_ahead == smp_n && slot_start_ahead == slot_start)
         else $error("occasion_sched: timing sent ahead %b %0d %b, now %b %0d %b", smp_stb_ahead,
                     smp_n_ahead, slot_start_ahead, smp_stb, smp_n, slot_start);
+      assert (marker_wait_ahead == marker_wait && marker_in_ahead == marker_in)
+        else $error("occasion_sched: marker flags sent ahead %b %b, now %b %b", marker_wait_ahead,
+                    marker_in_ahead, marker_wait, marker_in);
     end
 `endif
   assign slot_buf   = slot_count[0];

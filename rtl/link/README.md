@@ -22,7 +22,8 @@ modules below.
 | `async_fifo` | link to DSP | elastic FIFO, 256 words of 26 bits in one DP16KD |
 | `link_reader` | DSP | release per `smp_stb`, marker window, join state |
 
-The scheduler sends `smp_stb`, `smp_n` and `slot_start` one cycle ahead, and the side registers
+The scheduler sends `smp_stb`, `smp_n`, `slot_start` and the marker flags one cycle ahead from
+its own flip-flops (formed a second cycle ahead, see the scheduler's notes), and the side registers
 them once for its four readers. The register process carries `keep`, because Yosys otherwise
 merges both sides' copies and the scheduler's own registers into one set. The copy equals the scheduler's own timing in every cycle, so
 the readers deliver their samples in the same strobe as before and the link stage of the
@@ -133,7 +134,7 @@ No sample passes while `rst_dsp` is asserted or in the first strobe after it.
 | `fwd_clk`, `lane_pad[7:0]` | pins | forwarded clock and data after the LVDS input buffers, lane 2a + l for antenna a and lane l |
 | `clk_host`, `rst_free`, `retrain` | host | watch clock, its power-on reset, link reset request |
 | `clock_ok`, `drop_count` | host | side up, times the side went down |
-| `clk_dsp`, `rst_dsp`, `smp_stb_next`, `smp_n_next`, `slot_start_next` | DSP | scheduler timing, one cycle ahead |
+| `clk_dsp`, `rst_dsp`, `smp_stb_next`, `smp_n_next`, `slot_start_next`, `marker_wait_next`, `marker_in_next` | DSP | scheduler timing, one cycle ahead, from the scheduler's flip-flops |
 | `ant_re`, `ant_im`, `ant_lost` | DSP | samples of the four antennas, valid in the `smp_stb` cycle |
 | `ant_joined`, `underflow_count`, `window_count` | DSP | join state, FIFO underflows, markers outside the window |
 | `clk_link`, `rst_link` | link | divided clock and link reset, for the register bridge |

@@ -15,10 +15,16 @@ has `slot_count` 0. From then on the counters run freely: `smp_stb` is high ever
 `smp_n` counts 0 to 15359 within the slot, `slot_start` is high with the strobe of sample 0, and
 `slot_count` increments at every slot start.
 
-The outputs `smp_stb_next`, `smp_n_next` and `slot_start_next` carry the same timing one cycle
-ahead. Each link side registers them, so its readers get a copy of the timing from a flip-flop
-beside them in the same cycle as the rest of the DSP domain. The simulation checks that a
-registered copy of the three equals the timing in every cycle after reset.
+The outputs `smp_stb_next`, `smp_n_next`, `slot_start_next`, `marker_wait_next` and
+`marker_in_next` carry the same timing one cycle ahead, from flip-flops. The scheduler forms them
+a second cycle ahead: it applies its step function once to its state, giving the next state, and
+once more to the next state, with the next cycle's decisions (first slot, relock end) taken from
+the next values of the frame state exactly as they are taken from the state itself. Each link
+side registers the outputs again, so its readers get a copy of the timing from a flip-flop beside
+them in the same cycle as the rest of the DSP domain, and only a route lies between the
+scheduler's register and the side's. No sample moves and no cycle is added. The simulation checks
+that a registered copy of all five equals the timing in every cycle after reset; the scheduler
+bench fails with the release flag's current value in place of its next value in the second step.
 
 The slot start, the last cycle of a slot and the release of the first slot are decoded from
 flags kept beside the counters (sample 0, sample 15359 and frame cycle `3 * RELEASE_SAMPLES - 1`),
