@@ -2087,10 +2087,10 @@ Resources
 =========
 
 The estimates are those of the requirements. The synthesized column comes from the synthesis of
-the release 1.0 RTL (netlist 0dcfa6dbb58d27e5, the RTL of commit f99385d) with ``synth_ecp5 -nowidelut``
+the release 1.0 RTL (netlist 5f6faa0173a496b2, the RTL of commit 196f12d) with ``synth_ecp5 -nowidelut``
 and every instance kept as its own module. The top level's clocks and resets add 269 LUTs. It
 counts a LUT4 once, a carry cell twice and a LUT RAM cell six times, the logic cells each takes
-once packed. The flat netlist of the same commit holds 65,811 LUTs (79% of 83,640), 54,931
+once packed. The flat netlist of the same commit holds 65,605 LUTs (78% of 83,640), 54,937
 flip-flops (66%), 200 of the 208 blocks and 134 of the 156 multipliers. The units hold 52 more
 blocks than estimated because the extractors, the FFT cores and the link decoders keep tables and
 histories in block RAM that would otherwise cost logic cells. DR-10 gives every extractor 8
@@ -2116,7 +2116,7 @@ that needs more than that must trade logic for RAM elsewhere.
      - 5,600
      - 8
      - 0
-     - 10,182 LUTs, 12 RAMs, 0 multipliers
+     - 10,184 LUTs, 12 RAMs, 0 multipliers
    * - Occasion extractor
      - 8
      - 14,400
@@ -2128,49 +2128,49 @@ that needs more than that must trade logic for RAM elsewhere.
      - 8,400
      - 28
      - 24
-     - 7,563 LUTs, 25 RAMs, 24 multipliers
+     - 7,547 LUTs, 25 RAMs, 24 multipliers
    * - Spectrum accumulator
      - 4
      - 3,600
      - 64
      - 0
-     - 6,864 LUTs, 64 RAMs, 0 multipliers
+     - 6,866 LUTs, 64 RAMs, 0 multipliers
    * - Correlation lane
      - 3
      - 10,200
      - 12
      - 36
-     - 8,754 LUTs, 15 RAMs, 42 multipliers
+     - 8,720 LUTs, 15 RAMs, 42 multipliers
    * - Window-selection and combining engine
      - 2
      - 5,200
      - 16
      - 4
-     - 11,215 LUTs, 20 RAMs, 4 multipliers
+     - 11,243 LUTs, 20 RAMs, 4 multipliers
    * - Host port
      - 1
      - 2,600
      - 6
      - 0
-     - 6,624 LUTs, 6 RAMs, 0 multipliers
+     - 6,628 LUTs, 6 RAMs, 0 multipliers
    * - HyperRAM capture
      - 1
      - 2,200
      - 4
      - 0
-     - 1,966 LUTs, 2 RAMs, 0 multipliers
+     - 1,967 LUTs, 2 RAMs, 0 multipliers
    * - Occasion scheduler and tables
      - 1
      - 1,200
      - 2
      - 0
-     - 1,107 LUTs, 0 RAMs, 0 multipliers
+     - 1,188 LUTs, 0 RAMs, 0 multipliers
    * - Total
      -
      - 53,400
      - 148
      - 112
-     - 67,800 LUTs, 200 RAMs, 134 multipliers
+     - 67,868 LUTs, 200 RAMs, 134 multipliers
 
 Throughput
 ==========
@@ -2477,17 +2477,17 @@ Open items
 The items below are known differences between this specification and the design as built, and
 parts that are not built yet.
 
-* The release 1.0 netlist (0dcfa6dbb58d27e5, commit f99385d) finished routing on all four
-  seeds. Seed 2 meets every clock, hold and crossing bound (DSP 100.22, host 131.96 MHz); the
-  committed seed 4 misses the RGMII receive clock (93.30 MHz), where one LUT of the frame
-  receiver's state decode lies at the far edge of the die; seed 1 misses the DSP clock (89.91 MHz)
-  on the scheduler's timing into a link side's copy, and seed 3 the host (119.65) and left link
-  (109.65) clocks. The fallback image misses the DSP clock on seed 2 (90.99 MHz, the same
-  scheduler path) and did not finish on seed 4. So no netlist meets the release bar of the
-  committed seed and one other yet. The netlist before it (2fa509c49ef8271f) met everything on
-  seed 3 only. After packing the image needs 83% of the logic cells, 96% of the block RAMs and
-  86% of the multipliers. On grade 7 the same netlist misses only the DSP clock on seed 2
-  (section `Grade-7 release`_).
+* The release 1.0 netlist (5f6faa0173a496b2, commit 196f12d) finished routing on all four
+  seeds. Seed 3 meets every clock, hold and crossing bound (DSP 99.99, host 134.46 MHz), and both
+  images are packed from seed 3; the committed seed 4 misses the host clock (124.91 MHz, the
+  host block's flash address into the flash read word) and the right link clock (119.12 MHz);
+  seed 1 misses the left link clock (112.97) and seed 2 the host clock (122.50). So no netlist
+  meets the release bar of the committed seed and one other yet. The netlists before it met
+  everything on one seed each (0dcfa6dbb58d27e5 on seed 2, 2fa509c49ef8271f on seed 3). After
+  packing the image needs 83% of the logic cells, 96% of the block RAMs and 86% of the
+  multipliers. On grade 7 this netlist misses the DSP, host and link clocks on both seeds; the
+  plan starts from 0dcfa6dbb58d27e5, which missed only the DSP clock on seed 2 (section
+  `Grade-7 release`_).
 * The combining loop alone on grade 8 reaches 124 to 138 MHz on four seeds, above the 123 MHz
   target, and has not been run alone on grade 7. The whole image on grade 7 is the starting point
   of section `Grade-7 release`_.

@@ -63,18 +63,19 @@ content of their inputs changes.
 ## Status
 
 The figures below come from the commits named with each, and every run has its record under
-`runs/`. Release 1.0 is not reached on the head (f99385d for the RTL). Its netlist
-0dcfa6dbb58d27e5 takes the read-side clear out of the asynchronous FIFO's `fetch` term, the
-fallback image's host limit of 2fa509c49ef8271f. All four grade-8 seeds finished routing
-(`runs/pnr-18-fifo-fetch`): seed 2 meets every clock, hold and crossing bound (DSP 100.22, host
-131.96 MHz), but the committed seed 4 misses the RGMII receive clock (93.30 MHz), seed 1 the DSP
-clock (89.91) and seed 3 the host and left link clocks (119.65, 109.65), so the bar of the
-committed seed and one other is open. No fallback seed of this netlist meets every clock (seed 2
-misses the DSP clock at 90.99, seed 4 was stopped unfinished), so its images are not built; the
-images of `runs/images-03-reset-start` come from the netlist before (2fa509c49ef8271f). The
-short set, the unit benches, the netlist smoke test, the four-state run, coverage and the full
-set at full length pass on f99385d. On grade 7 seed 2 misses only the DSP clock (81.87 MHz);
-the grade-7 plan is written, nothing of it built.
+`runs/`. Release 1.0 is not reached on the head (196f12d for the RTL). Its netlist
+5f6faa0173a496b2 forms the scheduler's timing for the link sides a second cycle ahead, forms the
+RGMII frame receiver's FIFO word in every cycle and gives the capture's busy and ready levels a
+third host-side stage, the limits of 0dcfa6dbb58d27e5. All four grade-8 seeds finished routing
+(`runs/pnr-20-timing-ahead`): seed 3 meets every clock, hold and crossing bound (DSP 99.99,
+host 134.46 MHz), but the committed seed 4 misses the host clock (124.91 MHz) and the right link
+clock (119.12), seed 1 the left link clock (112.97) and seed 2 the host clock (122.50), so the
+bar of the committed seed and one other is open. Both images are built from seed 3 of the
+working and the fallback netlist (`runs/images-04-timing-ahead`). The short set, the unit
+benches, the netlist smoke test, the four-state run, coverage and the full set at full length
+pass on 196f12d. On grade 7 both seeds of this netlist miss several clocks
+(`runs/pnr-21-grade7-timing-ahead`); the grade-7 plan starts from 0dcfa6dbb58d27e5, whose seed 2
+missed only the DSP clock (81.87 MHz), and nothing of it is built.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
@@ -82,7 +83,7 @@ the grade-7 plan is written, nothing of it built.
 | Detection of one user at -10 dB per antenna, delay within one sample, 10,752 occasions per delay set | 99% | all found at uniform delays and at 0, 64, 128 and 192, 95% lower bound 0.9997, met | `runs/stats-detection`, commit 088c9d4 |
 | Blanked edge windows, users at 0, 64, 128, 192 | delay within one sample | 100% with the coverage rule, 0 to 0.2% with the larger-set rule | `runs/stats-edges`, commit 088c9d4 |
 | Threshold by contributing antennas, four antennas lost | at most 1 in 1,000 per index | 9.8e-5 with the threshold of four, 2.7e-2 with the threshold of eight | `runs/stats-dropped`, commit 088c9d4 |
-| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 33 of 33 short cases pass, no listed miss: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets with a write in cycle 1, two DSP resets, two DSP PLL lock losses, host resets on the pins, in the gap, while a report crosses and with three frames held, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image, single errors injected, host resets on flagged reports after a DSP PLL lock loss, 8 dB noise steps on one and on all antennas, blanked edge windows, an antenna blanked for a slot with mask 0x7F, full-size read-out frames ahead of the reports | short set of commit f99385d (37 passed, 0 failed); `runs/top-11-flagged-host-resets`, `runs/top-07-review-cases`, `runs/top-08-report-resets`, `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio` |
+| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 33 of 33 short cases pass, no listed miss: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets with a write in cycle 1, two DSP resets, two DSP PLL lock losses, host resets on the pins, in the gap, while a report crosses and with three frames held, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image, single errors injected, host resets on flagged reports after a DSP PLL lock loss, 8 dB noise steps on one and on all antennas, blanked edge windows, an antenna blanked for a slot with mask 0x7F, full-size read-out frames ahead of the reports | short set of commit 196f12d (37 passed, 0 failed); `runs/top-11-flagged-host-resets`, `runs/top-07-review-cases`, `runs/top-08-report-resets`, `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio` |
 | Report latency in the top-level bench | 130.8 us (derived, 130.774 us with the FFT twiddle and NCO register cycles), 150 us (required) | worst 125.3 us with a 1,440-byte read-out frame timed just ahead of the reports of a slot with eight detections (TC-TOP-07), 5.4 us below the sum of the stages, mostly in the wait stage; 113.5 us with two roots, 109.7 us with capture running | `runs/top-07-review-cases`, commit c50a7c3; short set of commit 3294208 (clean-clone CI run) |
 | Loss of one antenna link | that antenna leaves from the next occasion, the others bit-exact, rejoin without reset | met for a corrupted lane, an early slot marker, an elastic FIFO underflow and overflow; fault slots compared on fields only | `runs/top-03-link-faults` |
 | Reset of each domain alone, access in the first cycle after | every report complete, one per occasion, no transfer accepted in reset | met for link left and right, DSP, host, RGMII receive and HyperRAM; each sweep writes into cycle 1 at its port (5 to 15 writes per case land there), placed from the release that the port sees, and reads the effect back in the DSP, host and RGMII receive blocks (the link and HyperRAM blocks hold read-only registers, so there the read shows that nothing changed) | `runs/top-08-report-resets`, commit b1ddd1d |
@@ -92,20 +93,20 @@ the grade-7 plan is written, nothing of it built.
 | HyperRAM capture of one occasion on eight antennas | 92.16 MB/s, about 87 ms | two slots (92,160 bytes) read back byte for byte; the 174-slot full-set case (87.0 ms) passes with read-outs at both ends and across a slot boundary; write rate derived 188.2 MB/s with every latency doubled, 189.9 MB/s over eight bursts in the unit bench | `runs/capture-01-first-runs`, `runs/capture-02-full-capacity` (commit 3f0b4cf), `runs/hram-01-controller` |
 | HyperRAM read capture | read data sampled half a beat from RWDS at every edge position that calibration finds, with the taps 20% off | reads on the HyperRAM clock or its 90 degree copy through a DCSC; budget margin 0.87 to 1.00 ns with the device figures assumed; 17 calibration cases pass, DQ 2.0 ns late fails calibration and sets HRAM_STATUS bit 2 | `runs/hram-02-read-capture`, commits e8cd024, abcecb7 |
 | Fallback image and update | start the working image only after a complete update | met in the flash bench (update interrupted after each step, five corrupted records) and at the top level (update through host frames, fallback region refused); no device boot run | `runs/flash-01-controller` |
-| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 1 to 4 of netlist 0dcfa6dbb58d27e5, seed 3 of netlist 2fa509c49ef8271f, seeds 1 and 4 of aa416aeb4a20ea63 and seeds 1 to 4 of f5ba5c79b045fa9f route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-18-fifo-fetch`, `runs/pnr-17-reset-start`, `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus` |
+| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 1 to 4 of netlists 5f6faa0173a496b2 and 0dcfa6dbb58d27e5, seed 3 of netlist 2fa509c49ef8271f, seeds 1 and 4 of aa416aeb4a20ea63 and seeds 1 to 4 of f5ba5c79b045fa9f route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-20-timing-ahead`, `runs/pnr-18-fifo-fetch`, `runs/pnr-17-reset-start`, `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus` |
 | Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | 130.0, 136.0, 124.4 and 138.2 MHz on four seeds (f2b2dd0); with the window selection's squares in DSP blocks the whole loop reaches 130.46 and 132.84 MHz on seeds 1 and 2 (017baf8), met | `runs/ooc-01-combining-loop` |
 | Other units alone, grade 8 | a third above their clock | met in the records: the register bus at commit 6796e6a reaches 171.4, 170.2, 168.9 and 168.9 MHz on the host clock on seeds 1 to 4 and at least 178.9 on the RGMII receive clock (166.3 on seed 4 at e66db73); the extractor 135.37 MHz (d608e55, 127.28 before), window selection 182.02 (017baf8, 171.56 before), the flash controller 179.66 (75dc092), the HyperRAM controller with its pins 147.84 and 158.88 (abcecb7), the correlation engine 157.51 (6bf6280) | `runs/ooc-09-host-bus-register-pipeline`, `runs/ooc-08-host-bus-third`, `runs/ooc-08-extractor-dsp-blocks`, `runs/ooc-08-window-select-squares`, `runs/flash-02-poll-limit`, `runs/hram-02-read-capture`, `runs/ooc-07-routed-path-fixes` and earlier `runs/ooc-*` |
-| Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 67,800 LUTs, 200 RAMs, 134 multipliers; flat netlist 65,811 LUTs (79%) | `utilization.md` of `make synth`, netlist 0dcfa6dbb58d27e5 (RTL of commit f99385d) |
-| Line coverage of the RTL by the top-level bench | 90% | 94.9% (5,034 of 5,305 lines) on the short set of the RTL of f99385d, every folder at 90% or above | `runs/top-18-coverage` |
-| Four-state run after reset | no unknown control output | all 23 control outputs known from 40 to 50 us on the synthesized netlist with 44,797 of 54,931 flip-flops starting unknown, 24 passed, the mutant fails; the RTL is refused by Icarus (known issue 11) | `runs/four-state-05-fifo-fetch`, netlist 0dcfa6dbb58d27e5 |
-| Netlist smoke test | the shortest case passes on the synthesized netlist | `blanked_antenna`: 16 of 16 report frames equal, worst latency 106.406 us as in the RTL | `runs/netlist-05-fifo-fetch`, netlist 0dcfa6dbb58d27e5 |
-| Both bitstreams and the flash image | both images pack, fallback boots the working image | not built on the head's netlist 0dcfa6dbb58d27e5 (f99385d), whose committed seed misses the RGMII receive clock and whose fallback seeds 2 and 4 miss the DSP clock or did not finish (`runs/pnr-18-fifo-fetch`); met on netlist 2fa509c49ef8271f (a0358a5) with the working image of seed 3 and the fallback image of seed 2, since the committed seed 4 did not finish (working) or missed the host clock (fallback): both meet every clock, the fallback boots 0x290000, the record's CRC matches, four mutants caught, 5 passed, 0 failed; on b23737dd735c8f24 (2695d7b) both on seed 4 | `runs/images-03-reset-start`, `runs/images-02-release` |
-| Full set at full length | the stated rates | the 174-slot capture case and the six longer cases pass at full length on f99385d: 8,017,920 sweep bytes equal at the read-out, every link counter of the eight antennas 0 at the end, one report per occasion over 524 slots (17,476 checks, 11,159 s) | `runs/top-19-full-set`, `runs/top-13-capture-sweep` |
+| Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 67,868 LUTs, 200 RAMs, 134 multipliers; flat netlist 65,605 LUTs (78%) | `utilization.md` of `make synth`, netlist 5f6faa0173a496b2 (RTL of commit 196f12d) |
+| Line coverage of the RTL by the top-level bench | 90% | 95.1% (5,054 of 5,317 lines) on the short set of the RTL of 196f12d, every folder at 90% or above | `runs/top-20-coverage` |
+| Four-state run after reset | no unknown control output | all 23 control outputs known from 40 to 50 us on the synthesized netlist with 44,797 of 54,937 flip-flops starting unknown, 24 passed, the mutant fails; the RTL is refused by Icarus (known issue 11) | `runs/four-state-06-timing-ahead`, netlist 5f6faa0173a496b2 |
+| Netlist smoke test | the shortest case passes on the synthesized netlist | `blanked_antenna`: 16 of 16 report frames equal, worst latency 106.406 us as in the RTL | `runs/netlist-06-timing-ahead`, netlist 5f6faa0173a496b2 |
+| Both bitstreams and the flash image | both images pack, fallback boots the working image | met on the head's netlist 5f6faa0173a496b2 (196f12d) with the working and the fallback image of seed 3, since the committed seed 4 misses the host and right link clocks (working) or the DSP and right link clocks (fallback): both meet every clock, hold and crossing bound, the fallback boots 0x290000, the record's CRC matches, four mutants caught, 5 passed, 0 failed; `make images` itself routes both on seed 4 and fails on this netlist | `runs/images-04-timing-ahead`, `runs/images-03-reset-start` |
+| Full set at full length | the stated rates | the 174-slot capture case and the six longer cases pass at full length on 196f12d: 8,017,920 sweep bytes equal at the read-out, every link counter of the eight antennas 0 at the end, one report per occasion over 524 slots (17,476 checks, 10,856 s) | `runs/top-21-full-set`, `runs/top-13-capture-sweep` |
 | Planted bugs | at least three, one in constraints or flow settings, each caught | 7 live rows caught, among them a clock crossing (M008), a reset (M005), a latency stage (M009) and an I/O setting (M007); M004 and M006 shown equivalent and kept listed | `runs/mutation-01-area-rows`, clean-clone CI run of commit 3294208 (11 passed, 0 failed, 17.5 minutes) |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification | `make model`, `doc/report_protocol_check.rst`, commit 5d2ca69 |
-| Whole image, logic cells after packing | about 64% (estimate) | 83% (70,122 of 83,640), flip-flops 65% (54,931), block RAMs 96% (200 of 208), multipliers 86% (134 of 156), both DCSCs | `runs/pnr-18-fifo-fetch`, seed 4 |
-| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | netlist 0dcfa6dbb58d27e5 (f99385d), all four seeds routed, hold and every crossing met on each: seed 2 meets everything, DSP 100.22 MHz (target 92.17), host 131.96 (125), left link 142.31 (120), right link 143.31 (120), RGMII receive 171.41 (125), HyperRAM 150.63 (100), configuration packed; committed seed 4 misses the RGMII receive clock (93.30) on one far-placed LUT of the frame receiver, seed 1 the DSP clock (89.91) on the scheduler's timing into the left side's copy, seed 3 the host (119.65) and left link (109.65) clocks; not met. Netlist 2fa509c49ef8271f (a0358a5): seed 3 meets everything, seeds 4, 1 and 2 stopped unfinished. Netlist aa416aeb4a20ea63 (a5c9402): seed 1 meets everything, seed 4 misses the host clock (118.29) | `runs/pnr-18-fifo-fetch`, `runs/pnr-17-reset-start`, `runs/pnr-15-host-clock` |
-| Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | netlist 0dcfa6dbb58d27e5 (f99385d), seed 2: DSP 81.87 MHz missed on the scheduler's timing into the left side's copy; host 129.82, left link 120.88, right link 122.61, RGMII receive 156.03, HyperRAM 124.88 met; hold and every crossing met. Seed 1 misses DSP (81.43), host (112.41), left (115.29) and right (113.92), and its host reset into the RGMII receive side's reset synchronizer takes 8.21 ns against 8.00. Register-bus netlist f5ba5c79b045fa9f seed 2: DSP 93.55 met, host 101.20, left 116.59, right 118.06 missed; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-19-grade7-fifo-fetch`, `runs/pnr-16-grade7-register-bus` |
+| Whole image, logic cells after packing | about 64% (estimate) | 83% (69,916 of 83,640), flip-flops 65% (54,937), block RAMs 96% (200 of 208), multipliers 86% (134 of 156), both DCSCs | `runs/pnr-20-timing-ahead`, seed 4 |
+| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | netlist 5f6faa0173a496b2 (196f12d), all four seeds routed, hold and every crossing met on each: seed 3 meets everything, DSP 99.99 MHz (target 92.17), host 134.46 (125), left link 132.03 (120), right link 130.28 (120), RGMII receive 146.99 (125), HyperRAM 141.86 (100), configuration packed as the working image; committed seed 4 misses the host clock (124.91, the host block's flash address into the flash read word) and the right link clock (119.12), seed 1 the left link clock (112.97), seed 2 the host clock (122.50); not met. Netlist 0dcfa6dbb58d27e5 (f99385d): seed 2 meets everything, seed 4 misses the RGMII receive clock (93.30). Netlist 2fa509c49ef8271f (a0358a5): seed 3 meets everything, seeds 4, 1 and 2 stopped unfinished | `runs/pnr-20-timing-ahead`, `runs/pnr-18-fifo-fetch`, `runs/pnr-17-reset-start` |
+| Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | netlist 5f6faa0173a496b2 (196f12d): seed 1 misses DSP (82.22), host (107.50), left (101.79) and right (116.16) and two crossings (host to RGMII receive 9.48 ns of 8.00, left link to DSP 8.45 of 8.33), seed 2 misses DSP (83.10), host (102.08), left (101.00), right (110.47) and RGMII receive (121.67). Netlist 0dcfa6dbb58d27e5 (f99385d), the plan's starting point, seed 2: DSP 81.87 MHz missed on the scheduler's timing into the left side's copy; host 129.82, left link 120.88, right link 122.61, RGMII receive 156.03, HyperRAM 124.88 met; hold and every crossing met. Seed 1 misses DSP (81.43), host (112.41), left (115.29) and right (113.92), and its host reset into the RGMII receive side's reset synchronizer takes 8.21 ns against 8.00. Register-bus netlist f5ba5c79b045fa9f seed 2: DSP 93.55 met, host 101.20, left 116.59, right 118.06 missed; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-21-grade7-timing-ahead`, `runs/pnr-19-grade7-fifo-fetch`, `runs/pnr-16-grade7-register-bus` |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
 image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208, 15.5 minutes for 717b77b, 21.5 minutes for 7185895, 18.4 minutes for d3744ce, about 20 minutes for 7a4d34d and 16.8 minutes for 61faa2a (11 passed, 0 failed each) on this machine while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
@@ -116,27 +117,28 @@ Each item is open and has its reason. The specification lists the open items of 
 its section Open items, and the review table gives the state of every finding.
 
 1. **No netlist meets every clock on the committed seed and one other.** The head's netlist
-   0dcfa6dbb58d27e5 (f99385d) routed on all four seeds (`runs/pnr-18-fifo-fetch`). Seed 2 meets
-   everything (DSP 100.22, host 131.96 MHz). The committed seed 4 misses the RGMII receive clock
-   at 93.30 MHz: the frame receiver's state decode reaches the clock enable of its FIFO data
-   register through six LUTs, one of which lies at tile (4,43) while the others sit near (42,8),
-   so the path crosses the die twice (1.29 ns logic, 9.42 ns routing). Seed 1 misses the DSP clock
-   (89.91 MHz) from the scheduler's sampling state through its next-value logic into the left link
-   side's copy of the slot start (1.65, 9.47 ns); the same path limited seed 3 of
-   2fa509c49ef8271f (into the right side), the fallback image's seed 2 (90.99 MHz) and grade-7
-   seed 2 (81.87 MHz). Seed 3 misses the host clock (119.65 MHz, the capture's synchronized ready
-   flag into the transmitter's frame word count, 0.94, 7.42 ns) and the left link clock (109.65
-   MHz, deskew front into the elastic FIFO write, 1.65, 7.47 ns). The changes that follow from
-   these paths are reasoned, not built: form the scheduler's timing a second cycle ahead so that
-   each side's copy starts from a register beside the scheduler; register the receiver's FIFO data
-   enable; and a region for the frame receiver near its pins. Netlist 2fa509c49ef8271f (a0358a5)
-   met everything on seed 3 only, with the other three seeds unfinished
-   (`runs/pnr-17-reset-start`); aa416aeb4a20ea63 (a5c9402) met everything on seed 1 and missed
-   the host clock on seed 4 (`runs/pnr-15-host-clock`); f5ba5c79b045fa9f (6796e6a) met
-   everything on seed 1 only (`runs/pnr-14-register-bus`). The HyperRAM clock ranges from 112 to
-   155 MHz over the routed seeds.
-2. **Router1 takes one and a half to five hours per seed.** On 0dcfa6dbb58d27e5 the four seeds
-   needed 5,248 to 13,283 s with up to eight placement runs and the simulations on the machine.
+   5f6faa0173a496b2 (196f12d) routed on all four seeds (`runs/pnr-20-timing-ahead`). Seed 3
+   meets everything (DSP 99.99, host 134.46 MHz). The committed seed 4 misses the host clock at
+   124.91 MHz (the host block's flash address into the flash controller's read word, 2.02 ns
+   logic, 5.99 ns routing, 0.09 ns over) and the right link clock at 119.12 MHz (an aligner's
+   character choice into a decoder's result, 2.02, 6.38). Seed 1 misses the left link clock
+   (112.97, an aligner's window into its character choice, 1.84, 7.02) and seed 2 the host clock
+   (122.50, the lost-report unit's formed flag into its cursor slot, 1.84, 6.33). These paths met
+   on other seeds and on 0dcfa6dbb58d27e5; routing makes three quarters of each. The three
+   changes of 196f12d removed the RGMII receive limit (93.30 MHz on seed 4 of 0dcfa6dbb58d27e5,
+   now 133 to 160 on all seeds) and the DSP miss (89.91 on seed 1, now 93.84 to 100.55). The
+   new register of the scheduler's timing limits the DSP clock on seeds 3 and 4 (frame cycle
+   count through the release decode and both timing steps, 2.97 to 3.44 ns logic): it sits
+   between the two link sides it feeds, and setting the release flag a further cycle ahead would
+   take the 20-bit compare off that path (reasoned, not built). The link aligners and the
+   flash read word are the next paths to pipeline or place. Netlist 0dcfa6dbb58d27e5 (f99385d)
+   met everything on seed 2 only (`runs/pnr-18-fifo-fetch`); 2fa509c49ef8271f (a0358a5) on seed
+   3 only (`runs/pnr-17-reset-start`); aa416aeb4a20ea63 (a5c9402) on seed 1 only
+   (`runs/pnr-15-host-clock`). The HyperRAM clock ranges from 112 to 155 MHz over the routed
+   seeds.
+2. **Router1 takes one and a half to five hours per seed.** On 5f6faa0173a496b2 the four seeds
+   needed 4,375 to 11,887 s, on 0dcfa6dbb58d27e5 5,248 to 13,283 s, each with up to eight
+   placement runs and the simulations on the machine.
    On 2fa509c49ef8271f seed 3 needed 17,389 s, and seeds 1, 2 and 4 were stopped after about
    18,000 s in congestion tails of 186 to 3,712 arcs; router1 does not say where its open arcs
    lie. A router2 run of seed 4 of 0dcfa6dbb58d27e5 was stopped after six iterations with 29,398
@@ -166,14 +168,13 @@ its section Open items, and the review table gives the state of every finding.
    a delay line shorter than 2.5 ns (only the CR0 read-back catches a setting that fails), and a
    recalibration that fails after start-up keeps serving reads with bit 2 of `HRAM_STATUS` set.
    Both DCSCs of the device are now used.
-5. **No images of the head's netlist.** On 0dcfa6dbb58d27e5 the committed seed 4 misses the
-   RGMII receive clock, the fallback image misses the DSP clock on seed 2 (90.99 MHz) and was
-   stopped unfinished on seed 4 with 55,728 arcs open after 13,688 s, so `make images` was not
-   run. The images of `runs/images-03-reset-start` are those of 2fa509c49ef8271f, from its seed
-   3 (working) and seed 2 (fallback), since its seed 4 did not finish (working) or missed the host
-   clock (fallback). `make images` now takes the working image from the committed seed's route
-   of `make pnr-seeds` when that route is done; this was not run, since no such route meets
-   every clock.
+5. **The images come from seed 3, not from the committed seed.** On 5f6faa0173a496b2 the
+   committed seed 4 misses the host and right link clocks (working) and the DSP (86.41 MHz, the
+   DSP register block's address across the die, 10.10 ns of routing) and right link clocks
+   (fallback); fallback seed 1 misses the DSP clock (89.21) and fallback seed 2 was stopped with
+   6,692 arcs open after 14,933 s. `runs/images-04-timing-ahead` packs and checks the working and
+   the fallback image of seed 3, both of which meet every clock; `make images` itself routes both
+   on seed 4 and fails on this netlist.
 6. **Capture length.** CAP-FN-02 limits a capture to 174 slots (87.0 ms, 8,017,920 bytes), the
    requirements' figure, although the part holds 182 slots (91.0 ms). The specification records
    both and the arithmetic. Read-out packs one byte per host cycle, about 30 µs per 1,440-byte
@@ -227,16 +228,19 @@ its section Open items, and the review table gives the state of every finding.
     uses the synthesized netlist with a flip-flop model that has no start value
     (`runs/four-state-01-netlist`). The unit benches do not write coverage. The netlist model takes about 100 CPU minutes to compile, so the smoke test stays
     outside CI.
-12. **Grade 7 is planned, not built.** Netlist 0dcfa6dbb58d27e5 (f99385d) routed on grade 7 misses
-    only the DSP clock on seed 2 (81.87 MHz, the scheduler's timing into the left side's copy,
-    2.12 ns logic and 10.09 ns routing), with the host (129.82), link (120.88, 122.61), RGMII
-    receive and HyperRAM clocks met, hold and every crossing met; the link clocks have 0.7% and
-    2.2% to spare. Seed 1 misses the DSP (81.43), host (112.41), left (115.29) and right (113.92)
-    clocks, and its host reset reaches the RGMII receive side's reset synchronizer in 8.21 ns
-    against the bound of 8.00 (`runs/pnr-19-grade7-fifo-fetch`). The register-bus netlist
-    f5ba5c79b045fa9f met the DSP clock on seed 2 (93.55 MHz) and missed host and both links
-    (`runs/pnr-16-grade7-register-bus`). *PRACH receiver specification*, section Grade-7 release,
-    plans the changes with their latency and growth; none is built.
+12. **Grade 7 is planned, not built.** Netlist 5f6faa0173a496b2 (196f12d) misses the DSP,
+    host and both link clocks on both grade-7 seeds, seed 2 also the RGMII receive clock, and
+    seed 1 two crossings (host to RGMII receive 9.48 ns against 8.00, left link to DSP 8.45
+    against 8.33) (`runs/pnr-21-grade7-timing-ahead`). The plan starts from 0dcfa6dbb58d27e5
+    (f99385d), whose seed 2 missed only the DSP clock (81.87 MHz, the scheduler's timing into the
+    left side's copy), with the host (129.82), link (120.88, 122.61), RGMII receive and HyperRAM
+    clocks, hold and every crossing met; its seed 1 missed the DSP (81.43), host (112.41), left
+    (115.29) and right (113.92) clocks and a host reset path into the RGMII receive side's reset
+    synchronizer (8.21 ns against 8.00) (`runs/pnr-19-grade7-fifo-fetch`). The register-bus
+    netlist f5ba5c79b045fa9f met the DSP clock on seed 2 (93.55 MHz) and missed host and both
+    links (`runs/pnr-16-grade7-register-bus`). *PRACH receiver specification*, section Grade-7
+    release, plans the changes with their latency and growth; of them, only the scheduler's
+    timing is built.
 13. **Assumptions not checked on hardware:** the bit order of IDDRX2F and IDDRX1F outputs, the
     eye centre found by lane training without jitter, bank 8 at 3.3 V, the RGMII receive clock
     insertion delay (2.2 ns) that the receive input delay cancels, the DCSC switching and
@@ -264,7 +268,11 @@ its section Open items, and the review table gives the state of every finding.
     while a flagged report is formed. The Murphi cycle model of the report hand-off does not
     contain the register slice. The FFT twiddle operand copies and each link side's copy of the
     scheduler timing stay apart only because read_slang passes `keep` from a process to its
-    flip-flops, and no check counts them. The asynchronous FIFOs' registered full and empty
+    flip-flops, and no check counts them. The scheduler's timing formed a second cycle ahead is
+    checked against its own timing in every cycle, and the scheduler bench fails with the release
+    flag's current value in the second step; with the relock flag's current value in place of its
+    next value the bench still passes, since the two differ only when a misplaced pulse arrives in
+    the cycle before a slot's last cycle, which no case places there. The asynchronous FIFOs' registered full and empty
     flags rest on a simulation assertion in every bench that runs a FIFO, not on a proof. The
     extractor's half-band centre fetch has no slack left, so any further cycle between its pair
     steps and the accumulation must move the fetch with it. Two branches of `lost_reports` are reached by neither the
