@@ -158,15 +158,15 @@ periods after its nominal time at the pins, so it is expected at ``smp_n`` = 152
 before. A marker that arrives more than 31 sample periods (1.009 µs) before or after that
 instant is outside the window, and the antenna does not join at that slot.
 
-The depth follows from the release delay. A sample waits 92 periods, less the 6 of the link
-pipeline, less the marker's offset inside its window (up to 31 either way). Within a frame the
+The depth follows from the release delay. A sample waits 92 periods, less the 6 to 7 of the
+link pipeline, less the marker's offset inside its window (up to 31 either way). Within a frame the
 samples arrive up to 3.8 periods early or 2.6 periods late against their nominal times, and the
-fill keeps every frame within one character (0.7 periods). The FIFO therefore holds between 51
-and 122 samples, which leaves 51 entries of margin against running dry and 134 against
+fill keeps every frame within one character (0.7 periods). The FIFO therefore holds between 50
+and 122 samples, which leaves 50 entries of margin against running dry and 134 against
 overflow.
 
 The DSP domain reads at fixed instants, so the level follows the frames' own timing and not the
-marker's. A sample of an on-time antenna waits 86 periods in the FIFO. An antenna whose frames
+marker's. A sample of an on-time antenna waits 85 to 86 periods in the FIFO. An antenna whose frames
 fall more than about 86 periods (2.8 µs) behind their nominal times therefore runs its FIFO dry,
 and one whose frames run more than about 170 periods (5.5 µs) ahead overflows it, give or take
 the 4 periods of spread within a frame. Neither happens while the radio head keeps every frame

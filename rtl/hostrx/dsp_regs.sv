@@ -51,7 +51,9 @@ module dsp_regs (
 
   source_t    source;
   logic [9:2] address;
+  logic [5:0] address_local;   // address bits 8 and 6 to 2
   logic [5:0] word;
+  logic [4:0] word_local;
   logic       local_word;
   logic [31:0] local_rdata;
 
@@ -62,7 +64,15 @@ module dsp_regs (
   // read data and the local words, and the selected word.
   always_ff @(posedge clk) address <= reg_address[9:2];
 
-  assign word = address[7:2];
+  // A second copy selects the local words
+  // The first copy drives the address ports of the three blocks and the block decode; the select
+  // of the local words is wide, and with one copy the placer had to pull the register between
+  // both. The process carries keep, because Yosys otherwise merges the two copies.
+  (* keep *)
+  always_ff @(posedge clk) address_local <= {reg_address[8], reg_address[6:2]};
+
+  assign word       = address[7:2];
+  assign word_local = address_local[4:0];
 
   // Decode the block of the address
   // The scheduler port has 16 words, so the words from 0x1040 and the
@@ -134,14 +144,15 @@ module dsp_regs (
     link_marker_q        <= link_marker;
   end
 
-  assign link_word = word[3] ? link_marker_q[word[2:0]] : link_underflow_q[word[2:0]];
+  assign link_word = word_local[3] ? link_marker_q[word_local[2:0]]
+                                   : link_underflow_q[word_local[2:0]];
 
   always_comb begin
-    if (address[8]) begin
-      local_rdata = word[4] ? {16'd0, link_word}
-                            : {12'd0, reports_held_q, report_refused_q, report_malformed_q};
+    if (address_local[5]) begin
+      local_rdata = word_local[4] ? {16'd0, link_word}
+                                  : {12'd0, reports_held_q, report_refused_q, report_malformed_q};
     end else begin
-      unique case (word[1:0])
+      unique case (word_local[1:0])
         2'd0:    local_rdata = slot_count_q;
         2'd1:    local_rdata = {generation_buffer1_q, generation_buffer0_q};
         2'd2:    local_rdata = {24'd0, joined_q};

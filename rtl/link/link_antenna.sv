@@ -43,10 +43,10 @@ module link_antenna #(
   localparam int TAG_W   = 1 + 7 + 7;
   localparam int ENTRY_W = 1 + TAG_W + 24;
 
-  logic [1:0]         full, pop, pop_issued;
+  logic [1:0]         full, pop, pop_issued, pop_late;
   logic               settled;
   logic [ENTRY_W-1:0] front [2];
-  logic [1:0]         front_valid, front_marker;
+  logic [1:0]         front_valid, front_valid_q, front_steady, front_marker;
   logic               tags_equal, mismatch;
 
   logic [1:0]         crc_run [2];
@@ -81,8 +81,31 @@ module link_antenna #(
     assign crc_run_limit[l] = crc_run[l] == 2'(CRC_LIMIT);
   end
 
-  assign tags_equal = front[0][TAG_W+23:24] == front[1][TAG_W+23:24];
-  assign mismatch   = running && settled && !phase && &front_valid && !tags_equal;
+  // Compare the tags into a register
+  // A front is steady when it was valid in the cycle before and no pop reached its buffer then,
+  // so it was not loaded and the registered compare belongs to it.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tags_equal    <= 1'b0;
+      front_valid_q <= '0;
+      pop_late      <= '0;
+    end else begin
+      tags_equal    <= front[0][TAG_W+23:24] == front[1][TAG_W+23:24];
+      front_valid_q <= front_valid;
+      pop_late      <= pop_issued;
+    end
+  end
+
+  assign front_steady = front_valid & front_valid_q & ~pop_late;
+  assign mismatch     = running && settled && !phase && &front_steady && !tags_equal;
+
+`ifndef SYNTHESIS
+  // Check that every choice on the registered compare sees the fronts that it was formed from
+  always_ff @(posedge clk)
+    if (!rst && settled && &front_steady)
+      assert (tags_equal == (front[0][TAG_W+23:24] == front[1][TAG_W+23:24]))
+        else $error("link_antenna: registered tag compare %b differs from the fronts", tags_equal);
+`endif
   assign ready      = &trained;
 
   // Register the reasons to stop writing
@@ -121,9 +144,10 @@ module link_antenna #(
   // Pair the lanes and choose what to write
   // The pops are registered before they reach the deskew buffers, which keeps the tag compare
   // and the choice off the buffers' load logic. A front popped in the last cycle is not
-  // reloaded yet, so no choice is made in the cycle after a pop. A pair then takes four
-  // cycles, against 7.5 cycles per sample on each lane.
-  assign settled = pop_issued == '0;
+  // reloaded yet, and the tag compare of a front reloaded in the last cycle is not registered
+  // yet, so no choice is made in the two cycles after a pop. A pair then takes six cycles,
+  // against 7.5 cycles per sample on each lane.
+  assign settled = pop_issued == '0 && pop_late == '0;
 
   always_comb begin
     pop        = '0;
@@ -137,7 +161,7 @@ module link_antenna #(
           data_word  = {2'b00, front[1][23:0]};
         end
       end else if (running) begin
-        if (&front_valid && tags_equal) begin
+        if (&front_steady && tags_equal) begin
           pop[0]     = 1'b1;
           write_data = 1'b1;
           data_word  = {1'b0, front_marker[0], front[0][23:0]};

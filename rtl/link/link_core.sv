@@ -51,10 +51,22 @@ module link_core #(
     .trained(lane_trained), .tap(lane_tap), .eye(lane_eye), .attempts(side_attempts)
   );
 
+  // Carry each lane's bits from its gearing cell to the aligner through two registers
+  // The first fabric register after an IDDRX2F is placed by the pin. When that register fed the
+  // aligner's window and comma search, the search started with a route across the die. The first
+  // register here stays by the pin and feeds only the second, which the placer is free to put
+  // beside the search. Every lane takes the same two cycles.
+  logic [7:0][3:0] lane_bits_pin, lane_bits_q;
+
+  always_ff @(posedge clk) begin
+    lane_bits_pin <= lane_bits;
+    lane_bits_q   <= lane_bits_pin;
+  end
+
   // Align the characters of each lane
   for (genvar l = 0; l < 8; l++) begin : g_align
     link_align align (
-      .clk(clk), .rst(rst), .in_bits(lane_bits[l]), .unlock(unlock[l]),
+      .clk(clk), .rst(rst), .in_bits(lane_bits_q[l]), .unlock(unlock[l]),
       .out_valid(char_valid[l]), .out_code(char_code[l]), .out_first(char_first[l]),
       .locked(lane_locked[l]), .comma_err(comma_err[l])
     );

@@ -218,9 +218,15 @@ module link_decode #(
     end
   end else begin : g_logic
     // Register the codes and decode them in logic
+    // The reset keeps synthesis from merging this register into the address of the ROM that it
+    // makes of the decode: a merged read port is mapped with its register after the table, which
+    // puts the whole decode behind the aligner's position multiplexer in one cycle.
     logic [1:0][9:0] code_q;
 
-    always_ff @(posedge clk) code_q <= in_code;
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) code_q <= '0;
+      else     code_q <= in_code;
+    end
 
     for (genvar l = 0; l < 2; l++) begin : g_pick
       logic [14:0] result;

@@ -102,10 +102,49 @@ module occasion_sched
 
   // A pulse is on time when the boundary it marks is within the tolerance
   // of the running frame boundary, which follows the detecting cycle.
-  assign on_time = frame_cycle >= 20'(FRAME_CYCLES - 1 - SYNC_TOLERANCE)
-                || frame_cycle < 20'(SYNC_TOLERANCE);
-  assign near_candidate = (frame_cycle >= candidate ? frame_cycle - candidate : candidate - frame_cycle)
-                          <= 20'(SYNC_TOLERANCE);
+  function automatic logic on_time_at(input logic [19:0] cycle);
+    return cycle >= 20'(FRAME_CYCLES - 1 - SYNC_TOLERANCE) || cycle < 20'(SYNC_TOLERANCE);
+  endfunction
+
+  function automatic logic near_at(input logic [19:0] cycle, input logic [19:0] mark);
+    return (cycle >= mark ? cycle - mark : mark - cycle) <= 20'(SYNC_TOLERANCE);
+  endfunction
+
+  // The release flag's compare, applied to the frame cycle a cycle before the release flag
+  function automatic logic release_at(input logic [19:0] cycle);
+    return RELEASE_CYCLES == 1 ? cycle == 20'(FRAME_CYCLES - 1) : cycle == 20'(RELEASE_CYCLES - 2);
+  endfunction
+
+  // Form the frame-cycle compares a cycle ahead
+  // The compares of the frame cycle with the tolerance window, the candidate and the release
+  // cycle are taken from the next values of the frame cycle and the candidate, so each register
+  // equals its compare of the current values. Their carry chains then end at flip-flops instead
+  // of running into the next-state logic and on to the timing sent to the link sides.
+  logic [19:0] frame_cycle_next, candidate_next;
+  logic        release_soon;
+
+  always_comb begin
+    frame_cycle_next = frame_cycle;
+    candidate_next   = candidate;
+    if (!running) begin
+      if (sync_pulse) frame_cycle_next = '0;
+    end else begin
+      frame_cycle_next = frame_cycle == 20'(FRAME_CYCLES - 1) ? '0 : frame_cycle + 20'd1;
+      if (sync_pulse && !on_time) candidate_next = frame_cycle;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      on_time        <= on_time_at('0);
+      near_candidate <= near_at('0, '0);
+      release_soon   <= release_at('0);
+    end else begin
+      on_time        <= on_time_at(frame_cycle_next);
+      near_candidate <= near_at(frame_cycle_next, candidate_next);
+      release_soon   <= release_at(frame_cycle_next);
+    end
+  end
 
   // Mark the cycle before each slot start, where the active copy is loaded
   assign slot_last_cycle = sampling && phase == 2'd2 && smp_n_last;
@@ -178,8 +217,7 @@ module occasion_sched
         release_cycle_next = RELEASE_CYCLES == 1;
       end
     end else begin
-      release_cycle_next = RELEASE_CYCLES == 1 ? frame_cycle == 20'(FRAME_CYCLES - 1)
-                                               : frame_cycle == 20'(RELEASE_CYCLES - 2);
+      release_cycle_next = release_soon;
       // Finish the current slot, then wait for the next pulse
       if (sync_pulse && !on_time && candidate_valid && near_candidate) relock_pending_next = 1'b1;
       if (relock_done) begin
@@ -246,11 +284,9 @@ module occasion_sched
       relock_pending <= relock_pending_next;
       release_cycle  <= release_cycle_next;
 
-      if (!running) begin
-        if (sync_pulse) frame_cycle <= '0;
-      end else begin
-        frame_cycle <= frame_cycle == 20'(FRAME_CYCLES - 1) ? '0 : frame_cycle + 20'd1;
+      frame_cycle    <= frame_cycle_next;
 
+      if (running) begin
         if (first_slot) frame_slot <= '0;
 
         if (slot_last_cycle) begin
@@ -304,6 +340,10 @@ module occasion_sched
       assert (release_cycle == (frame_cycle == 20'(RELEASE_CYCLES - 1)))
         else $error("occasion_sched: release flag %b with frame cycle %0d", release_cycle,
                     frame_cycle);
+      assert (on_time == on_time_at(frame_cycle) && near_candidate == near_at(frame_cycle, candidate)
+              && release_soon == release_at(frame_cycle))
+        else $error("occasion_sched: frame-cycle compares %b %b %b formed ahead differ at frame cycle %0d",
+                    on_time, near_candidate, release_soon, frame_cycle);
       assert (smp_stb_ahead == smp_stb && smp_n_ahead == smp_n && slot_start_ahead == slot_start)
         else $error("occasion_sched: timing sent ahead %b %0d %b, now %b %0d %b", smp_stb_ahead,
                     smp_n_ahead, slot_start_ahead, smp_stb, smp_n, slot_start);

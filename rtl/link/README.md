@@ -75,16 +75,27 @@ the run, at least 29 taps in every bench case.
   character, since that sample reaches the writer four cycles after the error.
 * The training sequencer registers the lane lock and error states before it uses them, because
   the aligners lie along the side's pins. The lock wait and the check window move by one cycle.
-* The writer registers its pops into the deskew buffers and chooses only when no pop is in
-  flight, so a sample pair takes four cycles against 7.5 per sample on a lane. This keeps the tag
-  compare and the choice off the buffers' load logic. The marker flag of a sample is decoded
-  before it enters its deskew buffer for the same reason.
+* The writer registers its pops into the deskew buffers and the compare of the two lanes' tags,
+  and chooses only when no pop is in flight and the compare belongs to the fronts it sees (each
+  front valid in the cycle before and not reloaded then), so a sample pair takes six cycles
+  against 7.5 per sample on a lane. This keeps the tag compare off the choice and the choice off
+  the buffers' load logic. A simulation assertion checks the registered compare against the
+  fronts at every choice. The marker flag of a sample is decoded before it enters its deskew
+  buffer for the same reason.
+* Each lane's bits pass two registers between the IDDRX2F and the aligner. The first fabric
+  register after the gearing cell is placed by the pin; with the aligner's window in that place
+  the comma search started with a route across the die.
+* The decoders in logic reset their code register. Without a reset, synthesis merged that
+  register into the address of the ROM it makes of the decode and mapped the ROM with the
+  register behind the table, which put the whole decode behind the aligner's position select in
+  one cycle.
 * Each DELAYF input must be driven by its pad buffer alone, so that nextpnr can pack the DELAYF
   into the IOLOGIC in front of the IDDRX2F.
 * The bit order of IDDRX2F (first bit on Q0) is taken from the primitive's description and has
   not been checked on hardware.
-* The slot marker is seen in the DSP domain 6 samples after its K28.1 reaches the pins (5 to 6
-  in the bench), and `MARKER_LAG` centres the window there.
+* The slot marker is seen in the DSP domain 6 samples after its K28.1 reaches the pins (6 to 7
+  in the bench, with the two lane registers and the registered tag compare), and `MARKER_LAG`
+  centres the window there.
 
 The loss starts at a point that depends on the fault.
 

@@ -29,8 +29,12 @@ bench fails with the release flag's current value in place of its next value in 
 The slot start, the last cycle of a slot and the release of the first slot are decoded from
 flags kept beside the counters (sample 0, sample 15359 and frame cycle `3 * RELEASE_SAMPLES - 1`),
 so no wide compare lies on the paths into the next values. The release flag is set a cycle
-ahead from the frame count. Simulation assertions check every flag against its compare in every
-cycle after reset.
+ahead from the frame count. The frame count's compares themselves (the tolerance window around
+the frame boundary, the distance to a candidate pulse, and the cycle before the release) are
+registered from the next values of the frame count and the candidate, so each register equals
+its compare of the current values and the carry chains end at flip-flops rather than in front of
+the next-state logic and the timing sent ahead. Simulation assertions check every flag and every
+registered compare against its compare in every cycle after reset.
 
 Each later pulse is compared with the running frame boundary.
 
