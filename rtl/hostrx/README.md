@@ -90,7 +90,8 @@ the read data two cycles later, so a block can select its data in two register s
 bridges wait four cycles. Their blocks first copy the address beside the side's status, then
 pick one lane of each pair and one antenna of each pair, then the pair, and then the field, and
 take the FIFO levels from a register in the link side. The DSP bridge waits three cycles,
-because `dsp_regs` first copies the address beside the blocks that it selects from; in the
+because `dsp_regs` first copies the address beside the blocks that it selects from (two
+copies kept apart, one for the blocks' ports and the block decode, one for its own status select); in the
 second cycle the blocks register their read data while `dsp_regs` registers its own status word
 (selected from copies of its status inputs, registered beside it every cycle, so a status word
 is one DSP cycle older than its source) and the selected source, and in the third it registers the word that the bridge takes. That
