@@ -2087,10 +2087,10 @@ Resources
 =========
 
 The estimates are those of the requirements. The synthesized column comes from the synthesis of
-the release 1.0 RTL (netlist 5f6faa0173a496b2, the RTL of commit 196f12d) with ``synth_ecp5 -nowidelut``
+the release 1.0 RTL (netlist 487db08e280152e7, the RTL of commit fee0745) with ``synth_ecp5 -nowidelut``
 and every instance kept as its own module. The top level's clocks and resets add 269 LUTs. It
 counts a LUT4 once, a carry cell twice and a LUT RAM cell six times, the logic cells each takes
-once packed. The flat netlist of the same commit holds 65,605 LUTs (78% of 83,640), 54,937
+once packed. The flat netlist of the same commit holds 65,619 LUTs (78% of 83,640), 55,060
 flip-flops (66%), 200 of the 208 blocks and 134 of the 156 multipliers. The units hold 52 more
 blocks than estimated because the extractors, the FFT cores and the link decoders keep tables and
 histories in block RAM that would otherwise cost logic cells. DR-10 gives every extractor 8
@@ -2116,7 +2116,7 @@ that needs more than that must trade logic for RAM elsewhere.
      - 5,600
      - 8
      - 0
-     - 10,184 LUTs, 12 RAMs, 0 multipliers
+     - 9,938 LUTs, 12 RAMs, 0 multipliers
    * - Occasion extractor
      - 8
      - 14,400
@@ -2128,49 +2128,49 @@ that needs more than that must trade logic for RAM elsewhere.
      - 8,400
      - 28
      - 24
-     - 7,547 LUTs, 25 RAMs, 24 multipliers
+     - 7,532 LUTs, 25 RAMs, 24 multipliers
    * - Spectrum accumulator
      - 4
      - 3,600
      - 64
      - 0
-     - 6,866 LUTs, 64 RAMs, 0 multipliers
+     - 6,834 LUTs, 64 RAMs, 0 multipliers
    * - Correlation lane
      - 3
      - 10,200
      - 12
      - 36
-     - 8,720 LUTs, 15 RAMs, 42 multipliers
+     - 8,732 LUTs, 15 RAMs, 42 multipliers
    * - Window-selection and combining engine
      - 2
      - 5,200
      - 16
      - 4
-     - 11,243 LUTs, 20 RAMs, 4 multipliers
+     - 11,236 LUTs, 20 RAMs, 4 multipliers
    * - Host port
      - 1
      - 2,600
      - 6
      - 0
-     - 6,628 LUTs, 6 RAMs, 0 multipliers
+     - 6,638 LUTs, 6 RAMs, 0 multipliers
    * - HyperRAM capture
      - 1
      - 2,200
      - 4
      - 0
-     - 1,967 LUTs, 2 RAMs, 0 multipliers
+     - 1,963 LUTs, 2 RAMs, 0 multipliers
    * - Occasion scheduler and tables
      - 1
      - 1,200
      - 2
      - 0
-     - 1,188 LUTs, 0 RAMs, 0 multipliers
+     - 1,202 LUTs, 0 RAMs, 0 multipliers
    * - Total
      -
      - 53,400
      - 148
      - 112
-     - 67,868 LUTs, 200 RAMs, 134 multipliers
+     - 67,600 LUTs, 200 RAMs, 134 multipliers
 
 Throughput
 ==========
@@ -2357,6 +2357,16 @@ scheduler grew from 1,107 to 1,188 LUTs (synthesis 5f6faa0173a496b2 against 0dcf
 inside its limit of 111 LUTs. It is not in the table below, whose changes follow the limits of
 f5ba5c7.
 
+Commit fee0745 took in part of the link row and the scheduler's remaining compares: each link
+lane passes two registers between its IDDRX2F and its aligner, the logic decoders' code register
+has a reset so that synthesis no longer puts it behind the decode table, the deskew writer
+registers the lanes' tag compare (a sample pair takes six link cycles against 7.5 per sample on
+a lane), and the scheduler registers its frame-cycle compares from the next frame cycle. The link
+pipeline lies ahead of the fixed release point of section `Latency`_, so no stage moves; the
+slot marker is seen 6 to 7 samples after the pins in the link bench, inside its window of 31.
+The link receivers fell from 10,184 to 9,938 LUTs and the scheduler grew to 1,202 (synthesis
+487db08e280152e7), inside its limit.
+
 The DSP clock stays at 92.16 MHz. The three FFT lanes use 86% of it (section `Throughput`_), so
 a slower internal clock would need a fourth lane, which the growth limit rules out, and a faster
 one would make every path harder. The changes are pipelining and placement.
@@ -2477,17 +2487,17 @@ Open items
 The items below are known differences between this specification and the design as built, and
 parts that are not built yet.
 
-* The release 1.0 netlist (5f6faa0173a496b2, commit 196f12d) finished routing on all four
-  seeds. Seed 3 meets every clock, hold and crossing bound (DSP 99.99, host 134.46 MHz), and both
-  images are packed from seed 3; the committed seed 4 misses the host clock (124.91 MHz, the
-  host block's flash address into the flash read word) and the right link clock (119.12 MHz);
-  seed 1 misses the left link clock (112.97) and seed 2 the host clock (122.50). So no netlist
-  meets the release bar of the committed seed and one other yet. The netlists before it met
-  everything on one seed each (0dcfa6dbb58d27e5 on seed 2, 2fa509c49ef8271f on seed 3). After
-  packing the image needs 83% of the logic cells, 96% of the block RAMs and 86% of the
-  multipliers. On grade 7 this netlist misses the DSP, host and link clocks on both seeds; the
-  plan starts from 0dcfa6dbb58d27e5, which missed only the DSP clock on seed 2 (section
-  `Grade-7 release`_).
+* The release 1.0 netlist (487db08e280152e7, commit fee0745) finished routing on seeds 1, 3
+  and 4; seed 2 was stopped unfinished. Seed 1 meets every clock, hold and crossing bound (DSP
+  98.24, host 125.93 MHz), and the working image is packed from it; the committed seed 4 misses
+  the DSP clock (87.38 MHz, the scheduler's combinational sample strobe into the extractors
+  across the die) and the right link clock (116.58 MHz, a logic decoder's decode), and seed 3
+  the right link clock (116.73). So no netlist meets the release bar of the committed seed and
+  one other yet. The netlists before it met everything on one seed each (5f6faa0173a496b2 on
+  seed 3, 0dcfa6dbb58d27e5 on seed 2, 2fa509c49ef8271f on seed 3). After packing the image needs
+  83% of the logic cells, 96% of the block RAMs and 86% of the multipliers. On grade 7 this
+  netlist misses the DSP, host and link clocks on both seeds; the plan starts from
+  0dcfa6dbb58d27e5, which missed only the DSP clock on seed 2 (section `Grade-7 release`_).
 * The combining loop alone on grade 8 reaches 124 to 138 MHz on four seeds, above the 123 MHz
   target, and has not been run alone on grade 7. The whole image on grade 7 is the starting point
   of section `Grade-7 release`_.
