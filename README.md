@@ -110,7 +110,7 @@ missed only the DSP clock (81.87 MHz), and nothing of it is built beyond what re
 | Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | netlist 487db08e280152e7 (fee0745): seed 1 misses DSP (87.20), host (112.71), left (114.67), right (114.31) and RGMII receive (122.49) and the host to left link crossing (8.35 ns of 8.00), seed 2 misses DSP (79.56), host (106.71), left (111.53) and right (113.34) and the host to DSP crossing (10.08 ns of 8.00). netlist 5f6faa0173a496b2 (196f12d): seed 1 misses DSP (82.22), host (107.50), left (101.79) and right (116.16) and two crossings (host to RGMII receive 9.48 ns of 8.00, left link to DSP 8.45 of 8.33), seed 2 misses DSP (83.10), host (102.08), left (101.00), right (110.47) and RGMII receive (121.67). Netlist 0dcfa6dbb58d27e5 (f99385d), the plan's starting point, seed 2: DSP 81.87 MHz missed on the scheduler's timing into the left side's copy; host 129.82, left link 120.88, right link 122.61, RGMII receive 156.03, HyperRAM 124.88 met; hold and every crossing met. Seed 1 misses DSP (81.43), host (112.41), left (115.29) and right (113.92), and its host reset into the RGMII receive side's reset synchronizer takes 8.21 ns against 8.00. Register-bus netlist f5ba5c79b045fa9f seed 2: DSP 93.55 met, host 101.20, left 116.59, right 118.06 missed; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-23-grade7-link-pipeline`, `runs/pnr-21-grade7-timing-ahead`, `runs/pnr-19-grade7-fifo-fetch`, `runs/pnr-16-grade7-register-bus` |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
-image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208, 15.5 minutes for 717b77b, 21.5 minutes for 7185895, 18.4 minutes for d3744ce, about 20 minutes for 7a4d34d, 16.8 minutes for 61faa2a and 18.1 minutes for 11226f3 (11 passed, 0 failed each) on this machine while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
+image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208, 15.5 minutes for 717b77b, 21.5 minutes for 7185895, 18.4 minutes for d3744ce, about 20 minutes for 7a4d34d, 16.8 minutes for 61faa2a, 18.1 minutes for 11226f3 and 18.9 minutes for 11aba94 (11 passed, 0 failed each) on this machine, the last with the machine otherwise idle and the others while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
 
 ## Known issues
 
