@@ -135,7 +135,7 @@ error on a lane for the tap to pass. A lane that fails is realigned before the n
 step to the next tap takes 4 link cycles. At the end of the sweep each lane settles in the
 centre of its own widest run of passing taps. A lane whose widest run is shorter than 16 taps is
 swept again while the trained lanes keep their delays, and the attempts are counted. A lane is
-reported trained 4 link cycles after its last realignment.
+reported trained 5 link cycles after its last realignment.
 
 A tap takes at most 1,364 link cycles, so a sweep takes at most 1.46 ms at 120 MHz with the
 centring steps. A tap at which every lane keeps its lock takes 341 link cycles, and a sweep in

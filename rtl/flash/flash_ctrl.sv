@@ -153,6 +153,7 @@ module flash_ctrl
   // After a time-out the record page stays closed until its sector has been erased again, so a
   // failed update can never be made valid.
   logic command_write, other_write, refuse, protected_op, record_closed, record_sector;
+  logic refuse_q, command_write_q;
 
   logic protected_address;
 
@@ -188,6 +189,8 @@ module flash_ctrl
       record_sector     <= 1'b0;
       refused_last     <= 1'b0;
       refused_count    <= '0;
+      refuse_q         <= 1'b0;
+      command_write_q  <= 1'b0;
       timed_out        <= 1'b0;
       poll_first       <= 1'b0;
       poll_cycles      <= '0;
@@ -228,9 +231,15 @@ module flash_ctrl
       buffer_we  <= 1'b0;
       xfer_go    <= 1'b0;
 
-      // Count refusals
-      if (refuse && refused_count != '1) refused_count <= refused_count + 1'b1;
-      if (command_write) refused_last <= refuse;
+      // Count refusals a cycle after the write
+      // The refusal decode follows the port address from the host block's register, and the
+      // count's increment behind it made the longest path of the host clock. The status word
+      // takes the count one cycle later, and the host block's own handshake leaves at least
+      // two cycles between a write and the next read of the port.
+      refuse_q        <= refuse;
+      command_write_q <= command_write;
+      if (refuse_q && refused_count != '1) refused_count <= refused_count + 1'b1;
+      if (command_write_q) refused_last <= refuse_q;
 
       // Take host writes while idle
       // The address compares are registered with the address, so the refusal decode does not

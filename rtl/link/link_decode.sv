@@ -34,22 +34,10 @@ module link_decode #(
   localparam int K_BIT = 8, COMMA_BIT = 9, FILL_BIT = 10, CODE_BIT = 11;
   localparam int DISP_BIT = 12, FIRST_DISP_BIT = 13, RD_BIT = 14;
 
-  function automatic logic [14:0] decode(input logic [9:0] code, input logic rd);
-    logic [5:0]  six;
-    logic [3:0]  four;
+  // Look up the 6b sub-block: {value, disparity class, root group}
+  function automatic logic [10:0] lookup6(input logic [5:0] six);
     logic [10:0] entry6;
-    logic [4:0]  value5;
-    logic [2:0]  value3;
-    logic        plus_wrong, minus_wrong, class_odd, group_a, group_b, group_7;
-    logic        pos6, neg6, bad6, k28, k28n;
-    logic        pos4, neg4, minus4, plus4, bad4, alt7, pri7, k7;
-    logic        code_err, rd6, disp_err6, disp_err4;
-    logic [14:0] word;
 
-    six  = code[9:4];
-    four = code[3:0];
-
-    // Decode the 6b sub-block
     unique case (six)
       6'b100111: entry6 = {5'd0, POS6, ROOT_PLAIN};
       6'b011000: entry6 = {5'd0, NEG6, ROOT_PLAIN};
@@ -102,6 +90,20 @@ module link_decode #(
       default:   entry6 = {5'd0, BAD6, ROOT_PLAIN};
     endcase
 
+    return entry6;
+  endfunction
+
+  // Join the 6b entry, the top bit of the 6b code and the 4b code into a decoded character
+  function automatic logic [14:0] join_blocks(input logic six_top, input logic [10:0] entry6,
+                                              input logic [3:0] four, input logic rd);
+    logic [4:0]  value5;
+    logic [2:0]  value3;
+    logic        plus_wrong, minus_wrong, class_odd, group_a, group_b, group_7;
+    logic        pos6, neg6, bad6, k28, k28n;
+    logic        pos4, neg4, minus4, plus4, bad4, alt7, pri7, k7;
+    logic        code_err, rd6, disp_err6, disp_err4;
+    logic [14:0] word;
+
     value5      = entry6[10:6];
     plus_wrong  = entry6[5];
     minus_wrong = entry6[4];
@@ -113,7 +115,7 @@ module link_decode #(
     neg6 = minus_wrong && !class_odd;
     bad6 = !plus_wrong && !minus_wrong && class_odd;
     k28  = group_a && group_b;
-    k28n = k28 && six[5];
+    k28n = k28 && six_top;
 
     // Classify the 4b sub-block
     pos4   = four == 4'b1011 || four == 4'b1101 || four == 4'b1110 || four == 4'b0111;
@@ -166,6 +168,11 @@ module link_decode #(
     return word;
   endfunction
 
+  // Decode a whole character in one step, as the table and the check of the logic stages do
+  function automatic logic [14:0] decode(input logic [9:0] code, input logic rd);
+    return join_blocks(code[9], lookup6(code[9:4]), code[3:0], rd);
+  endfunction
+
   // Keep both running disparities in the table, so a word is {RD after RD+,
   // RD after RD-, disparity error after RD+ and after RD-, the other fields}.
   typedef logic [15:0] table_t [1024];
@@ -182,19 +189,22 @@ module link_decode #(
     return entries;
   endfunction
 
-  logic [1:0]       valid_q, first_q, rd;
+  // Each lane takes three registers: the code (or the RAM read), the looked-up word or the two
+  // sub-blocks' classes, and the decoded character.
+  logic [1:0]       valid_q, first_q, valid_q2, first_q2, rd;
   logic [1:0]       disp_err, rd_next;
   logic [1:0][11:0] fields;
 
   if (BLOCK_RAM) begin : g_table
     // Look both lanes up in one block RAM, one port each
-    // The RAM registers the code in place of the aligner, so the lanes keep
-    // the latency of the decoder in logic.
+    // The RAM registers the code in place of the aligner, and its word is registered again
+    // before the disparity pick, so the lanes keep the latency of the decoder in logic and the
+    // RAM's clock-to-out ends in a flip-flop.
     localparam table_t TABLE = build_table();
 
     logic [15:0]      table_data [1024];
-    logic [1:0][15:0] word;
-    logic [1:0]       sign_q;
+    logic [1:0][15:0] word, word_q;
+    logic [1:0]       sign_q, sign_q2;
 
     // Copy the table from a constant
     // Synthesis evaluates the case statements of decode() wrongly when it is
@@ -205,46 +215,67 @@ module link_decode #(
       word[0] <= table_data[in_code[0]];
       word[1] <= table_data[in_code[1]];
       sign_q  <= {in_code[1][9], in_code[0][9]};
+      word_q  <= word;
+      sign_q2 <= sign_q;
     end
 
     // Check the first character against the disparity its 6b sub-block implies
     // The first character is always a comma, whose 6b sub-block leaves the same
     // disparity whatever came before, and selecting the column from registers
-    // leaves one LUT after the RAM.
+    // leaves one LUT after the word register.
     for (genvar l = 0; l < 2; l++) begin : g_pick
-      assign fields[l]   = word[l][CODE_BIT:0];
-      assign disp_err[l] = (first_q[l] ? sign_q[l] : rd[l]) ? word[l][13] : word[l][12];
-      assign rd_next[l]  = rd[l] ? word[l][15] : word[l][14];
+      assign fields[l]   = word_q[l][CODE_BIT:0];
+      assign disp_err[l] = (first_q2[l] ? sign_q2[l] : rd[l]) ? word_q[l][13] : word_q[l][12];
+      assign rd_next[l]  = rd[l] ? word_q[l][15] : word_q[l][14];
     end
   end else begin : g_logic
-    // Register the codes and decode them in logic
-    // The reset keeps synthesis from merging this register into the address of the ROM that it
-    // makes of the decode: a merged read port is mapped with its register after the table, which
-    // puts the whole decode behind the aligner's position multiplexer in one cycle.
-    logic [1:0][9:0] code_q;
+    // Register the codes, then each sub-block's class, and decode the pair in logic
+    // The reset keeps synthesis from merging the code register into the address of the ROM that
+    // it makes of the decode: a merged read port is mapped with its register after the table,
+    // which puts the whole decode behind the aligner's position multiplexer in one cycle.
+    // The second register holds what the 6b sub-block gives on its own (value, disparity class,
+    // root group, top bit) beside the 4b code. The third stage then only joins the two and
+    // follows the running disparity, a few LUTs deep instead of the whole table's depth.
+    logic [1:0][9:0]  code_q;
+    logic [1:0]       six_top_q;
+    logic [1:0][10:0] entry6_q;
+    logic [1:0][3:0]  four_q;
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) code_q <= '0;
       else     code_q <= in_code;
     end
 
+    always_ff @(posedge clk) begin
+      for (int l = 0; l < 2; l++) begin
+        six_top_q[l] <= code_q[l][9];
+        entry6_q[l]  <= lookup6(code_q[l][9:4]);
+        four_q[l]    <= code_q[l][3:0];
+      end
+    end
+
     for (genvar l = 0; l < 2; l++) begin : g_pick
       logic [14:0] result;
 
-      assign result      = decode(code_q[l], rd[l]);
+      assign result      = join_blocks(six_top_q[l], entry6_q[l], four_q[l], rd[l]);
       assign fields[l]   = result[CODE_BIT:0];
-      assign disp_err[l] = result[first_q[l] ? FIRST_DISP_BIT : DISP_BIT];
+      assign disp_err[l] = result[first_q2[l] ? FIRST_DISP_BIT : DISP_BIT];
       assign rd_next[l]  = result[RD_BIT];
     end
+
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      valid_q <= '0;
-      first_q <= '0;
+      valid_q  <= '0;
+      first_q  <= '0;
+      valid_q2 <= '0;
+      first_q2 <= '0;
     end else begin
-      valid_q <= in_valid;
-      first_q <= in_first;
+      valid_q  <= in_valid;
+      first_q  <= in_first;
+      valid_q2 <= valid_q;
+      first_q2 <= first_q;
     end
   end
 
@@ -261,10 +292,10 @@ module link_decode #(
         out_code_err[l] <= 1'b0;
         out_disp_err[l] <= 1'b0;
       end else begin
-        out_valid[l]    <= valid_q[l];
-        out_code_err[l] <= valid_q[l] && fields[l][CODE_BIT];
-        out_disp_err[l] <= valid_q[l] && disp_err[l];
-        if (valid_q[l]) begin
+        out_valid[l]    <= valid_q2[l];
+        out_code_err[l] <= valid_q2[l] && fields[l][CODE_BIT];
+        out_disp_err[l] <= valid_q2[l] && disp_err[l];
+        if (valid_q2[l]) begin
           rd[l]        <= rd_next[l];
           out_k[l]     <= fields[l][K_BIT];
           out_byte[l]  <= fields[l][7:0];

@@ -170,7 +170,7 @@ module link_train #(
         // Report once no character from before the realignment is in flight
         FINISH: begin
           timer <= timer + 1'b1;
-          if (timer == TIMER_W'(SETTLE + 3)) begin
+          if (timer == TIMER_W'(SETTLE + 4)) begin
             timer <= '0;
             if ((trained | good) == '1) state <= DONE;
             else begin
@@ -296,7 +296,7 @@ module link_train #(
 
           FINISH: begin
             if (good[l] && !trained[l] && timer == TIMER_W'(SETTLE - 1)) unlock[l] <= 1'b1;
-            if (good[l] && timer == TIMER_W'(SETTLE + 3)) trained[l] <= 1'b1;
+            if (good[l] && timer == TIMER_W'(SETTLE + 4)) trained[l] <= 1'b1;
           end
 
           default: ;

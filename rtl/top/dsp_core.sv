@@ -10,6 +10,8 @@ module dsp_core
   input  logic                smp_stb,
   input  logic [13:0]         smp_n,
   input  logic                slot_start,
+  input  logic                smp_stb_next,   // smp_stb and smp_n one cycle ahead, registered
+  input  logic [13:0]         smp_n_next,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]         slot_count,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -141,8 +143,36 @@ module dsp_core
       occ_kf[o] = active_table[slot_buf].occasion[o].kf;
 
   for (genvar a = 0; a < 8; a++) begin : g_extract
+    // Register the scheduler timing at each extractor
+    // The scheduler sends the strobe and count a cycle ahead from its own flip-flops, so this
+    // copy equals smp_stb and smp_n in every cycle. Each extractor's mixer and slot check then
+    // start from flip-flops of their own; from the shared strobe, one gate decoding the
+    // slot's first sample drove all eight extractors across the die. The process carries keep,
+    // because Yosys otherwise merges the eight copies, which have the same inputs, into one.
+    // No reset is needed, because a scheduler in reset sends its reset state.
+    logic        stb_copy;
+    logic [13:0] n_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      stb_copy <= smp_stb_next;
+      n_copy   <= smp_n_next;
+    end
+
+`ifndef SYNTHESIS
+    // Check the copy against the scheduler's own timing in every cycle after reset
+    logic copy_checked;
+
+    always_ff @(posedge clk) copy_checked <= !rst;
+
+    always @(posedge clk)
+      if (copy_checked && !rst && (stb_copy != smp_stb || n_copy != smp_n))
+        $error("dsp_core: extractor %0d timing copy %b/%0d differs from %b/%0d", a, stb_copy,
+               n_copy, smp_stb, smp_n);
+`endif
+
     extractor extract (
-      .clk, .rst, .smp_stb, .smp_n, .slot_buf, .occ_kf,
+      .clk, .rst, .smp_stb(stb_copy), .smp_n(n_copy), .slot_buf, .occ_kf,
       .ant_re(ant_re[a]), .ant_im(ant_im[a]), .ant_lost(ant_lost[a]),
       .ch_valid(ch_valid[a]), .ch_occ(ch_occ[a]), .ch_j(ch_j[a]), .ch_slot(ch_slot[a]),
       .ch_re(ch_re[a]), .ch_im(ch_im[a]), .ch_lost(ch_lost[a])

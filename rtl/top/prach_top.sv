@@ -202,8 +202,8 @@ module prach_top
 
   dsp_core dsp (
     .clk(clk_dsp), .rst(rst_dsp),
-    .smp_stb, .smp_n, .slot_start, .slot_count, .slot_buf, .active_table,
-    .release_valid, .release_buf,
+    .smp_stb, .smp_n, .slot_start, .smp_stb_next, .smp_n_next, .slot_count, .slot_buf,
+    .active_table, .release_valid, .release_buf,
     .ant_re, .ant_im, .ant_lost, .ant_joined,
     .cap_valid, .cap_occ, .cap_j, .cap_re, .cap_im,
     .rep_valid, .rep_first, .rep_last, .rep_data, .rep_ready,

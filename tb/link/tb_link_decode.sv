@@ -33,7 +33,7 @@ module tb_link_decode;
 
   always #5 clk = ~clk;
 
-  // Send one character and wait for its decoded form
+  // Send one character and take its decoded form three cycles after the edge that takes it
   task automatic send(input logic [9:0] code, input logic first);
     in_valid = 1'b1;
     in_code  = code;
@@ -42,7 +42,11 @@ module tb_link_decode;
     #1;
     in_valid = 1'b0;
     in_first = 1'b0;
-    @(posedge clk);
+    // Change the code once it is taken, so a stage that reads the input a cycle early or late
+    // decodes the wrong character
+    in_code  = ~code;
+    // The decoder registers the code, the looked-up sub-blocks and the character
+    repeat (2) @(posedge clk);
     #1;
     if (out_valid != 4'hF) $fatal(1, "no decoded character from lanes %b", ~out_valid);
   endtask

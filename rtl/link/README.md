@@ -46,7 +46,7 @@ and keeps each lane's current and widest run of passing taps in a small LUT RAM 
 overlaps the step to the next tap, so only the last tap of a sweep waits for it (10 cycles).
 Each lane is then centred in its own widest run of passing taps. A lane
 without a run of 16 taps is swept again on its own while the trained lanes keep their delay, so
-one dead lane never holds back the others. A lane is reported trained four cycles after its final
+one dead lane never holds back the others. A lane is reported trained five cycles after its final
 realignment, once no character decoded before it is still in flight.
 
 Set `CHECK_CHARS` to 64 in simulation. The sweep then ends about 0.2 ms after the clock starts,
@@ -65,8 +65,16 @@ the run, at least 29 taps in every bench case.
 * The decoder checks each sub-block against the running disparity and then follows the received
   code, so one bad character gives one error. It matches the model's decoder for all 1,024 codes
   in both disparities.
-* Lanes 0 to 3 decode through two DP16KD, one port per lane, which register the aligner's
-  character in place of a flip-flop, so every lane keeps the same latency. A word holds the
+* Every lane's decoder takes three registers. Lanes 0 to 3 decode through two DP16KD, one port
+  per lane, which register the aligner's character in place of a flip-flop; the word read is
+  registered once more, so the RAM's clock-to-out ends in a flip-flop. Lanes 4 to 7 register the
+  character, then the 6b sub-block's entry (value, disparity class, root group) beside the 4b
+  code, and join the two behind that second register. The one-step decode of the whole
+  character took about eleven LUT levels behind the code register and limited the right link on
+  two routed seeds; joining two registered sub-blocks takes a few. The decoder bench changes the
+  input code in the cycle after each character, so a stage that takes its input a cycle early or
+  late decodes the wrong character; it fails with the 4b code taken from the input instead of
+  the code register. Every lane keeps the same latency. A word holds the
   byte, the control flags and, for both running disparities, the disparity error and the next
   disparity. A RAM lane checks the first character after alignment against the disparity that
   its comma's 6b sub-block implies, because the aligner marks only commas as first.
@@ -94,7 +102,8 @@ the run, at least 29 taps in every bench case.
 * The bit order of IDDRX2F (first bit on Q0) is taken from the primitive's description and has
   not been checked on hardware.
 * The slot marker is seen in the DSP domain 6 samples after its K28.1 reaches the pins (6 to 7
-  in the bench, with the two lane registers and the registered tag compare), and `MARKER_LAG`
+  in the bench, with the two lane registers, the registered tag compare and the decoder's second
+  stage), and `MARKER_LAG`
   centres the window there.
 
 The loss starts at a point that depends on the fault.

@@ -22,7 +22,9 @@ once more to the next state, with the next cycle's decisions (first slot, relock
 the next values of the frame state exactly as they are taken from the state itself. Each link
 side registers the outputs again, so its readers get a copy of the timing from a flip-flop beside
 them in the same cycle as the rest of the DSP domain, and only a route lies between the
-scheduler's register and the side's. No sample moves and no cycle is added. The simulation checks
+scheduler's register and the side's. The DSP core registers `smp_stb_next` and `smp_n_next` once
+per extractor in the same way, and checks each copy against `smp_stb` and `smp_n` in every cycle
+in simulation. No sample moves and no cycle is added. The simulation checks
 that a registered copy of all five equals the timing in every cycle after reset; the scheduler
 bench fails with the release flag's current value in place of its next value in the second step.
 

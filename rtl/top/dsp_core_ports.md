@@ -13,9 +13,10 @@ so the top level builds as soon as the core exists.
 ```systemverilog
 dsp_core dsp (
   .clk(clk_dsp), .rst(rst_dsp),
-  .smp_stb, .smp_n, .slot_start, .slot_count, .slot_buf, .active_table,
-  .release_valid, .release_buf,
+  .smp_stb, .smp_n, .slot_start, .smp_stb_next, .smp_n_next, .slot_count, .slot_buf,
+  .active_table, .release_valid, .release_buf,
   .ant_re, .ant_im, .ant_lost, .ant_joined,
+  .cap_valid, .cap_occ, .cap_j, .cap_re, .cap_im,
   .rep_valid, .rep_first, .rep_last, .rep_data, .rep_ready,
   .reg_addr(core_reg_addr), .reg_wdata(core_reg_wdata), .reg_we(core_reg_we),
   .reg_rdata(core_reg_rdata), .reg_ready(core_reg_ready)
@@ -31,6 +32,8 @@ dsp_core dsp (
 | `smp_stb` | in | 1 | High every third cycle while the scheduler is locked |
 | `smp_n` | in | 14 | Slot-relative input sample index (0 to 15359) of the sample presented with `smp_stb` |
 | `slot_start` | in | 1 | With `smp_stb` when `smp_n` is 0 |
+| `smp_stb_next` | in | 1 | `smp_stb` one cycle ahead, from the scheduler's flip-flops |
+| `smp_n_next` | in | 14 | `smp_n` one cycle ahead, from the scheduler's flip-flops; each extractor takes its own registered copy of the two |
 | `slot_count` | in | 32 | Count of the current slot, 0 in the slot started by the first frame sync |
 | `slot_buf` | in | 1 | Accumulator buffer of the current slot (`slot_count[0]`) |
 | `active_table` | in | `active_table_t [1:0]` | Active table copy of each buffer (`occasion_table_pkg`) |
