@@ -62,12 +62,14 @@ module dsp_regs (
   // decode starts from this copy. The bridge waits a cycle for it before it writes or samples
   // the ready, and takes the read data three cycles after its address: the copy, the blocks'
   // read data and the local words, and the selected word.
+  (* keep *)
   always_ff @(posedge clk) address <= reg_address[9:2];
 
   // A second copy selects the local words
   // The first copy drives the address ports of the three blocks and the block decode; the select
   // of the local words is wide, and with one copy the placer had to pull the register between
-  // both. The process carries keep, because Yosys otherwise merges the two copies.
+  // both. Both processes carry keep: Yosys merges two equal flip-flops when at most one of
+  // them is kept, and with keep on the second copy alone the flat netlist held one set.
   (* keep *)
   always_ff @(posedge clk) address_local <= {reg_address[8], reg_address[6:2]};
 

@@ -272,9 +272,13 @@ its section Open items, and the review table gives the state of every finding.
     simulation check watches. No bench fills the frame store to eight frames while words are
     offered, so its registered ready's full case is not exercised, and no bench commits a table
     while a flagged report is formed. The Murphi cycle model of the report hand-off does not
-    contain the register slice. The FFT twiddle operand copies and each link side's copy of the
-    scheduler timing stay apart only because read_slang passes `keep` from a process to its
-    flip-flops, and no check counts them. The scheduler's timing formed a second cycle ahead is
+    contain the register slice. The register copies kept apart (each link side's and each extractor's copy
+    of the scheduler timing, the DSP register block's two address copies) stay apart only
+    because read_slang passes `keep` from a process to its flip-flops; `flow/check_copies.py`,
+    run by `make pack` and `make pack-fallback`, fails when a copy is missing or shares a
+    flip-flop with another. It found that the DSP register block's second address copy of
+    fee0745 was merged into the first in the flat netlist 487db08e280152e7, because only the
+    second copy carried `keep`; both carry it since netlist 7d6dfd048453c0bd. The scheduler's timing formed a second cycle ahead is
     checked against its own timing in every cycle, and the scheduler bench fails with the release
     flag's current value in the second step; with the relock flag's current value in place of its
     next value the bench still passes, since the two differ only when a misplaced pulse arrives in
