@@ -2087,11 +2087,11 @@ Resources
 =========
 
 The estimates are those of the requirements. The synthesized column comes from the synthesis of
-the release 1.0 RTL (netlist 487db08e280152e7, the RTL of commit fee0745) with ``synth_ecp5 -nowidelut``
-and every instance kept as its own module. The top level's clocks and resets add 269 LUTs. It
+the release 1.0 RTL (netlist 7d6dfd048453c0bd, the RTL of commit d7677ca) with ``synth_ecp5 -nowidelut``
+and every instance kept as its own module. The top level's clocks and resets add 268 LUTs. It
 counts a LUT4 once, a carry cell twice and a LUT RAM cell six times, the logic cells each takes
-once packed. The flat netlist of the same commit holds 65,619 LUTs (78% of 83,640), 55,060
-flip-flops (66%), 200 of the 208 blocks and 134 of the 156 multipliers. The units hold 52 more
+once packed. The flat netlist of the same commit holds 65,869 LUTs (79% of 83,640), 55,715
+flip-flops (67%), 200 of the 208 blocks and 134 of the 156 multipliers. The units hold 52 more
 blocks than estimated because the extractors, the FFT cores and the link decoders keep tables and
 histories in block RAM that would otherwise cost logic cells. DR-10 gives every extractor 8
 multipliers, so the extractor row is expected 16 multipliers above its estimate. The host port
@@ -2116,7 +2116,7 @@ that needs more than that must trade logic for RAM elsewhere.
      - 5,600
      - 8
      - 0
-     - 9,938 LUTs, 12 RAMs, 0 multipliers
+     - 9,968 LUTs, 12 RAMs, 0 multipliers
    * - Occasion extractor
      - 8
      - 14,400
@@ -2152,7 +2152,7 @@ that needs more than that must trade logic for RAM elsewhere.
      - 2,600
      - 6
      - 0
-     - 6,638 LUTs, 6 RAMs, 0 multipliers
+     - 6,631 LUTs, 6 RAMs, 0 multipliers
    * - HyperRAM capture
      - 1
      - 2,200
@@ -2170,7 +2170,7 @@ that needs more than that must trade logic for RAM elsewhere.
      - 53,400
      - 148
      - 112
-     - 67,600 LUTs, 200 RAMs, 134 multipliers
+     - 67,622 LUTs, 200 RAMs, 134 multipliers
 
 Throughput
 ==========
@@ -2366,6 +2366,17 @@ pipeline lies ahead of the fixed release point of section `Latency`_, so no stag
 slot marker is seen 6 to 7 samples after the pins in the link bench, inside its window of 31.
 The link receivers fell from 10,184 to 9,938 LUTs and the scheduler grew to 1,202 (synthesis
 487db08e280152e7), inside its limit.
+
+Commits aa28de9 and d7677ca took in the rest of the link row's decoder work and two registered
+copies: the logic decoders register the 6b sub-block's entry beside the 4b code and join the two
+behind that register, and the RAM decoders register their word once more, so every lane's
+decoder takes three link cycles; each extractor takes the scheduler's timing from a copy of its
+own, registered from the values sent a cycle ahead; and the flash controller counts a refusal a
+cycle after the write. The added decoder cycle lies ahead of the fixed release point of section
+`Latency`_, so no stage moves; the slot marker is still seen 6 to 7 samples after the pins in the
+link bench. The link receivers grew by 30 LUTs to 9,968 and 296 flip-flops, the DSP core by 120
+flip-flops, and the host port fell by 7 LUTs (synthesis 7d6dfd048453c0bd), each well inside its
+growth limit of a tenth.
 
 The DSP clock stays at 92.16 MHz. The three FFT lanes use 86% of it (section `Throughput`_), so
 a slower internal clock would need a fourth lane, which the growth limit rules out, and a faster
