@@ -2376,7 +2376,11 @@ cycle after the write. The added decoder cycle lies ahead of the fixed release p
 `Latency`_, so no stage moves; the slot marker is still seen 6 to 7 samples after the pins in the
 link bench. The link receivers grew by 30 LUTs to 9,968 and 296 flip-flops, the DSP core by 120
 flip-flops, and the host port fell by 7 LUTs (synthesis 7d6dfd048453c0bd), each well inside its
-growth limit of a tenth.
+growth limit of a tenth. On grade 7 that netlist meets both link clocks, the HyperRAM clock, hold
+and every crossing on both seeds, and misses the DSP clock (84.93 and 91.36 MHz, now in the
+combining engine's profile stores), the host clock on seed 1 (102.05) and the RGMII receive clock
+on seed 2 (123.46) (``runs/pnr-25-grade7-decoder-stages``). The table below still follows the
+limits of the starting point.
 
 The DSP clock stays at 92.16 MHz. The three FFT lanes use 86% of it (section `Throughput`_), so
 a slower internal clock would need a fourth lane, which the growth limit rules out, and a faster
@@ -2498,17 +2502,13 @@ Open items
 The items below are known differences between this specification and the design as built, and
 parts that are not built yet.
 
-* The release 1.0 netlist (487db08e280152e7, commit fee0745) finished routing on seeds 1, 3
-  and 4; seed 2 was stopped unfinished. Seed 1 meets every clock, hold and crossing bound (DSP
-  98.24, host 125.93 MHz), and the working image is packed from it; the committed seed 4 misses
-  the DSP clock (87.38 MHz, the scheduler's combinational sample strobe into the extractors
-  across the die) and the right link clock (116.58 MHz, a logic decoder's decode), and seed 3
-  the right link clock (116.73). So no netlist meets the release bar of the committed seed and
-  one other yet. The netlists before it met everything on one seed each (5f6faa0173a496b2 on
-  seed 3, 0dcfa6dbb58d27e5 on seed 2, 2fa509c49ef8271f on seed 3). After packing the image needs
-  83% of the logic cells, 96% of the block RAMs and 86% of the multipliers. On grade 7 this
-  netlist misses the DSP, host and link clocks on both seeds; the plan starts from
-  0dcfa6dbb58d27e5, which missed only the DSP clock on seed 2 (section `Grade-7 release`_).
+* The release 1.0 netlist (7d6dfd048453c0bd, commit d7677ca) meets every clock, hold and
+  crossing bound on grade 8 on the committed seed 4 and on seeds 1 and 2; seed 3 was stopped unfinished with 57 arcs open. The thinnest
+  margin is seed 1's DSP clock (94.06 MHz against 92.17). The fallback image's seed 4 misses the
+  host clock (121.64 MHz), so the fallback image is packed from its seed 2. After packing the image
+  needs 84% of the logic cells, 96% of the block RAMs and 86% of the multipliers. On grade 7 this
+  netlist misses the DSP clock on both seeds (84.93 and 91.36 MHz), the host clock on seed 1 and
+  the RGMII receive clock on seed 2, with both link clocks met (section `Grade-7 release`_).
 * The combining loop alone on grade 8 reaches 124 to 138 MHz on four seeds, above the 123 MHz
   target, and has not been run alone on grade 7. The whole image on grade 7 is the starting point
   of section `Grade-7 release`_.

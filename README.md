@@ -63,20 +63,18 @@ content of their inputs changes.
 ## Status
 
 The figures below come from the commits named with each, and every run has its record under
-`runs/`. Release 1.0 is not reached on the head (fee0745 for the RTL). Its netlist
-487db08e280152e7 carries each link lane through two registers to its aligner, resets the logic
-decoders' code register so that synthesis keeps it ahead of the decode, registers the deskew
-writers' tag compare and the scheduler's frame-cycle compares, and keeps a second address copy
-in the DSP register block, at the limits of 5f6faa0173a496b2. Seeds 1, 3 and 4 finished routing
-(`runs/pnr-22-link-pipeline`): seed 1 meets every clock, hold and crossing bound (DSP 98.24,
-host 125.93 MHz), but the committed seed 4 misses the DSP clock (87.38 MHz) and the right link
-clock (116.58), seed 3 the right link clock (116.73), and seed 2 was stopped unfinished, so the
-bar of the committed seed and one other is open. The working image is built from seed 1 and the
-fallback image from fallback seed 2 (`runs/images-05-link-pipeline`). The short set, the unit
-benches, the netlist smoke test, the four-state run, coverage and the full set at full length
-pass on fee0745. On grade 7 both seeds of this netlist miss several clocks
-(`runs/pnr-23-grade7-link-pipeline`); the grade-7 plan starts from 0dcfa6dbb58d27e5, whose seed 2
-missed only the DSP clock (81.87 MHz), and nothing of it is built beyond what release 1.0 took in.
+`runs/`. Release 1.0 is met on grade 8 by the RTL of d7677ca, netlist 7d6dfd048453c0bd: the
+committed seed 4 meets every clock, hold and crossing bound (DSP 104.06, host 142.65, left link
+146.43, right link 132.07 MHz), and so do seeds 1 and 2; seed 3 was stopped with 57 arcs open after about 14,200 s of routing (`runs/pnr-24-decoder-stages`).
+Against 487db08e280152e7 the logic decoders join two registered sub-blocks, each extractor takes
+the scheduler's timing from a registered copy of its own, the flash controller counts refusals a
+cycle after the write, and both DSP register address copies are kept. The working image is built
+from seed 4 and the fallback image from fallback seed 2 (`runs/images-06-decoder-stages`); `make
+images` itself routes the fallback image on seed 4, which misses the host clock (121.64 MHz). The
+short set, the unit benches, the netlist smoke test, the four-state run, coverage and the full set
+at full length pass on d7677ca. On grade 7 both seeds miss the DSP clock (84.93 and 91.36 MHz),
+seed 1 the host clock and seed 2 the RGMII receive clock; both link clocks meet on both seeds
+(`runs/pnr-25-grade7-decoder-stages`). Release 2.0 is planned, not built.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
@@ -84,7 +82,7 @@ missed only the DSP clock (81.87 MHz), and nothing of it is built beyond what re
 | Detection of one user at -10 dB per antenna, delay within one sample, 10,752 occasions per delay set | 99% | all found at uniform delays and at 0, 64, 128 and 192, 95% lower bound 0.9997, met | `runs/stats-detection`, commit 088c9d4 |
 | Blanked edge windows, users at 0, 64, 128, 192 | delay within one sample | 100% with the coverage rule, 0 to 0.2% with the larger-set rule | `runs/stats-edges`, commit 088c9d4 |
 | Threshold by contributing antennas, four antennas lost | at most 1 in 1,000 per index | 9.8e-5 with the threshold of four, 2.7e-2 with the threshold of eight | `runs/stats-dropped`, commit 088c9d4 |
-| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 33 of 33 short cases pass, no listed miss: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets with a write in cycle 1, two DSP resets, two DSP PLL lock losses, host resets on the pins, in the gap, while a report crosses and with three frames held, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image, single errors injected, host resets on flagged reports after a DSP PLL lock loss, 8 dB noise steps on one and on all antennas, blanked edge windows, an antenna blanked for a slot with mask 0x7F, full-size read-out frames ahead of the reports | short set of commit fee0745 (37 passed, 0 failed); `runs/top-11-flagged-host-resets`, `runs/top-07-review-cases`, `runs/top-08-report-resets`, `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio` |
+| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 33 of 33 short cases pass, no listed miss: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets with a write in cycle 1, two DSP resets, two DSP PLL lock losses, host resets on the pins, in the gap, while a report crosses and with three frames held, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image, single errors injected, host resets on flagged reports after a DSP PLL lock loss, 8 dB noise steps on one and on all antennas, blanked edge windows, an antenna blanked for a slot with mask 0x7F, full-size read-out frames ahead of the reports | short set of commit d7677ca (37 passed, 0 failed, `runs/top-24-coverage`); `runs/top-11-flagged-host-resets`, `runs/top-07-review-cases`, `runs/top-08-report-resets`, `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio` |
 | Report latency in the top-level bench | 130.8 us (derived, 130.774 us with the FFT twiddle and NCO register cycles), 150 us (required) | worst 125.3 us with a 1,440-byte read-out frame timed just ahead of the reports of a slot with eight detections (TC-TOP-07), 5.4 us below the sum of the stages, mostly in the wait stage; 113.5 us with two roots, 109.7 us with capture running | `runs/top-07-review-cases`, commit c50a7c3; short set of commit 3294208 (clean-clone CI run) |
 | Loss of one antenna link | that antenna leaves from the next occasion, the others bit-exact, rejoin without reset | met for a corrupted lane, an early slot marker, an elastic FIFO underflow and overflow; fault slots compared on fields only | `runs/top-03-link-faults` |
 | Reset of each domain alone, access in the first cycle after | every report complete, one per occasion, no transfer accepted in reset | met for link left and right, DSP, host, RGMII receive and HyperRAM; each sweep writes into cycle 1 at its port (5 to 15 writes per case land there), placed from the release that the port sees, and reads the effect back in the DSP, host and RGMII receive blocks (the link and HyperRAM blocks hold read-only registers, so there the read shows that nothing changed) | `runs/top-08-report-resets`, commit b1ddd1d |
@@ -94,20 +92,20 @@ missed only the DSP clock (81.87 MHz), and nothing of it is built beyond what re
 | HyperRAM capture of one occasion on eight antennas | 92.16 MB/s, about 87 ms | two slots (92,160 bytes) read back byte for byte; the 174-slot full-set case (87.0 ms) passes with read-outs at both ends and across a slot boundary; write rate derived 188.2 MB/s with every latency doubled, 189.9 MB/s over eight bursts in the unit bench | `runs/capture-01-first-runs`, `runs/capture-02-full-capacity` (commit 3f0b4cf), `runs/hram-01-controller` |
 | HyperRAM read capture | read data sampled half a beat from RWDS at every edge position that calibration finds, with the taps 20% off | reads on the HyperRAM clock or its 90 degree copy through a DCSC; budget margin 0.87 to 1.00 ns with the device figures assumed; 17 calibration cases pass, DQ 2.0 ns late fails calibration and sets HRAM_STATUS bit 2 | `runs/hram-02-read-capture`, commits e8cd024, abcecb7 |
 | Fallback image and update | start the working image only after a complete update | met in the flash bench (update interrupted after each step, five corrupted records) and at the top level (update through host frames, fallback region refused); no device boot run | `runs/flash-01-controller` |
-| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 1, 3 and 4 of netlist 487db08e280152e7, seeds 1 to 4 of netlists 5f6faa0173a496b2 and 0dcfa6dbb58d27e5, seed 3 of netlist 2fa509c49ef8271f, seeds 1 and 4 of aa416aeb4a20ea63 and seeds 1 to 4 of f5ba5c79b045fa9f route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-22-link-pipeline`, `runs/pnr-20-timing-ahead`, `runs/pnr-18-fifo-fetch`, `runs/pnr-17-reset-start`, `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus` |
+| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 1, 2 and 4 of netlist 7d6dfd048453c0bd, seeds 1, 3 and 4 of 487db08e280152e7, seeds 1 to 4 of netlists 5f6faa0173a496b2 and 0dcfa6dbb58d27e5, seed 3 of netlist 2fa509c49ef8271f, seeds 1 and 4 of aa416aeb4a20ea63 and seeds 1 to 4 of f5ba5c79b045fa9f route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-24-decoder-stages`, `runs/pnr-22-link-pipeline`, `runs/pnr-20-timing-ahead`, `runs/pnr-18-fifo-fetch`, `runs/pnr-17-reset-start`, `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus` |
 | Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | 130.0, 136.0, 124.4 and 138.2 MHz on four seeds (f2b2dd0); with the window selection's squares in DSP blocks the whole loop reaches 130.46 and 132.84 MHz on seeds 1 and 2 (017baf8), met | `runs/ooc-01-combining-loop` |
 | Other units alone, grade 8 | a third above their clock | met in the records: the register bus at commit 6796e6a reaches 171.4, 170.2, 168.9 and 168.9 MHz on the host clock on seeds 1 to 4 and at least 178.9 on the RGMII receive clock (166.3 on seed 4 at e66db73); the extractor 135.37 MHz (d608e55, 127.28 before), window selection 182.02 (017baf8, 171.56 before), the flash controller 179.66 (75dc092), the HyperRAM controller with its pins 147.84 and 158.88 (abcecb7), the correlation engine 157.51 (6bf6280) | `runs/ooc-09-host-bus-register-pipeline`, `runs/ooc-08-host-bus-third`, `runs/ooc-08-extractor-dsp-blocks`, `runs/ooc-08-window-select-squares`, `runs/flash-02-poll-limit`, `runs/hram-02-read-capture`, `runs/ooc-07-routed-path-fixes` and earlier `runs/ooc-*` |
-| Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 67,600 LUTs, 200 RAMs, 134 multipliers; flat netlist 65,619 LUTs (78%) | `utilization.md` of `make synth`, netlist 487db08e280152e7 (RTL of commit fee0745) |
-| Line coverage of the RTL by the top-level bench | 90% | 95.1% (5,092 of 5,355 lines) on the short set of the RTL of fee0745, every folder at 90% or above | `runs/top-22-coverage` |
-| Four-state run after reset | no unknown control output | all 23 control outputs known from 40 to 50 us on the synthesized netlist with 44,797 of 55,060 flip-flops starting unknown, 24 passed, the mutant fails; the RTL is refused by Icarus (known issue 11) | `runs/four-state-07-link-pipeline`, netlist 487db08e280152e7 |
-| Netlist smoke test | the shortest case passes on the synthesized netlist | `blanked_antenna`: 16 of 16 report frames equal, worst latency 106.406 us as in the RTL | `runs/netlist-07-link-pipeline`, netlist 487db08e280152e7 |
-| Both bitstreams and the flash image | both images pack, fallback boots the working image | met on the head's netlist 487db08e280152e7 (fee0745) with the working image of seed 1 and the fallback image of fallback seed 2, since the committed seed 4 misses the DSP and right link clocks (working) and did not finish routing (fallback, stopped with 222 arcs open): both meet every clock, hold and crossing bound, the fallback boots 0x290000, the record's CRC matches, four mutants caught, 5 passed, 0 failed; `make images` itself routes both on seed 4 and fails on this netlist | `runs/images-05-link-pipeline`, `runs/images-04-timing-ahead` |
-| Full set at full length | the stated rates | the 174-slot capture case and the six longer cases pass at full length on fee0745: 8,017,920 sweep bytes equal at the read-out, every link counter of the eight antennas 0 at the end, one report per occasion over 524 slots (17,476 checks, 11,967 s) | `runs/top-23-full-set`, `runs/top-13-capture-sweep` |
+| Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 67,622 LUTs, 200 RAMs, 134 multipliers; flat netlist 65,869 LUTs (79%) | `utilization.md` of `make synth`, netlist 7d6dfd048453c0bd (RTL of commit d7677ca) |
+| Line coverage of the RTL by the top-level bench | 90% | 95.1% (5,111 of 5,376 lines) on the short set of the RTL of d7677ca, every folder at 90% or above | `runs/top-24-coverage` |
+| Four-state run after reset | no unknown control output | all 23 control outputs known from 40 to 50 us on the synthesized netlist with 45,404 of 55,715 flip-flops starting unknown, 24 passed, the mutant fails; the RTL is refused by Icarus (known issue 11) | `runs/four-state-08-decoder-stages`, netlist 7d6dfd048453c0bd |
+| Netlist smoke test | the shortest case passes on the synthesized netlist | `blanked_antenna`: 16 of 16 report frames equal, worst latency 106.406 us as in the RTL | `runs/netlist-08-decoder-stages`, netlist 7d6dfd048453c0bd |
+| Both bitstreams and the flash image | both images pack, fallback boots the working image | met on netlist 7d6dfd048453c0bd (d7677ca) with the working image of the committed seed 4 and the fallback image of fallback seed 2, since the fallback image's seed 4 misses the host clock (121.64 MHz): both meet every clock, hold and crossing bound, packed by `ecppack`, the fallback boots 0x290000, the record's CRC matches, four mutants caught, 5 passed, 0 failed; `make images` itself routes the fallback image on seed 4 and fails on this netlist | `runs/images-06-decoder-stages`, `runs/images-05-link-pipeline` |
+| Full set at full length | the stated rates | the 174-slot capture case and the six longer cases pass at full length on d7677ca: 8,017,920 sweep bytes equal at the read-out, every link counter of the eight antennas 0 at the end, one report per occasion over 524 slots (17,476 checks, 12,411 s) | `runs/top-25-full-set`, `runs/top-23-full-set` |
 | Planted bugs | at least three, one in constraints or flow settings, each caught | 7 live rows caught, among them a clock crossing (M008), a reset (M005), a latency stage (M009) and an I/O setting (M007); M004 and M006 shown equivalent and kept listed | `runs/mutation-01-area-rows`, clean-clone CI run of commit 3294208 (11 passed, 0 failed, 17.5 minutes) |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification | `make model`, `doc/report_protocol_check.rst`, commit 5d2ca69 |
-| Whole image, logic cells after packing | about 64% (estimate) | 83% (69,936 of 83,640), flip-flops 65% (55,060), block RAMs 96% (200 of 208), multipliers 86% (134 of 156), both DCSCs | `runs/pnr-22-link-pipeline`, seed 1 |
-| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | netlist 487db08e280152e7 (fee0745), seeds 1, 3 and 4 routed with hold and every crossing met, seed 2 stopped with 64,562 arcs open: seed 1 meets everything, DSP 98.24 MHz (target 92.17), host 125.93 (125), left link 138.24 (120), right link 133.24 (120), RGMII receive 169.06 (125), HyperRAM 115.96 (100), configuration packed as the working image; committed seed 4 misses the DSP clock (87.38, the scheduler's combinational sample strobe through the extractors' slot check across the die) and the right link clock (116.58, a logic decoder's decode), seed 3 the right link clock (116.73); not met. Netlist 5f6faa0173a496b2 (196f12d): seed 3 meets everything, seed 4 misses host (124.91) and right link (119.12). Netlist 0dcfa6dbb58d27e5 (f99385d): seed 2 meets everything | `runs/pnr-22-link-pipeline`, `runs/pnr-20-timing-ahead`, `runs/pnr-18-fifo-fetch` |
-| Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | netlist 487db08e280152e7 (fee0745): seed 1 misses DSP (87.20), host (112.71), left (114.67), right (114.31) and RGMII receive (122.49) and the host to left link crossing (8.35 ns of 8.00), seed 2 misses DSP (79.56), host (106.71), left (111.53) and right (113.34) and the host to DSP crossing (10.08 ns of 8.00). netlist 5f6faa0173a496b2 (196f12d): seed 1 misses DSP (82.22), host (107.50), left (101.79) and right (116.16) and two crossings (host to RGMII receive 9.48 ns of 8.00, left link to DSP 8.45 of 8.33), seed 2 misses DSP (83.10), host (102.08), left (101.00), right (110.47) and RGMII receive (121.67). Netlist 0dcfa6dbb58d27e5 (f99385d), the plan's starting point, seed 2: DSP 81.87 MHz missed on the scheduler's timing into the left side's copy; host 129.82, left link 120.88, right link 122.61, RGMII receive 156.03, HyperRAM 124.88 met; hold and every crossing met. Seed 1 misses DSP (81.43), host (112.41), left (115.29) and right (113.92), and its host reset into the RGMII receive side's reset synchronizer takes 8.21 ns against 8.00. Register-bus netlist f5ba5c79b045fa9f seed 2: DSP 93.55 met, host 101.20, left 116.59, right 118.06 missed; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-23-grade7-link-pipeline`, `runs/pnr-21-grade7-timing-ahead`, `runs/pnr-19-grade7-fifo-fetch`, `runs/pnr-16-grade7-register-bus` |
+| Whole image, logic cells after packing | about 64% (estimate) | 84% (70,220 of 83,640), flip-flops 67% (55,715), block RAMs 96% (200 of 208), multipliers 86% (134 of 156), both DCSCs | `runs/pnr-24-decoder-stages` |
+| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | met: netlist 7d6dfd048453c0bd (d7677ca), the committed seed 4 meets everything, DSP 104.06 MHz (target 92.17), host 142.65 (125), left link 146.43 (120), right link 132.07 (120), RGMII receive 179.44 (125), HyperRAM 109.91 (100), worst crossing 5.42 ns against 8.00, packed as the working image; seeds 1 and 2 meet everything too (seed 1's DSP clock at 94.06 is the thinnest margin); seed 3 was stopped with 57 arcs open after about 14,200 s of routing. Netlist 487db08e280152e7 (fee0745) met everything on seed 1 only | `runs/pnr-24-decoder-stages`, `runs/pnr-22-link-pipeline` |
+| Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | netlist 7d6dfd048453c0bd (d7677ca): seed 1 misses DSP (84.93) and host (102.05), seed 2 misses DSP (91.36) and RGMII receive (123.46); both link clocks met on both seeds (128.44 and 121.68, 120.24 and 128.65), hold and every crossing met. Netlist 487db08e280152e7 (fee0745): both seeds missed DSP, host and both links. Netlist 0dcfa6dbb58d27e5 (f99385d), the plan's starting point, seed 2: DSP 81.87 MHz missed, every other clock, hold and crossing met; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-25-grade7-decoder-stages`, `runs/pnr-23-grade7-link-pipeline`, `runs/pnr-19-grade7-fifo-fetch` |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
 image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208, 15.5 minutes for 717b77b, 21.5 minutes for 7185895, 18.4 minutes for d3744ce, about 20 minutes for 7a4d34d, 16.8 minutes for 61faa2a, 18.1 minutes for 11226f3 and 18.9 minutes for 11aba94 (11 passed, 0 failed each) on this machine, the last with the machine otherwise idle and the others while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
@@ -117,29 +115,23 @@ image runs in the background beside the other stages. Runs from a clean clone wi
 Each item is open and has its reason. The specification lists the open items of the design in
 its section Open items, and the review table gives the state of every finding.
 
-1. **No netlist meets every clock on the committed seed and one other.** The head's netlist
-   487db08e280152e7 (fee0745) routed on seeds 1, 3 and 4; seed 2 was stopped with 64,562 arcs
-   open after 12,809 s (`runs/pnr-22-link-pipeline`). Seed 1 meets everything (DSP 98.24, host
-   125.93 MHz). The committed seed 4 misses the DSP clock at 87.38 MHz (the scheduler's
-   combinational sample strobe into the extractors' slot check and on to another extractor's
-   mixer phase reset across the die, 1.40 ns logic, 10.04 ns routing) and the right link clock at
-   116.58 MHz (a logic decoder's code register through the decode, 2.19, 6.38). Seed 3 misses
-   the right link clock (116.73, the same decode). The changes of fee0745 removed the left link
-   misses (131.67 to 138.24 MHz on the routed seeds) and the host misses (125.93 to 133.05) of
-   5f6faa0173a496b2; the host clock keeps 0.7% on seed 1, on the flash controller's write decode
-   behind the host block's address register. Reasoned next steps, not built: split the logic
-   decoders' table into two registered stages, send the extractors the registered copy of the
-   scheduler's timing as the link sides take it, and decode the flash port's address in the host
-   block's register stage. Netlist 5f6faa0173a496b2 (196f12d) met everything on seed 3 only
-   (`runs/pnr-20-timing-ahead`); 0dcfa6dbb58d27e5 (f99385d) on seed 2 only
-   (`runs/pnr-18-fifo-fetch`); 2fa509c49ef8271f (a0358a5) on seed 3 only
-   (`runs/pnr-17-reset-start`); aa416aeb4a20ea63 (a5c9402) on seed 1 only
-   (`runs/pnr-15-host-clock`). The HyperRAM clock ranges from 112 to 155 MHz over the routed
-   seeds.
-2. **Router1 takes one and a half to five hours per seed.** On 487db08e280152e7 three seeds
-   needed 4,602 to 11,879 s and seed 2 was stopped with 64,562 arcs open after 12,809 s, beside
-   nine other placement runs; the fallback image's seed 4 stayed between about 77 and 500 open
-   arcs from 7,189 s until it was stopped at 12,500 s with 222. On 5f6faa0173a496b2 the four seeds
+1. **Grade-8 margins are thin on some paths and seeds.** On netlist 7d6dfd048453c0bd (d7677ca)
+   the committed seed 4 and seeds 1 and 2 meet every clock, hold and crossing bound
+   (`runs/pnr-24-decoder-stages`); seed 3 was stopped in a congestion tail with 57 arcs open after about 14,200 s of routing, below 500 arcs for about two hours. Seed 1's DSP clock keeps 2.0% (94.06 MHz, the
+   scheduler's sampled frame sync through its relock decision, 3.39 ns logic, 7.24 ns routing),
+   and the fallback image's seed 4 misses the host clock at 121.64 MHz (the transmit arbiter's
+   host reset register into the left bridge's read data reset, 0.86 ns logic, 7.36 ns routing).
+   The DSP clock of the committed seed and of seed 2 is now limited in the combining engine's
+   profile stores (SECDED check and queue write data, 7.59 to 7.85 ns of routing), not in the
+   scheduler or the extractors. One register on the seed-2 path carries a name from the DSP
+   register block's field-error logic, and its RTL origin was not traced. The guide's margin of
+   a third for units timed alone is not reached by the whole image on any clock.
+2. **Router1 takes one to four hours per seed.** On 7d6dfd048453c0bd seeds 4, 1 and 2 needed
+   6,184, 6,198 and 10,796 s beside nine other placement runs and the simulations, and seed 3 was stopped with 57 arcs open after about 14,200 s; the
+   fallback image's seeds needed 3,257 to 11,057 s. On 487db08e280152e7 three seeds
+   needed 4,602 to 11,879 s and seed 2 was stopped with 64,562 arcs open after 12,809 s; the
+   fallback image's seed 4 stayed between about 77 and 500 open arcs from 7,189 s until it was
+   stopped at 12,500 s with 222. On 5f6faa0173a496b2 the four seeds
    needed 4,375 to 11,887 s, on 0dcfa6dbb58d27e5 5,248 to 13,283 s, each with up to eight
    placement runs and the simulations on the machine.
    On 2fa509c49ef8271f seed 3 needed 17,389 s, and seeds 1, 2 and 4 were stopped after about
@@ -171,13 +163,11 @@ its section Open items, and the review table gives the state of every finding.
    a delay line shorter than 2.5 ns (only the CR0 read-back catches a setting that fails), and a
    recalibration that fails after start-up keeps serving reads with bit 2 of `HRAM_STATUS` set.
    Both DCSCs of the device are now used.
-5. **The images come from seeds 1 and 2, not from the committed seed.** On 487db08e280152e7 the
-   committed seed 4 misses the DSP and right link clocks (working) and did not finish routing
-   (fallback, stopped with 222 arcs open after 12,500 s); fallback seed 1 misses the host clock
-   (123.43 MHz, the flash controller's record into its read word) and fallback seed 3 the RGMII
-   receive clock (112.97). `runs/images-05-link-pipeline` packs and checks the working image of
-   seed 1 and the fallback image of fallback seed 2, both of which meet every clock; `make
-   images` itself routes both on seed 4 and fails on this netlist.
+5. **The fallback image comes from seed 2, not from the committed seed.** On 7d6dfd048453c0bd
+   the fallback netlist's seed 4 misses the host clock (121.64 MHz); its seeds 1, 2 and 3 meet
+   every clock, hold and crossing bound. `runs/images-06-decoder-stages` packs and checks the
+   working image of the committed seed 4 and the fallback image of fallback seed 2; `make images`
+   itself routes the fallback image on seed 4 and fails on this netlist.
 6. **Capture length.** CAP-FN-02 limits a capture to 174 slots (87.0 ms, 8,017,920 bytes), the
    requirements' figure, although the part holds 182 slots (91.0 ms). The specification records
    both and the arithmetic. Read-out packs one byte per host cycle, about 30 µs per 1,440-byte
@@ -226,27 +216,27 @@ its section Open items, and the review table gives the state of every finding.
 11. **The four-state run is not done on the RTL, and coverage counts the short set only.** Icarus
     13's parser stops at the named assignment patterns of the scheduler's packed timing struct
     (`rtl/sched/occasion_sched.sv`, since 196f12d) and at `case ... inside`
-    (`rtl/top/dsp_core.sv`), ten error lines on fee0745. Before the timing struct it also refused
+    (`rtl/top/dsp_core.sv`), ten error lines on d7677ca. Before the timing struct it also refused
     a function returning an unpacked array as a localparam (`rtl/link/link_decode.sv`) and
     loop-indexed member selects of packed-struct arrays (`rtl/sched/occasion_sched.sv`, which
     ended elaboration with an internal Icarus assertion, so later modules were not examined). The four-state run therefore
     uses the synthesized netlist with a flip-flop model that has no start value
     (`runs/four-state-01-netlist`). The unit benches do not write coverage. The netlist model takes about 100 CPU minutes to compile, so the smoke test stays
     outside CI.
-12. **Grade 7 is planned, not built.** Netlist 487db08e280152e7 (fee0745) misses the DSP,
-    host and both link clocks on both grade-7 seeds, seed 1 also the RGMII receive clock and the
-    host to left link crossing (8.35 ns against 8.00), seed 2 the host to DSP crossing (10.08
-    against 8.00) (`runs/pnr-23-grade7-link-pipeline`); 5f6faa0173a496b2 (196f12d) missed the
-    same clocks (`runs/pnr-21-grade7-timing-ahead`). The plan starts from 0dcfa6dbb58d27e5
-    (f99385d), whose seed 2 missed only the DSP clock (81.87 MHz, the scheduler's timing into the
-    left side's copy), with the host (129.82), link (120.88, 122.61), RGMII receive and HyperRAM
-    clocks, hold and every crossing met; its seed 1 missed the DSP (81.43), host (112.41), left
-    (115.29) and right (113.92) clocks and a host reset path into the RGMII receive side's reset
-    synchronizer (8.21 ns against 8.00) (`runs/pnr-19-grade7-fifo-fetch`). The register-bus
-    netlist f5ba5c79b045fa9f met the DSP clock on seed 2 (93.55 MHz) and missed host and both
-    links (`runs/pnr-16-grade7-register-bus`). *PRACH receiver specification*, section Grade-7
-    release, plans the changes with their latency and growth; of them, only the scheduler's
-    timing and part of the link row are built.
+12. **Grade 7 is planned, not built.** Netlist 7d6dfd048453c0bd (d7677ca) misses the DSP
+    clock on both grade-7 seeds (84.93 and 91.36 MHz, in the combining engine's profile stores),
+    seed 1 also the host clock (102.05, the capture's ready level into the read-out engine's
+    request enable, 8.72 ns of routing) and seed 2 the RGMII receive clock (123.46, the receive
+    FIFO level into the frame FIFO's full flag); both link clocks, the HyperRAM clock, hold and
+    every crossing meet on both seeds (`runs/pnr-25-grade7-decoder-stages`). Netlist
+    487db08e280152e7 (fee0745) missed DSP, host and both links on both seeds
+    (`runs/pnr-23-grade7-link-pipeline`). The plan starts from 0dcfa6dbb58d27e5 (f99385d), whose
+    seed 2 missed only the DSP clock (81.87 MHz, the scheduler's timing into the left side's
+    copy), with the host (129.82), link (120.88, 122.61), RGMII receive and HyperRAM clocks, hold
+    and every crossing met (`runs/pnr-19-grade7-fifo-fetch`). *PRACH receiver specification*,
+    section Grade-7 release, plans the changes with their latency and growth; of them, the
+    scheduler's timing, the link row's lane registers and decoder stages and the extractors'
+    timing copies are built.
 13. **Assumptions not checked on hardware:** the bit order of IDDRX2F and IDDRX1F outputs, the
     eye centre found by lane training without jitter, bank 8 at 3.3 V, the RGMII receive clock
     insertion delay (2.2 ns) that the receive input delay cancels, the DCSC switching and
