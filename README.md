@@ -108,7 +108,7 @@ seed 1 the host clock and seed 2 the RGMII receive clock; both link clocks meet 
 | Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | netlist 7d6dfd048453c0bd (d7677ca): seed 1 misses DSP (84.93) and host (102.05), seed 2 misses DSP (91.36) and RGMII receive (123.46); both link clocks met on both seeds (128.44 and 121.68, 120.24 and 128.65), hold and every crossing met. Netlist 487db08e280152e7 (fee0745): both seeds missed DSP, host and both links. Netlist 0dcfa6dbb58d27e5 (f99385d), the plan's starting point, seed 2: DSP 81.87 MHz missed, every other clock, hold and crossing met; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-25-grade7-decoder-stages`, `runs/pnr-23-grade7-link-pipeline`, `runs/pnr-19-grade7-fifo-fetch` |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
-image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208, 15.5 minutes for 717b77b, 21.5 minutes for 7185895, 18.4 minutes for d3744ce, about 20 minutes for 7a4d34d, 16.8 minutes for 61faa2a, 18.1 minutes for 11226f3 and 18.9 minutes for 11aba94 (11 passed, 0 failed each) on this machine, the last with the machine otherwise idle and the others while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
+image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208, 15.5 minutes for 717b77b, 21.5 minutes for 7185895, 18.4 minutes for d3744ce, about 20 minutes for 7a4d34d, 16.8 minutes for 61faa2a, 18.1 minutes for 11226f3, 18.9 minutes for 11aba94 and 21.6 minutes for 29e9f2f (11 passed, 0 failed each) on this machine, the last with the machine otherwise idle and the others while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
 
 ## Known issues
 
@@ -272,7 +272,7 @@ its section Open items, and the review table gives the state of every finding.
     checked against its own timing in every cycle, and the scheduler bench fails with the release
     flag's current value in the second step; with the relock flag's current value in place of its
     next value the bench still passes, since the two differ only when a misplaced pulse arrives in
-    the cycle before a slot's last cycle, which no case places there. The asynchronous FIFOs' registered full and empty
+    the cycle before a slot's last cycle, which no case places there. The decoder bench checks the byte, control flag and both error outputs of all 2,048 code and disparity pairs but not the comma and fill flags, which only the side bench exercises through framing. The asynchronous FIFOs' registered full and empty
     flags rest on a simulation assertion in every bench that runs a FIFO, not on a proof. The
     extractor's half-band centre fetch has no slack left, so any further cycle between its pair
     steps and the accumulation must move the fetch with it. Two branches of `lost_reports` are reached by neither the
