@@ -30,7 +30,7 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] wr_bin, wr_gray, wr_gray_next, wr_bin_next;
   logic [DEPTH_LOG2:0] rd_bin, rd_gray, rd_gray_next, rd_bin_next;
   logic [DEPTH_LOG2:0] rd_gray_at_wr, wr_gray_at_rd;
-  logic [DEPTH_LOG2:0] rd_gray_early, wr_gray_early;
+  logic [DEPTH_LOG2:0] rd_gray_flagged, wr_gray_flagged;
   logic [DEPTH_LOG2:0] rd_bin_at_wr;
   logic [DEPTH_LOG2:0] wr_bin_inc, wr_gray_inc, rd_bin_inc, rd_gray_inc;
 
@@ -62,11 +62,11 @@ module async_fifo #(
   // Advance the write pointer
   // The full flag is a register. Both of its next values, for a held and for an
   // advanced pointer, compare registers only (the pointer, the pointer plus one
-  // and the first synchronizer stage of the read pointer), and the write
+  // and the second synchronizer stage of the read pointer), and the write
   // decision selects between them. It equals the compare of the pointer with
-  // the synchronized read pointer in every cycle (assertion below).
-  assign full_next    = write ? (wr_gray_inc == wrapped(rd_gray_early))
-                              : (wr_gray     == wrapped(rd_gray_early));
+  // the read pointer a cycle after the second stage (assertion below).
+  assign full_next    = write ? (wr_gray_inc == wrapped(rd_gray_at_wr))
+                              : (wr_gray     == wrapped(rd_gray_at_wr));
   assign wr_ready     = !full && !wr_clear;
   assign write        = wr_valid && wr_ready;
   // The pointer plus one and its Gray code are held in registers, so that the
@@ -102,12 +102,9 @@ module async_fifo #(
     else        wr_error <= wr_valid && wr_far_reset;
   end
 
-  // Two synchronizer stages, kept apart so that the flags can read the first
-  bit_sync #(.WIDTH(DEPTH_LOG2+1), .STAGES(1)) rd_to_wr (
-    .clk(wr_clk), .rst(wr_clear), .d(rd_gray), .q(rd_gray_early)
-  );
-  bit_sync #(.WIDTH(DEPTH_LOG2+1), .STAGES(1)) rd_to_wr_2 (
-    .clk(wr_clk), .rst(wr_clear), .d(rd_gray_early), .q(rd_gray_at_wr)
+  // Synchronize the read pointer
+  bit_sync #(.WIDTH(DEPTH_LOG2+1), .STAGES(2)) rd_to_wr (
+    .clk(wr_clk), .rst(wr_clear), .d(rd_gray), .q(rd_gray_at_wr)
   );
 
   assign rd_bin_at_wr = from_gray(rd_gray_at_wr);
@@ -115,8 +112,8 @@ module async_fifo #(
 
   // Fetch the next word into the output register
   // The empty flag is a register, made like the full flag.
-  assign empty_next   = fetch ? (rd_gray_inc == wr_gray_early)
-                              : (rd_gray     == wr_gray_early);
+  assign empty_next   = fetch ? (rd_gray_inc == wr_gray_at_rd)
+                              : (rd_gray     == wr_gray_at_rd);
   // The read-side clear holds the empty flag set, so the flag alone keeps
   // fetch low while the clear lasts and in the first cycle after it; the clear
   // itself does not enter fetch, which drives every read-side clock enable.
@@ -149,21 +146,27 @@ module async_fifo #(
     if (fetch) rd_data <= memory[rd_bin[DEPTH_LOG2-1:0]];
   end
 
-  bit_sync #(.WIDTH(DEPTH_LOG2+1), .STAGES(1)) wr_to_rd (
-    .clk(rd_clk), .rst(rd_clear), .d(wr_gray), .q(wr_gray_early)
-  );
-  bit_sync #(.WIDTH(DEPTH_LOG2+1), .STAGES(1)) wr_to_rd_2 (
-    .clk(rd_clk), .rst(rd_clear), .d(wr_gray_early), .q(wr_gray_at_rd)
+  // Synchronize the write pointer
+  bit_sync #(.WIDTH(DEPTH_LOG2+1), .STAGES(2)) wr_to_rd (
+    .clk(rd_clk), .rst(rd_clear), .d(wr_gray), .q(wr_gray_at_rd)
   );
 
 `ifndef SYNTHESIS
   // The registered flags equal the compares that they replace
+  always_ff @(posedge wr_clk or posedge wr_clear) begin
+    if (wr_clear) rd_gray_flagged <= '0;
+    else          rd_gray_flagged <= rd_gray_at_wr;
+  end
+  always_ff @(posedge rd_clk or posedge rd_clear) begin
+    if (rd_clear) wr_gray_flagged <= '0;
+    else          wr_gray_flagged <= wr_gray_at_rd;
+  end
   always_ff @(posedge wr_clk) begin
-    if (!wr_clear && full != (wr_gray == wrapped(rd_gray_at_wr)))
+    if (!wr_clear && full != (wr_gray == wrapped(rd_gray_flagged)))
       $error("async_fifo: full flag %0b differs from the pointer compare", full);
   end
   always_ff @(posedge rd_clk) begin
-    if (!rd_clear && empty != (rd_gray == wr_gray_at_rd))
+    if (!rd_clear && empty != (rd_gray == wr_gray_flagged))
       $error("async_fifo: empty flag %0b differs from the pointer compare", empty);
   end
   // No word is fetched while the read side is cleared

@@ -140,10 +140,15 @@ module host_port #(
 
   // Show when no report is on its way into the store
   // A register-requested DSP reset waits for this, so that no formed report
-  // is cut. The sender's level is stable for many cycles around a change.
-  // The level is registered, because the reset request that it releases is
-  // placed beside the DSP reset synchronizer, far from the store.
-  assign sender_idle = reports_held == '0 && !rep_valid;
+  // is cut. The sender's level leaves a DSP flip-flop, because the held count
+  // and the formatter's valid change on one edge and their logic could pulse
+  // high in between. The host copy is registered again, because the reset
+  // request that it releases is placed beside the DSP reset synchronizer, far
+  // from the store.
+  always_ff @(posedge clk_dsp or posedge rst_dsp) begin
+    if (rst_dsp) sender_idle <= 1'b1;
+    else         sender_idle <= reports_held == '0 && !rep_valid;
+  end
 
   bit_sync sender_idle_sync (.clk(clk_host), .rst(rst_host), .d(sender_idle), .q(sender_idle_host));
 

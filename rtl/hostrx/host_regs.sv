@@ -111,6 +111,11 @@ module host_regs
     if (access_valid) late_word <= word[4:0];
   end
 
+  // Synchronize the DSP PLL lock
+  logic dsp_locked_host;
+
+  bit_sync lock_sync (.clk(clk), .rst(rst), .d(dsp_locked), .q(dsp_locked_host));
+
   // Lay the local registers out by word address
   logic [31:0] words [32];
 
@@ -118,7 +123,7 @@ module host_regs
     for (int w = 0; w < 32; w++) words[w] = '0;
     words[0]  = IDENT;
     words[1]  = {27'd0, in_reset};
-    words[2]  = {27'd0, rx_running, right_running, left_running, 1'b0, dsp_locked};
+    words[2]  = {27'd0, rx_running, right_running, left_running, 1'b0, dsp_locked_host};
     words[3]  = {right_drops, left_drops};
     words[4]  = {16'd0, dest_high};
     words[5]  = dest_mac[31:0];

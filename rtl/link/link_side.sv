@@ -145,6 +145,14 @@ module link_side #(
   // A level is a Gray decode and a subtraction, too much to pass through the status select.
   always_ff @(posedge sclk) fifo_level <= level;
 
+  // Register the ready levels ahead of their synchronizers
+  // The link reset clears them at once, so a held reset drops a level even
+  // while the clock is stopped.
+  always_ff @(posedge sclk or posedge rst_link) begin
+    if (rst_link) ready_level <= '0;
+    else          ready_level <= ant_ready;
+  end
+
   // Cross each antenna into the DSP domain
   for (genvar a = 0; a < 4; a++) begin : g_antenna
     /* verilator lint_off PINCONNECTEMPTY */
@@ -160,9 +168,6 @@ module link_side #(
       .src_clk(sclk), .src_rst(rst_link), .src_pulse(marker[a]),
       .dst_clk(clk_dsp), .dst_rst(rst_dsp), .dst_pulse(marker_seen[a])
     );
-
-    // A held link reset drops the ready level even while the clock is stopped
-    assign ready_level[a] = ant_ready[a] && !rst_link;
 
     bit_sync ready_sync (.clk(clk_dsp), .rst(rst_dsp), .d(ready_level[a]), .q(link_ready[a]));
 

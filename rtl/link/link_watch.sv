@@ -71,7 +71,6 @@ module link_watch #(
       eclk_stop  <= 1'b0;
       div_rst    <= 1'b0;
       side_rst   <= 1'b1;
-      drop_count <= '0;
     end else begin
       unique case (state)
         DOWN: begin
@@ -127,7 +126,6 @@ module link_watch #(
             side_rst <= 1'b1;
             stable   <= '0;
             state    <= DOWN;
-            if (drop_count != '1) drop_count <= drop_count + 16'd1;
           end
         end
 
@@ -136,6 +134,20 @@ module link_watch #(
     end
   end
 
-  assign clock_ok = state == UP;
+  // Follow the clock itself
+  // A register reset runs the same bring-up with the clock still running, so
+  // neither the running flag nor the drop count looks at the state. The flag
+  // holds while the bring-up stops the edge clock, when no edge can be seen.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      clock_ok   <= 1'b0;
+      drop_count <= '0;
+    end else begin
+      if (silent)         clock_ok <= 1'b0;
+      else if (edge_seen) clock_ok <= 1'b1;
+
+      if (silent && clock_ok && drop_count != '1) drop_count <= drop_count + 16'd1;
+    end
+  end
 
 endmodule
