@@ -50,7 +50,8 @@ section Pins and banks. A differential port is named after its true pin.
    * - ``rgmii_txc``
      - out
      - 1
-     - RGMII transmit clock, 125 MHz, delayed by a quarter period against the data
+     - RGMII transmit clock, 125 MHz, delayed by a quarter period against the data. It stops
+       low, with ``rgmii_tx_ctl`` and ``rgmii_txd``, while the host domain is in reset.
    * - ``rgmii_tx_ctl``, ``rgmii_txd``
      - out
      - 1, 4
@@ -115,7 +116,8 @@ Host frames
 
 All frames are Ethernet II frames with EtherType 0x88B5. The receiver addresses its frames
 with the destination and source addresses of the host block. It accepts only frames addressed to
-its own source address, and it ignores frames of other EtherTypes without counting them. Frames
+its own source address and ignores frames to other addresses, the broadcast address included,
+without counting them. It also ignores frames of other EtherTypes without counting them. Frames
 are sent with the usual preamble, FCS and a gap of at least 12 bytes, and no frame exceeds the
 size of HST-FN-04. A frame with less payload than Ethernet's minimum is padded with zero bytes,
 which the word count of the frame excludes.
@@ -203,7 +205,8 @@ DECERR, also inside a block's range (0x0024, for example). A write to a read-onl
 field is ignored and answered OKAY. An access to a block whose domain is in reset is answered
 SLVERR at once, and one to a block whose clock has stopped is answered SLVERR after 1,024 host
 cycles. Neither has an effect (HST-FN-07). A request of word count 2, with no access, is
-answered with its sequence number.
+answered with its sequence number. A register request whose word count is not ``2 + 2N``, for
+``N`` from 0 to 64, is dropped as malformed.
 
 Report
 ------
@@ -353,7 +356,8 @@ one address range and gets one data frame.
    * - Status
      - Meaning
    * - 0
-     - Done, ``B`` equals the byte count asked for
+     - Done, ``B`` equals the byte count asked for. Words that a HyperRAM read missed are
+       zero, and ``HRAM_STATUS[1]`` is set.
    * - 1
      - Busy, because a capture is armed or running, and ``B`` is 0
    * - 2
@@ -479,7 +483,8 @@ Host block
      - ``REQUESTS``
      - RO
      - 0
-     - [15:0] requests executed
+     - [15:0] requests executed, counted when the last access of a request is answered, so a
+       read does not count its own request
    * - 0x002C
      - ``REQUEST_ERRORS``
      - RO
@@ -560,8 +565,9 @@ Host block
    * - 0x0100 to 0x01FC
      - ``FLASH_BUFFER``
      - RW
-     - 0
-     - Page buffer of 64 words, byte 0 of the page in bits [31:24] of word 0
+     - 0 at power-up
+     - Page buffer of 64 words, byte 0 of the page in bits [31:24] of word 0. A host reset
+       leaves it unchanged.
 
 A new MAC address takes effect when its low word is written, so you write the high word first.
 A frame that is already on the pins keeps the address it started with.
@@ -572,11 +578,12 @@ A PHY that does not answer leaves the pull-up's 0xFFFF there. Bit 0 of ``PHY_CON
 releases the PHY only after the power-up time of HST-FN-10 has passed.
 
 The flash controller refuses, and counts, a program or erase below ``FLASH_WORKING`` and any
-write to ``FLASH_COMMAND``, ``FLASH_ADDRESS`` or ``FLASH_BUFFER`` while it is busy. The region
-below ``FLASH_WORKING`` holds the fallback image, and the layout has no jump table. Reads are
-allowed everywhere. Writing 0 to ``FLASH_COMMAND`` starts nothing. A program or erase first
-reads the part's status until it shows the part idle, then sends the write enable and the
-command, and ends when the status shows the part idle again, which ``FLASH_STATUS[0]`` follows.
+write to ``FLASH_COMMAND``, ``FLASH_ADDRESS`` or ``FLASH_BUFFER`` while it is busy. A refused
+write is answered OKAY. The region below ``FLASH_WORKING`` holds the fallback image, and the
+layout has no jump table. Reads are allowed everywhere. Writing 0 to ``FLASH_COMMAND`` starts
+nothing. A program or erase first reads the part's status until it shows the part idle, then
+sends the write enable and the command, and ends when the status shows the part idle again,
+which ``FLASH_STATUS[0]`` follows.
 The operation times are those of the part (*PRACH receiver specification*, section Status
 poll). A host reset ends an operation at once and leaves the page or sector in an unknown
 state.
@@ -855,7 +862,8 @@ clears all registers of its block.
      - RO
      - 0
      - [0] trained, [1] locked, [14:8] delay tap, [23:16] passing taps around it, [27:24]
-       training attempts
+       sweeps of the side repeated for a narrow eye since it left reset (0 when every lane
+       trained in the first sweep, saturating at 15), the same in each lane of the side
    * - ``0x2040 + 32a'``
      - ``CODE_ERRORS``
      - RO

@@ -134,8 +134,8 @@ then requires 128 consecutive characters (320 link cycles) without a code, dispa
 error on a lane for the tap to pass. A lane that fails is realigned before the next tap, and a
 step to the next tap takes 4 link cycles. At the end of the sweep each lane settles in the
 centre of its own widest run of passing taps. A lane whose widest run is shorter than 16 taps is
-swept again while the trained lanes keep their delays, and the attempts are counted. A lane is
-reported trained 5 link cycles after its last realignment.
+swept again while the trained lanes keep their delays, and the repeated sweeps are counted. A
+lane is reported trained 5 link cycles after its last realignment.
 
 A tap takes at most 1,364 link cycles, so a sweep takes at most 1.46 ms at 120 MHz with the
 centring steps. A tap at which every lane keeps its lock takes 341 link cycles, and a sweep in
@@ -231,9 +231,9 @@ and the slot start. From that slot start it delivers the antenna's samples again
 enters the combining mask ``M`` of slot ``k`` only if it is joined at the start of slot ``k``
 and none of its samples in slot ``k - 1`` was lost. An antenna that fails in slot ``s`` therefore
 stays in the mask of slot ``s``, with the link loss flag in that slot's reports, leaves the mask
-in slot ``s + 1`` and returns in slot ``s + 2`` at the earliest. When an antenna returns to the
-mask, its four channels restart their noise floors, and no window of theirs is blanked in that
-slot.
+in slot ``s + 1`` and returns in slot ``s + 2`` at the earliest. When an antenna is admitted
+again (SCH-FN-05), its four channels restart their noise floors, and no window of theirs is
+blanked in that slot. A change of the table's antenna mask restarts no floor.
 
 After power-up or a DSP reset, the readers start with slot 0 and cannot have seen its marker,
 so no antenna is joined in slot 0, and slot 0 counts as lost for every antenna. The antennas

@@ -1037,6 +1037,8 @@ The controller shifts one bit every 4 host cycles (31.25 MHz) and keeps the cloc
 and 16 ns low. It changes ``flash_mosi`` on the host edge that lowers the clock and samples
 ``flash_miso`` on the host edge that lowers it again, one bit period after the flash launched
 that bit. Every register on these paths drives or takes its pin without logic in between.
+After bit 7 of each byte the clock stays low for two more host cycles, with ``flash_mosi``
+holding bit 7, so a byte takes 34 host cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1277,8 +1279,9 @@ count starts with the third command-address clock (assumed), so the first data b
 CK rising edge 2 + 4 or, when RWDS is high during the command-address because of a refresh
 collision, on edge 2 + 8, counting the first command-address edge as 0.
 The controller samples RWDS 20 ns after CS# falls, during the command-address. During the
-latency of a write it drives RWDS high, so that no latency clock can write the array whatever
-the count, and it drives RWDS low with the data.
+latency of a write it releases RWDS in the first latency clock, which the part may still drive,
+and drives it high from the second, so that no later latency clock can write the array whatever
+the count; it drives RWDS low with the data.
 
 A read word is recognized by RWDS rather than by counting clocks. A byte sampled with RWDS high
 after a low sample is the even byte of a word, and the next sample is its odd byte, so the words
@@ -1514,7 +1517,10 @@ Error counters
 --------------
 
 Every counter saturates at its largest value and is cleared only by the reset of its domain.
-Addresses are in *PRACH receiver interface*.
+A fault counts once for each condition that it meets, so an invalid character also counts a CRC
+error and may count a framing fault and up to two disparity errors, and a frame without its
+comma counts two in the framing, sequence and lane mismatch counter. Addresses are in *PRACH
+receiver interface*.
 
 .. list-table::
    :header-rows: 1
@@ -1638,7 +1644,8 @@ meanwhile is refused and counted, never lost silently.
    * - host
      - Frame store, MAC, register bus, flash access and capture read-out cleared. A frame on
        the pins is cut short. The PHY reset is not asserted again. A flash program or erase
-       is cut, and the fallback image starts its flash check again.
+       is cut, and the fallback image starts its flash check again. The flash page buffer
+       keeps its words.
      - The DSP side keeps its reports and sends the unacknowledged ones again (HST-FN-03),
        apart from the exception of TOP-ER-01. Detection is not disturbed.
    * - RGMII receive
