@@ -446,7 +446,8 @@ Host block
      - RO
      -
      - [0] DSP PLL locked, [2] left forwarded clock running, [3] right forwarded clock
-       running, [4] RGMII receive clock running
+       running, [4] RGMII receive clock running. A forwarded clock is running from its first
+       edge until it falls silent, and a register reset of its side leaves the bit set.
    * - 0x000C
      - ``CLOCK_DROPS``
      - RO

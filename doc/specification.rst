@@ -1552,7 +1552,7 @@ receiver interface*.
      - As in LNK-ER-03
    * - forwarded clock drops (per side)
      - 16
-     - Times the clock watch held the side in reset
+     - Times a running forwarded clock fell silent. A register reset of the side counts none.
    * - malformed reports
      - 8
      - Reports dropped by the DSP side of the host port
@@ -1664,8 +1664,10 @@ Clock crossings
 nextpnr does not time paths between unrelated clocks, so the flow reports the routed delay of
 every crossing path from the timing report and compares it with the bound below. A bus crosses
 only as a Gray-coded FIFO pointer, so its bound is one period of the faster clock of the pair.
-A level or toggle crosses through two or three flip-flops, and its bound is one period of the
-receiving clock.
+Each FIFO registers its full and empty flags from the far pointer after both stages. A level or
+toggle leaves a flip-flop of its own domain and crosses through two or three flip-flops, and
+its bound is one period of the receiving clock. ``flow/check_crossings.py`` checks these rules
+on the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -1798,6 +1800,10 @@ receiving clock.
      - 8.00 ns
    * - Report sender idle
      - DSP, host
+     - Level, 2 stages
+     - 8.00 ns
+   * - DSP PLL lock for ``CLOCKS``
+     - DSP PLL, host
      - Level, 2 stages
      - 8.00 ns
 
@@ -2248,9 +2254,9 @@ measured figure above it is a finding, and the derivation is never moved to fit 
    * - Combining, decision and report into the frame store
      - 301 from the last profile to the last report word in the order of the correlation
        scheduler, 81 for the report sender to pass four reports that leave the formatter back
-       to back, 382 in all, and 6 host cycles to cross, pass the register slice in front of
+       to back, 382 in all, and 7 host cycles to cross, pass the register slice in front of
        the frame store and commit
-     - 4.193 µs
+     - 4.201 µs
    * - Wait behind one frame, then 4 reports
      - 1,538 byte times for a full-size frame, 3 x 102 for the first three reports and 90 for
        the last, 8 host cycles of output registers and 3 host cycles at each of the 4 frame
@@ -2263,7 +2269,7 @@ measured figure above it is a finding, and the derivation is never moved to fit 
      -
      - 130.8 µs
 
-The stages add up to 130.774 µs, and the bound is rounded up to 130.8 µs, which leaves 19.2 µs
+The stages add up to 130.782 µs, and the bound is rounded up to 130.8 µs, which leaves 19.2 µs
 of the 150 µs limit. The combining stage assumes the block order that the correlation scheduler
 produces. For any other order the combining unit needs up to 521 cycles, and the total would
 grow by 2.4 µs. The correlation stage is the full table, two roots in every occasion. With one
@@ -2435,7 +2441,7 @@ one would make every path harder. The changes are pipelining and placement.
      - about 40 LUTs against 631
 
 The changes add 6 DSP cycles and one link cycle, 0.073 µs, so the stage sum rises from
-130.774 µs to about 130.85 µs and the bound stays 19 µs inside the 150 µs limit. Each unit stays well inside
+130.782 µs to about 130.86 µs and the bound stays 19 µs inside the 150 µs limit. Each unit stays well inside
 the tenth of its release 1.0 count (section `Resources`_). The accumulator fold of DR-09 is
 not needed for any of it.
 

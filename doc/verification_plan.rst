@@ -673,6 +673,13 @@ in TC-MOD-02.
      - The short set with line coverage covers at least 90% of the RTL's lines, and the
        shortest case passes on the synthesized netlist.
      - none
+   * - TC-FLW-11
+     - pack, pack-fallback
+     - Crossing structure of both flat netlists (``flow/check_crossings.py``). Every signal
+       that crosses into another clock domain leaves a flip-flop of its own domain and enters
+       a first synchronizer flip-flop with no logic between, and that flip-flop drives only the
+       second stage. Buses cross only as the crossing table of the specification allows.
+     - none
 
 Release runs
 ============
@@ -1281,6 +1288,10 @@ bad input for each check, and each is run when its check is written or changed.
    * - Flash status poll limit
      - The controller with its poll limit removed, and with the record page left open after a
        time-out
+   * - Crossing structure check
+     - Its own ``--selftest`` netlists: FIFO flags from the first synchronizer stage, logic
+       ahead of a level synchronizer and a PLL lock read without a synchronizer. The netlist of
+       the previous release fails for each of these.
 
 Fault operators
 ===============

@@ -273,11 +273,10 @@ read pointer, through the empty compare and the fetch into the pointer's enable 
 logic, 7.57 ns of routing), and its RGMII receive clock in the write pointer through the full
 compare (8.12 ns of routing). Commit ada847b holds `empty` and `full` in registers. Each flag's
 two next values, for a held and for an advanced pointer, compare registers only: the pointer or
-the pointer plus one against the first synchronizer stage of the far pointer. The write or
-fetch decision then selects one of them. The flags equal the compares that they replace in
-every cycle, so the FIFO's latency does not change, and a simulation assertion on each side
-checks that equality. Both assertions were seen to fail once in `tb/host` on a mutant that
-takes the flag from the second synchronizer stage, a cycle late. Timed alone with `make ooc
+the pointer plus one against the second synchronizer stage of the far pointer. The write or
+fetch decision then selects one of them. Each flag therefore follows the far pointer one cycle
+after the second stage, and a simulation assertion on each side checks it against the compare
+with that pointer. Timed alone with `make ooc
 UNIT=host_bus FREQ=clk_host=167,clk_rx=167` (seed 1), `host_bus` reaches 158.38 MHz on the host
 clock and 188.15 MHz on the receive clock at commit 1d7e212, and 152.88 and 197.63 MHz at
 ada847b. In both runs the host clock is limited by the transmitter's frame word arithmetic

@@ -153,7 +153,7 @@ No sample passes while `rst_dsp` is asserted or in the first strobe after it.
 |---|---|---|
 | `fwd_clk`, `lane_pad[7:0]` | pins | forwarded clock and data after the LVDS input buffers, lane 2a + l for antenna a and lane l |
 | `clk_host`, `rst_free`, `retrain` | host | watch clock, its power-on reset, link reset request |
-| `clock_ok`, `drop_count` | host | side up, times the side went down |
+| `clock_ok`, `drop_count` | host | forwarded clock running, times a running clock fell silent |
 | `clk_dsp`, `rst_dsp`, `smp_stb_next`, `smp_n_next`, `slot_start_next`, `marker_wait_next`, `marker_in_next` | DSP | scheduler timing, one cycle ahead, from the scheduler's flip-flops |
 | `ant_re`, `ant_im`, `ant_lost` | DSP | samples of the four antennas, valid in the `smp_stb` cycle |
 | `ant_joined`, `underflow_count`, `window_count` | DSP | join state, FIFO underflows, markers outside the window |
