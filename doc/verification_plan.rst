@@ -289,6 +289,15 @@ in TC-MOD-02.
        the domain's port in the first cycle after it, with their effect read back, as section
        `Resets alone`_ describes.
      - TOP-ER-03, HST-FN-05, HST-FN-07, SCH-FN-05
+   * - TC-TOP-25
+     - top, ``top_reset_clock_running``
+     - ``RESET`` resets the left link side 10 µs into case slot 0 and the right side 50 µs
+       later, while both forwarded clocks run. Four µs into each reset ``RESET`` shows the
+       side's bit and ``CLOCKS`` reads 0x1D in its named bits. Near the end of case slot 1
+       ``CLOCK_DROPS`` reads 0, ``CLOCKS`` reads 0x1D and ``LANE_STATUS`` shows every lane of
+       both sides trained and locked. Each side's antennas are lost from its reset and join
+       again within the bound of *Antenna link*, section Loss and rejoin.
+     - LNK-ER-03, TOP-ER-03
    * - TC-TOP-16
      - top, new case
      - Register map and host protocol. All registers are read at their reset values, each RW
@@ -959,7 +968,7 @@ only together with the tests that show the RTL equal to the model.
      - TC-TOP-08, TC-TOP-14, TC-TOP-21, TC-TOP-22
      - Test
    * - TOP-ER-03
-     - TC-TOP-10, TC-TOP-15, TC-HST-02, TC-HST-04
+     - TC-TOP-10, TC-TOP-15, TC-TOP-25, TC-HST-02, TC-HST-04
      - Test
    * - TOP-CF-01
      - TC-FLW-04, TC-FLW-05
@@ -986,7 +995,7 @@ only together with the tests that show the RTL equal to the model.
      - TC-TOP-08, TC-LNK-02, TC-LNK-04
      - Test
    * - LNK-ER-03
-     - TC-TOP-14, TC-TOP-21, TC-TOP-22, TC-LNK-03, TC-LNK-04
+     - TC-TOP-14, TC-TOP-21, TC-TOP-22, TC-TOP-25, TC-LNK-03, TC-LNK-04
      - Test
    * - EXT-FN-01, EXT-FN-02
      - TC-EXT-01

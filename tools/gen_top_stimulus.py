@@ -405,6 +405,25 @@ def reset_stops(case, lead, begin_us, end_us):
              link.join_slots(end_us * 1e-6, ppm))]
 
 
+def scripted_link_resets(case):
+    """Register resets of a link side written to RESET in scripted requests, each a loss of the
+    side's four antennas from the write to its join, in the form of side_stops."""
+    stops = []
+    for request in case.get("requests", []):
+        for access in request["accesses"]:
+            if access["op"] != "write" or access["address"] != RESET_ADDRESS:
+                continue
+            for first, side in ((0, "left"), (4, "right")):
+                if not access["data"] & (1 << RESET_BITS[side]):
+                    continue
+                begin_us = request["at_us"] + RESET_START_US
+                end_us = begin_us + RESET_US + RESET_END_MARGIN_US
+                ppm = case.get("drift_ppm", [0.0, 0.0])[first // 4]
+                stops.append((range(first, first + 4), int(begin_us * 1e-6 * link.SAMPLE_RATE), end_us * 1e-6,
+                              link.join_slots(end_us * 1e-6, ppm)))
+    return stops
+
+
 def sweep_flagged_frames(case, lead, first_slot):
     """Flagged reports of the slots from first_slot on that a DSP reset prevents, built from the
     table of the last slot reported before it."""
@@ -805,6 +824,7 @@ def main():
     clock_stops = set(range(len(stops)))
     if sweep_span:
         stops += reset_stops(case, lead, *sweep_span)
+    stops += scripted_link_resets(case)
     reset_us = dsp_reset_time(case, lead)
     if reset_us is not None:
         if stops:

@@ -40,7 +40,10 @@ zero is the first frame sync, two lead slots before case slot 0), an optional `d
 (`OKAY`, the default, `SLVERR` or `ANY`). A read answered OKAY must return `V` in the bits of `M`.
 The generator writes them into `requests.txt`, and the bench sends each one not before its time,
 in time order with the table requests. A scripted request without a deadline must be answered
-before the run ends, and the run lasts at least 100 µs past the last one.
+before the run ends, and the run lasts at least 100 µs past the last one. A scripted write of
+bit 1 or 2 to `RESET` is treated like a link reset of a sweep (section Reset sweeps): the
+side's four antennas are lost from the write, and each join slot that the rejoin bound allows
+after it is listed as an outcome.
 
 Devices on the other pins are pin models (`tb/top/pin_model.h`). `tb/top/models.cpp` creates
 each model whose configuration file the stimulus folder holds. A model drives its inputs at
