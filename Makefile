@@ -29,7 +29,7 @@ SYNTH_HASH := $(call hash,$(SYNTH_IN))
 SYNTH_DIR  := build/synth/$(SYNTH_HASH)
 NETLIST    := $(SYNTH_DIR)/$(TOP).json
 
-PACK_DIR := build/pack/$(SYNTH_HASH)-$(call hash,$(LPF) flow/check_lpf.py flow/check_pack.py flow/mutation/check_constraints.py flow/check_copies.py)
+PACK_DIR := build/pack/$(SYNTH_HASH)-$(call hash,$(LPF) flow/check_lpf.py flow/check_pack.py flow/mutation/check_constraints.py flow/check_copies.py flow/check_crossings.py tests/cases/crossings/*.sv)
 PNR_DIR  := build/pnr/$(SYNTH_HASH)-$(call hash,$(LPF) flow/pnr.sh flow/timing_summary.py)
 PNR7_DIR := build/pnr7/$(SYNTH_HASH)-$(call hash,$(LPF) flow/pnr.sh flow/timing_summary.py)
 
@@ -137,7 +137,7 @@ coverage:
 # top-level parameter, so the working image's netlist keeps its path.
 FALLBACK_DIR     := build/synth-fallback/$(SYNTH_HASH)
 FALLBACK_NETLIST := $(FALLBACK_DIR)/$(TOP).json
-FALLBACK_PACK    := build/pack-fallback/$(SYNTH_HASH)-$(call hash,$(LPF) flow/check_lpf.py flow/check_pack.py flow/check_copies.py)
+FALLBACK_PACK    := build/pack-fallback/$(SYNTH_HASH)-$(call hash,$(LPF) flow/check_lpf.py flow/check_pack.py flow/check_copies.py flow/check_crossings.py)
 
 synth-fallback: $(FALLBACK_NETLIST)
 
@@ -155,6 +155,7 @@ $(FALLBACK_PACK)/pack.log: $(FALLBACK_NETLIST) $(LPF)
 	mkdir -p $(FALLBACK_PACK)
 	python3 flow/check_lpf.py --netlist $(FALLBACK_NETLIST) --top $(TOP) --lpf $(LPF)
 	python3 flow/check_copies.py --netlist $(FALLBACK_NETLIST) --top $(TOP)
+	python3 flow/check_crossings.py --netlist $(FALLBACK_NETLIST) --top $(TOP) --out $(FALLBACK_PACK)/crossings.md
 	nextpnr-ecp5 $(DEVICE) --json $(FALLBACK_NETLIST) --lpf $(LPF) --pack-only --log $(FALLBACK_PACK)/pack.tmp > /dev/null
 	python3 flow/check_pack.py --log $(FALLBACK_PACK)/pack.tmp --out $(FALLBACK_PACK)/packed.md
 	mv $(FALLBACK_PACK)/pack.tmp $@
@@ -172,6 +173,7 @@ $(PACK_DIR)/pack.log: $(NETLIST) $(LPF)
 	python3 flow/check_lpf.py --netlist $(NETLIST) --top $(TOP) --lpf $(LPF)
 	python3 flow/mutation/check_constraints.py --selftest $(LPF)
 	python3 flow/check_copies.py --netlist $(NETLIST) --top $(TOP) --selftest
+	python3 flow/check_crossings.py --netlist $(NETLIST) --top $(TOP) --selftest --out $(PACK_DIR)/crossings.md
 	nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --pack-only --log $(PACK_DIR)/pack.tmp > /dev/null
 	python3 flow/check_pack.py --log $(PACK_DIR)/pack.tmp --out $(PACK_DIR)/packed.md
 	mv $(PACK_DIR)/pack.tmp $@
