@@ -25,12 +25,17 @@ module rgmii_tx (
     .SCLK(clk), .RST(rst), .D0(tx_en), .D1(tx_en), .Q(rgmii_tx_ctl)
   );
 
+  // Release the clock register on its own clock
+  logic rst_shifted;
+
+  reset_sync shifted_reset (.clk(clk_shifted), .rst_in(rst), .rst_out(rst_shifted));
+
   // Forward the clock from the 90 degree copy
   // The PHY then samples 2 ns after each data edge without an internal
   // delay of its own. Both outputs use the same register type, so their
   // skew is set by the PLL phase, not by routing.
   ODDRX1F clock_register (
-    .SCLK(clk_shifted), .RST(rst), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc)
+    .SCLK(clk_shifted), .RST(rst_shifted), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc)
   );
 
 endmodule
