@@ -1662,7 +1662,9 @@ Clock crossings
 ===============
 
 nextpnr does not time paths between unrelated clocks, so the flow reports the routed delay of
-every crossing path from the timing report and compares it with the bound below. A bus crosses
+every crossing path from the timing report and compares it with the bound below. The PLL lock
+outputs belong to no clock and never appear in the timing report, so the flow reads the routed
+delay to each of their loads from the routed design (``flow/async_delays.py``). A bus crosses
 only as a Gray-coded FIFO pointer, so its bound is one period of the faster clock of the pair.
 Each FIFO registers its full and empty flags from the far pointer after both stages. A level or
 toggle leaves a flip-flop of its own domain and crosses through two or three flip-flops, and
@@ -1805,6 +1807,10 @@ on the netlist.
    * - DSP PLL lock for ``CLOCKS``
      - DSP PLL, host
      - Level, 2 stages
+     - 8.00 ns
+   * - Host reset into the transmit clock register
+     - host, shifted host clock
+     - Reset synchronizer, 3 stages
      - 8.00 ns
 
 Pins and banks

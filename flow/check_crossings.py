@@ -97,6 +97,7 @@ ROWS = [Row(row, rf"^{path}\.(rd|wr)_gray\b", 2) for row, path in FIFOS] + [
         r"^bus\.own_address\.(send|send_last|acknowledge)\b", 2),
     Row("Receive clock activity", r"^bus\.rx_watch\.activity\b", 3),
     Row("Report sender idle", r"^reports\.sender_idle\b", 2),
+    Row("DSP PLL lock for ``CLOCKS``", r"^dsp_lock\b", 2),
 ]
 
 # Input pins that are not crossings

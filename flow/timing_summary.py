@@ -2,6 +2,7 @@
 """Clock and crossing summary of nextpnr runs"""
 
 import argparse
+import csv
 import re
 import sys
 from pathlib import Path
@@ -29,7 +30,13 @@ EXPECTED_CROSSINGS = {
     ("clk_dsp", "clk_hram"), ("clk_hram", "clk_dsp"),
     # HyperRAM I/O registers on the clocks of the two DCSCs
     ("clk_hram", "hram.data_clock"), ("hram.data_clock", "clk_hram"), ("clk_hram", "hram.ck_clock"),
+    # Host reset into the synchronizer of the transmit clock register
+    ("clk_host", "clk_host_shifted"),
 }
+
+# Bound of a PLL lock output to each of its loads, one period of the host clock, the fastest
+# clock that takes a lock
+LOCK_BOUND_NS = 8.0
 
 
 def clock_name(name):
@@ -95,7 +102,14 @@ def bound_ns(clocks, source, dest):
     return min(periods) if periods else None
 
 
-def summarize(log_path, seed):
+def lock_rows(lock_path):
+    """Return the routed delays of the lock outputs written by flow/async_delays.py"""
+    with open(lock_path, newline="") as handle:
+        return [(row["net"], row["sink"], row["port"], float(row["delay_ns"]))
+                for row in csv.DictReader(handle)]
+
+
+def summarize(log_path, seed, lock_path=None):
     clocks, crossings, errors, hold = parse(log_path)
     failures = list(errors)
     if not clocks:
@@ -123,6 +137,19 @@ def summarize(log_path, seed):
         lines.append(f"| `{source}` | `{dest}` | {delay:.2f} | {bound if bound is None else f'{bound:.2f}'} | {result} |")
     for source, dest in sorted(EXPECTED_CROSSINGS - set(crossings)):
         failures.append(f"crossing {source} to {dest} is missing from the timing report")
+    # The lock outputs belong to no clock, so their loads come from the routed netlist
+    if lock_path is not None:
+        lines += ["", "## PLL lock outputs", "",
+                  f"Routed delay from each lock output to each of its loads, against one host clock period.", "",
+                  "| Net | Load | Routed delay (ns) | Bound (ns) | Result |", "|---|---|---|---|---|"]
+        rows = lock_rows(lock_path) if Path(lock_path).exists() else []
+        if not rows:
+            failures.append(f"no lock output delays in {lock_path}")
+        for net, sink, port, delay in rows:
+            result = "PASS" if delay <= LOCK_BOUND_NS else "FAIL"
+            if delay > LOCK_BOUND_NS:
+                failures.append(f"lock net {net} reaches {sink}.{port} in {delay:.2f} ns, bound {LOCK_BOUND_NS:.2f} ns")
+            lines.append(f"| `{net}` | `{sink}.{port}` | {delay:.2f} | {LOCK_BOUND_NS:.2f} | {result} |")
     # nextpnr prints the hold line only when it finds a violation, so a clean result also needs
     # the routing to have completed before the final timing analysis
     lines += ["", "## Hold", ""]
@@ -144,6 +171,7 @@ def main():
     parser.add_argument("--log", help="nextpnr log of one run")
     parser.add_argument("--seed", default="?")
     parser.add_argument("--compare", nargs="+", help="logs of several seeds, the committed seed first")
+    parser.add_argument("--lock-delays", help="routed delays of the PLL lock outputs (flow/async_delays.py)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -156,7 +184,7 @@ def main():
             if not Path(log).exists():
                 results.append((seed, {}, False))
                 continue
-            _, passed, clocks = summarize(log, seed)
+            _, passed, clocks = summarize(log, seed, Path(log).with_name("async.csv"))
             results.append((seed, clocks, passed))
             names |= set(clocks)
         names = sorted(names)
@@ -179,7 +207,7 @@ def main():
     if not Path(args.log).exists():
         print(f"missing log {args.log}", file=sys.stderr)
         return 1
-    lines, passed, _ = summarize(args.log, args.seed)
+    lines, passed, _ = summarize(args.log, args.seed, args.lock_delays)
     Path(args.out).write_text("\n".join(lines) + "\n")
     return 0 if passed else 1
 
