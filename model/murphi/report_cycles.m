@@ -46,7 +46,7 @@ type
 
     -- FIFO write side
     write_pointer: FifoPointer;
-    read_seen: array [0..1] of FifoPointer;
+    read_seen: array [0..2] of FifoPointer;
 
     -- Acknowledge synchronizer
     toggle_sync: array [0..1] of boolean;
@@ -60,7 +60,7 @@ type
   Host: record
     -- FIFO read side
     read_pointer: FifoPointer;
-    write_seen: array [0..1] of FifoPointer;
+    write_seen: array [0..2] of FifoPointer;
     read_valid: boolean;
     read_word_out: Word;
 
@@ -171,6 +171,7 @@ begin
   dsp.write_pointer := 0;
   dsp.read_seen[0] := 0;
   dsp.read_seen[1] := 0;
+  dsp.read_seen[2] := 0;
   dsp.toggle_sync[0] := false;
   dsp.toggle_sync[1] := false;
   dsp.toggle_seen := false;
@@ -181,6 +182,7 @@ begin
   host.read_pointer := 0;
   host.write_seen[0] := 0;
   host.write_seen[1] := 0;
+  host.write_seen[2] := 0;
   host.read_valid := false;
   undefine host.read_word_out;
   host.toggle := false;
@@ -271,7 +273,7 @@ begin
   if !rst_host & !rst_dsp & old.side_clear > 0 then dsp.side_clear := old.side_clear - 1; endif;
 
   -- FIFO write side
-  full := gray(old.write_pointer) = 3 - old.read_seen[1];
+  full := gray(old.write_pointer) = 3 - old.read_seen[2];
   link_ready := !full & !cleared;
   write := old.link_valid & link_ready;
   if cleared then
@@ -284,6 +286,7 @@ begin
     endif;
     dsp.read_seen[0] := gray(host.read_pointer);
     dsp.read_seen[1] := old.read_seen[0];
+    dsp.read_seen[2] := old.read_seen[1];
 
     dsp.toggle_sync[0] := host.toggle;
     dsp.toggle_sync[1] := old.toggle_sync[0];
@@ -396,7 +399,7 @@ begin
   if cleared then
     clear_read_side();
   else
-    empty := gray(old.read_pointer) = old.write_seen[1];
+    empty := gray(old.read_pointer) = old.write_seen[2];
     fetch := !empty & (!old.read_valid | in_ready);
     if fetch then
       assert !isundefined(fifo[old.read_pointer % DEPTH].report) "FIFO reads an unwritten word";
@@ -410,6 +413,7 @@ begin
     endif;
     host.write_seen[0] := gray(dsp.write_pointer);
     host.write_seen[1] := old.write_seen[0];
+    host.write_seen[2] := old.write_seen[1];
 
     if old.sent then host.toggle := !old.toggle; endif;
   endif;
