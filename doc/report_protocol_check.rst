@@ -22,7 +22,8 @@ is asserted, and release them at any later step.
        flight, and both resets. Each step moves one report or one word.
    * - ``report_cycles.m``
      - One rule per DSP clock edge and one per host clock edge. The sender memory, issue and
-       read pipeline, the Gray pointers and their two-stage synchronizers, the FIFO output
+       read pipeline, the Gray pointers, their two-stage synchronizers and the flags that
+       compare each pointer with the second stage a cycle later, the FIFO output
        register, the store memory, its acknowledge table and its two-cycle read, the MAC's
        registered start and frame counter, the output registers up to TX_CTL, the acknowledge
        toggle and the three-stage reset synchronizers. Every reset clears its registers at once and is released on the
@@ -85,15 +86,16 @@ ends with the line ``N passed, N failed``. ``MODEL_THREADS`` sets the threads of
      - under 0.1 s
    * - ``messages_large``
      - 71,622
-     - 1.4 s
+     - 1.1 s
    * - ``cycles``
-     - 81,160
-     - 3.5 s
+     - 88,412
+     - 2.7 s
    * - ``cycles_three_words``
-     - 327,548
-     - 16.7 s
+     - 362,308
+     - 16.3 s
 
-The figures are from one run with ``MODEL_THREADS=1`` at commit 80f8ff8. The whole script takes
+The figures are from one run with ``MODEL_THREADS=1`` and Rumur 2025.02.02 on the models of
+commit 5f41bee. The whole script takes
 about 100 s, most of it in the C compiler.
 
 What the models check
