@@ -82,8 +82,8 @@ seed 1 the host clock and seed 2 the RGMII receive clock; both link clocks meet 
 | Detection of one user at -10 dB per antenna, delay within one sample, 10,752 occasions per delay set | 99% | all found at uniform delays and at 0, 64, 128 and 192, 95% lower bound 0.9997, met | `runs/stats-detection`, commit 088c9d4 |
 | Blanked edge windows, users at 0, 64, 128, 192 | delay within one sample | 100% with the coverage rule, 0 to 0.2% with the larger-set rule | `runs/stats-edges`, commit 088c9d4 |
 | Threshold by contributing antennas, four antennas lost | at most 1 in 1,000 per index | 9.8e-5 with the threshold of four, 2.7e-2 with the threshold of eight | `runs/stats-dropped`, commit 088c9d4 |
-| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 33 of 33 short cases pass, no listed miss: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets with a write in cycle 1, two DSP resets, two DSP PLL lock losses, host resets on the pins, in the gap, while a report crosses and with three frames held, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image, single errors injected, host resets on flagged reports after a DSP PLL lock loss, 8 dB noise steps on one and on all antennas, blanked edge windows, an antenna blanked for a slot with mask 0x7F, full-size read-out frames ahead of the reports | short set of commit d7677ca (37 passed, 0 failed, `runs/top-24-coverage`); `runs/top-11-flagged-host-resets`, `runs/top-07-review-cases`, `runs/top-08-report-resets`, `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio` |
-| Report latency in the top-level bench | 130.8 us (derived, 130.774 us with the FFT twiddle and NCO register cycles), 150 us (required) | worst 125.3 us with a 1,440-byte read-out frame timed just ahead of the reports of a slot with eight detections (TC-TOP-07), 5.4 us below the sum of the stages, mostly in the wait stage; 113.5 us with two roots, 109.7 us with capture running | `runs/top-07-review-cases`, commit c50a7c3; short set of commit 3294208 (clean-clone CI run) |
+| Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 34 of 34 short cases pass, no listed miss: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets with a write in cycle 1, register resets of both link sides with their clocks running (`CLOCKS` 0x1D throughout, `CLOCK_DROPS` 0), two DSP resets, two DSP PLL lock losses, host resets on the pins, in the gap, while a report crosses and with three frames held, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image, single errors injected, host resets on flagged reports after a DSP PLL lock loss, 8 dB noise steps on one and on all antennas, blanked edge windows, an antenna blanked for a slot with mask 0x7F, full-size read-out frames ahead of the reports | short set of commit 6afc9b3 (38 passed, 0 failed, `runs/top-26-coverage`); `runs/top-11-flagged-host-resets`, `runs/top-07-review-cases`, `runs/top-08-report-resets`, `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio` |
+| Report latency in the top-level bench | 130.8 us (derived, 130.782 us with the report FIFO's registered empty flag), 150 us (required) | worst 125.598 us on the short set of 6afc9b3, 8 ns (one host cycle) above d7677ca; 125.3 us at c50a7c3 with a 1,440-byte read-out frame timed just ahead of the reports of a slot with eight detections (TC-TOP-07), 5.4 us below the sum of the stages, mostly in the wait stage; 113.5 us with two roots, 109.7 us with capture running | `runs/top-26-coverage`; `runs/top-07-review-cases`, commit c50a7c3 |
 | Loss of one antenna link | that antenna leaves from the next occasion, the others bit-exact, rejoin without reset | met for a corrupted lane, an early slot marker, an elastic FIFO underflow and overflow; fault slots compared on fields only | `runs/top-03-link-faults` |
 | Reset of each domain alone, access in the first cycle after | every report complete, one per occasion, no transfer accepted in reset | met for link left and right, DSP, host, RGMII receive and HyperRAM; each sweep writes into cycle 1 at its port (5 to 15 writes per case land there), placed from the release that the port sees, and reads the effect back in the DSP, host and RGMII receive blocks (the link and HyperRAM blocks hold read-only registers, so there the read shows that nothing changed) | `runs/top-08-report-resets`, commit b1ddd1d |
 | Host reset during reports (TC-TOP-11) | the cut frame sent again whole, every other report once | met for resets on the pins, in the gap after a frame, while a report crosses into the host domain and with three frames held | `runs/top-08-report-resets`, commits f933926, 9d11392 |
@@ -95,20 +95,20 @@ seed 1 the host clock and seed 2 the RGMII receive clock; both link clocks meet 
 | Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 1, 2 and 4 of netlist 7d6dfd048453c0bd, seeds 1, 3 and 4 of 487db08e280152e7, seeds 1 to 4 of netlists 5f6faa0173a496b2 and 0dcfa6dbb58d27e5, seed 3 of netlist 2fa509c49ef8271f, seeds 1 and 4 of aa416aeb4a20ea63 and seeds 1 to 4 of f5ba5c79b045fa9f route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-24-decoder-stages`, `runs/pnr-22-link-pipeline`, `runs/pnr-20-timing-ahead`, `runs/pnr-18-fifo-fetch`, `runs/pnr-17-reset-start`, `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus` |
 | Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | 130.0, 136.0, 124.4 and 138.2 MHz on four seeds (f2b2dd0); with the window selection's squares in DSP blocks the whole loop reaches 130.46 and 132.84 MHz on seeds 1 and 2 (017baf8), met | `runs/ooc-01-combining-loop` |
 | Other units alone, grade 8 | a third above their clock | met in the records: the register bus at commit 6796e6a reaches 171.4, 170.2, 168.9 and 168.9 MHz on the host clock on seeds 1 to 4 and at least 178.9 on the RGMII receive clock (166.3 on seed 4 at e66db73); the extractor 135.37 MHz (d608e55, 127.28 before), window selection 182.02 (017baf8, 171.56 before), the flash controller 179.66 (75dc092), the HyperRAM controller with its pins 147.84 and 158.88 (abcecb7), the correlation engine 157.51 (6bf6280) | `runs/ooc-09-host-bus-register-pipeline`, `runs/ooc-08-host-bus-third`, `runs/ooc-08-extractor-dsp-blocks`, `runs/ooc-08-window-select-squares`, `runs/flash-02-poll-limit`, `runs/hram-02-read-capture`, `runs/ooc-07-routed-path-fixes` and earlier `runs/ooc-*` |
-| Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 67,622 LUTs, 200 RAMs, 134 multipliers; flat netlist 65,869 LUTs (79%) | `utilization.md` of `make synth`, netlist 7d6dfd048453c0bd (RTL of commit d7677ca) |
-| Line coverage of the RTL by the top-level bench | 90% | 95.1% (5,111 of 5,376 lines) on the short set of the RTL of d7677ca, every folder at 90% or above | `runs/top-24-coverage` |
-| Four-state run after reset | no unknown control output | all 23 control outputs known from 40 to 50 us on the synthesized netlist with 45,404 of 55,715 flip-flops starting unknown, 24 passed, the mutant fails; the RTL is refused by Icarus (known issue 11) | `runs/four-state-08-decoder-stages`, netlist 7d6dfd048453c0bd |
-| Netlist smoke test | the shortest case passes on the synthesized netlist | `blanked_antenna`: 16 of 16 report frames equal, worst latency 106.406 us as in the RTL | `runs/netlist-08-decoder-stages`, netlist 7d6dfd048453c0bd |
+| Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 67,630 LUTs, 200 RAMs, 134 multipliers; flat netlist 65,863 LUTs (79%), 55,869 flip-flops | `utilization.md` of `make synth`, netlist b01f7c74f1dded32 (RTL of commit 6afc9b3) |
+| Line coverage of the RTL by the top-level bench | 90% | 95.1% (5,129 of 5,394 lines) on the short set of the RTL of 6afc9b3, every folder at 90% or above | `runs/top-26-coverage` |
+| Four-state run after reset | no unknown control output | all 23 control outputs known from 40 to 50 us on the synthesized netlist with 45,404 of 55,869 flip-flops starting unknown, 24 passed, the mutant fails; the RTL is refused by Icarus (known issue 11) | `runs/four-state-09-crossing-mends`, netlist b01f7c74f1dded32 |
+| Netlist smoke test | the shortest case passes on the synthesized netlist | `blanked_antenna`: 16 of 16 report frames equal, worst latency 106.414 us as in the RTL | `runs/netlist-09-crossing-mends`, netlist b01f7c74f1dded32 |
 | Both bitstreams and the flash image | both images pack, fallback boots the working image | met on netlist 7d6dfd048453c0bd (d7677ca) with the working image of the committed seed 4 and the fallback image of fallback seed 2, since the fallback image's seed 4 misses the host clock (121.64 MHz): both meet every clock, hold and crossing bound, packed by `ecppack`, the fallback boots 0x290000, the record's CRC matches, four mutants caught, 5 passed, 0 failed; `make images` itself routes the fallback image on seed 4 and fails on this netlist | `runs/images-06-decoder-stages`, `runs/images-05-link-pipeline` |
 | Full set at full length | the stated rates | the 174-slot capture case and the six longer cases pass at full length on d7677ca: 8,017,920 sweep bytes equal at the read-out, every link counter of the eight antennas 0 at the end, one report per occasion over 524 slots (17,476 checks, 12,411 s) | `runs/top-25-full-set`, `runs/top-23-full-set` |
-| Planted bugs | at least three, one in constraints or flow settings, each caught | 7 live rows caught, among them a clock crossing (M008), a reset (M005), a latency stage (M009) and an I/O setting (M007); M004 and M006 shown equivalent and kept listed | `runs/mutation-01-area-rows`, clean-clone CI run of commit 3294208 (11 passed, 0 failed, 17.5 minutes) |
-| Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification | `make model`, `doc/report_protocol_check.rst`, commit 5d2ca69 |
+| Planted bugs | at least three, one in constraints or flow settings, each caught | 7 live rows caught, among them a clock crossing (M008), a reset (M005), a latency stage (M009) and an I/O setting (M007); M004 and M006 shown equivalent and kept listed (M004 by `flow/mutation/equivalent_m004.sh`, which also fails to prove a control mutant with one synchronizer stage fewer) | `runs/mutation-01-area-rows`, clean-clone CI run of commit e054fc4 (11 passed, 0 failed) |
+| Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification; the cycle model's FIFO flags read the second synchronizer stage a cycle later, as built (12 passed, 0 failed) | `make model`, `doc/report_protocol_check.rst`, commit 5f41bee |
 | Whole image, logic cells after packing | about 64% (estimate) | 84% (70,220 of 83,640), flip-flops 67% (55,715), block RAMs 96% (200 of 208), multipliers 86% (134 of 156), both DCSCs | `runs/pnr-24-decoder-stages` |
 | Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | met: netlist 7d6dfd048453c0bd (d7677ca), the committed seed 4 meets everything, DSP 104.06 MHz (target 92.17), host 142.65 (125), left link 146.43 (120), right link 132.07 (120), RGMII receive 179.44 (125), HyperRAM 109.91 (100), worst crossing 5.42 ns against 8.00, packed as the working image; seeds 1 and 2 meet everything too (seed 1's DSP clock at 94.06 is the thinnest margin); seed 3 was stopped with 57 arcs open after about 14,200 s of routing. Netlist 487db08e280152e7 (fee0745) met everything on seed 1 only | `runs/pnr-24-decoder-stages`, `runs/pnr-22-link-pipeline` |
 | Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | netlist 7d6dfd048453c0bd (d7677ca): seed 1 misses DSP (84.93) and host (102.05), seed 2 misses DSP (91.36) and RGMII receive (123.46); both link clocks met on both seeds (128.44 and 121.68, 120.24 and 128.65), hold and every crossing met. Netlist 487db08e280152e7 (fee0745): both seeds missed DSP, host and both links. Netlist 0dcfa6dbb58d27e5 (f99385d), the plan's starting point, seed 2: DSP 81.87 MHz missed, every other clock, hold and crossing met; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-25-grade7-decoder-stages`, `runs/pnr-23-grade7-link-pipeline`, `runs/pnr-19-grade7-fifo-fetch` |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
-image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208, 15.5 minutes for 717b77b, 21.5 minutes for 7185895, 18.4 minutes for d3744ce, about 20 minutes for 7a4d34d, 16.8 minutes for 61faa2a, 18.1 minutes for 11226f3, 18.9 minutes for 11aba94 and 21.6 minutes for 29e9f2f (11 passed, 0 failed each) on this machine, the last with the machine otherwise idle and the others while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
+image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208, 15.5 minutes for 717b77b, 21.5 minutes for 7185895, 18.4 minutes for d3744ce, about 20 minutes for 7a4d34d, 16.8 minutes for 61faa2a, 18.1 minutes for 11226f3, 18.9 minutes for 11aba94, 21.6 minutes for 29e9f2f and 32.0 minutes for e054fc4 (11 passed, 0 failed each) on this machine, 29e9f2f with the machine otherwise idle and the others while six to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
 
 ## Known issues
 
