@@ -8,10 +8,11 @@ whole image without a floorplan of its own. The placement below is that of the c
 seed 2, and the figures come from the placement-only runs of the record
 ``runs/pnr-09-floorplan`` and from the routed record ``runs/pnr-08-fifth-image``.
 
-The release 1.0 netlist 7d6dfd048453c0bd (commit d7677ca) meets every clock on the committed
-seed 4 and on seeds 1 and 2 without regions (``runs/pnr-24-decoder-stages``), after its limiting
-paths were pipelined at their causes. That record's ``placement_seed4.png`` colours the committed
-seed's placement by unit: the two link sides lie along their pins on the left and right edges
+Netlist b01f7c74f1dded32 (commit 6afc9b3) meets every clock on the committed seed 4 without
+regions (``runs/pnr-26-crossing-mends``), as netlist 7d6dfd048453c0bd (commit d7677ca) did on
+seeds 4, 1 and 2 (``runs/pnr-24-decoder-stages``) after its limiting paths were pipelined at
+their causes. The newer record's ``placement_seed4.png`` colours the committed seed's placement
+by unit: the two link sides lie along their pins on the left and right edges
 below the middle, the combining engines in the upper right, the accumulators in the lower left
 and the extractors spread across the middle, as in the placement described below.
 

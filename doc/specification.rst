@@ -2521,13 +2521,12 @@ Open items
 The items below are known differences between this specification and the design as built, and
 parts that are not built yet.
 
-* The release 1.0 netlist (7d6dfd048453c0bd, commit d7677ca) meets every clock, hold and
-  crossing bound on grade 8 on the committed seed 4 and on seeds 1 and 2; seed 3 was stopped unfinished with 57 arcs open. The thinnest
-  margin is seed 1's DSP clock (94.06 MHz against 92.17). The fallback image's seed 4 misses the
-  host clock (121.64 MHz), so the fallback image is packed from its seed 2. After packing the image
-  needs 84% of the logic cells, 96% of the block RAMs and 86% of the multipliers. On grade 7 this
-  netlist misses the DSP clock on both seeds (84.93 and 91.36 MHz), the host clock on seed 1 and
-  the RGMII receive clock on seed 2, with both link clocks met (section `Grade-7 release`_).
+* Netlist b01f7c74f1dded32 (commit 6afc9b3) meets every clock, hold and crossing bound on
+  grade 8 on the committed seed 4. Seeds 1, 2 and 3 were still routing when this was written, and no seed of the fallback netlist meets the host clock yet (seeds 1, 3 and 4 at 117.67 to 120.13 MHz on the flash controller's write decode), so neither bitstream of this netlist is packed. After packing the image needs 84% of the logic
+  cells, 96% of the block RAMs and 86% of the multipliers. Grade 7 was not run on this netlist.
+  On grade 7 netlist 7d6dfd048453c0bd (commit d7677ca) misses the DSP clock on both seeds (84.93
+  and 91.36 MHz), the host clock on seed 1 and the RGMII receive clock on seed 2, with both link
+  clocks met (section `Grade-7 release`_).
 * The combining loop alone on grade 8 reaches 124 to 138 MHz on four seeds, above the 123 MHz
   target, and has not been run alone on grade 7. The whole image on grade 7 is the starting point
   of section `Grade-7 release`_.
