@@ -2522,7 +2522,7 @@ The items below are known differences between this specification and the design 
 parts that are not built yet.
 
 * Netlist b01f7c74f1dded32 (commit 6afc9b3) meets every clock, hold and crossing bound on
-  grade 8 on the committed seed 4. Seeds 1, 2 and 3 were still routing when this was written, and no seed of the fallback netlist meets the host clock yet (seeds 1, 3 and 4 at 117.67 to 120.13 MHz on the flash controller's write decode), so neither bitstream of this netlist is packed. After packing the image needs 84% of the logic
+  grade 8 on the committed seed 4. Seed 1 misses the host clock (120.29 MHz) and seeds 2 and 3 were stopped unfinished, so TOP-CF-01 is not met on this netlist. No seed of the fallback netlist meets the host clock (seeds 1, 3, 4 and 5 at 117.67 to 120.13 MHz), so neither bitstream of this netlist is packed. All of these misses lie on the flash controller's command decode from the host block's flash address. After packing the image needs 84% of the logic
   cells, 96% of the block RAMs and 86% of the multipliers. Grade 7 was not run on this netlist.
   On grade 7 netlist 7d6dfd048453c0bd (commit d7677ca) misses the DSP clock on both seeds (84.93
   and 91.36 MHz), the host clock on seed 1 and the RGMII receive clock on seed 2, with both link

@@ -17,14 +17,20 @@ output to its loads (`flow/async_delays.py`) and expects the host to shifted-hos
 
 ## Result
 
-The committed seed 4 meets every clock, hold and crossing bound, and its DSP PLL lock reaches its synchronizer in 3.72 ns. Seeds 1, 2 and 3 were still routing at 18:10, with 9,564, 76,158 and 51,571 arcs open after about four and a half hours of routing, so the second seed that the release 1.0 bar asks for is not yet shown on this netlist. Router1 does not say where its open arcs lie.
+The committed seed 4 meets every clock, hold and crossing bound, and its DSP PLL lock reaches its
+synchronizer in 3.72 ns. Seed 1 misses the host clock at 120.29 MHz on the host block's flash
+address through the flash controller's command decode and refusal (2.19 ns logic, 6.12 ns
+routing) and meets every other clock, hold, crossing and lock bound. Seeds 2 and 3 were stopped
+at 18:45 with 69,951 and 42,520 arcs open after about five hours of routing; router1 does not say
+where its open arcs lie. The release 1.0 bar, the committed seed and at least one other, is
+therefore not met on this netlist.
 
 | Seed | DSP | host | HyperRAM | left link | right link | RGMII receive | Worst crossing (ns, bound) | Router1 (s) | Result |
 |---|---|---|---|---|---|---|---|---|---|
 | 4 (committed) | 101.47 | 138.93 | 129.87 | 131.80 | 144.20 | 152.98 | 7.60 (8.33), left to DSP | 12,242 | meets |
-| 1 | routing | | | | | | | 9,564 arcs open at 18:10 | unfinished |
-| 2 | routing | | | | | | | 76,158 arcs open at 18:10 | unfinished |
-| 3 | routing | | | | | | | 51,571 arcs open at 18:10 | unfinished |
+| 1 | 101.18 | 120.29 miss | 134.26 | 138.27 | 132.19 | 166.50 | 6.94 (8.33), left to DSP | 17,579 | misses host |
+| 2 | stopped | | | | | | | 69,951 arcs open at 18:45 | unfinished |
+| 3 | stopped | | | | | | | 42,520 arcs open at 18:45 | unfinished |
 | target | 92.17 | 125 | 100 | 120 | 120 | 125 | | | |
 
 Figures in MHz, from each seed's `summary.md`; the worst crossing is the one with the least slack
@@ -32,7 +38,8 @@ to its bound. Seed 4's worst crossing is the left link side's reset state into t
 synchronizers of its DSP-side FIFO and marker clears (`rst_left` through the OR of the two resets
 into an asynchronous clear, 6.28 ns of routing across the die), a reset synchronizer's input. The
 DSP PLL lock reaches its host-domain synchronizer in 3.72 ns on seed 4, against one host period.
-The simulated annealing placement took 506 s on seed 4. After packing the netlist uses 70,198
+The simulated annealing placement took 506 s on seed 4 and 569 s on seed 1. Seed 1's DSP PLL
+lock reaches its synchronizer in 3.55 ns. After packing the netlist uses 70,198
 logic cells (84%), 55,869 flip-flops (66%), 200 of 208 block RAMs, 134 of 156 multipliers and both
 DCSCs.
 
@@ -60,24 +67,28 @@ Placement differs between the two netlists, so these changes are not attributed 
 
 The fallback image of the same sources (`FALLBACK=1`, synthesized by `make synth-fallback`) ran
 on seed 4 (the folder of `flow/images.sh`) and on seeds 1, 2 and 3 with `flow/pnr.sh`. When
-three of them had missed the host clock, seeds 5, 6 and 7 were started at 16:22.
+three of them had missed the host clock, seeds 5, 6 and 7 were started at 16:22. Every run still
+routing was stopped at 18:45.
 
 ```
 fallback seed 1, Router1 time 5833.52s: clk_host at 120.13 MHz (the host block's flash address into the flash controller's start registers, 2.38 ns logic, 5.95 ns routing); every other clock, hold, crossing and lock delay met
 fallback seed 4, Router1 time 8229.75s: clk_host at 119.40 MHz (the same path, 2.38 ns logic, 6.00 ns routing); every other clock, hold, crossing and lock delay met
 fallback seed 3, Router1 time 8950.70s: clk_host at 117.67 MHz (the same path, 2.19 ns logic, 6.30 ns routing) and clk_dsp at 88.68 MHz (a correlation lane's read valid into its step register, 1.65 ns logic, 9.62 ns routing); hold, every crossing and lock delay met
-fallback seed 2: still routing at 18:10, below 1,000 arcs since about 16:10
-fallback seeds 5, 6 and 7: still routing at 18:10 with 13,810, 83,849 and 67,432 arcs open
+fallback seed 5, Router1 time 5616.99s: clk_host at 118.86 MHz (the same path, 2.38 ns logic, 6.04 ns routing); every other clock, hold, crossing and lock delay met, DSP at 92.57 MHz
+fallback seed 2: stopped at 18:45 with 460 arcs open, below 1,000 since about 16:10
+fallback seeds 6 and 7: stopped at 18:45 with 42,660 and 37,043 arcs open
 ```
 
 The path starts at the host block's flash address register and runs through the address compare
 of the command write, the refusal, the start decision and the fallback image's start-up and
 recheck selection into the controller's step, header and operation registers, about 13 LUT
 levels. In the working image the same address reaches the flash controller's read word in
-7.19 ns on seed 4, its host limit. On 7d6dfd048453c0bd the fallback image met every clock on
-seeds 1, 2 and 3 with the same flash controller, so the miss follows placement rather than a
-change of that logic, but three seeds of three now miss it. No bitstream of this netlist is
-packed while no fallback seed meets every clock.
+7.19 ns on seed 4, its host limit, and on seed 1 the working image misses on it as well. On
+7d6dfd048453c0bd the fallback image met every clock on seeds 1, 2 and 3 with the same flash
+controller, so the path sits at the edge of the host period and placement decides it; four
+finished fallback seeds of four and one working seed of two now miss it. No bitstream of this
+netlist is packed. A register stage on the flash controller's host write (address, data and
+strobe) would take the address compare and the refusal out of the path; it is not built.
 
 ## Picture
 
