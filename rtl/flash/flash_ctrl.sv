@@ -149,6 +149,47 @@ module flash_ctrl
   logic [7:0] crc_byte;
   logic [3:0] crc_bits;
 
+  // Take host writes through a register stage
+  // The port's address and data come from the host block's registers on the far side of the
+  // die. Decoded there, they ran through the refusal into the start registers in one cycle, the
+  // host clock's longest path. The stage holds the word decode, so the refusal starts at
+  // flip-flops by this controller. A write takes effect a cycle later than the port shows it.
+  logic        write_command, write_address, write_buffer;
+  logic [5:0]  write_word;
+  logic [31:0] write_data;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_command <= 1'b0;
+      write_address <= 1'b0;
+      write_buffer  <= 1'b0;
+    end else begin
+      write_command <= reg_we && reg_addr == 7'h20;
+      write_address <= reg_we && reg_addr == 7'h21;
+      write_buffer  <= reg_we && reg_addr[6];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_word <= reg_addr[5:0];
+    write_data <= reg_wdata;
+  end
+
+`ifndef SYNTHESIS
+  // Check the spacing that the write stage and the refusal count rely on
+  // A write shows in the status word and the page buffer from the third cycle after the port
+  // takes it, so no read may come in the two cycles after a write. The host block answers a
+  // flash word three cycles after it sends it and takes the next request after that.
+  logic [1:0] write_recent;
+
+  always @(posedge clk) begin
+    if (rst) write_recent <= '0;
+    else     write_recent <= {write_recent[0], reg_we};
+    if (!rst && reg_re && write_recent != '0)
+      $error("flash_ctrl: read of word 0x%02x within two cycles of a write", reg_addr);
+  end
+`endif
+
   // Decode host writes
   // After a time-out the record page stays closed until its sector has been erased again, so a
   // failed update can never be made valid.
@@ -157,10 +198,10 @@ module flash_ctrl
 
   logic protected_address;
 
-  assign command_write = reg_we && reg_addr == 7'h20;
-  assign other_write   = reg_we && (reg_addr == 7'h21 || reg_addr[6]);
-  assign protected_op  = (reg_wdata[1:0] == 2'd2 || reg_wdata[1:0] == 2'd3) && protected_address;
-  assign record_closed = reg_wdata[1:0] == 2'd2 && record_sector && timed_out;
+  assign command_write = write_command;
+  assign other_write   = write_address || write_buffer;
+  assign protected_op  = (write_data[1:0] == 2'd2 || write_data[1:0] == 2'd3) && protected_address;
+  assign record_closed = write_data[1:0] == 2'd2 && record_sector && timed_out;
   assign refuse        = (busy && (command_write || other_write))
                          || (!busy && command_write && (protected_op || record_closed));
 
@@ -231,11 +272,9 @@ module flash_ctrl
       buffer_we  <= 1'b0;
       xfer_go    <= 1'b0;
 
-      // Count refusals a cycle after the write
-      // The refusal decode follows the port address from the host block's register, and the
-      // count's increment behind it made the longest path of the host clock. The status word
-      // takes the count one cycle later, and the host block's own handshake leaves at least
-      // two cycles between a write and the next read of the port.
+      // Count refusals a cycle after the decode
+      // The count's increment behind the refusal decode made a long path of the host clock. The
+      // status word takes the count one cycle later, within the spacing checked above.
       refuse_q        <= refuse;
       command_write_q <= command_write;
       if (refuse_q && refused_count != '1) refused_count <= refused_count + 1'b1;
@@ -244,24 +283,22 @@ module flash_ctrl
       // Take host writes while idle
       // The address compares are registered with the address, so the refusal decode does not
       // carry them.
-      if (!busy && reg_we) begin
-        if (reg_addr == 7'h21) begin
-          address           <= reg_wdata[23:0];
-          protected_address <= reg_wdata[23:0] < FLASH_WORKING;
-          record_sector     <= reg_wdata[23:12] == FLASH_RECORD[23:12];
-        end
-        if (reg_addr[6]) begin
-          buffer_we    <= 1'b1;
-          buffer_waddr <= reg_addr[5:0];
-          buffer_wdata <= reg_wdata;
-        end
+      if (!busy && write_address) begin
+        address           <= write_data[23:0];
+        protected_address <= write_data[23:0] < FLASH_WORKING;
+        record_sector     <= write_data[23:12] == FLASH_RECORD[23:12];
+      end
+      if (!busy && write_buffer) begin
+        buffer_we    <= 1'b1;
+        buffer_waddr <= write_word;
+        buffer_wdata <= write_data;
       end
 
       // Start an operation
       if (!busy && command_write && !refuse) begin
-        last_op <= reg_wdata[1:0];
-        op      <= reg_wdata[1:0];
-        unique case (reg_wdata[1:0])
+        last_op <= write_data[1:0];
+        op      <= write_data[1:0];
+        unique case (write_data[1:0])
           2'd1: begin
             step      <= STEP_MAIN;
             header    <= {CMD_READ, address[23:8], 8'h00};
