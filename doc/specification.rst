@@ -2106,10 +2106,10 @@ Resources
 =========
 
 The estimates are those of the requirements. The synthesized column comes from the synthesis of
-the release 1.0 RTL (netlist b01f7c74f1dded32, the RTL of commit 6afc9b3) with ``synth_ecp5 -nowidelut``
+the release 1.0 RTL (netlist a2078783bc23ecd1, the RTL of commit dc41db0) with ``synth_ecp5 -nowidelut``
 and every instance kept as its own module. The top level's clocks and resets add 268 LUTs. It
 counts a LUT4 once, a carry cell twice and a LUT RAM cell six times, the logic cells each takes
-once packed. The flat netlist of the same commit holds 65,863 LUTs (79% of 83,640), 55,869
+once packed. The flat netlist of the same commit holds 65,974 LUTs (79% of 83,640), 55,910
 flip-flops (67%), 200 of the 208 blocks and 134 of the 156 multipliers. The units hold 52 more
 blocks than estimated because the extractors, the FFT cores and the link decoders keep tables and
 histories in block RAM that would otherwise cost logic cells. DR-10 gives every extractor 8
@@ -2135,7 +2135,7 @@ that needs more than that must trade logic for RAM elsewhere.
      - 5,600
      - 8
      - 0
-     - 9,978 LUTs, 12 RAMs, 0 multipliers
+     - 9,774 LUTs, 12 RAMs, 0 multipliers
    * - Occasion extractor
      - 8
      - 14,400
@@ -2147,37 +2147,37 @@ that needs more than that must trade logic for RAM elsewhere.
      - 8,400
      - 28
      - 24
-     - 7,532 LUTs, 25 RAMs, 24 multipliers
+     - 7,538 LUTs, 25 RAMs, 24 multipliers
    * - Spectrum accumulator
      - 4
      - 3,600
      - 64
      - 0
-     - 6,834 LUTs, 64 RAMs, 0 multipliers
+     - 6,850 LUTs, 64 RAMs, 0 multipliers
    * - Correlation lane
      - 3
      - 10,200
      - 12
      - 36
-     - 8,732 LUTs, 15 RAMs, 42 multipliers
+     - 8,738 LUTs, 15 RAMs, 42 multipliers
    * - Window-selection and combining engine
      - 2
      - 5,200
      - 16
      - 4
-     - 11,236 LUTs, 20 RAMs, 4 multipliers
+     - 11,246 LUTs, 20 RAMs, 4 multipliers
    * - Host port
      - 1
      - 2,600
      - 6
      - 0
-     - 6,625 LUTs, 6 RAMs, 0 multipliers
+     - 6,627 LUTs, 6 RAMs, 0 multipliers
    * - HyperRAM capture
      - 1
      - 2,200
      - 4
      - 0
-     - 1,967 LUTs, 2 RAMs, 0 multipliers
+     - 1,968 LUTs, 2 RAMs, 0 multipliers
    * - Occasion scheduler and tables
      - 1
      - 1,200
@@ -2189,7 +2189,7 @@ that needs more than that must trade logic for RAM elsewhere.
      - 53,400
      - 148
      - 112
-     - 67,630 LUTs, 200 RAMs, 134 multipliers
+     - 67,467 LUTs, 200 RAMs, 134 multipliers
 
 Throughput
 ==========
