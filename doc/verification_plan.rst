@@ -517,8 +517,10 @@ in TC-MOD-02.
        length beyond the working region and one byte short, and writes while busy. A part that
        keeps its busy bit set past the poll limits must end the erase with ``FLASH_STATUS[2]``
        between the limit and 1,024 cycles after it, refuse the record program, send a busy part
-       no command, and reopen the record page after a record erase. The top case
-       runs the update through host frames in the fallback image and restarts the check with a
+       no command, and reopen the record page after a record erase. The controller takes
+       host writes a cycle late, and an assertion in it fails a run in which a read of the port
+       follows a write within two cycles; a bench that reads one cycle after its writes trips
+       it. The top case runs the update through host frames in the fallback image and restarts the check with a
        host reset after each step. Its flash model flags a program or erase without write
        enable, a program across a page boundary, a command while busy, a read of a byte that
        was never erased or programmed, any change below the working region and a pull of
