@@ -2521,9 +2521,13 @@ Open items
 The items below are known differences between this specification and the design as built, and
 parts that are not built yet.
 
-* Netlist b01f7c74f1dded32 (commit 6afc9b3) meets every clock, hold and crossing bound on
-  grade 8 on the committed seed 4. Seed 1 misses the host clock (120.29 MHz) and seeds 2 and 3 were stopped unfinished, so TOP-CF-01 is not met on this netlist. No seed of the fallback netlist meets the host clock (seeds 1, 3, 4 and 5 at 117.67 to 120.13 MHz), so neither bitstream of this netlist is packed. All of these misses lie on the flash controller's command decode from the host block's flash address. After packing the image needs 84% of the logic
-  cells, 96% of the block RAMs and 86% of the multipliers. Grade 7 was not run on this netlist.
+* Netlist a2078783bc23ecd1 (commit dc41db0) meets every clock, hold and crossing bound on
+  grade 8 on seed 2, seed 3 misses the host clock (121.83 MHz), and the committed seed 4 and
+  seed 1 were still routing when this was written, so TOP-CF-01 is not shown on this netlist.
+  Fallback seeds 4 and 2 meet every bound and fallback seed 3 misses the host clock. Both
+  bitstreams pack from working seed 2 and fallback seed 4, not yet from the committed seed.
+  After packing the image needs 84% of the logic cells, 96% of the block RAMs and 86% of the
+  multipliers. Grade 7 was not run on this netlist.
   On grade 7 netlist 7d6dfd048453c0bd (commit d7677ca) misses the DSP clock on both seeds (84.93
   and 91.36 MHz), the host clock on seed 1 and the RGMII receive clock on seed 2, with both link
   clocks met (section `Grade-7 release`_).
