@@ -8,15 +8,15 @@ whole image without a floorplan of its own. The placement below is that of the c
 seed 2, and the figures come from the placement-only runs of the record
 ``runs/pnr-09-floorplan`` and from the routed record ``runs/pnr-08-fifth-image``.
 
-Netlist a2078783bc23ecd1 (commit dc41db0) meets every clock without regions on seed 2
-(``runs/pnr-27-flash-write-stage``), netlist b01f7c74f1dded32 (commit 6afc9b3) did on the
-committed seed 4 (``runs/pnr-26-crossing-mends``), and netlist 7d6dfd048453c0bd (commit d7677ca)
-on seeds 4, 1 and 2 (``runs/pnr-24-decoder-stages``) after its limiting paths were pipelined at
-their causes. The newest record's ``placement_seed2.png`` colours that placement by unit: the
-two link sides lie along their pins, the left one on the left edge and the right one in the
-lower right, the combining engines in the upper right, the accumulators in the lower left and
-middle and the extractors spread across the upper and middle left, close to the placement
-described below.
+Netlist a2078783bc23ecd1 (commit dc41db0) meets every clock without regions on the committed
+seed 4 and on seed 2 (``runs/pnr-27-flash-write-stage``), netlist b01f7c74f1dded32 (commit
+6afc9b3) did on seed 4 (``runs/pnr-26-crossing-mends``), and netlist 7d6dfd048453c0bd (commit
+d7677ca) on seeds 4, 1 and 2 (``runs/pnr-24-decoder-stages``) after its limiting paths were
+pipelined at their causes. The newest record's ``placement_seed4.png`` colours the committed
+seed's placement by unit: the two link sides lie along their pins, the left one on the left edge
+and the right one in the lower right, the combining engines in the upper right, the accumulators
+along the bottom left and middle and the extractors spread across the upper and middle left,
+close to the placement described below.
 
 Coordinates are those of nextpnr, which also names them in its timing paths (for example
 ``(108,59) -> (27,58)``): ``x`` runs from 0 at the left edge to 126 at the right edge and ``y``

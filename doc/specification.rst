@@ -2522,12 +2522,11 @@ The items below are known differences between this specification and the design 
 parts that are not built yet.
 
 * Netlist a2078783bc23ecd1 (commit dc41db0) meets every clock, hold and crossing bound on
-  grade 8 on seed 2, seed 3 misses the host clock (121.83 MHz), and the committed seed 4 and
-  seed 1 were still routing when this was written, so TOP-CF-01 is not shown on this netlist.
-  Fallback seeds 4 and 2 meet every bound and fallback seed 3 misses the host clock. Both
-  bitstreams pack from working seed 2 and fallback seed 4, not yet from the committed seed.
-  After packing the image needs 84% of the logic cells, 96% of the block RAMs and 86% of the
-  multipliers. Grade 7 was not run on this netlist.
+  grade 8 on the committed seed 4 and on seed 2, so TOP-CF-01 is met on grade 8; seed 3 misses
+  the host clock (121.83 MHz) and seed 1 was stopped unfinished. Fallback seeds 4 and 2 meet
+  every bound, fallback seed 3 misses the host clock, and both bitstreams are packed from the
+  committed seed and fallback seed 4. After packing the image needs 84% of the logic cells, 96%
+  of the block RAMs and 86% of the multipliers. Grade 7 was not run on this netlist.
   On grade 7 netlist 7d6dfd048453c0bd (commit d7677ca) misses the DSP clock on both seeds (84.93
   and 91.36 MHz), the host clock on seed 1 and the RGMII receive clock on seed 2, with both link
   clocks met (section `Grade-7 release`_).

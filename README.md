@@ -69,16 +69,16 @@ asynchronous FIFOs take their flags from the second synchronizer stage, the repo
 level and the link-ready levels leave flip-flops, the DSP PLL lock is synchronized, a register
 reset of a link side no longer counts a clock drop or shows the clock stopped, and the RGMII
 transmit clock register has its own reset synchronizer. `flow/check_crossings.py`, run by
-`make pack`, checks the crossing structure of both netlists. On grade 8 seed 2 of
-a2078783bc23ecd1 meets every clock, hold and crossing bound (DSP 97.39, host 140.81, left link
-151.08, right link 143.80 MHz, `runs/pnr-27-flash-write-stage`), seed 3 misses the host clock
-(121.83 MHz) on the lost-report unit's cursor, and the committed seed 4 and seed 1 were still
-routing at 00:16 (3,744 and 34,966 arcs open), so the committed seed is not yet shown and release
-1.0 is not met by this netlist in the record. No finished seed, working or fallback, is limited
-by the flash write decode that held every host miss of b01f7c74f1dded32. Fallback seeds 4 and 2
-meet every bound and seed 3 misses the host clock; both bitstreams pack from working seed 2 and
-fallback seed 4, the flash image checks pass (`runs/images-07-flash-write-stage`), but that pair
-is not the committed seed's. The short set, the unit benches, the netlist smoke test, the
+`make pack`, checks the crossing structure of both netlists. On grade 8 the committed seed 4 of
+a2078783bc23ecd1 meets every clock, hold and crossing bound (DSP 98.78, host 128.52, left link
+141.54, right link 147.67 MHz, `runs/pnr-27-flash-write-stage`), and so does seed 2 (DSP 97.39,
+host 140.81); seed 3 misses the host clock (121.83 MHz) on the lost-report unit's cursor, and
+seed 1 was stopped unfinished. No finished seed, working or fallback, is limited by the flash
+write decode that held every host miss of b01f7c74f1dded32. Fallback seeds 4 and 2 meet every
+bound and fallback seed 3 misses the host clock. `make images` packs both bitstreams from the
+committed working seed 4 and fallback seed 4, and the flash image checks pass
+(`runs/images-07-flash-write-stage`). Release 1.0 is therefore met by a2078783bc23ecd1 on
+grade 8. The short set, the unit benches, the netlist smoke test, the
 four-state run, coverage and the full set at full length pass on dc41db0 / a2078783bc23ecd1.
 The netlist 7d6dfd048453c0bd (d7677ca) met release 1.0 with both images
 (`runs/pnr-24-decoder-stages`, `runs/images-06-decoder-stages`) but carries the crossing faults
@@ -103,19 +103,19 @@ planned, not built.
 | HyperRAM capture of one occasion on eight antennas | 92.16 MB/s, about 87 ms | two slots (92,160 bytes) read back byte for byte; the 174-slot full-set case (87.0 ms) passes with read-outs at both ends and across a slot boundary; write rate derived 188.2 MB/s with every latency doubled, 189.9 MB/s over eight bursts in the unit bench | `runs/capture-01-first-runs`, `runs/capture-02-full-capacity` (commit 3f0b4cf), `runs/hram-01-controller` |
 | HyperRAM read capture | read data sampled half a beat from RWDS at every edge position that calibration finds, with the taps 20% off | reads on the HyperRAM clock or its 90 degree copy through a DCSC; budget margin 0.87 to 1.00 ns with the device figures assumed; 17 calibration cases pass, DQ 2.0 ns late fails calibration and sets HRAM_STATUS bit 2 | `runs/hram-02-read-capture`, commits e8cd024, abcecb7 |
 | Fallback image and update | start the working image only after a complete update | met in the flash bench (update interrupted after each step, five corrupted records) and at the top level (update through host frames, fallback region refused); no device boot run | `runs/flash-01-controller` |
-| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 2 and 3 of netlist a2078783bc23ecd1 and seeds 2, 3 and 4 of its fallback netlist, seeds 1 and 4 of netlist b01f7c74f1dded32 and seeds 1, 3, 4 and 5 of its fallback netlist, seeds 1, 2 and 4 of netlist 7d6dfd048453c0bd, seeds 1, 3 and 4 of 487db08e280152e7, seeds 1 to 4 of netlists 5f6faa0173a496b2 and 0dcfa6dbb58d27e5, seed 3 of netlist 2fa509c49ef8271f, seeds 1 and 4 of aa416aeb4a20ea63 and seeds 1 to 4 of f5ba5c79b045fa9f route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-27-flash-write-stage`, `runs/pnr-26-crossing-mends`, `runs/pnr-24-decoder-stages`, `runs/pnr-22-link-pipeline`, `runs/pnr-20-timing-ahead`, `runs/pnr-18-fifo-fetch`, `runs/pnr-17-reset-start`, `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus` |
+| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 2, 3 and 4 of netlist a2078783bc23ecd1 and seeds 2, 3 and 4 of its fallback netlist, seeds 1 and 4 of netlist b01f7c74f1dded32 and seeds 1, 3, 4 and 5 of its fallback netlist, seeds 1, 2 and 4 of netlist 7d6dfd048453c0bd, seeds 1, 3 and 4 of 487db08e280152e7, seeds 1 to 4 of netlists 5f6faa0173a496b2 and 0dcfa6dbb58d27e5, seed 3 of netlist 2fa509c49ef8271f, seeds 1 and 4 of aa416aeb4a20ea63 and seeds 1 to 4 of f5ba5c79b045fa9f route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-27-flash-write-stage`, `runs/pnr-26-crossing-mends`, `runs/pnr-24-decoder-stages`, `runs/pnr-22-link-pipeline`, `runs/pnr-20-timing-ahead`, `runs/pnr-18-fifo-fetch`, `runs/pnr-17-reset-start`, `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus` |
 | Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | 130.0, 136.0, 124.4 and 138.2 MHz on four seeds (f2b2dd0); with the window selection's squares in DSP blocks the whole loop reaches 130.46 and 132.84 MHz on seeds 1 and 2 (017baf8), met | `runs/ooc-01-combining-loop` |
 | Other units alone, grade 8 | a third above their clock | met in the records: the register bus at commit 6796e6a reaches 171.4, 170.2, 168.9 and 168.9 MHz on the host clock on seeds 1 to 4 and at least 178.9 on the RGMII receive clock (166.3 on seed 4 at e66db73); the extractor 135.37 MHz (d608e55, 127.28 before), window selection 182.02 (017baf8, 171.56 before), the flash controller 179.66 (75dc092), the HyperRAM controller with its pins 147.84 and 158.88 (abcecb7), the correlation engine 157.51 (6bf6280) | `runs/ooc-09-host-bus-register-pipeline`, `runs/ooc-08-host-bus-third`, `runs/ooc-08-extractor-dsp-blocks`, `runs/ooc-08-window-select-squares`, `runs/flash-02-poll-limit`, `runs/hram-02-read-capture`, `runs/ooc-07-routed-path-fixes` and earlier `runs/ooc-*` |
 | Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 67,467 LUTs, 200 RAMs, 134 multipliers; flat netlist 65,974 LUTs (79%), 55,910 flip-flops | `utilization.md` of `make synth`, netlist a2078783bc23ecd1 (RTL of commit dc41db0) |
 | Line coverage of the RTL by the top-level bench | 90% | 95.1% (5,144 of 5,409 lines) on the short set of the RTL of dc41db0, every folder at 90% or above | `runs/top-28-coverage` |
 | Four-state run after reset | no unknown control output | all 23 control outputs known from 40 to 50 us on the synthesized netlist with 45,442 of 55,910 flip-flops starting unknown, 24 passed, the mutant fails; the RTL is refused by Icarus (known issue 11) | `runs/four-state-10-flash-write-stage`, netlist a2078783bc23ecd1 |
 | Netlist smoke test | the shortest case passes on the synthesized netlist | `blanked_antenna`: 16 of 16 report frames equal, worst latency 106.414 us as in the RTL | `runs/netlist-10-flash-write-stage`, netlist a2078783bc23ecd1 |
-| Both bitstreams and the flash image | both images pack, fallback boots the working image | not shown for the committed seed of a2078783bc23ecd1 (dc41db0), whose working seed 4 was still routing at 00:16. Both bitstreams of a2078783bc23ecd1 pack from working seed 2 and fallback seed 4, both meeting every clock, hold and crossing bound: the fallback boots 0x290000, the record's CRC matches, four mutants caught, 5 passed, 0 failed; `make images` takes the committed working seed 4 and the fallback seed 4, so it has not yet run for this netlist. Previously met on netlist 7d6dfd048453c0bd (d7677ca), which carries the crossing faults that 6afc9b3 mends; b01f7c74f1dded32 (6afc9b3) packed no image, since no fallback seed met the host clock | `runs/images-07-flash-write-stage`, `runs/pnr-27-flash-write-stage`, `runs/images-06-decoder-stages` |
+| Both bitstreams and the flash image | both images pack, fallback boots the working image | met on a2078783bc23ecd1 (dc41db0) by `make images`: the working image of the committed seed 4 and the fallback image of fallback seed 4, both meeting every clock, hold and crossing bound, packed by `ecppack`; the fallback boots 0x290000, the record's CRC matches, four mutants caught, 5 passed, 0 failed. Working seed 2 with the same fallback packs and passes too. b01f7c74f1dded32 (6afc9b3) packed no image, since no fallback seed met the host clock | `runs/images-07-flash-write-stage`, `runs/pnr-27-flash-write-stage` |
 | Full set at full length | the stated rates | the 174-slot capture case and the six longer cases pass at full length on dc41db0: 8,017,920 sweep bytes equal at the read-out, every link counter of the eight antennas 0 at the end, one report per occasion over 524 slots (17,476 checks, 11,138 s), every worst latency as on 6afc9b3 | `runs/top-29-full-set`, `runs/top-27-full-set` |
 | Planted bugs | at least three, one in constraints or flow settings, each caught | 7 live rows caught, among them a clock crossing (M008), a reset (M005), a latency stage (M009) and an I/O setting (M007); M004 and M006 shown equivalent and kept listed (M004 by `flow/mutation/equivalent_m004.sh`, which also fails to prove a control mutant with one synchronizer stage fewer) | `runs/mutation-01-area-rows`, clean-clone CI run of commit 5261ab5 (11 passed, 0 failed) |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification; the cycle model's FIFO flags read the second synchronizer stage a cycle later, as built (12 passed, 0 failed) | `make model`, `doc/report_protocol_check.rst`, commit 5f41bee |
 | Whole image, logic cells after packing | about 64% (estimate) | 84% (70,317 of 83,640), flip-flops 66% (55,910), block RAMs 96% (200 of 208), multipliers 86% (134 of 156), both DCSCs | `runs/pnr-27-flash-write-stage` |
-| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | not shown on a2078783bc23ecd1 (dc41db0): seed 2 meets everything, DSP 97.39 MHz (target 92.17), host 140.81 (125), left link 151.08 (120), right link 143.80 (120), RGMII receive 159.46 (125), HyperRAM 132.03 (100), worst crossing 6.92 ns against 8.33, DSP PLL lock to its synchronizer 2.62 ns against 8.00; seed 3 misses the host clock (121.83 MHz, the lost-report unit's cursor) and meets every other bound; the committed seed 4 and seed 1 were still routing at 00:16 with 3,744 and 34,966 arcs open. Netlist b01f7c74f1dded32 (6afc9b3) met everything on seed 4 only, and 7d6dfd048453c0bd (d7677ca) on seeds 4, 1 and 2 | `runs/pnr-27-flash-write-stage`, `runs/pnr-26-crossing-mends`, `runs/pnr-24-decoder-stages` |
+| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | met on a2078783bc23ecd1 (dc41db0): seed 4 meets everything, DSP 98.78 MHz (target 92.17), host 128.52 (125), left link 141.54 (120), right link 147.67 (120), RGMII receive 146.07 (125), HyperRAM 132.45 (100), worst crossing 6.83 ns against 8.00, DSP PLL lock to its synchronizer 3.36 ns against 8.00; seed 2 meets everything (DSP 97.39, host 140.81, worst crossing 6.92 ns against 8.33); seed 3 misses the host clock (121.83 MHz, the lost-report unit's cursor) and meets every other bound; seed 1 was stopped unfinished. Netlist b01f7c74f1dded32 (6afc9b3) met everything on seed 4 only | `runs/pnr-27-flash-write-stage`, `runs/pnr-26-crossing-mends` |
 | Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | not run on a2078783bc23ecd1 (dc41db0) or b01f7c74f1dded32 (6afc9b3). netlist 7d6dfd048453c0bd (d7677ca): seed 1 misses DSP (84.93) and host (102.05), seed 2 misses DSP (91.36) and RGMII receive (123.46); both link clocks met on both seeds (128.44 and 121.68, 120.24 and 128.65), hold and every crossing met. Netlist 487db08e280152e7 (fee0745): both seeds missed DSP, host and both links. Netlist 0dcfa6dbb58d27e5 (f99385d), the plan's starting point, seed 2: DSP 81.87 MHz missed, every other clock, hold and crossing met; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-25-grade7-decoder-stages`, `runs/pnr-23-grade7-link-pipeline`, `runs/pnr-19-grade7-fifo-fetch` |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
@@ -127,25 +127,25 @@ Each item is open and has its reason. The specification lists the open items of 
 its section Open items, and the review table gives the state of every finding.
 
 1. **Grade-8 margins are thin on some paths and seeds.** On netlist a2078783bc23ecd1 (dc41db0)
-   seed 2 meets every clock, hold and crossing bound (`runs/pnr-27-flash-write-stage`), with its
-   DSP clock 5.7% above target (97.39 MHz, a half-band filter's even-sample flag into the
-   register behind its back store's block RAM, 2.48 ns logic, 7.79 ns routing) and its worst
-   crossing at 6.92 ns against 8.33 (right link to DSP). Seed 3 misses the host clock at
-   121.83 MHz on the lost-report unit's slot-start flag into its cursor slot register (1.84 ns
-   logic, 6.37 ns routing), logic that is unchanged from b01f7c74f1dded32, and fallback seed 3
-   misses the host clock (118.48 MHz, a bridge's read data reset) and the host to HyperRAM
-   crossing (9.98 ns against 8.00, the host reset through the HyperRAM bridge's target reset into
-   a FIFO's reset synchronizer). Fallback seed 4 meets the host clock with 3.8% (129.74 MHz). The
-   committed seed 4 and seed 1 were still routing at 00:16, so the release 1.0 bar is not shown
-   on this netlist. The flash write decode that made every host miss of b01f7c74f1dded32 limits
-   no finished seed of a2078783bc23ecd1. On 7d6dfd048453c0bd seed 1's DSP clock kept 2.0% (94.06 MHz, the
+   the committed seed 4 meets every clock, hold and crossing bound (`runs/pnr-27-flash-write-stage`)
+   with its host clock 2.8% above target (128.52 MHz, the transmitter's frame word count, 2.31 ns
+   logic, 5.47 ns routing), its DSP clock 7.2% above (98.78 MHz, the DSP register block's local
+   address into its held read word, 1.65 ns logic, 8.47 ns routing) and its worst crossing at
+   6.83 ns against 8.00 (host to left link). Seed 2 meets everything with its DSP clock 5.7% above
+   target (97.39 MHz). Seed 3 misses the host clock at 121.83 MHz on the lost-report unit's
+   slot-start flag into its cursor slot register (1.84 ns logic, 6.37 ns routing), logic that is
+   unchanged from b01f7c74f1dded32, and fallback seed 3 misses the host clock (118.48 MHz, a
+   bridge's read data reset) and the host to HyperRAM crossing (9.98 ns against 8.00, the host
+   reset through the HyperRAM bridge's target reset into a FIFO's reset synchronizer). Fallback
+   seed 4 meets the host clock with 3.8% (129.74 MHz). On 7d6dfd048453c0bd seed 1's DSP clock kept 2.0% (94.06 MHz, the
    scheduler's relock decision) and one register on a seed-2 DSP path carries a name from the DSP
    register block's field-error logic, whose RTL origin was not traced. The guide's margin of a
    third for units timed alone is not reached by the whole image on any clock.
-2. **Router1 takes one to five hours per seed.** On a2078783bc23ecd1 seeds 2 and 3 needed 5,332 and
-   9,993 s and fallback seeds 2, 3 and 4 4,321, 7,561 and 15,009 s, beside eight other placement
-   runs, the simulations and a clean-clone CI run; the committed seed 4 and seed 1 had 3,744 and
-   34,966 arcs open after about 16,800 s, and fallback seeds 1 and 5 2,710 and 53,393, at 00:16.
+2. **Router1 takes one to five hours per seed.** On a2078783bc23ecd1 the committed seed 4 needed
+   18,689 s and seeds 2 and 3 5,332 and 9,993 s, and fallback seeds 2, 3 and 4 4,321, 7,561 and
+   15,009 s, beside eight other placement runs, the simulations and a clean-clone CI run; seed 1
+   (29,414 arcs open after 18,568 s) and fallback seeds 1 and 5 (1,298 and 51,877 arcs open) were
+   stopped unfinished at 00:48.
    On b01f7c74f1dded32 the committed seed 4 needed
    12,242 s beside ten other placement runs and the simulations, and the fallback image's seeds
    1, 3, 4 and 5 needed 5,617 to 8,951 s; seed 1 needed 17,579 s, and seeds 2 and 3 were stopped at 18:45 with 69,951 and 42,520 arcs open after about five hours, as were fallback seeds 2 (460 arcs, below 1,000 since about 16:10), 6 and 7 (42,660 and 37,043). On 7d6dfd048453c0bd seeds 4, 1 and 2 needed
@@ -185,18 +185,15 @@ its section Open items, and the review table gives the state of every finding.
    a delay line shorter than 2.5 ns (only the CR0 read-back catches a setting that fails), and a
    recalibration that fails after start-up keeps serving reads with bit 2 of `HRAM_STATUS` set.
    Both DCSCs of the device are now used.
-5. **The images of the committed seed of a2078783bc23ecd1 are not packed yet.** The flash
-   controller now takes host writes through a register stage (dc41db0), and no finished seed of
-   a2078783bc23ecd1 is limited by its write decode, which made every host miss of
-   b01f7c74f1dded32 (working seed 1 and fallback seeds 1, 3, 4 and 5 at 117.67 to 120.29 MHz,
-   `runs/pnr-26-crossing-mends`). Both bitstreams pack and the flash image checks pass from working
-   seed 2 and fallback seed 4 (`runs/images-07-flash-write-stage`), but `make images` takes the
-   committed working seed 4, which was still routing at 00:16, so the pair that `make images`
-   builds has not been packed. The images of `runs/images-06-decoder-stages`
-   (7d6dfd048453c0bd) carry the crossing faults that 6afc9b3 mends. The controller's reads of
-   its register port are not registered the same way: its status word and page buffer read
-   address still come from the host block's flash port registers in one cycle, which limited the
-   host clock of b01f7c74f1dded32's seed 4 (138.93 MHz) and limits no finished seed here.
+5. **The flash controller's register reads are decoded in one cycle from the far side of the
+   die.** Its writes pass a register stage (dc41db0), and no finished seed of a2078783bc23ecd1 is
+   limited by the write decode, which made every host miss of b01f7c74f1dded32 (working seed 1
+   and fallback seeds 1, 3, 4 and 5 at 117.67 to 120.29 MHz, `runs/pnr-26-crossing-mends`). Its
+   status word and page buffer read address still come from the host block's flash port
+   registers in one cycle, which limited the host clock of b01f7c74f1dded32's seed 4 (138.93 MHz)
+   and limits no finished seed of a2078783bc23ecd1. The images of `runs/images-06-decoder-stages`
+   (7d6dfd048453c0bd) carry the crossing faults that 6afc9b3 mends; those of
+   `runs/images-07-flash-write-stage` replace them.
 6. **Capture length.** CAP-FN-02 limits a capture to 174 slots (87.0 ms, 8,017,920 bytes), the
    requirements' figure, although the part holds 182 slots (91.0 ms). The specification records
    both and the arithmetic. Read-out packs one byte per host cycle, about 30 µs per 1,440-byte

@@ -14,16 +14,16 @@ coverage, the four-state run, the netlist smoke test and a clean-clone CI run.
 
 ## Result
 
-Seed 2 meets every clock, hold, crossing and lock bound, with the host clock at 140.81 MHz. Seed 3
-misses the host clock at 121.83 MHz and meets everything else. The committed seed 4 and seed 1
-were still routing at 00:16 with 3,744 and 34,966 arcs open after 16,843 and 16,622 s of
-router1. Until seed 4 finishes and meets, the release 1.0 bar, the committed seed and at least
-one other, is not shown on this netlist.
+The committed seed 4 meets every clock, hold, crossing and lock bound after 18,689 s of router1
+(finished at 00:47), and so does seed 2, so the release 1.0 bar, the committed seed and at least
+one other, is met on this netlist. Seed 3 misses the host clock at 121.83 MHz and meets
+everything else. Seed 1 had 29,414 arcs open after 18,568 s at 00:48 and is reported
+unfinished; it was stopped with the session's other runs.
 
 | Seed | DSP | host | HyperRAM | left link | right link | RGMII receive | Worst crossing (ns, bound) | Router1 (s) | Result |
 |---|---|---|---|---|---|---|---|---|---|
-| 4 (committed) | routing | | | | | | | 3,744 arcs open at 00:16 | unfinished |
-| 1 | routing | | | | | | | 34,966 arcs open at 00:16 | unfinished |
+| 4 (committed) | 98.78 | 128.52 | 132.45 | 141.54 | 147.67 | 146.07 | 6.83 (8.00), host to left | 18,689 | meets |
+| 1 | stopped | | | | | | | 29,414 arcs open at 00:48 | unfinished |
 | 2 | 97.39 | 140.81 | 132.03 | 151.08 | 143.80 | 159.46 | 6.92 (8.33), right to DSP | 5,332 | meets |
 | 3 | 95.05 | 121.83 miss | 145.52 | 135.04 | 137.32 | 157.48 | 6.30 (8.00), host to left | 9,993 | misses host |
 | target | 92.17 | 125 | 100 | 120 | 120 | 125 | | | |
@@ -39,6 +39,17 @@ clock on another path: the lost-report unit's slot-start flag into its cursor sl
 (1.84 ns logic, 6.37 ns routing), a path whose logic is unchanged from b01f7c74f1dded32. On every
 seed that meets the host clock it is not the limiting path, so it meets there.
 
+Limiting paths of the committed seed 4:
+
+| Clock | Limiting path | Logic, routing (ns) |
+|---|---|---|
+| DSP | the DSP register block's local address into its held read word | 1.65, 8.47 |
+| host | the transmitter's frame word count into itself | 2.31, 5.47 |
+| HyperRAM | the bridge's target reset into an RWDS sample register's reset (to the falling edge) | 0.68, 3.09 |
+| left link | an aligner's window register into its next-pick register | 1.84, 5.23 |
+| right link | the training position into a lane's delay step (`MOVE`) | 1.39, 5.38 |
+| RGMII receive | the receiver's FIFO level into the frame FIFO's full flag | 2.35, 4.50 |
+
 Limiting paths of seed 2:
 
 | Clock | Limiting path | Logic, routing (ns) |
@@ -50,7 +61,7 @@ Limiting paths of seed 2:
 | right link | an elastic FIFO's write level into the side's level register | 2.51, 4.45 |
 | RGMII receive | the receiver's FIFO level into the frame FIFO's full flag | 2.35, 3.92 |
 
-Seed 2's DSP PLL lock reaches its host-domain synchronizer in 2.62 ns, seed 3's in 3.43 ns,
+The DSP PLL lock reaches its host-domain synchronizer in 3.36 ns on seed 4, 2.62 ns on seed 2 and 3.43 ns on seed 3,
 against one host period. The simulated annealing placement took 500 to 718 s per seed.
 
 ## Fallback image
@@ -63,8 +74,8 @@ on seed 4 (the folder of `flow/images.sh`) and on seeds 1, 2, 3 and 5 with `flow
 | 4 | 99.59 | 129.74 | 135.21 | 148.92 | 137.80 | 163.45 | 6.83 (8.00), host to HyperRAM | 15,009 | meets |
 | 2 | 102.65 | 132.89 | 102.40 | 134.64 | 139.12 | 163.67 | 6.60 (8.00), host to HyperRAM | 4,321 | meets |
 | 3 | 100.61 | 118.48 miss | 123.92 | 123.78 | 141.92 | 163.85 | 9.98 (8.00) miss, host to HyperRAM | 7,561 | misses host and a crossing |
-| 1 | routing | | | | | | | 2,710 arcs open at 00:16 | unfinished |
-| 5 | routing | | | | | | | 53,393 arcs open at 00:16 | unfinished |
+| 1 | stopped | | | | | | | 1,298 arcs open at 00:48 | unfinished |
+| 5 | stopped | | | | | | | 51,877 arcs open at 00:48 | unfinished |
 
 Fallback seed 3 misses the host clock on the right bridge's last-taken flag into the reset of
 its read data register (0.86 ns logic, 7.58 ns routing) and the host to HyperRAM crossing on the
@@ -82,5 +93,4 @@ data register's reset, a path to the falling edge (0.68, 4.20).
 
 ## Picture
 
-`placement_seed2.png` shows seed 2, the finished working seed that meets every bound, coloured by
-unit, drawn by `flow/pnr.sh`. The committed seed 4 has no picture here while it routes.
+`placement_seed4.png` shows the committed seed 4 coloured by unit, drawn by `flow/pnr.sh`.
