@@ -2,21 +2,19 @@
 PRACH receiver floorplan
 ==========================
 
-The receiver fills 83% of the logic cells, 96% of the block RAMs and 85% of the multipliers of
-the LFE5U-85F, so where each unit lands decides most of its routed paths. nextpnr places the
-whole image without a floorplan of its own. The placement below is that of the committed
-seed 2, and the figures come from the placement-only runs of the record
-``runs/pnr-09-floorplan`` and from the routed record ``runs/pnr-08-fifth-image``.
+The receiver fills 84% of the logic cells, 96% of the block RAMs and 86% of the multipliers of
+the LFE5U-85F after packing (netlist a2078783bc23ecd1, ``runs/pnr-27-flash-write-stage``), so
+where each unit lands decides most of its routed paths. nextpnr places the whole image without a
+floorplan of its own. The placement described below is that of seed 2 of netlist
+d5376e7e455579f7 (commit fc5ccd4) in the routed record ``runs/pnr-08-fifth-image``, and its
+figures come from that record and from the placement-only runs of ``runs/pnr-09-floorplan``.
 
 Netlist a2078783bc23ecd1 (commit dc41db0) meets every clock without regions on the committed
-seed 4 and on seed 2 (``runs/pnr-27-flash-write-stage``), netlist b01f7c74f1dded32 (commit
-6afc9b3) did on seed 4 (``runs/pnr-26-crossing-mends``), and netlist 7d6dfd048453c0bd (commit
-d7677ca) on seeds 4, 1 and 2 (``runs/pnr-24-decoder-stages``) after its limiting paths were
-pipelined at their causes. The newest record's ``placement_seed4.png`` colours the committed
-seed's placement by unit: the two link sides lie along their pins, the left one on the left edge
-and the right one in the lower right, the combining engines in the upper right, the accumulators
-along the bottom left and middle and the extractors spread across the upper and middle left,
-close to the placement described below.
+seed 4 and on seed 2 (``runs/pnr-27-flash-write-stage``). That record's ``placement_seed4.png``
+colours the committed seed's placement by unit: the two link sides lie along their pins, the left
+one on the left edge and the right one in the lower right, the combining engines in the upper
+right, the accumulators along the bottom left and middle and the extractors spread across the
+upper and middle left, close to the placement described below.
 
 Coordinates are those of nextpnr, which also names them in its timing paths (for example
 ``(108,59) -> (27,58)``): ``x`` runs from 0 at the left edge to 126 at the right edge and ``y``

@@ -63,29 +63,22 @@ content of their inputs changes.
 ## Status
 
 The figures below come from the commits named with each, and every run has its record under
-`runs/`. The RTL of dc41db0, netlist a2078783bc23ecd1, is that of 6afc9b3 with a register stage
-on the flash controller's host write. 6afc9b3 mended the clock crossings of d7677ca: the
-asynchronous FIFOs take their flags from the second synchronizer stage, the report sender's idle
-level and the link-ready levels leave flip-flops, the DSP PLL lock is synchronized, a register
-reset of a link side no longer counts a clock drop or shows the clock stopped, and the RGMII
-transmit clock register has its own reset synchronizer. `flow/check_crossings.py`, run by
-`make pack`, checks the crossing structure of both netlists. On grade 8 the committed seed 4 of
-a2078783bc23ecd1 meets every clock, hold and crossing bound (DSP 98.78, host 128.52, left link
-141.54, right link 147.67 MHz, `runs/pnr-27-flash-write-stage`), and so does seed 2 (DSP 97.39,
-host 140.81); seed 3 misses the host clock (121.83 MHz) on the lost-report unit's cursor, and
-seed 1 was stopped unfinished. No finished seed, working or fallback, is limited by the flash
-write decode that held every host miss of b01f7c74f1dded32. Fallback seeds 4 and 2 meet every
-bound and fallback seed 3 misses the host clock. `make images` packs both bitstreams from the
-committed working seed 4 and fallback seed 4, and the flash image checks pass
-(`runs/images-07-flash-write-stage`). Release 1.0 is therefore met by a2078783bc23ecd1 on
-grade 8. The short set, the unit benches, the netlist smoke test, the
-four-state run, coverage and the full set at full length pass on dc41db0 / a2078783bc23ecd1.
-The netlist 7d6dfd048453c0bd (d7677ca) met release 1.0 with both images
-(`runs/pnr-24-decoder-stages`, `runs/images-06-decoder-stages`) but carries the crossing faults
-that 6afc9b3 mends. Grade 7 was not run on a2078783bc23ecd1 or b01f7c74f1dded32; on
-7d6dfd048453c0bd both grade-7 seeds miss the DSP clock (84.93 and 91.36 MHz), seed 1 the host
-clock and seed 2 the RGMII receive clock (`runs/pnr-25-grade7-decoder-stages`). Release 2.0 is
-planned, not built.
+`runs/`. The netlist of this status is a2078783bc23ecd1, synthesized from the RTL of commit
+dc41db0, with its fallback netlist from the same sources. `flow/check_crossings.py`, run by
+`make pack` and `make pack-fallback`, passes the crossing structure of both. On grade 8 the
+committed seed 4 meets every clock, hold, crossing and lock bound (DSP 98.78, host 128.52,
+HyperRAM 132.45, left link 141.54, right link 147.67, RGMII receive 146.07 MHz,
+`runs/pnr-27-flash-write-stage`), and so does seed 2 (DSP 97.39, host 140.81); seed 3 misses the
+host clock (121.83 MHz) on the lost-report unit's cursor, and seed 1 was stopped unfinished.
+Fallback seeds 4 and 2 meet every bound; fallback seed 3 misses the host clock and the host to
+HyperRAM crossing, and fallback seeds 1 and 5 were stopped unfinished. `make images` packs both
+bitstreams from the committed working seed 4 and fallback seed 4, and the flash image checks
+pass (`runs/images-07-flash-write-stage`). Release 1.0 is therefore met by a2078783bc23ecd1 on
+grade 8. The short set, the unit benches, the netlist smoke test, the four-state run, coverage
+and the full set at full length pass on dc41db0 / a2078783bc23ecd1. Grade 7 was not run on
+a2078783bc23ecd1. The latest netlist run on grade 7, 7d6dfd048453c0bd (commit d7677ca), misses
+the DSP clock on both seeds (84.93 and 91.36 MHz), seed 1 also the host clock and seed 2 the
+RGMII receive clock (`runs/pnr-25-grade7-decoder-stages`). Release 2.0 is planned, not built.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
@@ -94,32 +87,34 @@ planned, not built.
 | Blanked edge windows, users at 0, 64, 128, 192 | delay within one sample | 100% with the coverage rule, 0 to 0.2% with the larger-set rule | `runs/stats-edges`, commit 088c9d4 |
 | Threshold by contributing antennas, four antennas lost | at most 1 in 1,000 per index | 9.8e-5 with the threshold of four, 2.7e-2 with the threshold of eight | `runs/stats-dropped`, commit 088c9d4 |
 | Top-level bench, report frames bit-exact on the RGMII pins | every frame equal | 34 of 34 short cases pass, no listed miss: noise, delays, two roots and four occasions, table commits, square wave, +-100 ppm drift, clock stop, three one-antenna link faults, six domain resets with a write in cycle 1, register resets of both link sides with their clocks running (`CLOCKS` 0x1D throughout, `CLOCK_DROPS` 0), two DSP resets, two DSP PLL lock losses, host resets on the pins, in the gap, while a report crosses and with three frames held, capture with read-out, capture FIFO overflow, HyperRAM reset during a capture, PHY management, flash update in the fallback image, single errors injected, host resets on flagged reports after a DSP PLL lock loss, 8 dB noise steps on one and on all antennas, blanked edge windows, an antenna blanked for a slot with mask 0x7F, full-size read-out frames ahead of the reports | short set of commit dc41db0 (38 passed, 0 failed, `runs/top-28-coverage`); `runs/top-11-flagged-host-resets`, `runs/top-07-review-cases`, `runs/top-08-report-resets`, `runs/top-03-link-faults`, `runs/top-04-resets`, `runs/top-05-dsp-reset-mdio` |
-| Report latency in the top-level bench | 130.8 us (derived, 130.782 us with the report FIFO's registered empty flag), 150 us (required) | worst 125.598 us on the short set of dc41db0, as on 6afc9b3 and 8 ns (one host cycle) above d7677ca; 125.3 us at c50a7c3 with a 1,440-byte read-out frame timed just ahead of the reports of a slot with eight detections (TC-TOP-07), 5.4 us below the sum of the stages, mostly in the wait stage; 113.5 us with two roots, 109.7 us with capture running | `runs/top-28-coverage`; `runs/top-07-review-cases`, commit c50a7c3 |
+| Report latency in the top-level bench | 130.8 us (derived, 130.782 us with the report FIFO's registered empty flag), 150 us (required) | worst 125.598 us on the short set of dc41db0, in `readout_latency` (TC-TOP-07), where a 1,440-byte read-out frame is timed just ahead of the reports of a slot with eight detections | `runs/top-28-coverage` |
 | Loss of one antenna link | that antenna leaves from the next occasion, the others bit-exact, rejoin without reset | met for a corrupted lane, an early slot marker, an elastic FIFO underflow and overflow; fault slots compared on fields only | `runs/top-03-link-faults` |
 | Reset of each domain alone, access in the first cycle after | every report complete, one per occasion, no transfer accepted in reset | met for link left and right, DSP, host, RGMII receive and HyperRAM; each sweep writes into cycle 1 at its port (5 to 15 writes per case land there), placed from the release that the port sees, and reads the effect back in the DSP, host and RGMII receive blocks (the link and HyperRAM blocks hold read-only registers, so there the read shows that nothing changed) | `runs/top-08-report-resets`, commit b1ddd1d |
 | Host reset during reports (TC-TOP-11) | the cut frame sent again whole, every other report once | met for resets on the pins, in the gap after a frame, while a report crosses into the host domain and with three frames held | `runs/top-08-report-resets`, commits f933926, 9d11392 |
 | Loss of the DSP PLL lock (REV-17) | every report complete except the one exception of TOP-ER-01 | met alone (`dsplock_report`), with a host reset on the committed report (`dsplock_hostreset`), and with host resets on a flagged report, in the gap after one and on an outage report (`dsplock_flagged_resets`) | `runs/top-11-flagged-host-resets`, commit 8295cec |
-| Flagged reports for slots lost to a DSP reset | one complete report per occasion, flagged, then bit-exact | met in mid-slot and while reports leave; the mid-slot case runs past the restart; the `lost_reports` unit bench passes host resets before, in and after a flagged frame's last byte and around an outage slot's half-way point (16 passed, 0 failed), which found the late-flag defect fixed in a5c9402 | `runs/top-05-dsp-reset-mdio`, `tb/host`, commits b0defb7, 8512483, a5c9402 |
+| Flagged reports for slots lost to a DSP reset | one complete report per occasion, flagged, then bit-exact | met in mid-slot and while reports leave; the mid-slot case runs past the restart; the `lost_reports` unit bench passes host resets before, in and after a flagged frame's last byte and around an outage slot's half-way point (16 passed, 0 failed) | `runs/top-05-dsp-reset-mdio`, `tb/host`, commits b0defb7, 8512483, a5c9402 |
 | HyperRAM capture of one occasion on eight antennas | 92.16 MB/s, about 87 ms | two slots (92,160 bytes) read back byte for byte; the 174-slot full-set case (87.0 ms) passes with read-outs at both ends and across a slot boundary; write rate derived 188.2 MB/s with every latency doubled, 189.9 MB/s over eight bursts in the unit bench | `runs/capture-01-first-runs`, `runs/capture-02-full-capacity` (commit 3f0b4cf), `runs/hram-01-controller` |
 | HyperRAM read capture | read data sampled half a beat from RWDS at every edge position that calibration finds, with the taps 20% off | reads on the HyperRAM clock or its 90 degree copy through a DCSC; budget margin 0.87 to 1.00 ns with the device figures assumed; 17 calibration cases pass, DQ 2.0 ns late fails calibration and sets HRAM_STATUS bit 2 | `runs/hram-02-read-capture`, commits e8cd024, abcecb7 |
 | Fallback image and update | start the working image only after a complete update | met in the flash bench (update interrupted after each step, five corrupted records) and at the top level (update through host frames, fallback region refused); no device boot run | `runs/flash-01-controller` |
-| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 2, 3 and 4 of netlist a2078783bc23ecd1 and seeds 2, 3 and 4 of its fallback netlist, seeds 1 and 4 of netlist b01f7c74f1dded32 and seeds 1, 3, 4 and 5 of its fallback netlist, seeds 1, 2 and 4 of netlist 7d6dfd048453c0bd, seeds 1, 3 and 4 of 487db08e280152e7, seeds 1 to 4 of netlists 5f6faa0173a496b2 and 0dcfa6dbb58d27e5, seed 3 of netlist 2fa509c49ef8271f, seeds 1 and 4 of aa416aeb4a20ea63 and seeds 1 to 4 of f5ba5c79b045fa9f route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-27-flash-write-stage`, `runs/pnr-26-crossing-mends`, `runs/pnr-24-decoder-stages`, `runs/pnr-22-link-pipeline`, `runs/pnr-20-timing-ahead`, `runs/pnr-18-fifo-fetch`, `runs/pnr-17-reset-start`, `runs/pnr-15-host-clock`, `runs/pnr-14-register-bus` |
-| Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | 130.0, 136.0, 124.4 and 138.2 MHz on four seeds (f2b2dd0); with the window selection's squares in DSP blocks the whole loop reaches 130.46 and 132.84 MHz on seeds 1 and 2 (017baf8), met | `runs/ooc-01-combining-loop` |
-| Other units alone, grade 8 | a third above their clock | met in the records: the register bus at commit 6796e6a reaches 171.4, 170.2, 168.9 and 168.9 MHz on the host clock on seeds 1 to 4 and at least 178.9 on the RGMII receive clock (166.3 on seed 4 at e66db73); the extractor 135.37 MHz (d608e55, 127.28 before), window selection 182.02 (017baf8, 171.56 before), the flash controller 179.66 (75dc092), the HyperRAM controller with its pins 147.84 and 158.88 (abcecb7), the correlation engine 157.51 (6bf6280) | `runs/ooc-09-host-bus-register-pipeline`, `runs/ooc-08-host-bus-third`, `runs/ooc-08-extractor-dsp-blocks`, `runs/ooc-08-window-select-squares`, `runs/flash-02-poll-limit`, `runs/hram-02-read-capture`, `runs/ooc-07-routed-path-fixes` and earlier `runs/ooc-*` |
+| Hold | met on the committed seed and one other | nextpnr reports hold with clock skew (the probe fails as it must); seeds 2, 3 and 4 of netlist a2078783bc23ecd1 and seeds 2, 3 and 4 of its fallback netlist route with no hold violation; pin paths bounded in the interface timing budgets of the specification | `runs/hold-01-probe`, `runs/pnr-27-flash-write-stage` |
+| Combining loop alone, grade 8 | 123 MHz (a third above 92.16) | with the window selection's squares in DSP blocks the whole loop reaches 130.46 and 132.84 MHz on seeds 1 and 2 (017baf8), met | `runs/ooc-01-combining-loop` |
+| Other units alone, grade 8 | a third above their clock | met in the records: the register bus at commit 6796e6a reaches 171.4, 170.2, 168.9 and 168.9 MHz on the host clock on seeds 1 to 4 and at least 178.9 on the RGMII receive clock; the extractor 135.37 MHz (d608e55), window selection 182.02 (017baf8), the flash controller 179.66 (75dc092), the HyperRAM controller with its pins 147.84 and 158.88 (abcecb7), the correlation engine 157.51 (6bf6280) | `runs/ooc-09-host-bus-register-pipeline`, `runs/ooc-08-extractor-dsp-blocks`, `runs/ooc-08-window-select-squares`, `runs/flash-02-poll-limit`, `runs/hram-02-read-capture`, `runs/ooc-07-routed-path-fixes` and the other `runs/ooc-*` |
 | Whole image, synthesized per unit | 53,400 LUTs, 148 RAMs, 112 multipliers (estimates) | 67,467 LUTs, 200 RAMs, 134 multipliers; flat netlist 65,974 LUTs (79%), 55,910 flip-flops | `utilization.md` of `make synth`, netlist a2078783bc23ecd1 (RTL of commit dc41db0) |
 | Line coverage of the RTL by the top-level bench | 90% | 95.1% (5,144 of 5,409 lines) on the short set of the RTL of dc41db0, every folder at 90% or above | `runs/top-28-coverage` |
 | Four-state run after reset | no unknown control output | all 23 control outputs known from 40 to 50 us on the synthesized netlist with 45,442 of 55,910 flip-flops starting unknown, 24 passed, the mutant fails; the RTL is refused by Icarus (known issue 11) | `runs/four-state-10-flash-write-stage`, netlist a2078783bc23ecd1 |
 | Netlist smoke test | the shortest case passes on the synthesized netlist | `blanked_antenna`: 16 of 16 report frames equal, worst latency 106.414 us as in the RTL | `runs/netlist-10-flash-write-stage`, netlist a2078783bc23ecd1 |
-| Both bitstreams and the flash image | both images pack, fallback boots the working image | met on a2078783bc23ecd1 (dc41db0) by `make images`: the working image of the committed seed 4 and the fallback image of fallback seed 4, both meeting every clock, hold and crossing bound, packed by `ecppack`; the fallback boots 0x290000, the record's CRC matches, four mutants caught, 5 passed, 0 failed. Working seed 2 with the same fallback packs and passes too. b01f7c74f1dded32 (6afc9b3) packed no image, since no fallback seed met the host clock | `runs/images-07-flash-write-stage`, `runs/pnr-27-flash-write-stage` |
-| Full set at full length | the stated rates | the 174-slot capture case and the six longer cases pass at full length on dc41db0: 8,017,920 sweep bytes equal at the read-out, every link counter of the eight antennas 0 at the end, one report per occasion over 524 slots (17,476 checks, 11,138 s), every worst latency as on 6afc9b3 | `runs/top-29-full-set`, `runs/top-27-full-set` |
+| Both bitstreams and the flash image | both images pack, fallback boots the working image | met on a2078783bc23ecd1 (dc41db0) by `make images`: the working image of the committed seed 4 and the fallback image of fallback seed 4, both meeting every clock, hold and crossing bound, packed by `ecppack`; the fallback boots 0x290000, the record's CRC matches, four mutants caught, 5 passed, 0 failed. Working seed 2 with the same fallback packs and passes too | `runs/images-07-flash-write-stage`, `runs/pnr-27-flash-write-stage` |
+| Full set at full length | the stated rates | the 174-slot capture case and the six longer cases pass at full length on dc41db0: 8,017,920 sweep bytes equal at the read-out, every link counter of the eight antennas 0 at the end, one report per occasion over 524 slots (17,476 checks, 11,138 s) | `runs/top-29-full-set` |
 | Planted bugs | at least three, one in constraints or flow settings, each caught | 7 live rows caught, among them a clock crossing (M008), a reset (M005), a latency stage (M009) and an I/O setting (M007); M004 and M006 shown equivalent and kept listed (M004 by `flow/mutation/equivalent_m004.sh`, which also fails to prove a control mutant with one synchronizer stage fewer) | `runs/mutation-01-area-rows`, clean-clone CI run of commit 5261ab5 (11 passed, 0 failed) |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification; the cycle model's FIFO flags read the second synchronizer stage a cycle later, as built (12 passed, 0 failed) | `make model`, `doc/report_protocol_check.rst`, commit 5f41bee |
 | Whole image, logic cells after packing | about 64% (estimate) | 84% (70,317 of 83,640), flip-flops 66% (55,910), block RAMs 96% (200 of 208), multipliers 86% (134 of 156), both DCSCs | `runs/pnr-27-flash-write-stage` |
-| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | met on a2078783bc23ecd1 (dc41db0): seed 4 meets everything, DSP 98.78 MHz (target 92.17), host 128.52 (125), left link 141.54 (120), right link 147.67 (120), RGMII receive 146.07 (125), HyperRAM 132.45 (100), worst crossing 6.83 ns against 8.00, DSP PLL lock to its synchronizer 3.36 ns against 8.00; seed 2 meets everything (DSP 97.39, host 140.81, worst crossing 6.92 ns against 8.33); seed 3 misses the host clock (121.83 MHz, the lost-report unit's cursor) and meets every other bound; seed 1 was stopped unfinished. Netlist b01f7c74f1dded32 (6afc9b3) met everything on seed 4 only | `runs/pnr-27-flash-write-stage`, `runs/pnr-26-crossing-mends` |
-| Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | not run on a2078783bc23ecd1 (dc41db0) or b01f7c74f1dded32 (6afc9b3). netlist 7d6dfd048453c0bd (d7677ca): seed 1 misses DSP (84.93) and host (102.05), seed 2 misses DSP (91.36) and RGMII receive (123.46); both link clocks met on both seeds (128.44 and 121.68, 120.24 and 128.65), hold and every crossing met. Netlist 487db08e280152e7 (fee0745): both seeds missed DSP, host and both links. Netlist 0dcfa6dbb58d27e5 (f99385d), the plan's starting point, seed 2: DSP 81.87 MHz missed, every other clock, hold and crossing met; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-25-grade7-decoder-stages`, `runs/pnr-23-grade7-link-pipeline`, `runs/pnr-19-grade7-fifo-fetch` |
+| Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | met on a2078783bc23ecd1 (dc41db0): seed 4 meets everything, DSP 98.78 MHz (target 92.17), host 128.52 (125), left link 141.54 (120), right link 147.67 (120), RGMII receive 146.07 (125), HyperRAM 132.45 (100), worst crossing 6.83 ns against 8.00, DSP PLL lock to its synchronizer 3.36 ns against 8.00; seed 2 meets everything (DSP 97.39, host 140.81, worst crossing 6.92 ns against 8.33); seed 3 misses the host clock (121.83 MHz, the lost-report unit's cursor) and meets every other bound; seed 1 was stopped unfinished | `runs/pnr-27-flash-write-stage` |
+| Whole image placed and routed, grade 7 (starting point of release 2.0) | every clock met at release 2.0 | not run on a2078783bc23ecd1 (dc41db0). The latest netlist run on grade 7, 7d6dfd048453c0bd (d7677ca): seed 1 misses DSP (84.93) and host (102.05), seed 2 misses DSP (91.36) and RGMII receive (123.46); both link clocks met on both seeds (128.44 and 121.68, 120.24 and 128.65), hold and every crossing met; plan in *PRACH receiver specification*, section Grade-7 release | `runs/pnr-25-grade7-decoder-stages` |
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
-image runs in the background beside the other stages. Runs from a clean clone with an empty HOME took 17 minutes for fc5ccd4, 21.4 minutes for bb94228 and 17.5 minutes for 3294208, 15.5 minutes for 717b77b, 21.5 minutes for 7185895, 18.4 minutes for d3744ce, about 20 minutes for 7a4d34d, 16.8 minutes for 61faa2a, 18.1 minutes for 11226f3, 18.9 minutes for 11aba94, 21.6 minutes for 29e9f2f, 32.0 minutes for e054fc4 and 20.4 minutes for 5261ab5 (11 passed, 0 failed each) on this machine, 29e9f2f with the machine otherwise idle and the others while five to ten placement runs shared it; synthesis is the longest stage when the machine is loaded.
+image runs in the background beside the other stages, and it is the longest stage when the
+machine is loaded. A run from a clean clone with an empty HOME took 20.4 minutes for 5261ab5
+(11 passed, 0 failed) on this machine while placement runs shared it.
 
 ## Known issues
 
@@ -133,67 +128,44 @@ its section Open items, and the review table gives the state of every finding.
    address into its held read word, 1.65 ns logic, 8.47 ns routing) and its worst crossing at
    6.83 ns against 8.00 (host to left link). Seed 2 meets everything with its DSP clock 5.7% above
    target (97.39 MHz). Seed 3 misses the host clock at 121.83 MHz on the lost-report unit's
-   slot-start flag into its cursor slot register (1.84 ns logic, 6.37 ns routing), logic that is
-   unchanged from b01f7c74f1dded32, and fallback seed 3 misses the host clock (118.48 MHz, a
-   bridge's read data reset) and the host to HyperRAM crossing (9.98 ns against 8.00, the host
-   reset through the HyperRAM bridge's target reset into a FIFO's reset synchronizer). Fallback
-   seed 4 meets the host clock with 3.8% (129.74 MHz). On 7d6dfd048453c0bd seed 1's DSP clock kept 2.0% (94.06 MHz, the
-   scheduler's relock decision) and one register on a seed-2 DSP path carries a name from the DSP
-   register block's field-error logic, whose RTL origin was not traced. The guide's margin of a
-   third for units timed alone is not reached by the whole image on any clock.
-2. **Router1 takes one to five hours per seed.** On a2078783bc23ecd1 the committed seed 4 needed
-   18,689 s and seeds 2 and 3 5,332 and 9,993 s, and fallback seeds 2, 3 and 4 4,321, 7,561 and
-   15,009 s, beside eight other placement runs, the simulations and a clean-clone CI run; seed 1
-   (29,414 arcs open after 18,568 s) and fallback seeds 1 and 5 (1,298 and 51,877 arcs open) were
-   stopped unfinished at 00:48.
-   On b01f7c74f1dded32 the committed seed 4 needed
-   12,242 s beside ten other placement runs and the simulations, and the fallback image's seeds
-   1, 3, 4 and 5 needed 5,617 to 8,951 s; seed 1 needed 17,579 s, and seeds 2 and 3 were stopped at 18:45 with 69,951 and 42,520 arcs open after about five hours, as were fallback seeds 2 (460 arcs, below 1,000 since about 16:10), 6 and 7 (42,660 and 37,043). On 7d6dfd048453c0bd seeds 4, 1 and 2 needed
-   6,184, 6,198 and 10,796 s beside nine other placement runs and the simulations, and seed 3 was stopped with 57 arcs open after about 14,200 s; the
-   fallback image's seeds needed 3,257 to 11,057 s. On 487db08e280152e7 three seeds
-   needed 4,602 to 11,879 s and seed 2 was stopped with 64,562 arcs open after 12,809 s; the
-   fallback image's seed 4 stayed between about 77 and 500 open arcs from 7,189 s until it was
-   stopped at 12,500 s with 222. On 5f6faa0173a496b2 the four seeds
-   needed 4,375 to 11,887 s, on 0dcfa6dbb58d27e5 5,248 to 13,283 s, each with up to eight
-   placement runs and the simulations on the machine.
-   On 2fa509c49ef8271f seed 3 needed 17,389 s, and seeds 1, 2 and 4 were stopped after about
-   18,000 s in congestion tails of 186 to 3,712 arcs; router1 does not say where its open arcs
-   lie. A router2 run of seed 4 of 0dcfa6dbb58d27e5 was stopped after six iterations with 29,398
-   wires overused; its congestion map puts 58% of its counts in the central third of the die, and
-   57% of them on nets of the extractors, FFT lanes and accumulators (`runs/pnr-18-fifo-fetch`).
-   That is router2's picture, not the region that held router1's tails. Router2 does not converge
-   on this image. The routed seeds of 8ffa909 and 9931cc2 ran on a machine that was then
-   replaced, so only the figures read at the time remain. The three candidates that removed about
-   840 LUTs from the accumulators and window selection were lost with that machine and are not
-   redone.
+   slot-start flag into its cursor slot register (1.84 ns logic, 6.37 ns routing), and fallback
+   seed 3 misses the host clock (118.48 MHz, a bridge's read data reset) and the host to HyperRAM
+   crossing (9.98 ns against 8.00, the host reset through the HyperRAM bridge's target reset into
+   a FIFO's reset synchronizer). Fallback seed 4 meets the host clock with 3.8% (129.74 MHz). The
+   margin of a third given to units timed alone is not reached by the whole image on any clock.
+2. **Router1 takes one to five hours per seed, and some seeds do not finish.** On
+   a2078783bc23ecd1 the committed seed 4 needed 18,689 s and seeds 2 and 3 5,332 and 9,993 s,
+   and fallback seeds 2, 3 and 4 4,321, 7,561 and 15,009 s, beside eight other placement runs,
+   the simulations and a clean-clone CI run; seed 1 (29,414 arcs open after 18,568 s) and
+   fallback seeds 1 and 5 (1,298 and 51,877 arcs open) were stopped unfinished at 00:48
+   (`runs/pnr-27-flash-write-stage`). Router1 does not say where its open arcs lie. Router2 was
+   last run on seed 4 of netlist 0dcfa6dbb58d27e5 and was stopped after six iterations with
+   29,398 wires overused; its congestion map puts 58% of its counts in the central third of the
+   die, and 57% of them on nets of the extractors, FFT lanes and accumulators
+   (`runs/pnr-18-fifo-fetch`). That is router2's picture, not the region that holds router1's
+   tails, and router2 was not run on a2078783bc23ecd1.
 3. **Out-of-context margins rest on few seeds, and the link side cannot be timed alone.** The
    register bus alone reaches 168.9 to 171.4 MHz on the host clock on seeds 1 to 4 of commit
    6796e6a (`runs/ooc-09-host-bus-register-pipeline`), above 167 but with 0.07 ns left on seed 4,
    at block RAM outputs of the request and read-out buffers that Yosys maps without the block's
-   output register; at e66db73 seed 4 had missed at 166.3 (`runs/ooc-08-host-bus-third`). The
-   transmit arbiter's registered word of a5c9402 was not timed alone. The link side cannot be timed alone, because
-   nextpnr's out-of-context mode refuses its DELAYF cells. The time limit of `tb/hostrx` never
-   acted before 498d9a4, because the 1 ps time unit of the ECP5 models carried into the bench;
-   the bench now has its own unit and a `limit` target that shows the limit ending a stalled run
-   (`runs/hostrx-01-time-limit`).
+   output register. The transmit arbiter's registered word (a5c9402) was not timed alone. The
+   link side cannot be timed alone, because nextpnr's out-of-context mode refuses its DELAYF
+   cells.
 4. **The HyperRAM read capture rests on assumed figures and models of the project's own.** Reads
    are sampled on the HyperRAM clock or its 90 degree copy through a DCSC (e8cd024, abcecb7), and
-   the budget leaves 0.87 to 1.00 ns with every device figure assumed, among them four new ones
-   (0.15 ns PLL phase error, 0.25 ns duty-cycle distortion, 5% between the nine delay lines and
-   0.10 ns between the two DCSC paths). The DCSC simulation model is the project's own and covers
+   the budget leaves 0.87 to 1.00 ns with every device figure assumed, among them
+   0.15 ns PLL phase error, 0.25 ns duty-cycle distortion, 5% between the nine delay lines and
+   0.10 ns between the two DCSC paths. The DCSC simulation model is the project's own and covers
    one mode, the simulation samples without a set-up or hold window, the calibration cannot tell
    a delay line shorter than 2.5 ns (only the CR0 read-back catches a setting that fails), and a
    recalibration that fails after start-up keeps serving reads with bit 2 of `HRAM_STATUS` set.
-   Both DCSCs of the device are now used.
+   Both DCSCs of the device are used.
 5. **The flash controller's register reads are decoded in one cycle from the far side of the
-   die.** Its writes pass a register stage (dc41db0), and no finished seed of a2078783bc23ecd1 is
-   limited by the write decode, which made every host miss of b01f7c74f1dded32 (working seed 1
-   and fallback seeds 1, 3, 4 and 5 at 117.67 to 120.29 MHz, `runs/pnr-26-crossing-mends`). Its
-   status word and page buffer read address still come from the host block's flash port
-   registers in one cycle, which limited the host clock of b01f7c74f1dded32's seed 4 (138.93 MHz)
-   and limits no finished seed of a2078783bc23ecd1. The images of `runs/images-06-decoder-stages`
-   (7d6dfd048453c0bd) carry the crossing faults that 6afc9b3 mends; those of
-   `runs/images-07-flash-write-stage` replace them.
+   die.** Its writes pass a register stage by the controller, but its status word and page buffer
+   read address still come from the host block's flash port registers within one host cycle, on
+   a path that crosses the die with no register between. It limits no finished seed of
+   a2078783bc23ecd1, working or fallback (`runs/pnr-27-flash-write-stage`), so its margin depends
+   on the placement.
 6. **Capture length.** CAP-FN-02 limits a capture to 174 slots (87.0 ms, 8,017,920 bytes), the
    requirements' figure, although the part holds 182 slots (91.0 ms). The specification records
    both and the arithmetic. Read-out packs one byte per host cycle, about 30 µs per 1,440-byte
@@ -211,13 +183,13 @@ its section Open items, and the review table gives the state of every finding.
    that clears flagged reports from the frame store makes the host domain form them again from the
    positions it keeps until each frame's last byte has left the pins (`dsplock_hostreset`,
    `dsplock_flagged_resets`). An outage slot formed again takes the committed table as it stands
-   then, and a new run waits for its first slot start until no flagged report is held. The unit
+   then, an outage slot whose half-way point passes while held reports are formed again is
+   flagged once the re-forming is done, and a new run waits for its first slot start until no
+   flagged report is held. The unit
    bench of `lost_reports` releases host resets before, in and after the cycle in which a flagged
    frame's last byte leaves, with the store full, with a report in the register slice, after a
    table commit between two formings, and on each cycle within 6 of an outage slot's half-way
-   point. That last group found that an outage slot whose half-way point passed while held reports
-   were formed again was never flagged (8 of 13 releases lost its four reports); a5c9402 flags it
-   once the re-forming is done, with the committed table as it stands then, and the group passes.
+   point (16 passed, 0 failed).
    The bench's store and transmitter are its own models with 30-cycle frames. A host reset lasting
    past a slot boundary while reports are formed is not simulated, and the half-way case is not
    run at the top level, where it needs positions held until a few µs before a half-way point. The
@@ -237,31 +209,27 @@ its section Open items, and the review table gives the state of every finding.
     global set/reset, so flip-flops hold Verilator's zero until the first edge of their domain's
     clock. The PLL model raises `LOCK` 8 reference periods after its outputs start (the device
     takes much longer), so every domain reset, `rst_power` included, is asserted on its own clock
-    before its release, and `tb/top/power_up_checks.sv` fails a run in which one is not (7133bfe).
-    That change moved the bench's worst latencies by about 0.26 us (98.494 us in `delays`).
+    before its release, and `tb/top/power_up_checks.sv` fails a run in which one is not.
 11. **The four-state run is not done on the RTL, and coverage counts the short set only.** Icarus
     13's parser stops at the named assignment patterns of the scheduler's packed timing struct
-    (`rtl/sched/occasion_sched.sv`, since 196f12d) and at `case ... inside`
-    (`rtl/top/dsp_core.sv`), ten error lines on d7677ca and on 6afc9b3. Before the timing struct it also refused
-    a function returning an unpacked array as a localparam (`rtl/link/link_decode.sv`) and
-    loop-indexed member selects of packed-struct arrays (`rtl/sched/occasion_sched.sv`, which
-    ended elaboration with an internal Icarus assertion, so later modules were not examined). The four-state run therefore
-    uses the synthesized netlist with a flip-flop model that has no start value
-    (`runs/four-state-01-netlist`). The unit benches do not write coverage. The netlist model takes about 100 CPU minutes to compile, so the smoke test stays
+    (`rtl/sched/occasion_sched.sv`) and at `case ... inside` (`rtl/top/dsp_core.sv`), ten error
+    lines on dc41db0 (`runs/four-state-10-flash-write-stage`). When its parser still passed the
+    RTL, Icarus also refused a function returning an unpacked array as a localparam
+    (`rtl/link/link_decode.sv`) and ended elaboration with an internal assertion at loop-indexed
+    member selects of packed-struct arrays (`rtl/sched/occasion_sched.sv`); whether those still
+    stop it, and what lies behind them, is not known while the parser stops first. The four-state run therefore uses the synthesized netlist with a flip-flop model
+    that has no start value (`runs/four-state-01-netlist`). The unit benches do not write
+    coverage. The netlist model takes about 100 CPU minutes to compile, so the smoke test stays
     outside CI.
-12. **Grade 7 is planned, not built.** Netlist 7d6dfd048453c0bd (d7677ca) misses the DSP
-    clock on both grade-7 seeds (84.93 and 91.36 MHz, in the combining engine's profile stores),
-    seed 1 also the host clock (102.05, the capture's ready level into the read-out engine's
-    request enable, 8.72 ns of routing) and seed 2 the RGMII receive clock (123.46, the receive
-    FIFO level into the frame FIFO's full flag); both link clocks, the HyperRAM clock, hold and
-    every crossing meet on both seeds (`runs/pnr-25-grade7-decoder-stages`). Netlist
-    487db08e280152e7 (fee0745) missed DSP, host and both links on both seeds
-    (`runs/pnr-23-grade7-link-pipeline`). The plan starts from 0dcfa6dbb58d27e5 (f99385d), whose
-    seed 2 missed only the DSP clock (81.87 MHz, the scheduler's timing into the left side's
-    copy), with the host (129.82), link (120.88, 122.61), RGMII receive and HyperRAM clocks, hold
-    and every crossing met (`runs/pnr-19-grade7-fifo-fetch`). *PRACH receiver specification*,
-    section Grade-7 release, plans the changes with their latency and growth; of them, the
-    scheduler's timing, the link row's lane registers and decoder stages and the extractors'
+12. **Grade 7 is planned, not built.** Grade 7 was not run on a2078783bc23ecd1. The latest
+    netlist run on grade 7, 7d6dfd048453c0bd (d7677ca), misses the DSP clock on both seeds
+    (84.93 and 91.36 MHz, in the combining engine's profile stores), seed 1 also the host clock
+    (102.05, the capture's ready level into the read-out engine's request enable, 8.72 ns of
+    routing) and seed 2 the RGMII receive clock (123.46, the receive FIFO level into the frame
+    FIFO's full flag); both link clocks, the HyperRAM clock, hold and every crossing meet on both
+    seeds (`runs/pnr-25-grade7-decoder-stages`). *PRACH receiver specification*, section Grade-7
+    release, plans the changes with their latency and growth from its starting point; of them,
+    the scheduler's timing, the link row's lane registers and decoder stages and the extractors'
     timing copies are built.
 13. **Assumptions not checked on hardware:** the bit order of IDDRX2F and IDDRX1F outputs, the
     eye centre found by lane training without jitter, bank 8 at 3.3 V, the RGMII receive clock
@@ -292,9 +260,8 @@ its section Open items, and the review table gives the state of every finding.
     of the scheduler timing, the DSP register block's two address copies) stay apart only
     because read_slang passes `keep` from a process to its flip-flops; `flow/check_copies.py`,
     run by `make pack` and `make pack-fallback`, fails when a copy is missing or shares a
-    flip-flop with another. It found that the DSP register block's second address copy of
-    fee0745 was merged into the first in the flat netlist 487db08e280152e7, because only the
-    second copy carried `keep`; both carry it since netlist 7d6dfd048453c0bd. The scheduler's timing formed a second cycle ahead is
+    flip-flop with another, and it passes on a2078783bc23ecd1 and its fallback netlist. The
+    scheduler's timing formed a second cycle ahead is
     checked against its own timing in every cycle, and the scheduler bench fails with the release
     flag's current value in the second step; with the relock flag's current value in place of its
     next value the bench still passes, since the two differ only when a misplaced pulse arrives in
@@ -302,7 +269,8 @@ its section Open items, and the review table gives the state of every finding.
     flags rest on a simulation assertion in every bench that runs a FIFO, not on a proof. The
     extractor's half-band centre fetch has no slack left, so any further cycle between its pair
     steps and the accumulation must move the fetch with it. Two branches of `lost_reports` are reached by neither the
-    short set nor the unit bench (line coverage of f99385d, `runs/top-18-coverage`): the cursor's
+    short set of dc41db0 (`runs/top-28-coverage`) nor the unit bench (`runs/top-18-coverage`;
+    `rtl/host/lost_reports.sv` is unchanged since): the cursor's
     move at a slot start when it lies behind the run, and the start of a DSP reset with the cursor
     ahead of the run. Whether either state can arise was not established.
 21. **The ODDRX1F simulation model emits a zero-width pulse when its D0 falls.** The HyperRAM

@@ -3,7 +3,8 @@
 `make four-state` ran on netlist a2078783bc23ecd1, the RTL of commit dc41db0: the netlist of
 `runs/four-state-09-crossing-mends` (b01f7c74f1dded32) with a register stage on the flash
 controller's host write (the decoded write strobes, the word address and the data). Icarus still
-refuses the RTL (known issue 11), so the run uses the synthesized netlist with every flip-flop,
+refuses the RTL (known issue 11; `rtl.log` of this run holds 10 lines with `error`, at the
+scheduler's packed timing struct and at `case ... inside` in `rtl/top/dsp_core.sv`), so the run uses the synthesized netlist with every flip-flop,
 written block RAM and I/O register starting unknown. It ran beside nine placement runs, the full
 set and the coverage run.
 

@@ -34,3 +34,7 @@ Every folder is at 90% or above, 95.1% in all. Only `rtl/flash` changed against
 `runs/top-26-coverage` (258 of 271 lines there, 273 of 286 here): the 15 lines of the write
 stage are all hit. The other folders' figures are equal; their lines were not compared one by
 one.
+
+Lines 367, 368, 380 and 381 of `rtl/host/lost_reports.sv` have no hit in this run's
+`coverage.info`: the cursor's move at a slot start when it lies behind the run, and the start of
+a DSP reset with the cursor ahead of the run (README known issue 20).
