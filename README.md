@@ -105,7 +105,7 @@ RGMII receive clock (`runs/pnr-25-grade7-decoder-stages`). Release 2.0 is planne
 | Netlist smoke test | the shortest case passes on the synthesized netlist | `blanked_antenna`: 16 of 16 report frames equal, worst latency 106.414 us as in the RTL | `runs/netlist-10-flash-write-stage`, netlist a2078783bc23ecd1 |
 | Both bitstreams and the flash image | both images pack, fallback boots the working image | met on a2078783bc23ecd1 (dc41db0) by `make images`: the working image of the committed seed 4 and the fallback image of fallback seed 4, both meeting every clock, hold and crossing bound, packed by `ecppack`; the fallback boots 0x290000, the record's CRC matches, four mutants caught, 5 passed, 0 failed. Working seed 2 with the same fallback packs and passes too | `runs/images-07-flash-write-stage`, `runs/pnr-27-flash-write-stage` |
 | Full set at full length | the stated rates | the 174-slot capture case and the six longer cases pass at full length on dc41db0: 8,017,920 sweep bytes equal at the read-out, every link counter of the eight antennas 0 at the end, one report per occasion over 524 slots (17,476 checks, 11,138 s) | `runs/top-29-full-set` |
-| Planted bugs | at least three, one in constraints or flow settings, each caught | 7 live rows caught, among them a clock crossing (M008), a reset (M005), a latency stage (M009) and an I/O setting (M007); M004 and M006 shown equivalent and kept listed (M004 by `flow/mutation/equivalent_m004.sh`, which also fails to prove a control mutant with one synchronizer stage fewer) | `runs/mutation-01-area-rows`, clean-clone CI run of commit 5261ab5 (11 passed, 0 failed) |
+| Planted bugs | at least three, one in constraints or flow settings, each caught | 7 live rows caught, among them a clock crossing (M008), a reset (M005), a latency stage (M009) and an I/O setting (M007); M004 and M006 shown equivalent and kept listed (M004 by `flow/mutation/equivalent_m004.sh`, which also fails to prove a control mutant with one synchronizer stage fewer) | `runs/mutation-01-area-rows`, clean-clone CI run of commit 07c841e (11 passed, 0 failed) |
 | Report hand-off model check | no loss, fragment or reorder | passes, with one loss case written into the specification; the cycle model's FIFO flags read the second synchronizer stage a cycle later, as built (12 passed, 0 failed) | `make model`, `doc/report_protocol_check.rst`, commit 5f41bee |
 | Whole image, logic cells after packing | about 64% (estimate) | 84% (70,317 of 83,640), flip-flops 66% (55,910), block RAMs 96% (200 of 208), multipliers 86% (134 of 156), both DCSCs | `runs/pnr-27-flash-write-stage` |
 | Whole image placed and routed, grade 8, committed seed 4 | every clock and hold met on the committed seed and one other seed | met on a2078783bc23ecd1 (dc41db0): seed 4 meets everything, DSP 98.78 MHz (target 92.17), host 128.52 (125), left link 141.54 (120), right link 147.67 (120), RGMII receive 146.07 (125), HyperRAM 132.45 (100), worst crossing 6.83 ns against 8.00, DSP PLL lock to its synchronizer 3.36 ns against 8.00; seed 2 meets everything (DSP 97.39, host 140.81, worst crossing 6.92 ns against 8.33); seed 3 misses the host clock (121.83 MHz, the lost-report unit's cursor) and meets every other bound; seed 1 was stopped unfinished | `runs/pnr-27-flash-write-stage` |
@@ -113,8 +113,8 @@ RGMII receive clock (`runs/pnr-25-grade7-decoder-stages`). Release 2.0 is planne
 
 The test command that `.ci/run` calls is `make test`. Synthesis of the working and the fallback
 image runs in the background beside the other stages, and it is the longest stage when the
-machine is loaded. A run from a clean clone with an empty HOME took 20.4 minutes for 5261ab5
-(11 passed, 0 failed) on this machine while placement runs shared it.
+machine is loaded. A run from a clean clone with an empty HOME took 21.0 minutes for 07c841e
+(11 passed, 0 failed) on this machine with no placement run beside it.
 
 ## Known issues
 
